@@ -1,0 +1,115 @@
+# ============================================================================
+# Makefile : Orust-PCS implementation flow
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    ?= /tmp
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -exit
+
+# Vt flavours given to synthesis and repair, first one for flops and clocks
+export VT_FLAVOURS ?= L R
+
+.PHONY: all lane lane-synth lane-floorplan lane-pdn lane-place lane-views \
+        lane-images lane-pipe-pin clean-lane FORCE
+
+all: lane
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage's .hash holds the digests of its inputs and settings, and is
+# rewritten only when they change, so a stage reruns when an input's
+# content changes rather than its date.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+COMMON_TCL := flow/common/platform.tcl flow/common/session.tcl flow/common/report.tcl
+
+# ----------------------------------------------------------------------------
+# Lane partition
+# ----------------------------------------------------------------------------
+
+LANE      := build/orust_lane
+LANE_LOGS := $(LANE)/logs
+
+lane:           lane-place lane-views
+lane-synth:     $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-pdn:       $(LANE)/3_pdn.odb
+lane-place:     $(LANE)/4_place.odb
+lane-views:     $(LANE)/views/orust_lane_ss.lib $(LANE)/views/orust_lane_ff.lib $(LANE)/views/orust_lane.lef
+
+# Synthesis. ABC's delay target leaves room for what it cannot see: setup,
+# uncertainty, derates and wires. At the full 941 ps it folds prefix trees
+# into serial chains that miss by 80 ps after placement.
+LANE_TARGET_PS := 700
+
+$(LANE)/1_synth.hash: $(wildcard rtl/*.sv) flow/common/synth.tcl flow/common/abc_delay.script flow/common/clock_gate.sv flow/common/platform.tcl FORCE
+	$(call hash_inputs,$(LANE_TARGET_PS) $(VT_FLAVOURS) $(shell $(YOSYS) -V))
+
+$(LANE)/1_synth.v: $(LANE)/1_synth.hash
+	@mkdir -p $(LANE_LOGS)
+	SYNTH_TOP=orust_lane SYNTH_SOURCES=rtl/orust_lane.sv SYNTH_TARGET_PS=$(LANE_TARGET_PS) \
+	SYNTH_OUT=$(LANE)/reports SYNTH_NETLIST=$@ \
+	  $(YOSYS) -c flow/common/synth.tcl > $(LANE_LOGS)/1_synth.log 2>&1 || { tail -20 $(LANE_LOGS)/1_synth.log; exit 1; }
+	@cat $(LANE)/reports/synth_vt.rpt
+
+# Physical stages, each reading the database of the one before
+define lane_stage
+$(LANE)/$(1).hash: $(2) $(3) $(COMMON_TCL) FORCE
+	$$(call hash_inputs,$$(VT_FLAVOURS) $$(shell openroad -version))
+
+$(LANE)/$(1).odb: $(LANE)/$(1).hash
+	@mkdir -p $(LANE_LOGS)
+	$(OPENROAD) $(2) > $(LANE_LOGS)/$(1).log 2>&1 || { tail -20 $(LANE_LOGS)/$(1).log; exit 1; }
+endef
+
+$(eval $(call lane_stage,2_floorplan,flow/orust_lane/floorplan.tcl,$(LANE)/1_synth.v))
+$(eval $(call lane_stage,3_pdn,flow/orust_lane/pdn.tcl,$(LANE)/2_floorplan.odb))
+$(eval $(call lane_stage,4_place,flow/orust_lane/place.tcl,$(LANE)/3_pdn.odb constraints/orust_lane.func.sdc flow/common/scan_swap.tcl))
+
+# Views for the top, one session a corner
+$(LANE)/views/views.hash: $(LANE)/4_place.odb flow/orust_lane/views.tcl constraints/orust_lane.func.sdc $(COMMON_TCL) FORCE
+	$(call hash_inputs,$(VT_FLAVOURS))
+
+$(LANE)/views/orust_lane_%.lib: $(LANE)/views/views.hash
+	@mkdir -p $(LANE_LOGS)
+	VIEW_CORNER=$* $(OPENROAD) flow/orust_lane/views.tcl > $(LANE_LOGS)/5_views_$*.log 2>&1 || { tail -20 $(LANE_LOGS)/5_views_$*.log; exit 1; }
+
+$(LANE)/views/orust_lane.lef: $(LANE)/views/orust_lane_ss.lib
+
+# Pictures and the pin-referenced PIPE check, on demand
+lane-images: $(LANE)/images/4_place.png
+
+$(LANE)/images/4_place.png: $(LANE)/4_place.odb flow/orust_lane/images.tcl flow/common/layout_image.py
+	$(OPENROAD) flow/orust_lane/images.tcl > $(LANE_LOGS)/images.log 2>&1
+	klayout -zz -r flow/common/layout_image.py -rd boxes_file=$(LANE)/images/4_place.boxes \
+	  -rd png_file=$@ -rd width=560 -rd height=1090 >> $(LANE_LOGS)/images.log 2>&1
+
+lane-pipe-pin: $(LANE)/4_place.odb
+	for corner in ss ff; do \
+	  PIPE_PIN_CORNER=$$corner $(OPENROAD) flow/orust_lane/pipe_pin.tcl > $(LANE_LOGS)/pipe_pin_$$corner.log 2>&1 || exit 1; \
+	  head -4 $(LANE)/reports/pipe_pin_$$corner.rpt; \
+	done
+
+clean-lane:
+	rm -rf $(LANE)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+-include flow/orust_pcs/orust_pcs.mk
+
+FORCE:

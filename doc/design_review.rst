@@ -1,0 +1,129 @@
+.. ============================================================================
+.. design_review.rst : review findings and their covers
+.. ============================================================================
+
+==========================
+Orust-PCS Design Review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in
+it. They worked concrete cases through it and reported each fault with its
+failing case, and the plan was fixed before the specification was written.
+Rows R1 to R15 are those findings. Rows L1 to L4 are later cases, found
+after the plan was fixed, and are handled in the same way.
+
+Every finding is listed in the following table. Section numbers in
+parentheses refer to the specification.
+
+====  ======================================  ========  ======================================  ==========================
+id    failing case                            severity  fix, or reason for none                 covered by
+====  ======================================  ========  ======================================  ==========================
+R1    The deskew hold acted on words already  serious   Each lane sends the marker bit of the   test=deskew, every skew
+      read. With tags compared in the top               entry at its read pointer, and a lane   from 0 to DESKEW_RANGE,
+      input registers and the hold one stage            that has read its marker is held from   checked flit by flit
+      later, an early lane sent two more                the next cycle (4.4, 7.2).
+      words after its marker, and every flit
+      mixed bytes of two lanes.
+
+R2    Ordered sets were descrambled before    serious   os_detector classifies the raw aligned  test=workload, test=skp
+      they were recognized, so SKP was never            words ahead of the descrambler, which   and test=training, against
+      tagged and every later word                       holds the LFSR over SKP and reseeds it  the reference model
+      descrambled to noise.                             after EIEOS (2.3, 3.1).
+
+R3    SKP add could never fire, because       minor     Lanes are read on 16 of 17 core         test=skp, rx clocks above
+      reading only above the low watermark              cycles, and SKP add and drop absorb     and below nominal, adds
+      kept the fill above it.                           the drift (4.4, 8).                     and drops counted
+
+R4    The 84 um macros left no room above     minor     A 6 um band above the partitions, and   5-cycle latency assertion
+      the partitions for the registers of               the assembler register copied into      in test=workload,
+      cycles 1 to 3.                                    each bank's pin channel (7.1, 11.1).    scripts/check_floorplan
+                                                                                                and the placement run
+                                                                                                (open)
+
+R5    A reset of one lane's rx domain at x4   serious   The write side stops at full with a     test=resets, each lane's
+      stopped the common read, and the other            sticky overflow, and an overflow,       reset alone in mid-
+      lanes overwrote their buffers within              underflow, reset or loss of lock on     traffic, and loss of lock
+      about 20 ns.                                      any active lane flushes every active    on each lane
+                                                        lane (3.4, 4.3).
+
+R6    With flit_ready low the line fills 64   serious   A flit that arrives at a full store is  test=store_full,
+      flits in about 544 core cycles, and               discarded whole with err_store_full,    flit_ready held low past
+      the 65th flit had nowhere to go.                  and flit_ready may be held low for at   64 flits
+                                                        most 64 flits (4.5).
+
+R7    rst_core_n alone during electrical      serious   Each gate is enabled while a reset or   test=resets, each reset
+      idle cleared the read pointer while               flush behind it is asserted, and each   alone during idle and in
+      the gated rx side kept its write                  side releases its flush only after the  every cycle of a pointer
+      pointer, which then moved by three                other side acknowledges (3.5, 3.6).     transfer
+      bits at idle exit.
+
+R8    The rx gate closed before the EIOS      serious   The rx gate closes after the EIOS is    test=idle, entry and exit
+      reached the buffer. At idle exit the              written, or after a 16-cycle drain.     at every phase of the
+      first words were lost and the aligner             The PIPE input registers stay on the    EIOS, and L0s exit
+      kept a stale lock.                                free clock, and lock is cleared at
+                                                        idle entry (3.6).
+
+R9    A change from x4 to x2 reassembled two  minor     Width and reversal are taken only       test=width, changes during
+      x4 words already in the pipeline as x2            while the flit path is flushed, and     training
+      words.                                            each word carries its setting (4.2).
+
+R10   The top's utilization is near 15%       serious   None. Turned macros would reach 52%,    scripts/check_floorplan at
+      against 52%.                                      but a FinFET SRAM turned by 90 degrees  every placement (open)
+                                                        cannot be manufactured. The miss is
+                                                        listed with its measured figure
+                                                        (11.2).
+
+R11   The outline is about 1.2 : 1 against 2  serious   None. Upright 84 um macros over a row   scripts/check_floorplan
+      : 1.                                              of partitions twice as tall as wide     (open)
+                                                        cannot give 2 : 1 overall. The miss is
+                                                        listed with its figure (11.2).
+
+R12   A macro pair draws 12 mW over about     serious   The limit is shared as 0.75% in the     signoff ir at both levels,
+      3,500 um2, which needs about 2.8% of              partition and 2.25% at the top, with    with the bump sources
+      drop at the top against a 2% share.               one bump of each rail over each macro   (open)
+                                                        pair (12.1, 12.2).
+
+R13   A 52 x 104 um partition is off the      minor     The outline is set on the site and row  scripts/check_floorplan
+      placement grid and at 56% against 58%.            grid at the first synthesis (11.1).     (open)
+
+R14   flit_ready had no input budget, so its  minor     flit_ready takes 380 ps of input delay  signoff sdc and
+      paths were unconstrained.                         with the rest of the flit port          constrained checks (open)
+                                                        (interface, section 1).
+
+R15   dsk_* and eb_* had no budget, because   minor     Each one-cycle path between the levels  flat timing across the
+      they have no top port to derive one               is split, with 350 ps of input delay    hierarchy (open)
+      from.                                             at the partition for dsk_read (9.2).
+
+L1    TS1 and TS2 treated as wholly           serious   Only the identifier symbols are         test=training
+      unscrambled would fail against a real             unscrambled, and identifiers are
+      link partner, which scrambles their               compared only at ordered-set positions
+      fields.                                           (2.2, 2.3).
+
+L2    PIPE input timing counted from the      serious   The input registers follow the pin-     pin-referenced timing
+      clock at the registers hides a hold               referenced rule of section 10, or       report (open until the
+      failure at the pin, where data can                capture on the falling edge.            clock tree exists)
+      change right after the rx_clk edge.
+
+L3    Normal electrical-idle entry would      serious   A lane that has read its EIOS no        test=idle
+      trigger the error flush and lose the              longer counts as active for the flush
+      last flits.                                       causes (4.3).
+
+L4    The flit stream could not show which    serious   flit_gap, flit_crc_err and              test=fec and
+      flit failed or where flits were lost.             flit_fec_err mark each flit (4.7).      test=store_full
+====  ======================================  ========  ======================================  ==========================
+
+2 Status of the Covers
+======================
+
+No cover exists yet at this revision. The testbench runs named above are
+written together with the testbench and will cover their rows as they land.
+The floorplan check (scripts/check_floorplan), the placement run, the signoff
+ir check, the flat timing run and the pin-referenced timing report are
+marked open, because they need the flow to reach placement, the clock tree
+or routing first. A row is closed when its cover passes.
+
+R10 and R11 are not fixed. They remain as misses of the specification's
+targets and are reported with their measured figures.

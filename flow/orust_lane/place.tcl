@@ -1,0 +1,94 @@
+# ============================================================================
+# place.tcl : orust_lane scan swap, placement and repair
+# ============================================================================
+
+source flow/common/session.tcl
+source flow/common/scan_swap.tcl
+source flow/common/report.tcl
+
+set build   build/orust_lane
+set reports $build/reports
+set sdc     constraints/orust_lane.func.sdc
+file mkdir $reports
+
+read_db $build/3_pdn.odb
+read_corner ss
+apply_dont_use
+set_layers
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+set swapped [swap_scan_flops scan_en]
+puts "swapped $swapped flops to scan flops"
+connect_supplies
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+read_constraints $sdc
+require_constrained
+require_bounded_crossings {rx_clk core_clk} $reports/4_place_crossings.rpt
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$vt_primary
+
+# buffer_ports passes over inputs held by case analysis, so the scan and test
+# controls get their buffers here and repair_design builds the fan-out tree.
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_primary \
+    -net [[[[ord::get_db_block] findBTerm $port] getNet] getName] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density 0.66 -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+# repair_design leaves nets held by case analysis alone, so the scan and test
+# control trees are built with it lifted for one more pass.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+require_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set summary $reports/4_place_timing.rpt
+file delete $summary
+report_clock_slack $summary max
+report_clock_slack $summary min
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/4_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/4_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
+tee -file $reports/4_place_area.rpt -quiet report_design_area
+report_vt_share $reports/4_place_vt.rpt
+
+write_stage $build/4_place.odb

@@ -1,0 +1,242 @@
+# =============================================================================
+# link_stream.py : transmit lane streams and expected receiver results
+# =============================================================================
+
+from orust_model import (
+    KIND_FLIT, WORD_EIEOS0, WORD_EIEOS1, WORD_EIOS, WORD_SKP, WORD_SKP_END,
+    TS1_ID, TS2_ID, Scrambler, Training, classify, fec_decode, physical_lane,
+    store_words, stripe,
+)
+
+# -----------------------------------------------------------------------------
+# PIPE cycle word
+# -----------------------------------------------------------------------------
+
+BIT_VALID     = 64
+BIT_IDLE      = 65
+BIT_SYNC      = 66
+BIT_END       = 67
+
+STATUS_CRC       = 0
+STATUS_FEC       = 1
+STATUS_CORRECTED = 2
+STATUS_FAILED    = 4
+STATUS_OPTIONAL  = 6
+STATUS_TRIGGER   = 8
+STATUS_SEGMENT   = 12
+
+
+def pipe_cycle(data, valid=True, idle=False, sync=False, end=False):
+    return (data | (int(valid) << BIT_VALID) | (int(idle) << BIT_IDLE)
+            | (int(sync) << BIT_SYNC) | (int(end) << BIT_END))
+
+
+class FlitRecord:
+
+    def __init__(self, index, decoded, segment):
+        self.index = index
+        self.decoded = decoded
+        self.segment = segment
+        self.optional = False
+        self.trigger = False
+
+    def status(self):
+        decoded = self.decoded
+        return ((int(decoded.crc_error) << STATUS_CRC)
+                | (int(decoded.fec_error) << STATUS_FEC)
+                | (decoded.corrected << STATUS_CORRECTED)
+                | (decoded.failed << STATUS_FAILED)
+                | (int(self.optional) << STATUS_OPTIONAL)
+                | (int(self.trigger) << STATUS_TRIGGER)
+                | (self.segment << STATUS_SEGMENT))
+
+
+class TrainingRecord:
+
+    def __init__(self, kind, enable, update, phase, preset):
+        self.kind = kind
+        self.enable = enable
+        self.update = update
+        self.phase = phase
+        self.preset = preset
+
+    def word(self):
+        return (self.kind | (int(self.enable) << 2) | (int(self.update) << 3)
+                | (self.phase << 4) | (self.preset << 8))
+
+
+# -----------------------------------------------------------------------------
+# Link builder
+# -----------------------------------------------------------------------------
+
+class LinkBuilder:
+    """Builds the four physical lane streams block by block."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.cycles = [[] for _ in range(4)]
+        self.bits = [0] * 4
+        self.count = [0] * 4
+        self.scramblers = [Scrambler(lane) for lane in range(4)]
+        self.training = Training()
+        self.flits = []
+        self.training_sets = []
+        self.segment = 0
+        self.width = 4
+        self.reverse = False
+        self.eq_enable = True
+        self.segment_configs = []
+
+    # --- configuration
+
+    def configure(self, width, reverse=False):
+        self.width = width
+        self.reverse = reverse
+
+    def active(self):
+        return [physical_lane(lane, self.reverse) for lane in range(self.width)]
+
+    # --- bit level
+
+    def emit_bits(self, phys, value, nbits):
+        self.bits[phys] |= value << self.count[phys]
+        self.count[phys] += nbits
+        while self.count[phys] >= 64:
+            self.cycles[phys].append(pipe_cycle(self.bits[phys] & ((1 << 64) - 1)))
+            self.bits[phys] >>= 64
+            self.count[phys] -= 64
+
+    def emit_junk(self, phys, nbits):
+        while nbits > 0:
+            step = min(nbits, 64)
+            self.emit_bits(phys, self.rng.getrandbits(step) | (1 << (step - 1)), step)
+            nbits -= step
+
+    def pad(self, phys):
+        if self.count[phys]:
+            self.emit_junk(phys, 64 - self.count[phys])
+
+    def valid_gap(self, phys):
+        self.cycles[phys].append(pipe_cycle(self.rng.getrandbits(64), valid=False))
+
+    def emit(self, logical, word):
+        self.emit_bits(physical_lane(logical, self.reverse), word, 64)
+
+    # --- segments
+
+    def start(self, skews, offsets):
+        """Junk ahead of the first block: whole words of skew and a bit offset."""
+        for logical in range(self.width):
+            phys = physical_lane(logical, self.reverse)
+            self.emit_junk(phys, 64 * skews[logical] + offsets[logical])
+
+    def balance(self):
+        active = self.active()
+        length = max(len(self.cycles[phys]) for phys in active)
+        for phys in range(4):
+            if phys not in active:
+                while len(self.cycles[phys]) < length:
+                    self.cycles[phys].append(pipe_cycle(self.rng.getrandbits(64)))
+
+    def idle(self, settle, end=False):
+        """Electrical idle after the EIOS, held until the bench releases it."""
+        self.segment_configs.append((self.width, self.reverse))
+        for logical in range(self.width):
+            phys = physical_lane(logical, self.reverse)
+            self.pad(phys)
+            for _ in range(settle[logical]):
+                self.cycles[phys].append(pipe_cycle(self.rng.getrandbits(64)))
+        self.balance()
+        for phys in range(4):
+            self.cycles[phys].append(pipe_cycle(0, valid=False, idle=True, sync=True, end=end))
+
+    def wake(self, junk_words, offsets):
+        """Idle exit: junk words from the settling receiver, then a new bit offset."""
+        for logical in range(self.width):
+            phys = physical_lane(logical, self.reverse)
+            self.emit_junk(phys, 64 * junk_words[logical] + offsets[logical])
+
+    # --- blocks
+
+    def eieos(self):
+        for logical in range(self.width):
+            self.emit(logical, WORD_EIEOS0)
+            self.emit(logical, WORD_EIEOS1)
+            self.scramblers[logical].reseed()
+
+    def skp(self, counts=None):
+        for logical in range(self.width):
+            count = 2 if counts is None else counts[logical]
+            for _ in range(count):
+                self.emit(logical, WORD_SKP)
+            self.emit(logical, WORD_SKP_END)
+
+    def eios(self):
+        for logical in range(self.width):
+            self.emit(logical, WORD_EIOS)
+            self.emit(logical, WORD_EIOS)
+
+    def ts(self, kind, phase=0, presets=None, link=0x5A):
+        identifier = TS1_ID if kind == 1 else TS2_ID
+        phases = []
+        lane_presets = []
+        for logical in range(self.width):
+            preset = 0 if presets is None else presets[logical]
+            fields = [link, logical, phase & 3, preset & 0xF]
+            fields += [self.rng.getrandbits(8) for _ in range(8)]
+            word0 = identifier | int.from_bytes(bytes(fields[0:4]), "little") << 32
+            word1 = int.from_bytes(bytes(fields[4:12]), "little")
+            scrambler = self.scramblers[logical]
+            self.emit(logical, word0 ^ (scrambler.mask() & ~0xFFFFFFFF))
+            self.emit(logical, word1 ^ scrambler.mask())
+            phases.append(phase & 3)
+            lane_presets.append(preset & 0xF)
+
+        update = False
+        if kind == 1:
+            update = self.training.ts1(phases, lane_presets, self.eq_enable)
+        self.training_sets.append(TrainingRecord(
+            kind, self.eq_enable, update, self.training.phase, self.training.preset))
+
+    def flit(self, transmitted, index):
+        """Stripes and scrambles one flit; False when a chunk would read as an ordered set."""
+        chunks = stripe(transmitted, self.width)
+        saved = [s.state for s in self.scramblers]
+        raw = []
+        for logical in range(self.width):
+            scrambler = self.scramblers[logical]
+            words = [word ^ scrambler.mask() for word in chunks[logical]]
+            if classify(words[0]) != KIND_FLIT:
+                for lane, state in enumerate(saved):
+                    self.scramblers[lane].state = state
+                return False
+            raw.append(words)
+
+        for logical in range(self.width):
+            for word in raw[logical]:
+                self.emit(logical, word)
+
+        record = FlitRecord(index, fec_decode(transmitted), self.segment)
+        self.flits.append(record)
+        return True
+
+    # --- output
+
+    def finish(self):
+        self.eios()
+        self.idle([2] * self.width, end=True)
+
+    def stimulus_lines(self, phys):
+        return ["%017x" % cycle for cycle in self.cycles[phys]]
+
+    def flit_lines(self):
+        lines = []
+        for record in self.flits:
+            lines += ["%064x" % word for word in store_words(record.decoded.data)]
+        return lines
+
+    def status_lines(self):
+        return ["%08x" % record.status() for record in self.flits]
+
+    def training_lines(self):
+        return ["%08x" % record.word() for record in self.training_sets]

@@ -1,0 +1,134 @@
+# =============================================================================
+# receiver.py : receive-side model that reads the lane streams back
+# =============================================================================
+
+from orust_model import (
+    KIND_FLIT, KIND_TS1, KIND_TS2, KIND_EIEOS, KIND_EIOS, KIND_SKP,
+    KIND_SKP_END, WORD_SKP, WORD_SKP_END, Scrambler, classify, destripe,
+    fec_decode, physical_lane, store_words,
+)
+from link_stream import BIT_VALID, BIT_SYNC
+
+
+class StreamError(Exception):
+    pass
+
+
+# -----------------------------------------------------------------------------
+# One lane
+# -----------------------------------------------------------------------------
+
+def lane_segments(cycles):
+    """Bit streams of one lane between electrical idle periods."""
+    segments = []
+    bits = []
+    for cycle in cycles:
+        if cycle >> BIT_SYNC & 1:
+            segments.append(bits)
+            bits = []
+        elif cycle >> BIT_VALID & 1:
+            data = cycle & ((1 << 64) - 1)
+            bits.extend((data >> i) & 1 for i in range(64))
+    return segments
+
+
+def align(bits):
+    """Aligned words from the first EIEOS onwards."""
+    text = "".join(map(str, bits))
+    position = text.find("0" * 64 + "1")
+    if position < 0:
+        raise StreamError("no EIEOS")
+    words = []
+    for start in range(position, len(bits) - 63, 64):
+        word = 0
+        for i in range(64):
+            word |= bits[start + i] << i
+        words.append(word)
+    return words
+
+
+def tag_words(words, logical_lane, chunk_words):
+    """Kind, first and descrambled data of each word, up to the EIOS."""
+    scrambler = Scrambler(logical_lane)
+    tagged = []
+    n = 0
+    while n < len(words):
+        raw = words[n]
+        kind = classify(raw)
+        if kind == KIND_EIEOS:
+            tagged += [(KIND_EIEOS, 1, raw), (KIND_EIEOS, 0, words[n + 1])]
+            scrambler.reseed()
+            n += 2
+        elif kind in (KIND_TS1, KIND_TS2):
+            first = raw ^ (scrambler.mask() & ~0xFFFFFFFF)
+            second = words[n + 1] ^ scrambler.mask()
+            tagged += [(kind, 1, first), (kind, 0, second)]
+            n += 2
+        elif kind == KIND_EIOS:
+            tagged.append((KIND_EIOS, 1, raw))
+            break
+        elif kind == KIND_SKP:
+            tagged.append((KIND_SKP, 1, raw))
+            n += 1
+            while words[n] == WORD_SKP:
+                tagged.append((KIND_SKP, 0, words[n]))
+                n += 1
+            if words[n] != WORD_SKP_END:
+                raise StreamError("SKP set without SKP_END")
+            tagged.append((KIND_SKP_END, 0, words[n]))
+            n += 1
+        else:
+            for k in range(chunk_words):
+                tagged.append((KIND_FLIT, int(k == 0), words[n + k] ^ scrambler.mask()))
+            n += chunk_words
+    return tagged
+
+
+# -----------------------------------------------------------------------------
+# Link
+# -----------------------------------------------------------------------------
+
+def check_streams(link):
+    """Reads every segment back and compares it with the expected results."""
+    per_lane = [lane_segments(link.cycles[phys]) for phys in range(4)]
+    flits = iter(link.flits)
+    training = iter(link.training_sets)
+
+    for segment, (width, reverse) in enumerate(link.segment_configs):
+        chunk_words = 32 // width
+        lanes = []
+        for logical in range(width):
+            bits = per_lane[physical_lane(logical, reverse)][segment]
+            tagged = tag_words(align(bits), logical, chunk_words)
+            lanes.append([t for t in tagged if t[0] not in (KIND_SKP, KIND_SKP_END)])
+
+        length = len(lanes[0])
+        for logical in range(width):
+            kinds = [(t[0], t[1]) for t in lanes[logical]]
+            if len(kinds) != length or kinds != [(t[0], t[1]) for t in lanes[0]]:
+                raise StreamError("segment %d: lanes carry different blocks" % segment)
+
+        n = 0
+        while n < length:
+            kind = lanes[0][n][0]
+            if kind == KIND_FLIT:
+                chunks = [[lanes[l][n + k][2] for k in range(chunk_words)] for l in range(width)]
+                decoded = fec_decode(destripe(chunks, width))
+                expected = next(flits)
+                if store_words(decoded.data) != store_words(expected.decoded.data):
+                    raise StreamError("flit %d reads back wrong" % expected.index)
+                n += chunk_words
+            elif kind in (KIND_TS1, KIND_TS2):
+                record = next(training)
+                if record.kind != kind:
+                    raise StreamError("training set %d has the wrong kind" % kind)
+                for logical in range(width):
+                    fields = lanes[logical][n][2] >> 32
+                    if fields >> 8 & 0xFF != logical:
+                        raise StreamError("TS lane number reads back wrong")
+                n += 2
+            else:
+                n += 1
+
+    if next(flits, None) is not None:
+        raise StreamError("flits left over")

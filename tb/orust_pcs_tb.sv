@@ -1,0 +1,1254 @@
+// ============================================================================
+// orust_pcs_tb.sv : self-checking testbench of the receive PHY
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module orust_pcs_tb;
+
+  // ==========================================================================
+  // Sizes and constants
+  // ==========================================================================
+
+  localparam int MAX_CYCLES    = 8192;
+  localparam int MAX_FLITS     = 1024;
+  localparam int MAX_SETS      = 64;
+  localparam int PLAN_WORDS    = 16;
+  localparam int WATCHDOG_NS   = 60000;
+
+  localparam logic [11:0] ADDR_ID            = 12'h000;
+  localparam logic [11:0] ADDR_CTRL          = 12'h004;
+  localparam logic [11:0] ADDR_STATUS        = 12'h008;
+  localparam logic [11:0] ADDR_ERROR         = 12'h00C;
+  localparam logic [11:0] ADDR_FLIT_COUNT    = 12'h010;
+  localparam logic [11:0] ADDR_CRC_COUNT     = 12'h014;
+  localparam logic [11:0] ADDR_FEC_CORRECTED = 12'h018;
+  localparam logic [11:0] ADDR_FEC_FAILED    = 12'h01C;
+  localparam logic [11:0] ADDR_SKP_ADDED     = 12'h020;
+  localparam logic [11:0] ADDR_SKP_DROPPED   = 12'h024;
+  localparam logic [11:0] ADDR_EQ_PRESET     = 12'h028;
+
+  localparam logic [31:0] ID_VALUE           = 32'h4F50_4353;
+
+  localparam int ERR_OVERFLOW   = 0;
+  localparam int ERR_UNDERFLOW  = 1;
+  localparam int ERR_DESKEW     = 2;
+  localparam int ERR_LOCK       = 3;
+  localparam int ERR_STORE_FULL = 4;
+  localparam int ERR_CRC        = 5;
+  localparam int ERR_FEC        = 6;
+
+  localparam logic [6:0] FLUSH_ERRORS = 7'b000_1111;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic       rx_clk [4];
+  logic       core_clk = 1'b0;
+  logic       apb_clk  = 1'b0;
+
+  int         rx_period_ps [4] = '{1000, 1000, 1000, 1000};
+  int         rx_phase_ps  [4] = '{0, 263, 517, 781};
+  int         core_period_ps   = 941;
+  int         apb_period_ps    = 10000;
+
+  for (genvar n = 0; n < 4; n++) begin : g_rx_clock
+    initial begin
+      rx_clk[n] = 1'b0;
+      #(rx_phase_ps[n] / 1000.0);
+      forever begin
+        rx_clk[n] = 1'b1;
+        #((rx_period_ps[n] / 2) / 1000.0);
+        rx_clk[n] = 1'b0;
+        #((rx_period_ps[n] - rx_period_ps[n] / 2) / 1000.0);
+      end
+    end
+  end
+
+  initial begin
+    #0.311;
+    forever begin
+      core_clk = 1'b1;
+      #((core_period_ps / 2) / 1000.0);
+      core_clk = 1'b0;
+      #((core_period_ps - core_period_ps / 2) / 1000.0);
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever begin
+      apb_clk = 1'b1;
+      #(apb_period_ps / 2000.0);
+      apb_clk = 1'b0;
+      #(apb_period_ps / 2000.0);
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic [3:0]   rst_rx_n = '0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_apb_n = 1'b0;
+
+  logic [63:0]  pipe_data  [4];
+  logic         pipe_valid [4];
+  logic         pipe_idle  [4];
+
+  logic [255:0] flit_data;
+  logic         flit_valid;
+  logic         flit_first;
+  logic         flit_last;
+  logic         flit_gap;
+  logic         flit_crc_err;
+  logic         flit_fec_err;
+  logic         flit_ready = 1'b1;
+
+  logic         err_overflow;
+  logic         err_underflow;
+  logic         err_deskew;
+  logic         err_lock;
+  logic         err_store_full;
+  logic         err_crc;
+  logic         err_fec;
+
+  logic         trn_eq_enable = 1'b0;
+  logic         trn_flush = 1'b0;
+  logic [1:0]   trn_eq_phase;
+  logic [15:0]  trn_eq_preset;
+  logic         trn_eq_update;
+  logic         trn_ts1_rcvd;
+  logic         trn_ts2_rcvd;
+  logic         trn_rx_idle;
+  logic         trn_rx_ready;
+  logic         trn_l0s_exit;
+
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic [20:0]  scan_out;
+
+  orust_pcs dut (
+    .rx_clk0            (rx_clk[0]),
+    .rx_clk1            (rx_clk[1]),
+    .rx_clk2            (rx_clk[2]),
+    .rx_clk3            (rx_clk[3]),
+    .rst_rx0_n          (rst_rx_n[0]),
+    .rst_rx1_n          (rst_rx_n[1]),
+    .rst_rx2_n          (rst_rx_n[2]),
+    .rst_rx3_n          (rst_rx_n[3]),
+    .pipe0_rx_data      (pipe_data[0]),
+    .pipe0_rx_valid     (pipe_valid[0]),
+    .pipe0_rx_elec_idle (pipe_idle[0]),
+    .pipe1_rx_data      (pipe_data[1]),
+    .pipe1_rx_valid     (pipe_valid[1]),
+    .pipe1_rx_elec_idle (pipe_idle[1]),
+    .pipe2_rx_data      (pipe_data[2]),
+    .pipe2_rx_valid     (pipe_valid[2]),
+    .pipe2_rx_elec_idle (pipe_idle[2]),
+    .pipe3_rx_data      (pipe_data[3]),
+    .pipe3_rx_valid     (pipe_valid[3]),
+    .pipe3_rx_elec_idle (pipe_idle[3]),
+    .core_clk           (core_clk),
+    .rst_core_n         (rst_core_n),
+    .flit_data          (flit_data),
+    .flit_valid         (flit_valid),
+    .flit_first         (flit_first),
+    .flit_last          (flit_last),
+    .flit_gap           (flit_gap),
+    .flit_crc_err       (flit_crc_err),
+    .flit_fec_err       (flit_fec_err),
+    .flit_ready         (flit_ready),
+    .err_overflow       (err_overflow),
+    .err_underflow      (err_underflow),
+    .err_deskew         (err_deskew),
+    .err_lock           (err_lock),
+    .err_store_full     (err_store_full),
+    .err_crc            (err_crc),
+    .err_fec            (err_fec),
+    .trn_eq_enable      (trn_eq_enable),
+    .trn_flush          (trn_flush),
+    .trn_eq_phase       (trn_eq_phase),
+    .trn_eq_preset      (trn_eq_preset),
+    .trn_eq_update      (trn_eq_update),
+    .trn_ts1_rcvd       (trn_ts1_rcvd),
+    .trn_ts2_rcvd       (trn_ts2_rcvd),
+    .trn_rx_idle        (trn_rx_idle),
+    .trn_rx_ready       (trn_rx_ready),
+    .trn_l0s_exit       (trn_l0s_exit),
+    .apb_clk            (apb_clk),
+    .rst_apb_n          (rst_apb_n),
+    .apb_paddr          (apb_paddr),
+    .apb_psel           (apb_psel),
+    .apb_penable        (apb_penable),
+    .apb_pwrite         (apb_pwrite),
+    .apb_pwdata         (apb_pwdata),
+    .apb_prdata         (apb_prdata),
+    .apb_pready         (apb_pready),
+    .apb_pslverr        (apb_pslverr),
+    .scan_en            (1'b0),
+    .test_mode          (1'b0),
+    .scan_in            (21'd0),
+    .scan_out           (scan_out)
+  );
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  string test_name;
+  int    failures = 0;
+  bit    verbose = 1'b0;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 20)
+      $display("[%0t] CHECK %s", $time, message);
+  endfunction
+
+  function automatic void expect_equal(string what, longint seen, longint expected);
+    if (seen != expected)
+      fail($sformatf("%s: expected %0h, seen %0h", what, expected, seen));
+  endfunction
+
+  task automatic finish_run();
+    $display("%0d flits checked, %0d lost as allowed, error pulses %0d %0d %0d %0d %0d %0d %0d",
+             delivered_total, skipped, error_pulses[0], error_pulses[1], error_pulses[2],
+             error_pulses[3], error_pulses[4], error_pulses[5], error_pulses[6]);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d checks failed", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [255:0] expected_data   [MAX_FLITS * 8];
+  logic [31:0]  expected_status [MAX_FLITS];
+  logic [31:0]  expected_sets   [MAX_SETS];
+  logic [31:0]  plan            [PLAN_WORDS];
+
+  int flit_total;
+  int set_total;
+  bit case_loaded = 1'b0;
+
+  function automatic string case_file(string suffix);
+    return $sformatf("tests/cases/%s_%s.hex", test_name, suffix);
+  endfunction
+
+  // ==========================================================================
+  // PIPE feeders
+  // ==========================================================================
+
+  bit  feed_start = 1'b0;
+  int  release_count = 0;
+  int  sync_reached [4] = '{0, 0, 0, 0};
+  bit  stream_end [4] = '{0, 0, 0, 0};
+
+  for (genvar n = 0; n < 4; n++) begin : g_feeder
+    logic [67:0] stimulus [MAX_CYCLES];
+
+    initial begin
+      wait (case_loaded);
+      $readmemh(case_file($sformatf("lane%0d", n)), stimulus);
+    end
+
+    initial begin
+      int position;
+      logic [67:0] word;
+
+      pipe_data[n]  = '0;
+      pipe_valid[n] = 1'b0;
+      pipe_idle[n]  = 1'b0;
+      position = 0;
+
+      // inputs change on the falling edge, clear of the gated clocks inside
+      while (!feed_start) begin
+        @(negedge rx_clk[n]);
+        pipe_data[n]  = {$urandom, $urandom};
+        pipe_valid[n] = 1'b1;
+      end
+
+      forever begin
+        @(negedge rx_clk[n]);
+        word = stimulus[position];
+        pipe_data[n]  = word[63:0];
+        pipe_valid[n] = word[64];
+        pipe_idle[n]  = word[65];
+        position++;
+        if (word[66]) begin
+          sync_reached[n]++;
+          if (word[67]) begin
+            stream_end[n] = 1'b1;
+            wait (1'b0);
+          end
+          wait (release_count >= sync_reached[n]);
+        end
+      end
+    end
+  end
+
+  task automatic drive_ready(logic value);
+    @(negedge core_clk);
+    flit_ready = value;
+  endtask
+
+  task automatic wait_sync(int number);
+    wait (sync_reached[0] >= number && sync_reached[1] >= number &&
+          sync_reached[2] >= number && sync_reached[3] >= number);
+  endtask
+
+  task automatic release_lanes();
+    if (verbose)
+      $display("[%0t] lanes released", $time);
+    release_count++;
+  endtask
+
+  // ==========================================================================
+  // Core-cycle bookkeeping
+  // ==========================================================================
+
+  longint core_cycle = 0;
+  int     core_reset_cycles = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    core_reset_cycles <= rst_core_n ? 0 : core_reset_cycles + 1;
+  end
+
+  // ==========================================================================
+  // Flit checking
+  // ==========================================================================
+
+  int     last_index = -1;
+  int     current_index = 0;
+  int     word_index = 8;
+  bit     gap_free = 1'b0;
+  bit     gap_any = 1'b1;
+  bit     checks_on = 1'b0;
+
+  int     delivered = 0;
+  int     delivered_total = 0;
+  int     delivered_crc = 0;
+  int     delivered_corrected = 0;
+  int     delivered_failed = 0;
+  int     skipped = 0;
+  int     trigger_count = 0;
+
+  int     error_pulses [7] = '{0, 0, 0, 0, 0, 0, 0};
+  logic [6:0] error_allowed = '0;
+  logic [6:0] error_seen = '0;
+
+  bit     measure_on = 1'b0;
+  longint measure_cycle [64];
+  int     measure_count = 0;
+
+  logic         last_crc = 1'b0;
+  logic         last_fec = 1'b0;
+  logic         held_valid = 1'b0;
+  logic [262:0] held_outputs;
+
+  function automatic void start_flit(int index);
+    if (verbose)
+      $display("[%0t] flit %0d gap %0b cycle %0d", $time, index, flit_gap, core_cycle);
+    if (index < 0 || index >= flit_total) begin
+      fail($sformatf("flit index %0d out of range", index));
+      current_index = 0;
+      return;
+    end
+
+    if (index <= last_index)
+      fail($sformatf("flit %0d after flit %0d", index, last_index));
+    else if (index != last_index + 1) begin
+      for (int i = last_index + 1; i < index; i++)
+        if (!expected_status[i][6])
+          fail($sformatf("flit %0d lost", i));
+      skipped += index - last_index - 1;
+      if (!flit_gap && !gap_any)
+        fail($sformatf("flit %0d follows lost flits without flit_gap", index));
+    end else if (!gap_free && !gap_any && flit_gap)
+      fail($sformatf("flit %0d has flit_gap with nothing lost", index));
+
+    if (flit_gap)
+      gap_free = 1'b0;
+    gap_any = 1'b0;
+    current_index = index;
+    last_index = index;
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic [262:0] outputs;
+    logic         transfer;
+    logic [6:0]   flags;
+
+    outputs  = {flit_data, flit_first, flit_last, flit_gap, flit_crc_err, flit_fec_err, 2'b00};
+    transfer = flit_valid && flit_ready;
+
+    if (checks_on && rst_core_n) begin
+
+      // hold while stalled
+      if (held_valid && !flit_valid)
+        fail("flit_valid fell while flit_ready was low");
+      if (held_valid && flit_valid && outputs != held_outputs)
+        fail("flit outputs changed while flit_ready was low");
+
+      if (transfer) begin
+        if (flit_first) begin
+          if (word_index != 8)
+            fail($sformatf("flit_first inside flit %0d", current_index));
+          start_flit(int'(flit_data[31:0]));
+          word_index = 0;
+          if (measure_on && measure_count < 64) begin
+            measure_cycle[measure_count] = core_cycle;
+            measure_count++;
+          end
+        end else if (word_index >= 8)
+          fail("flit word without flit_first");
+
+        if (word_index < 8) begin
+          if (flit_data !== expected_data[current_index * 8 + word_index])
+            fail($sformatf("flit %0d word %0d: expected %h, seen %h", current_index, word_index,
+                           expected_data[current_index * 8 + word_index], flit_data));
+          if (flit_last != (word_index == 7))
+            fail($sformatf("flit %0d word %0d: flit_last %0b", current_index, word_index, flit_last));
+          if (flit_last) begin
+            if (flit_crc_err != expected_status[current_index][0])
+              fail($sformatf("flit %0d: flit_crc_err %0b", current_index, flit_crc_err));
+            if (flit_fec_err != expected_status[current_index][1])
+              fail($sformatf("flit %0d: flit_fec_err %0b", current_index, flit_fec_err));
+            delivered++;
+            delivered_total++;
+            delivered_crc += int'(expected_status[current_index][0]);
+            delivered_corrected += int'(expected_status[current_index][3:2]);
+            delivered_failed += int'(expected_status[current_index][5:4]);
+            if (expected_status[current_index][8])
+              trigger_count++;
+            word_index = 8;
+          end else
+            word_index++;
+        end
+      end
+
+      // flit error flags, registered after the flit_last transfer
+      if (err_crc != last_crc)
+        fail("err_crc does not follow the flit_last transfer");
+      if (err_fec != last_fec)
+        fail("err_fec does not follow the flit_last transfer");
+
+      flags = {err_fec, err_crc, err_store_full, err_lock, err_deskew, err_underflow, err_overflow};
+      foreach (error_pulses[i]) begin
+        if (flags[i]) begin
+          if (verbose)
+            $display("[%0t] error flag %0d", $time, i);
+          error_pulses[i]++;
+          error_seen[i] = 1'b1;
+          if (!error_allowed[i])
+            fail($sformatf("unexpected error flag %0d", i));
+          if (FLUSH_ERRORS[i])
+            gap_free = 1'b1;
+        end
+      end
+    end
+
+    // quiet during core reset
+    if (checks_on && core_reset_cycles >= 2) begin
+      if (flit_valid)
+        fail("flit_valid high in core reset");
+      if ({err_overflow, err_underflow, err_deskew, err_lock, err_store_full, err_crc, err_fec} != '0)
+        fail("err_* high in core reset");
+      if ({trn_eq_phase, trn_eq_preset, trn_eq_update, trn_ts1_rcvd, trn_ts2_rcvd,
+           trn_rx_idle, trn_rx_ready, trn_l0s_exit} != '0)
+        fail("trn_* high in core reset");
+    end
+
+    last_crc     = rst_core_n && transfer && flit_last && flit_crc_err;
+    last_fec     = rst_core_n && transfer && flit_last && flit_fec_err;
+    held_valid   = checks_on && rst_core_n && flit_valid && !flit_ready;
+    held_outputs = outputs;
+  end
+
+  // ==========================================================================
+  // Training checking
+  // ==========================================================================
+
+  int          sets_seen = 0;
+  int          updates_seen = 0;
+  int          updates_expected = 0;
+  int          l0s_exits = 0;
+
+  logic [1:0]  phase_expected [MAX_SETS + 1];
+  logic [15:0] preset_expected [MAX_SETS + 1];
+  int          phase_changes_expected = 0;
+  int          preset_changes_expected = 0;
+  int          phase_changes = 0;
+  int          preset_changes = 0;
+  logic [1:0]  phase_last = '0;
+  logic [15:0] preset_last = '0;
+
+  logic        enable_target = 1'b0;
+
+  always @(negedge core_clk)
+    trn_eq_enable = enable_target;
+
+  // phases and presets are compared as sequences of values, free of latency
+  always @(posedge core_clk) begin
+    if (checks_on && rst_core_n && set_total > 0) begin
+      if (verbose && (trn_eq_phase != phase_last || trn_eq_preset != preset_last))
+        $display("[%0t] phase %0d preset %h", $time, trn_eq_phase, trn_eq_preset);
+      if (trn_eq_phase != phase_last) begin
+        if (phase_changes >= phase_changes_expected)
+          fail($sformatf("trn_eq_phase moved to %0d unexpectedly", trn_eq_phase));
+        else
+          expect_equal($sformatf("trn_eq_phase value %0d", phase_changes + 1), trn_eq_phase,
+                       phase_expected[phase_changes + 1]);
+        phase_changes++;
+        phase_last = trn_eq_phase;
+      end
+      if (trn_eq_preset != preset_last) begin
+        if (preset_changes >= preset_changes_expected)
+          fail($sformatf("trn_eq_preset moved to %h unexpectedly", trn_eq_preset));
+        else
+          expect_equal($sformatf("trn_eq_preset value %0d", preset_changes + 1), trn_eq_preset,
+                       preset_expected[preset_changes + 1]);
+        preset_changes++;
+        preset_last = trn_eq_preset;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (checks_on && rst_core_n) begin
+      if (trn_eq_update)
+        updates_seen++;
+      if (trn_l0s_exit)
+        l0s_exits++;
+      if (trn_ts1_rcvd && trn_ts2_rcvd)
+        fail("trn_ts1_rcvd and trn_ts2_rcvd together");
+      if (trn_ts1_rcvd || trn_ts2_rcvd) begin
+        if (verbose)
+          $display("[%0t] set %0d ts%0d enable %0b update %0b", $time, sets_seen,
+                   trn_ts1_rcvd ? 1 : 2, trn_eq_enable, trn_eq_update);
+        if (sets_seen >= set_total)
+          fail("training set beyond the expected ones");
+        else begin
+          if (int'(expected_sets[sets_seen][1:0]) != (trn_ts1_rcvd ? 1 : 2))
+            fail($sformatf("training set %0d has the wrong kind", sets_seen));
+          if (sets_seen + 1 < set_total)
+            enable_target = expected_sets[sets_seen + 1][2];
+        end
+        sets_seen++;
+      end
+    end
+  end
+
+  task automatic load_training();
+    phase_expected[0]  = '0;
+    preset_expected[0] = '0;
+    for (int i = 0; i < set_total; i++) begin
+      if (expected_sets[i][5:4] != phase_expected[phase_changes_expected]) begin
+        phase_changes_expected++;
+        phase_expected[phase_changes_expected] = expected_sets[i][5:4];
+      end
+      if (expected_sets[i][23:8] != preset_expected[preset_changes_expected]) begin
+        preset_changes_expected++;
+        preset_expected[preset_changes_expected] = expected_sets[i][23:8];
+      end
+      updates_expected += int'(expected_sets[i][3]);
+    end
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  bit apb_abandon = 1'b0;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr);
+    int waited;
+
+    @(negedge apb_clk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = wdata;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    waited = 0;
+    rdata  = 'x;
+    slverr = 1'b1;
+    forever begin
+      #1;
+      if (apb_abandon)
+        break;
+      if (apb_pready) begin
+        rdata  = apb_prdata;
+        slverr = apb_pslverr;
+        break;
+      end
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("APB access to %03h never completed", address));
+        break;
+      end
+      @(negedge apb_clk);
+    end
+    @(negedge apb_clk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
+    logic slverr;
+    apb_access(1'b0, address, '0, rdata, slverr);
+    if (verbose)
+      $display("[%0t] read %03h: %h", $time, address, rdata);
+    if (slverr)
+      fail($sformatf("APB read of %03h ended with pslverr", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic        slverr;
+    apb_access(1'b1, address, wdata, rdata, slverr);
+    if (verbose)
+      $display("[%0t] write %03h: %h", $time, address, wdata);
+    if (slverr)
+      fail($sformatf("APB write of %03h ended with pslverr", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    expect_equal($sformatf("register %03h", address), rdata, expected);
+  endtask
+
+  // CTRL is rewritten until it sticks, for accesses that can meet a core reset
+  task automatic enable_link(input logic [31:0] ctrl);
+    logic [31:0] rdata;
+    logic        slverr;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      apb_access(1'b1, ADDR_CTRL, ctrl, rdata, slverr);
+      if (!slverr) begin
+        apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr);
+        if (!slverr && rdata[3:0] == ctrl[3:0])
+          return;
+      end
+    end
+    fail("CTRL could not be written");
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic load_case();
+    $readmemh(case_file("flits"), expected_data);
+    $readmemh(case_file("status"), expected_status);
+    $readmemh(case_file("plan"), plan);
+    flit_total = int'(plan[0]);
+    set_total  = int'(plan[1]);
+    if (set_total > 0) begin
+      $readmemh(case_file("training"), expected_sets);
+      load_training();
+    end
+    enable_target = set_total > 0 ? expected_sets[0][2] : 1'b0;
+    case_loaded = 1'b1;
+  endtask
+
+  task automatic reset_all(int rx_ns = 16, int core_ns = 16, int apb_ns = 50);
+    rst_rx_n   = '0;
+    rst_core_n = 1'b0;
+    rst_apb_n  = 1'b0;
+    fork
+      begin #(rx_ns * 1.0);   rst_rx_n = '1;     end
+      begin #(core_ns * 1.0); rst_core_n = 1'b1; end
+      begin #(apb_ns * 1.0);  rst_apb_n = 1'b1;  end
+    join
+    checks_on = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(int length_ns);
+    rst_core_n = 1'b0;
+    #(length_ns * 1.0);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic core_reset_clear();
+    delivered           = 0;
+    delivered_crc       = 0;
+    delivered_corrected = 0;
+    delivered_failed    = 0;
+    error_seen          = '0;
+    gap_any             = 1'b1;
+    word_index          = 8;
+  endtask
+
+  task automatic start_link(logic [31:0] ctrl);
+    enable_link(ctrl);
+    #300;
+    feed_start = 1'b1;
+    if (verbose)
+      $display("[%0t] streams start", $time);
+  endtask
+
+  task automatic wait_flit(int index);
+    wait (last_index >= index && word_index == 8);
+  endtask
+
+  task automatic wait_trigger(int number);
+    wait (trigger_count >= number);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    apb_expect(ADDR_FLIT_COUNT, delivered);
+    apb_expect(ADDR_CRC_COUNT, delivered_crc);
+    apb_expect(ADDR_FEC_CORRECTED, delivered_corrected);
+    apb_expect(ADDR_FEC_FAILED, delivered_failed);
+    apb_read(ADDR_ERROR, value);
+    expect_equal("ERROR", value, {25'd0, error_seen});
+    apb_expect(ADDR_EQ_PRESET, {16'd0, trn_eq_preset});
+  endtask
+
+  // the stream ends with an EIOS and electrical idle on every lane
+  task automatic check_end(logic [3:0] active);
+    logic [31:0] status;
+    wait_flit(flit_total - 1);
+    wait (stream_end[0] && stream_end[1] && stream_end[2] && stream_end[3]);
+    #400;
+    if (last_index != flit_total - 1)
+      fail($sformatf("last flit %0d of %0d", last_index, flit_total));
+    if (!trn_rx_idle)
+      fail("trn_rx_idle low in electrical idle");
+    if (trn_rx_ready)
+      fail("trn_rx_ready high in electrical idle");
+    apb_read(ADDR_STATUS, status);
+    expect_equal("STATUS locked", status[3:0], 4'h0);
+    expect_equal("STATUS electrical idle", status[7:4] & active, active);
+    expect_equal("STATUS rx ready", status[12], 1'b0);
+    expect_equal("STATUS equalization phase", status[14:13], trn_eq_phase);
+    expect_equal("STATUS rx idle", status[15], 1'b1);
+    expect_equal("STATUS flits held", status[22:16], 7'd0);
+    check_counters();
+  endtask
+
+  task automatic check_idle_state(logic [3:0] active);
+    logic [31:0] status;
+    #300;
+    if (!trn_rx_idle)
+      fail("trn_rx_idle low in electrical idle");
+    if (trn_rx_ready)
+      fail("trn_rx_ready high in electrical idle");
+    apb_read(ADDR_STATUS, status);
+    expect_equal("STATUS locked in idle", status[3:0], 4'h0);
+    expect_equal("STATUS electrical idle", status[7:4] & active, active);
+    expect_equal("STATUS rx idle", status[15], 1'b1);
+  endtask
+
+  task automatic rx_reset_pulse(logic [3:0] lanes, int length_ns, int phase_ps);
+    @(posedge rx_clk[0]);
+    #(phase_ps / 1000.0);
+    if (verbose)
+      $display("[%0t] rx reset %b for %0d ns", $time, lanes, length_ns);
+    rst_rx_n = rst_rx_n & ~lanes;
+    #(length_ns * 1.0);
+    rst_rx_n = rst_rx_n | lanes;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    logic [31:0] status;
+    real         figure;
+
+    reset_all();
+    flit_ready = 1'b0;
+    start_link(32'h1);
+
+    // fill part of the store
+    status = '0;
+    while ((status[22:16] < 7'd40) !== 1'b0)
+      apb_read(ADDR_STATUS, status);
+    if (status[22:16] > 7'd64)
+      fail($sformatf("STATUS flits held %0d", status[22:16]));
+
+    // drain and time it
+    if (verbose)
+      $display("[%0t] drain from %0d flits held", $time, status[22:16]);
+    measure_on = 1'b1;
+    drive_ready(1'b1);
+    wait (measure_count >= 33);
+    figure = real'(measure_cycle[32] - measure_cycle[0]) / 32.0;
+    $display("FIGURE cycles_per_flit %0.2f", figure);
+
+    check_end(4'hF);
+  endtask
+
+  task automatic run_idle();
+    reset_all();
+    start_link(32'h1);
+
+    for (int period = 1; period <= 5; period++) begin
+      wait_sync(period);
+      wait_flit(10 * period - 1);
+      check_idle_state(4'hF);
+
+      case (period)
+        2: rx_reset_pulse(4'b0001, 16, 300);
+        3: begin
+          core_reset_pulse(16);
+          core_reset_clear();
+          enable_link(32'h1);
+        end
+        4: begin
+          rst_apb_n = 1'b0;
+          #50;
+          rst_apb_n = 1'b1;
+          apb_expect(ADDR_CTRL, 32'h1);
+        end
+        default: ;
+      endcase
+      #100;
+      release_lanes();
+    end
+
+    check_end(4'hF);
+    expect_equal("trn_l0s_exit pulses", l0s_exits, 4);
+  endtask
+
+  task automatic run_deskew();
+    // a hold past the range may overflow the held lanes before it is counted out
+    error_allowed[ERR_DESKEW]   = 1'b1;
+    error_allowed[ERR_OVERFLOW] = 1'b1;
+    reset_all();
+    start_link(32'h1);
+
+    for (int period = 1; period <= 15; period++) begin
+      wait_sync(period);
+      #200;
+      release_lanes();
+    end
+
+    check_end(4'hF);
+    if (error_pulses[ERR_DESKEW] + error_pulses[ERR_OVERFLOW] == 0)
+      fail("no flush for a hold of nine slots");
+  endtask
+
+  task automatic run_skp();
+    logic [31:0] added;
+    logic [31:0] dropped;
+    logic [31:0] added_after;
+    logic [31:0] dropped_after;
+
+    rx_period_ps = '{994, 994, 994, 994};
+    reset_all();
+    start_link(32'h1);
+
+    // receive clocks fast
+    wait_sync(1);
+    #200;
+    apb_read(ADDR_SKP_ADDED, added);
+    apb_read(ADDR_SKP_DROPPED, dropped);
+    $display("fast clocks: SKP_ADDED %h SKP_DROPPED %h", added, dropped);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (dropped[8 * lane +: 8] == 0)
+        fail($sformatf("lane %0d dropped no SKP word with a fast clock", lane));
+      if (added[8 * lane +: 8] != 0)
+        fail($sformatf("lane %0d added a SKP word with a fast clock", lane));
+    end
+
+    // receive clocks slow
+    rx_period_ps = '{1005, 1005, 1005, 1005};
+    release_lanes();
+    check_end(4'hF);
+    apb_read(ADDR_SKP_ADDED, added_after);
+    apb_read(ADDR_SKP_DROPPED, dropped_after);
+    $display("slow clocks: SKP_ADDED %h SKP_DROPPED %h", added_after, dropped_after);
+    if (added_after == added)
+      fail("no SKP word added with slow clocks");
+    for (int lane = 0; lane < 4; lane++)
+      if (added_after[8 * lane +: 8] < added[8 * lane +: 8])
+        fail($sformatf("lane %0d SKP_ADDED went back", lane));
+    expect_equal("SKP_DROPPED with slow clocks", dropped_after, dropped);
+  endtask
+
+  task automatic run_fec();
+    error_allowed[ERR_CRC] = 1'b1;
+    error_allowed[ERR_FEC] = 1'b1;
+    reset_all();
+    start_link(32'h1);
+    fork
+      begin
+        while (last_index < flit_total - 1)
+          drive_ready($urandom_range(0, 9) < 7);
+        drive_ready(1'b1);
+      end
+    join_none
+    check_end(4'hF);
+
+    apb_write(ADDR_ERROR, 32'h0000_0020);
+    apb_expect(ADDR_ERROR, 32'h0000_0040);
+    apb_write(ADDR_ERROR, 32'hFFFF_FFFF);
+    apb_expect(ADDR_ERROR, 32'h0);
+  endtask
+
+  task automatic run_width();
+    int segment_last [8];
+    int segment;
+
+    foreach (segment_last[s])
+      segment_last[s] = -1;
+    for (int i = 0; i < flit_total; i++)
+      segment_last[expected_status[i][15:12]] = i;
+
+    error_allowed = '0;
+    reset_all();
+    start_link(plan[2]);
+
+    for (segment = 0; segment < 6; segment++) begin
+      if (segment == 0) begin
+        // a width written while flits run waits for the next flush
+        wait_trigger(1);
+        apb_write(ADDR_CTRL, plan[3]);
+      end
+      if (segment == 1) begin
+        // lanes outside the link are reset without effect
+        wait_trigger(2);
+        rx_reset_pulse(4'b1100, 16, 100);
+      end
+
+      wait_sync(segment + 1);
+      wait_flit(segment_last[segment]);
+      #200;
+      apb_write(ADDR_CTRL, plan[segment + 3] & ~32'h1);
+      #100;
+      apb_write(ADDR_CTRL, plan[segment + 3]);
+      gap_free = 1'b1;
+      #300;
+      release_lanes();
+    end
+
+    check_end(4'hF);
+  endtask
+
+  task automatic run_store_full();
+    logic [31:0] status;
+
+    error_allowed[ERR_STORE_FULL] = 1'b1;
+    reset_all();
+    flit_ready = 1'b0;
+    start_link(32'h1);
+
+    wait (error_pulses[ERR_STORE_FULL] >= 12);
+    apb_read(ADDR_STATUS, status);
+    expect_equal("STATUS flits held at full", status[22:16], 7'd64);
+    drive_ready(1'b1);
+
+    check_end(4'hF);
+    expect_equal("flits discarded at full", skipped, error_pulses[ERR_STORE_FULL]);
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] rdata;
+    logic        slverr;
+    logic [11:0] unmapped [5] = '{12'h02C, 12'h030, 12'h100, 12'h800, 12'hFFC};
+    logic [31:0] outcome;
+
+    error_allowed[ERR_CRC] = 1'b1;
+    error_allowed[ERR_FEC] = 1'b1;
+    reset_all();
+    #100;
+
+    // reset values
+    apb_expect(ADDR_ID, ID_VALUE);
+    apb_expect(ADDR_CTRL, 32'h0);
+    apb_expect(ADDR_ERROR, 32'h0);
+    apb_expect(ADDR_FLIT_COUNT, 32'h0);
+    apb_expect(ADDR_CRC_COUNT, 32'h0);
+    apb_expect(ADDR_FEC_CORRECTED, 32'h0);
+    apb_expect(ADDR_FEC_FAILED, 32'h0);
+    apb_expect(ADDR_SKP_ADDED, 32'h0);
+    apb_expect(ADDR_SKP_DROPPED, 32'h0);
+    apb_expect(ADDR_EQ_PRESET, 32'h0);
+    apb_read(ADDR_STATUS, rdata);
+    expect_equal("STATUS after reset", rdata[22:12], 11'h0);
+
+    // byte offsets are ignored
+    apb_expect(ADDR_ID | 12'h3, ID_VALUE);
+    apb_expect(ADDR_CTRL | 12'h1, 32'h0);
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      apb_access(1'b0, unmapped[i], '0, rdata, slverr);
+      if (!slverr)
+        fail($sformatf("read of unmapped %03h without pslverr", unmapped[i]));
+      apb_access(1'b1, unmapped[i], 32'hFFFF_FFFF, rdata, slverr);
+      if (!slverr)
+        fail($sformatf("write of unmapped %03h without pslverr", unmapped[i]));
+    end
+
+    // read-only registers ignore writes
+    for (int address = 0; address <= 12'h028; address += 4) begin
+      if (address == ADDR_CTRL || address == ADDR_ERROR)
+        continue;
+      apb_access(1'b1, address[11:0], 32'hFFFF_FFFF, rdata, slverr);
+      if (slverr)
+        fail($sformatf("write to read-only %03h ended with pslverr", address));
+    end
+    apb_expect(ADDR_ID, ID_VALUE);
+    apb_expect(ADDR_FLIT_COUNT, 32'h0);
+    apb_expect(ADDR_EQ_PRESET, 32'h0);
+    apb_expect(ADDR_ERROR, 32'h0);
+
+    // CTRL fields
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    apb_expect(ADDR_CTRL, 32'h0000_000E);
+    apb_write(ADDR_CTRL, 32'h0000_0006);
+    apb_expect(ADDR_CTRL, 32'h0000_0006);
+    apb_write(ADDR_CTRL, 32'h0);
+    apb_expect(ADDR_CTRL, 32'h0);
+
+    start_link(32'h1);
+
+    // CRC error, cleared by writing one
+    wait_sync(1);
+    wait_flit(8);
+    apb_expect(ADDR_ERROR, 32'h0000_0020);
+    apb_write(ADDR_ERROR, 32'h0000_0000);
+    apb_expect(ADDR_ERROR, 32'h0000_0020);
+    apb_write(ADDR_ERROR, 32'h0000_0020);
+    apb_expect(ADDR_ERROR, 32'h0);
+    release_lanes();
+
+    // uncorrectable codeword, which also fails the CRC
+    wait_sync(2);
+    wait_flit(11);
+    apb_expect(ADDR_ERROR, 32'h0000_0060);
+    apb_write(ADDR_ERROR, 32'h0000_0040);
+    apb_expect(ADDR_ERROR, 32'h0000_0020);
+    apb_write(ADDR_ERROR, 32'h0000_0020);
+    apb_expect(ADDR_ERROR, 32'h0);
+
+    // a clear and a CRC event close together
+    outcome = '0;
+    for (int step = 0; step < 8; step++) begin
+      stall_target = 14 + 5 * step;
+      stall_armed  = 1'b1;
+      release_lanes();
+      wait_sync(3 + step);
+      wait (!stall_armed);
+      #100;
+      fork
+        apb_write(ADDR_ERROR, 32'h0000_0020);
+        begin
+          repeat (step * 3) @(posedge core_clk);
+          drive_ready(1'b1);
+        end
+      join
+      wait_flit(stall_target + 2);
+      apb_read(ADDR_ERROR, rdata);
+      outcome[step] = rdata[5];
+      apb_write(ADDR_ERROR, 32'h0000_0020);
+      apb_expect(ADDR_ERROR, 32'h0);
+    end
+    $display("clear against event, bit kept per step: %b", outcome[7:0]);
+    error_seen = '0;
+    release_lanes();
+
+    check_end(4'hF);
+  endtask
+
+  // holds a flit with only its last word left
+  bit stall_armed = 1'b0;
+  int stall_target = 0;
+
+  always @(negedge core_clk) begin
+    if (stall_armed && last_index == stall_target && word_index == 7) begin
+      flit_ready  = 1'b0;
+      stall_armed = 1'b0;
+    end
+  end
+
+  task automatic run_training();
+    reset_all();
+    start_link(32'h1);
+
+    wait_trigger(1);
+    @(negedge core_clk);
+    trn_flush = 1'b1;
+    @(negedge core_clk);
+    trn_flush = 1'b0;
+    gap_free = 1'b1;
+
+    check_end(4'hF);
+    expect_equal("training sets", sets_seen, set_total);
+    expect_equal("trn_eq_phase changes", phase_changes, phase_changes_expected);
+    expect_equal("trn_eq_preset changes", preset_changes, preset_changes_expected);
+    expect_equal("trn_eq_update pulses", updates_seen, updates_expected);
+    apb_expect(ADDR_EQ_PRESET, {16'd0, expected_sets[set_total - 1][23:8]});
+  endtask
+
+  task automatic run_reset_lanes();
+    error_allowed = FLUSH_ERRORS;
+    reset_all();
+    start_link(32'h1);
+
+    for (int event_number = 0; event_number < 6; event_number++) begin
+      wait_trigger(event_number + 1);
+      gap_free = 1'b1;
+      if (event_number < 4)
+        rx_reset_pulse(4'b0001 << event_number, 16, 250 * event_number);
+      else if (event_number == 4)
+        rx_reset_pulse(4'b1111, 16, 600);
+      else begin
+        fork
+          rx_reset_pulse(4'b1111, 16, 0);
+          core_reset_pulse(16);
+          begin
+            rst_apb_n = 1'b0;
+            #50;
+            rst_apb_n = 1'b1;
+          end
+        join
+        core_reset_clear();
+        enable_link(32'h1);
+      end
+    end
+
+    check_end(4'hF);
+    if (error_pulses[ERR_LOCK] < 4)
+      fail($sformatf("%0d err_lock pulses for five lane resets", error_pulses[ERR_LOCK]));
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] rdata;
+    logic        slverr;
+
+    error_allowed = FLUSH_ERRORS;
+    reset_all();
+    start_link(32'h1);
+
+    // core reset alone, then an access in its first APB cycle
+    wait_trigger(1);
+    gap_free = 1'b1;
+    core_reset_pulse(16);
+    core_reset_clear();
+    apb_access(1'b1, ADDR_CTRL, 32'h1, rdata, slverr);
+    apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr);
+    if (!slverr && rdata[0] == 1'b0)
+      enable_link(32'h1);
+
+    // APB reset alone: the flit path runs on
+    wait_trigger(2);
+    @(negedge apb_clk);
+    rst_apb_n = 1'b0;
+    #50;
+    rst_apb_n = 1'b1;
+    apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr);
+    if (slverr || rdata != 32'h1)
+      fail($sformatf("first access after APB reset: CTRL %h pslverr %0b", rdata, slverr));
+
+    // an access held inside a long core reset
+    wait_trigger(3);
+    gap_free = 1'b1;
+    rst_core_n = 1'b0;
+    core_reset_clear();
+    apb_access(1'b1, ADDR_CTRL, 32'h1, rdata, slverr);
+    if (!slverr)
+      fail("write in core reset without pslverr");
+    apb_access(1'b0, ADDR_ID, '0, rdata, slverr);
+    if (!slverr)
+      fail("read in core reset without pslverr");
+    rst_core_n = 1'b1;
+    enable_link(32'h1);
+
+    check_end(4'hF);
+
+    // core reset in each cycle of an APB transfer
+    for (int delay = 0; delay < 32; delay++) begin
+      fork
+        apb_access(1'b1, ADDR_CTRL, 32'h1, rdata, slverr);
+        begin
+          wait (apb_psel);
+          repeat (delay) @(posedge core_clk);
+          core_reset_pulse(16);
+        end
+      join
+      #30;
+      apb_expect(ADDR_ID, ID_VALUE);
+    end
+
+    // APB reset in each cycle of a transfer
+    for (int delay = 0; delay < 5; delay++) begin
+      fork
+        apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr);
+        begin
+          wait (apb_psel);
+          repeat (delay) @(posedge apb_clk);
+          #1;
+          rst_apb_n   = 1'b0;
+          apb_abandon = 1'b1;
+          #50;
+          rst_apb_n   = 1'b1;
+          apb_abandon = 1'b0;
+        end
+      join
+      apb_expect(ADDR_ID, ID_VALUE);
+    end
+    core_reset_clear();
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    load_case();
+    $display("run %s: %0d flits, %0d training sets", test_name, flit_total, set_total);
+
+    case (test_name)
+      "workload":    run_workload();
+      "idle":        run_idle();
+      "deskew":      run_deskew();
+      "skp":         run_skp();
+      "fec":         run_fec();
+      "width":       run_width();
+      "store_full":  run_store_full();
+      "apb":         run_apb();
+      "training":    run_training();
+      "reset_lanes": run_reset_lanes();
+      "reset_core":  run_reset_core();
+      default:       fail({"unknown run ", test_name});
+    endcase
+
+    finish_run();
+  end
+
+  initial begin
+    #(WATCHDOG_NS * 1.0);
+    fail($sformatf("watchdog at %0d ns, flit %0d of %0d delivered", WATCHDOG_NS, last_index, flit_total));
+    finish_run();
+  end
+
+endmodule
