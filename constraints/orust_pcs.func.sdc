@@ -19,6 +19,10 @@ set_clock_uncertainty -setup 28.3 [get_clocks core_clk]
 set_clock_uncertainty -setup 300  [get_clocks apb_clk]
 set_clock_uncertainty -hold  8    [all_clocks]
 
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

@@ -17,6 +17,10 @@ create_clock -name apb_clk  -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold  8   [all_clocks]
 
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------

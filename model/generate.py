@@ -74,12 +74,16 @@ class Scenario:
                 self.ordered_set(eieos_every)
             self.flit(error(n) if error else None, optional)
 
+    def words(self, phys):
+        return len(self.link.cycles[phys])
+
     def mark_trigger(self):
         self.link.flits[-1].trigger = True
 
-    def end_segment(self, settle=None):
+    def end_segment(self, settle=None, eios=True):
         link = self.link
-        link.eios()
+        if eios:
+            link.eios()
         link.idle(settle or [2] * link.width)
         link.segment += 1
 
@@ -165,6 +169,14 @@ def case_idle():
         case.end_segment(settle)
         case.wake()
         case.flits(10)
+
+    # Electrical idle with no EIOS ahead of it. The last flit may still be in
+    # the lane pipeline when idle clears the lock, so it is not required.
+    case.flits(9)
+    case.flit(optional=True)
+    case.end_segment([3, 1, 0, 2], eios=False)
+    case.wake()
+    case.flits(10)
     return case
 
 
@@ -195,20 +207,20 @@ def case_deskew():
             case.flits(2, every=2)
         case.end_segment()
 
-    # holds of exactly the range, then one slot past it
+    # holds of exactly DESKEW_RANGE, then one slot past it
     case.wake(junk=[8, 8, 8, 8])
     case.flits(4, every=2)
-    case.ordered_set(counts=[10, 2, 2, 2])
+    case.ordered_set(counts=[12, 2, 2, 2])
     case.flits(2, every=2)
-    case.ordered_set(counts=[2, 10, 10, 10])
+    case.ordered_set(counts=[2, 12, 12, 12])
     case.flits(4, every=2)
     case.end_segment()
 
     case.wake(junk=[8, 8, 8, 8])
     case.flits(4, every=2)
-    case.ordered_set(counts=[11, 2, 2, 2])
+    case.ordered_set(counts=[13, 2, 2, 2])
     case.flits(2, every=2, optional=True)
-    case.ordered_set(counts=[2, 11, 11, 11])
+    case.ordered_set(counts=[2, 13, 13, 13])
     case.flits(2, every=2, optional=True)
     case.ordered_set()
     case.flits(2, every=2, optional=True)
@@ -218,11 +230,15 @@ def case_deskew():
 
 def case_skp():
     case = Scenario("skp", 404)
-    case.begin(skews=[0, 1, 0, 2])
+    case.begin(skews=[0, 0, 0, 4])
     case.flits(400, every=4)
+    fast_words = case.words(3)
+    fast_sets = case.set_count
     case.end_segment()
-    case.wake(junk=[8, 9, 8, 10])
-    case.flits(160, every=4)
+
+    case.wake(junk=[8, 8, 8, 12])
+    case.flits(400, every=4)
+    case.plan += [fast_words, fast_sets, case.words(3) - fast_words, case.set_count - fast_sets]
     return case
 
 
@@ -259,6 +275,16 @@ def case_fec():
 def case_width():
     case = Scenario("width", 606)
     segments = [(4, False), (2, False), (1, False), (1, True), (4, True), (2, True)]
+
+    # Lanes outside the link carry preset 0 first, so a narrower link reads the same either way
+    training = [
+        [(1, [3, 4, 0, 0]), (1, [3, 4, 0, 0])],
+        [(2, [7, 9]), (2, [7, 9]), (2, [11, 0])],
+        [(3, [5]), (3, [5])],
+        [(0, [12]), (0, [12])],
+        [(1, [1, 2, 0, 0]), (1, [1, 2, 0, 0])],
+        [(2, [6, 0]), (2, [6, 0])],
+    ]
     for number, (width, reverse) in enumerate(segments):
         ctrl = 1 | ({4: 0, 2: 1, 1: 2 if number == 2 else 3}[width] << 1) | (int(reverse) << 3)
         case.plan.append(ctrl)
@@ -272,6 +298,10 @@ def case_width():
         case.flits(count // 2, every=every)
         if number in (0, 1):
             case.mark_trigger()
+        case.ordered_set()
+        for phase, presets in training[number]:
+            case.link.ts(1, phase, presets)
+        case.since_set = every
         case.flits(count - count // 2, every=every)
         case.end_segment()
     case.link.configure(4, False)
@@ -356,6 +386,11 @@ def case_reset_lanes():
         case.mark_trigger()
         case.flits(28, eieos_every=2, optional=True)
         case.flits(12, eieos_every=2)
+
+    # rx reset against each cycle of a flush handshake
+    case.mark_trigger()
+    case.flits(560, every=2, eieos_every=3, optional=True)
+    case.flits(12, every=2, eieos_every=3)
     return case
 
 
@@ -374,9 +409,49 @@ def case_reset_core():
     return case
 
 
+def case_errors():
+    case = Scenario("errors", 1212)
+    case.begin(skews=[0, 1, 2, 1])
+    link = case.link
+    case.flits(11, every=2, eieos_every=3)
+
+    # PIPE pause on every lane, longer than any fill. It splits the last word
+    # of the flit ahead of it, since the lanes carry a bit offset.
+    case.flit(optional=True)
+    for phys in range(4):
+        link.valid_gap(phys, 40)
+    case.flits(4, every=2, eieos_every=3, optional=True)
+    case.flits(6, every=2, eieos_every=3)
+    case.mark_trigger()
+    case.flits(4, every=2, eieos_every=3)
+
+    # EIEOS at a new bit offset on lanes 1 and 3
+    for lane, bits in ((1, 23), (3, 50)):
+        case.flits(2, every=2, eieos_every=3, optional=True)
+        link.slip(lane, bits)
+        link.eieos()
+        case.since_set = 0
+        case.flits(6, every=2, eieos_every=3, optional=True)
+        case.flits(6, every=2, eieos_every=3)
+        case.mark_trigger()
+        case.flits(4, every=2, eieos_every=3)
+
+    # SKP ordered set without its SKP_END on lane 2
+    case.set_count += 1
+    link.skp(counts=[7, 7, 1, 7], broken=2)
+    link.eieos()
+    case.since_set = 0
+    case.flits(6, every=2, eieos_every=3, optional=True)
+    case.flits(6, every=2, eieos_every=3)
+    case.mark_trigger()
+    case.flits(4, every=2, eieos_every=3)
+    return case
+
+
 CASES = [
     case_workload, case_idle, case_deskew, case_skp, case_fec, case_width,
     case_store_full, case_apb, case_training, case_reset_lanes, case_reset_core,
+    case_errors,
 ]
 
 

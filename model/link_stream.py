@@ -86,6 +86,8 @@ class LinkBuilder:
         self.reverse = False
         self.eq_enable = True
         self.segment_configs = []
+        self.segment_bits = []
+        self.sent_bits = [0] * 4
 
     # --- configuration
 
@@ -99,6 +101,7 @@ class LinkBuilder:
     # --- bit level
 
     def emit_bits(self, phys, value, nbits):
+        self.sent_bits[phys] += nbits
         self.bits[phys] |= value << self.count[phys]
         self.count[phys] += nbits
         while self.count[phys] >= 64:
@@ -116,8 +119,13 @@ class LinkBuilder:
         if self.count[phys]:
             self.emit_junk(phys, 64 - self.count[phys])
 
-    def valid_gap(self, phys):
-        self.cycles[phys].append(pipe_cycle(self.rng.getrandbits(64), valid=False))
+    def valid_gap(self, phys, length=1):
+        for _ in range(length):
+            self.cycles[phys].append(pipe_cycle(self.rng.getrandbits(64), valid=False))
+
+    def slip(self, logical, nbits):
+        """Stray bits ahead of the next block, which moves the lane's word boundary."""
+        self.emit_junk(physical_lane(logical, self.reverse), nbits)
 
     def emit(self, logical, word):
         self.emit_bits(physical_lane(logical, self.reverse), word, 64)
@@ -139,14 +147,17 @@ class LinkBuilder:
                     self.cycles[phys].append(pipe_cycle(self.rng.getrandbits(64)))
 
     def idle(self, settle, end=False):
-        """Electrical idle after the EIOS, held until the bench releases it."""
+        """Electrical idle, held until the bench releases it."""
         self.segment_configs.append((self.width, self.reverse))
+        self.segment_bits.append(list(self.sent_bits))
+        self.sent_bits = [0] * 4
         for logical in range(self.width):
             phys = physical_lane(logical, self.reverse)
             self.pad(phys)
             for _ in range(settle[logical]):
                 self.cycles[phys].append(pipe_cycle(self.rng.getrandbits(64)))
         self.balance()
+        self.sent_bits = [0] * 4
         for phys in range(4):
             self.cycles[phys].append(pipe_cycle(0, valid=False, idle=True, sync=True, end=end))
 
@@ -164,12 +175,18 @@ class LinkBuilder:
             self.emit(logical, WORD_EIEOS1)
             self.scramblers[logical].reseed()
 
-    def skp(self, counts=None):
+    def skp(self, counts=None, broken=None):
+        """A broken lane ends its set with a stray word and a chunk of junk."""
         for logical in range(self.width):
             count = 2 if counts is None else counts[logical]
             for _ in range(count):
                 self.emit(logical, WORD_SKP)
-            self.emit(logical, WORD_SKP_END)
+            if logical == broken:
+                for _ in range(32 // self.width):
+                    word = self.rng.getrandbits(64)
+                    self.emit(logical, word)
+            else:
+                self.emit(logical, WORD_SKP_END)
 
     def eios(self):
         for logical in range(self.width):

@@ -10,6 +10,9 @@ from orust_model import (
 from link_stream import BIT_VALID, BIT_SYNC
 
 
+KIND_STRAY = 7
+
+
 class StreamError(Exception):
     pass
 
@@ -33,17 +36,28 @@ def lane_segments(cycles):
 
 
 def align(bits):
-    """Aligned words from the first EIEOS onwards."""
+    """Aligned words from the first EIEOS on, moving to any EIEOS off the word grid."""
     text = "".join(map(str, bits))
+    found = []
     position = text.find("0" * 64 + "1")
-    if position < 0:
+    while position >= 0:
+        found.append(position)
+        position = text.find("0" * 64 + "1", position + 1)
+    if not found:
         raise StreamError("no EIEOS")
+
     words = []
-    for start in range(position, len(bits) - 63, 64):
+    start = found[0]
+    while start + 64 <= len(bits):
+        moved = [p for p in found if start < p < start + 64]
+        if moved:
+            start = moved[0]
+            continue
         word = 0
         for i in range(64):
             word |= bits[start + i] << i
         words.append(word)
+        start += 64
     return words
 
 
@@ -73,10 +87,12 @@ def tag_words(words, logical_lane, chunk_words):
             while words[n] == WORD_SKP:
                 tagged.append((KIND_SKP, 0, words[n]))
                 n += 1
-            if words[n] != WORD_SKP_END:
-                raise StreamError("SKP set without SKP_END")
-            tagged.append((KIND_SKP_END, 0, words[n]))
-            n += 1
+            if words[n] == WORD_SKP_END:
+                tagged.append((KIND_SKP_END, 0, words[n]))
+                n += 1
+            else:
+                tagged += [(KIND_STRAY, 0, word) for word in words[n:n + chunk_words]]
+                n += chunk_words
         else:
             for k in range(chunk_words):
                 tagged.append((KIND_FLIT, int(k == 0), words[n + k] ^ scrambler.mask()))
@@ -91,6 +107,9 @@ def tag_words(words, logical_lane, chunk_words):
 def check_streams(link):
     """Reads every segment back and compares it with the expected results."""
     per_lane = [lane_segments(link.cycles[phys]) for phys in range(4)]
+    for phys in range(4):
+        for segment, sent in enumerate(link.segment_bits):
+            per_lane[phys][segment] = per_lane[phys][segment][:sent[phys]]
     flits = iter(link.flits)
     training = iter(link.training_sets)
 
@@ -100,7 +119,7 @@ def check_streams(link):
         for logical in range(width):
             bits = per_lane[physical_lane(logical, reverse)][segment]
             tagged = tag_words(align(bits), logical, chunk_words)
-            lanes.append([t for t in tagged if t[0] not in (KIND_SKP, KIND_SKP_END)])
+            lanes.append([t for t in tagged if t[0] not in (KIND_SKP, KIND_SKP_END, KIND_STRAY)])
 
         length = len(lanes[0])
         for logical in range(width):

@@ -127,7 +127,7 @@ module apb_registers (
       if (!core_up) begin
         access_request <= 1'b0;
         busy           <= 1'b0;
-        if (apb_psel && !apb_pready) begin
+        if (apb_psel && apb_penable && !apb_pready) begin
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
           apb_prdata  <= 32'h0;
@@ -177,7 +177,29 @@ module apb_registers (
       request_armed <= 1'b1;
   end
 
-  assign perform = request_seen & request_armed & ~access_acknowledge;
+  // The request payload is copied into core_clk registers before it is
+  // decoded, so the crossing is a plain register-to-register path.
+  logic       payload_taken;
+  logic [9:0] core_address;
+  logic       core_write;
+  logic [6:0] core_wdata;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !request_seen)
+      payload_taken <= 1'b0;
+    else if (request_armed)
+      payload_taken <= 1'b1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (request_seen && !payload_taken) begin
+      core_address <= access_address;
+      core_write   <= access_write;
+      core_wdata   <= access_wdata;
+    end
+  end
+
+  assign perform = payload_taken & ~access_acknowledge;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
@@ -204,14 +226,14 @@ module apb_registers (
   logic write_ctrl;
   logic write_error;
 
-  assign write_ctrl  = perform & access_write & (access_address == ADDRESS_CTRL);
-  assign write_error = perform & access_write & (access_address == ADDRESS_ERROR);
+  assign write_ctrl  = perform & core_write & (core_address == ADDRESS_CTRL);
+  assign write_error = perform & core_write & (core_address == ADDRESS_ERROR);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
       ctrl <= 4'h0;
     else if (write_ctrl)
-      ctrl <= access_wdata[3:0];
+      ctrl <= core_wdata[3:0];
   end
 
   assign ctrl_enable  = ctrl[0];
@@ -223,7 +245,7 @@ module apb_registers (
     if (!core_rst_n)
       error_flags <= 7'h0;
     else
-      error_flags <= (error_flags & ~(write_error ? access_wdata[6:0] : 7'h0)) | ev_error;
+      error_flags <= (error_flags & ~(write_error ? core_wdata : 7'h0)) | ev_error;
   end
 
   // Event counters
@@ -257,7 +279,7 @@ module apb_registers (
   always_comb begin
     mapped     = 1'b1;
     read_value = 32'h0;
-    case (access_address)
+    case (core_address)
       ADDRESS_ID:            read_value = ID_VALUE;
       ADDRESS_CTRL:          read_value = {28'h0, ctrl};
       ADDRESS_STATUS:        read_value = {9'h0, st_store_count, st_rx_idle, st_eq_phase, st_rx_ready,

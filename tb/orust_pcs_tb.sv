@@ -10,7 +10,7 @@ module orust_pcs_tb;
   // Sizes and constants
   // ==========================================================================
 
-  localparam int MAX_CYCLES    = 8192;
+  localparam int MAX_CYCLES    = 12288;
   localparam int MAX_FLITS     = 1024;
   localparam int MAX_SETS      = 64;
   localparam int PLAN_WORDS    = 16;
@@ -349,6 +349,11 @@ module orust_pcs_tb;
   int     skipped = 0;
   int     trigger_count = 0;
 
+  int     gap_flits = 0;
+  bit     gap_owed = 1'b0;
+  int     gap_owed_after = 0;
+  int     ready_cycles = 0;
+
   int     error_pulses [7] = '{0, 0, 0, 0, 0, 0, 0};
   logic [6:0] error_allowed = '0;
   logic [6:0] error_seen = '0;
@@ -361,6 +366,19 @@ module orust_pcs_tb;
   logic         last_fec = 1'b0;
   logic         held_valid = 1'b0;
   logic [262:0] held_outputs;
+
+  // Flits already in the store when the path flushes come out first, so the
+  // gap is owed from the flit after the ones that may be held.
+  function automatic void owe_gap(int held);
+    if (!gap_owed)
+      gap_owed_after = last_index + held;
+    gap_owed = 1'b1;
+    gap_free = 1'b1;
+  endfunction
+
+  function automatic int held_bound();
+    return ready_cycles > 200 ? 3 : 64;
+  endfunction
 
   function automatic void start_flit(int index);
     if (verbose)
@@ -383,8 +401,16 @@ module orust_pcs_tb;
     end else if (!gap_free && !gap_any && flit_gap)
       fail($sformatf("flit %0d has flit_gap with nothing lost", index));
 
-    if (flit_gap)
+    if (gap_owed && !flit_gap && index > gap_owed_after) begin
+      fail($sformatf("flit %0d is the first stored after a flush but has no flit_gap", index));
+      gap_owed = 1'b0;
+    end
+
+    if (flit_gap) begin
       gap_free = 1'b0;
+      gap_owed = 1'b0;
+      gap_flits++;
+    end
     gap_any = 1'b0;
     current_index = index;
     last_index = index;
@@ -459,7 +485,7 @@ module orust_pcs_tb;
           if (!error_allowed[i])
             fail($sformatf("unexpected error flag %0d", i));
           if (FLUSH_ERRORS[i])
-            gap_free = 1'b1;
+            owe_gap(held_bound());
         end
       end
     end
@@ -478,6 +504,7 @@ module orust_pcs_tb;
     last_crc     = rst_core_n && transfer && flit_last && flit_crc_err;
     last_fec     = rst_core_n && transfer && flit_last && flit_fec_err;
     held_valid   = checks_on && rst_core_n && flit_valid && !flit_ready;
+    ready_cycles = flit_ready ? ready_cycles + 1 : 0;
     held_outputs = outputs;
   end
 
@@ -690,6 +717,7 @@ module orust_pcs_tb;
   endtask
 
   task automatic core_reset_clear();
+    gap_owed            = 1'b0;
     delivered           = 0;
     delivered_crc       = 0;
     delivered_corrected = 0;
@@ -793,23 +821,47 @@ module orust_pcs_tb;
     // drain and time it
     if (verbose)
       $display("[%0t] drain from %0d flits held", $time, status[22:16]);
+    // The first flit out of a full stall waits one extra cycle for the read-out
+    // pipeline to refill, so the rate is taken from the second flit on.
     measure_on = 1'b1;
     drive_ready(1'b1);
-    wait (measure_count >= 33);
-    figure = real'(measure_cycle[32] - measure_cycle[0]) / 32.0;
+    wait (measure_count >= 34);
+    figure = real'(measure_cycle[33] - measure_cycle[1]) / 32.0;
     $display("FIGURE cycles_per_flit %0.2f", figure);
+    if (figure > 8.0)
+      fail($sformatf("drain rate %0.2f cycles a flit, above 8.0", figure));
 
     check_end(4'hF);
   endtask
 
   task automatic run_idle();
+    logic [31:0] status;
+
     reset_all();
     start_link(32'h1);
 
-    for (int period = 1; period <= 5; period++) begin
+    for (int period = 1; period <= 6; period++) begin
+      int underflows;
+      underflows = error_pulses[ERR_UNDERFLOW];
+      error_allowed[ERR_UNDERFLOW] = (period == 6);
       wait_sync(period);
-      wait_flit(10 * period - 1);
-      check_idle_state(4'hF);
+      wait_flit(period < 6 ? 10 * period - 1 : 68);
+      if (period < 6)
+        check_idle_state(4'hF);
+      else begin
+        // The path reads on in RUN with no EIOS, so the lanes run empty.
+        #300;
+        if (error_pulses[ERR_UNDERFLOW] == underflows)
+          fail("no err_underflow after idle entry without EIOS");
+        if (trn_rx_idle)
+          fail("trn_rx_idle high with no EIOS read");
+        if (trn_rx_ready)
+          fail("trn_rx_ready high with every lane idle");
+        apb_read(ADDR_STATUS, status);
+        expect_equal("STATUS locked in idle", status[3:0], 4'h0);
+        expect_equal("STATUS electrical idle", status[7:4], 4'hF);
+        expect_equal("STATUS rx idle", status[15], 1'b0);
+      end
 
       case (period)
         2: rx_reset_pulse(4'b0001, 16, 300);
@@ -835,28 +887,49 @@ module orust_pcs_tb;
   endtask
 
   task automatic run_deskew();
-    // a hold past the range may overflow the held lanes before it is counted out
-    error_allowed[ERR_DESKEW]   = 1'b1;
-    error_allowed[ERR_OVERFLOW] = 1'b1;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+
     reset_all();
     start_link(32'h1);
 
+    // skews up to MAX_SKEW and holds of DESKEW_RANGE run without error
     for (int period = 1; period <= 15; period++) begin
       wait_sync(period);
       #200;
+      if (period == 15) begin
+        apb_read(ADDR_SKP_DROPPED, dropped_before);
+        error_allowed[ERR_DESKEW] = 1'b1;
+      end
       release_lanes();
     end
 
+    // A SKP word dropped on the long lane shortens its hold back to the range.
     check_end(4'hF);
-    if (error_pulses[ERR_DESKEW] + error_pulses[ERR_OVERFLOW] == 0)
-      fail("no flush for a hold of nine slots");
+    apb_read(ADDR_SKP_DROPPED, dropped_after);
+    if (error_pulses[ERR_DESKEW] == 0 && dropped_after[7:0] == dropped_before[7:0])
+      fail("no deskew error for a hold of eleven slots");
   endtask
 
+  function automatic void check_skp_count(string what, int lane, int seen, int low, int high);
+    if (seen < low || seen > high)
+      fail($sformatf("lane %0d %s %0d, outside %0d to %0d", lane, what, seen, low, high));
+  endfunction
+
+  // Lane 3 is the latest lane by four words. Its fill starts between EB_START
+  // and EB_START + 7, so its adds or drops follow the drift within that margin
+  // and the sampling, while the early lanes drop in every set it does.
   task automatic run_skp();
+    localparam real READ_PERIOD_PS = 941.0 * 17.0 / 16.0;
+    localparam int  LATEST         = 3;
+
     logic [31:0] added;
     logic [31:0] dropped;
     logic [31:0] added_after;
     logic [31:0] dropped_after;
+    real         drift;
+    int          latest;
+    int          count;
 
     rx_period_ps = '{994, 994, 994, 994};
     reset_all();
@@ -867,12 +940,14 @@ module orust_pcs_tb;
     #200;
     apb_read(ADDR_SKP_ADDED, added);
     apb_read(ADDR_SKP_DROPPED, dropped);
-    $display("fast clocks: SKP_ADDED %h SKP_DROPPED %h", added, dropped);
+    drift = real'(plan[2]) * (1.0 - 994.0 / READ_PERIOD_PS);
+    $display("fast clocks, drift %0.1f words: SKP_ADDED %h SKP_DROPPED %h", drift, added, dropped);
+    latest = int'(dropped[8 * LATEST +: 8]);
+    check_skp_count("drops", LATEST, latest, int'(drift) - 14, int'(drift) + 3);
     for (int lane = 0; lane < 4; lane++) begin
-      if (dropped[8 * lane +: 8] == 0)
-        fail($sformatf("lane %0d dropped no SKP word with a fast clock", lane));
-      if (added[8 * lane +: 8] != 0)
-        fail($sformatf("lane %0d added a SKP word with a fast clock", lane));
+      expect_equal($sformatf("lane %0d SKP words added with a fast clock", lane), added[8 * lane +: 8], 0);
+      if (lane != LATEST)
+        check_skp_count("drops", lane, int'(dropped[8 * lane +: 8]), latest, int'(plan[3]));
     end
 
     // receive clocks slow
@@ -881,13 +956,17 @@ module orust_pcs_tb;
     check_end(4'hF);
     apb_read(ADDR_SKP_ADDED, added_after);
     apb_read(ADDR_SKP_DROPPED, dropped_after);
-    $display("slow clocks: SKP_ADDED %h SKP_DROPPED %h", added_after, dropped_after);
-    if (added_after == added)
-      fail("no SKP word added with slow clocks");
-    for (int lane = 0; lane < 4; lane++)
-      if (added_after[8 * lane +: 8] < added[8 * lane +: 8])
-        fail($sformatf("lane %0d SKP_ADDED went back", lane));
-    expect_equal("SKP_DROPPED with slow clocks", dropped_after, dropped);
+    drift = real'(plan[4]) * (1005.0 / READ_PERIOD_PS - 1.0);
+    $display("slow clocks, drift %0.1f words: SKP_ADDED %h SKP_DROPPED %h", drift, added_after, dropped_after);
+    for (int lane = 0; lane < 4; lane++) begin
+      count = int'(added_after[8 * lane +: 8] - added[8 * lane +: 8]);
+      if (lane == LATEST)
+        check_skp_count("adds", lane, count, int'(drift) - 13, int'(drift) + 3);
+      else
+        expect_equal($sformatf("lane %0d SKP words added while early", lane), count, 0);
+      count = int'(dropped_after[8 * lane +: 8] - dropped[8 * lane +: 8]);
+      check_skp_count("drops with a slow clock", lane, count, 0, lane == LATEST ? 2 : int'(plan[5]));
+    end
   endtask
 
   task automatic run_fec();
@@ -935,18 +1014,20 @@ module orust_pcs_tb;
         rx_reset_pulse(4'b1100, 16, 100);
       end
 
+      // every flit is out, so the next one is the first stored after the flush
       wait_sync(segment + 1);
       wait_flit(segment_last[segment]);
       #200;
       apb_write(ADDR_CTRL, plan[segment + 3] & ~32'h1);
+      owe_gap(0);
       #100;
       apb_write(ADDR_CTRL, plan[segment + 3]);
-      gap_free = 1'b1;
       #300;
       release_lanes();
     end
 
     check_end(4'hF);
+    check_training();
   endtask
 
   task automatic run_store_full();
@@ -1087,23 +1168,31 @@ module orust_pcs_tb;
     end
   end
 
-  task automatic run_training();
-    reset_all();
-    start_link(32'h1);
-
-    wait_trigger(1);
-    @(negedge core_clk);
-    trn_flush = 1'b1;
-    @(negedge core_clk);
-    trn_flush = 1'b0;
-    gap_free = 1'b1;
-
-    check_end(4'hF);
+  task automatic check_training();
     expect_equal("training sets", sets_seen, set_total);
     expect_equal("trn_eq_phase changes", phase_changes, phase_changes_expected);
     expect_equal("trn_eq_preset changes", preset_changes, preset_changes_expected);
     expect_equal("trn_eq_update pulses", updates_seen, updates_expected);
     apb_expect(ADDR_EQ_PRESET, {16'd0, expected_sets[set_total - 1][23:8]});
+  endtask
+
+  task automatic flush_pulse();
+    @(negedge core_clk);
+    trn_flush = 1'b1;
+    owe_gap(held_bound());
+    @(negedge core_clk);
+    trn_flush = 1'b0;
+  endtask
+
+  task automatic run_training();
+    reset_all();
+    start_link(32'h1);
+
+    wait_trigger(1);
+    flush_pulse();
+
+    check_end(4'hF);
+    check_training();
   endtask
 
   task automatic run_reset_lanes();
@@ -1131,6 +1220,21 @@ module orust_pcs_tb;
         core_reset_clear();
         enable_link(32'h1);
       end
+    end
+
+    // rx reset of minimum length in each core cycle after a flush request,
+    // each time waiting for a flit with flit_gap and one more behind it
+    wait_trigger(7);
+    for (int step = 0; step < 36; step++) begin
+      int gaps;
+      gaps = gap_flits;
+      flush_pulse();
+      repeat (step) @(posedge core_clk);
+      #((step * 137 % 941) / 1000.0);
+      rst_rx_n[step % 4] = 1'b0;
+      #16;
+      rst_rx_n[step % 4] = 1'b1;
+      wait (gap_flits > gaps && word_index == 8);
     end
 
     check_end(4'hF);
@@ -1216,6 +1320,44 @@ module orust_pcs_tb;
     core_reset_clear();
   endtask
 
+  task automatic run_errors();
+    int pulses_before [7];
+    int change [7];
+
+    error_allowed = FLUSH_ERRORS;
+    reset_all();
+    start_link(32'h1);
+
+    for (int stage = 0; stage < 4; stage++) begin
+      pulses_before = error_pulses;
+      wait_trigger(stage + 1);
+      foreach (change[i])
+        change[i] = error_pulses[i] - pulses_before[i];
+      if (verbose)
+        $display("[%0t] stage %0d error pulses %p", $time, stage, change);
+      case (stage)
+        0: begin
+          if (change[ERR_UNDERFLOW] == 0)
+            fail("no err_underflow after a PIPE pause on every lane");
+          expect_equal("err_lock pulses after a PIPE pause", change[ERR_LOCK], 0);
+        end
+        1, 2: begin
+          expect_equal($sformatf("err_lock pulses for a moved lock on lane %0d", 2 * stage - 1),
+                       change[ERR_LOCK], 1);
+          expect_equal("err_underflow pulses after a moved lock", change[ERR_UNDERFLOW], 0);
+        end
+        default: begin
+          if (change[ERR_DESKEW] == 0)
+            fail("no err_deskew for a SKP ordered set without SKP_END");
+          expect_equal("err_lock pulses after a broken SKP set", change[ERR_LOCK], 0);
+          expect_equal("err_underflow pulses after a broken SKP set", change[ERR_UNDERFLOW], 0);
+        end
+      endcase
+    end
+
+    check_end(4'hF);
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -1239,6 +1381,7 @@ module orust_pcs_tb;
       "training":    run_training();
       "reset_lanes": run_reset_lanes();
       "reset_core":  run_reset_core();
+      "errors":      run_errors();
       default:       fail({"unknown run ", test_name});
     endcase
 

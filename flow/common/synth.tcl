@@ -33,7 +33,22 @@ foreach pattern $dont_use_cells {
 
 # The flow's clock_gate binds the wrapper to the kit ICG, so the behavioural
 # latch in rtl/ is never read.
-read_slang [file dirname [info script]]/clock_gate.sv {*}$sources \
+# Hardened partitions and macros stay black boxes of their own views
+set blackbox_args {}
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  set blackboxes $::env(SYNTH_BLACKBOXES)
+}
+foreach module $blackboxes {
+  lappend blackbox_args --blackboxed-module $module
+}
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+  foreach lib $::env(SYNTH_MACRO_LIBS) {
+    read_liberty -lib $lib
+  }
+}
+
+read_slang {*}$blackbox_args [file dirname [info script]]/clock_gate.sv {*}$sources \
   -y rtl --libext .sv --top $top --keep-hierarchy
 hierarchy -check -top $top
 
@@ -112,5 +127,10 @@ foreach {vt tag} {L LVT R RVT SL SLVT} {
 }
 puts $report [format "%-6s %7d" total $total]
 close $report
+
+# A placed partition is a cell to OpenROAD, which takes no parameters
+foreach module $blackboxes {
+  setparam -unset EB_DEPTH t:$module
+}
 
 write_verilog -noattr -noexpr -nohex -nodec $netlist

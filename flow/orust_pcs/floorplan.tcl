@@ -215,10 +215,15 @@ proc ports_matching {patterns} {
   return $names
 }
 
-# Anything of lane N left unplaced goes under lane N.
+# Anything of lane N left unplaced goes under lane N, chains 9+3N to 11+3N
+# included.
 foreach inst $lanes number {0 1 2 3} {
-  set box   [$inst getBBox]
-  set ports [ports_matching [list pipe${number}_* rx_clk$number rst_rx${number}_n]]
+  set box      [$inst getBBox]
+  set patterns [list pipe${number}_* rx_clk$number rst_rx${number}_n]
+  for {set chain [expr {9 + 3 * $number}]} {$chain <= 11 + 3 * $number} {incr chain} {
+    lappend patterns "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
+  }
+  set ports [ports_matching $patterns]
   if {[llength $ports]} {
     set_io_pin_constraint -pin_names $ports \
       -region bottom:[microns [$box xMin]]-[microns [$box xMax]]
@@ -230,13 +235,14 @@ set centre_channel [expr {[microns [[[lindex $lanes 1] getBBox] xMax]] + \
 set_io_pin_constraint -pin_names [ports_matching {core_clk rst_core_n}] \
   -region bottom:[expr {$centre_channel - 3}]-[expr {$centre_channel + 3}]
 
-set west_pair_edge [expr {[lindex $bank_centres 0] - $pin_channel / 2 - $ram_width}]
-set east_pair_edge [expr {[lindex $bank_centres 1] - $pin_channel / 2 - $ram_width}]
-set flit_west      [expr {[lindex $bank_centres 0] + $pin_channel / 2 + $ram_width}]
+# Flit stream and flags between the banks, training over the west end
+set bank0_west [expr {[lindex $bank_centres 0] - $pin_channel / 2 - $ram_width}]
+set bank0_east [expr {[lindex $bank_centres 0] + $pin_channel / 2 + $ram_width}]
+set bank1_west [expr {[lindex $bank_centres 1] - $pin_channel / 2 - $ram_width}]
 set_io_pin_constraint -pin_names [ports_matching {flit_* err_*}] \
-  -region top:$flit_west-$east_pair_edge
+  -region top:$bank0_east-$bank1_west
 set_io_pin_constraint -pin_names [ports_matching {trn_*}] \
-  -region top:$edge-$west_pair_edge
+  -region top:$edge-$bank0_west
 
 set_io_pin_constraint -pin_names [ports_matching {apb_* rst_apb_n scan_* test_mode}] \
   -region left:$lane_top-[expr {$die_height - $edge}]

@@ -76,19 +76,16 @@ pdngen
 set bump_pitch 50.0
 set pad_size   16.0
 
-set pairs {}
+# Macros pair up west to east, as the floorplan placed them.
+set boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-  lappend pairs [list [$inst getName] [$inst getBBox]]
-}
-set boxes {}
-foreach entry [lsort -index 0 -dictionary $pairs] {
-  set box [lindex $entry 1]
+  set box [$inst getBBox]
   lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
                       [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 set pair_boxes {}
-foreach {west east} $boxes {
+foreach {west east} [lsort -real -index 0 $boxes] {
   lappend pair_boxes [list [lindex $west 0] [lindex $west 1] [lindex $east 2] [lindex $east 3]]
 }
 
