@@ -17,7 +17,8 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 export VT_FLAVOURS ?= L R
 
 .PHONY: all lane lane-synth lane-floorplan lane-pdn lane-place lane-views \
-        lane-images lane-pipe-pin clean-lane FORCE
+        lane-images lane-pipe-pin clean-lane FORCE \
+        check-floorplan-lane check-floorplan-top check-floorplan-bad early-lane early-top ci
 
 all: lane
 
@@ -48,7 +49,8 @@ lane-synth:     $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn:       $(LANE)/3_pdn.odb
 lane-place:     $(LANE)/4_place.odb
-lane-views:     $(LANE)/views/orust_lane_ss.lib $(LANE)/views/orust_lane_ff.lib $(LANE)/views/orust_lane.lef
+lane-views:     $(LANE)/views/orust_lane_ss.lib $(LANE)/views/orust_lane_ff.lib $(LANE)/views/orust_lane_tt.lib \
+                $(LANE)/views/orust_lane.lef
 
 # Synthesis. ABC's delay target leaves room for what it cannot see: setup,
 # uncertainty, derates and wires. At the full 941 ps it folds prefix trees
@@ -111,5 +113,60 @@ clean-lane:
 # ----------------------------------------------------------------------------
 
 -include flow/orust_pcs/orust_pcs.mk
+
+# ----------------------------------------------------------------------------
+# Floorplan checks
+# ----------------------------------------------------------------------------
+
+# Any key of a level's targets file can be overridden on the command line,
+# for example CHECK_CHAINS=1 once the chains are stitched.
+CHECK_FLOORPLAN := $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-lane: $(LANE)/4_place.odb
+	CHECK_SETTINGS=flow/orust_lane/floorplan_targets.tcl $(CHECK_FLOORPLAN)
+
+# The top's database is checked as it stands and is not built from here.
+check-floorplan-top:
+	CHECK_SETTINGS=flow/orust_pcs/floorplan_targets.tcl $(CHECK_FLOORPLAN)
+
+check-floorplan-bad: $(LANE)/4_place.odb
+	tests/check_floorplan_bad.sh
+
+# ----------------------------------------------------------------------------
+# Early sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 4
+
+early-lane: $(LANE)/4_place.odb
+	$(SIGNOFF) run signoff/orust_lane.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/orust_lane.early
+
+# The partitions' views let the run time the paths into and out of them.
+early-top: $(TOP)/1_synth.v lane-views
+	$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/orust_pcs.early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_FUNCTION := lock,design,bench,mutants
+
+# Steps run in order, and the first that fails or cannot start stops the run.
+define ci_step
+	@echo "==== ci: $(1)"
+	@$(2) || { echo "==== ci: FAILED at $(1)"; exit 1; }
+
+endef
+
+ci:
+	$(call ci_step,function,$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) --out build/signoff/ci_function)
+	$(call ci_step,lane placement and views,$(MAKE) --no-print-directory lane)
+	$(call ci_step,lane floorplan check,$(MAKE) --no-print-directory check-floorplan-lane)
+	$(call ci_step,floorplan check on bad inputs,$(MAKE) --no-print-directory check-floorplan-bad)
+	$(call ci_step,lane early sign-off,$(MAKE) --no-print-directory early-lane)
+	$(call ci_step,top synthesis,$(MAKE) --no-print-directory top-synth)
+	$(call ci_step,top early sign-off,$(MAKE) --no-print-directory early-top)
+	@echo "==== ci: passed"
 
 FORCE:

@@ -104,7 +104,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 3,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=idle",
@@ -116,7 +116,8 @@
       "+test=apb",
       "+test=training",
       "+test=reset_lanes",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=errors"
     ],
     "timescale": "1ns/1ps"
   },

@@ -91,8 +91,12 @@ set_output_delay {*}$core_arrival -min 0   $core_scan_out
 
 set rx_async   [get_ports {rst_rx_n pipe_rx_elec_idle}]
 set core_async [get_ports rst_core_n]
-set_input_delay {*}$rx_arrival   0 $rx_async
-set_input_delay {*}$core_arrival 0 $core_async
+
+# The zero delay only names a clock for the bound below. It is given against
+# the clock itself, because a delay from the mean arrival would spend the
+# tree's insertion out of the 600 ps once the tree is built.
+set_input_delay -clock rx_clk   0 $rx_async
+set_input_delay -clock core_clk 0 $core_async
 
 # Resets and electrical idle keep the functional mode's latency-free bound
 # and no hold check, since the tester moves them apart from the shift clocks.
@@ -103,43 +107,69 @@ set_false_path -hold -from [concat $rx_async $core_async]
 # Crossings between rx_clk and core_clk
 # ----------------------------------------------------------------------------
 
-# The two clocks are asynchronous. Clock groups would drop every bound, so each
-# crossing instead gets a 600 ps latency-free bound and no hold check. Every
-# path into a synchronizer's first stage crosses by construction.
+# The two clocks are asynchronous. Clock groups would drop every bound, so
+# each crossing below is named from its launching registers to its capturing
+# pins and gets a 600 ps latency-free bound with no hold check.
 
-# Write pointer, Gray coded, into the read side
-set write_pointer_sync [get_pins {u_read.g_write_sync[*].u_sync.stage1*/D}]
-set_max_delay 600 -ignore_clock_latency -to $write_pointer_sync
-set_false_path -hold -to $write_pointer_sync
+# Write pointer, Gray coded, into the read side's synchronizers
+set write_gray [get_cells {u_write.write_gray[*]*}]
+set write_sync [get_pins {u_read.g_write_sync[*].u_sync.stage1*/D}]
+set_max_delay 600 -ignore_clock_latency -from $write_gray -to $write_sync
+set_false_path -hold -from $write_gray -to $write_sync
 
-# Read pointer, Gray coded, into the write side. Synthesis merges Gray bit 5
-# with binary bit 5, so the launching flops are named by their endpoints.
-set read_pointer_sync [get_pins {u_write.g_read_sync[*].u_sync.stage1*/D}]
-set_max_delay 600 -ignore_clock_latency -to $read_pointer_sync
-set_false_path -hold -to $read_pointer_sync
+# Read pointer, Gray coded, into the write side's synchronizers. Synthesis
+# merges Gray bit 5 with binary bit 5, so read_pointer[5] launches that bit.
+set read_gray [get_cells {u_read.read_gray[*]* u_read.read_pointer[5]*}]
+set read_sync [get_pins {u_write.g_read_sync[*].u_sync.stage1*/D}]
+set_max_delay 600 -ignore_clock_latency -from $read_gray -to $read_sync
+set_false_path -hold -from $read_gray -to $read_sync
 
-# Storage entries, read by core_clk only once the synchronized write
-# pointer shows them written, two core cycles or more after the write
-set entries [get_cells {u_storage.g_entry[*].entry[*]*}]
-set_max_delay 600 -ignore_clock_latency -from $entries -to [get_clocks core_clk]
-set_false_path -hold -from $entries -to [get_clocks core_clk]
+# Storage entries into the read mux registers. An entry is read only once
+# the synchronized write pointer shows it written, two core cycles or more
+# after the write.
+set entries     [get_cells {u_storage.g_entry[*].entry[*]*}]
+set read_stage  [get_pins {u_read.eb_data[*]*/D u_read.eb_tag[*]*/D u_read.skp_here*/D u_read.dsk_marker*/D}]
+set_max_delay 600 -ignore_clock_latency -from $entries -to $read_stage
+set_false_path -hold -from $entries -to $read_stage
 
-# Flush handshake
-set flush_sync [get_pins {u_control.u_request_sync.stage1*/D u_control.u_ack_sync.stage1*/D}]
-set_max_delay 600 -ignore_clock_latency -to $flush_sync
-set_false_path -hold -to $flush_sync
+# Flush request into rx_clk
+set request      [get_cells u_control.flush_request*]
+set request_sync [get_pins u_control.u_request_sync.stage1*/D]
+set_max_delay 600 -ignore_clock_latency -from $request -to $request_sync
+set_false_path -hold -from $request -to $request_sync
 
-# Configuration into rx_clk, held still while a flush is requested
+# Flush acknowledge into core_clk
+set ack      [get_cells u_control.flush_ack*]
+set ack_sync [get_pins u_control.u_ack_sync.stage1*/D]
+set_max_delay 600 -ignore_clock_latency -from $ack -to $ack_sync
+set_false_path -hold -from $ack -to $ack_sync
+
+# Configuration into rx_clk, held still by the top while a flush is requested
+set config      [get_ports {cfg_lane_num[*] cfg_width[*]}]
 set config_sync [get_pins {u_control.g_cfg_sync[*].u_lane_num_sync.stage1*/D u_control.g_cfg_sync[*].u_width_sync.stage1*/D}]
-set_max_delay 600 -ignore_clock_latency -to $config_sync
-set_false_path -hold -to $config_sync
+set_max_delay 600 -ignore_clock_latency -from $config -to $config_sync
+set_false_path -hold -from $config -to $config_sync
 
-# Status into core_clk: levels and toggles
-set status_sync [get_pins {
-  u_control.u_locked_sync.stage1*/D
-  u_control.u_overflow_sync.stage1*/D
-  u_control.u_lock_lost_sync.stage1*/D
-  u_control.u_skp_drop_sync.stage1*/D
-}]
-set_max_delay 600 -ignore_clock_latency -to $status_sync
-set_false_path -hold -to $status_sync
+# Block lock, a level, into core_clk
+set locked      [get_cells u_aligner.locked*]
+set locked_sync [get_pins u_control.u_locked_sync.stage1*/D]
+set_max_delay 600 -ignore_clock_latency -from $locked -to $locked_sync
+set_false_path -hold -from $locked -to $locked_sync
+
+# Sticky overflow, a level, into core_clk
+set overflow      [get_cells u_write.overflow*]
+set overflow_sync [get_pins u_control.u_overflow_sync.stage1*/D]
+set_max_delay 600 -ignore_clock_latency -from $overflow -to $overflow_sync
+set_false_path -hold -from $overflow -to $overflow_sync
+
+# Lock loss, a toggle, into core_clk
+set lock_lost      [get_cells u_aligner.lock_lost_toggle*]
+set lock_lost_sync [get_pins u_control.u_lock_lost_sync.stage1*/D]
+set_max_delay 600 -ignore_clock_latency -from $lock_lost -to $lock_lost_sync
+set_false_path -hold -from $lock_lost -to $lock_lost_sync
+
+# SKP drop, a toggle, into core_clk
+set skp_drop      [get_cells u_write.skp_drop_toggle*]
+set skp_drop_sync [get_pins u_control.u_skp_drop_sync.stage1*/D]
+set_max_delay 600 -ignore_clock_latency -from $skp_drop -to $skp_drop_sync
+set_false_path -hold -from $skp_drop -to $skp_drop_sync

@@ -125,13 +125,14 @@ foreach clock $chain_clocks {
 
 # Resets assert at any time and electrical idle is asynchronous in PIPE. Each
 # is synchronized where it lands, so it gets a latency-free bound in place of
-# a cycle and no hold check. The zero delay only names a clock for the bound.
+# a cycle and no hold check. The zero delay only names a clock for the bound,
+# and is given against the clock itself rather than its mean arrival, which
+# after the tree would spend the register latency out of the bound.
 foreach lane $lanes {
-  set_input_delay {*}[at_mean_arrival rx_clk$lane] 0 \
-    [get_ports [list rst_rx${lane}_n pipe${lane}_rx_elec_idle]]
+  set_input_delay -clock rx_clk$lane 0 [get_ports [list rst_rx${lane}_n pipe${lane}_rx_elec_idle]]
 }
-set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports rst_core_n]
-set_input_delay {*}[at_mean_arrival apb_clk]  0 [get_ports rst_apb_n]
+set_input_delay -clock core_clk 0 [get_ports rst_core_n]
+set_input_delay -clock apb_clk  0 [get_ports rst_apb_n]
 
 set asynchronous [get_ports {rst_rx*_n rst_core_n rst_apb_n pipe*_rx_elec_idle}]
 set_max_delay 600 -ignore_clock_latency -from $asynchronous
@@ -154,14 +155,20 @@ set_max_delay 600 -ignore_clock_latency -to $handshake_sync
 set_false_path -hold -to $handshake_sync
 
 # Address, direction and write data are held from the request until the
-# acknowledge, so core_clk reads them at least two cycles after they settle
+# acknowledge, and core_clk copies them only once the synchronized request
+# is seen, at least two cycles after they settle
 set request_payload [get_cells {
   u_apb_registers.access_address*
   u_apb_registers.access_write*
   u_apb_registers.access_wdata*
 }]
-set_max_delay 600 -ignore_clock_latency -from $request_payload -to [get_clocks core_clk]
-set_false_path -hold -from $request_payload -to [get_clocks core_clk]
+set payload_copy [get_cells {
+  u_apb_registers.core_address*
+  u_apb_registers.core_write*
+  u_apb_registers.core_wdata*
+}]
+set_max_delay 600 -ignore_clock_latency -from $request_payload -to $payload_copy
+set_false_path -hold -from $request_payload -to $payload_copy
 
 # Read data and error are written with the acknowledge and read by apb_clk
 # only once the synchronized acknowledge is seen

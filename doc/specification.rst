@@ -84,15 +84,15 @@ At an ordered-set position a word is classified by its raw, undescrambled
 content, in this order: all 64 bits zero is EIEOS; symbols 0 to 3 all 1Eh is
 TS1; all 2Dh is TS2; all eight symbols 66h is EIOS; all eight symbols AAh is
 SKP. Any other word starts a flit chunk. Inside a SKP ordered set, each
-following word is either another SKP word or its SKP_END word, which ends
-the set. A word that is neither ends the SKP ordered set as an error: it is
+following word is either another SKP word or its SKP_END word, recognized
+by symbols 0 to 3 alone, which ends the set. A word that is neither ends the SKP ordered set as an error: it is
 tagged as the start of a flit chunk. Words after an ordered-set position and
 inside a two-word block or a flit chunk are never compared with identifiers.
 
 A flit chunk with a first word that happens to match an identifier is
 misread. With scrambled flit data and 32-bit identifiers this happens about
 once in 2^32 flit chunks, and the flit CRC then fails or the deskew check
-flushes the link (5.4).
+flushes the link (4.3).
 
 2.3 Scrambling
 --------------
@@ -286,18 +286,22 @@ enabled while its domain is active, while any reset or flush that clears
 registers behind it is asserted, and while scan_en is high. The rx gate
 closes after pipe_rx_elec_idle has been synchronized and the lane has
 written its EIOS, or 16 rx_clk cycles after the synchronized idle with no
-EIOS. The core gate closes once the lane is idle and its buffer is empty.
+EIOS. Words still in the lane's pipeline when the fallback closes the
+gate may be lost, which the missing EIOS makes an error case anyway. The
+core gate closes once the lane is idle and its buffer is empty.
 Block lock is cleared at idle entry. The PIPE input registers, the idle
 synchronizer and the gate control stay on the free rx_clk, so no word is
 lost at idle exit.
 
-The top has a root gate on the core_clk of its datapath (deskew, crossbar,
-assembler, syndrome, store and read-out). It is enabled while the flit path
-is in ALIGN or RUN, while the store holds a flit or the read-out holds a
-word, in FLUSH and WAIT, while core reset is asserted, and while scan_en is
-high. It is therefore closed only in IDLE with the store empty. The state
-machine, the APB handshake and training_control stay on the free
-core_clk.
+The top has a root gate on the core_clk of its datapath (crossbar,
+assembler, syndrome, store and read-out). It closes after 16 consecutive
+core cycles in WAIT or IDLE in which every active lane reports electrical
+idle, the store is empty and the read-out holds no word, and it opens in
+the cycle after any of these ends. It is open while core reset is asserted
+and while scan_en is high. Every entry into FLUSH is held as a level for
+the whole FLUSH state, so that the gated assembler sees it after the gate
+opens. The state machine, the APB handshake and training_control stay on
+the free core_clk.
 
 4 Top
 =====
@@ -352,20 +356,27 @@ WAIT     nothing read                                                 every acti
 ALIGN    active lanes read on the cadence, every word discarded       the first deskew completes
 RUN      words assembled into flits, ordered sets removed             flush cause, or EIOS read
 IDLE     nothing read, lanes in electrical idle                       every active lane reports
-                                                                      sts_ready (to ALIGN)
+                                                                      sts_ready after 6 cycles
+                                                                      in IDLE (to ALIGN)
 =======  ===========================================================  ========================
 
 Inactive lanes are held in flush in every state. Core reset enters FLUSH.
 Reading starts within 4 core cycles of the cycle in which the last active
 lane reports sts_ready. Lanes that start writing at different ordered sets
 after a flush either overflow in WAIT or fail the deskew in ALIGN, and the
-flush then repeats with its error flag.
+flush then repeats with its error flag. An EIOS read in ALIGN was written
+before the flush released and is discarded like the other ALIGN words, so
+only an EIOS read in RUN leads to IDLE. A link that enters electrical idle
+before its first deskew therefore ends ALIGN with an underflow flush.
 
 The flush causes, each raising its err_* flag for one cycle, are: an
 overflow, an underflow, or a loss of lock (or rx reset) on an active lane
 that has not read an EIOS; a hold longer than DESKEW_RANGE; and active
 lanes whose words differ in kind or in the first flag in one read cycle of
-ALIGN or RUN. A pulse on trn_flush and CTRL.enable low also enter FLUSH,
+RUN (SKP and SKP_END count as one kind there, since an add or drop leaves
+lanes one SKP word apart until the marker). Events of one kind in the same
+cycle, on several lanes, give one pulse. An rx reset during FLUSH may or
+may not raise err_lock. A pulse on trn_flush and CTRL.enable low also enter FLUSH,
 without an error flag. A flush discards the flit in progress. Every entry
 into FLUSH other than by core reset marks the next flit stored with
 flit_gap, because flits on the line are lost while the path is flushed.
@@ -483,7 +494,7 @@ symbol     field
 
 While trn_eq_enable is high, each TS1 set loads each logical lane's preset
 into trn_eq_preset[4l+3:4l], and trn_eq_update pulses when any of them
-changes. Two consecutive TS1 sets with the same equalization phase, other
+changes. The presets of logical lanes outside the link width hold. Two consecutive TS1 sets with the same equalization phase, other
 than the current one, move trn_eq_phase to it. With trn_eq_enable low, phase
 and presets hold. trn_ts1_rcvd and trn_ts2_rcvd pulse once per set.
 

@@ -445,6 +445,15 @@ def case_errors():
     case.flits(6, every=2, eieos_every=3)
     case.mark_trigger()
     case.flits(4, every=2, eieos_every=3)
+
+    # A flush in a long run of flits leaves the EIOS as the first word written
+    case.ordered_set()
+    case.flit()
+    case.mark_trigger()
+    case.flits(12, every=20, optional=True)
+    case.end_segment()
+    case.wake()
+    case.flits(6, every=2)
     return case
 
 

@@ -150,7 +150,6 @@ class LinkBuilder:
         """Electrical idle, held until the bench releases it."""
         self.segment_configs.append((self.width, self.reverse))
         self.segment_bits.append(list(self.sent_bits))
-        self.sent_bits = [0] * 4
         for logical in range(self.width):
             phys = physical_lane(logical, self.reverse)
             self.pad(phys)
@@ -183,8 +182,7 @@ class LinkBuilder:
                 self.emit(logical, WORD_SKP)
             if logical == broken:
                 for _ in range(32 // self.width):
-                    word = self.rng.getrandbits(64)
-                    self.emit(logical, word)
+                    self.emit(logical, self.rng.getrandbits(64))
             else:
                 self.emit(logical, WORD_SKP_END)
 

@@ -4,7 +4,8 @@
 
 module deskew_control #(
   parameter int DESKEW_RANGE = 10,
-  parameter int FLUSH_DWELL  = 16
+  parameter int FLUSH_DWELL  = 16,
+  parameter int IDLE_DWELL   = 6
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -205,11 +206,13 @@ module deskew_control #(
 
   // A lane that has read its EIOS is not a source of words any more. The reads
   // issued before the top sees the EIOS find an empty buffer and are ignored.
+  // Only an EIOS read in RUN counts. One read in ALIGN was written before a
+  // flush released and is discarded like every other ALIGN word.
   assign in_read = read_stage_q & in_valid & active_q & ~eios_done_q & {4{state_q != PATH_FLUSH}};
   assign in_run  = run_stage_q;
 
   for (genvar n = 0; n < 4; n++) begin : g_eios
-    assign eios_word[n] = in_read[n] && (in_kind[n] == KIND_EIOS);
+    assign eios_word[n] = in_read[n] && in_run && (in_kind[n] == KIND_EIOS);
     assign eios_last[n] = eios_word[n] && !in_first[n];
   end
 
@@ -415,24 +418,29 @@ module deskew_control #(
   end
 
   // Dwell restarts on every setting change so the lanes see a stable setting
-  // for the whole synchronizer delay before the flush is released.
+  // for the whole synchronizer delay before the flush is released. It also
+  // times IDLE, after which a lane's sts_ready is no longer stale.
   always_ff @(posedge clk) begin
     if (!rst_n)
       dwell_q <= 5'd0;
-    else if (state_q != PATH_FLUSH || setting_changes)
+    else if ((state_q != PATH_FLUSH && state_q != PATH_IDLE) || state_d != state_q || setting_changes)
       dwell_q <= 5'd0;
     else if (!dwell_done)
       dwell_q <= dwell_q + 5'd1;
   end
 
-  // A stale sts_ready from before the flush or the EIOS must not start ALIGN
+  // A stale sts_ready from before the flush or the EIOS must not start ALIGN.
+  // A lane whose EIOS was followed by new words never shows ready low, so
+  // in IDLE ready is trusted again after IDLE_DWELL cycles, longer than the
+  // lane's fill takes to fall after its last read and short enough that the
+  // buffers do not fill while nothing is read.
   always_ff @(posedge clk) begin
     if (!rst_n)
       ready_armed_q <= '0;
     else if (state_d == PATH_FLUSH || (state_q != PATH_IDLE && state_d == PATH_IDLE))
       ready_armed_q <= '0;
     else
-      ready_armed_q <= ready_armed_q | ~ready_q;
+      ready_armed_q <= ready_armed_q | ~ready_q | {4{state_q == PATH_IDLE && dwell_q == 5'(IDLE_DWELL)}};
   end
 
   always_ff @(posedge clk) begin
@@ -480,7 +488,7 @@ module deskew_control #(
       path_quiet         <= 1'b0;
       lanes_idle         <= 1'b0;
     end else begin
-      path_flush_entered <= (state_q != PATH_FLUSH) && (state_d == PATH_FLUSH);
+      path_flush_entered <= (state_d == PATH_FLUSH) && (path_flush_entered || (state_q != PATH_FLUSH));
       deskew_done        <= release_now;
       path_run           <= (state_d == PATH_RUN);
       path_idle          <= (state_d == PATH_IDLE);

@@ -27,4 +27,52 @@ model = ["tb/fakeram_256x128.sv"]
 name = "orust_lane"
 lef  = "build/orust_lane/views/orust_lane.lef"
 gds  = "build/orust_lane/6_final.gds"
-lib  = { slow = "build/orust_lane/views/orust_lane_ss.lib", fast = "build/orust_lane/views/orust_lane_ff.lib" }
+lib  = { slow = "build/orust_lane/views/orust_lane_ss.lib", fast = "build/orust_lane/views/orust_lane_ff.lib", typical = "build/orust_lane/views/orust_lane_tt.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# The SDC's driver and load for every port
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Scan shift keeps the functional budgets
+[[timing.port]]
+name     = "pipe*"
+modes    = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "flit_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name      = "err_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name      = "trn_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name      = "apb_p*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Scan ports, half a core_clk period in both modes
+[[timing.port]]
+name      = "scan_in*"
+input_ns  = [0.0, 0.47]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.47]

@@ -14,7 +14,7 @@ module orust_pcs_tb;
   localparam int MAX_FLITS     = 1024;
   localparam int MAX_SETS      = 64;
   localparam int PLAN_WORDS    = 16;
-  localparam int WATCHDOG_NS   = 60000;
+  localparam int WATCHDOG_NS   = 20000;
 
   localparam logic [11:0] ADDR_ID            = 12'h000;
   localparam logic [11:0] ADDR_CTRL          = 12'h004;
@@ -376,6 +376,7 @@ module orust_pcs_tb;
     gap_free = 1'b1;
   endfunction
 
+  // with flit_ready high for a while, at most a few flits wait in the store
   function automatic int held_bound();
     return ready_cycles > 200 ? 3 : 64;
   endfunction
@@ -1196,12 +1197,21 @@ module orust_pcs_tb;
   endtask
 
   task automatic run_reset_lanes();
+    int locks;
+
     error_allowed = FLUSH_ERRORS;
     reset_all();
     start_link(32'h1);
 
+    // one err_lock for each single-lane rx reset in RUN
     for (int event_number = 0; event_number < 6; event_number++) begin
       wait_trigger(event_number + 1);
+      if (event_number > 0 && event_number < 5)
+        expect_equal($sformatf("err_lock pulses for the rx reset of lane %0d", event_number - 1),
+                     error_pulses[ERR_LOCK] - locks, 1);
+      if (event_number == 5 && error_pulses[ERR_LOCK] == locks)
+        fail("no err_lock for the rx reset of every lane");
+      locks = error_pulses[ERR_LOCK];
       gap_free = 1'b1;
       if (event_number < 4)
         rx_reset_pulse(4'b0001 << event_number, 16, 250 * event_number);
@@ -1223,7 +1233,7 @@ module orust_pcs_tb;
     end
 
     // rx reset of minimum length in each core cycle after a flush request,
-    // each time waiting for a flit with flit_gap and one more behind it
+    // each time waiting for the flit with flit_gap that shows recovery
     wait_trigger(7);
     for (int step = 0; step < 36; step++) begin
       int gaps;
@@ -1353,6 +1363,22 @@ module orust_pcs_tb;
           expect_equal("err_underflow pulses after a broken SKP set", change[ERR_UNDERFLOW], 0);
         end
       endcase
+    end
+
+    // The stale EIOS is read in ALIGN after the idle, and the path recovers
+    wait_trigger(5);
+    flush_pulse();
+    wait_sync(1);
+    #200;
+    release_lanes();
+    fork
+      wait (last_index > flit_total - 7);
+      #3000;
+    join_any
+    disable fork;
+    if (last_index <= flit_total - 7) begin
+      fail("no flit within 3 us of an idle exit with an EIOS left from a flush");
+      finish_run();
     end
 
     check_end(4'hF);

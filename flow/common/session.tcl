@@ -23,6 +23,19 @@ proc read_corner {corner} {
   }
 }
 
+# Several corners in one session, for repair only. Views and reports that
+# the top reads are written from one-corner sessions.
+proc read_corners {corners} {
+  global vt_all platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [liberty_files $corner $vt_all] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc apply_dont_use {} {
   global dont_use_cells vt_all vt_flavours
   set_dont_use $dont_use_cells

@@ -9,16 +9,21 @@ set reports $build/reports
 set corner  $::env(PIPE_PIN_CORNER)
 
 # Latest stage that exists
-foreach stage {6_route 5_cts 4_place} {
+foreach stage {6_final 4_3_pipe_hold 4_2_cts 4_1_scan 4_place} {
   if {[file exists $build/$stage.odb]} break
 }
 read_db $build/$stage.odb
 read_corner $corner
 set_layers
 
-set ::clock_tree_built [expr {$stage ne "4_place"}]
+set ::clock_tree_built [expr {$stage ni {4_place 4_1_scan}}]
 read_constraints constraints/orust_lane.pipe_pin.sdc
-estimate_parasitics -placement
+set spef $build/6_final_$corner.spef
+if {$stage eq "6_final" && [file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set pipe_inputs [get_ports {pipe_rx_data[*] pipe_rx_valid}]
 set report $reports/pipe_pin_$corner.rpt

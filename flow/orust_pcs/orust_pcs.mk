@@ -1,17 +1,24 @@
 # ============================================================================
-# orust_pcs.mk : top-level synthesis, floorplan, power grid and placement
+# orust_pcs.mk : top-level flow from synthesis to GDS
 # ============================================================================
 
 TOP      := build/orust_pcs
 TOP_LOGS := $(TOP)/logs
 
-.PHONY: top top-synth top-floorplan top-pdn top-place clean-top
+.PHONY: top top-synth top-floorplan top-pdn top-place top-scan top-cts \
+        top-grt top-route top-final top-gds clean-top
 
 top:           top-place
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn:       $(TOP)/3_pdn.odb
 top-place:     $(TOP)/4_place.odb
+top-scan:      $(TOP)/4_1_scan.odb
+top-cts:       $(TOP)/4_2_cts.odb
+top-grt:       $(TOP)/5_1_grt.odb
+top-route:     $(TOP)/5_2_route.odb
+top-final:     $(TOP)/6_final.odb
+top-gds:       $(TOP)/6_final.gds
 
 # The partitions and the flit store macros stay black boxes, so the top's
 # netlist holds only its own logic.
@@ -31,8 +38,12 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	@cat $(TOP)/reports/synth_vt.rpt
 
 # Physical stages. The floorplan takes the partition's size from its
-# abstract, and placement times the partitions by their slow-corner model.
+# abstract, placement times the partitions by their slow-corner model, and
+# the stages from scan onwards repair against both corners.
 LANE_VIEWS := $(LANE)/views/orust_lane.lef $(LANE)/views/orust_lane_ss.lib
+LANE_BOTH  := $(LANE_VIEWS) $(LANE)/views/orust_lane_ff.lib
+TOP_TCL    := flow/orust_pcs/top_session.tcl
+TOP_SDC    := constraints/orust_pcs.func.sdc
 
 define top_stage
 $(TOP)/$(1).hash: $(2) $(3) $(COMMON_TCL) FORCE
@@ -45,10 +56,36 @@ endef
 
 $(eval $(call top_stage,2_floorplan,flow/orust_pcs/floorplan.tcl,$(TOP)/1_synth.v $(LANE_VIEWS)))
 $(eval $(call top_stage,3_pdn,flow/orust_pcs/pdn.tcl,$(TOP)/2_floorplan.odb))
-$(eval $(call top_stage,4_place,flow/orust_pcs/place.tcl,$(TOP)/3_pdn.odb $(LANE_VIEWS) constraints/orust_pcs.func.sdc flow/common/scan_swap.tcl))
+$(eval $(call top_stage,4_place,flow/orust_pcs/place.tcl,$(TOP)/3_pdn.odb $(LANE_VIEWS) $(TOP_SDC) flow/common/scan_swap.tcl))
+$(eval $(call top_stage,4_1_scan,flow/orust_pcs/scan.tcl,$(TOP)/4_place.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL) flow/common/scan_stitch.tcl))
+$(eval $(call top_stage,4_2_cts,flow/orust_pcs/cts.tcl,$(TOP)/4_1_scan.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
+$(eval $(call top_stage,5_1_grt,flow/orust_pcs/grt.tcl,$(TOP)/4_2_cts.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
+$(eval $(call top_stage,5_2_route,flow/orust_pcs/route.tcl,$(TOP)/5_1_grt.odb $(LANE_BOTH) $(TOP_TCL)))
+$(eval $(call top_stage,6_final,flow/orust_pcs/final.tcl,$(TOP)/5_2_route.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
 
-# The placement picture is drawn without a display.
-$(TOP)/4_place.odb: export QT_QPA_PLATFORM := offscreen
+# ----------------------------------------------------------------------------
+# Top GDS
+# ----------------------------------------------------------------------------
+
+# The platform ships no layout for the flit store macros, so their cells are
+# allowed to stay empty. KLayout finds the LEFs relative to the DEF.
+ASAP7       := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS    := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(ASAP7)/lef/fakeram_256x128.lef $(LANE)/views/orust_lane.lef
+TOP_GDS_IN  := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+               $(LANE)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_GDS_IN)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=orust_pcs -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(TOP_GDS_IN)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/6_gds.log; exit 1; }
+
+# The pictures are drawn without a display.
+$(TOP)/4_place.odb $(TOP)/6_final.odb: export QT_QPA_PLATFORM := offscreen
 
 clean-top:
 	rm -rf $(TOP)

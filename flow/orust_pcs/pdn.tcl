@@ -70,9 +70,11 @@ pdngen
 # Bump sites
 # ----------------------------------------------------------------------------
 
-# Bumps of each rail stand on a 50 um pitch, the two rails staggered by half
-# a pitch. The array is shifted until a whole pad of each rail lies over
-# every macro pair.
+# Bumps of each rail stand on a 50 um pitch, shifted to fit the most pads on
+# the die while a whole pad of each rail lies over every macro pair. The
+# rails are staggered by half a pitch both ways where that can hold, and
+# otherwise along the columns only, because the bank pitch of about 108 um
+# can leave no checkerboard offset that serves both pairs.
 set bump_pitch 50.0
 set pad_size   16.0
 
@@ -120,23 +122,33 @@ proc pad_margin {sites box half} {
   return $best
 }
 
+set best_count  0
 set best_margin -1e9
-for {set dx 0.0} {$dx < $bump_pitch} {set dx [expr {$dx + 1.0}]} {
-  for {set dy 0.0} {$dy < $bump_pitch} {set dy [expr {$dy + 1.0}]} {
-    set vdd [bump_sites $dx $dy $bump_pitch $half $die_width $die_height]
-    set vss [bump_sites [expr {$dx + $bump_pitch / 2}] [expr {$dy + $bump_pitch / 2}] \
-               $bump_pitch $half $die_width $die_height]
-    set margin 1e9
-    foreach box $pair_boxes {
-      set margin [expr {min($margin, [pad_margin $vdd $box $half], [pad_margin $vss $box $half])}]
-    }
-    if {$margin > $best_margin} {
-      set best_margin $margin
-      set bumps [dict create VDD $vdd VSS $vss]
+foreach stagger [list [list [expr {$bump_pitch / 2}] [expr {$bump_pitch / 2}]] \
+                      [list 0.0 [expr {$bump_pitch / 2}]]] {
+  lassign $stagger stagger_x stagger_y
+  for {set dx 0.0} {$dx < $bump_pitch} {set dx [expr {$dx + 1.0}]} {
+    for {set dy 0.0} {$dy < $bump_pitch} {set dy [expr {$dy + 1.0}]} {
+      set vdd [bump_sites $dx $dy $bump_pitch $half $die_width $die_height]
+      set vss [bump_sites [expr {$dx + $stagger_x}] [expr {$dy + $stagger_y}] \
+                 $bump_pitch $half $die_width $die_height]
+      set margin 1e9
+      foreach box $pair_boxes {
+        set margin [expr {min($margin, [pad_margin $vdd $box $half], [pad_margin $vss $box $half])}]
+      }
+      if {$margin < 0} continue
+      set count [expr {[llength $vdd] + [llength $vss]}]
+      if {$count > $best_count || ($count == $best_count && $margin > $best_margin)} {
+        set best_count  $count
+        set best_margin $margin
+        set best_stagger $stagger
+        set bumps [dict create VDD $vdd VSS $vss]
+      }
     }
   }
+  if {$best_count > 0} break
 }
-if {$best_margin < 0} {
+if {$best_count == 0} {
   error "no bump offset puts a pad of each rail over every macro pair"
 }
 
@@ -176,6 +188,7 @@ foreach rail {VDD VSS} {
     puts $stream [format "%-4s %9.3f %9.3f" $rail {*}$site]
   }
 }
+puts $stream [format "VSS offset from VDD: %.1f, %.1f um" {*}$best_stagger]
 puts $stream [format "worst pad margin inside a macro pair: %.3f um" $best_margin]
 close $stream
 

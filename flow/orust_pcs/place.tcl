@@ -76,9 +76,16 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # ----------------------------------------------------------------------------
-# Detailed placement
+# Detailed placement and setup repair
 # ----------------------------------------------------------------------------
 
+detailed_placement
+
+# flit_ready arrives 380 ps into the cycle and fans out to every port
+# register of the flit output, so setup is repaired here at SS rather than
+# left to the clock tree stage.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,0 +1,125 @@
+# ============================================================================
+# cts.tcl : orust_pcs clock trees and timing repair
+# ============================================================================
+
+source flow/common/session.tcl
+source flow/common/report.tcl
+source flow/orust_pcs/top_session.tcl
+set_thread_count 4
+
+set build   build/orust_pcs
+set reports $build/reports
+set sdc     constraints/orust_pcs.func.sdc
+
+read_db $build/4_1_scan.odb
+read_top_corners
+apply_dont_use
+set_top_layers
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Flit store clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the bank registers. Each macro's clock pin is taken off and later
+# hung on the leaf that clocks its nearest register.
+proc centre {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set ram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set pin [$inst findITerm clk]
+  lassign [centre $pin] x y
+  set nearest  ""
+  set distance inf
+  foreach sink [[$pin getNet] getITerms] {
+    if {![regexp {^(SDFH|DFFH)} [[[$sink getInst] getMaster] getName]]} continue
+    lassign [centre $sink] sink_x sink_y
+    set d [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest  $sink
+    }
+  }
+  if {$nearest eq ""} {
+    error "[$inst getName]: no register shares its clock"
+  }
+  lappend ram_clocks [list $pin $nearest]
+  $pin disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+read_constraints $sdc
+
+# The partitions' core_clk pins are sinks with the insertion delay that
+# their Liberty view gives, so the tree reaches them early by that much. The
+# platform's dummy load cell has no layout, so none is used.
+clock_tree_synthesis \
+  -root_buf               BUFx12_ASAP7_75t_$vt_primary \
+  -buf_list               [list BUFx4_ASAP7_75t_$vt_primary BUFx8_ASAP7_75t_$vt_primary] \
+  -sink_clustering_enable \
+  -sink_clustering_size   20 \
+  -sink_clustering_max_diameter 40 \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+foreach entry $ram_clocks {
+  lassign $entry pin register
+  $pin connect [$register getNet]
+}
+
+# Each rx_clkN drives its partition alone, through one buffer by its pin.
+foreach lane {0 1 2 3} {
+  set net [[$block findBTerm rx_clk$lane] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_$vt_primary -net [$net getName] \
+      -buffer_name rx_clk${lane}_buffer -net_name rx_clk${lane}_buffered
+  }
+}
+
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the constraints are read again with
+# propagated clocks before any repair.
+set ::clock_tree_built 1
+read_constraints $sdc
+estimate_parasitics -placement
+
+repair_design
+
+# scan_en and test_mode are left free for repair, so the shift paths along
+# the chains get their hold buffers too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 5
+repair_timing -hold  -hold_margin  10 -setup_margin 0 -max_buffer_percent 40
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+require_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_top_timing 4_2_cts
+report_clock_skew -setup > $reports/4_2_cts_skew.rpt
+report_clock_skew -hold >> $reports/4_2_cts_skew.rpt
+report_clock_latency -include_internal_latency > $reports/4_2_cts_latency.rpt
+report_vt_share $reports/4_2_cts_vt.rpt
+
+write_stage $build/4_2_cts.odb

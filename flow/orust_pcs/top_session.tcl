@@ -1,0 +1,74 @@
+# ============================================================================
+# top_session.tcl : orust_pcs corners, layers and timing summaries
+# ============================================================================
+
+set lane_views build/orust_lane/views
+
+# SS times setup and FF hold. The flit store macros have a typical view
+# only, which both corners read.
+proc read_top_corners {} {
+  global lib_dir lane_views
+  read_corners {ss ff}
+  foreach corner {ss ff} {
+    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+    read_liberty -corner $corner $lane_views/orust_lane_$corner.lib
+  }
+}
+
+proc set_top_layers {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal M2-M7 -clock M4-M7
+
+  # Clock trunks run on M5, at a third of the platform's default clock wire
+  # resistance.
+  set_wire_rc -clock -layer M5
+
+  # The platform gives M8 and M9 no resistance, which stops the grid checker.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# Worst and total negative slack for each capture clock at one corner, with
+# the set_max_delay crossings apart.
+proc report_corner_slack {file corner side} {
+  set worst {}
+  set total {}
+  foreach path [find_timing_paths -corner $corner -path_delay $side -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[$path is_path_delay]} {
+      set group crossings
+    } else {
+      set clock [get_property $path endpoint_clock]
+      set group [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+    }
+    set slack [get_property $path slack]
+    if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
+      dict set worst $group $slack
+    }
+    if {![dict exists $total $group]} {
+      dict set total $group 0.0
+    }
+    dict set total $group [expr {[dict get $total $group] + min(0.0, $slack)}]
+  }
+  set stream [open $file a]
+  puts $stream [format "%-12s %-6s %-6s %10s %12s" group corner check wns_ps tns_ps]
+  foreach group [lsort [dict keys $worst]] {
+    puts $stream [format "%-12s %-6s %-6s %10.1f %12.1f" $group $corner $side \
+                    [dict get $worst $group] [dict get $total $group]]
+  }
+  close $stream
+}
+
+proc report_top_timing {stage} {
+  global build reports
+  set summary $reports/${stage}_timing.rpt
+  file delete $summary
+  report_corner_slack $summary ss max
+  report_corner_slack $summary ss min
+  report_corner_slack $summary ff min
+  report_checks -corner ss -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $reports/${stage}_setup.rpt
+  report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+}
