@@ -108,11 +108,14 @@ lane-pipe-pin: $(LANE)/4_place.odb
 clean-lane:
 	rm -rf $(LANE)
 
+-include flow/orust_lane/backend.mk
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
 -include flow/orust_pcs/orust_pcs.mk
+-include flow/common/checks.mk
 
 # ----------------------------------------------------------------------------
 # Floorplan checks
@@ -142,15 +145,20 @@ SIGNOFF_JOBS ?= 4
 early-lane: $(LANE)/4_place.odb
 	$(SIGNOFF) run signoff/orust_lane.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/orust_lane.early
 
-# The partitions' views let the run time the paths into and out of them.
-early-top: $(TOP)/1_synth.v lane-views
-	$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/orust_pcs.early
+# With the partition's routed views the run times the paths into and out of
+# it. CI has no routed partition, so it points the views at an empty folder
+# and the partitions stand as black boxes.
+EARLY_LANE_VIEWS ?= $(LANE)/views
+
+early-top: $(TOP)/1_synth.v
+	@mkdir -p $(EARLY_LANE_VIEWS)
+	$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --early $< -D lane_views=$(EARLY_LANE_VIEWS) --out build/signoff/orust_pcs.early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,mutants,coverage
 
 # Steps run in order, and the first that fails or cannot start stops the run.
 define ci_step
@@ -161,12 +169,13 @@ endef
 
 ci:
 	$(call ci_step,function,$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) --out build/signoff/ci_function)
-	$(call ci_step,lane placement and views,$(MAKE) --no-print-directory lane)
+	$(call ci_step,lane placement,$(MAKE) --no-print-directory lane-place)
 	$(call ci_step,lane floorplan check,$(MAKE) --no-print-directory check-floorplan-lane)
 	$(call ci_step,floorplan check on bad inputs,$(MAKE) --no-print-directory check-floorplan-bad)
 	$(call ci_step,lane early sign-off,$(MAKE) --no-print-directory early-lane)
 	$(call ci_step,top synthesis,$(MAKE) --no-print-directory top-synth)
-	$(call ci_step,top early sign-off,$(MAKE) --no-print-directory early-top)
+	$(call ci_step,top early sign-off,$(MAKE) --no-print-directory early-top EARLY_LANE_VIEWS=build/ci_no_views)
+	$(call ci_step,own checks on bad inputs,$(MAKE) --no-print-directory own-checks-bad)
 	@echo "==== ci: passed"
 
 FORCE:

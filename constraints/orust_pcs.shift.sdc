@@ -135,6 +135,8 @@ set_input_delay -clock core_clk 0 [get_ports rst_core_n]
 set_input_delay -clock apb_clk  0 [get_ports rst_apb_n]
 
 set asynchronous [get_ports {rst_rx*_n rst_core_n rst_apb_n pipe*_rx_elec_idle}]
+
+# Asynchronous inputs land on synchronizers: bound without latency, no hold
 set_max_delay 600 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 

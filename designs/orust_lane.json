@@ -65,9 +65,20 @@
       "tests/cases"
     ],
     "instance": "dut.u_lane0",
-    "seconds": 3,
+    "seconds": 5,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=deskew",
+      "+test=skp",
+      "+test=fec",
+      "+test=width",
+      "+test=store_full",
+      "+test=apb",
+      "+test=training",
+      "+test=reset_lanes",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=errors"
     ],
     "timescale": "1ns/1ps"
   },

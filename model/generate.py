@@ -34,6 +34,7 @@ class Scenario:
         self.since_set = 0
         self.set_count = 0
         self.plan = []
+        self.near_misses = None
 
     def begin(self, width=4, reverse=False, skews=None, offsets=None, junk=4):
         link = self.link
@@ -54,13 +55,27 @@ class Scenario:
             self.link.skp(counts)
         self.since_set = 0
 
+    def plant_near_misses(self):
+        """Following error-free flits carry near-miss zero runs until every offset has one."""
+        self.near_misses = [set() for _ in range(4)]
+
     def flit(self, error=None, optional=False, trigger=False):
         while True:
             bad_crc = error in ("crc", "crc_single")
-            transmitted = build_flit(self.index, self.rng, bad_crc=bad_crc)
+            covered = None
+            shape = None
+            if self.near_misses is not None and error is None:
+                covered = [set(lane) for lane in self.near_misses]
+                shape = lambda flit: self.link.plant_near_misses(flit, covered)
+            transmitted = build_flit(self.index, self.rng, bad_crc=bad_crc, shape=shape)
             apply_error(transmitted, error, self.rng)
             if self.link.flit(transmitted, self.index):
                 break
+        if covered is not None:
+            active = self.link.active()
+            self.near_misses = covered
+            if all(len(covered[phys]) == 64 for phys in active):
+                self.near_misses = None
         record = self.link.flits[-1]
         record.optional = optional
         record.trigger = trigger
@@ -80,20 +95,20 @@ class Scenario:
     def mark_trigger(self):
         self.link.flits[-1].trigger = True
 
-    def end_segment(self, settle=None, eios=True):
+    def end_segment(self, settle=None, eios=True, early=0, zero_tail=False):
         link = self.link
         if eios:
             link.eios()
-        link.idle(settle or [2] * link.width)
+        link.idle(settle or [2] * link.width, early=early, zero_tail=zero_tail)
         link.segment += 1
 
-    def wake(self, junk=None, offsets=None):
+    def wake(self, junk=None, offsets=None, lead=None):
         link = self.link
         if junk is None:
             junk = [8 + self.rng.randrange(8) for _ in range(link.width)]
         if offsets is None:
             offsets = [self.rng.randrange(64) for _ in range(link.width)]
-        link.wake(junk, offsets)
+        link.wake(junk, offsets, lead)
         link.eieos()
         self.since_set = 0
 
@@ -162,19 +177,26 @@ def case_workload():
 
 def case_idle():
     case = Scenario("idle", 202)
-    case.begin(skews=[1, 0, 2, 0])
+    case.begin(skews=[1, 0, 2, 0], offsets=[40, 12, 3, 33])
+    case.plant_near_misses()
     case.flits(10)
-    settles = [[0, 0, 0, 0], [1, 2, 0, 3], [3, 3, 3, 3], [0, 5, 1, 2], [6, 0, 4, 1]]
-    for settle in settles:
-        case.end_segment(settle)
-        case.wake()
+    settles = [[0, 0, 0, 0], [1, 2, 0, 3], [3, 3, 3, 3], [0, 5, 1, 2], [6, 1, 4, 1]]
+    for period, settle in enumerate(settles):
+        if period < 4:
+            case.end_segment(settle)
+            case.wake()
+        else:
+            # A zero word ahead of the idle and words with one bit set after
+            # it would form an EIEOS if the stale word were kept
+            case.end_segment(settle, zero_tail=True)
+            offsets = [case.rng.randrange(64) for _ in range(4)]
+            case.wake(offsets=offsets, lead=[(offset + 32) % 64 for offset in offsets])
         case.flits(10)
 
-    # Electrical idle with no EIOS ahead of it. The last flit may still be in
-    # the lane pipeline when idle clears the lock, so it is not required.
-    case.flits(9)
-    case.flit(optional=True)
-    case.end_segment([3, 1, 0, 2], eios=False)
+    # Electrical idle with no EIOS, raised while the last flit still arrives.
+    # Its words pass the lane well ahead of the 16-cycle fallback.
+    case.flits(10)
+    case.end_segment([0, 0, 0, 0], eios=False, early=9)
     case.wake()
     case.flits(10)
     return case
@@ -236,15 +258,19 @@ def case_skp():
     fast_sets = case.set_count
     case.end_segment()
 
+    # SKP ordered sets far apart, so the latest lane must add in most of them
     case.wake(junk=[8, 8, 8, 12])
-    case.flits(400, every=4)
+    case.flits(400, every=16)
     case.plan += [fast_words, fast_sets, case.words(3) - fast_words, case.set_count - fast_sets]
     return case
 
 
 def case_fec():
     case = Scenario("fec", 505)
-    case.begin(skews=[2, 0, 1, 0])
+    case.begin(skews=[2, 0, 1, 0], offsets=[17, 50, 29, 6])
+    case.plant_near_misses()
+    while case.near_misses is not None:
+        case.flits(1)
     patterns = [
         None, "single:0", "single:1", "single:2", "triple", "index:0",
         "index:1", "index:2", "index:3", "check:0", "check:1", "check:2",
@@ -375,6 +401,18 @@ def case_training():
     link.ts(1, 0, [5, 5, 5, 5])
     link.ts(1, 0, [5, 5, 5, 6])
     case.flits(8)
+
+    # An EIOS that passes while the path is held in flush is never written,
+    # so the lanes write again after the flush with no electrical idle
+    case.mark_trigger()
+    case.flits(32, optional=True)
+    case.ordered_set()
+    link.pause()
+    link.eios(passing=True)
+    link.eieos()
+    case.since_set = 0
+    case.flits(24, optional=True)
+    case.flits(12)
     return case
 
 

@@ -3,9 +3,9 @@
 # =============================================================================
 
 from orust_model import (
-    KIND_FLIT, WORD_EIEOS0, WORD_EIEOS1, WORD_EIOS, WORD_SKP, WORD_SKP_END,
-    TS1_ID, TS2_ID, Scrambler, Training, classify, fec_decode, physical_lane,
-    store_words, stripe,
+    CRC_FIRST, FLIT_BYTES, KIND_FLIT, WORD_EIEOS0, WORD_EIEOS1, WORD_EIOS,
+    WORD_SKP, WORD_SKP_END, TS1_ID, TS2_ID, Scrambler, Training, classify,
+    fec_decode, physical_lane, store_words, stripe,
 )
 
 # -----------------------------------------------------------------------------
@@ -16,6 +16,9 @@ BIT_VALID     = 64
 BIT_IDLE      = 65
 BIT_SYNC      = 66
 BIT_END       = 67
+
+# A one, 63 zeros and two ones, a zero run one bit short of an EIEOS
+NEAR_MISS     = (0b11 << 64) | 1
 
 STATUS_CRC       = 0
 STATUS_FEC       = 1
@@ -87,6 +90,8 @@ class LinkBuilder:
         self.eq_enable = True
         self.segment_configs = []
         self.segment_bits = []
+        self.segment_passing = []
+        self.passing = 0
         self.sent_bits = [0] * 4
 
     # --- configuration
@@ -146,25 +151,48 @@ class LinkBuilder:
                 while len(self.cycles[phys]) < length:
                     self.cycles[phys].append(pipe_cycle(self.rng.getrandbits(64)))
 
-    def idle(self, settle, end=False):
-        """Electrical idle, held until the bench releases it."""
+    def idle(self, settle, end=False, early=0, zero_tail=False):
+        """Electrical idle, held until the bench releases it.
+
+        early raises pipe_rx_elec_idle that many valid cycles ahead of the
+        end of the stream, and zero_tail makes the last settle word zero.
+        """
         self.segment_configs.append((self.width, self.reverse))
         self.segment_bits.append(list(self.sent_bits))
+        self.segment_passing.append(self.passing)
         for logical in range(self.width):
             phys = physical_lane(logical, self.reverse)
             self.pad(phys)
-            for _ in range(settle[logical]):
-                self.cycles[phys].append(pipe_cycle(self.rng.getrandbits(64)))
+            for n in range(settle[logical]):
+                last = zero_tail and n == settle[logical] - 1
+                self.cycles[phys].append(pipe_cycle(0 if last else self.rng.getrandbits(64)))
+            for back in range(1, early + 1):
+                self.cycles[phys][-back] |= 1 << BIT_IDLE
         self.balance()
         self.sent_bits = [0] * 4
+        self.passing = 0
         for phys in range(4):
             self.cycles[phys].append(pipe_cycle(0, valid=False, idle=True, sync=True, end=end))
 
-    def wake(self, junk_words, offsets):
-        """Idle exit: junk words from the settling receiver, then a new bit offset."""
+    def wake(self, junk_words, offsets, lead=None):
+        """Idle exit: junk words from the settling receiver, then a new bit offset.
+
+        lead gives each lane a bit position k for its first four junk words,
+        which then hold a single one at bit k.
+        """
         for logical in range(self.width):
             phys = physical_lane(logical, self.reverse)
-            self.emit_junk(phys, 64 * junk_words[logical] + offsets[logical])
+            words = junk_words[logical]
+            if lead is not None:
+                for _ in range(4):
+                    self.emit_bits(phys, 1 << lead[logical], 64)
+                words -= 4
+            self.emit_junk(phys, 64 * words + offsets[logical])
+
+    def pause(self):
+        """Valid-low cycle at which the bench holds every lane, inside one stream."""
+        for phys in range(4):
+            self.cycles[phys].append(pipe_cycle(0, valid=False, sync=True))
 
     # --- blocks
 
@@ -186,10 +214,13 @@ class LinkBuilder:
             else:
                 self.emit(logical, WORD_SKP_END)
 
-    def eios(self):
+    def eios(self, passing=False):
+        """A passing EIOS is followed by more blocks instead of electrical idle."""
         for logical in range(self.width):
             self.emit(logical, WORD_EIOS)
             self.emit(logical, WORD_EIOS)
+        if passing:
+            self.passing += 1
 
     def ts(self, kind, phase=0, presets=None, link=0x5A):
         identifier = TS1_ID if kind == 1 else TS2_ID
@@ -212,6 +243,39 @@ class LinkBuilder:
             update = self.training.ts1(phases, lane_presets, self.eq_enable)
         self.training_sets.append(TrainingRecord(
             kind, self.eq_enable, update, self.training.phase, self.training.preset))
+
+    def plant_near_misses(self, flit, covered):
+        """Sets payload bytes so that each lane carries zero runs one bit short of an EIEOS.
+
+        Every run is one 1, 63 zeros and two 1s on the wire, so an aligner
+        that ignores one tail bit at PIPE offset k, or one head bit at k + 1,
+        sees an EIEOS there. Runs go to offsets missing from covered, a set
+        per physical lane, which is updated.
+        """
+        width = self.width
+        chunk_bytes = FLIT_BYTES // width
+        for logical in range(width):
+            phys = physical_lane(logical, self.reverse)
+            scrambler = Scrambler(logical)
+            scrambler.state = self.scramblers[logical].state
+            mask = 0
+            for n in range(chunk_bytes // 8):
+                mask |= scrambler.mask() << (64 * n)
+            wire = int.from_bytes(bytes(flit[logical::width]), "little") ^ mask
+
+            # payload only: past chunk word 0 and ahead of the CRC
+            limit = 8 * ((CRC_FIRST - 1 - logical) // width + 1)
+            position = 64
+            start_bit = self.count[phys]
+            while len(covered[phys]) < 64:
+                missing = [k for k in range(64) if k not in covered[phys]]
+                start = position + min((k - start_bit - position) % 64 for k in missing)
+                if start + 66 > limit:
+                    break
+                wire = (wire & ~(((1 << 66) - 1) << start)) | (NEAR_MISS << start)
+                covered[phys].add((start_bit + start) % 64)
+                position = start + 67
+            flit[logical::width] = (wire ^ mask).to_bytes(chunk_bytes, "little")
 
     def flit(self, transmitted, index):
         """Stripes and scrambles one flit; False when a chunk would read as an ordered set."""

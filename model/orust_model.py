@@ -191,9 +191,11 @@ def fec_decode(received):
 # Flits
 # -----------------------------------------------------------------------------
 
-def build_flit(index, rng, bad_crc=False):
+def build_flit(index, rng, bad_crc=False, shape=None):
     flit = bytearray(rng.getrandbits(8) for _ in range(FLIT_BYTES))
     flit[0:4] = index.to_bytes(4, "little")
+    if shape:
+        shape(flit)
     crc = flit_crc(flit)
     if bad_crc:
         crc ^= 1 << rng.randrange(64)

@@ -7,7 +7,7 @@ from orust_model import (
     KIND_SKP_END, WORD_SKP, WORD_SKP_END, Scrambler, classify, destripe,
     fec_decode, physical_lane, store_words,
 )
-from link_stream import BIT_VALID, BIT_SYNC
+from link_stream import BIT_VALID, BIT_IDLE, BIT_SYNC
 
 
 KIND_STRAY = 7
@@ -26,7 +26,7 @@ def lane_segments(cycles):
     segments = []
     bits = []
     for cycle in cycles:
-        if cycle >> BIT_SYNC & 1:
+        if cycle >> BIT_SYNC & 1 and cycle >> BIT_IDLE & 1:
             segments.append(bits)
             bits = []
         elif cycle >> BIT_VALID & 1:
@@ -61,8 +61,8 @@ def align(bits):
     return words
 
 
-def tag_words(words, logical_lane, chunk_words):
-    """Kind, first and descrambled data of each word, up to the EIOS."""
+def tag_words(words, logical_lane, chunk_words, passing=0):
+    """Kind, first and descrambled data of each word, up to the last EIOS."""
     scrambler = Scrambler(logical_lane)
     tagged = []
     n = 0
@@ -80,7 +80,10 @@ def tag_words(words, logical_lane, chunk_words):
             n += 2
         elif kind == KIND_EIOS:
             tagged.append((KIND_EIOS, 1, raw))
-            break
+            if passing == 0:
+                break
+            passing -= 1
+            n += 2
         elif kind == KIND_SKP:
             tagged.append((KIND_SKP, 1, raw))
             n += 1
@@ -118,7 +121,8 @@ def check_streams(link):
         lanes = []
         for logical in range(width):
             bits = per_lane[physical_lane(logical, reverse)][segment]
-            tagged = tag_words(align(bits), logical, chunk_words)
+            tagged = tag_words(align(bits), logical, chunk_words,
+                               link.segment_passing[segment])
             lanes.append([t for t in tagged if t[0] not in (KIND_SKP, KIND_SKP_END, KIND_STRAY)])
 
         length = len(lanes[0])

@@ -1,1 +1,13 @@
 run,date,level,stage,wns_core_ps,wns_rx_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+lane_cts_insertion,2026-12-23,orust_lane,cts,109.0,148.4,0.0,13.8,,,2079,,"BUFx8 to BUFx16f tree, two rx_clk balancing buffers bypassed; placement parasitics"
+lane_pipe_hold_window,2026-12-23,orust_lane,pipe_hold,100.0,21.9,0.0,0.1,,,,,"SLVT PIPE paths and 332 delay cells; pin-referenced hold at FF +5.0 ps; placement parasitics"
+lane_route_fill,2026-12-23,orust_lane,route,81.4,-19.6,-140.7,12.1,0,0,,,"stopped at filler placement (DPL-0050); global-route parasitics"
+lane_signoff_first,2026-12-23,orust_lane,final,100.5,-4.0,-10.7,11.4,0,0,2080.8,13162,"LVT PIPE delay cells; signoff FAIL: slack, crossings, structure, mutants, gatesim, record"
+lane_signoff_full,2026-12-23,orust_lane,final,96.8,17.8,0.0,9.9,0,0,2086.9,13234,"SLVT PIPE paths; pin-referenced hold at FF +4.8 ps; signoff fails mutants alone (80%)"
+top_place_scratch,2026-12-23,orust_pcs,place,-31.7,410.9,-809.7,,,,6213.4,37913,"scratch copy, endpoint check skipped, no setup repair; APB crossing -8.7 ps"
+top_pdn_bumps,2026-12-23,orust_pcs,pdn,,,,,,,,,"stopped: no checkerboard bump offset over both macro pairs; rails staggered along columns"
+top_place_repair,2026-12-23,orust_pcs,place,4.7,410.9,0.0,,,,6222.9,37966,"trial copy, endpoint check skipped; repair_timing at SS; placement-stage partition views"
+top_cts_trial,2026-12-23,orust_pcs,cts,9.2,388.4,0.0,1.9,,,,,"trial copy; 12630 hold buffers; core_clk skew 177 ps and insertion 625 ps on placement-stage views"
+top_grt_channels,2026-12-23,orust_pcs,grt,,,,,1495,,,,"probe with 5 congestion iterations; top flops in the channels beside the partitions"
+top_place,2026-12-23,orust_pcs,place,-1.5,109.7,-1.5,,,,6228.3,38034,"make top-place passes its checks; routed partition views; channel rows removed; utilization 48.9%"
+top_cts_trial2,2026-12-23,orust_pcs,cts,-1.4,80.8,-1.4,-0.6,,,7163,,"trial copy of the committed flow; 8638 hold buffers; core_clk skew 139 ps and insertion 559 ps"

@@ -15,50 +15,43 @@ fail() {
   exit 1
 }
 
-for tool in iverilog vvp python3; do
+for tool in yosys iverilog vvp; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
 [[ -f $harness ]] || fail "$harness not found"
 [[ -f tb/fakeram_256x128.sv ]] || fail "tb/fakeram_256x128.sv not found"
 
 rm -rf "$scratch"
-mkdir -p "$scratch/rtl"
+mkdir -p "$scratch"
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 
-# Icarus reads no named assignment pattern of a packed struct. Each such
-# pattern is rewritten into a concatenation in a scratch copy, but only
-# where its members follow the struct's declared order.
-python3 - "$scratch/rtl" rtl/*.sv <<'PYTHON' || fail "RTL could not be prepared for Icarus"
-import re
-import sys
-
-target = sys.argv[1]
-pattern = re.compile(r"'\{(\s*\w+\s*:[^{}]*)\}")
-for path in sys.argv[2:]:
-    text = open(path).read()
-    structs = [re.findall(r"\b(\w+)\s*;", body)
-               for body in re.findall(r"struct\s+packed\s*\{(.*?)\}", text, re.S)]
-
-    def concatenate(match):
-        members = [part.split(":", 1) for part in match.group(1).split(",")]
-        names = [name.strip() for name, _ in members]
-        if names not in structs:
-            sys.exit(f"{path}: pattern on {', '.join(names)} matches no packed struct in order")
-        return "{" + ", ".join(value.strip() for _, value in members) + "}"
-
-    text = pattern.sub(concatenate, text)
-    open(f"{target}/{path.split('/')[-1]}", "w").write(text)
-PYTHON
+# Icarus reads neither named patterns of packed structs nor variable selects
+# of packed arrays in some processes, so the RTL passes Yosys's front end and
+# proc, with no optimization, into plain Verilog. Its muxes merge unknowns
+# bit by bit where an if would take the else branch, which can only add X.
+cat > "$scratch/elaborate.ys" <<YOSYS
+read_slang tb/fakeram_256x128.sv $(echo rtl/*.sv) --top orust_pcs --keep-hierarchy
+hierarchy -check -top orust_pcs
+proc
+chformal -remove
+delete t:\$print t:\$check
+bmuxmap
+demuxmap
+bwmuxmap
+write_verilog -noattr $scratch/orust_pcs_rtl.v
+YOSYS
+yosys -q -l "$scratch/elaborate.log" -s "$scratch/elaborate.ys" > /dev/null 2>&1 \
+  || { grep -m5 -i error "$scratch/elaborate.log"; fail "Yosys could not read the RTL, see $scratch/elaborate.log"; }
 
 # ----------------------------------------------------------------------------
 # Build and run
 # ----------------------------------------------------------------------------
 
 iverilog -g2012 -s four_state_tb -o "$scratch/four_state.vvp" \
-  "$scratch"/rtl/*.sv tb/fakeram_256x128.sv "$harness" > "$scratch/build.log" 2>&1 \
+  "$scratch/orust_pcs_rtl.v" "$harness" > "$scratch/build.log" 2>&1 \
   || { grep -m5 -i error "$scratch/build.log"; fail "Icarus could not build the RTL, see $scratch/build.log"; }
 
 timeout "$time_limit" vvp -n "$scratch/four_state.vvp" "$@" > "$scratch/run.log" 2>&1
@@ -67,7 +60,7 @@ status=$?
 
 grep '^UNKNOWN ' "$scratch/run.log"
 if grep -q '^FOUR STATE PASS' "$scratch/run.log" && (( status == 0 )); then
-  grep '^FOUR STATE PASS' "$scratch/run.log" | sed 's/^FOUR STATE /PASS  four-state /'
+  grep '^FOUR STATE PASS' "$scratch/run.log" | sed 's/^FOUR STATE PASS:/PASS  four-state:/'
   exit 0
 fi
 line=$(grep -m1 '^FOUR STATE FAIL' "$scratch/run.log")

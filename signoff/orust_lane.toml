@@ -68,3 +68,83 @@ input_ns = [0.0, 0.35]
 [[timing.port]]
 name      = "scan_out*"
 output_ns = [0.0, 0.35]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The chains are stitched by placed location after global placement, so the
+# RTL has the scan ports but ties scan_out low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["eb_tag[5]", "eb_tag[6]", "eb_tag[7]"]
+reason = "tag bits 7 to 5 are spare and zero in the specification's tag format"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_write.write_gray"]
+to     = ["u_read.g_write_sync[*].u_sync.stage1"]
+reason = "write pointer, Gray coded, into the read side"
+
+# Synthesis merges read Gray bit 5 with binary bit 5.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_read.read_gray", "u_read.read_pointer[5]"]
+to     = ["u_write.g_read_sync[*].u_sync.stage1"]
+reason = "read pointer, Gray coded, into the write side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.flush_request", "u_control.flush_ack"]
+to     = ["u_control.u_request_sync.stage1", "u_control.u_ack_sync.stage1"]
+reason = "flush request and acknowledge of the four-phase flush handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_aligner.locked", "u_aligner.lock_lost_toggle", "u_write.overflow", "u_write.skp_drop_toggle"]
+to     = ["u_control.u_locked_sync.stage1", "u_control.u_lock_lost_sync.stage1", "u_control.u_overflow_sync.stage1", "u_control.u_skp_drop_sync.stage1"]
+reason = "status levels and event toggles into the core side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["cfg_lane_num", "cfg_width"]
+to     = ["u_control.g_cfg_sync[*].u_lane_num_sync.stage1", "u_control.g_cfg_sync[*].u_width_sync.stage1"]
+reason = "configuration, held still while the flush that captures it is requested"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pipe_rx_elec_idle"]
+to     = ["u_input.u_idle_sync.stage1", "u_control.u_idle_sync.stage1"]
+reason = "electrical idle is asynchronous in PIPE"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_storage.g_entry[*].entry"]
+to     = ["u_read.eb_data", "u_read.eb_tag", "u_read.skp_here", "u_read.dsk_marker"]
+reason = "buffer entries, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_rx_n", "rst_core_n"]
+modes  = ["func"]
+reason = "each reset is released through a reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_rx_n", "rst_core_n"]
+modes  = ["shift"]
+reason = "test_mode passes each reset port straight to its domain, so that the tester controls it"

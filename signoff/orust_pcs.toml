@@ -6,6 +6,11 @@ include = "signoff/orust_pcs.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The partition's views; an early run before the partition is routed
+# points this at an empty folder and times the partitions as black boxes.
+[vars]
+lane_views = "build/orust_lane/views"
+
 [files]
 synth = "build/orust_pcs/1_synth.v"
 odb   = "build/orust_pcs/6_final.odb"
@@ -25,9 +30,9 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "orust_lane"
-lef  = "build/orust_lane/views/orust_lane.lef"
+lef  = "$lane_views/orust_lane.lef"
 gds  = "build/orust_lane/6_final.gds"
-lib  = { slow = "build/orust_lane/views/orust_lane_ss.lib", fast = "build/orust_lane/views/orust_lane_ff.lib", typical = "build/orust_lane/views/orust_lane_tt.lib" }
+lib  = { slow = "$lane_views/orust_lane_ss.lib", fast = "$lane_views/orust_lane_ff.lib", typical = "$lane_views/orust_lane_tt.lib" }
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones

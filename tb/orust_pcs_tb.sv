@@ -90,9 +90,17 @@ module orust_pcs_tb;
   // Device under test
   // ==========================================================================
 
-  logic [3:0]   rst_rx_n = '0;
-  logic         rst_core_n = 1'b0;
-  logic         rst_apb_n = 1'b0;
+  // Resets start high and fall at time zero, so the reset synchronizers see
+  // an asserting edge before the first clock even from a random start.
+  logic [3:0]   rst_rx_n = '1;
+  logic         rst_core_n = 1'b1;
+  logic         rst_apb_n = 1'b1;
+
+  initial begin
+    rst_rx_n   = '0;
+    rst_core_n = 1'b0;
+    rst_apb_n  = 1'b0;
+  end
 
   logic [63:0]  pipe_data  [4];
   logic         pipe_valid [4];

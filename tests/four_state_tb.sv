@@ -38,7 +38,11 @@ module four_state_tb;
     rst_rx_n = '1;
   end
 
+  // +skip_core_reset leaves the core side unreset, to show that the
+  // registers start unknown.
   initial begin
+    if ($test$plusargs("skip_core_reset"))
+      rst_core_n = 1'b1;
     #(CORE_RESET_NS);
     rst_core_n = 1'b1;
   end
@@ -225,12 +229,14 @@ module four_state_tb;
   initial begin
     if ($value$plusargs("inject_x=%s", inject)) begin
       #(CHECK_FROM_NS + 300.0);
-      case (inject)
-        "flit_valid":  force flit_valid  = 1'bx;
-        "err_lock":    force err_lock    = 1'bx;
-        "apb_pslverr": force apb_pslverr = 1'bz;
-        default:       $display("unknown +inject_x=%s", inject);
-      endcase
+      if (inject == "flit_valid")
+        force flit_valid = 1'bx;
+      else if (inject == "err_lock")
+        force err_lock = 1'bx;
+      else if (inject == "apb_pslverr")
+        force apb_pslverr = 1'bz;
+      else
+        $display("unknown +inject_x=%s", inject);
     end
   end
 

@@ -99,3 +99,25 @@ proc require_bounded_crossings {clocks file} {
     error "[llength $open] crossing paths without a bound, see $file"
   }
 }
+
+# Clock arrival at the registers of each clock, and the worst slew at their
+# clock pins. Needs a session with one corner and the SDC's at_mean_arrival.
+proc report_clock_arrivals {file} {
+  set stream [open $file a]
+  puts $stream [format "\n%-12s %7s %9s %9s %9s %9s %9s" clock sinks min_ps mean_ps max_ps skew_ps slew_ps]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set times {}
+    set slew 0.0
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        lappend times [sta::time_sta_ui $time]
+      }
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $stream [format "%-12s %7d %9.1f %9.1f %9.1f %9.1f %9.1f" $clock [llength $times] $low $mean $high [expr {$high - $low}] $slew]
+  }
+  close $stream
+}

@@ -37,6 +37,45 @@ clock_tree_synthesis \
 report_cts -out_file $reports/4_2_cts_tree.rpt
 
 # ----------------------------------------------------------------------------
+# Free rx_clk branch
+# ----------------------------------------------------------------------------
+
+# The last two balancing buffers on the free rx_clk branch are bypassed, so
+# the PIPE input registers on that branch are clocked about 30 ps before the
+# domain's mean at SS, inside the 5% port window. Without that earlier edge
+# their data paths cannot meet both the pin-referenced hold at FF and the
+# 480 ps budget at SS.
+set block [ord::get_db_block]
+set balance {}
+foreach inst [$block getInsts] {
+  if {[regexp {^delaybuf_(\d+)_rx_clk$} [$inst getName] -> index]} {
+    lappend balance [list $index $inst]
+  }
+}
+set balance [lmap entry [lsort -integer -index 0 $balance] {lindex $entry 1}]
+if {[llength $balance] < 3} {
+  error "expected three or more balancing buffers on rx_clk, found [llength $balance]"
+}
+set bypassed [lrange $balance end-1 end]
+set upstream [[[lindex $bypassed 0] findITerm A] getNet]
+set tail_net [[[lindex $bypassed end] findITerm Y] getNet]
+if {[[[lindex $bypassed 0] findITerm Y] getNet] ne [[[lindex $bypassed end] findITerm A] getNet]} {
+  error "balancing buffers on rx_clk are not one chain"
+}
+foreach iterm [$tail_net getITerms] {
+  if {[$iterm getInst] ni $bypassed} {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+}
+foreach inst $bypassed {
+  set net [[$inst findITerm Y] getNet]
+  puts "bypassed [$inst getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
 

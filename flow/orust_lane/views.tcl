@@ -9,9 +9,8 @@ set views  $build/views
 set corner $::env(VIEW_CORNER)
 file mkdir $views
 
-read_db $build/4_place.odb
+read_db $build/6_final.odb
 read_corner $corner
-set_layers
 
 # write_timing_model folds the clock port's driving cell into every arc, so
 # the model is written from a copy of the SDC without set_driving_cell.
@@ -24,8 +23,11 @@ set stream [open $sdc w]
 puts -nonewline $stream $text
 close $stream
 
+# Routed parasitics and the built tree, so that the model carries the real
+# insertion delay of both clocks.
+set ::clock_tree_built 1
 read_constraints $sdc
-estimate_parasitics -placement
+read_spef $build/6_final.spef
 
 write_timing_model -library_name orust_lane_$corner -cell_name orust_lane $views/orust_lane_$corner.lib
 

@@ -5,7 +5,7 @@
 source flow/common/session.tcl
 source flow/common/report.tcl
 source flow/orust_pcs/top_session.tcl
-set_thread_count 4
+set_thread_count 8
 
 set build   build/orust_pcs
 set reports $build/reports
@@ -100,7 +100,9 @@ estimate_parasitics -placement
 repair_design
 
 # scan_en and test_mode are left free for repair, so the shift paths along
-# the chains get their hold buffers too.
+# the chains get their hold buffers too. The chains' QN to SI hops and the
+# flit store pins take hold buffers for about a fifth of the cells, past the
+# stock budget, so the budget is raised to 40%.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
 repair_timing -hold  -hold_margin  10 -setup_margin 0 -max_buffer_percent 40
@@ -120,6 +122,9 @@ report_top_timing 4_2_cts
 report_clock_skew -setup > $reports/4_2_cts_skew.rpt
 report_clock_skew -hold >> $reports/4_2_cts_skew.rpt
 report_clock_latency -include_internal_latency > $reports/4_2_cts_latency.rpt
+
+# Two corners are loaded, so the late arrivals are those of SS.
+report_clock_arrivals $reports/4_2_cts_arrivals.rpt ss
 report_vt_share $reports/4_2_cts_vt.rpt
 
 write_stage $build/4_2_cts.odb

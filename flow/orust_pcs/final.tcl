@@ -5,7 +5,7 @@
 source flow/common/session.tcl
 source flow/common/report.tcl
 source flow/orust_pcs/top_session.tcl
-set_thread_count 4
+set_thread_count 8
 
 set build   build/orust_pcs
 set reports $build/reports
@@ -42,6 +42,9 @@ close $stream
 report_clock_latency -include_internal_latency >> $reports/6_final_clocks.rpt
 report_clock_skew -setup >> $reports/6_final_clocks.rpt
 report_clock_skew -hold  >> $reports/6_final_clocks.rpt
+
+# Two corners are loaded, so the late arrivals are those of SS.
+report_clock_arrivals $reports/6_final_arrivals.rpt ss
 
 # ----------------------------------------------------------------------------
 # Views

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common/session.tcl
-set_thread_count 4
+set_thread_count 8
 
 set build   build/orust_pcs
 set reports $build/reports
@@ -168,6 +168,33 @@ foreach inst $rams {
 
 set row_halo_x 1.0
 set row_halo_y $row_pitch
+cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y
+
+# The partitions' abstracts block every horizontal signal layer, so a net
+# between two channels beside them cannot cross, and a channel reaches 80 um
+# below the band. The rows in the channels and in the edge strips beside the
+# partitions are removed, which leaves their tracks to the vertical wires
+# into the south strip.
+set lane_boxes  [lmap inst $lanes {$inst getBBox}]
+set lane_bottom [[lindex $lane_boxes 0] yMin]
+set lane_upper  [[lindex $lane_boxes 0] yMax]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $lane_bottom || [$box yMax] > $lane_upper} continue
+  set beside 1
+  foreach lane_box $lane_boxes {
+    if {[$box xMax] > [$lane_box xMin] && [$box xMin] < [$lane_box xMax]} {
+      set beside 0
+    }
+  }
+  if {$beside} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "removed $removed row segments beside the partitions"
+
 tapcell \
   -distance       $tap_spacing \
   -tapcell_master $tap_cell \

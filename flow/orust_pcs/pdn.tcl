@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common/session.tcl
-set_thread_count 4
+set_thread_count 8
 
 set build   build/orust_pcs
 set reports $build/reports
@@ -71,10 +71,10 @@ pdngen
 # ----------------------------------------------------------------------------
 
 # Bumps of each rail stand on a 50 um pitch, shifted to fit the most pads on
-# the die while a whole pad of each rail lies over every macro pair. The
-# rails are staggered by half a pitch both ways where that can hold, and
-# otherwise along the columns only, because the bank pitch of about 108 um
-# can leave no checkerboard offset that serves both pairs.
+# the die, centred on it, while a whole pad of each rail lies over every
+# macro pair. The rails are staggered by half a pitch both ways where that
+# can hold, and otherwise along the columns only, because the bank pitch of
+# about 108 um can leave no checkerboard offset that serves both pairs.
 set bump_pitch 50.0
 set pad_size   16.0
 
@@ -123,6 +123,7 @@ proc pad_margin {sites box half} {
 }
 
 set best_count  0
+set best_gap    1e9
 set best_margin -1e9
 foreach stagger [list [list [expr {$bump_pitch / 2}] [expr {$bump_pitch / 2}]] \
                       [list 0.0 [expr {$bump_pitch / 2}]]] {
@@ -138,8 +139,14 @@ foreach stagger [list [list [expr {$bump_pitch / 2}] [expr {$bump_pitch / 2}]] \
       }
       if {$margin < 0} continue
       set count [expr {[llength $vdd] + [llength $vss]}]
-      if {$count > $best_count || ($count == $best_count && $margin > $best_margin)} {
+      set xs    [lmap site [concat $vdd $vss] {lindex $site 0}]
+      set ys    [lmap site [concat $vdd $vss] {lindex $site 1}]
+      set gap   [tcl::mathfunc::max [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                   [expr {$die_width - [tcl::mathfunc::max {*}$xs]}] \
+                   [expr {$die_height - [tcl::mathfunc::max {*}$ys]}]]
+      if {$count > $best_count || ($count == $best_count && $gap < $best_gap)} {
         set best_count  $count
+        set best_gap    $gap
         set best_margin $margin
         set best_stagger $stagger
         set bumps [dict create VDD $vdd VSS $vss]
@@ -190,6 +197,7 @@ foreach rail {VDD VSS} {
 }
 puts $stream [format "VSS offset from VDD: %.1f, %.1f um" {*}$best_stagger]
 puts $stream [format "worst pad margin inside a macro pair: %.3f um" $best_margin]
+puts $stream [format "widest gap from the outer pads to the die edge: %.3f um" $best_gap]
 close $stream
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 source flow/common/session.tcl
 source flow/common/scan_swap.tcl
 source flow/common/report.tcl
-set_thread_count 4
+set_thread_count 8
 
 set build   build/orust_pcs
 set reports $build/reports
@@ -79,7 +79,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Detailed placement and setup repair
 # ----------------------------------------------------------------------------
 
-detailed_placement
+# Global placement leaves a few cells in the blocked channels beside the
+# partitions, up to 85 um below the band they belong to, so the first
+# legalization may move a cell that far.
+detailed_placement -max_displacement {500 400}
 
 # flit_ready arrives 380 ps into the cycle and fans out to every port
 # register of the flit output, so setup is repaired here at SS rather than

@@ -71,4 +71,70 @@ proc report_top_timing {stage} {
     > $reports/${stage}_setup.rpt
   report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  tee -file $reports/${stage}_area.rpt -quiet report_design_area
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+
+# Late rising arrival at every clock sink, in a session with one corner. A
+# partition's sink is its clock pin plus the insertion that its Liberty view
+# gives, so skew and insertion count to the registers inside it.
+proc lane_insertion {corner pin} {
+  global lane_views
+  set stream [open $lane_views/orust_lane_$corner.lib]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(\"$pin\")" $text]
+  set body  [string range $text $start end]
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $body -> value
+  return $value
+}
+
+proc report_clock_arrivals {file corner} {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "orust_lane"} {
+      foreach pin {core_clk rx_clk} {
+        lappend sinks [list partition [$inst getName]/$pin [lane_insertion $corner $pin]]
+      }
+    } elseif {$master eq "fakeram_256x128"} {
+      lappend sinks [list macro [$inst getName]/clk 0.0]
+    } elseif {[regexp {^(SDFH|DFFH|DFFASRHQN)} $master]} {
+      lappend sinks [list register [$inst getName]/CLK 0.0]
+    }
+  }
+
+  set arrivals {}
+  foreach sink $sinks {
+    lassign $sink kind name internal
+    set pin [get_pins $name]
+    foreach clock [get_property $pin clocks] {
+      set arrival [expr {[get_property $pin arrival_max_rise] + $internal}]
+      dict lappend arrivals [get_name $clock] [list $kind $arrival]
+    }
+  }
+
+  set stream [open $file w]
+  puts $stream [format "%-10s %-10s %6s %9s %9s %9s %9s" clock sinks count min_ps mean_ps max_ps skew_ps]
+  foreach clock [lsort [dict keys $arrivals]] {
+    set entries [dict get $arrivals $clock]
+    foreach kind {register macro partition all} {
+      set values {}
+      foreach entry $entries {
+        if {$kind eq "all" || [lindex $entry 0] eq $kind} {
+          lappend values [lindex $entry 1]
+        }
+      }
+      if {![llength $values]} continue
+      set low  [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $stream [format "%-10s %-10s %6d %9.1f %9.1f %9.1f %9.1f" $clock $kind [llength $values] \
+                      $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  close $stream
 }
