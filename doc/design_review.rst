@@ -12,7 +12,7 @@ Orust-PCS Design Review
 The plan was reviewed before design work by reviewers who had no part in
 it. They worked concrete cases through it and reported each fault with its
 failing case, and the plan was fixed before the specification was written.
-Rows R1 to R15 are those findings. Rows L1 to L4 are later cases, found
+Rows R1 to R15 are those findings. Rows L1 to L8 are later cases, found
 after the plan was fixed, and are handled in the same way.
 
 Every finding is listed in the following table. Section numbers in
@@ -43,7 +43,7 @@ R4    The 84 um macros left no room above     minor     A 6 um band above the pa
                                                                                                 and the placement run
                                                                                                 (open)
 
-R5    A reset of one lane's rx domain at x4   serious   The write side stops at full with a     test=resets, each lane's
+R5    A reset of one lane's rx domain at x4   serious   The write side stops at full with a     test=reset_lanes, each
       stopped the common read, and the other            sticky overflow, and an overflow,       reset alone in mid-
       lanes overwrote their buffers within              underflow, reset or loss of lock on     traffic, and loss of lock
       about 20 ns.                                      any active lane flushes every active    on each lane
@@ -54,10 +54,11 @@ R6    With flit_ready low the line fills 64   serious   A flit that arrives at a
       the 65th flit had nowhere to go.                  and flit_ready may be held low for at   64 flits
                                                         most 64 flits (4.5).
 
-R7    rst_core_n alone during electrical      serious   Each gate is enabled while a reset or   test=resets, each reset
-      idle cleared the read pointer while               flush behind it is asserted, and each   alone during idle and in
-      the gated rx side kept its write                  side releases its flush only after the  every cycle of a pointer
-      pointer, which then moved by three                other side acknowledges (3.5, 3.6).     transfer
+R7    rst_core_n alone during electrical      serious   Each gate is enabled while a reset or   test=idle (each reset
+      idle cleared the read pointer while               flush behind it is asserted, and each   alone during idle) and
+      the gated rx side kept its write                  side releases its flush only after the  test=reset_lanes (an rx
+      pointer, which then moved by three                other side acknowledges (3.5, 3.6).     reset in each cycle of a
+                                                                                                flush handshake)
       bits at idle exit.
 
 R8    The rx gate closed before the EIOS      serious   The rx gate closes after the EIOS is    test=idle, entry and exit
@@ -113,17 +114,38 @@ L3    Normal electrical-idle entry would      serious   A lane that has read its
 
 L4    The flit stream could not show which    serious   flit_gap, flit_crc_err and              test=fec and
       flit failed or where flits were lost.             flit_fec_err mark each flit (4.7).      test=store_full
+
+L5    With EB_HIGH at EB_DEPTH - 4, an early  serious   A drop on an early lane alone is given  test=deskew, skews 0 to
+      lane drops SKP words to no effect, the            back by the hold, so the latest lane    8, and test=skp with
+      latest lane reaches EB_HIGH first and             decides. EB_HIGH is EB_DEPTH - 12 and   clocks above and below
+      an early lane then needs 32 entries.              the hold limit 10 slots (8.3, 8.4).     nominal
+
+L6    An rx reset on one lane flushed the     minor     The read hold follows the synchronized  test=reset_lanes, one
+      link with err_deskew instead of                   rx reset, in step with sts_lock_lost,   err_lock per lane reset
+      err_lock, because the read side                   so the lock loss reaches the top first
+      stopped before sts_lock_lost arrived.             (5.2).
+
+L7    A flush entered from IDLE with the      minor     The flush indication is held through    test=width, flit_gap after
+      datapath gate closed lost flit_gap,               FLUSH, so the gated assembler sees it   each flush
+      because its one-cycle pulse reached               once the gate opens (3.6).
+      the assembler before the clock did.
+
+L8    An EIOS written just before a flush     minor     An EIOS read in ALIGN is discarded,     test=errors, stale EIOS
+      released was read in ALIGN, and the               and in IDLE sts_ready is trusted again  after a flush
+      path then waited in IDLE for a ready              after 6 cycles (4.3).
+      edge that never came.
 ====  ======================================  ========  ======================================  ==========================
 
 2 Status of the Covers
 ======================
 
-No cover exists yet at this revision. The testbench runs named above are
-written together with the testbench and will cover their rows as they land.
-The floorplan check (scripts/check_floorplan), the placement run, the signoff
-ir check, the flat timing run and the pin-referenced timing report are
-marked open, because they need the flow to reach placement, the clock tree
-or routing first. A row is closed when its cover passes.
+Every testbench run named above exists and passes on the RTL. The floorplan
+check passes on the placed partition. The partition's whole sign-off run
+covers R12 for the partition (IR drop 0.25%) and R14 for its ports. The
+pin-referenced PIPE report of L2 passes on the routed partition (hold +4.8
+ps at FF). The top's IR drop (R12) and flat timing across the hierarchy
+(R15) are still open, because the top is not yet routed.
 
 R10 and R11 are not fixed. They remain as misses of the specification's
-targets and are reported with their measured figures.
+targets and are reported with their measured figures: top utilization 48.9%
+and an outline of 1.14 : 1 at the top's clock tree stage.

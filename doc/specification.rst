@@ -202,7 +202,9 @@ aligned word in that cycle is EIEOS word 0, which is the first word passed
 on. While locked, an EIEOS found at the lock offset confirms the lock. An
 EIEOS found at another offset moves the lock to that offset and counts as a
 loss of lock. Lock is also cleared, without counting as a loss, when the
-lane enters electrical idle (3.6), and by the lane's rx reset.
+lane enters electrical idle (3.6), and by the lane's rx reset. The
+previous word of the window is discarded at idle entry and at rx reset, so
+no EIEOS is found across an idle period or a reset.
 
 3.3 Tags
 --------
@@ -287,7 +289,9 @@ registers behind it is asserted, and while scan_en is high. The rx gate
 closes after pipe_rx_elec_idle has been synchronized and the lane has
 written its EIOS, or 16 rx_clk cycles after the synchronized idle with no
 EIOS. Words still in the lane's pipeline when the fallback closes the
-gate may be lost, which the missing EIOS makes an error case anyway. The
+gate may be lost, which the missing EIOS makes an error case anyway. Valid
+PIPE words that arrive while pipe_rx_elec_idle is already high are processed
+until the gate closes. The
 core gate closes once the lane is idle and its buffer is empty.
 Block lock is cleared at idle entry. The PIPE input registers, the idle
 synchronizer and the gate control stay on the free rx_clk, so no word is
@@ -377,7 +381,8 @@ RUN (SKP and SKP_END count as one kind there, since an add or drop leaves
 lanes one SKP word apart until the marker). Events of one kind in the same
 cycle, on several lanes, give one pulse. An rx reset during FLUSH may or
 may not raise err_lock. A pulse on trn_flush and CTRL.enable low also enter FLUSH,
-without an error flag. A flush discards the flit in progress. Every entry
+without an error flag. A flush discards the flit in progress, including a flit whose last word
+was read just before an underflow. Every entry
 into FLUSH other than by core reset marks the next flit stored with
 flit_gap, because flits on the line are lost while the path is flushed.
 
@@ -931,6 +936,37 @@ allows that, but a FinFET SRAM's gates must run the same way as those of the
 standard cells, so a turned macro cannot be manufactured. The partitions
 keep their shape and 58%, the top region is kept to the macro height, and
 both misses are listed with their measured figures.
+
+11.3 First synthesis and EB_DEPTH
+---------------------------------
+
+The first synthesis replaced the estimates above. The partition came to
+11,552 cells at EB_DEPTH 24 and the top to about 29,000 cells of its own, so
+the total of four partitions and the top fell well short of the planned
+92,000 at any depth. EB_DEPTH was therefore set to 28, the largest accepted
+value, which gives the total nearest 92,000. No logic was added or removed to
+reach a size. The measured figures are listed in the following table.
+
+=====================================  ================  ==============================
+item                                   measured          stage
+=====================================  ================  ==============================
+partition cells, EB_DEPTH 28           13,026            synthesis
+partition cells                        13,234            routed, with scan and tree
+partition cell area                    2,087 um2         routed
+partition outline                      41.58 x 81.00 um  die, core 39.42 x 78.84 um
+partition utilization                  57.6%             placement, 60.9% routed
+top cells of its own                   37,956            synthesis
+top cells of its own                   47,767            clock tree, with repair
+total, four partitions and the top     about 100,700     routed partition, top at tree
+die                                    202.5 x 180.4 um  top floorplan
+outline                                1.12 : 1          against 2 : 1
+top utilization                        44%               placement, against 52%
+=====================================  ================  ==============================
+
+The top is larger than planned mainly because of the 64-entry correction
+table (3,456 flip-flops), the two-stage 256-bit CRC and the read-out FIFO.
+Its synthesized count is over the 32,000 of the sign-off limits, and within
+the 1.5 times that the size check allows.
 
 12 Power and IR Drop
 ====================

@@ -194,9 +194,10 @@ def case_idle():
         case.flits(10)
 
     # Electrical idle with no EIOS, raised while the last flit still arrives.
-    # Its words pass the lane well ahead of the 16-cycle fallback.
+    # Its words pass the lane well ahead of the 16-cycle fallback, and the
+    # settle words behind it take the underflow flush.
     case.flits(10)
-    case.end_segment([0, 0, 0, 0], eios=False, early=9)
+    case.end_segment([3, 3, 3, 3], eios=False, early=11)
     case.wake()
     case.flits(10)
     return case
@@ -258,9 +259,8 @@ def case_skp():
     fast_sets = case.set_count
     case.end_segment()
 
-    # SKP ordered sets far apart, so the latest lane must add in most of them
     case.wake(junk=[8, 8, 8, 12])
-    case.flits(400, every=16)
+    case.flits(400, every=4)
     case.plan += [fast_words, fast_sets, case.words(3) - fast_words, case.set_count - fast_sets]
     return case
 

@@ -154,8 +154,8 @@ class LinkBuilder:
     def idle(self, settle, end=False, early=0, zero_tail=False):
         """Electrical idle, held until the bench releases it.
 
-        early raises pipe_rx_elec_idle that many valid cycles ahead of the
-        end of the stream, and zero_tail makes the last settle word zero.
+        early raises pipe_rx_elec_idle over the last valid cycles, and
+        zero_tail makes the last settle word zero.
         """
         self.segment_configs.append((self.width, self.reverse))
         self.segment_bits.append(list(self.sent_bits))
@@ -177,8 +177,7 @@ class LinkBuilder:
     def wake(self, junk_words, offsets, lead=None):
         """Idle exit: junk words from the settling receiver, then a new bit offset.
 
-        lead gives each lane a bit position k for its first four junk words,
-        which then hold a single one at bit k.
+        With lead, the first four junk words of a lane hold one bit, at its lead position.
         """
         for logical in range(self.width):
             phys = physical_lane(logical, self.reverse)
@@ -245,12 +244,11 @@ class LinkBuilder:
             kind, self.eq_enable, update, self.training.phase, self.training.preset))
 
     def plant_near_misses(self, flit, covered):
-        """Sets payload bytes so that each lane carries zero runs one bit short of an EIEOS.
+        """Payload bytes that put near-miss zero runs on each lane's wire.
 
-        Every run is one 1, 63 zeros and two 1s on the wire, so an aligner
-        that ignores one tail bit at PIPE offset k, or one head bit at k + 1,
-        sees an EIEOS there. Runs go to offsets missing from covered, a set
-        per physical lane, which is updated.
+        A run at PIPE offset k reads as an EIEOS to an aligner that misses
+        the tail bit at k or the head bit at k + 1. Runs go to the offsets
+        still missing from covered, one set per physical lane.
         """
         width = self.width
         chunk_bytes = FLIT_BYTES // width

@@ -11,3 +11,5 @@ top_cts_trial,2026-12-23,orust_pcs,cts,9.2,388.4,0.0,1.9,,,,,"trial copy; 12630 
 top_grt_channels,2026-12-23,orust_pcs,grt,,,,,1495,,,,"probe with 5 congestion iterations; top flops in the channels beside the partitions"
 top_place,2026-12-23,orust_pcs,place,-1.5,109.7,-1.5,,,,6228.3,38034,"make top-place passes its checks; routed partition views; channel rows removed; utilization 48.9%"
 top_cts_trial2,2026-12-23,orust_pcs,cts,-1.4,80.8,-1.4,-0.6,,,7163,,"trial copy of the committed flow; 8638 hold buffers; core_clk skew 139 ps and insertion 559 ps"
+top_grt,2026-12-23,orust_pcs,grt,,,,,0,,,,"make top-grt; global route 0 overflow on M2 to M7 after 50 congestion iterations (11 min 56 s)"
+synthesis_eb_depth,2026-12-23,both,synth,,,,,,,,90060,"EB_DEPTH 28 chosen: partition 13,026 cells, top 37,956, total nearest 92,000"

@@ -71,9 +71,13 @@ placeable area              14,911.5 um2            12,727.7 um2
 utilization                 41.7 %                  48.9 %
 taps and end caps           204.1 um2               111.9 um2
 core_clk WNS at placement   +4.7 ps                 -1.5 ps
-global route overflow       1,495 (5 iterations)    see runs.csv
+global route overflow       1,495 (5 iterations)    0 (M2 to M7)
+horizontal usage, M2/M4/M6  34 / 22 / 27 %          36 / 22 / 28 %
+global route wirelength     508,364 um              549,340 um
 ==========================  ======================  ======================
 
-The second column also has the routed partition views, which raise the
-rx_clk port paths from +410.9 to +109.8 ps of slack. Detailed routing was
-not reached in either trial.
+The second column is ``make top-grt`` on the committed flow, with the
+routed partition views, which bring the rx_clk port paths from +410.9 to
++109.8 ps of slack at placement. Its global route needed all 50 congestion
+iterations and 11 min 56 s on 8 threads before the overflow reached zero,
+so the margin is small. Detailed routing was not reached.

@@ -854,7 +854,7 @@ module orust_pcs_tb;
       underflows = error_pulses[ERR_UNDERFLOW];
       error_allowed[ERR_UNDERFLOW] = (period == 6);
       wait_sync(period);
-      wait_flit(period < 6 ? 10 * period - 1 : 68);
+      wait_flit(period < 6 ? 10 * period - 1 : 69);
       if (period < 6)
         check_idle_state(4'hF);
       else begin
@@ -1199,6 +1199,16 @@ module orust_pcs_tb;
 
     wait_trigger(1);
     flush_pulse();
+
+    // path held in flush while an EIOS passes the lanes
+    wait_trigger(2);
+    apb_write(ADDR_CTRL, 32'h0);
+    owe_gap(held_bound());
+    wait_sync(1);
+    #100;
+    release_lanes();
+    #100;
+    apb_write(ADDR_CTRL, 32'h1);
 
     check_end(4'hF);
     check_training();
