@@ -170,6 +170,7 @@ endef
 ci:
 	$(call ci_step,function,$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) --out build/signoff/ci_function)
 	$(call ci_step,lane placement,$(MAKE) --no-print-directory lane-place)
+	$(call ci_step,lane scan chains,$(MAKE) --no-print-directory lane-scan)
 	$(call ci_step,lane floorplan check,$(MAKE) --no-print-directory check-floorplan-lane)
 	$(call ci_step,floorplan check on bad inputs,$(MAKE) --no-print-directory check-floorplan-bad)
 	$(call ci_step,lane early sign-off,$(MAKE) --no-print-directory early-lane)

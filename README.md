@@ -24,9 +24,12 @@ every check passes except `mutants` (80% of the all-modules draw against
 tree built, and not yet routed, so it has no GDS and no whole sign-off run.
 Nothing is signed off. The RTL is not frozen.
 
-The figures below come from commit 9f0c1d1 and later runs on the same
-sources, each named by its run. Runs are listed in `runs/runs.csv`, with a
-record of each decisive run in `runs/`.
+The partition's figures come from its whole sign-off run
+(`build/signoff/orust_lane_full`, recorded in `runs/signoff.csv`) on the
+sources of commit 7a6ae37; the partition's RTL has not changed since commit
+214b4fe. The top's figures come from its placement and clock tree stages on
+the sources of commit b071025. Each figure names its run, and the runs are
+listed in `runs/runs.csv`, with a record of each decisive run in `runs/`.
 
 ## Targets
 
@@ -41,20 +44,46 @@ The specification's targets are listed against the measured figures.
 | PIPE hold against the pin edge           | >= 0 at FF             | +4.8 ps                                    | lane-pipe-pin, routed                |
 | rx_clk insertion from the partition pin  | <= 350 ps              | 204 ps                                     | lane final report, SS                |
 | skew within a domain                     | <= 80 ps               | rx_clk 39.8 ps, core_clk 14.0 ps           | lane final report, SS                |
-| core_clk insertion from the top pin      | <= 595 ps              | not measured (top not routed)              | open                                 |
-| core_clk skew across top and partitions  | <= 100 ps              | not measured                               | open                                 |
+| top setup at SS, 5% OCV                  | >= 0                   | core_clk -1.4 ps, rx_clk +80.8 ps          | top clock tree stage, estimated RC   |
+| top hold at FF                           | >= 0                   | core_clk -0.6 ps                           | top clock tree stage, estimated RC   |
+| core_clk insertion from the top pin      | <= 595 ps              | 559 ps                                     | top clock tree stage                 |
+| core_clk skew across top and partitions  | <= 100 ps              | 139 ps, missed                             | top clock tree stage                 |
 | Gray pointer bits                        | < 600 ps, 120 ps spread | <= 130 ps, spread 42.4 ps                 | check-gray, routed lane              |
 | idle power share                         | <= 15%                 | 4.2%, estimate without tree or parasitics  | check-idle-power, synthesized netlists |
 | partition utilization                    | 58%                    | 57.6% placed, 60.9% routed                 | check-floorplan-lane                 |
-| top utilization                          | 52%                    | 44%, missed (upright macros)               | top placement                        |
-| outline                                  | 2 : 1                  | 1.12 : 1, missed (upright macros)          | top floorplan                        |
+| top utilization                          | 52%                    | 48.9%, missed (upright macros)             | top placement                        |
+| outline                                  | 2 : 1                  | 1.14 : 1, missed (upright macros)          | top floorplan                        |
 | channels between partitions              | <= 12 um               | 10.0 um                                    | top floorplan                        |
 | partition IR drop                        | <= 0.75%               | 0.25%                                      | lane sign-off, routed                |
 | top IR drop                              | <= 2.25%               | not measured                               | open                                 |
 | SLVT share                               | <= 35%                 | lane 4.3%, top 0.0%                        | check-slvt                           |
 | routing layers                           | M6 lane, M7 top        | lane M2 to M6                              | lane sign-off, routed                |
 
-The top's placement and its timing are recorded in `runs/top_*.rst`.
+The top's placement and its timing are recorded in `runs/top_*.rst`, and
+its placed layout is in `doc/images/orust_pcs_placed.png`. Every
+miss and every target not yet measured stands in `signoff/pending`.
+
+## Known weaknesses
+
+- The top is not routed, so its timing rests on estimated parasitics and
+  its IR drop, flat timing across the hierarchy and routed clock skew are
+  not measured.
+- Mutants that the bench does not catch, each analysed in the bench's
+  record: in the partition a synchronizer stage on the inverted clock, the
+  descrambler's reseed after EIEOS word 0, the core clock gate's closing
+  terms (power only), the write address reset (cleared by the flush before
+  any write), a SKP drop counted during a flush, and the SKP look-ahead
+  after a chunk's last word; in the top a reset synchronizer stage, the
+  datapath gate (power only) and the assembler's misframe check.
+- From reading the RTL, the rx clock gate opens about three rx_clk cycles
+  after pipe_rx_elec_idle falls, so the first words after idle exit may be
+  lost, against the specification's section 3.6. The bench always wakes a
+  lane with several junk words and does not see it. A wake that starts with
+  an EIEOS is the missing test.
+- The idle-power figure is an estimate from synthesized netlists without
+  clock trees or parasitics.
+- The flat timing script bounds crossings between rx_clkN and core_clk by
+  clock pair, a simplification of the partition's per-register exceptions.
 
 ## Tools
 
