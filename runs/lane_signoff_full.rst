@@ -79,3 +79,18 @@ mutants caught                      63%         80%
 The mutant figure changed with the testbench between the runs, not with the
 layout. Not checked by sign-off and not run here: the scan shift simulation
 through the three chains, and flat timing with the top.
+
+Final Run
+=========
+
+The bench then gained cases for three of the surviving mutants (near-miss
+zero runs at every bit offset, a stale word across electrical idle, and idle
+raised during the last flit). A whole run on the same routed database,
+``build/signoff/orust_lane_final`` on commit 5d9be76, ended as follows::
+
+   PASS  mutants      2 of 2 items passed, 432 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS orust_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The scan shift simulation through the three chains passed on the netlist of
+the PIPE hold stage (check-scan). Flat timing with the top was not run.

@@ -18,16 +18,17 @@ The routed lane partition (41.6 x 81.0 um, M2 to M6).
 
 ## Status
 
-The lane partition is routed to GDS, and its whole sign-off run is OPEN:
-every check passes except `mutants` (80% of the all-modules draw against
-85%), which stands in `signoff/pending`. The top is placed, with its clock
-tree built, and not yet routed, so it has no GDS and no whole sign-off run.
-Nothing is signed off. The RTL is not frozen.
+The lane partition is signed off: its whole sign-off run
+(`build/signoff/orust_lane_final`, on commit 5d9be76) ends in SIGNOFF PASS
+with 27 checks passed. The top is placed, with scan chains and its clock
+tree built, and not yet routed, so it has no GDS and no whole sign-off run,
+and the design as a whole is not signed off. The RTL is not frozen.
 
-The partition's figures come from its whole sign-off run
-(`build/signoff/orust_lane_full`, recorded in `runs/signoff.csv`) on the
-sources of commit 7a6ae37; the partition's RTL has not changed since commit
-214b4fe. The top's figures come from its placement and clock tree stages on
+The partition's figures come from its whole sign-off runs
+(`build/signoff/orust_lane_full` on the sources of commit 7a6ae37, recorded
+in `runs/signoff.csv`, and `build/signoff/orust_lane_final` on commit
+5d9be76, which passed on the same database); the partition's RTL has not
+changed since commit 214b4fe. The top's figures come from its placement and clock tree stages on
 the sources of commit b071025. Each figure names its run, and the runs are
 listed in `runs/runs.csv`, with a record of each decisive run in `runs/`.
 
