@@ -155,6 +155,38 @@ early-top: $(TOP)/1_synth.v
 	$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --early $< -D lane_views=$(EARLY_LANE_VIEWS) --out build/signoff/orust_pcs.early
 
 # ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+
+# Every level is built to GDS and signed off, the partition first, since the
+# top's run reads the partition's. Each step runs even when one before it
+# failed, where its inputs exist, and the target fails at the end if any
+# step failed. The summary lists each step with its result.
+SIGNOFF_SUMMARY := build/signoff/summary.txt
+
+define signoff_step
+	@echo "==== signoff: $(1)"
+	@if $(2); then echo "PASS  $(1)" >> $(SIGNOFF_SUMMARY); \
+	 else echo "FAIL  $(1)" >> $(SIGNOFF_SUMMARY); fi
+
+endef
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_SUMMARY)); rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_step,lane build to GDS,$(MAKE) --no-print-directory lane-backend)
+	$(call signoff_step,lane PIPE pin hold,$(MAKE) --no-print-directory lane-pipe-pin)
+	$(call signoff_step,lane sign-off,$(SIGNOFF) run signoff/orust_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/orust_lane)
+	$(call signoff_step,top build to GDS,$(MAKE) --no-print-directory top-gds)
+	$(call signoff_step,top sign-off,$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --out build/signoff/orust_pcs)
+	$(call signoff_step,lane floorplan check,$(MAKE) --no-print-directory check-floorplan-lane CHECK_CHAINS=1 CHECK_DATABASE=$(LANE)/6_final.odb)
+	$(call signoff_step,top floorplan check,$(MAKE) --no-print-directory check-floorplan-top CHECK_CHAINS=1 CHECK_DATABASE=$(TOP)/6_final.odb)
+	$(foreach check,check-gray check-slvt check-scan check-four-state check-idle-power check-flat-timing check-clock-tree,\
+	  $(call signoff_step,$(check),$(MAKE) --no-print-directory $(check)))
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -22,12 +22,13 @@ if {$mode ni {func shift}} {
   flat_fail "MODE must be func or shift, not '$mode'"
 }
 
-# Hand-off views of the routed levels, unless named in the environment
+# Routed netlists and parasitics of both levels, unless named in the
+# environment
 set files [dict create \
-  top_netlist  build/orust_pcs/views/orust_pcs.v \
-  top_spef     build/orust_pcs/views/orust_pcs.spef \
-  lane_netlist build/orust_lane/views/orust_lane.v \
-  lane_spef    build/orust_lane/views/orust_lane.spef \
+  top_netlist  build/orust_pcs/6_final.v \
+  top_spef     build/orust_pcs/6_final.spef \
+  lane_netlist build/orust_lane/6_final.v \
+  lane_spef    build/orust_lane/6_final.spef \
   sdc          constraints/orust_pcs.$mode.sdc \
   macro_lib    $platform_dir/lib/NLDM/fakeram_256x128.lib]
 foreach key [dict keys $files] {

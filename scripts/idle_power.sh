@@ -25,13 +25,13 @@ mkdir -p "$scratch"
 # Netlists
 # ----------------------------------------------------------------------------
 
-# The final views with their parasitics once both levels are routed, and
-# the synthesized netlists until then.
-if [[ -f build/orust_pcs/views/orust_pcs.v && -f build/orust_lane/views/orust_lane.v &&
-      -f build/orust_pcs/views/orust_pcs.spef && -f build/orust_lane/views/orust_lane.spef ]]; then
-  export TOP_NETLIST=build/orust_pcs/views/orust_pcs.v  TOP_SPEF=build/orust_pcs/views/orust_pcs.spef
-  export LANE_NETLIST=build/orust_lane/views/orust_lane.v LANE_SPEF=build/orust_lane/views/orust_lane.spef
-  basis="final netlists with extracted parasitics"
+# The routed netlists with their parasitics once both levels are routed,
+# and the synthesized netlists until then.
+if [[ -f build/orust_pcs/6_final.v && -f build/orust_lane/6_final.v &&
+      -f build/orust_pcs/6_final.spef && -f build/orust_lane/6_final.spef ]]; then
+  export TOP_NETLIST=build/orust_pcs/6_final.v  TOP_SPEF=build/orust_pcs/6_final.spef
+  export LANE_NETLIST=build/orust_lane/6_final.v LANE_SPEF=build/orust_lane/6_final.spef
+  basis="routed netlists with extracted parasitics"
 else
   export TOP_NETLIST=${TOP_NETLIST:-build/orust_pcs/1_synth.v}
   export LANE_NETLIST=${LANE_NETLIST:-build/orust_lane/1_synth.v}

@@ -19,8 +19,15 @@ set ::clock_tree_built 1
 read_constraints $sdc
 
 # ----------------------------------------------------------------------------
-# Extraction
+# Hand-off
 # ----------------------------------------------------------------------------
+
+# Database, DEF and netlist come before extraction, which drops the
+# router's patches from the database.
+write_stage   $build/6_final.odb
+write_def     $build/6_final.def
+write_verilog $build/6_final.v
+write_sdc     $build/6_final.sdc
 
 # The kit has one set of extraction rules, which both corners read.
 define_process_corner -ext_model_index 0 X
@@ -45,15 +52,6 @@ report_clock_skew -hold  >> $reports/6_final_clocks.rpt
 
 # Two corners are loaded, so the late arrivals are those of SS.
 report_clock_arrivals $reports/6_final_arrivals.rpt ss
-
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-
-write_verilog $build/6_final.v
-write_def     $build/6_final.def
-write_sdc     $build/6_final.sdc
-write_stage   $build/6_final.odb
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
