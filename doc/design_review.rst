@@ -12,7 +12,7 @@ Orust-PCS Design Review
 The plan was reviewed before design work by reviewers who had no part in
 it. They worked concrete cases through it and reported each fault with its
 failing case, and the plan was fixed before the specification was written.
-Rows R1 to R15 are those findings. Rows L1 to L8 are later cases, found
+Rows R1 to R15 are those findings. Rows L1 to L10 are later cases, found
 after the plan was fixed, and are handled in the same way.
 
 Every finding is listed in the following table. Section numbers in
@@ -134,6 +134,21 @@ L8    An EIOS written just before a flush     minor     An EIOS read in ALIGN is
       released was read in ALIGN, and the               and in IDLE sts_ready is trusted again  after a flush
       path then waited in IDLE for a ready              after 6 cycles (4.3).
       edge that never came.
+
+L9    At idle exit the PIPE input registers   serious   Three PIPE input stages on the free     test=idle, periods 7 to 9,
+      were overwritten while the rx gate was            rx_clk, and the rx gate enabled from    EIEOS word 0 first after
+      still closed. With the first valid                the synchronized idle, one edge before  idle, idle falling late on
+      word in the cycle in which                        its closed state clears. The third      some lanes
+      pipe_rx_elec_idle fell, EIEOS words 0             stage covers a synchronizer that takes
+      and 1 were lost and no lane locked.               the fall one edge late (3.6, 7.5).
+
+L10   A lane locked at offset 0 whose EIOS    serious   At offset 0 the aligner passes the      test=idle, period 8, every
+      was its last valid word before idle               current word on in the first cycle      lane at offset 0 with its
+      kept EIOS word 1 in the aligner                   without a valid word, and not again     EIOS just before idle,
+      window, because only a next valid word            when the next valid word arrives (3.2,  PIPE pauses between words
+      pushed it out. The fallback closed the            3.6).                                   and inside EIEOS
+      gate, trn_rx_idle never rose and the
+      link hung without an error flag.
 ====  ======================================  ========  ======================================  ==========================
 
 2 Status of the Covers
@@ -144,7 +159,9 @@ check passes on the placed partition. The partition's whole sign-off run
 covers R12 for the partition (IR drop 0.25%) and R14 for its ports. The
 pin-referenced PIPE report of L2 passes on the routed partition (hold +4.8
 ps at FF). The top's IR drop (R12) and flat timing across the hierarchy
-(R15) are still open, because the top is not yet routed.
+(R15) are still open, because the top is not yet routed. The fixes of L9
+and L10 changed the partition's RTL after its sign-off run and the L2
+report.
 
 R10 and R11 are not fixed. They remain as misses of the specification's
 targets and are reported with their measured figures: top utilization 48.9%

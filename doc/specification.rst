@@ -176,7 +176,8 @@ its south edge to its north edge.
 =============  ==========  ===================================================
 unit           clock       function
 =============  ==========  ===================================================
-lane_input     rx_clk      PIPE input registers at the south edge, free clock
+lane_input     rx_clk      three PIPE input stages, the first at the south
+                           edge, free clock
 block_aligner  rx_clk      128-bit window, barrel shifter, EIEOS lock
 os_detector    rx_clk      block framing and classification of raw words
 descrambler    rx_clk      per-lane LFSR, 64 bits a cycle
@@ -205,6 +206,12 @@ loss of lock. Lock is also cleared, without counting as a loss, when the
 lane enters electrical idle (3.6), and by the lane's rx reset. The
 previous word of the window is discarded at idle entry and at rx reset, so
 no EIEOS is found across an idle period or a reset.
+
+At offset 0 the aligned word is the current word itself, which is complete
+as soon as it arrives. It is passed on when the next valid word arrives, or
+in the first cycle without a valid word if that comes first, and it is
+passed on exactly once. A block that ends on the last valid word ahead of
+electrical idle is therefore passed on whole at every offset.
 
 3.3 Tags
 --------
@@ -288,14 +295,39 @@ enabled while its domain is active, while any reset or flush that clears
 registers behind it is asserted, and while scan_en is high. The rx gate
 closes after pipe_rx_elec_idle has been synchronized and the lane has
 written its EIOS, or 16 rx_clk cycles after the synchronized idle with no
-EIOS. Words still in the lane's pipeline when the fallback closes the
-gate may be lost, which the missing EIOS makes an error case anyway. Valid
-PIPE words that arrive while pipe_rx_elec_idle is already high are processed
-until the gate closes. The
-core gate closes once the lane is idle and its buffer is empty.
-Block lock is cleared at idle entry. The PIPE input registers, the idle
-synchronizer and the gate control stay on the free rx_clk, so no word is
-lost at idle exit.
+EIOS. A locked lane writes both words of its EIOS at any bit offset, also
+when the EIOS ends on the last valid word before pipe_rx_elec_idle rises
+(3.2), so a normal idle entry never waits for the fallback. Words still in
+the lane's pipeline when the fallback closes the gate may be lost, which
+the missing EIOS makes an error case anyway. Valid PIPE words that arrive
+while pipe_rx_elec_idle is already high are processed until the gate
+closes. The core gate closes once the lane is idle and its buffer is empty.
+Block lock is cleared at idle entry.
+
+The three PIPE input stages, the idle synchronizer and the gate control
+stay on the free rx_clk. No word is lost at idle exit, even when the first
+valid word arrives in the same rx_clk cycle in which pipe_rx_elec_idle
+falls. The rx gate is enabled as soon as the synchronized idle is low, one
+edge before its closed state is cleared. The exit is given in the following
+table for the first valid word W0. E0 is the first rx_clk edge after
+pipe_rx_elec_idle falls, and the two middle columns are for a synchronizer
+that takes the fall at E0 or, with the fall close to E0, at E1.
+
+====  =============================  =============================  ==============
+edge  idle taken at E0               idle taken at E1               W0
+====  =============================  =============================  ==============
+E0    synchronizer stage 1 low       synchronizer stage 1 high      input stage 1
+E1    synchronized idle low, gate    synchronizer stage 1 low       input stage 2
+      enabled
+E2    first gated edge, no valid     synchronized idle low, gate    input stage 3
+      word for the aligner           enabled
+E3    aligner takes W0               first gated edge, aligner      aligner window
+                                     takes W0
+====  =============================  =============================  ==============
+
+The third input stage is the margin for the late case. The aligner's
+previous word was discarded at idle entry, so W0 cannot complete a stale
+EIEOS.
 
 The top has a root gate on the core_clk of its datapath (crossbar,
 assembler, syndrome, store and read-out). It closes after 16 consecutive
@@ -690,6 +722,33 @@ while the line runs at its full rate. The testbench workload fills part of
 the store with flit_ready low, then drains it and reports the drain rate as
 ``FIGURE cycles_per_flit``, which must be at most 8.0.
 
+7.5 Lane receive path
+---------------------
+
+A PIPE word passes the lane's rx_clk stages in the following table before
+the core side can see it. Edge 0 is the rx_clk edge at which the first
+input stage takes the PIPE word that holds the last bit of an aligned word,
+and each row gives the edge at which the stage takes that word.
+
+====  ==========================================  ==========================
+edge  stage                                       unit
+====  ==========================================  ==========================
+0     input stage 1, south edge                   lane_input
+1     input stage 2                               lane_input
+2     input stage 3                               lane_input
+3     aligner window                              block_aligner
+4     aligned word register                       block_aligner
+5     tagged word register                        os_detector
+6     descrambled word, write decision            descrambler, eb_write
+7     buffer entry and write Gray pointer         eb_storage, eb_write
+====  ==========================================  ==========================
+
+At offset 0 the aligned word reaches the aligned word register one edge
+later than the table gives, with the next valid word or in the first cycle
+without one (3.2). The write Gray pointer then crosses to the read side
+with the lag given in 8.1. Every active lane has the same path, so the
+stages add no lane-to-lane skew.
+
 8 Elastic Buffer Sizing
 =======================
 
@@ -804,7 +863,7 @@ dsk_marker                    output     550    one-cycle split
 ============================  =========  =====  ==========================================
 
 The 480 ps leaves 1000 - 30 - 480 = 490 ps from the partition's PIPE pins to
-its input registers at the south edge.
+its first input stage at the south edge.
 
 9.2 One-cycle paths between the levels
 --------------------------------------
@@ -865,14 +924,14 @@ captured from the next word while others are not, and the word is torn.
 With 350 ps of insertion and data that can change right after the pin edge,
 a short data path fails.
 
-The design follows this rule: at the fast corner, every PIPE input register
-has a data-path delay from its pin of at least its own clock insertion plus
-its hold time and the 8 ps hold uncertainty. Where that cannot be met, the
-input registers capture on the falling edge of rx_clk, which places the
-sampling point inside the valid window for insertions below about 500 ps.
-The rule is checked by a pin-referenced timing report of its own, which
-needs the built clock tree. It is therefore checked after clock tree
-synthesis, and not yet at placement.
+The design follows this rule: at the fast corner, every register of the
+first PIPE input stage has a data-path delay from its pin of at least its
+own clock insertion plus its hold time and the 8 ps hold uncertainty. Where
+that cannot be met, the first stage captures on the falling edge of
+rx_clk, which places the sampling point inside the valid window for
+insertions below about 500 ps. The rule is checked by a pin-referenced
+timing report of its own, which needs the built clock tree. It is
+therefore checked after clock tree synthesis, and not yet at placement.
 
 11 Floorplan and Area
 =====================
@@ -1016,9 +1075,10 @@ for each rail. One bump of each rail stands over each macro pair.
 With every lane in electrical idle and every clock still running, the
 standard-cell power must be at most 15% of its value at full load. The
 limit is met by the root clock gates of each lane (3.6) and by the top's
-root gate on its datapath. In each lane only the PIPE input registers, the
-idle synchronizer and the gate control stay on the free rx_clk. At the top,
-the APB block and the logic outside the datapath gate stay on free clocks.
+root gate on its datapath. In each lane only the three PIPE input stages
+(195 flip-flops), the idle synchronizer and the gate control stay on the
+free rx_clk. At the top, the APB block and the logic outside the datapath
+gate stay on free clocks.
 Both figures are standard-cell power of the final netlist with extracted
 parasitics, one from a run with every lane idle and the other from the
 workload run, and macro power is left out.

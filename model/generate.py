@@ -102,14 +102,14 @@ class Scenario:
         link.idle(settle or [2] * link.width, early=early, zero_tail=zero_tail)
         link.segment += 1
 
-    def wake(self, junk=None, offsets=None, lead=None):
+    def wake(self, junk=None, offsets=None, lead=None, pause=()):
         link = self.link
         if junk is None:
             junk = [8 + self.rng.randrange(8) for _ in range(link.width)]
         if offsets is None:
             offsets = [self.rng.randrange(64) for _ in range(link.width)]
         link.wake(junk, offsets, lead)
-        link.eieos()
+        link.eieos(pause)
         self.since_set = 0
 
     def write(self):
@@ -199,6 +199,30 @@ def case_idle():
     case.flits(10)
     case.end_segment([3, 3, 3, 3], eios=False, early=11)
     case.wake()
+    case.flits(10)
+
+    # Idle exits whose first valid word holds EIEOS word 0, on the word grid
+    # or at a bit offset. At offset 0 every lane pauses between words and
+    # inside an EIEOS, and then ends its EIOS on its last valid word ahead of
+    # electrical idle. After that idle, each lane's EIEOS pauses ahead of the
+    # PIPE word that completes it.
+    link = case.link
+    case.end_segment([0, 3, 1, 2])
+    case.wake(junk=[0, 0, 0, 0], offsets=[0, 0, 0, 0])
+    case.flits(4)
+    for phys, length in enumerate([1, 2, 1, 2]):
+        link.valid_gap(phys, length)
+    case.flits(4)
+    link.eieos(pause=[0, 1, 2, 3])
+    case.since_set = 0
+    case.flits(2)
+
+    case.end_segment([0, 0, 0, 0])
+    case.wake(junk=[0, 0, 0, 0], offsets=[1, 17, 40, 63], pause=[0, 1, 2, 3])
+    case.flits(10)
+
+    case.end_segment([2, 1, 2, 1])
+    case.wake(junk=[0, 0, 0, 0], offsets=[0, 0, 0, 0])
     case.flits(10)
     return case
 

@@ -195,9 +195,13 @@ class LinkBuilder:
 
     # --- blocks
 
-    def eieos(self):
+    def eieos(self, pause=()):
+        """Physical lanes in pause get a valid-low cycle ahead of the PIPE cycle that starts word 1."""
         for logical in range(self.width):
+            phys = physical_lane(logical, self.reverse)
             self.emit(logical, WORD_EIEOS0)
+            if phys in pause:
+                self.valid_gap(phys)
             self.emit(logical, WORD_EIEOS1)
             self.scramblers[logical].reseed()
 

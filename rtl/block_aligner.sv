@@ -68,25 +68,48 @@ module block_aligner (
     assign match_offset[b] = |offsets_with_bit;
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid)
-      window <= window_next;
-  end
-
   // The previous word is stale after reset or idle, so it must not match
   logic       history;
   logic       found;
   logic       moved;
+  logic       relock;
   logic [5:0] lock_offset;
 
-  assign found = in_valid && history && (|match);
-  assign moved = found && locked && (match_offset != lock_offset);
+  assign found  = in_valid && history && (|match);
+  assign moved  = found && locked && (match_offset != lock_offset);
+  assign relock = found && (!locked || moved);
 
   always_ff @(posedge clk) begin
     if (!rst_n || idle_close)
       history <= 1'b0;
     else if (in_valid)
       history <= 1'b1;
+  end
+
+  // At offset 0 the newest word is already whole, but only the next valid
+  // word would push it out, and an EIOS that ends right before electrical
+  // idle has none. A cycle without a valid word therefore moves it down at
+  // once, and the valid word that follows does not pass it on again.
+  logic drain;
+  logic drained;
+
+  assign drain = !in_valid && !drained && (lock_offset == 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (in_valid)
+      window[127:64] <= in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid || drain)
+      window[63:0] <= window[127:64];
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid)
+      drained <= 1'b0;
+    else if (drain)
+      drained <= 1'b1;
   end
 
   // --------------------------------------------------------------------------
@@ -116,8 +139,8 @@ module block_aligner (
       window_fresh <= 1'b0;
       restart      <= 1'b0;
     end else begin
-      window_fresh <= in_valid;
-      restart      <= found && (!locked || moved) && !idle_close;
+      window_fresh <= (in_valid && (!drained || relock)) || drain;
+      restart      <= relock && !idle_close;
     end
   end
 

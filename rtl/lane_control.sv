@@ -215,8 +215,11 @@ module lane_control (
       rx_gate_closed <= idle_close;
   end
 
-  // A parked flush needs no clock, only its entry and exit do
-  assign rx_enable = !rx_gate_closed || (flush_request_rx != flush_ack);
+  // The gate opens on the synchronized idle, one edge before
+  // rx_gate_closed falls, so that the aligner takes the first word after
+  // idle from the input stages. A parked flush needs no clock, only its
+  // entry and exit do.
+  assign rx_enable = !rx_gate_closed || !idle_rx || (flush_request_rx != flush_ack);
 
   clock_gate u_rx_gate (
     .clk         (rx_clk),

@@ -13,16 +13,39 @@ module lane_input (
   output logic        idle
 );
 
+  logic [63:0] capture_data;
+  logic [63:0] delay_data;
+  logic        capture_valid;
+  logic        delay_valid;
+
   // South-edge registers
   always_ff @(posedge clk) begin
-    in_data <= pipe_rx_data;
+    capture_data <= pipe_rx_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      in_valid <= 1'b0;
+      capture_valid <= 1'b0;
     else
-      in_valid <= pipe_rx_valid;
+      capture_valid <= pipe_rx_valid;
+  end
+
+  // Two more stages hold the first word after idle until the rx gate,
+  // opened from the synchronized idle, clocks the aligner. The third stage
+  // covers a synchronizer that resolves the falling idle one edge late.
+  always_ff @(posedge clk) begin
+    delay_data <= capture_data;
+    in_data    <= delay_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_valid <= 1'b0;
+      in_valid    <= 1'b0;
+    end else begin
+      delay_valid <= capture_valid;
+      in_valid    <= delay_valid;
+    end
   end
 
   // Electrical idle is asynchronous in PIPE

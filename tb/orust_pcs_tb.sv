@@ -264,6 +264,7 @@ module orust_pcs_tb;
 
   bit  feed_start = 1'b0;
   int  release_count = 0;
+  bit  [3:0] late_idle = '0;
   int  sync_reached [4] = '{0, 0, 0, 0};
   bit  stream_end [4] = '{0, 0, 0, 0};
 
@@ -296,6 +297,12 @@ module orust_pcs_tb;
         word = stimulus[position];
         pipe_data[n]  = word[63:0];
         pipe_valid[n] = word[64];
+        // A late fall lands just after the edge that takes the first valid
+        // word, as when the synchronizer resolves it one edge later
+        if (late_idle[n] && pipe_idle[n] && !word[65]) begin
+          @(posedge rx_clk[n]);
+          #0.1;
+        end
         pipe_idle[n]  = word[65];
         position++;
         if (word[66]) begin
@@ -843,19 +850,47 @@ module orust_pcs_tb;
     check_end(4'hF);
   endtask
 
+  // The first flit after an idle exit follows exactly one L0s exit
+  task automatic check_wake(int period, int first_flit, int exits);
+    localparam int WAKE_LIMIT_NS = 1000;
+
+    logic [31:0] status;
+
+    for (int waited = 0; waited < WAKE_LIMIT_NS && last_index < first_flit; waited += 10)
+      #10;
+    if (last_index < first_flit) begin
+      apb_read(ADDR_STATUS, status);
+      fail($sformatf("idle exit %0d: no flit within %0d ns, STATUS locked %h ready %h, trn_l0s_exit %0d",
+                     period, WAKE_LIMIT_NS, status[3:0], status[11:8], l0s_exits - exits));
+      finish_run();
+    end
+
+    expect_equal($sformatf("trn_l0s_exit pulses at idle exit %0d", period), l0s_exits - exits, 1);
+    if (!trn_rx_ready)
+      fail($sformatf("trn_rx_ready low after idle exit %0d", period));
+    apb_read(ADDR_STATUS, status);
+    expect_equal($sformatf("STATUS locked after idle exit %0d", period), status[3:0], 4'hF);
+    expect_equal($sformatf("STATUS electrical idle after idle exit %0d", period), status[7:4], 4'h0);
+  endtask
+
+  // From period 7 on, the first valid word after each idle holds EIEOS
+  // word 0. Ahead of the idle of period 8 every lane is at offset 0 with
+  // its EIOS on its last valid word, and idle falls late on some lanes at
+  // the exits of periods 8 and 9.
   task automatic run_idle();
     logic [31:0] status;
+    int          exits;
 
     reset_all();
     start_link(32'h1);
 
-    for (int period = 1; period <= 6; period++) begin
+    for (int period = 1; period <= 9; period++) begin
       int underflows;
       underflows = error_pulses[ERR_UNDERFLOW];
       error_allowed[ERR_UNDERFLOW] = (period == 6);
       wait_sync(period);
-      wait_flit(period < 6 ? 10 * period - 1 : 69);
-      if (period < 6)
+      wait_flit(period < 6 ? 10 * period - 1 : 10 * period + 9);
+      if (period != 6)
         check_idle_state(4'hF);
       else begin
         // The path reads on in RUN with no EIOS, so the lanes run empty.
@@ -885,14 +920,20 @@ module orust_pcs_tb;
           rst_apb_n = 1'b1;
           apb_expect(ADDR_CTRL, 32'h1);
         end
+        8: late_idle = 4'b1010;
+        9: late_idle = 4'b1111;
         default: ;
       endcase
       #100;
+      exits = l0s_exits;
       release_lanes();
+      if (period >= 7)
+        check_wake(period, 10 * period + 10, exits);
+      late_idle = '0;
     end
 
     check_end(4'hF);
-    expect_equal("trn_l0s_exit pulses", l0s_exits, 4);
+    expect_equal("trn_l0s_exit pulses", l0s_exits, 7);
   endtask
 
   task automatic run_deskew();

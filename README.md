@@ -73,16 +73,14 @@ miss and every target not yet measured stands in `signoff/pending`.
   record: in the partition a synchronizer stage on the inverted clock, the
   descrambler's reseed after EIEOS word 0, the core clock gate's closing
   terms (power only), the write address reset (cleared by the flush before
-  any write), a SKP drop counted during a flush, and the SKP look-ahead
-  after a chunk's last word; in the top a reset synchronizer stage, the
+  any write), the valid reset of the second and third PIPE input stages
+  (cleared through the first stage within the minimum rx reset), a SKP drop
+  counted during a flush, and the SKP look-ahead after a chunk's last word;
+  in the top a reset synchronizer stage, the
   datapath gate (power only) and the assembler's misframe check.
-- From reading the RTL, the rx clock gate opens about three rx_clk cycles
-  after pipe_rx_elec_idle falls, so the first words after idle exit may be
-  lost, against the specification's section 3.6. The bench always wakes a
-  lane with several junk words and does not see it. A wake that starts with
-  an EIEOS is the missing test.
 - The idle-power figure is an estimate from synthesized netlists without
-  clock trees or parasitics.
+  clock trees or parasitics, and predates the second and third PIPE input
+  stages of each lane, which run on the free rx_clk.
 - The flat timing script bounds crossings between rx_clkN and core_clk by
   clock pair, a simplification of the partition's per-register exceptions.
 
