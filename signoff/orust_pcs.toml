@@ -81,3 +81,16 @@ input_ns  = [0.0, 0.47]
 [[timing.port]]
 name      = "scan_out*"
 output_ns = [0.0, 0.47]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The chains are stitched by placed location after global placement, the
+# top's nine of them at the top and each partition's three inside it, so the
+# RTL ties every scan_out low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement at both levels, and the RTL ties scan_out low"

@@ -88,13 +88,26 @@ foreach lane {0 1 2 3} {
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Timing repair
+# Skew
 # ----------------------------------------------------------------------------
 
 # Port budgets follow the built tree, so the constraints are read again with
-# propagated clocks before any repair.
+# propagated clocks before balancing and repair.
 set ::clock_tree_built 1
 read_constraints $sdc
+
+# Each row of the correction table is spread over the whole table, so its
+# leaf nets are long and the tree reaches their near registers up to 110 ps
+# ahead of the free registers by the pin. Delay buffers on those leaves bring
+# every core_clk register within 85 ps of the latest sink, leaving 15 ps of
+# the 100 ps limit to routing.
+set balance_cell BUFx4_ASAP7_75t_$vt_primary
+balance_clock_leaves core_clk 85 $balance_cell 4
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
 estimate_parasitics -placement
 
 repair_design
@@ -106,6 +119,15 @@ repair_design
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
 repair_timing -hold  -hold_margin  10 -setup_margin 0 -max_buffer_percent 40
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
+# Legalizing the repair buffers moves some leaf buffers, so the leaves are
+# balanced once more and the hold paths that this touches repaired.
+balance_clock_leaves core_clk 85 $balance_cell 2
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 optimize_mirroring

@@ -92,29 +92,40 @@ proc lane_insertion {corner pin} {
   return $value
 }
 
-proc report_clock_arrivals {file corner} {
+# Every clock sink as kind, pin, clock and late arrival. Two corners loaded
+# give the SS arrival.
+proc clock_sinks {corner} {
   set sinks {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "orust_lane"} {
       foreach pin {core_clk rx_clk} {
-        lappend sinks [list partition [$inst getName]/$pin [lane_insertion $corner $pin]]
+        lappend sinks [list partition [$inst findITerm $pin] [lane_insertion $corner $pin]]
       }
     } elseif {$master eq "fakeram_256x128"} {
-      lappend sinks [list macro [$inst getName]/clk 0.0]
+      lappend sinks [list macro [$inst findITerm clk] 0.0]
     } elseif {[regexp {^(SDFH|DFFH|DFFASRHQN)} $master]} {
-      lappend sinks [list register [$inst getName]/CLK 0.0]
+      lappend sinks [list register [$inst findITerm CLK] 0.0]
     }
   }
 
-  set arrivals {}
+  set result {}
   foreach sink $sinks {
-    lassign $sink kind name internal
-    set pin [get_pins $name]
+    lassign $sink kind iterm internal
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     foreach clock [get_property $pin clocks] {
-      set arrival [expr {[get_property $pin arrival_max_rise] + $internal}]
-      dict lappend arrivals [get_name $clock] [list $kind $arrival]
+      lappend result [list $kind $iterm [get_name $clock] \
+                        [expr {[get_property $pin arrival_max_rise] + $internal}]]
     }
+  }
+  return $result
+}
+
+proc report_clock_arrivals {file corner} {
+  set arrivals {}
+  foreach sink [clock_sinks $corner] {
+    lassign $sink kind iterm clock arrival
+    dict lappend arrivals $clock [list $kind $arrival]
   }
 
   set stream [open $file w]
@@ -137,4 +148,48 @@ proc report_clock_arrivals {file corner} {
     }
   }
   close $stream
+}
+
+# ----------------------------------------------------------------------------
+# Clock balancing
+# ----------------------------------------------------------------------------
+
+# Registers that the tree reaches more than the window ahead of the latest
+# sink of the clock get a delay buffer of their own on their leaf net. Each
+# round adds at most one buffer level.
+proc balance_clock_leaves {clock window cell rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set sinks {}
+    foreach sink [clock_sinks ss] {
+      if {[lindex $sink 2] eq $clock} {
+        lappend sinks $sink
+      }
+    }
+    set arrivals [lmap sink $sinks {lindex $sink 3}]
+    set latest   [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set floor    [expr {$latest - $window}]
+
+    set early {}
+    foreach sink $sinks {
+      lassign $sink kind iterm name arrival
+      if {$kind eq "register" && $arrival < $floor} {
+        dict lappend early [[$iterm getNet] getName] [get_pins [[$iterm getInst] getName]/CLK]
+      }
+    }
+    puts [format "clock balance %s round %d: %.1f to %.1f ps, %d leaf nets with early registers" \
+            $clock $round $earliest $latest [dict size $early]]
+    if {![dict size $early]} {
+      return
+    }
+
+    set count 0
+    dict for {net pins} $early {
+      insert_buffer -buffer_cell $cell -load_pins $pins \
+        -buffer_name clock_balance_${round}_$count -net_name clock_balance_${round}_$count
+      incr count
+    }
+    detailed_placement
+  }
 }
