@@ -14,3 +14,4 @@ top_cts_trial2,2026-12-23,orust_pcs,cts,-1.4,80.8,-1.4,-0.6,,,7163,,"trial copy 
 top_grt,2026-12-23,orust_pcs,grt,,,,,0,,,,"make top-grt; global route 0 overflow on M2 to M7 after 50 congestion iterations (11 min 56 s)"
 synthesis_eb_depth,2026-12-23,both,synth,,,,,,,,90060,"EB_DEPTH 28 chosen: partition 13,026 cells, top 37,956, total nearest 92,000"
 lane_signoff_final,2026-12-23,orust_lane,signoff,96.8,17.8,0.0,9.9,0,0,2086.9,13234,"whole sign-off run SIGNOFF PASS (27 passed) after the bench reached 26 of 30 mutants"
+top_cts_balance,2026-12-23,orust_pcs,cts,-1.4,80.8,-1.4,-0.1,,,,,"leaf balancing, 177 BUFx4; core_clk skew 139 to 90 ps, insertion 559 ps; lane views of 46f89c6"
