@@ -28,11 +28,12 @@ all: lane
 
 # A stage's .hash holds the digests of its inputs and settings, and is
 # rewritten only when they change, so a stage reruns when an input's
-# content changes rather than its date.
+# content changes rather than its date. Each make writes its own scratch
+# copy, so that two makes sharing a stage do not see a half-written one.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo "$(1)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(sort $(filter-out FORCE,$^)); echo "$(1)"; } > $$new; \
+	 if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
 COMMON_TCL := flow/common/platform.tcl flow/common/session.tcl flow/common/report.tcl
@@ -178,6 +179,7 @@ signoff:
 	$(call signoff_step,lane PIPE pin hold,$(MAKE) --no-print-directory lane-pipe-pin)
 	$(call signoff_step,lane sign-off,$(SIGNOFF) run signoff/orust_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/orust_lane)
 	$(call signoff_step,top build to GDS,$(MAKE) --no-print-directory top-gds)
+	$(call signoff_step,top bump sources,python3 scripts/power_sources.py $(TOP)/bumps.toml signoff/orust_pcs.toml --check)
 	$(call signoff_step,top sign-off,$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --out build/signoff/orust_pcs)
 	$(call signoff_step,lane floorplan check,$(MAKE) --no-print-directory check-floorplan-lane CHECK_CHAINS=1 CHECK_DATABASE=$(LANE)/6_final.odb)
 	$(call signoff_step,top floorplan check,$(MAKE) --no-print-directory check-floorplan-top CHECK_CHAINS=1 CHECK_DATABASE=$(TOP)/6_final.odb)

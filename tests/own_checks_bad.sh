@@ -154,5 +154,13 @@ expect_failure flat_missing '^FAIL +flat timing: missing' \
 expect_failure clock_tree_missing '^FAIL +clock tree: missing' \
   env TOP_NETLIST=$scratch/absent.v timeout 600 sta -no_init -no_splash -exit scripts/clock_tree_report.tcl
 
+# ----------------------------------------------------------------------------
+# Bump sources that differ from the configuration
+# ----------------------------------------------------------------------------
+
+printf '[power]\nsources.VDD = [["M9", 1.0, 2.0]]\nsources.VSS = [["M9", 3.0, 4.0]]\n' > "$scratch/bumps.toml"
+expect_failure power_sources_differ '^FAIL +power sources: .*does not hold' \
+  python3 scripts/power_sources.py "$scratch/bumps.toml" signoff/orust_pcs.toml --check
+
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

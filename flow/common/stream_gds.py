@@ -2,6 +2,7 @@
 # stream_gds.py : routed DEF to GDS with the kit's cell layouts
 # ============================================================================
 
+import re
 import sys
 
 import pya
@@ -26,12 +27,44 @@ for cell in layout.each_cell():
 for gds in cell_gds_files.split():
     layout.read(gds)
 
+# A hardened block's GDS holds the kit's cells and its own vias as well.
+# Its cells replace the emptied ones of the same name, which is safe only
+# where a cell of both files has the same shapes.
+def same_shapes(first, second):
+    for layer in first.layout().layer_indexes():
+        info = first.layout().get_info(layer)
+        other = second.layout().find_layer(info)
+        mine = pya.Region(first.begin_shapes_rec(layer))
+        theirs = pya.Region() if other is None else pya.Region(second.begin_shapes_rec(other))
+        if not (mine ^ theirs).is_empty():
+            return False
+    return True
+
+block_files = globals().get("block_gds_files", "").split()
+for gds in block_files:
+    block = pya.Layout()
+    block.read(gds)
+    clashes = []
+    for cell in block.each_cell():
+        mine = layout.cell(cell.name)
+        if mine is not None and not mine.is_empty() and not same_shapes(mine, cell):
+            clashes.append(cell.name)
+    if clashes:
+        print(f"{gds}: cells differ from those of the same name: {clashes[:10]}")
+        sys.exit(1)
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    layout.read(gds, block_options)
+
 # Only the design's tree, cells kept as instances
 stream = pya.Layout()
 stream.dbu = layout.dbu
 stream.create_cell(top_name).copy_tree(top)
 
-empty = [cell.name for cell in stream.each_cell() if cell.is_empty()]
+# Macros without a layout may stay empty where allow_empty names them
+allowed = globals().get("allow_empty", "")
+empty = [cell.name for cell in stream.each_cell()
+         if cell.is_empty() and not (allowed and re.fullmatch(allowed, cell.name))]
 orphans = [cell.name for cell in stream.each_cell()
            if cell.name != top_name and cell.parent_cells() == 0]
 if empty or orphans:

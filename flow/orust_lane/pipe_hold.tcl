@@ -55,11 +55,12 @@ estimate_parasitics -placement
 # Pin-referenced setup slack exceeds the mean-referenced one by the 30 ps
 # between the 480 and 450 ps budgets plus the late mean insertion at SS, so
 # a delay cell goes in only where that much room remains above the floor.
-# The floor covers the loss from placement to routed wires.
+# The floor covers the loss from placement to sign-off's extraction, which
+# reached 27.8 ps on one PIPE path of the routed lane.
 source /opt/signoff/sdc.tcl
 set mean_insertion [mean_clock_arrival rx_clk ss]
 set frame_offset   [expr {30 + 1.05 * $mean_insertion}]
-set setup_floor    25
+set setup_floor    32
 set hold_margin    5
 puts [format "rx_clk mean insertion at ss %.1f ps, frame offset %.1f ps" $mean_insertion $frame_offset]
 

@@ -28,6 +28,17 @@ global_route \
   -congestion_iterations  50 \
   -verbose
 
+# Sign-off reads slews a few ps above the placement estimate on long nets,
+# so the design rules are repaired again on routed wires with a margin.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+check_placement -verbose
+connect_supplies
+require_supplies
+
 estimate_parasitics -global_routing
 set summary $reports/5_route_timing.rpt
 file delete $summary

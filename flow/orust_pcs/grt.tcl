@@ -38,8 +38,10 @@ global_route \
 
 estimate_parasitics -global_routing
 
+# Sign-off reads slews a few ps above the estimate on long nets, so the
+# design rules are repaired with a margin.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
 repair_timing -hold  -hold_margin  10 -setup_margin 0 -max_buffer_percent 40

@@ -18,7 +18,7 @@ top-cts:       $(TOP)/4_2_cts.odb
 top-grt:       $(TOP)/5_1_grt.odb
 top-route:     $(TOP)/5_2_route.odb
 top-final:     $(TOP)/6_final.odb
-top-gds:       $(TOP)/6_final.gds
+top-gds:       $(TOP)/6_final.gds $(TOP)/images/6_final_gds.png
 
 # The partitions and the flit store macros stay black boxes, so the top's
 # netlist holds only its own logic.
@@ -63,26 +63,36 @@ $(eval $(call top_stage,5_1_grt,flow/orust_pcs/grt.tcl,$(TOP)/4_2_cts.odb $(LANE
 $(eval $(call top_stage,5_2_route,flow/orust_pcs/route.tcl,$(TOP)/5_1_grt.odb $(LANE_BOTH) $(TOP_TCL)))
 $(eval $(call top_stage,6_final,flow/orust_pcs/final.tcl,$(TOP)/5_2_route.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
 
+# The grid stage places the bumps. Their feed points stand in the top's
+# sign-off configuration, written there by this target and committed.
+.PHONY: top-power-sources
+top-power-sources: $(TOP)/3_pdn.odb
+	python3 scripts/power_sources.py $(TOP)/bumps.toml signoff/orust_pcs.toml
+
 # ----------------------------------------------------------------------------
 # Top GDS
 # ----------------------------------------------------------------------------
 
-# The platform ships no layout for the flit store macros, so their cells are
-# allowed to stay empty. KLayout finds the LEFs relative to the DEF.
+# Streamed like the partition, with the partition's own GDS merged in. The
+# platform ships no layout for the flit store macros, so they stay empty.
 ASAP7       := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS    := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-               $(ASAP7)/lef/fakeram_256x128.lef $(LANE)/views/orust_lane.lef
-TOP_GDS_IN  := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-               $(LANE)/6_final.gds
+               $(ASAP7)/lef/fakeram_256x128.lef $(abspath $(LANE)/views/orust_lane.lef)
+TOP_CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_GDS_IN)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
-	  --output $(TOP)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=orust_pcs -rd in_def=$(TOP)/6_final.def \
-	  -rd in_files="$(TOP_GDS_IN)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/6_gds.log 2>&1 \
-	  || { tail -20 $(TOP_LOGS)/6_gds.log; exit 1; }
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/common/stream_gds.py
+	klayout -zz -r flow/common/stream_gds.py \
+	  -rd lyt_file=$(ASAP7)/KLayout/asap7.lyt -rd lef_files="$(TOP_LEFS)" \
+	  -rd cell_gds_files="$(TOP_CELL_GDS)" -rd block_gds_files=$(LANE)/6_final.gds \
+	  -rd allow_empty='fakeram_256x128' -rd def_file=$(TOP)/6_final.def \
+	  -rd top_name=orust_pcs -rd gds_file=$@ > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/6_gds.log; exit 1; }
+
+$(TOP)/images/6_final_gds.png: $(TOP)/6_final.gds flow/common/gds_image.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/gds_image.py -rd gds_file=$< \
+	  -rd lyp_file=$(ASAP7)/KLayout/asap7.lyp -rd png_file=$@ \
+	  -rd width=1100 -rd height=960 > $(TOP_LOGS)/6_image.log 2>&1
 
 # The pictures are drawn without a display.
 $(TOP)/4_place.odb $(TOP)/6_final.odb: export QT_QPA_PLATFORM := offscreen
