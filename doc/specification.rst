@@ -588,6 +588,30 @@ In func mode every clock runs at its functional period, scan_en and
 test_mode are 0. In shift mode every clock runs at 10 ns, scan_en and
 test_mode are 1, and each scan chain stays inside one clock domain.
 
+5.4 Clock trees
+---------------
+
+The clock tree targets are listed in the following table. Insertion counts
+from the clock's pin at its level, and core_clk counts through each
+partition's pin to the registers inside it.
+
+=========================  ==========================  =========  =========
+clock                      tree                        insertion  skew
+=========================  ==========================  =========  =========
+rx_clk0 to rx_clk3         one top buffer, lane tree   350 ps     80 ps
+core_clk, partition        lane tree from north pin    share      80 ps
+core_clk, whole hierarchy  top tree into partitions    595 ps     100 ps
+=========================  ==========================  =========  =========
+
+Each row of the flit store's correction table has its own clock gate and
+54 flip-flops, and placement spreads every row over the whole table, since
+each bit is placed by its read multiplexer. A row's leaf nets therefore
+span up to 60 um, and the tree reaches the flip-flops nearest its leaf
+buffers up to 110 ps ahead of the free core_clk registers. After the tree
+is built, every core_clk register reached more than 85 ps ahead of the
+latest sink gets a delay buffer of its own on its leaf net, which leaves
+15 ps of the skew limit to routing.
+
 6 APB Registers
 ===============
 

@@ -125,6 +125,31 @@ repair_timing -setup -hold -hold_margin 10 -setup_margin 0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 unset_dont_touch $pipe_cells
 
+# Hold buffers that the repair put on a PIPE path would spend the setup
+# floor, and the path already meets hold against the pin, so they go again.
+set extra {}
+foreach port [get_ports {pipe_rx_data[*] pipe_rx_valid}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {![regexp {^(BUFx\d+f?|HB\dxp67)_} [[$inst getMaster] getName]]} continue
+      if {[lsearch -exact $pipe_buffers $name] < 0 && ![string match pipe_delay* $name]} {
+        lappend extra $name
+      }
+      set next [[$inst findITerm Y] getNet]
+    }
+    set net $next
+  }
+}
+puts "hold buffers taken off PIPE paths: [llength $extra]"
+if {[llength $extra]} {
+  remove_buffers {*}$extra
+}
+
 detailed_placement
 check_placement -verbose
 connect_supplies

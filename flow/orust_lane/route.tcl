@@ -28,6 +28,63 @@ global_route \
   -congestion_iterations  50 \
   -verbose
 
+# ----------------------------------------------------------------------------
+# PIPE setup on routed wires
+# ----------------------------------------------------------------------------
+
+# Routed wires slow some PIPE paths beyond the floor that the delay cells
+# were sized with. Where such a path still meets hold against the pin at FF
+# by more than a delay cell's own FF delay plus 3 ps, that cell is taken out,
+# the smallest first, one a round.
+set pipe_inputs [get_ports {pipe_rx_data[*] pipe_rx_valid}]
+set pipe_setup_target 15.0
+set pipe_hold_margin  3.0
+set trimmed {}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -global_routing
+  set tight {}
+  foreach path [find_timing_paths -from $pipe_inputs -path_delay max -group_path_count 100 \
+                  -endpoint_path_count 1 -slack_max $pipe_setup_target] {
+    lappend tight [get_full_name [get_property $path endpoint]]
+  }
+  if {![llength $tight]} break
+
+  read_constraints constraints/orust_lane.pipe_pin.sdc
+  set removable {}
+  foreach endpoint $tight {
+    set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+    set hold [get_property $path slack]
+    set best ""
+    set best_delay inf
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[string match pipe_delay* $cell] && [get_property $pin direction] eq "output" && $previous ne ""} {
+        set delay [expr {[get_property $point arrival] - [get_property $previous arrival]}]
+        if {$delay < $best_delay} {
+          set best $cell
+          set best_delay $delay
+        }
+      }
+      set previous $point
+    }
+    if {$best ne "" && $hold - $best_delay > $pipe_hold_margin} {
+      lappend removable $best
+    }
+  }
+  read_constraints constraints/orust_lane.func.sdc
+  if {![llength $removable]} break
+  puts "PIPE delay cells taken out: $removable"
+  lappend trimmed {*}$removable
+  remove_buffers {*}$removable
+}
+puts "PIPE delay cells taken out on routed wires: [llength $trimmed]"
+
+# ----------------------------------------------------------------------------
+# Design rules on routed wires
+# ----------------------------------------------------------------------------
+
 # Sign-off reads slews a few ps above the placement estimate on long nets,
 # so the design rules are repaired again on routed wires with a margin.
 estimate_parasitics -global_routing
