@@ -15,3 +15,5 @@ top_grt,2026-12-23,orust_pcs,grt,,,,,0,,,,"make top-grt; global route 0 overflow
 synthesis_eb_depth,2026-12-23,both,synth,,,,,,,,90060,"EB_DEPTH 28 chosen: partition 13,026 cells, top 37,956, total nearest 92,000"
 lane_signoff_final,2026-12-23,orust_lane,signoff,96.8,17.8,0.0,9.9,0,0,2086.9,13234,"whole sign-off run SIGNOFF PASS (27 passed) after the bench reached 26 of 30 mutants"
 top_cts_balance,2026-12-23,orust_pcs,cts,-1.4,80.8,-1.4,-0.1,,,,,"leaf balancing, 177 BUFx4; core_clk skew 139 to 90 ps, insertion 559 ps; lane views of 46f89c6"
+lane_idle_exit_reroute,2026-12-24,orust_lane,final,127.0,28.4,0.0,28.5,0,0,2177,,"three PIPE input stages; routed slew repair with margins; two PIPE delay cells taken out after global route"
+lane_signoff_idle_exit,2026-12-24,orust_lane,signoff,127.0,27.9,0.0,9.1,0,0,2154.2,13618,"whole sign-off run SIGNOFF PASS (26 passed) with --record, RTL of 4f5e2c7; IR 0.38%; mutants 26 of 30, 17 of 20"
