@@ -187,7 +187,7 @@ proc balance_clock_leaves {clock window cell rounds} {
     set count 0
     dict for {net pins} $early {
       insert_buffer -buffer_cell $cell -load_pins $pins \
-        -buffer_name clock_balance_${round}_$count -net_name clock_balance_${round}_$count
+        -buffer_name clock_balance_${round}_$count -net_name clock_balance_net_${round}_$count
       incr count
     }
     detailed_placement
