@@ -9,11 +9,10 @@ Orust-PCS Design Review
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had no part in
-it. They worked concrete cases through it and reported each fault with its
-failing case, and the plan was fixed before the specification was written.
-Rows R1 to R15 are those findings. Rows L1 to L10 are later cases, found
-after the plan was fixed, and are handled in the same way.
+Rows R1 to R15 are the findings of the plan's review, each with its
+failing case, and the plan was fixed for them before the specification was
+written. Rows L1 to L10 are later cases, found after the plan was fixed,
+and are handled in the same way.
 
 Every finding is listed in the following table. Section numbers in
 parentheses refer to the specification.
@@ -155,14 +154,20 @@ L10   A lane locked at offset 0 whose EIOS    serious   At offset 0 the aligner 
 ======================
 
 Every testbench run named above exists and passes on the RTL. The floorplan
-check passes on the placed partition. The partition's whole sign-off run
-covers R12 for the partition (IR drop 0.25%) and R14 for its ports. The
-pin-referenced PIPE report of L2 passes on the routed partition (hold +4.8
-ps at FF). The top's IR drop (R12) and flat timing across the hierarchy
-(R15) are still open, because the top is not yet routed. The fixes of L9
-and L10 changed the partition's RTL after its sign-off run and the L2
-report.
+check passes on the placed partition. The partition was rebuilt after the
+fixes of L9 and L10, and its whole sign-off run on that layout covers R12
+for the partition (IR drop 0.38%) and R14 for its ports. The
+pin-referenced PIPE report of L2 passes on the rebuilt partition (hold
++8.1 ps at FF). The top's IR drop (R12) and flat timing across the
+hierarchy (R15) are still open, because the top is not yet routed.
 
 R10 and R11 are not fixed. They remain as misses of the specification's
-targets and are reported with their measured figures: top utilization 48.9%
-and an outline of 1.14 : 1 at the top's clock tree stage.
+targets and are reported with their measured figures: top utilization 48.2%
+at the top's placement and an outline of 1.14 : 1.
+
+3 RTL Freeze
+============
+
+The RTL is frozen at commit 4f5e2c7, which holds the fixes of L9 and L10.
+After freeze an RTL change needs a reason from a report, a review finding
+or a failing test, and is added to the table above.

@@ -17,3 +17,6 @@ lane_signoff_final,2026-12-23,orust_lane,signoff,96.8,17.8,0.0,9.9,0,0,2086.9,13
 top_cts_balance,2026-12-23,orust_pcs,cts,-1.4,80.8,-1.4,-0.1,,,,,"leaf balancing, 177 BUFx4; core_clk skew 139 to 90 ps, insertion 559 ps; lane views of 46f89c6"
 lane_idle_exit_reroute,2026-12-24,orust_lane,final,127.0,28.4,0.0,28.5,0,0,2177,,"three PIPE input stages; routed slew repair with margins; two PIPE delay cells taken out after global route"
 lane_signoff_idle_exit,2026-12-24,orust_lane,signoff,127.0,27.9,0.0,9.1,0,0,2154.2,13618,"whole sign-off run SIGNOFF PASS (26 passed) with --record, RTL of 4f5e2c7; IR 0.38%; mutants 26 of 30, 17 of 20"
+top_cts_final,2026-12-24,orust_pcs,cts,9.7,120.4,0.0,6.4,,,,47591,"rebuilt lane views; 436 balancing buffers; core_clk skew 79.5 ps, insertion 552 ps; balancing nets named like their buffers"
+top_grt_stopped,2026-12-24,orust_pcs,grt,,,,,,,,,"stopped after 50 + 19 congestion iterations (39 min); trial at adjustment 0.15 stopped at 13"
+top_function,2026-12-24,orust_pcs,function,,,,,,,,,"lock, design, bench, coverage, mutants PASS; lines 99.8%, branches 99.1%; mutants 28 of 30, 18 of 20; RTL of 4f5e2c7"

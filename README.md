@@ -14,23 +14,33 @@ placed four times under the top.
 
 <img src="doc/images/orust_lane_routed.png" width="150" alt="routed lane partition">
 
-The routed lane partition (41.6 x 81.0 um, M2 to M6).
+The routed lane partition (44.3 x 86.9 um, M2 to M6).
 
 ## Status
 
-The lane partition is signed off: its whole sign-off run
-(`build/signoff/orust_lane_final`, on commit 5d9be76) ends in SIGNOFF PASS
-with 27 checks passed. The top is placed, with scan chains and its clock
-tree built, and not yet routed, so it has no GDS and no whole sign-off run,
-and the design as a whole is not signed off. The RTL is not frozen.
+The lane partition is signed off. Its whole sign-off run
+(`build/signoff/orust_lane`, `signoff run signoff/orust_lane.toml --record`
+on the sources of commit b6366a6, RTL of commit 4f5e2c7) ends in SIGNOFF
+PASS with 26 checks passed, and its figures are in `runs/signoff.csv`.
 
-The partition's figures come from its whole sign-off runs
-(`build/signoff/orust_lane_full` on the sources of commit 7a6ae37, recorded
-in `runs/signoff.csv`, and `build/signoff/orust_lane_final` on commit
-5d9be76, which passed on the same database); the partition's RTL has not
-changed since commit 214b4fe. The top's figures come from its placement and clock tree stages on
-the sources of commit b071025. Each figure names its run, and the runs are
-listed in `runs/runs.csv`, with a record of each decisive run in `runs/`.
+The top is placed, its scan chains are stitched and its clock tree is
+built and balanced (run `top_cts_final` in `runs/runs.csv`, on the sources
+of commit c07534b). It is not yet routed: its global route needed more than
+the stage's 50 congestion iterations (see `runs/top_grt_congestion.rst`), so
+the top has no detailed route, GDS or whole sign-off run, and the design as
+a whole is not signed off. `make signoff`, which rebuilds both levels from
+a clean checkout and runs sign-off and the own checks, exists and has not
+yet been run to its end.
+
+The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
+reason from a report, a review finding or a failing test. Coverage of that
+RTL is 99.8% of lines and 99.1% of branches at the top (run
+`build/signoff/top_function`, `--only lock,design,bench,mutants,coverage`,
+mutants 28 of 30 and 18 of 20), and 99.4% and 98.6% in the partition (its
+sign-off run). CI runs coverage and mutants on every landing.
+
+Each figure below names its run. The runs are listed in `runs/runs.csv`,
+with a record of each decisive run in `runs/`.
 
 ## Targets
 
@@ -39,36 +49,44 @@ The specification's targets are listed against the measured figures.
 | target                                   | limit                  | measured                                   | run                                  |
 |------------------------------------------|------------------------|--------------------------------------------|--------------------------------------|
 | throughput                               | 8 core cycles a flit   | 8.00                                       | bench, test=workload                 |
-| partition setup at SS, 5% OCV            | >= 0                   | rx_clk +17.8 ps, core_clk +96.8 ps         | lane sign-off, routed                |
-| partition hold at FF                     | >= 0                   | +9.9 ps                                    | lane sign-off, routed                |
-| PIPE input, 450 ps at the top            | 480 ps at partition    | met, +17.8 ps                              | lane sign-off, routed                |
-| PIPE hold against the pin edge           | >= 0 at FF             | +4.8 ps                                    | lane-pipe-pin, routed                |
-| rx_clk insertion from the partition pin  | <= 350 ps              | 204 ps                                     | lane final report, SS                |
-| skew within a domain                     | <= 80 ps               | rx_clk 39.8 ps, core_clk 14.0 ps           | lane final report, SS                |
-| top setup at SS, 5% OCV                  | >= 0                   | core_clk -1.4 ps, rx_clk +80.8 ps          | top clock tree stage, estimated RC   |
-| top hold at FF                           | >= 0                   | core_clk -0.6 ps                           | top clock tree stage, estimated RC   |
-| core_clk insertion from the top pin      | <= 595 ps              | 559 ps                                     | top clock tree stage                 |
-| core_clk skew across top and partitions  | <= 100 ps              | 139 ps, missed                             | top clock tree stage                 |
-| Gray pointer bits                        | < 600 ps, 120 ps spread | <= 130 ps, spread 42.4 ps                 | check-gray, routed lane              |
-| idle power share                         | <= 15%                 | 4.2%, estimate without tree or parasitics  | check-idle-power, synthesized netlists |
-| partition utilization                    | 58%                    | 57.6% placed, 60.9% routed                 | check-floorplan-lane                 |
-| top utilization                          | 52%                    | 48.9%, missed (upright macros)             | top placement                        |
+| partition setup at SS, 5% OCV            | >= 0                   | +24.2 ps (func +27.9 ps)                   | lane sign-off, routed                |
+| partition hold at FF                     | >= 0                   | +9.1 ps                                    | lane sign-off, routed                |
+| PIPE input, 450 ps at the top            | 480 ps at partition    | met                                        | lane sign-off, routed                |
+| PIPE hold against the pin edge           | >= 0 at FF             | +8.1 ps                                    | lane-pipe-pin, routed                |
+| rx_clk insertion from the partition pin  | <= 350 ps              | 196 ps mean, 204 ps max                    | lane sign-off and final report, SS   |
+| skew within a domain                     | <= 80 ps               | rx_clk 37.4 ps, core_clk 10.1 ps           | lane final report, SS                |
+| top setup at SS, 5% OCV                  | >= 0                   | core_clk +9.7 ps                           | top clock tree stage, estimated RC   |
+| top hold at FF                           | >= 0                   | core_clk +6.4 ps                           | top clock tree stage, estimated RC   |
+| core_clk insertion from the top pin      | <= 595 ps              | 552 ps                                     | top clock tree stage                 |
+| core_clk skew across top and partitions  | <= 100 ps              | 79.5 ps                                    | top clock tree stage                 |
+| Gray pointer bits                        | < 600 ps, 120 ps spread | <= 136.6 ps, spread 44.8 ps               | check-gray, routed lane              |
+| idle power share                         | <= 15%                 | not measured on the routed netlists        | open                                 |
+| partition utilization                    | 58%                    | 57.7% placed                               | lane floorplan report                |
+| top utilization                          | 52%                    | 48.2%, missed (upright macros)             | top placement                        |
 | outline                                  | 2 : 1                  | 1.14 : 1, missed (upright macros)          | top floorplan                        |
 | channels between partitions              | <= 12 um               | 10.0 um                                    | top floorplan                        |
-| partition IR drop                        | <= 0.75%               | 0.25%                                      | lane sign-off, routed                |
+| partition IR drop                        | <= 0.75%               | 0.38%                                      | lane sign-off, routed                |
 | top IR drop                              | <= 2.25%               | not measured                               | open                                 |
-| SLVT share                               | <= 35%                 | lane 4.3%, top 0.0%                        | check-slvt                           |
+| SLVT share                               | <= 35%                 | lane 4.2%, top 0.0%                        | check-slvt                           |
 | routing layers                           | M6 lane, M7 top        | lane M2 to M6                              | lane sign-off, routed                |
 
-The top's placement and its timing are recorded in `runs/top_*.rst`, and
-its placed layout is in `doc/images/orust_pcs_placed.png`. Every
-miss and every target not yet measured stands in `signoff/pending`.
+The measured cell areas and outlines are these: the partition has
+2,154 um2 of cells on a 44.33 x 86.94 um die (13,618 placed cells), and the
+top has 6,233 um2 of its own cells at placement (38,056 cells) on a
+213.3 x 186.3 um die. Every miss and every target not yet measured stands
+in `signoff/pending`.
 
 ## Known weaknesses
 
-- The top is not routed, so its timing rests on estimated parasitics and
-  its IR drop, flat timing across the hierarchy and routed clock skew are
-  not measured.
+- The top is not routed. Its global route on the rebuilt partitions did not
+  converge within the stage's congestion iterations, and the cause has not
+  been found from a congestion map yet. Its timing rests on estimated
+  parasitics, and its IR drop, flat timing across the hierarchy, routed
+  clock skew, scan shift simulation and idle power are not measured.
+- The clock balancing of the top's tree runs its first round against a
+  latest sink that legalization then moves about 30 ps earlier, so it adds
+  more delay buffers than the 85 ps window needs (436 against 177 in an
+  earlier trial).
 - Mutants that the bench does not catch, each analysed in the bench's
   record: in the partition a synchronizer stage on the inverted clock, the
   descrambler's reseed after EIEOS word 0, the core clock gate's closing
@@ -78,11 +96,15 @@ miss and every target not yet measured stands in `signoff/pending`.
   counted during a flush, and the SKP look-ahead after a chunk's last word;
   in the top a reset synchronizer stage, the
   datapath gate (power only) and the assembler's misframe check.
-- The idle-power figure is an estimate from synthesized netlists without
-  clock trees or parasitics, and predates the second and third PIPE input
-  stages of each lane, which run on the free rx_clk.
+- The only idle-power figure (4.2%) is an estimate from synthesized
+  netlists without clock trees or parasitics, and predates the second and
+  third PIPE input stages of each lane, which run on the free rx_clk.
 - The flat timing script bounds crossings between rx_clkN and core_clk by
   clock pair, a simplification of the partition's per-register exceptions.
+- The PIPE input paths of the partition meet hold against the pin with
+  8.1 ps to spare at FF, and their delay cells are sized on placement
+  estimates and trimmed after global routing, so a change to the partition
+  can move them either way.
 
 ## Tools
 
@@ -107,6 +129,7 @@ of the project's own checks.
 | `make lane-backend` | lane scan, clock tree, routing, GDS and reports       |
 | `make top`          | top synthesis, floorplan, grid and placement          |
 | `make own-checks`   | the project's own checks of the targets above         |
+| `make signoff`      | both levels to GDS, sign-off of each, the own checks  |
 
 ## Layout
 
