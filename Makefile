@@ -38,6 +38,23 @@ endef
 
 COMMON_TCL := flow/common/platform.tcl flow/common/session.tcl flow/common/report.tcl
 
+# GDS streamed from a level's routed DEF with the platform's layer map, every
+# standard cell kept as an instance, and its picture drawn without a display.
+# Arguments: top cell, LEFs, cell GDS files, further settings, log folder.
+define stream_gds
+	klayout -zz -r flow/common/stream_gds.py \
+	  -rd lyt_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd lef_files="$(2)" \
+	  -rd cell_gds_files="$(3)" -rd def_file=$(dir $@)6_final.def $(4) \
+	  -rd top_name=$(1) -rd gds_file=$@ > $(5)/6_gds.log 2>&1 || { tail -20 $(5)/6_gds.log; exit 1; }
+endef
+
+define gds_picture
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/gds_image.py -rd gds_file=$< \
+	  -rd lyp_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png_file=$@ \
+	  -rd width=$(1) -rd height=$(2) > $(3)/6_image.log 2>&1
+endef
+
 # ----------------------------------------------------------------------------
 # Lane partition
 # ----------------------------------------------------------------------------

@@ -39,19 +39,11 @@ LANE_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 $(LANE)/6_final_gds.hash: $(LANE)/6_final.def flow/common/stream_gds.py FORCE
 	$(call hash_inputs,$(LANE_LEFS) $(LANE_CELL_GDS) $(shell klayout -v))
 
-# Streamed with the platform's layer map, pins on datatype 251 as the
-# kit's map gives them, and every standard cell kept as an instance.
 $(LANE)/6_final.gds: $(LANE)/6_final_gds.hash
-	klayout -zz -r flow/common/stream_gds.py \
-	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(LANE_LEFS)" \
-	  -rd cell_gds_files="$(LANE_CELL_GDS)" -rd def_file=$(LANE)/6_final.def \
-	  -rd top_name=orust_lane -rd gds_file=$@ > $(LANE_LOGS)/6_gds.log 2>&1 || { tail -20 $(LANE_LOGS)/6_gds.log; exit 1; }
+	$(call stream_gds,orust_lane,$(LANE_LEFS),$(LANE_CELL_GDS),,$(LANE_LOGS))
 
 $(LANE)/images/6_final.png: $(LANE)/6_final.gds flow/common/gds_image.py
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/gds_image.py -rd gds_file=$< \
-	  -rd lyp_file=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd png_file=$@ \
-	  -rd width=300 -rd height=580 > $(LANE_LOGS)/6_image.log 2>&1
+	$(call gds_picture,300,580,$(LANE_LOGS))
 
 # ----------------------------------------------------------------------------
 # Routed reports and views

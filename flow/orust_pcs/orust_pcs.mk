@@ -81,18 +81,16 @@ TOP_LEFS    := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
                $(ASAP7)/lef/fakeram_256x128.lef $(abspath $(LANE)/views/orust_lane.lef)
 TOP_CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE)/6_final.gds flow/common/stream_gds.py
-	klayout -zz -r flow/common/stream_gds.py \
-	  -rd lyt_file=$(ASAP7)/KLayout/asap7.lyt -rd lef_files="$(TOP_LEFS)" \
-	  -rd cell_gds_files="$(TOP_CELL_GDS)" -rd block_gds_files=$(LANE)/6_final.gds \
-	  -rd allow_empty='fakeram_256x128' -rd def_file=$(TOP)/6_final.def \
-	  -rd top_name=orust_pcs -rd gds_file=$@ > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/6_gds.log; exit 1; }
+$(TOP)/6_final_gds.hash: $(TOP)/6_final.def $(LANE)/6_final.gds flow/common/stream_gds.py FORCE
+	$(call hash_inputs,$(TOP_LEFS) $(TOP_CELL_GDS) $(shell klayout -v))
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
+
+$(TOP)/6_final.gds: $(TOP)/6_final_gds.hash
+	$(call stream_gds,orust_pcs,$(TOP_LEFS),$(TOP_CELL_GDS),-rd block_gds_files=$(LANE)/6_final.gds -rd allow_empty=fakeram_256x128,$(TOP_LOGS))
 
 $(TOP)/images/6_final_gds.png: $(TOP)/6_final.gds flow/common/gds_image.py
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/gds_image.py -rd gds_file=$< \
-	  -rd lyp_file=$(ASAP7)/KLayout/asap7.lyp -rd png_file=$@ \
-	  -rd width=1100 -rd height=960 > $(TOP_LOGS)/6_image.log 2>&1
+	$(call gds_picture,1100,960,$(TOP_LOGS))
 
 # The pictures are drawn without a display.
 $(TOP)/4_place.odb $(TOP)/6_final.odb: export QT_QPA_PLATFORM := offscreen
