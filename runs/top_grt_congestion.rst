@@ -46,18 +46,37 @@ Diagnosis
 
 The balancing buffers and their nets had the same name, which a Verilog
 netlist cannot hold, so every later stage of this run was of no use for
-sign-off. The congestion itself was not diagnosed in this run. The earlier
-global route of the same flow on the smaller partitions converged in 32
-iterations. The partitions are now 6 um taller and 2.7 um wider, and the
-balancing added 436 buffers in place of 177, since its first round measured
-the latest sink at 593.6 ps before legalization brought it to 563.5 ps.
+sign-off. The balancing added 436 buffers in place of 177, since its first
+round measured the latest sink at 593.6 ps before legalization brought it
+to 563.5 ps.
+
+A probe of five congestion iterations with -allow_congestion on the same
+tree database wrote the congestion report::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              508173        164420           32.36%             1 /  0 /  8
+   M4              515224        111416           21.62%             1 /  0 / 106
+   M6              407671        128082           31.42%             2 /  0 / 139
+   Total          3051121        712413           23.35%             4 /  0 / 253
+
+Usage is 23% overall and the overflow is all horizontal, in 243 gcells
+above the partitions (y from 90 to 186 um). By x, 78 of them lie between
+60 and 80 um and 108 between 140 and 160 um, over the macros
+u_flit_store.u_bank0_low and u_flit_store.u_bank1_high, and most have a
+horizontal capacity of 6 tracks. The macros obstruct M1 to M4, M5 and M7 run
+vertically, so a net that crosses a macro column horizontally has M6 alone
+for 84 um, and the 6 um band below the macros and the 3 um strip above them
+are the only ways round. The clock nets of the correction table rows and
+the macro read data are among the nets listed there. The earlier global
+route on the smaller partitions converged after 32 iterations.
 
 Fix
 ===
 
 The balancing nets are now named apart from their buffers (commit
-1742807), and the top is being built again from its scan stage. The
-congestion map of a completed global route is the next step.
+1742807), and the top's scan and tree stages were run again with that fix.
+For the congestion, the next runs are a wider band under the macro row and
+no derating of M6 over the macros, judged at global route.
 
 Results
 =======

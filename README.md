@@ -82,8 +82,9 @@ in `signoff/pending`.
 ## Known weaknesses
 
 - The top is not routed. Its global route on the rebuilt partitions did not
-  converge within the stage's congestion iterations, and the cause has not
-  been found from a congestion map yet. Its timing rests on estimated
+  converge within the stage's congestion iterations. The overflow is
+  horizontal, over the flit store macros, where M6 is the only horizontal
+  layer left, and no fix has been tried yet. Its timing rests on estimated
   parasitics, and its IR drop, flat timing across the hierarchy, routed
   clock skew, scan shift simulation and idle power are not measured.
 - The clock balancing of the top's tree runs its first round against a
