@@ -20,3 +20,4 @@ lane_signoff_idle_exit,2026-12-24,orust_lane,signoff,127.0,27.9,0.0,9.1,0,0,2154
 top_cts_final,2026-12-24,orust_pcs,cts,9.7,120.4,0.0,6.4,,,,47591,"rebuilt lane views; 436 balancing buffers; core_clk skew 79.5 ps, insertion 552 ps; balancing nets named like their buffers"
 top_grt_stopped,2026-12-24,orust_pcs,grt,,,,,,,,,"stopped after 50 + 19 congestion iterations (39 min); trial at adjustment 0.15 stopped at 13"
 top_function,2026-12-24,orust_pcs,function,,,,,,,,,"lock, design, bench, coverage, mutants PASS; lines 99.8%, branches 99.1%; mutants 28 of 30, 18 of 20; RTL of 4f5e2c7"
+top_grt_probe_m6,2026-12-24,orust_pcs,grt,,,,,0,,,,"probe, 5 iterations: M6 derated 5% and the rest 25%; 0 overflow in 59 s (253 with 25% on M6)"

@@ -75,8 +75,16 @@ Fix
 
 The balancing nets are now named apart from their buffers (commit
 1742807), and the top's scan and tree stages were run again with that fix.
-For the congestion, the next runs are a wider band under the macro row and
-no derating of M6 over the macros, judged at global route.
+M6 holds no cell pins, so the 25% derating that covers pin access on the
+lower layers is not needed there. A second probe of five iterations on the
+rebuilt tree database, with M6 derated by 5% and the other layers by 25%,
+reached zero overflow after three extra iterations in 59 seconds::
+
+   M6              528574        161778           30.61%             0 /  0 /  0
+   Total          3172024        691948           21.81%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 478053 um
+
+The global route stage now derates M6 by 5%.
 
 Results
 =======
@@ -90,5 +98,6 @@ core_clk hold WNS (FF)      -0.1 ps          +6.4 ps
 core_clk skew               90.2 ps          79.5 ps
 core_clk insertion          559.3 ps         552.2 ps
 balancing buffers           177              436
-global route                not run          stopped
+global route                not run          stopped; 0 overflow
+                                             with M6 at 5%
 ==========================  ===============  ===============

@@ -23,8 +23,11 @@ read_constraints $sdc
 # Global route
 # ----------------------------------------------------------------------------
 
-# M8 and M9 carry the bump mesh only, so signals stop at M7.
+# M8 and M9 carry the bump mesh only, so signals stop at M7. The flit store
+# macros block M1 to M4, so a net that crosses a macro column horizontally
+# has only M6 there. M6 holds no cell pins, so it is derated by 5% only.
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6    0.05
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 global_route \
