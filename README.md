@@ -28,7 +28,8 @@ built and balanced (run `top_cts_final` in `runs/runs.csv`, on the sources
 of commit c07534b; its balancing nets shared their buffers' names, which a
 Verilog netlist cannot hold, fixed in commit 1742807 after the run). It is
 not yet routed: its global route needed more than
-the stage's 50 congestion iterations (see `runs/top_grt_congestion.rst`), so
+the stage's 50 congestion iterations until M6 was derated less (see
+`runs/top_grt_congestion.rst`), so
 the top has no detailed route, GDS or whole sign-off run, and the design as
 a whole is not signed off. Its placed layout, from the same run, is in
 `doc/images/orust_pcs_placed.png`. `make signoff`, which rebuilds both levels from
@@ -81,10 +82,12 @@ in `signoff/pending`.
 
 ## Known weaknesses
 
-- The top is not routed. Its global route on the rebuilt partitions did not
-  converge within the stage's congestion iterations. The overflow is
-  horizontal, over the flit store macros, where M6 is the only horizontal
-  layer left, and no fix has been tried yet. Its timing rests on estimated
+- The top is not routed to the end. Its global route on the rebuilt
+  partitions did not converge within the stage's congestion iterations.
+  The overflow was horizontal, over the flit store macros, where M6 is the
+  only horizontal layer left. With M6 derated by 5% in place of 25% the
+  global route converges in about a minute (commit b139a13), and the
+  detailed route with that setting has not finished yet. Its timing rests on estimated
   parasitics, and its IR drop, flat timing across the hierarchy, routed
   clock skew, scan shift simulation and idle power are not measured.
 - The clock balancing of the top's tree runs its first round against a
