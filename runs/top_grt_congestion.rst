@@ -101,3 +101,33 @@ balancing buffers           177              436
 global route                not run          stopped; 0 overflow
                                              with M6 at 5%
 ==========================  ===============  ===============
+
+Global Route Stage with M6 at 5%
+================================
+
+The stage itself (``make top-gds`` from the tree database of commit
+1742807) then routed globally with zero overflow in 71 seconds and repaired
+on global-route parasitics: design rules (127 buffers on 65 nets), setup to
++6.1 ps and hold to +10.0 ps (1,690 hold buffers). Its closing report,
+after the incremental route of the repaired nets, reads::
+
+   core_clk     ss     max         -47.9       -128.5
+   core_clk     ff     min         -87.6      -5941.9
+
+   Startpoint: u_flit_store.g_row[0].row_q[44]$_DFF_P_
+   Endpoint: u_flit_store.g_row[46].row_q[39]$_DFF_P_
+    281.2  281.2   clock network delay (propagated)
+    418.7  418.7   clock network delay (propagated)
+    -87.6   slack (VIOLATED)
+
+The worst setup path has 95 ps between its launch clock (569.9 ps) and its
+capture clock (474.8 ps). The tree was balanced on placement estimates, and
+the globally routed clock wires, some of them without their non-default
+rule, moved leaf arrivals by up to about 100 ps, which the repairs made
+before the incremental route could not see. With timing this far off, the
+detailed route was not started. The detailed route stage also stopped at
+once on a deprecated option of detailed_route (DRT-0509), fixed in the
+script since.
+
+The next step is to balance the leaves again on global-route parasitics
+inside this stage, ahead of its repairs.

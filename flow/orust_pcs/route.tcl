@@ -19,9 +19,8 @@ set_top_layers
 # ----------------------------------------------------------------------------
 
 # The guides of the global route stage are kept in the database.
+# The layers are those that set_top_layers gives.
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
   -droute_end_iter      64 \
   -output_drc           $reports/5_2_route_drc.rpt \
   -verbose              1

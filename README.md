@@ -86,8 +86,10 @@ in `signoff/pending`.
   partitions did not converge within the stage's congestion iterations.
   The overflow was horizontal, over the flit store macros, where M6 is the
   only horizontal layer left. With M6 derated by 5% in place of 25% the
-  global route converges in about a minute (commit b139a13), and the
-  detailed route with that setting has not finished yet. Its timing rests on estimated
+  global route converges in about a minute (commit b139a13). On the
+  globally routed clock wires, core_clk then misses setup by 47.9 ps and
+  hold by 87.6 ps at FF, because the tree was balanced on placement
+  estimates, so the detailed route was not started. Its timing rests on estimated
   parasitics, and its IR drop, flat timing across the hierarchy, routed
   clock skew, scan shift simulation and idle power are not measured.
 - The clock balancing of the top's tree runs its first round against a
