@@ -26,15 +26,15 @@ PASS with 26 checks passed, and its figures are in `runs/signoff.csv`.
 The top is placed, its scan chains are stitched and its clock tree is
 built and balanced (run `top_cts_final` in `runs/runs.csv`, on the sources
 of commit c07534b; its balancing nets shared their buffers' names, which a
-Verilog netlist cannot hold, fixed in commit 1742807 after the run). It is
-not yet routed: its global route needed more than
-the stage's 50 congestion iterations until M6 was derated less (see
-`runs/top_grt_congestion.rst`), so
-the top has no detailed route, GDS or whole sign-off run, and the design as
-a whole is not signed off. Its placed layout, from the same run, is in
-`doc/images/orust_pcs_placed.png`. `make signoff`, which rebuilds both levels from
-a clean checkout and runs sign-off and the own checks, exists and has not
-yet been run to its end.
+Verilog netlist cannot hold, fixed in commit 1742807 after the run). Its
+global route converges once M6 is derated by 5% (commit b139a13), but on
+the routed clock wires core_clk misses setup and hold (run `top_grt_m6`,
+`runs/top_grt_congestion.rst`), so the detailed route was not started. The
+top has no detailed route, GDS or whole sign-off run, and the design as a
+whole is not signed off. Its placed layout, from the tree-stage run, is in
+`doc/images/orust_pcs_placed.png`. `make signoff`, which rebuilds both
+levels from a clean checkout and runs sign-off and the own checks, exists
+and has not yet been run to its end.
 
 The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test. Coverage of that
