@@ -22,3 +22,4 @@ top_grt_stopped,2026-12-24,orust_pcs,grt,,,,,,,,,"stopped after 50 + 19 congesti
 top_function,2026-12-24,orust_pcs,function,,,,,,,,,"lock, design, bench, coverage, mutants PASS; lines 99.8%, branches 99.1%; mutants 28 of 30, 18 of 20; RTL of 4f5e2c7"
 top_grt_probe_m6,2026-12-24,orust_pcs,grt,,,,,0,,,,"probe, 5 iterations: M6 derated 5% and the rest 25%; 0 overflow in 59 s (253 with 25% on M6)"
 top_grt_m6,2026-12-24,orust_pcs,grt,-47.9,119.4,-128.5,-87.6,0,,,,"make top-gds: M6 at 5%, 0 overflow in 71 s; clock arrivals moved by the global route after repair; detailed route not started"
+top_grt_rebalance_trial,2026-12-24,orust_pcs,grt,,,,,0,,,,"trial: leaf balancing inside the incremental global route; core_clk sinks 481.0 to 598.3 ps on global-route parasitics; stopped with signal 8 in the detailed placer; not kept"

@@ -131,3 +131,15 @@ script since.
 
 The next step is to balance the leaves again on global-route parasitics
 inside this stage, ahead of its repairs.
+
+A trial of that step, balancing inside the stage's incremental global
+route, measured the core_clk sinks on global-route parasitics and then
+stopped in the detailed placer while inserting its first buffer::
+
+   clock balance core_clk round 1: 481.0 to 598.3 ps, 68 leaf nets with early registers
+   Signal 8 received
+    2# dpl::Opendp::pointOffMacro(dpl::Node const&)
+    5# rsz::Resizer::insertBufferBeforeLoads(...)
+
+On global-route parasitics the tree spreads over 117 ps and reaches
+598.3 ps, above the 595 ps insertion limit. The trial was not kept.
