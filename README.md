@@ -61,8 +61,8 @@ The specification's targets are listed against the measured figures.
 | skew within a domain                     | <= 80 ps               | rx_clk 37.4 ps, core_clk 10.1 ps           | lane final report, SS                |
 | top setup at SS, 5% OCV                  | >= 0                   | core_clk +9.7 ps; -47.9 ps, missed         | tree stage, estimated RC; global route (top_grt_m6) |
 | top hold at FF                           | >= 0                   | core_clk +6.4 ps; -87.6 ps, missed         | tree stage, estimated RC; global route (top_grt_m6) |
-| core_clk insertion from the top pin      | <= 595 ps              | 552 ps                                     | top clock tree stage                 |
-| core_clk skew across top and partitions  | <= 100 ps              | 79.5 ps, estimated RC                      | top clock tree stage                 |
+| core_clk insertion from the top pin      | <= 595 ps              | 552 ps; 598.3 ps, missed                   | tree stage, estimated RC; global route (top_grt_rebalance_trial) |
+| core_clk skew across top and partitions  | <= 100 ps              | 79.5 ps; 117 ps, missed                    | tree stage, estimated RC; global route (top_grt_rebalance_trial) |
 | Gray pointer bits                        | < 600 ps, 120 ps spread | <= 136.6 ps, spread 44.8 ps               | check-gray, routed lane              |
 | idle power share                         | <= 15%                 | not measured on the routed netlists        | open                                 |
 | partition utilization                    | 58%                    | 57.7% placed                               | lane floorplan report                |
