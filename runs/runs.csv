@@ -23,3 +23,4 @@ top_function,2026-12-24,orust_pcs,function,,,,,,,,,"lock, design, bench, coverag
 top_grt_probe_m6,2026-12-24,orust_pcs,grt,,,,,0,,,,"probe, 5 iterations: M6 derated 5% and the rest 25%; 0 overflow in 59 s (253 with 25% on M6)"
 top_grt_m6,2026-12-24,orust_pcs,grt,-47.9,119.4,-128.5,-87.6,0,,,,"make top-gds: M6 at 5%, 0 overflow in 71 s; clock arrivals moved by the global route after repair; detailed route not started"
 top_grt_rebalance_trial,2026-12-24,orust_pcs,grt,,,,,0,,,,"trial: leaf balancing inside the incremental global route; core_clk sinks 481.0 to 598.3 ps on global-route parasitics; stopped with signal 8 in the detailed placer; not kept"
+top_grt_fresh,2026-12-24,orust_pcs,grt,-16.2,118.8,-29.5,-17.2,0,,,,"grt.tcl of this commit, run from a scratch copy and installed: two repair rounds, each followed by a fresh global route; hold misses are flit store scan hops between row leaves"

@@ -39,18 +39,36 @@ global_route \
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-
+# One round repairs on the parasitics of the last fresh global route, in
+# incremental mode, and then routes the whole design again from the
+# repaired placement. After an incremental route, one flit store leaf read
+# 107 ps later at FF than after a fresh global route of the same placement,
+# which put it 7 ps after its placement estimate; so the guides that the
+# detailed router follows, and the reports below, come from a fresh route.
 # Sign-off reads slews a few ps above the estimate on long nets, so the
 # design rules are repaired with a margin.
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 5
-repair_timing -hold  -hold_margin  10 -setup_margin 0 -max_buffer_percent 40
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
+proc repair_round {round} {
+  global reports
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold  -hold_margin  10 -setup_margin 0 -max_buffer_percent 40
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  detailed_placement
+  global_route -end_incremental
+  global_route \
+    -congestion_iterations  50 \
+    -congestion_report_file $reports/5_1_grt_congestion_round$round.rpt
+}
+
+# The first round's fresh route left setup at -43.7 ps (SS) on the flit
+# store's head entry read and hold at -16.5 ps (FF) on scan hops whose
+# nets the incremental route had read shorter, so a second round repairs
+# what the fresh route shows.
+repair_round 1
+repair_round 2
 
 check_placement -verbose
 connect_supplies

@@ -6,7 +6,7 @@ TOP      := build/orust_pcs
 TOP_LOGS := $(TOP)/logs
 
 .PHONY: top top-synth top-floorplan top-pdn top-place top-scan top-cts \
-        top-grt top-route top-final top-gds clean-top
+        top-grt top-route top-eco top-final top-gds clean-top
 
 top:           top-place
 top-synth:     $(TOP)/1_synth.v
@@ -17,6 +17,7 @@ top-scan:      $(TOP)/4_1_scan.odb
 top-cts:       $(TOP)/4_2_cts.odb
 top-grt:       $(TOP)/5_1_grt.odb
 top-route:     $(TOP)/5_2_route.odb
+top-eco:       $(TOP)/5_3_eco.odb
 top-final:     $(TOP)/6_final.odb
 top-gds:       $(TOP)/6_final.gds $(TOP)/images/6_final_gds.png
 
@@ -61,7 +62,8 @@ $(eval $(call top_stage,4_1_scan,flow/orust_pcs/scan.tcl,$(TOP)/4_place.odb $(LA
 $(eval $(call top_stage,4_2_cts,flow/orust_pcs/cts.tcl,$(TOP)/4_1_scan.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
 $(eval $(call top_stage,5_1_grt,flow/orust_pcs/grt.tcl,$(TOP)/4_2_cts.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
 $(eval $(call top_stage,5_2_route,flow/orust_pcs/route.tcl,$(TOP)/5_1_grt.odb $(LANE_BOTH) $(TOP_TCL)))
-$(eval $(call top_stage,6_final,flow/orust_pcs/final.tcl,$(TOP)/5_2_route.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
+$(eval $(call top_stage,5_3_eco,flow/orust_pcs/eco.tcl,$(TOP)/5_2_route.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
+$(eval $(call top_stage,6_final,flow/orust_pcs/final.tcl,$(TOP)/5_3_eco.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
 
 # The grid stage places the bumps. Their feed points stand in the top's
 # sign-off configuration, written there by this target and committed.

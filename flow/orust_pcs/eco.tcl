@@ -1,0 +1,146 @@
+# ============================================================================
+# eco.tcl : orust_pcs timing repair on the routed database
+# ============================================================================
+#
+# The routed top is extracted, repaired at SS and FF on those parasitics,
+# and the nets of every cell that the repair added, resized or moved are
+# routed again. Setup and hold before and after stand in the stage's
+# reports.
+
+source flow/common/session.tcl
+source flow/common/report.tcl
+source flow/orust_pcs/top_session.tcl
+set_thread_count 8
+
+set build   build/orust_pcs
+set reports $build/reports
+set sdc     constraints/orust_pcs.func.sdc
+
+read_db $build/5_2_route.odb
+read_top_corners
+apply_dont_use
+set_top_layers
+
+set ::clock_tree_built 1
+read_constraints $sdc
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ----------------------------------------------------------------------------
+
+# Each corner reads the extracted parasitics, as the final stage does.
+define_process_corner -ext_model_index 0 X
+
+proc read_routed_parasitics {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
+file mkdir $build/scratch
+read_routed_parasitics $build/scratch/5_3_eco_before.spef
+report_top_timing 5_3_eco_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Each cell as master and place, and each cell's nets, before the repair.
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+                                       [$inst getOrient] $nets]
+  }
+  return $states
+}
+
+remove_fillers
+set before [cell_states]
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 5
+repair_timing -hold  -hold_margin  5 -setup_margin 0 -max_buffer_percent 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
+# Every net of a cell that is new, resized, moved or removed loses its
+# wires, so the detailed router routes it again in full.
+set after [cell_states]
+set touched {}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
+    foreach net [lindex $state 3] { dict set touched $net 1 }
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    foreach net [lindex $state 3] { dict set touched $net 1 }
+  }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set added 0
+foreach name [dict keys $after] {
+  if {![dict exists $before $name]} { incr added }
+}
+set removed [expr {[dict size $before] + $added - [dict size $after]}]
+puts "eco: $added cells added, $removed removed, $destroyed nets to route again"
+
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+detailed_route \
+  -droute_end_iter      64 \
+  -output_drc           $reports/5_3_eco_drc.rpt \
+  -verbose              1
+
+# The kit's technology LEF states no antenna rules and it has no diode cell,
+# so the check runs only to show that nothing is found.
+check_antennas -report_file $reports/5_3_eco_antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Filler
+# ----------------------------------------------------------------------------
+
+set fillers {}
+foreach vt $vt_flavours {
+  foreach size {xp5 {}} {
+    lappend fillers FILLER${size}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+connect_supplies
+require_supplies
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "$violations routing violations remain, see $reports/5_3_eco_drc.rpt"
+}
+
+read_routed_parasitics $build/scratch/5_3_eco_after.spef
+report_top_timing 5_3_eco
+
+write_stage $build/5_3_eco.odb
