@@ -86,6 +86,56 @@ output_ns = [0.0, 0.47]
 # Scan
 # ----------------------------------------------------------------------------
 
+# Clock-domain crossings of the top's own logic, and the signals that enter
+# the partitions' synchronizers. The partition's configuration lists the
+# crossings inside it; here it is a black box that takes core_clk and its
+# rx_clkN, so what enters it is taken on the reason.
+
+# Synthesis merges the request register with busy, which follows the same
+# state.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_registers.access_acknowledge", "u_apb_registers.busy"]
+reason = "request and acknowledge of the APB register access handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_apb_n"]
+to     = ["u_apb_registers.u_core_reset_apb_sync.stage1", "u_apb_registers.u_core_reset_apb_sync.stage2",
+          "u_apb_registers.u_core_reset_sync.stage1", "u_apb_registers.u_core_reset_sync.stage2",
+          "u_apb_registers.u_apb_reset_sync.stage1", "u_apb_registers.u_apb_reset_sync.stage2"]
+reason = "each reset is released through a reset synchronizer in every top domain that it clears"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_registers.access_address", "u_apb_registers.access_write", "u_apb_registers.access_wdata"]
+to     = ["u_apb_registers.core_address", "u_apb_registers.core_write", "u_apb_registers.core_wdata"]
+reason = "access payload, held from the request until the acknowledge and copied once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_registers.response_data", "u_apb_registers.response_error"]
+to     = ["u_apb_registers.apb_prdata", "u_apb_registers.apb_pslverr"]
+reason = "access response, held from the acknowledge until the request falls and taken once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_deskew_control.cfg_lane_num[7]", "u_deskew_control.reverse_q", "u_deskew_control.cfg_width"]
+to     = ["u_lane*.cfg_lane_num", "u_lane*.cfg_width"]
+reason = "lane configuration into the partition's rx_clk synchronizers; it changes only while the flush that captures it is requested"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_rx*_n", "rst_core_n"]
+to     = ["u_lane*.rst_rx_n", "u_lane*.rst_core_n"]
+reason = "each partition releases its resets through its own reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["pipe*_rx_elec_idle"]
+to     = ["u_lane*.pipe_rx_elec_idle"]
+reason = "electrical idle is asynchronous in PIPE; each partition synchronizes it in both of its domains"
+
 # The chains are stitched by placed location after global placement, the
 # top's nine of them at the top and each partition's three inside it, so the
 # RTL ties every scan_out low.
