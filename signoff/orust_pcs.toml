@@ -86,6 +86,13 @@ output_ns = [0.0, 0.47]
 # Scan
 # ----------------------------------------------------------------------------
 
+# APB addresses are word aligned, and no register field lies above bit 6
+# (specification, APB Registers).
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the byte offset within a word and write data bits 31 to 7 select or set nothing"
+
 # Clock-domain crossings of the top's own logic, and the signals that enter
 # the partitions' synchronizers. The partition's configuration lists the
 # crossings inside it; here it is a black box that takes core_clk and its
