@@ -58,9 +58,9 @@ route, so the stage repaired on one picture and reported on another.
 
 The second round's repair believed setup at +5.1 ps and hold at +10.0 ps
 before its fresh route; after it, the worst hold paths are again scan hops
-between flit store rows, whose leaves moved by up to 100 ps between the two
-routes. The remaining misses are left to the repair on the routed and
-extracted database.
+between flit store rows, the worst with its capture leaf at 382.4 ps and
+its launch leaf at 284.0 ps (FF). The remaining misses are left to the
+repair on the routed and extracted database.
 
 Fix
 ===
