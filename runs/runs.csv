@@ -24,3 +24,5 @@ top_grt_probe_m6,2026-12-24,orust_pcs,grt,,,,,0,,,,"probe, 5 iterations: M6 dera
 top_grt_m6,2026-12-24,orust_pcs,grt,-47.9,119.4,-128.5,-87.6,0,,,,"make top-gds: M6 at 5%, 0 overflow in 71 s; clock arrivals moved by the global route after repair; detailed route not started"
 top_grt_rebalance_trial,2026-12-24,orust_pcs,grt,,,,,0,,,,"trial: leaf balancing inside the incremental global route; core_clk sinks 481.0 to 598.3 ps on global-route parasitics; stopped with signal 8 in the detailed placer; not kept"
 top_grt_fresh,2026-12-24,orust_pcs,grt,-16.2,118.8,-29.5,-17.2,0,,,,"grt.tcl of this commit, run from a scratch copy and installed: two repair rounds, each followed by a fresh global route; hold misses are flit store scan hops between row leaves"
+top_route,2026-12-24,orust_pcs,final,-34.1,121.3,-41.9,-19.8,0,0,,50020,"make top-gds: detailed route 2 h 27 min, zero violations after iteration 7; extracted parasitics; core_clk spread 144.3 ps, latest sink 571.8 ps"
+top_eco_trial,2026-12-24,orust_pcs,eco,,,,,,,,,"routed repair trial: 154 cells added, 342 nets to route again; its detailed route counted 614509 violations at 30% of the first iteration and was stopped"
