@@ -59,6 +59,11 @@ lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 } > "$scratch/cells.ys"
 yosys -q -l "$scratch/cells.log" -s "$scratch/cells.ys" > /dev/null 2>&1 || fail "cell models could not be written, see $scratch/cells.log"
 
+# Filler and tap cells of the routed netlists have no pins and no function:
+# each gets an empty module.
+grep -h -o -E '^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* ' "$TOP_NETLIST" "$LANE_NETLIST" | sort -u \
+  | awk '{print "module " $1 "; endmodule"}' > "$scratch/physical_cells.v"
+
 # ----------------------------------------------------------------------------
 # Gate-level bench with activity dump
 # ----------------------------------------------------------------------------
@@ -67,7 +72,7 @@ yosys -q -l "$scratch/cells.log" -s "$scratch/cells.ys" > /dev/null 2>&1 || fail
 # over one window of each run.
 verilator --binary --timing --trace-saif -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module orust_pcs_tb -j 4 --build-jobs 4 -Mdir "$scratch/obj" -o power_sim \
-  "$scratch/cells_tt.v" tests/icg_cells.sv "$TOP_NETLIST" "$LANE_NETLIST" \
+  "$scratch/cells_tt.v" "$scratch/physical_cells.v" tests/icg_cells.sv "$TOP_NETLIST" "$LANE_NETLIST" \
   tb/fakeram_256x128.sv tb/orust_pcs_tb.sv tests/power_window.sv > "$scratch/build.log" 2>&1 \
   || { grep -m5 '%Error' "$scratch/build.log"; fail "Verilator could not build the gate-level bench, see $scratch/build.log"; }
 

@@ -86,7 +86,9 @@ for netlist in "${netlists[@]}"; do
   simulated+=("$copy")
 done
 macros=()
-[[ $level == orust_pcs ]] && macros=("$models/fakeram_256x128.v")
+# The flit store macros take the project's own model, which sign-off lists
+# for them too; the platform's Verilog model does not build in Icarus.
+[[ $level == orust_pcs ]] && macros=(tb/fakeram_256x128.sv)
 
 iverilog -g2012 -s scan_shift_tb -o "$scratch/scan_shift.vvp" "$scratch/scan_shift_tb.sv" "${simulated[@]}" \
   "${macros[@]}" "${cells[@]/#/$models/stdcell/}" > "$scratch/build.log" 2>&1 \
