@@ -23,18 +23,26 @@ The lane partition is signed off. Its whole sign-off run
 on the sources of commit b6366a6, RTL of commit 4f5e2c7) ends in SIGNOFF
 PASS with 26 checks passed, and its figures are in `runs/signoff.csv`.
 
-The top is placed, its scan chains are stitched and its clock tree is
-built and balanced (run `top_cts_final` in `runs/runs.csv`, on the sources
-of commit c07534b; its balancing nets shared their buffers' names, which a
-Verilog netlist cannot hold, fixed in commit 1742807 after the run). Its
-global route converges once M6 is derated by 5% (commit b139a13), but on
-the routed clock wires core_clk misses setup and hold (run `top_grt_m6`,
-`runs/top_grt_congestion.rst`), so the detailed route was not started. The
-top has no detailed route, GDS or whole sign-off run, and the design as a
-whole is not signed off. Its placed layout, from the tree-stage run, is in
-`doc/images/orust_pcs_placed.png`. `make signoff`, which rebuilds both
-levels from a clean checkout and runs sign-off and the own checks, exists
-and has not yet been run to its end.
+The top is routed, streamed to GDS and through a whole sign-off run
+(`build/signoff/orust_pcs`, `signoff run signoff/orust_pcs.toml` on the
+layout of commit 542effe and the configuration and pending list of commit
+42a9b96): SIGNOFF OPEN, 27 checks passed, with slack, clocks and electrical
+open on `signoff/pending` (runs `top_route` and `runs/top_route.rst`). DRC,
+LVS (traced to pins), routing, IR drop, power, equivalence, gate-level
+simulation and crossings pass. The design as a whole is therefore not signed
+off: core_clk misses setup by 34.1 ps at SS and hold by 19.8 ps at FF, and
+the routed tree spreads over 144.3 ps against 100 ps. A repair stage on the
+routed database (`make top-eco`) exists outside the chain; its first trial
+was stopped (see Known weaknesses). The routed top is in
+`doc/images/orust_pcs_routed.png` and its GDS in
+`doc/images/orust_pcs_gds.png`.
+
+`make signoff` was started from a clean clone of commit 08ec337: the lane
+rebuilt to GDS, its PIPE pin check and its whole sign-off passed (SIGNOFF
+PASS, 27 checks), with a netlist and DEF equal byte for byte to those of the
+working build, and the top reached its detailed route with global-route
+reports equal to the working build's; it was then stopped to free the
+machine, so `make signoff` has still not been run to its end in one piece.
 
 The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test. Coverage of that
@@ -59,20 +67,20 @@ The specification's targets are listed against the measured figures.
 | PIPE hold against the pin edge           | >= 0 at FF             | +8.1 ps                                    | lane-pipe-pin, routed                |
 | rx_clk insertion from the partition pin  | <= 350 ps              | 196 ps mean, 204 ps max                    | lane sign-off and final report, SS   |
 | skew within a domain                     | <= 80 ps               | rx_clk 37.4 ps, core_clk 10.1 ps           | lane final report, SS                |
-| top setup at SS, 5% OCV                  | >= 0                   | core_clk +9.7 ps; -47.9 ps, missed         | tree stage, estimated RC; global route (top_grt_m6) |
-| top hold at FF                           | >= 0                   | core_clk +6.4 ps; -87.6 ps, missed         | tree stage, estimated RC; global route (top_grt_m6) |
-| core_clk insertion from the top pin      | <= 595 ps              | 552 ps; 598.3 ps, missed                   | tree stage, estimated RC; global route (top_grt_rebalance_trial) |
-| core_clk skew across top and partitions  | <= 100 ps              | 79.5 ps; 117 ps, missed                    | tree stage, estimated RC; global route (top_grt_rebalance_trial) |
+| top setup at SS, 5% OCV                  | >= 0                   | core_clk -34.1 ps, missed                  | top sign-off, routed (top_route)     |
+| top hold at FF                           | >= 0                   | core_clk -19.8 ps, missed                  | top sign-off, routed (top_route)     |
+| core_clk insertion from the top pin      | <= 595 ps              | 571.8 ps                                   | check-clock-tree, routed, SS         |
+| core_clk skew across top and partitions  | <= 100 ps              | 144.3 ps SS, 110.5 ps FF, missed           | check-clock-tree, routed             |
 | Gray pointer bits                        | < 600 ps, 120 ps spread | <= 136.6 ps, spread 44.8 ps               | check-gray, routed lane              |
-| idle power share                         | <= 15%                 | not measured on the routed netlists        | open                                 |
+| idle power share                         | <= 15%                 | 7.2%                                       | check-idle-power, routed netlists    |
 | partition utilization                    | 58%                    | 57.7% placed                               | lane floorplan report                |
-| top utilization                          | 52%                    | 48.2%, missed (upright macros)             | top placement                        |
+| top utilization                          | 52%                    | 48.2% placed, 56.8% routed, missed         | top placement; check-floorplan-top   |
 | outline                                  | 2 : 1                  | 1.14 : 1, missed (upright macros)          | top floorplan                        |
 | channels between partitions              | <= 12 um               | 10.0 um                                    | top floorplan                        |
 | partition IR drop                        | <= 0.75%               | 0.38%                                      | lane sign-off, routed                |
-| top IR drop                              | <= 2.25%               | not measured                               | open                                 |
+| top IR drop                              | <= 2.25%               | VDD 1.15%, VSS 0.93%                       | top sign-off, routed                 |
 | SLVT share                               | <= 35%                 | lane 4.2%, top 0.0%                        | check-slvt                           |
-| routing layers                           | M6 lane, M7 top        | lane M2 to M6                              | lane sign-off, routed                |
+| routing layers                           | M6 lane, M7 top        | lane M2 to M6, top M2 to M7                | sign-off routing, both levels        |
 
 The measured cell areas and outlines are these: the partition has
 2,154 um2 of cells on a 44.33 x 86.94 um die (13,618 placed cells), and the
@@ -82,16 +90,21 @@ in `signoff/pending`.
 
 ## Known weaknesses
 
-- The top is not routed to the end. Its global route on the rebuilt
-  partitions did not converge within the stage's congestion iterations.
-  The overflow was horizontal, over the flit store macros, where M6 is the
-  only horizontal layer left. With M6 derated by 5% in place of 25% the
-  global route converges in about a minute (commit b139a13). On the
-  globally routed clock wires, core_clk then misses setup by 47.9 ps and
-  hold by 87.6 ps at FF, because the tree was balanced on placement
-  estimates, so the detailed route was not started. Its timing rests on estimated
-  parasitics, and its IR drop, flat timing across the hierarchy, routed
-  clock skew, scan shift simulation and idle power are not measured.
+- The top misses timing on its routed and extracted database: setup
+  -34.1 ps at SS on the flit store's head entry read, hold -19.8 ps at FF
+  on scan hops into flit store rows, 10 scan inputs over the slew limit,
+  and clock slew up to 316.9 ps at TT on flit store row leaves. The tree
+  balanced to 79.5 ps on placement estimates spreads over 144.3 ps routed.
+- The routed repair stage (`eco.tcl`) repaired on extracted parasitics
+  (149 hold buffers, 6 resized cells), but its detailed route counted
+  614,509 violations at 30% of its first iteration, against about 6,000 in
+  the route stage, and was stopped. The cause is not found.
+- The top's detailed route takes 2 h 27 min on 8 threads, most of it in
+  the first two iterations.
+- Flat timing in shift mode misses setup by 227.9 ps on the reset bypass,
+  since each level holds its own part of the path to 600 ps.
+- The top floorplan check, run on the routed database, finds 2065 cells in
+  macro halos and cannot trace the rx_clkN buffers to the partitions.
 - The clock balancing of the top's tree runs its first round against a
   latest sink that legalization then moves about 30 ps earlier, so it adds
   more delay buffers than the 85 ps window needs (436 against 177 in an
@@ -105,9 +118,6 @@ in `signoff/pending`.
   counted during a flush, and the SKP look-ahead after a chunk's last word;
   in the top a reset synchronizer stage, the
   datapath gate (power only) and the assembler's misframe check.
-- The only idle-power figure (4.2%) is an estimate from synthesized
-  netlists without clock trees or parasitics, and predates the second and
-  third PIPE input stages of each lane, which run on the free rx_clk.
 - The flat timing script bounds crossings between rx_clkN and core_clk by
   clock pair, a simplification of the partition's per-register exceptions.
 - The PIPE input paths of the partition meet hold against the pin with
@@ -137,6 +147,8 @@ of the project's own checks.
 | `make lane`         | lane from synthesis to routed views                   |
 | `make lane-backend` | lane scan, clock tree, routing, GDS and reports       |
 | `make top`          | top synthesis, floorplan, grid and placement          |
+| `make top-gds`      | top scan, tree, global and detailed route, final, GDS |
+| `make top-eco`      | repair on the routed top (outside the chain, open)    |
 | `make own-checks`   | the project's own checks of the targets above         |
 | `make signoff`      | both levels to GDS, sign-off of each, the own checks  |
 
