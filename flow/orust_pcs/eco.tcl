@@ -6,6 +6,12 @@
 # and the nets of every cell that the repair added, resized or moved are
 # routed again. Setup and hold before and after stand in the stage's
 # reports.
+#
+# The detailed router routes a net again only where it has no wires and
+# holds a guide: it reads the guides of every net that the database keeps,
+# and a net that keeps its wires and its guides gets new track wires on top
+# of the old ones. So every net that is not routed again loses its guides
+# before the detailed route, and keeps its wires untouched.
 
 source flow/common/session.tcl
 source flow/common/report.tcl
@@ -30,20 +36,23 @@ set block [ord::get_db_block]
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------------
 
-# Each corner reads the extracted parasitics, as the final stage does.
-define_process_corner -ext_model_index 0 X
-
-proc read_routed_parasitics {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+# Extraction drops the detailed router's patches from the database that it
+# runs on, and this stage routes again on its own database, so each
+# extraction runs in a session of its own (extract.tcl) on the database as
+# written to disk. A first trial extracted here, and its detailed route
+# counted 614,522 violations at 30% of its first iteration.
+proc read_routed_parasitics {odb spef} {
+  set ::env(EXTRACT_ODB)  $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit flow/orust_pcs/extract.tcl \
+    > [file rootname $spef].log 2>@1
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
   }
 }
 
 file mkdir $build/scratch
-read_routed_parasitics $build/scratch/5_3_eco_before.spef
+read_routed_parasitics $build/5_2_route.odb $build/scratch/5_3_eco_before.spef
 report_top_timing 5_3_eco_before
 
 # ----------------------------------------------------------------------------
@@ -69,6 +78,14 @@ proc cell_states {} {
 
 remove_fillers
 set before [cell_states]
+
+# The global router holds no routes after the database is read, so the
+# whole design is routed globally once, with the global route stage's
+# settings, before the incremental routing of the repair.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6    0.05
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_eco_global.rpt
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -128,6 +145,26 @@ puts "eco: $added cells added, $removed removed, $destroyed nets to route again"
 
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
+# Only the nets to route again keep guides; each of them must have some.
+set cleared 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[dict exists $touched [$net getName]]} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && ![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
+    }
+  } else {
+    $net clearGuides
+    incr cleared
+  }
+}
+if {[llength $unguided]} {
+  error "[llength $unguided] nets to route again have no guide, first [lindex $unguided 0]"
+}
+puts "eco: guides cleared on $cleared nets that keep their wires"
+
 detailed_route \
   -droute_end_iter      64 \
   -output_drc           $reports/5_3_eco_drc.rpt \
@@ -162,7 +199,7 @@ if {$violations > 0} {
   puts "WARNING: $violations routing violations remain, see $reports/5_3_eco_drc.rpt"
 }
 
-read_routed_parasitics $build/scratch/5_3_eco_after.spef
-report_top_timing 5_3_eco
-
 write_stage $build/5_3_eco.odb
+
+read_routed_parasitics $build/5_3_eco.odb $build/scratch/5_3_eco_after.spef
+report_top_timing 5_3_eco

@@ -64,10 +64,9 @@ $(eval $(call top_stage,5_1_grt,flow/orust_pcs/grt.tcl,$(TOP)/4_2_cts.odb $(LANE
 $(eval $(call top_stage,5_2_route,flow/orust_pcs/route.tcl,$(TOP)/5_1_grt.odb $(LANE_BOTH) $(TOP_TCL)))
 $(eval $(call top_stage,6_final,flow/orust_pcs/final.tcl,$(TOP)/5_2_route.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
 
-# The repair on the routed database stands outside the chain: its first
-# trial's detailed route counted 614,509 violations at 30% of its first
-# iteration, and was stopped.
-$(eval $(call top_stage,5_3_eco,flow/orust_pcs/eco.tcl,$(TOP)/5_2_route.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
+# The repair on the routed database stands outside the chain until one of
+# its runs ends with a clean detailed route (runs/top_eco.rst).
+$(eval $(call top_stage,5_3_eco,flow/orust_pcs/eco.tcl,$(TOP)/5_2_route.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL) flow/orust_pcs/extract.tcl))
 
 # The grid stage places the bumps. Their feed points stand in the top's
 # sign-off configuration, written there by this target and committed.
