@@ -23,26 +23,35 @@ The lane partition is signed off. Its whole sign-off run
 on the sources of commit b6366a6, RTL of commit 4f5e2c7) ends in SIGNOFF
 PASS with 26 checks passed, and its figures are in `runs/signoff.csv`.
 
-The top is routed, streamed to GDS and through a whole sign-off run
-(`build/signoff/orust_pcs`, `signoff run signoff/orust_pcs.toml` on the
-layout of commit 542effe and the configuration and pending list of commit
-42a9b96): SIGNOFF OPEN, 27 checks passed, with slack, clocks and electrical
-open on `signoff/pending` (runs `top_route` and `runs/top_route.rst`). DRC,
-LVS (traced to pins), routing, IR drop, power, equivalence, gate-level
-simulation and crossings pass. The design as a whole is therefore not signed
-off: core_clk misses setup by 34.1 ps at SS and hold by 19.8 ps at FF, and
-the routed tree spreads over 144.3 ps against 100 ps. A repair stage on the
-routed database (`make top-eco`) exists outside the chain; its first trial
-was stopped (see Known weaknesses). The routed top is in
-`doc/images/orust_pcs_routed.png` and its GDS in
-`doc/images/orust_pcs_gds.png`.
+`make signoff` ran once from end to end, in a fresh clone of commit 9a4655d
+with an empty build folder (run `make_signoff`, `runs/make_signoff.rst`). It
+rebuilt both levels to GDS and signed off both: the lane ends in SIGNOFF
+PASS (26 checks; its netlist and DEF equal the working build's byte for
+byte), the top in SIGNOFF OPEN (26 checks passed; slack, clocks and
+electrical open on `signoff/pending`). DRC, LVS (traced to pins), routing,
+IR drop, power, equivalence, gate-level simulation and crossings pass at
+the top. The command itself ends in failure, since the top is open and two
+own checks fail (the floorplan check at both levels on the routed
+databases; see Known weaknesses). The design as a whole is therefore not
+signed off: in that run core_clk misses setup by 37.8 ps at SS and hold by
+17.8 ps at FF, clock slew reaches 316.7 ps against 60 ps at TT on the flit
+store's row trees, and 9 scan inputs exceed the 320 ps slew limit. The
+routed top is in `doc/images/orust_pcs_routed.png` and its GDS in
+`doc/images/orust_pcs_gds.png` (working build, run `top_route`).
 
-`make signoff` was started from a clean clone of commit 08ec337: the lane
-rebuilt to GDS, its PIPE pin check and its whole sign-off passed (SIGNOFF
-PASS, 27 checks), with a netlist and DEF equal byte for byte to those of the
-working build, and the top reached its detailed route with global-route
-reports equal to the working build's; it was then stopped to free the
-machine, so `make signoff` has still not been run to its end in one piece.
+The working build's own top sign-off (`build/signoff/orust_pcs`, layout of
+commit 542effe, run `top_route`) gave setup -34.1 ps and hold -19.8 ps on
+the same paths: the top's routed layout does not repeat exactly from one
+run to the next (see Known weaknesses).
+
+The repair stage on the routed database (`make top-eco`) stays outside the
+chain. Two causes of its failed first trial are found and fixed in this
+commit (`runs/top_eco.rst`): the detailed router laid new track wires over
+every net that kept its guides, and the extraction of the routed wires, run
+in the same session, dropped the router's patches from them. With both
+fixed, its detailed route counted 440 violations at 30% of its first
+iteration where the trial counted 614,509. The stage has not yet ended with
+a clean detailed route, so its figures are not in the table below.
 
 The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test. Coverage of that
@@ -67,10 +76,11 @@ The specification's targets are listed against the measured figures.
 | PIPE hold against the pin edge           | >= 0 at FF             | +8.1 ps                                    | lane-pipe-pin, routed                |
 | rx_clk insertion from the partition pin  | <= 350 ps              | 196 ps mean, 204 ps max                    | lane sign-off and final report, SS   |
 | skew within a domain                     | <= 80 ps               | rx_clk 37.4 ps, core_clk 10.1 ps           | lane final report, SS                |
-| top setup at SS, 5% OCV                  | >= 0                   | core_clk -34.1 ps, missed                  | top sign-off, routed (top_route)     |
-| top hold at FF                           | >= 0                   | core_clk -19.8 ps, missed                  | top sign-off, routed (top_route)     |
-| core_clk insertion from the top pin      | <= 595 ps              | 571.8 ps                                   | check-clock-tree, routed, SS         |
-| core_clk skew across top and partitions  | <= 100 ps              | 144.3 ps SS, 110.5 ps FF, missed           | check-clock-tree, routed             |
+| top setup at SS, 5% OCV                  | >= 0                   | core_clk -37.8 ps, missed                  | top sign-off, routed (make_signoff)  |
+| top hold at FF                           | >= 0                   | core_clk -17.8 ps, missed                  | top sign-off, routed (make_signoff)  |
+| clock slew at TT                         | <= 60 ps               | lane met; top 316.7 ps on 799 pins, missed | sign-off of each level (make_signoff) |
+| core_clk insertion from the top pin      | <= 595 ps              | 572.0 ps                                   | check-clock-tree, SS (make_signoff)  |
+| core_clk skew across top and partitions  | <= 100 ps              | 144.2 ps SS, 111.2 ps FF, missed           | check-clock-tree (make_signoff)      |
 | Gray pointer bits                        | < 600 ps, 120 ps spread | <= 136.6 ps, spread 44.8 ps               | check-gray, routed lane              |
 | idle power share                         | <= 15%                 | 7.2%                                       | check-idle-power, routed netlists    |
 | partition utilization                    | 58%                    | 57.7% placed                               | lane floorplan report                |
@@ -78,7 +88,7 @@ The specification's targets are listed against the measured figures.
 | outline                                  | 2 : 1                  | 1.14 : 1, missed (upright macros)          | top floorplan                        |
 | channels between partitions              | <= 12 um               | 10.0 um                                    | top floorplan                        |
 | partition IR drop                        | <= 0.75%               | 0.38%                                      | lane sign-off, routed                |
-| top IR drop                              | <= 2.25%               | VDD 1.15%, VSS 0.93%                       | top sign-off, routed                 |
+| top IR drop                              | <= 2.25%               | 1.16%                                      | top sign-off, routed (make_signoff)  |
 | SLVT share                               | <= 35%                 | lane 4.2%, top 0.0%                        | check-slvt                           |
 | routing layers                           | M6 lane, M7 top        | lane M2 to M6, top M2 to M7                | sign-off routing, both levels        |
 
@@ -90,21 +100,42 @@ in `signoff/pending`.
 
 ## Known weaknesses
 
-- The top misses timing on its routed and extracted database: setup
-  -34.1 ps at SS on the flit store's head entry read, hold -19.8 ps at FF
-  on scan hops into flit store rows, 10 scan inputs over the slew limit,
-  and clock slew up to 316.9 ps at TT on flit store row leaves. The tree
-  balanced to 79.5 ps on placement estimates spreads over 144.3 ps routed.
-- The routed repair stage (`eco.tcl`) repaired on extracted parasitics
-  (149 hold buffers, 6 resized cells), but its detailed route counted
-  614,509 violations at 30% of its first iteration, against about 6,000 in
-  the route stage, and was stopped. The cause is not found.
-- The top's detailed route takes 2 h 27 min on 8 threads, most of it in
-  the first two iterations.
-- Flat timing in shift mode misses setup by 227.9 ps on the reset bypass,
+- The top misses timing on its routed and extracted database (run
+  make_signoff): setup -37.8 ps at SS on the flit store's head entry read,
+  hold -17.8 ps at FF on scan hops into flit store rows, 9 scan inputs over
+  the slew limit. The tree balanced to 79.5 ps on placement estimates
+  spreads over 144.3 ps routed (run top_route).
+- Clock slew reaches 316.7 ps against 60 ps at TT on 799 clock pins, all
+  in the flit store's row trees. Each of the 64 rows has its own clock gate,
+  and the placer spreads a row's 54 registers over up to 110 x 110 um,
+  along the read multiplexers of their bits, so the row trees end in long
+  leaf nets driven by BUFx4 cells. A fix needs rows placed compactly or a
+  row tree built for that spread; neither is done.
+- The routed repair stage (`eco.tcl`) has not yet ended with a clean
+  detailed route. Its repair, on extracted parasitics, brings setup from
+  -34.1 to +7.2 ps and hold at FF from -19.8 to +5.0 ps with 6 resized
+  cells and 149 hold buffers (run top_eco_trial); whether the rerouted nets
+  keep those figures is not known. Each of the detailed router's first three
+  iterations visits the whole die, 30 to 40 minutes, for a few hundred nets.
+- In the routed repair stage, `global_route -end_incremental` writes its
+  congestion report to a file named `-resistance_aware` in the working
+  folder instead of the file that `-congestion_report_file` names; in run
+  top_eco it lists one gcell over capacity by one track. The file is not
+  part of the repository.
+- The top's routed layout does not repeat exactly: from the same commit,
+  the clock tree and global route databases differ in their bytes (their
+  timing reports do not), and the detailed routes differ from the first
+  iteration (runs make_signoff and top_route).
+- The top's detailed route takes 1.5 to 2.5 hours on 8 threads, most of it
+  in the first two iterations.
+- The floorplan check was written for the placement stage. On the routed
+  databases that `make signoff` gives it, it fails the lane's utilization
+  (60.9%), the top's utilization (56.8%), aspect and macro halos (2,065
+  cells), cannot trace the buffered rx_clkN to the partitions, and counts
+  0 flops on the twelve partition chains brought to top ports, since it
+  does not look inside a partition.
+- Flat timing in shift mode misses setup by 224.4 ps on the reset bypass,
   since each level holds its own part of the path to 600 ps.
-- The top floorplan check, run on the routed database, finds 2065 cells in
-  macro halos and cannot trace the rx_clkN buffers to the partitions.
 - The clock balancing of the top's tree runs its first round against a
   latest sink that legalization then moves about 30 ps earlier, so it adds
   more delay buffers than the 85 ps window needs (436 against 177 in an
