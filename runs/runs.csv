@@ -29,3 +29,4 @@ top_eco_trial,2026-12-24,orust_pcs,eco,,,,,,,,,"routed repair trial: 154 cells a
 top_eco_probe,2026-12-24,orust_pcs,eco,,,,,,1274,,,"probe on the routed top: 300 nets lose their wires, the other 50927 signal nets lose their guides; track assignment places 2268 wires instead of a whole design's; 1274 violations after iteration 0 (40 min) and 510 after iteration 1 (30 min), 6 threads; stopped in iteration 2 to free memory for the repair run"
 top_eco_guides,2026-12-24,orust_pcs,eco,,,,,,,,,"eco.tcl with the guides of kept nets cleared: 3342 guides read, 2647 track wires; 614522 violations at 30% of iteration 0, as in the trial; the stage's own extraction had dropped the router's patches; stopped"
 make_signoff,2026-12-24,both,signoff,-37.8,121.3,-233.8,-17.8,0,0,7241.7,50022,"make signoff from a clean clone of 9a4655d, 5 h 20 min: lane SIGNOFF PASS, top SIGNOFF OPEN (slack, clocks, electrical); floorplan checks, flat timing and clock tree fail; top figures here"
+top_eco,2026-12-24,orust_pcs,eco,,,,,,532,,,"eco.tcl with guides cleared and extraction in its own session: 154 cells added, 342 nets routed again; 440 violations at 30% of iteration 0, 1627 after it, 532 after iteration 1; stopped in iteration 2 with DRT-1231 (no access point on a flit store row SI pin)"

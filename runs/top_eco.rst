@@ -99,6 +99,16 @@ top_route::
    eco: guides cleared on 50885 nets that keep their wires
    Completing 30% with 440 violations.
 
-The outcome of its detailed route is in runs.csv under top_eco once the run
-ends; until then the routed repair stays outside the stage chain and the
-final stage reads the route stage's database.
+   iteration 0   1627 violations
+   iteration 1    532 violations   (28 min)
+   [ERROR DRT-1231] Pin u_flit_store.g_row\[34\].row_q\[11\]$_DFF_P_/SI does not have access point
+   Error: eco.tcl, 171 DRT-1231
+
+The detailed router stopped at 20% of its third iteration, about 1 h 40 min
+after the stage began. The flop itself was neither moved nor resized by the
+repair (the list of changed cells of a diagnostic session that repeats the
+stage up to its legalization); its scan input is one of the hops that took
+a hold buffer, so its net was routed again, and the pin access of this
+session found no access point on that pin, where the route stage had one.
+Not diagnosed further. The routed repair therefore stays outside the chain,
+and the final stage reads the route stage's database.

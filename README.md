@@ -49,9 +49,12 @@ chain. Two causes of its failed first trial are found and fixed in this
 commit (`runs/top_eco.rst`): the detailed router laid new track wires over
 every net that kept its guides, and the extraction of the routed wires, run
 in the same session, dropped the router's patches from them. With both
-fixed, its detailed route counted 440 violations at 30% of its first
-iteration where the trial counted 614,509. The stage has not yet ended with
-a clean detailed route, so its figures are not in the table below.
+fixed, its detailed route counted 1,627 violations after its first
+iteration and 532 after its second, where the trial counted 614,509 at 30%
+of its first; the detailed router then stopped in its third iteration with
+DRT-1231 (no access point on a flit store row's scan input). The stage has
+not ended with a clean detailed route, so its figures are not in the table
+below.
 
 The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test. Coverage of that
@@ -111,8 +114,10 @@ in `signoff/pending`.
   along the read multiplexers of their bits, so the row trees end in long
   leaf nets driven by BUFx4 cells. A fix needs rows placed compactly or a
   row tree built for that spread; neither is done.
-- The routed repair stage (`eco.tcl`) has not yet ended with a clean
-  detailed route. Its repair, on extracted parasitics, brings setup from
+- The routed repair stage (`eco.tcl`) has not ended with a clean
+  detailed route: run top_eco stopped in the detailed router's third
+  iteration with DRT-1231, no access point on the scan input of
+  `u_flit_store.g_row[34].row_q[11]`, a pin that the route stage reached. Its repair, on extracted parasitics, brings setup from
   -34.1 to +7.2 ps and hold at FF from -19.8 to +5.0 ps with 6 resized
   cells and 149 hold buffers (run top_eco_trial); whether the rerouted nets
   keep those figures is not known. Each of the detailed router's first three
