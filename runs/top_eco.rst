@@ -105,10 +105,11 @@ top_route::
    Error: eco.tcl, 171 DRT-1231
 
 The detailed router stopped at 20% of its third iteration, about 1 h 40 min
-after the stage began. The flop itself was neither moved nor resized by the
-repair (the list of changed cells of a diagnostic session that repeats the
-stage up to its legalization); its scan input is one of the hops that took
-a hold buffer, so its net was routed again, and the pin access of this
-session found no access point on that pin, where the route stage had one.
-Not diagnosed further. The routed repair therefore stays outside the chain,
-and the final stage reads the route stage's database.
+after the stage began. Neither the flop nor the hold buffer of an earlier
+stage that drives its scan input (hold9436) was added, moved or resized by
+this repair (the list of changed cells of a diagnostic session that repeats
+the stage up to its legalization). From the third iteration on, the router
+may rip up any net beside a violation, kept nets included, and this
+session's pin access found no access point on that pin, where the route
+stage's had one. Not diagnosed further. The routed repair therefore stays
+outside the chain, and the final stage reads the route stage's database.
