@@ -85,6 +85,7 @@ foreach lane {0 1 2 3} {
   }
 }
 
+adopt_table_cells
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -120,6 +121,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
 repair_timing -hold  -hold_margin  10 -setup_margin 0 -max_buffer_percent 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+adopt_table_cells
 detailed_placement
 
 # Legalizing the repair buffers moves some leaf buffers, so the leaves are
@@ -129,9 +131,10 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+adopt_table_cells
 detailed_placement
 optimize_mirroring
-check_placement -verbose
+check_table_placement
 connect_supplies
 require_supplies
 

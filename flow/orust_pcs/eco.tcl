@@ -1,17 +1,16 @@
 # ============================================================================
 # eco.tcl : orust_pcs timing repair on the routed database
 # ============================================================================
-#
-# The routed top is extracted, repaired at SS and FF on those parasitics,
-# and the nets of every cell that the repair added, resized or moved are
-# routed again. Setup and hold before and after stand in the stage's
-# reports.
-#
+
 # The detailed router routes a net again only where it has no wires and
-# holds a guide: it reads the guides of every net that the database keeps,
-# and a net that keeps its wires and its guides gets new track wires on top
-# of the old ones. So every net that is not routed again loses its guides
-# before the detailed route, and keeps its wires untouched.
+# holds a guide. A net that keeps its wires and its guides gets new track
+# wires on top of the old ones, so every net that is not routed again loses
+# its guides and keeps its wires.
+#
+# Each of the router's iterations visits every region of the die, so a
+# repair of a few hundred nets costs as long as a full route (29 min for
+# iteration 0 in run top_eco, against 32 min in the route stage). The stage
+# therefore routes only when the repair changed something.
 
 source flow/common/session.tcl
 source flow/common/report.tcl
@@ -93,6 +92,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
 repair_timing -hold  -hold_margin  5 -setup_margin 0 -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+adopt_table_cells
 detailed_placement
 
 # Every net of a cell that is new, resized, moved or removed loses its
@@ -109,6 +109,35 @@ dict for {name state} $before {
     foreach net [lindex $state 3] { dict set touched $net 1 }
   }
 }
+
+# A kept net whose pin stands next to a new or moved cell can lose its
+# access point (DRT-1231 in run top_eco), so the nets of each cell within
+# a micron of a changed one in the same row are routed again too.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$dbu}]
+set changed_boxes {}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
+    set box [[$block findInst $name] getBBox]
+    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set neighbours 0
+if {[llength $changed_boxes]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach changed $changed_boxes {
+      lassign $changed x0 y0 x1 y1
+      if {[$box yMin] == $y0 && [$box xMin] <= $x1 + $reach && [$box xMax] >= $x0 - $reach} {
+        foreach net [lindex [dict get $after [$inst getName]] 3] { dict set touched $net 1 }
+        incr neighbours
+        break
+      }
+    }
+  }
+}
+puts "eco: [llength $changed_boxes] changed cells, $neighbours cells beside them"
 
 # Nets that the route stage's report names in a violation are routed again
 # too.
@@ -146,29 +175,57 @@ puts "eco: $added cells added, $removed removed, $destroyed nets to route again"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
 # Only the nets to route again keep guides; each of them must have some.
-set cleared 0
-set unguided {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[dict exists $touched [$net getName]]} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-        && ![llength [$net getGuides]]} {
-      lappend unguided [$net getName]
+proc clear_kept_guides {touched} {
+  set cleared 0
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    if {[dict exists $touched [$net getName]]} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+          && ![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
+      }
+    } else {
+      $net clearGuides
+      incr cleared
     }
-  } else {
-    $net clearGuides
-    incr cleared
   }
+  if {[llength $unguided]} {
+    error "[llength $unguided] nets to route again have no guide, first [lindex $unguided 0]"
+  }
+  puts "eco: guides cleared on $cleared nets that keep their wires"
 }
-if {[llength $unguided]} {
-  error "[llength $unguided] nets to route again have no guide, first [lindex $unguided 0]"
-}
-puts "eco: guides cleared on $cleared nets that keep their wires"
 
-detailed_route \
-  -droute_end_iter      64 \
-  -output_drc           $reports/5_3_eco_drc.rpt \
-  -verbose              1
+# A pin that loses its access point stops the router (DRT-1231). Its net
+# loses its wires too, every net gets fresh guides, and the route starts
+# again, at most twice.
+if {$destroyed > 0} {
+  clear_kept_guides $touched
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+      detailed_route \
+        -droute_end_iter      64 \
+        -output_drc           $reports/5_3_eco_drc.rpt \
+        -verbose              1
+    } message]
+    if {!$failed} break
+    if {$attempt > 2 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error $message
+    }
+    set slash [string last / $pin_name]
+    set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set net   [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "eco: DRT-1231 on $pin_name, net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] 1
+    global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_eco_global_retry.rpt
+    clear_kept_guides $touched
+  }
+} else {
+  puts "eco: the repair changed nothing, so nothing is routed again"
+}
 
 # The kit's technology LEF states no antenna rules and it has no diode cell,
 # so the check runs only to show that nothing is found.
@@ -185,7 +242,7 @@ foreach vt $vt_flavours {
   }
 }
 filler_placement $fillers
-check_placement -verbose
+check_table_placement
 connect_supplies
 require_supplies
 

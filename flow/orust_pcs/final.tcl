@@ -11,7 +11,7 @@ set build   build/orust_pcs
 set reports $build/reports
 set sdc     constraints/orust_pcs.func.sdc
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 read_top_corners
 set_top_layers
 

@@ -70,9 +70,13 @@ set ram_height  [microns [$ram_master getHeight]]
 set row_pitch   [expr {2 * $row_height}]
 set core_margin 1.08
 
+# The channels hold no rows and carry only the vertical nets into the south
+# strip: 34, 21 and 13 of them, west to east, on the routed 10 um layout,
+# against about 180 M3 tracks in 6.8 um. They are as narrow as the
+# 38,000 um2 die-area goal needs.
 set edge        3.0
 set strip       3.0
-set channel     10.0
+set channel     6.8
 set band        6.0
 set ram_halo    3.0
 set pin_channel 14.0
@@ -148,6 +152,31 @@ foreach bank $banks west_lane [list [lindex $lanes 0] [lindex $lanes 2]] {
   place_macro -macro_name [$east_ram getName] -orientation R0 -location \
     [list [snap [expr {$centre + $pin_channel / 2}] $site_width $core_margin] $ram_y]
 }
+
+# ----------------------------------------------------------------------------
+# Correction table region
+# ----------------------------------------------------------------------------
+
+# The 64 gated rows of the flit store's correction table and their read
+# cones are fenced between the banks, above the band, so that each row's
+# clock subtree and the 64:1 read stay within one compact block. The fence
+# is sized at 58% of the members' area here. The scan swap adds about
+# 240 um2, which takes it to 66%. A fence at 50% pushed the flit output
+# east of the banks, and flit_ready missed by 84.5 ps at placement.
+source flow/orust_pcs/table_region.tcl
+set table_fill 0.58
+set bank0_east_edge [microns [[[lindex $banks 0 1] getBBox] xMax]]
+set bank1_west_edge [microns [[[lindex $banks 1 0] getBBox] xMin]]
+set table_x0 [snap [expr {$bank0_east_edge + $ram_halo}] $site_width $core_margin]
+set table_x1 [snap [expr {$bank1_west_edge - $ram_halo}] $site_width $core_margin]
+set table_y0 $ram_y
+
+set table_region [create_table_region]
+set table_height [expr {[table_area] / $table_fill / ($table_x1 - $table_x0)}]
+set table_y1     [snap [expr {$table_y0 + $table_height}] $row_pitch $core_margin]
+odb::dbBox_create $table_region {*}[lmap value [list $table_x0 $table_y0 $table_x1 $table_y1] {
+  expr {round($value * $dbu)}
+}]
 
 # ----------------------------------------------------------------------------
 # Halos, rows and taps
@@ -305,6 +334,8 @@ puts $report [format "%-24s %10.3f x %.3f um" "die" $die_width $die_height]
 puts $report [format "%-24s %10.3f x %.3f um" "partition" $lane_width $lane_height]
 puts $report [format "%-24s %10.3f um" "partition channel" [expr {$lane_pitch - $lane_width}]]
 puts $report [format "%-24s %10.3f um" "bank pin channel" $pin_channel]
+puts $report [format "%-24s %10.3f %10.3f %10.3f %10.3f um  %.1f um2 of cells" "correction table" \
+                $table_x0 $table_y0 $table_x1 $table_y1 [table_area]]
 foreach inst [concat $lanes $rams] {
   set box [$inst getBBox]
   puts $report [format "%-36s %10.3f %10.3f  %s" [$inst getName] \

@@ -18,6 +18,7 @@ set_top_layers
 
 set ::clock_tree_built 1
 read_constraints $sdc
+remove_table_fence
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -46,16 +47,20 @@ global_route \
 # which put it 7 ps after its placement estimate; so the guides that the
 # detailed router follows, and the reports below, come from a fresh route.
 # Sign-off reads slews a few ps above the estimate on long nets, so the
-# design rules are repaired with a margin.
+# design rules are repaired with a margin. From global route to the routed
+# and extracted layout, worst setup fell by 18 ps and worst hold at FF by
+# 3 ps (runs top_grt_fresh and top_route), so repair closes with 20 ps of
+# setup and 15 ps of hold margin.
 proc repair_round {round} {
   global reports
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_timing -setup -setup_margin 5
-  repair_timing -hold  -hold_margin  10 -setup_margin 0 -max_buffer_percent 40
+  repair_timing -setup -setup_margin 20
+  repair_timing -hold  -hold_margin  15 -setup_margin 0 -max_buffer_percent 40
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  adopt_table_cells
   detailed_placement
   global_route -end_incremental
   global_route \
@@ -70,7 +75,7 @@ proc repair_round {round} {
 repair_round 1
 repair_round 2
 
-check_placement -verbose
+check_table_placement
 connect_supplies
 require_supplies
 

@@ -43,7 +43,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 # the stages from scan onwards repair against both corners.
 LANE_VIEWS := $(LANE)/views/orust_lane.lef $(LANE)/views/orust_lane_ss.lib
 LANE_BOTH  := $(LANE_VIEWS) $(LANE)/views/orust_lane_ff.lib
-TOP_TCL    := flow/orust_pcs/top_session.tcl
+TOP_TCL    := flow/orust_pcs/top_session.tcl flow/orust_pcs/table_region.tcl
 TOP_SDC    := constraints/orust_pcs.func.sdc
 
 define top_stage
@@ -55,18 +55,15 @@ $(TOP)/$(1).odb: $(TOP)/$(1).hash
 	$(OPENROAD) $(2) > $(TOP_LOGS)/$(1).log 2>&1 || { tail -20 $(TOP_LOGS)/$(1).log; exit 1; }
 endef
 
-$(eval $(call top_stage,2_floorplan,flow/orust_pcs/floorplan.tcl,$(TOP)/1_synth.v $(LANE_VIEWS)))
+$(eval $(call top_stage,2_floorplan,flow/orust_pcs/floorplan.tcl,$(TOP)/1_synth.v $(LANE_VIEWS) flow/orust_pcs/table_region.tcl))
 $(eval $(call top_stage,3_pdn,flow/orust_pcs/pdn.tcl,$(TOP)/2_floorplan.odb))
-$(eval $(call top_stage,4_place,flow/orust_pcs/place.tcl,$(TOP)/3_pdn.odb $(LANE_VIEWS) $(TOP_SDC) flow/common/scan_swap.tcl))
-$(eval $(call top_stage,4_1_scan,flow/orust_pcs/scan.tcl,$(TOP)/4_place.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL) flow/common/scan_stitch.tcl))
+$(eval $(call top_stage,4_place,flow/orust_pcs/place.tcl,$(TOP)/3_pdn.odb $(LANE_VIEWS) $(TOP_SDC) flow/common/scan_swap.tcl flow/orust_pcs/table_region.tcl))
+$(eval $(call top_stage,4_1_scan,flow/orust_pcs/scan.tcl,$(TOP)/4_place.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL) flow/common/scan_stitch.tcl flow/orust_pcs/scan_order.tcl))
 $(eval $(call top_stage,4_2_cts,flow/orust_pcs/cts.tcl,$(TOP)/4_1_scan.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
 $(eval $(call top_stage,5_1_grt,flow/orust_pcs/grt.tcl,$(TOP)/4_2_cts.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
 $(eval $(call top_stage,5_2_route,flow/orust_pcs/route.tcl,$(TOP)/5_1_grt.odb $(LANE_BOTH) $(TOP_TCL)))
-$(eval $(call top_stage,6_final,flow/orust_pcs/final.tcl,$(TOP)/5_2_route.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
-
-# The repair on the routed database stands outside the chain until one of
-# its runs ends with a clean detailed route (runs/top_eco.rst).
 $(eval $(call top_stage,5_3_eco,flow/orust_pcs/eco.tcl,$(TOP)/5_2_route.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL) flow/orust_pcs/extract.tcl))
+$(eval $(call top_stage,6_final,flow/orust_pcs/final.tcl,$(TOP)/5_3_eco.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
 
 # The grid stage places the bumps. Their feed points stand in the top's
 # sign-off configuration, written there by this target and committed.

@@ -5,6 +5,7 @@
 source flow/common/session.tcl
 source flow/common/scan_swap.tcl
 source flow/common/report.tcl
+source flow/orust_pcs/table_region.tcl
 set_thread_count 8
 
 set build   build/orust_pcs
@@ -31,6 +32,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 set swapped [swap_scan_flops scan_en]
 puts "swapped $swapped flops to scan flops"
+if {[join_table_seeds] < 3456} {
+  error "correction table: fewer than 3456 registers joined its group after the swap"
+}
 connect_supplies
 
 # ----------------------------------------------------------------------------
@@ -82,6 +86,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Global placement leaves a few cells in the blocked channels beside the
 # partitions, up to 85 um below the band they belong to, so the first
 # legalization may move a cell that far.
+adopt_table_cells
 detailed_placement -max_displacement {500 400}
 
 # flit_ready arrives 380 ps into the cycle and fans out to every port
@@ -89,9 +94,10 @@ detailed_placement -max_displacement {500 400}
 # left to the clock tree stage.
 estimate_parasitics -placement
 repair_timing -setup
+adopt_table_cells
 detailed_placement
 optimize_mirroring
-check_placement -verbose
+check_table_placement
 connect_supplies
 require_supplies
 

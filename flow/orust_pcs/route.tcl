@@ -36,7 +36,7 @@ foreach vt $vt_flavours {
   }
 }
 filler_placement $fillers
-check_placement -verbose
+check_table_placement
 connect_supplies
 require_supplies
 

@@ -4,6 +4,7 @@
 
 source flow/common/session.tcl
 source flow/common/scan_stitch.tcl
+source flow/orust_pcs/scan_order.tcl
 source flow/common/report.tcl
 source flow/orust_pcs/top_session.tcl
 set_thread_count 8
@@ -45,8 +46,9 @@ foreach chain $listing {
 
 estimate_parasitics -placement
 repair_design
+adopt_table_cells
 detailed_placement
-check_placement -verbose
+check_table_placement
 connect_supplies
 require_supplies
 require_constrained

@@ -2,6 +2,8 @@
 # top_session.tcl : orust_pcs corners, layers and timing summaries
 # ============================================================================
 
+source flow/orust_pcs/table_region.tcl
+
 set lane_views build/orust_lane/views
 
 # SS times setup and FF hold. The flit store macros have a typical view
@@ -190,6 +192,7 @@ proc balance_clock_leaves {clock window cell rounds} {
         -buffer_name clock_balance_${round}_$count -net_name clock_balance_net_${round}_$count
       incr count
     }
+    adopt_table_cells
     detailed_placement
   }
 }
