@@ -18,7 +18,8 @@ export VT_FLAVOURS ?= L R
 
 .PHONY: all lane lane-synth lane-floorplan lane-pdn lane-place lane-views \
         lane-images lane-pipe-pin clean-lane FORCE \
-        check-floorplan-lane check-floorplan-top check-floorplan-bad early-lane early-top ci
+        check-floorplan-lane check-floorplan-top check-floorplan-bad check-floorplan-bad-top \
+        early-lane early-top ci
 
 all: lane
 
@@ -134,24 +135,29 @@ clean-lane:
 
 -include flow/orust_pcs/orust_pcs.mk
 -include flow/common/checks.mk
+-include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Floorplan checks
 # ----------------------------------------------------------------------------
 
-# Any key of a level's targets file can be overridden on the command line,
-# for example CHECK_CHAINS=1 once the chains are stitched.
+# Each level is checked on its scan-stage database, which holds the placement
+# and the chains. Any key of a level's targets file can be overridden on the
+# command line, for example CHECK_DATABASE=$(LANE)/4_place.odb CHECK_CHAINS=0.
 CHECK_FLOORPLAN := $(OPENROAD) scripts/check_floorplan.tcl
 
-check-floorplan-lane: $(LANE)/4_place.odb
+check-floorplan-lane: $(LANE)/4_1_scan.odb
 	CHECK_SETTINGS=flow/orust_lane/floorplan_targets.tcl $(CHECK_FLOORPLAN)
 
 # The top's database is checked as it stands and is not built from here.
 check-floorplan-top:
 	CHECK_SETTINGS=flow/orust_pcs/floorplan_targets.tcl $(CHECK_FLOORPLAN)
 
-check-floorplan-bad: $(LANE)/4_place.odb
-	tests/check_floorplan_bad.sh
+check-floorplan-bad: $(LANE)/4_1_scan.odb
+	tests/check_floorplan_bad.sh lane
+
+check-floorplan-bad-top:
+	tests/check_floorplan_bad.sh top
 
 # ----------------------------------------------------------------------------
 # Early sign-off
@@ -198,8 +204,9 @@ signoff:
 	$(call signoff_step,top build to GDS,$(MAKE) --no-print-directory top-gds)
 	$(call signoff_step,top bump sources,python3 scripts/power_sources.py $(TOP)/bumps.toml signoff/orust_pcs.toml --check)
 	$(call signoff_step,top sign-off,$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --out build/signoff/orust_pcs)
-	$(call signoff_step,lane floorplan check,$(MAKE) --no-print-directory check-floorplan-lane CHECK_CHAINS=1 CHECK_DATABASE=$(LANE)/6_final.odb)
-	$(call signoff_step,top floorplan check,$(MAKE) --no-print-directory check-floorplan-top CHECK_CHAINS=1 CHECK_DATABASE=$(TOP)/6_final.odb)
+	$(call signoff_step,lane floorplan check,$(MAKE) --no-print-directory check-floorplan-lane)
+	$(call signoff_step,top floorplan check,$(MAKE) --no-print-directory check-floorplan-top)
+	$(call signoff_step,top floorplan check on bad inputs,$(MAKE) --no-print-directory check-floorplan-bad-top)
 	$(foreach check,check-gray check-slvt check-scan check-four-state check-idle-power check-flat-timing check-clock-tree,\
 	  $(call signoff_step,$(check),$(MAKE) --no-print-directory $(check)))
 	@cat $(SIGNOFF_SUMMARY)

@@ -86,22 +86,32 @@ set_output_delay {*}$core_arrival -max 350 $core_scan_out
 set_output_delay {*}$core_arrival -min 0   $core_scan_out
 
 # ----------------------------------------------------------------------------
-# Asynchronous inputs
+# Resets, tester
 # ----------------------------------------------------------------------------
 
-set rx_async   [get_ports {rst_rx_n pipe_rx_elec_idle}]
-set core_async [get_ports rst_core_n]
+# With test_mode high the reset synchronizers pass each reset pin straight to
+# the registers, so the resets are tester inputs here and keep their hold
+# check. The tester moves them from 1 ns to 5 ns after the shift clock edge,
+# and the top's port buffer and wire add up to 300 ps before this pin.
+set_input_delay {*}$rx_arrival   -max 5300 [get_ports rst_rx_n]
+set_input_delay {*}$rx_arrival   -min 1000 [get_ports rst_rx_n]
+set_input_delay {*}$core_arrival -max 5300 [get_ports rst_core_n]
+set_input_delay {*}$core_arrival -min 1000 [get_ports rst_core_n]
+
+# ----------------------------------------------------------------------------
+# Electrical idle
+# ----------------------------------------------------------------------------
 
 # The zero delay only names a clock for the bound below. It is given against
 # the clock itself, because a delay from the mean arrival would spend the
 # tree's insertion out of the 600 ps once the tree is built.
-set_input_delay -clock rx_clk   0 $rx_async
-set_input_delay -clock core_clk 0 $core_async
+set idle [get_ports pipe_rx_elec_idle]
+set_input_delay -clock rx_clk 0 $idle
 
-# Resets and electrical idle keep the functional mode's latency-free bound
-# and no hold check, since the tester moves them apart from the shift clocks.
-set_max_delay 600 -ignore_clock_latency -from [concat $rx_async $core_async]
-set_false_path -hold -from [concat $rx_async $core_async]
+# Electrical idle lands on synchronizers in both modes, so it keeps the
+# latency-free bound and no hold check.
+set_max_delay 600 -ignore_clock_latency -from $idle
+set_false_path -hold -from $idle
 
 # ----------------------------------------------------------------------------
 # Crossings between rx_clk and core_clk

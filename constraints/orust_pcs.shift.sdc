@@ -120,23 +120,40 @@ foreach clock $chain_clocks {
 }
 
 # ----------------------------------------------------------------------------
-# Asynchronous inputs
+# Resets, tester
 # ----------------------------------------------------------------------------
 
-# Resets assert at any time and electrical idle is asynchronous in PIPE. Each
-# is synchronized where it lands, so it gets a latency-free bound in place of
-# a cycle and no hold check. The zero delay only names a clock for the bound,
-# and is given against the clock itself rather than its mean arrival, which
-# after the tree would spend the register latency out of the bound.
+# With test_mode high the reset synchronizers pass each reset port straight
+# to the registers, so the resets are tester inputs here and keep their hold
+# check. The tester pulses every shift clock on one edge and moves a reset
+# only from 1 ns to 5 ns after it, which keeps hold in every domain that a
+# reset reaches through a bypass, whatever its tree's insertion.
+#
+# Every reset is timed against core_clk, since rx_clkN clocks no register at
+# this level. Timed against rx_clkN, the rx resets made sign-off measure that
+# clock's mean arrival at core_clk registers inside the partitions, which
+# moved every PIPE and lane scan budget by 458 ps at SS.
+set resets  [get_ports {rst_rx*_n rst_core_n rst_apb_n}]
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -min 1000 $resets
+set_input_delay {*}$outside -max 5000 $resets
+
+# ----------------------------------------------------------------------------
+# Electrical idle
+# ----------------------------------------------------------------------------
+
+# Electrical idle is asynchronous in PIPE and is synchronized where it lands,
+# so it gets a latency-free bound in place of a cycle and no hold check. The
+# zero delay only names a clock for the bound, and is given against the
+# clock itself rather than its mean arrival, which after the tree would
+# spend the register latency out of the bound.
 foreach lane $lanes {
-  set_input_delay -clock rx_clk$lane 0 [get_ports [list rst_rx${lane}_n pipe${lane}_rx_elec_idle]]
+  set_input_delay -clock rx_clk$lane 0 [get_ports pipe${lane}_rx_elec_idle]
 }
-set_input_delay -clock core_clk 0 [get_ports rst_core_n]
-set_input_delay -clock apb_clk  0 [get_ports rst_apb_n]
 
-set asynchronous [get_ports {rst_rx*_n rst_core_n rst_apb_n pipe*_rx_elec_idle}]
+set asynchronous [get_ports pipe*_rx_elec_idle]
 
-# Asynchronous inputs land on synchronizers: bound without latency, no hold
+# Idle lands on synchronizers: bound without latency, no hold
 set_max_delay 600 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 

@@ -165,7 +165,59 @@ R10 and R11 are not fixed. They remain as misses of the specification's
 targets and are reported with their measured figures: top utilization 48.2%
 at the top's placement and an outline of 1.14 : 1.
 
-3 RTL Freeze
+3 Findings on the Routed Top
+============================
+
+Rows T1 to T9 are findings on the top as first routed and signed off
+(run make_signoff, SIGNOFF OPEN). Each has a failing case from the top's
+own reports. None needed an RTL change.
+
+====  ======================================  ========  ======================================  ==========================
+id    failing case                            severity  fix, or reason for none                 covered by
+====  ======================================  ========  ======================================  ==========================
+T1    Each of the 64 gated rows of the        serious   The table's registers, clock gates and  run top_fence: TT clock pin
+      correction table was spread over up               read cones are fenced between the       slew 67.5 ps worst, 13 of
+      to 110 x 110 um, which gave clock                 banks, and each gate's flops form one   8,809 pins over 60 ps, on
+      slew of 316.7 ps against 60 ps, the               stretch of a scan chain.                placement parasitics
+      latest leaves and hold misses on                                                          (routed figure open)
+      scan hops between rows.
+
+T2    Setup on the head entry read missed     serious   Rechecked once the row leaves were no   run top_fence, +11.3 ps
+      by 37.8 ps, launched from late row                longer the latest sinks. No pipeline    after the tree (routed
+      leaves.                                           stage was needed at the tree stage.     figure open)
+
+T3    core_clk sinks spread from 427.8 to     serious   The fenced rows need no balancing       run top_fence: spread
+      572.0 ps across the hierarchy,                    buffers (436 before). The insertion     86.6 ps, no balancing
+      144.2 ps against 100 ps.                          now reaches 621.3 ps at SS against      buffers; insertion open
+                                                        595 ps, cause not found.
+
+T4    Hold repaired at global route fell      minor     Repair at global route closes with      routed run (open)
+      by 2.6 ps and setup by 18 ps at                   15 ps of hold and 20 ps of setup
+      routing.                                          margin.
+
+T5    The routed repair stage stopped on      serious   Nets of cells beside a changed cell     eco.tcl, in the chain
+      DRT-1231 and each of its router                   are routed again, a DRT-1231 stop       (routed run open)
+      iterations took as long as a full                 routes that pin's net again, and the
+      route.                                            stage routes nothing when the repair
+                                                        changes nothing.
+
+T6    The tree and global-route databases     minor     Not found.                              listed weakness
+      differ in bytes from run to run.
+
+T7    The top missed 52% utilization and      minor     Channels of 6.8 um; 34, 21 and 13       run top_fence, 37,927 um2
+      the 38,000 um2 die-area goal.                     vertical nets crossed them at 10 um.    and 52.7% at the scan stage
+
+T8    The floorplan check failed on routed    minor     It reads the scan-stage databases,      floorplan check on bad
+      databases for reasons of its own.                 traces rx_clkN through buffers and      inputs, lane and top
+                                                        counts partition chains inside the
+                                                        partition's database.
+
+T9    Flat timing in shift mode missed by     minor     In shift mode the resets are tester     flat timing, shift: SS
+      224.4 ps on the reset bypass.                     inputs 1 to 5 ns after the shift        setup +106.0 ps
+                                                        clock edge.
+====  ======================================  ========  ======================================  ==========================
+
+4 RTL Freeze
 ============
 
 The RTL is frozen at commit 4f5e2c7, which holds the fixes of L9 and L10.

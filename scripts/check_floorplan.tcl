@@ -59,8 +59,9 @@ if {$settings eq "" || ![file readable $settings]} {
   finish
 }
 
-set chains        0
-set extra_liberty {}
+set chains             0
+set extra_liberty      {}
+set partition_database ""
 source $settings
 foreach name [array names ::env CHECK_*] {
   if {$name ne "CHECK_SETTINGS"} {
@@ -123,6 +124,29 @@ proc overlap_um2 {first second} {
   expr {double($width) * $height / $::dbu / $::dbu}
 }
 
+# Halo widths are taken in the macro's own frame (left, bottom, right, top)
+# and mirrored with the instance. dbBox_create sorts a halo's corners, so a
+# halo can never be stored wider on the left than on the right in the die's
+# frame, and a mirrored macro's narrow pin-side halo would land on its outer
+# side.
+proc halo_zone {inst} {
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    error "[$inst getName] has no halo"
+  }
+  lassign [lmap side {xMin yMin xMax yMax} {$halo $side}] left bottom right top
+  switch -- [$inst getOrient] {
+    R0      { }
+    MY      { lassign [list $right $left] left right }
+    MX      { lassign [list $top $bottom] bottom top }
+    R180    { lassign [list $right $top $left $bottom] left bottom right top }
+    default { error "[$inst getName] is turned [$inst getOrient]" }
+  }
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+       [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]
+}
+
 set blocks      {}
 set partitions  {}
 set macros      {}
@@ -145,22 +169,47 @@ foreach inst [$block getInsts] {
 # Utilization
 # ----------------------------------------------------------------------------
 
-# Rows are already cut around blocks and their halos. Hard blockages over
-# rows come off as well. Tap and end cells count, since they hold sites.
+# Rows are cut around blocks by the flow, but not always to the full halo.
+# Sites under a hard blockage or inside a macro halo are taken off each row,
+# so the figure holds at placement as well as later. Tap and end cells
+# count, since they hold sites.
 check_item utilization {
+  set keepouts {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend keepouts [box_of [$blockage getBBox]]
+    }
+  }
+  foreach inst $macros {
+    lappend keepouts [halo_zone $inst]
+  }
+
   set placeable 0.0
   foreach row [$block getRows] {
-    set box [box_of [$row getBBox]]
-    set placeable [expr {$placeable + [overlap_um2 $box $box]}]
-    foreach blockage [$block getBlockages] {
-      if {![$blockage isSoft]} {
-        set placeable [expr {$placeable - [overlap_um2 $box [box_of [$blockage getBBox]]]}]
+    lassign [box_of [$row getBBox]] left bottom right top
+    set covered {}
+    foreach keepout $keepouts {
+      lassign $keepout x0 y0 x1 y1
+      if {$y0 < $top && $y1 > $bottom && $x0 < $right && $x1 > $left} {
+        lappend covered [list [expr {max($x0, $left)}] [expr {min($x1, $right)}]]
       }
     }
+    set free [expr {$right - $left}]
+    set reach $left
+    foreach span [lsort -integer -index 0 $covered] {
+      lassign $span x0 x1
+      set x0 [expr {max($x0, $reach)}]
+      if {$x1 > $x0} {
+        set free  [expr {$free - ($x1 - $x0)}]
+        set reach $x1
+      }
+    }
+    set placeable [expr {$placeable + double($free) * ($top - $bottom) / $dbu / $dbu}]
   }
   if {$placeable <= 0.0} {
     error "no placeable rows"
   }
+
   set cell_area 0.0
   set tap_area  0.0
   foreach inst $cells {
@@ -250,19 +299,54 @@ check_item "pin sides" {
   }
 }
 
+# The input port that drives a net through buffers, inverters and clock
+# gates, or nothing where logic drives it
+proc driving_port {net} {
+  set seen {}
+  while {$net ne "NULL" && $net ni $seen} {
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV|ICG)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net NULL
+    foreach pin {A CLK} {
+      set iterm [$driver findITerm $pin]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+  return ""
+}
+
 # A port of lane N must lie within the x span of the partition that its
-# rx_clkN port clocks.
+# rx_clkN port clocks, through the clock's port buffers.
 if {[info exists pin_under_lane]} {
   check_item "pins under lane" {
     set spans {}
+    set untraced {}
     foreach inst $partitions {
-      set net [[$inst findITerm rx_clk] getNet]
-      if {$net eq "NULL"} continue
-      foreach bterm [$net getBTerms] {
-        if {[regexp {^rx_clk(\d)$} [$bterm getName] -> number]} {
-          dict set spans $number [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
-        }
+      set port [driving_port [[$inst findITerm rx_clk] getNet]]
+      if {[regexp {^rx_clk(\d)$} $port -> number]} {
+        dict set spans $number [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+      } else {
+        lappend untraced [$inst getName]
       }
+    }
+    if {[llength $untraced]} {
+      error "no rx_clkN port drives the rx_clk pin of [join $untraced {, }]"
     }
     if {![dict size $spans]} {
       error "no partition is clocked by an rx_clkN port"
@@ -299,45 +383,60 @@ if {[info exists pin_under_lane]} {
 # ----------------------------------------------------------------------------
 
 # Each macro needs a halo at least macro_halo_min wide on every side, and no
-# standard cell may sit in it.
+# standard cell may sit in it. Intruders are counted by the macro side that
+# they face, so a halo on the wrong side shows as such.
 check_item "macro halos" {
   if {![llength $macros]} {
     list PASS "no macros"
   } else {
-    set wrong {}
+    set narrow    {}
+    set intruded  {}
     set narrowest ""
     foreach inst $macros {
-      set halo [$inst getHalo]
-      if {$halo eq "NULL"} {
-        lappend wrong "[$inst getName] has no halo"
-        continue
-      }
-      set widths [lmap side {xMin yMin xMax yMax} {microns [$halo $side]}]
-      set width  [tcl::mathfunc::min {*}$widths]
+      set zone [halo_zone $inst]
+      set box  [box_of [$inst getBBox]]
+      lassign $box left bottom right top
+      set widths [list [expr {$left - [lindex $zone 0]}] [expr {$bottom - [lindex $zone 1]}] \
+                       [expr {[lindex $zone 2] - $right}] [expr {[lindex $zone 3] - $top}]]
+      set width [microns [tcl::mathfunc::min {*}$widths]]
       if {$narrowest eq "" || $width < $narrowest} {
         set narrowest $width
       }
       if {$width < $macro_halo_min} {
-        lappend wrong "[$inst getName] halo [format %.2f $width] um"
+        lappend narrow "[$inst getName] [format %.2f $width] um"
       }
-      set box  [$inst getBBox]
-      set zone [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-                     [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+
+      set sides {}
       foreach cell $cells {
-        if {[overlap_um2 $zone [box_of [$cell getBBox]]] > 0.0} {
-          lappend wrong "[$cell getName] in the halo of [$inst getName]"
+        set cell_box [box_of [$cell getBBox]]
+        if {[overlap_um2 $zone $cell_box] <= 0.0} continue
+        lassign $cell_box x0 y0 x1 y1
+        if {$y1 <= $bottom} {
+          dict incr sides south
+        } elseif {$y0 >= $top} {
+          dict incr sides north
+        } elseif {$x1 <= $left} {
+          dict incr sides west
+        } else {
+          dict incr sides east
         }
       }
+      if {[dict size $sides]} {
+        set counts [join [lmap {side count} $sides {list $side $count}] ", "]
+        lappend intruded "[$inst getName] [$inst getOrient] ($counts)"
+      }
     }
-    if {$narrowest eq ""} {
-      set narrowest 0.0
+    set text [format "%d macros, narrowest halo %.2f um (at least %.2f)" \
+                [llength $macros] $narrowest $macro_halo_min]
+    if {[llength $narrow]} {
+      append text ", too narrow: [join $narrow {, }]"
     }
-    if {![llength $wrong]} {
-      list PASS [format "%d macros, narrowest halo %.2f um (at least %.2f)" \
-                   [llength $macros] $narrowest $macro_halo_min]
+    if {[llength $intruded]} {
+      append text ", cells in the halo of [join $intruded {, }]"
     } else {
-      list FAIL "[llength $wrong] halo faults: [first_few $wrong]"
+      append text ", no cell in any halo"
     }
+    list [verdict [expr {![llength $narrow] && ![llength $intruded]}]] $text
   }
 }
 
@@ -578,9 +677,10 @@ proc flop_output {inst} {
   error "[$inst getName] drives nothing"
 }
 
-# Walks chain from its scan_in to a scan_out and returns the flops on it.
-proc walk_chain {chain} {
-  set block [ord::get_db_block]
+# Walks a chain of a block from its scan_in to its scan_out and returns the
+# flops on it, each as the partition instance that holds it (empty at this
+# level) and the flop. A partition's part is walked in its own database.
+proc walk_chain {block chain} {
   set net   [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
   set seen  {}
@@ -606,44 +706,105 @@ proc walk_chain {chain} {
         return $flops
       }
       flop {
-        lappend flops $target
+        lappend flops [list "" $target]
         lappend seen  $target
         set net [flop_output $target]
       }
       partition {
+        foreach inner [partition_chain $index] {
+          lappend flops [list $target $inner]
+        }
         set net [[$target findITerm "scan_out\[$index\]"] getNet]
       }
     }
   }
 }
 
+# A partition's chain, walked once in the partition's own database and kept
+# for its other instances
+proc partition_chain {index} {
+  global partition_block partition_chains partition_database
+  if {![info exists partition_block]} {
+    if {![file readable $partition_database]} {
+      error "partition database '$partition_database' not found"
+    }
+    set database [odb::dbDatabase_create]
+    odb::read_db $database $partition_database
+    set partition_block [[$database getChip] getBlock]
+  }
+  if {![dict exists $partition_chains $index]} {
+    set flops {}
+    if {[catch {walk_chain $partition_block $index} inner]} {
+      error "in the partition, $inner"
+    }
+    foreach entry $inner {
+      lappend flops [lindex $entry 1]
+    }
+    dict set partition_chains $index $flops
+  }
+  dict get $partition_chains $index
+}
+
+# A partition's flop takes the clock of the top port that drives the
+# partition pin behind its clock pin.
+proc partition_flop_clock {partition flop} {
+  global port_clocks
+  set pin [driving_port [[$flop findITerm CLK] getNet]]
+  if {$pin eq ""} {
+    error "[$flop getName] in [$partition getName] has no clock pin behind it"
+  }
+  set port [driving_port [[$partition findITerm $pin] getNet]]
+  if {![dict exists $port_clocks $port]} {
+    error "[$partition getName]/$pin is driven by no clock port"
+  }
+  dict get $port_clocks $port
+}
+
 if {$chains} {
   read_constraints $sdc
   set domain {}
+  set port_clocks {}
   foreach clock [all_clocks] {
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
       dict lappend domain [[sta::sta_to_db_inst $cell] getName] [get_name $clock]
     }
+    foreach source [get_property $clock sources] {
+      dict lappend port_clocks [get_name $source] [get_name $clock]
+    }
   }
+  set partition_chains {}
+
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     check_item "chain $chain" {
       set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
       if {$start eq "NULL" || ![llength [chain_sinks $start]]} {
         list FAIL "not stitched yet, scan_in\[$chain\] reaches no scan input"
-      } elseif {[catch {walk_chain $chain} flops]} {
+      } elseif {[catch {walk_chain $block $chain} flops]} {
         list FAIL $flops
+      } elseif {![llength $flops]} {
+        list FAIL "no flops between scan_in\[$chain\] and scan_out\[$chain\]"
       } else {
         set clocks {}
-        foreach inst $flops {
-          set name [$inst getName]
-          if {![dict exists $domain $name]} {
-            error "$name has no clock"
+        set holders {}
+        foreach entry $flops {
+          lassign $entry partition inst
+          if {$partition eq ""} {
+            set name [$inst getName]
+            if {![dict exists $domain $name]} {
+              error "$name has no clock"
+            }
+            lappend clocks {*}[dict get $domain $name]
+          } else {
+            lappend clocks {*}[partition_flop_clock $partition $inst]
+            dict incr holders [$partition getName]
           }
-          lappend clocks {*}[dict get $domain $name]
         }
         set clocks [lsort -unique $clocks]
-        list [verdict [expr {[llength $clocks] == 1}]] \
-          "[llength $flops] flops on [join $clocks {, }]"
+        set text "[llength $flops] flops on [join $clocks {, }]"
+        dict for {name count} $holders {
+          append text ", $count inside $name"
+        }
+        list [verdict [expr {[llength $clocks] == 1}]] $text
       }
     }
   }

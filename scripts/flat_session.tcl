@@ -87,14 +87,19 @@ read_sdc [dict get $files sdc]
 
 # Each lane bounds every crossing between its rx_clk and core_clk to 600 ps
 # in its own constraints, under names relative to the lane. The flat view
-# sets the same bound clock to clock, which covers exactly those crossings.
+# sets the same bound from each clock's registers to the other clock, which
+# covers exactly those crossings. Ports are left out, because in shift mode
+# the reset ports are tester inputs on core_clk that reach the rx domains
+# through the synchronizer bypass.
+set core_registers [all_registers -clock core_clk -cells]
 foreach index {0 1 2 3} {
   set rx [get_clocks rx_clk$index]
   set core [get_clocks core_clk]
-  set_max_delay 600 -ignore_clock_latency -from $rx -to $core
-  set_max_delay 600 -ignore_clock_latency -from $core -to $rx
-  set_false_path -hold -from $rx -to $core
-  set_false_path -hold -from $core -to $rx
+  set rx_registers [all_registers -clock $rx -cells]
+  set_max_delay 600 -ignore_clock_latency -from $rx_registers -to $core
+  set_max_delay 600 -ignore_clock_latency -from $core_registers -to $rx
+  set_false_path -hold -from $rx_registers -to $core
+  set_false_path -hold -from $core_registers -to $rx
 }
 
 puts "flat session: corner $corner, mode $mode, lanes [join $lane_instances {, }]"

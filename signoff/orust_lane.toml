@@ -65,6 +65,12 @@ output_ns = [0.0, 0.35]
 name     = "scan_in*"
 input_ns = [0.0, 0.35]
 
+# Scan shift: the top's reset window plus its port buffer and wire
+[[timing.port]]
+name     = "rst_*"
+modes    = ["shift"]
+input_ns = [1.0, 5.3]
+
 [[timing.port]]
 name      = "scan_out*"
 output_ns = [0.0, 0.35]

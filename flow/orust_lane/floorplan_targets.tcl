@@ -2,8 +2,9 @@
 # floorplan_targets.tcl : orust_lane floorplan and scan targets
 # ============================================================================
 
+# The scan stage stitches the chains and keeps the placement.
 set level             orust_lane
-set database          build/orust_lane/4_place.odb
+set database          build/orust_lane/4_1_scan.odb
 set sdc               constraints/orust_lane.func.sdc
 
 # ----------------------------------------------------------------------------
@@ -42,4 +43,5 @@ set routing_layer     M6
 
 set scan_controls     {scan_en test_mode}
 set scan_chains       3
+set chains            1
 set unscanned_flops   {^u_control\.u_(rx|core)_reset(_core|_rx)?\.stage[12]}

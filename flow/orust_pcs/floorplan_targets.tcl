@@ -2,9 +2,12 @@
 # floorplan_targets.tcl : orust_pcs floorplan and scan targets
 # ============================================================================
 
-set level             orust_pcs
-set database          build/orust_pcs/4_place.odb
-set sdc               constraints/orust_pcs.func.sdc
+# The scan stage stitches the chains and keeps the placement. The
+# partitions' chains are walked in the partition's own scan-stage database.
+set level              orust_pcs
+set database           build/orust_pcs/4_1_scan.odb
+set partition_database build/orust_lane/4_1_scan.odb
+set sdc                constraints/orust_pcs.func.sdc
 set extra_liberty {
   build/orust_lane/views/orust_lane_ss.lib
   /opt/orfs/flow/platforms/asap7/lib/NLDM/fakeram_256x128.lib
@@ -52,4 +55,5 @@ set routing_layer     M7
 
 set scan_controls     {scan_en test_mode}
 set scan_chains       21
+set chains            1
 set unscanned_flops   {^u_apb_registers\.u_(apb|core)_reset(_apb)?_sync\.stage[12]}
