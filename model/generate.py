@@ -519,10 +519,80 @@ def case_errors():
     return case
 
 
+def case_reset_alone():
+    case = Scenario("reset_alone", 1313)
+    case.begin(skews=[1, 3, 0, 2])
+    case.flits(12, eieos_every=2)
+
+    # each lane's rx reset, then the core reset, each losing flits
+    for lost in (60, 60, 60, 60, 80):
+        case.mark_trigger()
+        case.flits(lost, eieos_every=2, optional=True)
+        case.flits(12, eieos_every=2)
+
+    # the APB reset loses nothing
+    case.mark_trigger()
+    case.flits(40, eieos_every=2)
+    return case
+
+
+def case_reset_minimum():
+    case = Scenario("reset_minimum", 1414)
+    case.begin(skews=[2, 0, 1, 3])
+    case.flits(16, eieos_every=2)
+    case.mark_trigger()
+    case.flits(50, eieos_every=2, optional=True)
+    case.flits(16, eieos_every=2)
+    return case
+
+
+def case_reset_flush():
+    case = Scenario("reset_flush", 1515)
+    case.begin(skews=[0, 2, 3, 1])
+    case.flits(12, every=2, eieos_every=3)
+    case.mark_trigger()
+    case.flits(900, every=2, eieos_every=3, optional=True)
+    case.flits(12, every=2, eieos_every=3)
+    return case
+
+
+def case_reset_access():
+    case = Scenario("reset_access", 1616)
+    case.begin(skews=[3, 1, 0, 2])
+    case.flits(16)
+    return case
+
+
+def case_reset_capture():
+    case = Scenario("reset_capture", 1717)
+    configs = [(4, False), (2, True), (1, False), (4, True), (2, False), (1, True), (2, True)]
+    segments = 33
+
+    # Every segment changes the width or the reversal, and seven settings
+    # give each reset both kinds of link, since the bench alternates them
+    case.plan.append(segments)
+    for segment in range(segments):
+        width, reverse = configs[segment % len(configs)]
+        if segment == segments - 1:
+            width, reverse = 4, False
+        code = {4: 0, 2: 1, 1: 2 + segment % 2}[width]
+        case.plan.append(1 | (code << 1) | (int(reverse) << 3))
+        if segment == 0:
+            case.begin(width, reverse)
+        else:
+            case.link.configure(width, reverse)
+            case.wake()
+        every = {4: 4, 2: 2, 1: 1}[width]
+        case.flits({4: 4, 2: 2, 1: 2}[width], every=every)
+        if segment < segments - 1:
+            case.end_segment()
+    return case
+
 CASES = [
     case_workload, case_idle, case_deskew, case_skp, case_fec, case_width,
     case_store_full, case_apb, case_training, case_reset_lanes, case_reset_core,
-    case_errors,
+    case_errors, case_reset_alone, case_reset_minimum, case_reset_flush,
+    case_reset_access, case_reset_capture,
 ]
 
 

@@ -35,6 +35,26 @@ gds  = "build/orust_lane/6_final.gds"
 lib  = { slow = "$lane_views/orust_lane_ss.lib", fast = "$lane_views/orust_lane_ff.lib", typical = "$lane_views/orust_lane_tt.lib" }
 
 # ----------------------------------------------------------------------------
+# Reset runs
+# ----------------------------------------------------------------------------
+
+# The design's bench already holds the twelve runs that one bench may have, so
+# the reset runs (specification, 5.2 Resets) stand as a second bench of the
+# same top. Coverage and mutants run them with the design's own.
+[[extra_bench]]
+top       = "orust_pcs_tb"
+files     = ["tb/fakeram_256x128.sv", "tb/orust_pcs_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=reset_alone",
+  "+test=reset_minimum +start=alone +verilator+rand+reset+2 +verilator+seed+21",
+  "+test=reset_minimum +start=together +verilator+rand+reset+2 +verilator+seed+22",
+  "+test=reset_flush",
+  "+test=reset_access",
+  "+test=reset_capture",
+]
+
+# ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ----------------------------------------------------------------------------
 
@@ -72,6 +92,13 @@ name      = "apb_p*"
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Scan shift: the tester moves each reset from 1 ns to 5 ns after the
+# shift clock edge
+[[timing.port]]
+name     = "rst_*"
+modes    = ["shift"]
+input_ns = [1.0, 5.0]
 
 # Scan ports, half a core_clk period in both modes
 [[timing.port]]

@@ -13,7 +13,7 @@ module orust_pcs_tb;
   localparam int MAX_CYCLES    = 12288;
   localparam int MAX_FLITS     = 1024;
   localparam int MAX_SETS      = 64;
-  localparam int PLAN_WORDS    = 16;
+  localparam int PLAN_WORDS    = 64;
   localparam int WATCHDOG_NS   = 20000;
 
   localparam logic [11:0] ADDR_ID            = 12'h000;
@@ -91,15 +91,19 @@ module orust_pcs_tb;
   // ==========================================================================
 
   // Resets start high and fall at time zero, so the reset synchronizers see
-  // an asserting edge before the first clock even from a random start.
+  // an asserting edge before the first clock even from a random start. With
+  // +start=alone they stay high, and each domain runs from its random state
+  // until the run resets it.
   logic [3:0]   rst_rx_n = '1;
   logic         rst_core_n = 1'b1;
   logic         rst_apb_n = 1'b1;
 
   initial begin
-    rst_rx_n   = '0;
-    rst_core_n = 1'b0;
-    rst_apb_n  = 1'b0;
+    if (!$test$plusargs("start=alone")) begin
+      rst_rx_n   = '0;
+      rst_core_n = 1'b0;
+      rst_apb_n  = 1'b0;
+    end
   end
 
   logic [63:0]  pipe_data  [4];
@@ -620,16 +624,21 @@ module orust_pcs_tb;
 
   bit apb_abandon = 1'b0;
 
+  // An access at once is set up at the next rising edge of apb_clk, for an
+  // access in the first cycle after a reset ends.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic slverr);
+                            output logic [31:0] rdata, output logic slverr, input bit at_once = 1'b0);
     int waited;
 
-    @(negedge apb_clk);
+    if (!at_once)
+      @(negedge apb_clk);
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
     apb_paddr   = address;
     apb_pwdata  = wdata;
+    if (at_once)
+      @(posedge apb_clk);
     @(negedge apb_clk);
     apb_penable = 1'b1;
     waited = 0;
@@ -1109,18 +1118,7 @@ module orust_pcs_tb;
     #100;
 
     // reset values
-    apb_expect(ADDR_ID, ID_VALUE);
-    apb_expect(ADDR_CTRL, 32'h0);
-    apb_expect(ADDR_ERROR, 32'h0);
-    apb_expect(ADDR_FLIT_COUNT, 32'h0);
-    apb_expect(ADDR_CRC_COUNT, 32'h0);
-    apb_expect(ADDR_FEC_CORRECTED, 32'h0);
-    apb_expect(ADDR_FEC_FAILED, 32'h0);
-    apb_expect(ADDR_SKP_ADDED, 32'h0);
-    apb_expect(ADDR_SKP_DROPPED, 32'h0);
-    apb_expect(ADDR_EQ_PRESET, 32'h0);
-    apb_read(ADDR_STATUS, rdata);
-    expect_equal("STATUS after reset", rdata[22:12], 11'h0);
+    check_reset_values();
 
     // byte offsets are ignored
     apb_expect(ADDR_ID | 12'h3, ID_VALUE);
@@ -1311,6 +1309,21 @@ module orust_pcs_tb;
       fail($sformatf("%0d err_lock pulses for five lane resets", error_pulses[ERR_LOCK]));
   endtask
 
+  // An APB reset of 50 ns, from the given cycle of the access in progress,
+  // which the master then abandons
+  task automatic abandon_access(int cycles, bit falling);
+    wait (apb_psel);
+    repeat (cycles) @(posedge apb_clk);
+    if (falling)
+      @(negedge apb_clk);
+    #1;
+    rst_apb_n   = 1'b0;
+    apb_abandon = 1'b1;
+    #50;
+    rst_apb_n   = 1'b1;
+    apb_abandon = 1'b0;
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] rdata;
     logic        slverr;
@@ -1373,16 +1386,7 @@ module orust_pcs_tb;
     for (int delay = 0; delay < 5; delay++) begin
       fork
         apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr);
-        begin
-          wait (apb_psel);
-          repeat (delay) @(posedge apb_clk);
-          #1;
-          rst_apb_n   = 1'b0;
-          apb_abandon = 1'b1;
-          #50;
-          rst_apb_n   = 1'b1;
-          apb_abandon = 1'b0;
-        end
+        abandon_access(delay, 1'b0);
       join
       apb_expect(ADDR_ID, ID_VALUE);
     end
@@ -1444,6 +1448,408 @@ module orust_pcs_tb;
   endtask
 
   // ==========================================================================
+  // Reset runs
+  // ==========================================================================
+
+  // Domains 0 to 3 are the lanes' rx_clk, then core_clk and apb_clk
+  localparam int CORE = 4;
+  localparam int APB  = 5;
+
+  function automatic int minimum_ns(int domain);
+    return domain == APB ? 50 : 16;
+  endfunction
+
+  function automatic int period_ps(int domain);
+    case (domain)
+      CORE:    return core_period_ps;
+      APB:     return apb_period_ps;
+      default: return rx_period_ps[domain];
+    endcase
+  endfunction
+
+  function automatic string reset_name(int domain);
+    case (domain)
+      CORE:    return "rst_core_n";
+      APB:     return "rst_apb_n";
+      default: return $sformatf("rst_rx%0d_n", domain);
+    endcase
+  endfunction
+
+  task automatic domain_edge(int domain);
+    case (domain)
+      0:       @(posedge rx_clk[0]);
+      1:       @(posedge rx_clk[1]);
+      2:       @(posedge rx_clk[2]);
+      3:       @(posedge rx_clk[3]);
+      CORE:    @(posedge core_clk);
+      default: @(posedge apb_clk);
+    endcase
+  endtask
+
+  task automatic set_reset(int domain, logic value);
+    case (domain)
+      CORE:    rst_core_n = value;
+      APB:     rst_apb_n = value;
+      default: rst_rx_n[domain] = value;
+    endcase
+  endtask
+
+  task automatic hold_reset(int domain, int length_ns);
+    if (verbose)
+      $display("[%0t] %s for %0d ns", $time, reset_name(domain), length_ns);
+    set_reset(domain, 1'b0);
+    if (domain == CORE)
+      core_reset_clear();
+    #(length_ns * 1.0);
+    set_reset(domain, 1'b1);
+  endtask
+
+  // The reset lasts exactly length_ns and ends lead_ps ahead of a rising edge
+  // of its own clock, which is then the first edge out of reset.
+  task automatic pulse_reset(int domain, int length_ns, int lead_ps);
+    int period;
+    int offset;
+
+    period = period_ps(domain);
+    offset = ((-lead_ps - length_ns * 1000) % period + period) % period;
+    domain_edge(domain);
+    #(offset / 1000.0);
+    hold_reset(domain, length_ns);
+  endtask
+
+  // A trn_flush pulse, with the reset of one domain at its minimum length
+  // from the given core cycle after it
+  task automatic flush_against_reset(int domain, int cycles, int phase_ps);
+    @(negedge core_clk);
+    trn_flush = 1'b1;
+    fork
+      begin
+        @(negedge core_clk);
+        trn_flush = 1'b0;
+      end
+      begin
+        repeat (cycles) @(posedge core_clk);
+        #(phase_ps / 1000.0);
+        hold_reset(domain, minimum_ns(domain));
+      end
+    join
+  endtask
+
+  // After resets one at a time, the domains that ran before their own reset
+  // may have sent the core an APB access, a lane error or a SKP drop, so
+  // CTRL, ERROR and SKP_DROPPED are not judged and ERROR is cleared.
+  task automatic check_reset_values(bit one_at_a_time = 1'b0);
+    logic [31:0] status;
+
+    apb_expect(ADDR_ID, ID_VALUE);
+    if (one_at_a_time) begin
+      apb_write(ADDR_ERROR, 32'hFFFF_FFFF);
+      error_seen = '0;
+    end else begin
+      apb_expect(ADDR_CTRL, 32'h0);
+      apb_expect(ADDR_ERROR, 32'h0);
+      apb_expect(ADDR_SKP_DROPPED, 32'h0);
+    end
+    apb_expect(ADDR_FLIT_COUNT, 32'h0);
+    apb_expect(ADDR_CRC_COUNT, 32'h0);
+    apb_expect(ADDR_FEC_CORRECTED, 32'h0);
+    apb_expect(ADDR_FEC_FAILED, 32'h0);
+    apb_expect(ADDR_SKP_ADDED, 32'h0);
+    apb_expect(ADDR_EQ_PRESET, 32'h0);
+    apb_read(ADDR_STATUS, status);
+    expect_equal("STATUS after reset", status[22:12], 11'h0);
+  endtask
+
+  // checks made while the reset of one domain is held
+  task automatic check_in_reset(int domain);
+    logic [31:0] rdata;
+    logic        slverr;
+
+    case (domain)
+      CORE: begin
+        #20;
+        apb_access(1'b0, ADDR_ID, '0, rdata, slverr);
+        if (!slverr)
+          fail("read in rst_core_n without pslverr");
+      end
+      APB: ;
+      default: begin
+        // EIEOS words pass the lane while it is held, and none may lock it
+        #100;
+        apb_read(ADDR_STATUS, rdata);
+        expect_equal($sformatf("STATUS locked lane %0d in its rx reset", domain), rdata[domain], 1'b0);
+        expect_equal($sformatf("STATUS ready lane %0d in its rx reset", domain), rdata[8 + domain], 1'b0);
+      end
+    endcase
+  endtask
+
+  // checks made from the first cycle after the reset of one domain ends
+  task automatic check_after_reset(int domain);
+    logic [31:0] rdata;
+    logic        slverr;
+    logic        refused;
+
+    case (domain)
+      CORE: begin
+        // the store was cleared and CTRL.enable is 0, so no word can be offered
+        if (flit_valid)
+          fail("flit_valid high in the first core cycle after rst_core_n");
+        fork
+          apb_access(1'b1, ADDR_CTRL, 32'h1, rdata, refused, 1'b1);
+          repeat (16) begin
+            @(negedge core_clk);
+            if (flit_valid)
+              fail("flit_valid high within 16 core cycles after rst_core_n");
+          end
+        join
+        apb_read(ADDR_CTRL, rdata);
+        expect_equal($sformatf("CTRL after a first write that ended with pslverr %0b", refused),
+                     rdata, refused ? 32'h0 : 32'h1);
+        if (rdata != 32'h1)
+          enable_link(32'h1);
+      end
+      APB: begin
+        if (!flit_valid)
+          fail("no word offered in the first core cycle after rst_apb_n");
+        apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr, 1'b1);
+        if (slverr)
+          fail("first access after rst_apb_n ended with pslverr");
+        expect_equal("CTRL in the first access after rst_apb_n", rdata, 32'h1);
+        apb_read(ADDR_ERROR, rdata);
+        expect_equal("ERROR after rst_apb_n", rdata, {25'd0, error_seen});
+      end
+      default: begin
+        if (!flit_valid)
+          fail($sformatf("no word offered in the first core cycle after %s", reset_name(domain)));
+        apb_access(1'b0, ADDR_ID, '0, rdata, slverr, 1'b1);
+        if (slverr)
+          fail($sformatf("first access after %s ended with pslverr", reset_name(domain)));
+        expect_equal($sformatf("ID in the first access after %s", reset_name(domain)), rdata, ID_VALUE);
+      end
+    endcase
+  endtask
+
+  // Each reset alone in mid-traffic, with the flit port stalled on a waiting
+  // word. In the first cycle after the reset ends, flit_ready rises, an APB
+  // access starts and every lane has a valid PIPE word.
+  task automatic run_reset_alone();
+    int length_ns [6] = '{200, 200, 200, 200, 100, 120};
+    int locks;
+
+    reset_all();
+    start_link(32'h1);
+
+    for (int domain = 0; domain < 6; domain++) begin
+      wait_trigger(domain + 1);
+      if (domain > 0 && domain <= 4)
+        expect_equal($sformatf("err_lock pulses for %s", reset_name(domain - 1)),
+                     error_pulses[ERR_LOCK] - locks, 1);
+      locks = error_pulses[ERR_LOCK];
+
+      // flags that the reset and the flushes after it may raise
+      case (domain)
+        CORE:    error_allowed = (7'd1 << ERR_OVERFLOW) | (7'd1 << ERR_DESKEW);
+        APB:     error_allowed = '0;
+        default: error_allowed = FLUSH_ERRORS;
+      endcase
+      if (domain != APB)
+        gap_free = 1'b1;
+
+      drive_ready(1'b0);
+      wait (flit_valid);
+      @(negedge core_clk);
+
+      fork
+        pulse_reset(domain, length_ns[domain], domain == APB ? 1000 : 200);
+        check_in_reset(domain);
+      join
+      flit_ready = 1'b1;
+      check_after_reset(domain);
+    end
+
+    check_end(4'hF);
+  endtask
+
+  // Each reset at its minimum length from a random start, alone in turn with
+  // +start=alone or else together, then all together in mid-traffic.
+  task automatic run_reset_minimum();
+    int order [5] = '{APB, 2, 0, 3, 1};
+
+    error_allowed = FLUSH_ERRORS;
+    if ($test$plusargs("start=alone")) begin
+      // The core reset comes first, at time zero, because the design's
+      // assertions judge the core domain from its first edge.
+      hold_reset(CORE, minimum_ns(CORE));
+      foreach (order[i]) begin
+        #(20 + $urandom_range(0, 20));
+        pulse_reset(order[i], minimum_ns(order[i]), 100 + 150 * i);
+      end
+      checks_on = 1'b1;
+    end else
+      reset_all();
+    #100;
+    check_reset_values($test$plusargs("start=alone"));
+    start_link(32'h1);
+
+    wait_trigger(1);
+    gap_free = 1'b1;
+    core_reset_clear();
+    reset_all();
+    enable_link(32'h1);
+
+    check_end(4'hF);
+  endtask
+
+  // The core reset at its minimum length in each core cycle of a flush
+  // handshake started by trn_flush
+  task automatic run_reset_flush();
+    error_allowed = (7'd1 << ERR_OVERFLOW) | (7'd1 << ERR_DESKEW);
+    reset_all();
+    start_link(32'h1);
+
+    wait_trigger(1);
+    for (int step = 0; step < 24; step++) begin
+      int previous;
+
+      flush_against_reset(CORE, step, step * 211 % 941);
+
+      // the store was cleared, so the next flit is one written after the reset
+      previous = last_index;
+      enable_link(32'h1);
+      wait (last_index > previous && word_index == 8);
+    end
+
+    check_end(4'hF);
+  endtask
+
+  // Resets at their minimum length in each cycle of an APB access, the core
+  // reset in each core cycle and the APB reset at each edge of apb_clk
+  task automatic run_reset_access();
+    localparam int ACCESS_CYCLES = 48;
+
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] kept;
+    logic        slverr;
+    logic        refused;
+    logic [ACCESS_CYCLES - 1:0] write_refused;
+    logic [ACCESS_CYCLES - 1:0] read_refused;
+
+    reset_all();
+    #100;
+
+    // a write to CTRL and a read of ID, against a core reset
+    for (int step = 0; step < 2 * ACCESS_CYCLES; step++) begin
+      bit write;
+
+      write = step % 2 == 0;
+      value = step % 4 == 0 ? 32'h6 : 32'h8;
+      fork
+        apb_access(write, write ? ADDR_CTRL : ADDR_ID, value, rdata, refused);
+        begin
+          wait (apb_psel);
+          repeat (step / 2) @(posedge core_clk);
+          #((step * 137 % 941) / 1000.0);
+          hold_reset(CORE, minimum_ns(CORE));
+        end
+      join
+      if (write)
+        write_refused[step / 2] = refused;
+      else
+        read_refused[step / 2] = refused;
+      if (!write && !refused)
+        expect_equal($sformatf("ID read against rst_core_n at core cycle %0d", step / 2), rdata, ID_VALUE);
+
+      // The first access after the reset may still meet its synchronized
+      // release, but never answers with another register's value.
+      apb_access(1'b0, write ? ADDR_CTRL : ADDR_ID, '0, rdata, slverr, 1'b1);
+      if (slverr && write)
+        apb_read(ADDR_CTRL, rdata);
+      if (!write) begin
+        if (!slverr)
+          expect_equal($sformatf("ID read after rst_core_n at core cycle %0d", step / 2), rdata, ID_VALUE);
+      end else if (refused)
+        expect_equal($sformatf("CTRL after a write refused at core cycle %0d", step / 2), rdata, 32'h0);
+      else if (rdata != 32'h0 && rdata != value)
+        fail($sformatf("CTRL %h after a write of %h against rst_core_n at core cycle %0d", rdata, value, step / 2));
+    end
+
+    $display("pslverr of a write against rst_core_n, by core cycle from 47 to 0: %b", write_refused);
+    $display("pslverr of a read against rst_core_n, by core cycle from 47 to 0:  %b", read_refused);
+
+    // a write to CTRL against an APB reset; core registers keep their values
+    apb_read(ADDR_CTRL, kept);
+    for (int step = 0; step < 16; step++) begin
+      value = kept ^ 32'h6 ^ {28'd0, step[1:0], 2'b00};
+      fork
+        apb_access(1'b1, ADDR_CTRL, value, rdata, slverr);
+        abandon_access(step / 2, step % 2 == 1);
+      join
+      apb_access(1'b0, ADDR_CTRL, '0, rdata, slverr, 1'b1);
+      if (slverr)
+        fail($sformatf("first access after rst_apb_n at apb_clk edge %0d ended with pslverr", step));
+      else if (rdata != kept && rdata != value)
+        fail($sformatf("CTRL %h after a write of %h against rst_apb_n at apb_clk edge %0d, %h before",
+                       rdata, value, step, kept));
+      apb_expect(ADDR_ID, ID_VALUE);
+      kept = rdata;
+    end
+
+    // the link comes up after all of them
+    start_link(32'h1);
+    check_end(4'hF);
+  endtask
+
+  // Resets at their minimum length in each core cycle of a configuration
+  // capture. With the lanes in electrical idle, CTRL takes the next width and
+  // reversal and a trn_flush pulse captures them. Even steps reset one lane
+  // of the new link, odd steps the core.
+  task automatic run_reset_capture();
+    int          segments;
+    int          segment_last [64];
+    logic [31:0] ctrl;
+
+    segments = int'(plan[2]);
+    foreach (segment_last[s])
+      segment_last[s] = -1;
+    for (int i = 0; i < flit_total; i++)
+      segment_last[expected_status[i][19:12]] = i;
+
+    error_allowed = (7'd1 << ERR_OVERFLOW) | (7'd1 << ERR_DESKEW) | (7'd1 << ERR_LOCK);
+    reset_all();
+    start_link(plan[3]);
+
+    for (int step = 0; step < segments - 1; step++) begin
+      int width;
+      int lane;
+
+      ctrl  = plan[4 + step];
+      width = ctrl[2:1] == 2'd0 ? 4 : ctrl[2:1] == 2'd1 ? 2 : 1;
+      lane  = (step / 2) % width;
+      if (ctrl[3])
+        lane = 3 - lane;
+
+      wait_sync(step + 1);
+      wait_flit(segment_last[step]);
+      #100;
+      if (verbose)
+        $display("[%0t] CTRL %h, reset at core cycle %0d of the capture", $time, ctrl, step / 2);
+      apb_write(ADDR_CTRL, ctrl);
+      owe_gap(0);
+
+      flush_against_reset(step % 2 == 1 ? CORE : lane, step / 2, step * 137 % 941);
+
+      // a core reset cleared CTRL, which is written again while the path waits in flush
+      if (step % 2 == 1)
+        enable_link(ctrl);
+      #100;
+      release_lanes();
+    end
+
+    check_end(4'hF);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1455,19 +1861,24 @@ module orust_pcs_tb;
     $display("run %s: %0d flits, %0d training sets", test_name, flit_total, set_total);
 
     case (test_name)
-      "workload":    run_workload();
-      "idle":        run_idle();
-      "deskew":      run_deskew();
-      "skp":         run_skp();
-      "fec":         run_fec();
-      "width":       run_width();
-      "store_full":  run_store_full();
-      "apb":         run_apb();
-      "training":    run_training();
-      "reset_lanes": run_reset_lanes();
-      "reset_core":  run_reset_core();
-      "errors":      run_errors();
-      default:       fail({"unknown run ", test_name});
+      "workload":      run_workload();
+      "idle":          run_idle();
+      "deskew":        run_deskew();
+      "skp":           run_skp();
+      "fec":           run_fec();
+      "width":         run_width();
+      "store_full":    run_store_full();
+      "apb":           run_apb();
+      "training":      run_training();
+      "reset_lanes":   run_reset_lanes();
+      "reset_core":    run_reset_core();
+      "errors":        run_errors();
+      "reset_alone":   run_reset_alone();
+      "reset_minimum": run_reset_minimum();
+      "reset_flush":   run_reset_flush();
+      "reset_access":  run_reset_access();
+      "reset_capture": run_reset_capture();
+      default:         fail({"unknown run ", test_name});
     endcase
 
     finish_run();
