@@ -207,6 +207,7 @@ signoff:
 	$(call signoff_step,lane floorplan check,$(MAKE) --no-print-directory check-floorplan-lane)
 	$(call signoff_step,top floorplan check,$(MAKE) --no-print-directory check-floorplan-top)
 	$(call signoff_step,top floorplan check on bad inputs,$(MAKE) --no-print-directory check-floorplan-bad-top)
+	$(call signoff_step,hand-off views,$(MAKE) --no-print-directory views views-readback)
 	$(foreach check,check-gray check-slvt check-scan check-four-state check-idle-power check-flat-timing check-clock-tree,\
 	  $(call signoff_step,$(check),$(MAKE) --no-print-directory $(check)))
 	@cat $(SIGNOFF_SUMMARY)

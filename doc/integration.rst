@@ -121,31 +121,108 @@ shift  1        1          every clock at 10 ns
 The chip's constraints must use the same case values and take each mode's
 budgets from that mode's SDC.
 
+In shift mode the reset synchronizers pass the reset ports straight to the
+registers, so the resets are timed as tester inputs. The tester must pulse
+every clock on the same edge and change each reset only from 1 ns to 5 ns
+after that edge.
+
 8 Views
 =======
 
-``make views`` builds the hand-off views of both levels, under
-build/orust_pcs/views/ and build/orust_lane/views/. They are listed in the
-following table for the top, and the partition's follow the same names.
+8.1 Files
+---------
 
-=========  =======================================  ==========================================
-view       files                                    contents
-=========  =======================================  ==========================================
-GDS        orust_pcs.gds                            layout
-LEF        orust_pcs.lef                            abstract, signal pins to M7, bumps on M9
-Liberty    orust_pcs.ss.lib                         timing model, SS, 0.63 V, 100 C
-Liberty    orust_pcs.ff.lib                         timing model, FF, 0.77 V
-Liberty    orust_pcs.tt.lib                         timing model, TT, 0.70 V
-netlist    orust_pcs.v                              final netlist
-SPEF       orust_pcs.spef                           parasitics, from ASAP7's one set of rules
-SDC        orust_pcs.func.sdc, orust_pcs.shift.sdc  constraints by mode
-=========  =======================================  ==========================================
+``make views`` writes the hand-off views of both levels from their routed
+databases, build/orust_lane/6_final.odb and build/orust_pcs/6_final.odb,
+into build/orust_lane/views_handoff/ and build/orust_pcs/views_handoff/.
+It reads the databases as they stand and never starts a level's build, so
+``make lane-backend`` and ``make top-gds`` must have run first. The views
+described here were written in run handoff_views, from the partition of run
+lane_idle_exit_reroute and from the top of run top_route, which is the
+layout before the correction table was fenced. The top's views are to be
+written again from the fenced top once it is routed.
 
-Each Liberty view is written at one corner and leaves out the clock port's
-driving cell, so the chip's own clock driver is timed by the chip. The flit
-store macros have a typical-only Liberty view with a 10% derate, so timing
-through them is an estimate. The platform ships no GDS for
-fakeram_256x128.
+The top's views are listed in the following table. The partition's carry
+the same names with orust_lane in place of orust_pcs.
+
+=========  ========================  ============================================  ==============================================
+view       file                      made by                                       contents
+=========  ========================  ============================================  ==============================================
+GDS        orust_pcs.gds             copy of the level's 6_final.gds               standard cells, and at the top the partitions'
+                                                                                   layout, merged in
+LEF        orust_pcs.lef             write_abstract_lef -bloat_occupied_layers     signal pins, VDD and VSS pins, obstructions
+Liberty    orust_pcs_ss.lib          write_timing_model, one corner a session      SS, 0.63 V, 100 C
+Liberty    orust_pcs_tt.lib          write_timing_model, one corner a session      TT, 0.70 V, 25 C
+Liberty    orust_pcs_ff.lib          write_timing_model, one corner a session      FF, 0.77 V, 0 C
+netlist    orust_pcs.v               write_verilog                                 scan chains stitched, no filler or tap cells
+SPEF       orust_pcs_ss.spef,        extract_parasitics with the kit's rules       routed nets of the level, one extraction for
+           orust_pcs_tt.spef,                                                      every corner
+           orust_pcs_ff.spef
+SDC        orust_pcs.func.sdc,       copy of constraints/                          constraints by mode
+           orust_pcs.shift.sdc
+=========  ========================  ============================================  ==============================================
+
+The make targets in the following table build and check the views. The
+times were measured with four threads.
+
+==================  =================================================  ==========
+target              work                                               time
+==================  =================================================  ==========
+views               views-lane, then views-top                         12 min
+views-lane          the partition's views                              2 min
+views-top           the top's views, after the partition's             10 min
+views-readback      every view of both levels read back                1 min
+==================  =================================================  ==========
+
+8.2 How Each View Is Made
+-------------------------
+
+The GDS of each level is the one its flow streamed, so the top's already
+holds the partitions' layout and the kit's cell layouts. The platform
+ships no layout for fakeram_256x128, so the four macros are empty cells and
+the chip must merge their layout.
+
+The LEF, the netlist and the SPEF come from one OpenROAD session on the
+routed database. The abstract has every signal pin (M5 on the partition, M4
+and M5 at the top), the supply pins (M6 on the partition, M9 at the top)
+and an obstruction on every layer that the level uses. The netlist leaves
+out filler and tap cells, which have no signal pins, and keeps the scan
+flip-flops and chains. At the top the partitions stand as orust_lane
+instances and the macros as fakeram_256x128 instances, so the partition's
+netlist and SPEF are read for each of the four instances. ASAP7 has one set
+of extraction rules, so one extraction is written for SS, TT and FF, as in
+sign-off.
+
+Each Liberty model comes from its own OpenROAD session with only that
+corner's libraries loaded, the level's SPEF and a copy of the functional
+SDC without set_driving_cell. With several corners loaded the fast model
+would take the slow clock-to-output, and write_timing_model adds the clock
+port's driving cell to every arc, so both would hide hold misses at the
+chip. The chip's own clock driver is timed by the chip. The models hold the
+port arcs and each clock's insertion delay. The top's models time each
+partition by the partition's model of the same corner.
+
+The SDC files are the constraints that sign-off reads. They source the
+sign-off installation's sdc.tcl for at_mean_arrival, which sets each port
+budget against the mean clock arrival at the level's registers, so the
+chip's flow must provide that procedure or replace those lines with the
+arrival that it computes.
+
+``make views-readback`` reads each LEF into OpenROAD, each Liberty model,
+the netlist and the SS SPEF into OpenSTA, the netlist into Yosys and the
+GDS into KLayout. It fails on any error, on a missing view, on a model
+whose supply is not its corner's, on a loaded net without parasitics, on a
+GDS whose outline differs from the LEF's, and on pins that differ between
+the LEF, the Liberty models and the netlist. Its own test on damaged views
+runs in ``make own-checks-bad``.
+
+8.3 Estimates
+-------------
+
+The flit store macros have a typical-only Liberty view, which is used at
+SS and FF with a 10% derate. Timing through the macros at the top, in its
+Liberty models and in its sign-off, is therefore an estimate, and so is
+every power and IR-drop figure that counts the macros (6 mW each).
 
 9 Power
 =======

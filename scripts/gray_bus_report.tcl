@@ -1,24 +1,31 @@
 # ============================================================================
-# gray_bus_report.tcl : Gray pointer bus delay and spread
+# gray_bus_report.tcl : Gray pointer bit delays at one corner
 # ============================================================================
 
 source flow/common/session.tcl
 source scripts/latest_database.tcl
 set_thread_count 4
 
-set delay_limit_ps  600.0
-set spread_limit_ps 120.0
+set corner  [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+set scratch [expr {[info exists ::env(SCRATCH)] ? $::env(SCRATCH) : "build/own_checks/gray_bus"}]
+file mkdir $scratch
+set raw $scratch/gray_$corner.txt
+file delete $raw
 
 # Synthesis merges Gray bit 5 of the read pointer with binary bit 5, so
 # read_pointer[5] can launch that bit.
 set buses {
-  write {u_write.write_gray[*]*}                     {u_read.g_write_sync[*].u_sync.stage1*/D}
+  write {u_write.write_gray[*]*}                       {u_read.g_write_sync[*].u_sync.stage1*/D}
   read  {u_read.read_gray[*]* u_read.read_pointer[5]*} {u_write.g_read_sync[*].u_sync.stage1*/D}
 }
 
 proc fail {text} {
   puts "FAIL  Gray buses: $text"
   exit 1
+}
+
+if {$corner ni {ss ff tt}} {
+  fail "CORNER '$corner' is none of ss, tt, ff"
 }
 
 # ----------------------------------------------------------------------------
@@ -44,17 +51,11 @@ foreach net [$block getNets] {
     break
   }
 }
-set clock_tree_built 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
-    set clock_tree_built 1
-    break
-  }
-}
 
-read_corner ss
+read_corner $corner
 set_layers
 suppress_message STA 1010
+set ::clock_tree_built 1
 if {[catch {read_sdc constraints/orust_lane.func.sdc} message]} {
   fail "constraints could not be read: $message"
 }
@@ -63,81 +64,60 @@ if {[catch {read_sdc constraints/orust_lane.func.sdc} message]} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-set scratch build/own_checks/gray_bus
-file mkdir $scratch
 if {$routed} {
-  set spef $scratch/[file rootname [file tail $database]]_ss.spef
+  set spef $scratch/[file rootname [file tail $database]]_$corner.spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
-  set basis "routed, extracted parasitics"
+  set basis routed
 } else {
   estimate_parasitics -placement
-  set basis "not routed, wires estimated from placement: an estimate"
+  set basis placed
 }
 
 # ----------------------------------------------------------------------------
 # Bits
 # ----------------------------------------------------------------------------
 
-# The delay runs from the launching register's clock pin to the
-# synchronizer's D pin, so clock latency drops out. Times are in ps.
-proc bit_delay {sources endpoint} {
+# The datapath delay runs from the launching register's clock pin to the
+# synchronizer's D pin, so clock latency drops out of it. The arrival at
+# the D pin keeps the launch clock's latency, so that the spread of a bus
+# includes the skew between its launching registers. Times are in ps.
+proc bit_timing {sources endpoint} {
   set paths [find_timing_paths -path_delay max -from $sources -to $endpoint]
   if {![llength $paths]} {
     return {}
   }
-  set path   [lindex $paths 0]
-  set start  [get_full_name [get_property $path startpoint]]
-  set arrive [get_property [lindex [get_property $path points] end] arrival]
-  set launch [get_property [get_pins [file dirname $start]/CLK] arrival_max_rise]
-  list [expr {$arrive - $launch}] [file dirname $start]
+  set path    [lindex $paths 0]
+  set arrival [get_property [lindex [get_property $path points] end] arrival]
+  set start   [file dirname [get_full_name [get_property $path startpoint]]]
+  set clock   [get_property [get_pins $start/CLK] arrival_max_rise]
+  list $start [expr {$arrival - $clock}] $arrival
 }
 
-puts "database $database ($basis), SS corner"
-puts [format "%-6s %-4s %-44s %-44s %9s" bus bit from to delay_ps]
-
-set failures {}
+set lines [list "database $database" "basis $basis" "corner $corner"]
 foreach {bus source_pattern sink_pattern} $buses {
+  lappend lines "bus $bus"
   set sources [get_cells $source_pattern]
-  set sinks   [get_pins $sink_pattern]
-  if {[llength $sources] < 6 || [llength $sinks] != 6} {
-    lappend failures "$bus bus: [llength $sources] launch registers and [llength $sinks] synchronizer pins, want 6 each"
-    continue
-  }
-  set delays {}
-  foreach sink $sinks {
+  foreach sink [get_pins $sink_pattern] {
     set name [get_full_name $sink]
     if {![regexp {sync\[(\d+)\]} $name -> bit]} {
-      lappend failures "$bus bus: no bit number in $name"
+      lappend lines "no bit number in $name"
       continue
     }
-    set found [bit_delay $sources $sink]
+    set found [bit_timing $sources $sink]
     if {![llength $found]} {
-      lappend failures "$bus bus bit $bit: no path into $name"
+      lappend lines "no path into $name"
       continue
     }
-    lassign $found delay_ps start
-    lappend delays $delay_ps
-    puts [format "%-6s %-4d %-44s %-44s %9.1f" $bus $bit $start [file dirname $name] $delay_ps]
-    if {$delay_ps >= $delay_limit_ps} {
-      lappend failures [format "%s bus bit %d: %.1f ps, at or above %.0f ps" $bus $bit $delay_ps $delay_limit_ps]
-    }
-  }
-  if {[llength $delays] == 6} {
-    set spread [expr {[tcl::mathfunc::max {*}$delays] - [tcl::mathfunc::min {*}$delays]}]
-    puts [format "%-6s spread %.1f ps" $bus $spread]
-    if {$spread > $spread_limit_ps} {
-      lappend failures [format "%s bus spread %.1f ps, above %.0f ps" $bus $spread $spread_limit_ps]
-    }
+    lassign $found start delay arrival
+    lappend lines [format "bit %s %d %s %s %.1f %.1f" $bus $bit $start [file dirname $name] $delay $arrival]
   }
 }
+lappend lines end
 
-if {[llength $failures]} {
-  foreach failure $failures {
-    puts "FAIL  $failure"
-  }
-  fail "[llength $failures] fault(s) on $database"
-}
-puts "PASS  Gray buses: every bit under $delay_limit_ps ps and each bus within $spread_limit_ps ps ($basis)"
+set stream [open $raw w]
+puts $stream [join $lines \n]
+close $stream
+puts [join $lines \n]

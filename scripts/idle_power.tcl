@@ -14,6 +14,11 @@ foreach variable {ACTIVITY TOP_NETLIST LANE_NETLIST} {
     power_fail "$variable '[expr {[info exists ::env($variable)] ? $::env($variable) : {}}]' not readable"
   }
 }
+if {[file size $::env(ACTIVITY)] == 0} {
+  power_fail "ACTIVITY '$::env(ACTIVITY)' is empty"
+}
+set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "[file rootname $::env(ACTIVITY)]_power.rpt"}]
+file delete $report_file
 
 # ----------------------------------------------------------------------------
 # Design at the typical corner
@@ -43,31 +48,26 @@ if {[info exists ::env(TOP_SPEF)] && [info exists ::env(LANE_SPEF)]} {
 set ::clock_tree_built [info exists ::env(TOP_SPEF)]
 read_sdc constraints/orust_pcs.func.sdc
 
+# Standard cells, macros and the filler and tap cells, which have no
+# Liberty view and draw no power here
+set counts {standard 0 macro 0 physical 0}
+foreach cell [get_cells -hierarchical *] {
+  set reference [get_property $cell ref_name]
+  if {$reference eq "orust_lane"} continue
+  if {$reference eq "fakeram_256x128"} {
+    dict incr counts macro
+  } elseif {[get_lib_cells -quiet */$reference] eq ""} {
+    dict incr counts physical
+  } else {
+    dict incr counts standard
+  }
+}
+puts "CELLS standard [dict get $counts standard] macro [dict get $counts macro] physical [dict get $counts physical] lanes [llength $lanes]"
+
 # ----------------------------------------------------------------------------
 # Activity and power
 # ----------------------------------------------------------------------------
 
 read_saif -scope orust_pcs_tb/dut $::env(ACTIVITY)
 report_activity_annotation
-
-set report_file [file rootname $::env(ACTIVITY)]_power.rpt
 report_power -digits 6 > $report_file
-set stream [open $report_file]
-set report [read $stream]
-close $stream
-puts $report
-
-# Rows are group, internal, switching, leakage, total and share, in watts.
-set totals {}
-foreach line [split $report \n] {
-  if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
-    dict set totals $group $total
-  }
-}
-foreach group {Total Macro} {
-  if {![dict exists $totals $group] || ![string is double -strict [dict get $totals $group]]} {
-    power_fail "no $group row in the power report"
-  }
-}
-set cells [expr {[dict get $totals Total] - [dict get $totals Macro]}]
-puts [format "POWER cells %.6e total %.6e macro %.6e" $cells [dict get $totals Total] [dict get $totals Macro]]

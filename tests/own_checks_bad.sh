@@ -65,14 +65,50 @@ foreach inst [\$block getInsts] {
 write_db $scratch/gray_chain.odb
 TCL
 if $openroad "$scratch/gray_chain.tcl" > "$scratch/gray_chain_make.log" 2>&1; then
+  for corner in ss ff; do
+    env DATABASE=$scratch/gray_chain.odb CORNER=$corner SCRATCH=$scratch/gray_chain \
+      $openroad scripts/gray_bus_report.tcl > "$scratch/gray_chain_$corner.log" 2>&1
+  done
   expect_failure gray_long_bit '^FAIL +write bus (bit 3|spread)' \
-    env DATABASE=$scratch/gray_chain.odb $openroad scripts/gray_bus_report.tcl
+    tclsh scripts/gray_bus_table.tcl $scratch/gray_chain/gray_ss.txt $scratch/gray_chain/gray_ff.txt
 else
   echo "FAIL  gray_long_bit: the database was not written, see $scratch/gray_chain_make.log"
   failed=$((failed + 1))
 fi
 expect_failure gray_missing '^FAIL +Gray buses: no lane database' \
-  env DATABASE=$scratch/absent.odb $openroad scripts/gray_bus_report.tcl
+  env DATABASE=$scratch/absent.odb SCRATCH=$scratch/gray_absent $openroad scripts/gray_bus_report.tcl
+
+# Bit reports written here, every bit at 100 ps and spread 10 ps, which
+# pass intact and fail once a line or a section is damaged.
+for corner in ss ff; do
+  {
+    echo "database build/orust_lane/6_final.odb"
+    echo "basis routed"
+    echo "corner $corner"
+    for bus in write read; do
+      echo "bus $bus"
+      for bit in 0 1 2 3 4 5; do
+        echo "bit $bus $bit u_launch[$bit] u_sync[$bit] 100.0 $((300 + 2 * bit)).0"
+      done
+    done
+    echo "end"
+  } > "$scratch/gray_table_$corner.txt"
+done
+if tclsh scripts/gray_bus_table.tcl $scratch/gray_table_ss.txt $scratch/gray_table_ff.txt > "$scratch/gray_table_intact.log" 2>&1; then
+  echo "PASS  gray_table_intact: $(tail -1 "$scratch/gray_table_intact.log")"
+  passed=$((passed + 1))
+else
+  echo "FAIL  gray_table_intact: intact bit reports fail, see $scratch/gray_table_intact.log"
+  failed=$((failed + 1))
+fi
+sed 's/^bit read 2 .*/bit read 2 u_launch[2] u_sync[2] n\/a 304.0/' $scratch/gray_table_ff.txt > $scratch/gray_unparsed_ff.txt
+expect_failure gray_unparsed_line '^FAIL +.*line [0-9]+ unparsed: bit read 2' \
+  tclsh scripts/gray_bus_table.tcl $scratch/gray_table_ss.txt $scratch/gray_unparsed_ff.txt
+sed '/^bus read/,/^bit read 5/d' $scratch/gray_table_ss.txt > $scratch/gray_no_read_ss.txt
+expect_failure gray_missing_section "^FAIL +.*no 'bus read' section" \
+  tclsh scripts/gray_bus_table.tcl $scratch/gray_no_read_ss.txt $scratch/gray_table_ff.txt
+expect_failure gray_missing_corner '^FAIL +report .*gray_absent_ff.txt is missing' \
+  tclsh scripts/gray_bus_table.tcl $scratch/gray_table_ss.txt $scratch/gray_absent_ff.txt
 
 # ----------------------------------------------------------------------------
 # SLVT share over the limit
@@ -149,6 +185,82 @@ expect_failure four_state_unreset '^FAIL +four-state: .*unknown after reset' \
 expect_failure power_without_activity '^FAIL +idle power: ACTIVITY' \
   env ACTIVITY=$scratch/absent.saif TOP_NETLIST=build/orust_pcs/1_synth.v LANE_NETLIST=build/orust_lane/1_synth.v \
   timeout 600 sta -no_init -no_splash -exit scripts/idle_power.tcl
+: > "$scratch/empty.saif"
+expect_failure power_empty_activity '^FAIL +idle power: ACTIVITY .* is empty' \
+  env ACTIVITY=$scratch/empty.saif TOP_NETLIST=build/orust_pcs/1_synth.v LANE_NETLIST=build/orust_lane/1_synth.v \
+  timeout 600 sta -no_init -no_splash -exit scripts/idle_power.tcl
+
+# ----------------------------------------------------------------------------
+# Idle power report from damaged power reports and activity
+# ----------------------------------------------------------------------------
+
+# Writes the files that the report is built from: the run logs with their
+# windows, the power reports of both runs (idle 5 mW and workload 50 mW of
+# standard cells) and the idle window's activity at the ports.
+power_fixture() {
+  local folder=$1
+  mkdir -p "$folder"
+  echo "POWER WINDOW idle 426.1 ns from 645.0 ns" > "$folder/idle.log"
+  echo "POWER WINDOW workload 1000.0 ns from 506.6 ns" > "$folder/workload.log"
+  local run total
+  for run in idle workload; do
+    total=$([[ $run == idle ]] && echo 5.600000e-03 || echo 5.060000e-02)
+    printf '%s\n' "CELLS standard 82000 macro 4 physical 250000 lanes 4" "saif        377000" "unannotated 0" \
+      > "$folder/power_$run.log"
+    printf '%s\n' \
+      "Group                    Internal    Switching      Leakage        Total" \
+      "                            Power        Power        Power        Power (Watts)" \
+      "------------------------------------------------------------------------" \
+      "Sequential           1.000000e-03 1.000000e-03 0.000000e+00 2.000000e-03  10.0%" \
+      "Combinational        1.000000e-03 1.000000e-03 0.000000e+00 2.000000e-03  10.0%" \
+      "Clock                1.000000e-03 0.000000e+00 0.000000e+00 1.000000e-03   5.0%" \
+      "Macro                5.000000e-04 0.000000e+00 1.000000e-04 6.000000e-04   3.0%" \
+      "Pad                  0.000000e+00 0.000000e+00 0.000000e+00 0.000000e+00   0.0%" \
+      "------------------------------------------------------------------------" \
+      "Total                3.500000e-03 2.000000e-03 1.000000e-04 $total 100.0%" \
+      "                            60.0%        38.0%         2.0%" > "$folder/power_$run.rpt"
+  done
+  {
+    printf '%s\n' "(SAIFILE" "(TIMESCALE 1ps)" "(DURATION 426146)" " (INSTANCE orust_pcs_tb" "  (INSTANCE dut" "   (NET"
+    echo "    (core_clk (T0 213073) (T1 213073) (TZ 0) (TX 0) (TB 0) (TC 906))"
+    echo "    (apb_clk (T0 213073) (T1 213073) (TZ 0) (TX 0) (TB 0) (TC 85))"
+    for lane in 0 1 2 3; do
+      echo "    (rx_clk$lane (T0 213073) (T1 213073) (TZ 0) (TX 0) (TB 0) (TC 852))"
+      echo "    (pipe${lane}_rx_elec_idle (T0 0) (T1 426146) (TZ 0) (TX 0) (TB 0) (TC 0))"
+    done
+    printf '%s\n' "   )" "  )" " )" ")"
+  } > "$folder/idle_window.saif"
+}
+
+power_table() {
+  env SCRATCH=$1 TABLE_ONLY=1 REPORT=$1/idle_power.rpt scripts/idle_power.sh
+}
+
+power_fixture "$scratch/power_intact"
+if power_table "$scratch/power_intact" > "$scratch/power_intact.log" 2>&1; then
+  echo "PASS  power_table_intact: $(tail -1 "$scratch/power_intact.log")"
+  passed=$((passed + 1))
+else
+  echo "FAIL  power_table_intact: intact inputs fail, see $scratch/power_intact.log"
+  failed=$((failed + 1))
+fi
+
+power_fixture "$scratch/power_unparsed"
+sed -i '/^Clock /a Glitch               1.000000e-04 0.000000e+00 0.000000e+00 1.000000e-04   0.5%' \
+  "$scratch/power_unparsed/power_idle.rpt"
+expect_failure power_unparsed_line '^FAIL +idle power: .*power_idle.rpt: line [0-9]+ unparsed: Glitch' \
+  power_table "$scratch/power_unparsed"
+
+power_fixture "$scratch/power_no_clock_row"
+sed -i '/^Clock /d' "$scratch/power_no_clock_row/power_workload.rpt"
+expect_failure power_missing_section '^FAIL +idle power: .*power_workload.rpt: no Clock row' \
+  power_table "$scratch/power_no_clock_row"
+
+power_fixture "$scratch/power_stopped_clock"
+sed -i 's/(rx_clk2 \(.*\)(TC 852))/(rx_clk2 \1(TC 0))/' "$scratch/power_stopped_clock/idle_window.saif"
+expect_failure power_stopped_clock '^FAIL +idle power: rx_clk2 runs at 0.0 MHz' \
+  power_table "$scratch/power_stopped_clock"
+
 expect_failure flat_missing '^FAIL +flat timing: missing' \
   env LANE_SPEF=$scratch/absent.spef timeout 600 sta -no_init -no_splash -exit scripts/flat_timing.tcl
 expect_failure clock_tree_missing '^FAIL +clock tree: missing' \
@@ -161,6 +273,90 @@ expect_failure clock_tree_missing '^FAIL +clock tree: missing' \
 printf '[power]\nsources.VDD = [["M9", 1.0, 2.0]]\nsources.VSS = [["M9", 3.0, 4.0]]\n' > "$scratch/bumps.toml"
 expect_failure power_sources_differ '^FAIL +power sources: .*does not hold' \
   python3 scripts/power_sources.py "$scratch/bumps.toml" signoff/orust_pcs.toml --check
+
+# ----------------------------------------------------------------------------
+# Hand-off views, damaged
+# ----------------------------------------------------------------------------
+
+# A small block of two cells stands in for a level's views, so that the
+# test needs no routed database. Its intact views must read back, and each
+# copy with one damage must not.
+readback_level=readback_case
+readback_cases=tests/cases/readback
+readback_good=$scratch/readback_good
+
+# Writes a GDS of one outline box of the given size in um.
+write_gds() {
+  "${PYTHON_EXE:-python3}" - "$1" "$2" "$3" <<'PYTHON'
+import sys
+
+import klayout.db as db
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("readback_case")
+top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, float(sys.argv[2]), float(sys.argv[3])))
+layout.write(sys.argv[1])
+PYTHON
+}
+
+mkdir -p "$readback_good"
+cp $readback_cases/$readback_level.lef $readback_cases/$readback_level.v "$readback_good/"
+cp $readback_cases/$readback_level.lib "$readback_good/${readback_level}_ss.lib"
+for corner_volts in tt:0.70 ff:0.77; do
+  corner=${corner_volts%:*}
+  sed -e "s/${readback_level}_ss/${readback_level}_$corner/; s/nom_voltage *: 0.63/nom_voltage : ${corner_volts#*:}/" \
+    $readback_cases/$readback_level.lib > "$readback_good/${readback_level}_$corner.lib"
+done
+for corner in ss tt ff; do
+  cp $readback_cases/$readback_level.spef "$readback_good/${readback_level}_$corner.spef"
+done
+for mode in func shift; do
+  echo "create_clock -name clock -period 1000 [get_ports clock]" > "$readback_good/$readback_level.$mode.sdc"
+done
+
+# Copies the intact views into a folder of the case's name, applies the
+# damage there and reads them back.
+damaged_readback() {
+  local name=$1 damage=$2
+  rm -rf "$scratch/readback_$name"
+  cp -r "$readback_good" "$scratch/readback_$name"
+  (cd "$scratch/readback_$name" && eval "$damage")
+  SCRATCH=$scratch/readback_${name}_run scripts/views_readback.sh $readback_level "$scratch/readback_$name"
+}
+
+if write_gds "$readback_good/$readback_level.gds" 2.16 2.16 > "$scratch/readback_gds.log" 2>&1 \
+   && damaged_readback intact : > "$scratch/readback_intact.log" 2>&1; then
+  echo "PASS  readback_intact: $(tail -1 "$scratch/readback_intact.log")"
+  passed=$((passed + 1))
+else
+  echo "FAIL  readback_intact: intact views do not read back, see $scratch/readback_intact.log"
+  failed=$((failed + 1))
+fi
+
+level=$readback_level
+expect_failure readback_missing_view 'readback_case_tt.lib is missing' \
+  damaged_readback missing_view "rm ${level}_tt.lib"
+expect_failure readback_lef_cut 'lef reader stopped' \
+  damaged_readback lef_cut "head -n 30 $level.lef > cut && mv cut $level.lef"
+expect_failure readback_lef_no_supply 'supply pins are' \
+  damaged_readback lef_no_supply "sed -i 's/USE POWER/USE SIGNAL/' $level.lef"
+expect_failure readback_liberty_syntax 'liberty reader stopped' \
+  damaged_readback liberty_syntax "sed -i '\$d' ${level}_tt.lib"
+expect_failure readback_liberty_corner 'is not at the FF supply' \
+  damaged_readback liberty_corner "sed 's/${level}_ss/${level}_ff/' ${level}_ss.lib > ${level}_ff.lib"
+expect_failure readback_netlist_cell 'netlist reader stopped' \
+  damaged_readback netlist_cell "sed -i 's/INVx2_ASAP7_75t_R/INVx2_ASAP7_75t_Q/' $level.v"
+expect_failure readback_spef_net 'loaded drivers without parasitics' \
+  damaged_readback spef_net "sed -i '/^\*D_NET data_q/,/^\*END/d' ${level}_ss.spef && for c in tt ff; do cp ${level}_ss.spef ${level}_\$c.spef; done"
+expect_failure readback_spef_corner 'differs from the SS extraction' \
+  damaged_readback spef_corner "sed -i 's/^2 data_out 0.15/2 data_out 0.25/' ${level}_ff.spef"
+expect_failure readback_gds_cut 'could not be read' \
+  damaged_readback gds_cut "head -c 100 $level.gds > cut && mv cut $level.gds"
+expect_failure readback_gds_outline 'layout is 2.160 x 1.080 um' \
+  damaged_readback gds_outline "write_gds $level.gds 2.16 1.08"
+expect_failure readback_pins_differ 'LEF and Liberty pins differ' \
+  damaged_readback pins_differ "sed -i 's/\\bdata_out\\b/data_output/' $level.lef"
 
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

@@ -3,13 +3,17 @@
 // ============================================================================
 
 // Bound into the testbench of a separate build, so the bench itself writes
-// no file. +power_window=idle opens at the first electrical idle of every
-// lane and +power_window=workload at the first cycle in RUN. The run ends
-// when the window closes.
+// no file. +power_window=idle opens once the block reports idle and every
+// lane's PIPE input is in electrical idle, and +power_window=workload at the
+// first cycle in RUN. The run ends when the window closes.
 module power_window (
   input logic trn_rx_idle,
-  input logic trn_rx_ready
+  input logic trn_rx_ready,
+  input logic pipe_idle [4]
 );
+
+  logic all_idle;
+  assign all_idle = pipe_idle[0] === 1'b1 && pipe_idle[1] === 1'b1 && pipe_idle[2] === 1'b1 && pipe_idle[3] === 1'b1;
 
   string window;
   string file;
@@ -31,7 +35,7 @@ module power_window (
     wait (trn_rx_ready === 1'b0);
     wait (trn_rx_ready === 1'b1);
     if (window == "idle") begin
-      wait (trn_rx_idle === 1'b1);
+      wait (trn_rx_idle === 1'b1 && all_idle);
       settle_ns = 50.0;
     end else if (window == "workload")
       settle_ns = 0.0;
@@ -43,7 +47,7 @@ module power_window (
     $dumpfile(file);
     $dumpvars(0, orust_pcs_tb.dut);
     if (window == "idle")
-      wait (trn_rx_idle !== 1'b1 || $realtime >= start_ns + length_ns);
+      wait (trn_rx_idle !== 1'b1 || !all_idle || $realtime >= start_ns + length_ns);
     else
       #(length_ns);
     $display("POWER WINDOW %s %0.1f ns from %0.1f ns", window, $realtime - start_ns, start_ns);
@@ -55,5 +59,6 @@ endmodule
 
 bind orust_pcs_tb power_window u_power_window (
   .trn_rx_idle  (trn_rx_idle),
-  .trn_rx_ready (trn_rx_ready)
+  .trn_rx_ready (trn_rx_ready),
+  .pipe_idle    (pipe_idle)
 );

@@ -18,8 +18,17 @@ own-checks: check-gray check-idle-power check-slvt check-scan check-four-state \
 # Partition
 # ----------------------------------------------------------------------------
 
+# Bit delays at each corner in a session of their own, then the table
+GRAY_DIR := build/own_checks/gray_bus
+
 check-gray:
-	$(OWN_OPENROAD) scripts/gray_bus_report.tcl 2>&1 | { $(OWN_QUIET); }
+	@mkdir -p $(GRAY_DIR)
+	@failed=0; for corner in ss ff; do \
+	  CORNER=$$corner $(OWN_OPENROAD) scripts/gray_bus_report.tcl > $(GRAY_DIR)/report_$$corner.log 2>&1 \
+	    || { grep -m1 '^FAIL' $(GRAY_DIR)/report_$$corner.log; failed=1; }; \
+	done; \
+	tclsh scripts/gray_bus_table.tcl $(GRAY_DIR)/gray_ss.txt $(GRAY_DIR)/gray_ff.txt > build/own_checks/gray_bus.rpt; \
+	status=$$?; cat build/own_checks/gray_bus.rpt; exit $$(( failed || status ))
 
 # ----------------------------------------------------------------------------
 # Every level
