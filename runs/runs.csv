@@ -30,3 +30,13 @@ top_eco_probe,2026-12-24,orust_pcs,eco,,,,,,1274,,,"probe on the routed top: 300
 top_eco_guides,2026-12-24,orust_pcs,eco,,,,,,,,,"eco.tcl with the guides of kept nets cleared: 3342 guides read, 2647 track wires; 614522 violations at 30% of iteration 0, as in the trial; the stage's own extraction had dropped the router's patches; stopped"
 make_signoff,2026-12-24,both,signoff,-37.8,121.3,-233.8,-17.8,0,0,7241.7,50022,"make signoff from a clean clone of 9a4655d, 5 h 20 min: lane SIGNOFF PASS, top SIGNOFF OPEN (slack, clocks, electrical); floorplan checks, flat timing and clock tree fail; top figures here"
 top_eco,2026-12-24,orust_pcs,eco,,,,,,532,,,"eco.tcl with guides cleared and extraction in its own session: 154 cells added, 342 nets routed again; 440 violations at 30% of iteration 0, 1627 after it, 532 after iteration 1; stopped in iteration 2 with DRT-1231 (no access point on a flit store row SI pin)"
+top_fence_swap,2026-12-24,orust_pcs,place,1.7,118.4,0.0,35.2,,,6230.3,37935,"first correction table fence at 58%; the scan swap had recreated the table's flops outside the group, so only the read cones were fenced; die 37927.0 um2 at 52.0%"
+top_fence_50,2026-12-24,orust_pcs,place,-84.5,,-939.1,,,,6220.3,,"fence at 50% with the table's flops joined again; the flit output went east of bank 1 and flit_ready missed at placement; scan stage then stopped with DPL-0036 on a repair buffer inside the fence"
+top_fence,2026-12-24,orust_pcs,cts,11.3,120.1,0.0,0.6,,,6212.4,,"fence at 58% with flops, 6.8 um channels, scan stretches per gate; core_clk sinks 534.7 to 621.3 ps at SS, no balancing buffers, 1532 hold buffers; TT clock pin slew 67.5 ps worst, 13 pins over 60 ps (probe); grt stopped with DPL-0036 until the fence was taken down there"
+top_fence_cts_levels,2026-12-24,orust_pcs,cts,,,,,,,,,"trial: -balance_levels; arrivals equal to run top_fence"
+top_fence_cts_big,2026-12-24,orust_pcs,cts,,,,,,,,,"trial: BUFx8 and BUFx12 tree, BUFx16f root; core_clk sinks 532.4 to 609.5 ps, 747 hold buffers"
+top_fence_cts_big30,2026-12-24,orust_pcs,cts,,,,,,,,,"trial: as top_fence_cts_big with sink clusters of 30 within 50 um; 547.3 to 630.7 ps after three balancing rounds"
+flat_shift_resets,2026-12-24,both,flat,,,,,,,,,"shift mode, resets as tester inputs 1 to 5 ns after the shift clock edge; flat shift setup at SS -227.9 to +106.0 ps, hold at FF +9.4 ps; on the routed layout of run top_route"
+lane_signoff_shift_resets,2026-12-24,orust_lane,signoff,,27.9,0.0,9.1,0,0,2154.2,13618,"whole sign-off run SIGNOFF PASS (27 passed) with --record after the shift-mode reset constraints changed; shift setup +38.0 ps"
+reset_runs,2026-12-24,orust_pcs,bench,,,,,,,,,"six directed reset runs as a second bench; 36 of 36 pass over six seeds; coverage 99.8% lines, 99.1% branches"
+handoff_views,2026-12-24,both,views,,,,,,,,,"make views and views-readback PASS on the lane of lane_idle_exit_reroute and the top of top_route; Gray bits <= 136.6 ps, spread 44.6 ps at SS; idle power 4.030 of 51.261 mW, 7.9%, TT, activity scaled to its window"

@@ -104,3 +104,22 @@ flit output registers east of bank 1, and the partitions' core_clk pins
 are reached at 573.4 to 601.9 ps including their internal insertion, so
 the whole tree sits about 60 ps later than before. The cause is not
 found.
+
+Reproducibility
+===============
+
+The floorplan, placement, scan and tree stages ran twice from the same
+inputs this session (the second time after an edit that only added a
+procedure for later stages). The floorplan and scan databases came out
+equal byte for byte, the placement and tree databases did not, and every
+report of both was equal. Dumped as text (each cell's master, place and
+orientation, and each net's pins), the two tree databases differ in one
+line::
+
+   < I hold5680 BUFx2_ASAP7_75t_R 4806 1350 R180
+   > I hold5680 BUFx2_ASAP7_75t_R 4806 1350 MX
+
+So optimize_mirroring, run after legalization with 8 threads, flipped one
+hold buffer in one run and not in the other, which is enough for global
+and detailed routing to differ afterwards. The stage keeps the command;
+taking it out, or running it single-threaded, is not yet tried.

@@ -20,8 +20,10 @@ The routed lane partition (44.3 x 86.9 um, M2 to M6).
 
 The lane partition is signed off. Its whole sign-off run
 (`build/signoff/orust_lane`, `signoff run signoff/orust_lane.toml --record`
-on the sources of commit b6366a6, RTL of commit 4f5e2c7) ends in SIGNOFF
-PASS with 26 checks passed, and its figures are in `runs/signoff.csv`.
+on the sources of commit 2094f45, run `lane_signoff_shift_resets`, layout
+of run lane_idle_exit_reroute, RTL of commit 4f5e2c7) ends in SIGNOFF PASS
+with 27 checks passed, and its figures are in `runs/signoff.csv`. It was
+rerun after the shift-mode reset constraints changed.
 
 `make signoff` ran once from end to end, in a fresh clone of commit 9a4655d
 with an empty build folder (run `make_signoff`, `runs/make_signoff.rst`). It
@@ -30,10 +32,10 @@ PASS (26 checks; its netlist and DEF equal the working build's byte for
 byte), the top in SIGNOFF OPEN (26 checks passed; slack, clocks and
 electrical open on `signoff/pending`). DRC, LVS (traced to pins), routing,
 IR drop, power, equivalence, gate-level simulation and crossings pass at
-the top. The command itself ends in failure, since the top is open and two
-own checks fail (the floorplan check at both levels on the routed
-databases; see Known weaknesses). The design as a whole is therefore not
-signed off: in that run core_clk misses setup by 37.8 ps at SS and hold by
+the top. The command itself ended in failure, since the top is open and four
+own checks failed (the floorplan check at both levels, which then read the
+routed databases and now reads the scan-stage ones, flat timing and the
+clock tree). The design as a whole is therefore not signed off: in that run core_clk misses setup by 37.8 ps at SS and hold by
 17.8 ps at FF, clock slew reaches 316.7 ps against 60 ps at TT on the flit
 store's row trees, and 9 scan inputs exceed the 320 ps slew limit. The
 routed top is in `doc/images/orust_pcs_routed.png` and its GDS in
@@ -44,17 +46,18 @@ commit 542effe, run `top_route`) gave setup -34.1 ps and hold -19.8 ps on
 the same paths: the top's routed layout does not repeat exactly from one
 run to the next (see Known weaknesses).
 
-The repair stage on the routed database (`make top-eco`) stays outside the
-chain. Two causes of its failed first trial are found and fixed in this
-commit (`runs/top_eco.rst`): the detailed router laid new track wires over
-every net that kept its guides, and the extraction of the routed wires, run
-in the same session, dropped the router's patches from them. With both
-fixed, its detailed route counted 1,627 violations after its first
-iteration and 532 after its second, where the trial counted 614,509 at 30%
-of its first; the detailed router then stopped in its third iteration with
-DRT-1231 (no access point on a flit store row's scan input). The stage has
-not ended with a clean detailed route, so its figures are not in the table
-below.
+Work on the top's closure is under way and not yet routed. The flit
+store's correction table is now fenced between the banks, the partition
+channels are 6.8 um and the scan chains keep each row's flops together
+(run `top_fence`, `runs/top_fence.rst`). On placement parasitics this took
+the worst TT clock pin slew from 209.3 to 67.5 ps (13 of 8,809 pins over
+60 ps, against 898), and the tree needs no leaf balancing buffers. The die
+is 37,927 um2 against the 38,000 um2 goal, at 52.7% utilization at the scan
+stage. The fenced top has been built through the global route stage only, so
+the routed figures in the table below are still those of run make_signoff,
+on the earlier layout. The routed repair stage is now in the chain that
+`make signoff` runs. It routes nothing when its repair changes nothing, and
+it has not yet run on a routed layout of the fenced top.
 
 The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test. Coverage of that
@@ -73,7 +76,7 @@ The specification's targets are listed against the measured figures.
 | target                                   | limit                  | measured                                   | run                                  |
 |------------------------------------------|------------------------|--------------------------------------------|--------------------------------------|
 | throughput                               | 8 core cycles a flit   | 8.00                                       | bench, test=workload                 |
-| partition setup at SS, 5% OCV            | >= 0                   | +24.2 ps (func +27.9 ps)                   | lane sign-off, routed                |
+| partition setup at SS, 5% OCV            | >= 0                   | +27.9 ps (shift +38.0 ps)                  | lane sign-off (lane_signoff_shift_resets) |
 | partition hold at FF                     | >= 0                   | +9.1 ps                                    | lane sign-off, routed                |
 | PIPE input, 450 ps at the top            | 480 ps at partition    | met                                        | lane sign-off, routed                |
 | PIPE hold against the pin edge           | >= 0 at FF             | +8.1 ps                                    | lane-pipe-pin, routed                |
@@ -81,15 +84,16 @@ The specification's targets are listed against the measured figures.
 | skew within a domain                     | <= 80 ps               | rx_clk 37.4 ps, core_clk 10.1 ps           | lane final report, SS                |
 | top setup at SS, 5% OCV                  | >= 0                   | core_clk -37.8 ps, missed                  | top sign-off, routed (make_signoff)  |
 | top hold at FF                           | >= 0                   | core_clk -17.8 ps, missed                  | top sign-off, routed (make_signoff)  |
-| clock slew at TT                         | <= 60 ps               | lane met; top 316.7 ps on 799 pins, missed | sign-off of each level (make_signoff) |
-| core_clk insertion from the top pin      | <= 595 ps              | 572.0 ps                                   | check-clock-tree, SS (make_signoff)  |
-| core_clk skew across top and partitions  | <= 100 ps              | 144.2 ps SS, 111.2 ps FF, missed           | check-clock-tree (make_signoff)      |
-| Gray pointer bits                        | < 600 ps, 120 ps spread | <= 136.6 ps, spread 44.8 ps               | check-gray, routed lane              |
-| idle power share                         | <= 15%                 | 7.2%                                       | check-idle-power, routed netlists    |
-| partition utilization                    | 58%                    | 57.7% placed                               | lane floorplan report                |
-| top utilization                          | 52%                    | 48.2% placed, 56.8% routed, missed         | top placement; check-floorplan-top   |
-| outline                                  | 2 : 1                  | 1.14 : 1, missed (upright macros)          | top floorplan                        |
-| channels between partitions              | <= 12 um               | 10.0 um                                    | top floorplan                        |
+| clock slew at TT                         | <= 60 ps               | lane met; top 316.7 ps on 799 pins, missed; 67.5 ps on 13 pins after the fence, placement parasitics | sign-off of each level (make_signoff); probe (top_fence) |
+| core_clk insertion from the top pin      | <= 595 ps              | 572.0 ps; 621.3 ps after the fenced tree, missed | check-clock-tree, SS (make_signoff); tree report (top_fence) |
+| core_clk skew across top and partitions  | <= 100 ps              | 144.2 ps SS, 111.2 ps FF, missed; 86.6 ps SS after the fenced tree | check-clock-tree (make_signoff); tree report (top_fence) |
+| Gray pointer bits                        | < 600 ps, 120 ps spread | <= 136.6 ps, arrival spread 44.6 ps       | check-gray, routed lane (handoff_views) |
+| idle power share                         | <= 15%                 | 7.9% (4.030 of 51.261 mW)                  | check-idle-power, routed netlists (handoff_views) |
+| partition utilization                    | 58%                    | 57.4% at the scan stage                    | lane floorplan check                 |
+| top utilization                          | 52%                    | 52.7% at the scan stage                    | top floorplan check (top_fence)      |
+| die area goals                           | lane 3,900, top 38,000 um2 | 3,854.4 and 37,927.0 um2              | lane sign-off; top floorplan (top_fence) |
+| outline                                  | 2 : 1                  | 1.09 : 1, missed (upright macros)          | top floorplan (top_fence)            |
+| channels between partitions              | <= 12 um               | 6.8 um                                     | top floorplan (top_fence)            |
 | partition IR drop                        | <= 0.75%               | 0.38%                                      | lane sign-off, routed                |
 | top IR drop                              | <= 2.25%               | 1.16%                                      | top sign-off, routed (make_signoff)  |
 | SLVT share                               | <= 35%                 | lane 4.2%, top 0.0%                        | check-slvt                           |
@@ -97,54 +101,50 @@ The specification's targets are listed against the measured figures.
 
 The measured cell areas and outlines are these: the partition has
 2,154 um2 of cells on a 44.33 x 86.94 um die (13,618 placed cells), and the
-top has 6,233 um2 of its own cells at placement (38,056 cells) on a
-213.3 x 186.3 um die. Every miss and every target not yet measured stands
+top has 6,212 um2 of its own cells at placement on a 203.58 x 186.30 um die
+(run top_fence). Every miss and every target not yet measured stands
 in `signoff/pending`.
 
 ## Known weaknesses
 
-- The top misses timing on its routed and extracted database (run
-  make_signoff): setup -37.8 ps at SS on the flit store's head entry read,
-  hold -17.8 ps at FF on scan hops into flit store rows, 9 scan inputs over
-  the slew limit. The tree balanced to 79.5 ps on placement estimates
-  spreads over 144.3 ps routed (run top_route).
-- Clock slew reaches 316.7 ps against 60 ps at TT on 799 clock pins, all
-  in the flit store's row trees. Each of the 64 rows has its own clock gate,
-  and the placer spreads a row's 54 registers over up to 110 x 110 um,
-  along the read multiplexers of their bits, so the row trees end in long
-  leaf nets driven by BUFx4 cells. A fix needs rows placed compactly or a
-  row tree built for that spread; neither is done.
-- The routed repair stage (`eco.tcl`) has not ended with a clean
-  detailed route: run top_eco stopped in the detailed router's third
-  iteration with DRT-1231, no access point on the scan input of
-  `u_flit_store.g_row[34].row_q[11]`, a pin that the route stage reached. Its repair, on extracted parasitics, brings setup from
-  -34.1 to +7.2 ps and hold at FF from -19.8 to +5.0 ps with 6 resized
-  cells and 149 hold buffers (run top_eco_trial); whether the rerouted nets
-  keep those figures is not known. Each of the detailed router's first three
-  iterations visits the whole die, 30 to 40 minutes, for a few hundred nets.
-- In the routed repair stage, `global_route -end_incremental` writes its
-  congestion report to a file named `-resistance_aware` in the working
-  folder instead of the file that `-congestion_report_file` names; in run
-  top_eco it lists one gcell over capacity by one track. The file is not
-  part of the repository.
-- The top's routed layout does not repeat exactly: from the same commit,
-  the clock tree and global route databases differ in their bytes (their
-  timing reports do not), and the detailed routes differ from the first
-  iteration (runs make_signoff and top_route).
+- The top misses timing on its last routed and extracted database (run
+  make_signoff, before the fence): setup -37.8 ps at SS on the flit store's
+  head entry read, hold -17.8 ps at FF on scan hops into flit store rows,
+  9 scan inputs over the slew limit, and clock slew of 316.7 ps at TT on
+  the row trees. The fenced top is built through global route only, so
+  none of these is yet shown closed on a routed layout.
+- After the fenced tree, core_clk reaches its latest sinks (flit output
+  registers east of bank 1) at 621.3 ps at SS, against the 595 ps
+  insertion limit, about 60 ps later than the earlier tree; the cause is
+  not found (run top_fence). Larger tree buffers gained 8 ps; larger sink
+  clusters made it worse.
+- The routed repair stage has not run on a routed layout since it joined
+  the chain. Its handling of a DRT-1231 stop (route that pin's net again
+  with fresh guides) and its rerouting of cells beside each changed cell
+  are untested. Each iteration of its detailed route visits the whole die
+  (29 min for iteration 0 in run top_eco, as long as a full route), so the
+  stage routes only when its repair changes something.
+- check_placement stops with a vector range error once an exclusive
+  region has members. The stages check the fence themselves, take it down
+  around the stock check and put it back (runs/top_fence.rst).
+- The macro halo boxes of the floorplan are written with corners that the
+  database sorts, so the 1 um pin-side halo of a mirrored (MY) macro lands
+  on its outer side and its 3 um outer halo on its pin side.
+- The top's layout does not repeat exactly. From identical inputs, two
+  tree stage runs differed in one hold buffer's orientation, which
+  optimize_mirroring flips on 8 threads in one run and not in the other,
+  and the later routes then differ (runs/top_fence.rst).
 - The top's detailed route takes 1.5 to 2.5 hours on 8 threads, most of it
   in the first two iterations.
-- The floorplan check was written for the placement stage. On the routed
-  databases that `make signoff` gives it, it fails the lane's utilization
-  (60.9%), the top's utilization (56.8%), aspect and macro halos (2,065
-  cells), cannot trace the buffered rx_clkN to the partitions, and counts
-  0 flops on the twelve partition chains brought to top ports, since it
-  does not look inside a partition.
-- Flat timing in shift mode misses setup by 224.4 ps on the reset bypass,
-  since each level holds its own part of the path to 600 ps.
-- The clock balancing of the top's tree runs its first round against a
-  latest sink that legalization then moves about 30 ps earlier, so it adds
-  more delay buffers than the 85 ps window needs (436 against 177 in an
-  earlier trial).
+- In the routed repair stage, `global_route -end_incremental` writes its
+  congestion report to a file named `-resistance_aware` in the working
+  folder instead of the file that `-congestion_report_file` names. The
+  file is not part of the repository.
+- The six directed reset runs stand as a second bench, because the design's
+  bench holds the twelve runs that one bench may have. Coverage and
+  mutants run them; sign-off's bench check does not.
+- The hand-off SDC sources the sign-off helper for port arrivals, so a
+  chip flow needs that helper or its own arrival figures.
 - Mutants that the bench does not catch, each analysed in the bench's
   record: in the partition a synchronizer stage on the inverted clock, the
   descrambler's reseed after EIEOS word 0, the core clock gate's closing
@@ -184,7 +184,8 @@ of the project's own checks.
 | `make lane-backend` | lane scan, clock tree, routing, GDS and reports       |
 | `make top`          | top synthesis, floorplan, grid and placement          |
 | `make top-gds`      | top scan, tree, global and detailed route, final, GDS |
-| `make top-eco`      | repair on the routed top (outside the chain, open)    |
+| `make top-eco`      | repair on the routed top, in the chain of `top-gds`   |
+| `make views`        | hand-off views of both levels, and `views-readback`   |
 | `make own-checks`   | the project's own checks of the targets above         |
 | `make signoff`      | both levels to GDS, sign-off of each, the own checks  |
 
