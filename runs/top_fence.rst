@@ -123,3 +123,29 @@ So optimize_mirroring, run after legalization with 8 threads, flipped one
 hold buffer in one run and not in the other, which is enough for global
 and detailed routing to differ afterwards. The stage keeps the command;
 taking it out, or running it single-threaded, is not yet tried.
+
+Global route
+============
+
+Run top_fence_grt is ``make top-grt`` on the tree of run top_fence, with
+the fence taken down at the start of the stage. Its first try kept the
+fence and stopped in the first repair round: the resizer legalizes each
+buffer as it inserts it, and 15 slew and wire buffers inside the fence
+that did not drive the table alone found no place (DPL-0036).
+
+The stage's figures, from its log, at SS for setup and FF for hold on
+global-route parasitics::
+
+   first global route        0 overflow, M3 at 43.0%, 597,065 um
+   round 1 setup repair      -33.990 ps (head_entry_q[40]) -> +20.097 ps, 150 cells resized
+   round 1 hold repair       -52.003 ps (flit output write_index_q[0]) -> -30.872 ps
+                             [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   round 2 slew repair       483 buffers on 210 nets
+   round 2 setup repair      -36.218 ps (head_ready_q), 592 endpoints left
+
+Setup fell by about 56 ps between the repair of round 1 and the fresh
+global route of round 2, and hold on the flit output's registers could not
+be repaired within the setup margin. Timing is not nearly met at global
+route, so the detailed route was not started. The stage was still running
+its last hold repair when these figures were taken, and its database is
+not part of any record.
