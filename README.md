@@ -53,8 +53,11 @@ channels are 6.8 um and the scan chains keep each row's flops together
 the worst TT clock pin slew from 209.3 to 67.5 ps (13 of 8,809 pins over
 60 ps, against 898), and the tree needs no leaf balancing buffers. The die
 is 37,927 um2 against the 38,000 um2 goal, at 52.7% utilization at the scan
-stage. The fenced top has been built through the global route stage only, so
-the routed figures in the table below are still those of run make_signoff,
+stage. The fenced top has been built through the global route stage only, where
+it has no overflow but misses setup by 36.2 ps at SS (the head ready
+register) and hold by 30.9 ps at FF (flit output registers) after repair
+(run `top_fence_grt`), so its detailed route was not started. The routed
+figures in the table below are therefore still those of run make_signoff,
 on the earlier layout. The routed repair stage is now in the chain that
 `make signoff` runs. It routes nothing when its repair changes nothing, and
 it has not yet run on a routed layout of the fenced top.
