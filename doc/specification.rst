@@ -603,14 +603,25 @@ core_clk, partition        lane tree from north pin    share      80 ps
 core_clk, whole hierarchy  top tree into partitions    595 ps     100 ps
 =========================  ==========================  =========  =========
 
-Each row of the flit store's correction table has its own clock gate and
-54 flip-flops, and placement spreads every row over the whole table, since
-each bit is placed by its read multiplexer. A row's leaf nets therefore
-span up to 60 um, and the tree reaches the flip-flops nearest its leaf
-buffers up to 110 ps ahead of the free core_clk registers. After the tree
-is built, every core_clk register reached more than 85 ps ahead of the
-latest sink gets a delay buffer of its own on its leaf net, which leaves
-15 ps of the skew limit to routing.
+The top's tree is built in one pass from the core_clk pin to the four
+partition pins, the four macros and the top's registers, with these rules:
+
+- The correction table's 64 gated rows, their read registers and read cones
+  are fenced into one block between the two banks (section 11.4), so each
+  row's gated subtree stays within that block and its leaves are short.
+- A clock gate with more than 256 registers behind it is an ICGx4 rather
+  than the ICGx1 that synthesis maps. The datapath gate drives two trees
+  whose roots stand at the centre of their 2,775 sinks, about 90 um from
+  the gate; at x1 it put the latest sinks 95 ps later at SS (621.3 ps
+  against 526.0 ps after the tree).
+- The builder clusters 20 sinks within 40 um under each leaf buffer. A leaf
+  whose registers still spread over more than 60 um is cut in two at its
+  widest gap, with a copy of its buffer on the same input net, so the leaf
+  gains no stage. The flit output's entry registers line the north edge, and
+  without the cut their widest leaf spanned 89 um and slewed 67.5 ps at TT.
+- Every core_clk register reached more than 85 ps ahead of the latest sink
+  gets a delay buffer on its leaf net, which leaves 15 ps of the skew limit
+  to routing. On the fenced layout this adds one buffer.
 
 6 APB Registers
 ===============
@@ -1050,6 +1061,47 @@ The top is larger than planned mainly because of the 64-entry correction
 table (3,456 flip-flops), the two-stage 256-bit CRC and the read-out FIFO.
 Its synthesized count is over the 32,000 of the sign-off limits, and within
 the 1.5 times that the size check allows.
+
+11.4 Final floorplan
+--------------------
+
+The layout that is built replaces the estimates of 11.1 and 11.2 with the
+measured blocks. Each figure below comes from the floorplan script and the
+floorplan check on the scan-stage databases (run top_fence).
+
+=====================================  ==================  ====================================
+item                                   value               basis
+=====================================  ==================  ====================================
+partition outline                      44.33 x 86.94 um    3,854.4 um2 against the 3,900 um2
+                                                           goal, 57.4% at the scan stage
+partitions                             4, south edge       pins of the core side to the north;
+                                                           a copy is mirrored only when that
+                                                           brings those pins 1 um nearer the
+                                                           die centre
+channels between partitions            6.8 um              no rows; 34, 21 and 13 vertical
+                                                           nets crossed them on the 10 um
+                                                           layout, against about 180 M3 tracks
+south strip and edges                  3.0 um
+band above the partitions              6.0 um              input registers and deskew
+macros                                 4, two banks        each bank's pin channel (14 um)
+                                                           stands over a partition channel,
+                                                           3 um halo
+correction table fence                 48.8 x 61.6 um      between the banks, from the top of
+                                                           the band; its members at 58% at the
+                                                           floorplan and 66% after the scan
+                                                           swap
+die                                    203.58 x 186.30 um  37,927.0 um2 against the 38,000 um2
+                                                           goal
+top utilization                        52.7%               scan stage, against 52%
+outline                                1.09 : 1            against 2 : 1, listed miss (11.2)
+=====================================  ==================  ====================================
+
+The channels are as narrow as the die-area goal needs, and the vertical
+nets that cross them use under a fifth of their M3 tracks. The fence keeps
+each row of the correction table, its clock gate and its read cone within
+one block, which is what bounds the row trees' leaves (5.4). The halo boxes
+of the two mirrored (MY) macros land mirrored, 1 um on their outer side,
+which the floorplan check lists.
 
 12 Power and IR Drop
 ====================

@@ -40,4 +40,4 @@ flat_shift_resets,2026-12-24,both,flat,,,,,,,,,"shift mode, resets as tester inp
 lane_signoff_shift_resets,2026-12-24,orust_lane,signoff,,27.9,0.0,9.1,0,0,2154.2,13618,"whole sign-off run SIGNOFF PASS (27 passed) with --record after the shift-mode reset constraints changed; shift setup +38.0 ps"
 reset_runs,2026-12-24,orust_pcs,bench,,,,,,,,,"six directed reset runs as a second bench; 36 of 36 pass over six seeds; coverage 99.8% lines, 99.1% branches"
 handoff_views,2026-12-24,both,views,,,,,,,,,"make views and views-readback PASS on the lane of lane_idle_exit_reroute and the top of top_route; Gray bits <= 136.6 ps, spread 44.6 ps at SS; idle power 4.030 of 51.261 mW, 7.9%, TT, activity scaled to its window"
-top_fence_grt,2026-12-24,orust_pcs,grt,-36.2,,,-30.9,0,,,,"make top-grt on the tree of run top_fence, fence taken down; round 1 setup -34.0 to +20.1 ps, hold at FF -52.0 to -30.9 ps (RSZ-0064); round 2 setup -36.2 ps with 592 endpoints after 483 slew buffers; detailed route not started"
+top_fence_grt,2026-12-24,orust_pcs,grt,-88.8,,,-268.4,0,,,,"make top-grt on the tree of run top_fence, fence taken down; round 1 setup -34.0 to +20.1 ps, hold at FF -52.0 to -30.9 ps (RSZ-0064); round 2 setup -36.2 ps with 592 endpoints after 483 slew buffers; its final report, after a fresh global route, setup -88.8 ps and hold at FF -268.4 ps with 275 ps of wire on a flit output leaf (runs/top_icg.rst); detailed route not started"

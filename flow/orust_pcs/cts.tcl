@@ -59,6 +59,23 @@ foreach inst [$block getInsts] {
 
 read_constraints $sdc
 
+# Synthesis maps every clock gate to the smallest ICG. The datapath gate
+# drives the roots of two trees that the builder centres on its 2,775 sinks,
+# about 90 um from the gate, so at x1 its output slewed 125 ps at FF on
+# global-route parasitics and it put the whole datapath about 60 ps later
+# than the rest of core_clk (run top_fence_grt). A gate with more than 256
+# sinks is sized to x4 before the tree is built, so that the builder
+# balances against its real delay.
+set large_gate_cell ICGx4_ASAP7_75t_$vt_primary
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  if {$sinks > 257} {
+    $inst swapMaster [[ord::get_db] findMaster $large_gate_cell]
+    puts "clock gate [$inst getName]: [expr {$sinks - 1}] sinks, now $large_gate_cell"
+  }
+}
+
 # The partitions' core_clk pins are sinks with the insertion delay that
 # their Liberty view gives, so the tree reaches them early by that much. The
 # platform's dummy load cell has no layout, so none is used.
@@ -84,6 +101,10 @@ foreach lane {0 1 2 3} {
       -buffer_name rx_clk${lane}_buffer -net_name rx_clk${lane}_buffered
   }
 }
+
+# Leaves wider than 60 um are split in two (run top_icg: the widest flit
+# output leaf spanned 89 um and slewed 67.5 ps at TT).
+split_wide_clock_leaves 60
 
 adopt_table_cells
 detailed_placement
@@ -133,7 +154,12 @@ repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 adopt_table_cells
 detailed_placement
+# Two tree runs from the same scan database differed only in one hold
+# buffer's orientation, which optimize_mirroring chose on 8 threads, so it
+# runs on one.
+set_thread_count 1
 optimize_mirroring
+set_thread_count 8
 check_table_placement
 connect_supplies
 require_supplies

@@ -15,7 +15,7 @@
 source flow/common/session.tcl
 source flow/common/report.tcl
 source flow/orust_pcs/top_session.tcl
-set_thread_count 8
+set_thread_count 12
 
 set build   build/orust_pcs
 set reports $build/reports

@@ -40,19 +40,24 @@ global_route \
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
-# One round repairs on the parasitics of the last fresh global route, in
-# incremental mode, and then routes the whole design again from the
-# repaired placement. After an incremental route, one flit store leaf read
-# 107 ps later at FF than after a fresh global route of the same placement,
-# which put it 7 ps after its placement estimate; so the guides that the
-# detailed router follows, and the reports below, come from a fresh route.
-# Sign-off reads slews a few ps above the estimate on long nets, so the
-# design rules are repaired with a margin. From global route to the routed
-# and extracted layout, worst setup fell by 18 ps and worst hold at FF by
-# 3 ps (runs top_grt_fresh and top_route), so repair closes with 20 ps of
-# setup and 15 ps of hold margin.
+# Each round repairs on the parasitics of the current global route, in
+# incremental mode, so that only the nets that the repair touched are routed
+# again. A fresh global route of the whole repaired design was tried after
+# each round (run top_fence_grt and its rerun): it ran over 28 minutes
+# without converging, against under 5 minutes for the first route, and the
+# fresh routes put up to 275 ps of wire delay on flit output leaf nets, so
+# the stage keeps the incremental routes. Sign-off reads slews a few ps
+# above the estimate on long nets, so the design rules are repaired with a
+# margin. From global route to the routed and extracted layout, worst setup
+# fell by 18 ps and worst hold at FF by 3 ps (runs top_grt_fresh and
+# top_route), so repair closes with 20 ps of setup and 15 ps of hold margin.
+proc stamp {what} {
+  puts "grt: [clock format [clock seconds] -format %H:%M:%S] $what"
+  flush stdout
+}
+
 proc repair_round {round} {
-  global reports
+  stamp "round $round: repair"
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
@@ -62,18 +67,19 @@ proc repair_round {round} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   adopt_table_cells
   detailed_placement
-  global_route -end_incremental
-  global_route \
-    -congestion_iterations  50 \
-    -congestion_report_file $reports/5_1_grt_congestion_round$round.rpt
+  global_route -end_incremental -congestion_report_file $::reports/5_1_grt_congestion_round$round.rpt
+  stamp "round $round: routed"
 }
 
-# The first round's fresh route left setup at -43.7 ps (SS) on the flit
-# store's head entry read and hold at -16.5 ps (FF) on scan hops whose
-# nets the incremental route had read shorter, so a second round repairs
-# what the fresh route shows.
+# One round only. A second round (run top_icg_grt) repaired what the first
+# round's incremental route showed, setup -6.0 to +21.0 ps and hold at FF
+# -38.8 to -2.1 ps, but its own incremental route then stopped with
+# GRT-0183 (heap underflow during 3D maze routing) on a flit store row's
+# clock net, a fault of the router's incremental mode that later releases
+# recover from. What the one round leaves is repaired on the routed
+# database (eco.tcl).
 repair_round 1
-repair_round 2
+stamp "round done"
 
 check_table_placement
 connect_supplies

@@ -5,7 +5,8 @@
 source flow/common/session.tcl
 source flow/common/report.tcl
 source flow/orust_pcs/top_session.tcl
-set_thread_count 8
+# The detailed route is the longest stage and runs alone, on 12 threads.
+set_thread_count 12
 
 set build   build/orust_pcs
 set reports $build/reports

@@ -196,3 +196,71 @@ proc balance_clock_leaves {clock window cell rounds} {
     detailed_placement
   }
 }
+
+# Splits every clock leaf net whose registers spread wider than span um.
+# The builder's clusters follow a gate's registers, and the flit output's
+# entry registers line the north edge, so some leaves reach 90 um and slew
+# over the 60 ps limit at TT at their far registers. The registers of such
+# a leaf are cut at the widest gap in x into two groups. The leaf buffer
+# keeps one group and moves to its centre; a copy of it, on the same input
+# net, takes the other group at that group's centre. No stage is added, so
+# the leaf keeps its place in the tree's balance.
+proc split_wide_clock_leaves {span} {
+  set block [ord::get_db_block]
+  set um    [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks  {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^(SDFH|DFFH)} [[[$iterm getInst] getMaster] getName]]} {
+        set box [$iterm getBBox]
+        lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                            [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {[llength $sinks] < 4 || [llength $sinks] != [llength [$net getITerms]] - 1} continue
+    set xs [lmap s $sinks {lindex $s 0}]
+    set ys [lmap s $sinks {lindex $s 1}]
+    set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($um)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($um)}]
+    if {$width + $height <= $span} continue
+    set sinks [lsort -integer -index 0 $sinks]
+    set cut 2
+    set gap -1
+    for {set i 2} {$i <= [llength $sinks] - 2} {incr i} {
+      set g [expr {[lindex $sinks $i 0] - [lindex $sinks [expr {$i - 1}] 0]}]
+      if {$g > $gap} {
+        set gap $g
+        set cut $i
+      }
+    }
+    set kept  [lrange $sinks 0 [expr {$cut - 1}]]
+    set moved [lrange $sinks $cut end]
+
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$count]
+    set copy_net [odb::dbNet_create $block clock_split_net_$count]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach sink $moved {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach inst [list $driver $copy] group [list $kept $moved] {
+      set cx [expr {round([tcl::mathop::+ {*}[lmap s $group {lindex $s 0}]] / double([llength $group]))}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / double([llength $group]))}]
+      $inst setLocation $cx $cy
+      $inst setPlacementStatus PLACED
+    }
+    puts [format "clock leaf %s: %d registers over %.1f x %.1f um, split at x %.1f um" \
+            [$net getName] [llength $sinks] $width $height [expr {[lindex $sinks $cut 0] / double($um)}]]
+    incr count
+  }
+  return $count
+}

@@ -1,0 +1,100 @@
+.. ============================================================================
+.. top_icg.rst : root clock gate size, wide leaves, incremental global route
+.. ============================================================================
+
+==========================================================
+Top Clock Gate Size, Split Leaves and Global-Route Repair
+==========================================================
+
+Runs
+====
+
+- top_fence_grt (rerun of the record in top_fence.rst, finished after the
+  session that started it): ``make top-grt`` on the tree of run top_fence,
+  with a fresh global route of the whole design after each repair round.
+- top_icg: ``make top-cts`` with the datapath and flit output clock gates
+  sized to ICGx4 before the tree is built, 8 threads; a TT probe of the
+  clock pin slews on its database.
+- top_icg_split: ``make top-cts`` as top_icg, with wide leaves split, and
+  optimize_mirroring on one thread; TT probe as above.
+- top_icg_grt: ``make top-grt`` on the tree of top_icg_split, two repair
+  rounds on incremental routes. Round 1 took setup from -47.8 to -1.0 ps
+  and hold at FF from -31.9 to +4.7 ps on its estimates; after its
+  incremental route round 2 found setup -6.0 ps (17 endpoints) and hold
+  -38.8 ps (206 endpoints, scan hops between flit output entries) and
+  repaired them to +21.0 and -2.1 ps, and its incremental route then
+  stopped::
+
+     [ERROR GRT-0183] Net clknet_0_u_flit_store.g_row\[8\].row_clk: heap underflow during 3D maze routing.
+
+- top_icg_grt1: ``make top-grt`` with one repair round.
+
+Causes
+======
+
+Late datapath. The datapath's root clock gate, an ICGx1, stood about 90 um
+from the roots of the two trees that it drives, which the tree builder
+centres on their 2,775 sinks. On global-route parasitics its output slewed
+125 ps at FF with 21.0 fF of load, and its own delay and that of the next
+buffer put every datapath sink late. The latest sinks, flit output
+registers, reached 621.3 ps at SS against the 595 ps insertion limit (run
+top_fence). The probe lines, FF, run top_fence_grt's database::
+
+      2   21.0  125.0   54.2  127.6 ^ u_clock_gate_datapath.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+      2   11.6   15.7   51.6  179.1 ^ clkbuf_0_datapath_clk/Y (BUFx12_ASAP7_75t_L)
+
+Wide leaves. The flit output's six entry groups line the north edge, and
+the builder's clusters of 20 under one leaf buffer spread up to 89 um
+there (clknet_leaf_1 of entry 1: registers from x = 18.9 to 108.5 um).
+The far registers slewed 67.5 ps at TT, 12 of 8,809 clock pins over the
+60 ps limit (TT probe, run top_icg).
+
+Fresh global routes. Run top_fence_grt's final report, written after a
+fresh global route of the whole repaired design, gave core_clk setup
+-88.8 ps at SS and hold -268.4 ps at FF. The hold path's capture clock
+crossed 275 ps of wire on one flit output leaf net, at 824.8 ps of slew,
+where placement parasitics gave 5.1 ps::
+
+     20   76.5   23.1   34.5  357.9 ^ clkbuf_leaf_3_u_flit_output.g_entry[2].entry_clk/Y (BUFx8_ASAP7_75t_L)
+                824.8  275.0  632.9 ^ u_flit_output.g_entry[2].entry_q[92]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+A fresh global route of that database in a session of its own ran for over
+40 minutes in its overflow iterations and was stopped; the first global
+route of the stage takes under 6 minutes.
+
+Fixes
+=====
+
+- cts.tcl: a clock gate with more than 256 sinks is swapped to ICGx4
+  before the tree is built (the datapath gate and the six flit output entry
+  gates), so that the builder balances against its real delay.
+- top_session.tcl, split_wide_clock_leaves: a leaf whose registers spread
+  over more than 60 um (width plus height) is cut at its widest gap in x;
+  the leaf buffer keeps one side and moves to its centre, and a copy of it
+  on the same input net takes the other side. No stage is added.
+- cts.tcl: optimize_mirroring runs on one thread (finding 6 of the
+  closure review: two tree runs differed only in one hold buffer's
+  orientation, which that command chose on 8 threads).
+- grt.tcl: each repair round ends with its incremental route and no fresh
+  route of the whole design follows.
+
+Results
+=======
+
+Tree stage, SS, placement parasitics, except where marked TT:
+
+================================  ============  ============  ==============
+figure                            top_fence     top_icg       top_icg_split
+================================  ============  ============  ==============
+core_clk sinks, ps                534.7-621.3   446.4-526.0   446.4-526.0
+core_clk skew, ps                 86.6          79.6          79.6
+partition pins, ps                573.4-601.9   495.0-506.4   495.0-506.4
+hold buffers, both rounds         1,532         1,234         1,257
+setup after the tree, ps          +11.3         +7.1          +7.1
+hold at FF after the tree, ps     +0.6          +0.6          +0.6
+TT clock pin slew, worst, ps      67.5          67.5          53.5
+TT clock pins over 60 ps          13 of 8,809   12 of 8,809   0 of 8,809
+TT core_clk skew, ps              not recorded  65.2          65.2
+================================  ============  ============  ==============
+
+Split leaves: 24, all flit output entry leaves, 51.1 to 89.2 um wide.
