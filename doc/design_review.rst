@@ -175,21 +175,24 @@ own reports. None needed an RTL change.
 ====  ======================================  ========  ======================================  ==========================
 id    failing case                            severity  fix, or reason for none                 covered by
 ====  ======================================  ========  ======================================  ==========================
-T1    Each of the 64 gated rows of the        serious   The table's registers, clock gates and  run top_fence: TT clock pin
-      correction table was spread over up               read cones are fenced between the       slew 67.5 ps worst, 13 of
-      to 110 x 110 um, which gave clock                 banks, and each gate's flops form one   8,809 pins over 60 ps, on
-      slew of 316.7 ps against 60 ps, the               stretch of a scan chain.                placement parasitics
-      latest leaves and hold misses on                                                          (routed figure open)
-      scan hops between rows.
+T1    Each of the 64 gated rows of the        serious   The table's registers, clock gates and  run top_fence: row slews
+      correction table was spread over up               read cones are fenced between the       in limit; run
+      to 110 x 110 um, which gave clock                 banks, and each gate's flops form one   top_icg_split: TT clock
+      slew of 316.7 ps against 60 ps, the               stretch of a scan chain. Flit output    pin slew 53.5 ps worst,
+      latest leaves and hold misses on                  leaves wider than 60 um are split.      0 of 8,809 over 60 ps, on
+      scan hops between rows.                                                                   placement parasitics
+                                                                                                (routed figure open)
 
 T2    Setup on the head entry read missed     serious   Rechecked once the row leaves were no   run top_fence, +11.3 ps
       by 37.8 ps, launched from late row                longer the latest sinks. No pipeline    after the tree (routed
       leaves.                                           stage was needed at the tree stage.     figure open)
 
-T3    core_clk sinks spread from 427.8 to     serious   The fenced rows need no balancing       run top_fence: spread
-      572.0 ps across the hierarchy,                    buffers (436 before). The insertion     86.6 ps, no balancing
-      144.2 ps against 100 ps.                          now reaches 621.3 ps at SS against      buffers; insertion open
-                                                        595 ps, cause not found.
+T3    core_clk sinks spread from 427.8 to     serious   The fenced rows need no balancing       run top_icg_split: sinks
+      572.0 ps across the hierarchy,                    buffers (436 before). The datapath's    446.4 to 526.0 ps, skew
+      144.2 ps against 100 ps.                          root gate, an ICGx1 90 um from its      79.6 ps at SS, one
+                                                        trees' roots, put the latest sinks at   balancing buffer
+                                                        621.3 ps; gates with over 256 sinks     (routed figure open)
+                                                        are now ICGx4.
 
 T4    Hold repaired at global route fell      minor     Repair at global route closes with      routed run (open)
       by 2.6 ps and setup by 18 ps at                   15 ps of hold and 20 ps of setup
@@ -201,8 +204,9 @@ T5    The routed repair stage stopped on      serious   Nets of cells beside a c
       route.                                            stage routes nothing when the repair
                                                         changes nothing.
 
-T6    The tree and global-route databases     minor     Not found.                              listed weakness
-      differ in bytes from run to run.
+T6    The tree and global-route databases     minor     Source: optimize_mirroring on 8         tree stage now runs it on
+      differ in bytes from run to run.                  threads oriented one hold buffer        one thread; a repeat run
+                                                        differently in two runs.                not yet made
 
 T7    The top missed 52% utilization and      minor     Channels of 6.8 um; 34, 21 and 13       run top_fence, 37,927 um2
       the 38,000 um2 die-area goal.                     vertical nets crossed them at 10 um.    and 52.7% at the scan stage

@@ -41,3 +41,8 @@ lane_signoff_shift_resets,2026-12-24,orust_lane,signoff,,27.9,0.0,9.1,0,0,2154.2
 reset_runs,2026-12-24,orust_pcs,bench,,,,,,,,,"six directed reset runs as a second bench; 36 of 36 pass over six seeds; coverage 99.8% lines, 99.1% branches"
 handoff_views,2026-12-24,both,views,,,,,,,,,"make views and views-readback PASS on the lane of lane_idle_exit_reroute and the top of top_route; Gray bits <= 136.6 ps, spread 44.6 ps at SS; idle power 4.030 of 51.261 mW, 7.9%, TT, activity scaled to its window"
 top_fence_grt,2026-12-24,orust_pcs,grt,-88.8,,,-268.4,0,,,,"make top-grt on the tree of run top_fence, fence taken down; round 1 setup -34.0 to +20.1 ps, hold at FF -52.0 to -30.9 ps (RSZ-0064); round 2 setup -36.2 ps with 592 endpoints after 483 slew buffers; its final report, after a fresh global route, setup -88.8 ps and hold at FF -268.4 ps with 275 ps of wire on a flit output leaf (runs/top_icg.rst); detailed route not started"
+top_icg,2026-12-25,orust_pcs,cts,7.1,,0.0,0.6,,,,,"datapath and flit output entry clock gates ICGx4 before the tree; core_clk sinks 446.4 to 526.0 ps at SS (621.3 before), skew 79.6 ps; TT clock pin slew 67.5 ps worst, 12 of 8809 pins over 60 ps; placement parasitics"
+top_icg_split,2026-12-25,orust_pcs,cts,7.1,,0.0,0.6,,,,,"as top_icg with 24 flit output leaves wider than 60 um split by a copy of their buffer, optimize_mirroring on one thread; TT clock pin slew 53.5 ps worst, 0 of 8809 over 60 ps; sinks 446.4 to 526.0 ps at SS; 1257 hold buffers"
+top_icg_grt,2026-12-25,orust_pcs,grt,,,,,0,,,,"two incremental repair rounds; round 2 repaired setup -6.0 to +21.0 ps and hold at FF -38.8 to -2.1 ps, then its incremental route stopped with GRT-0183 (heap underflow in 3D maze routing) on a flit store row clock net"
+top_icg_grt1,2026-12-25,orust_pcs,grt,-6.9,,-24.9,-38.8,0,,,,"one incremental repair round: setup -47.8 to +20.0 ps and hold at FF -31.9 to +4.7 ps on the round's estimates; stage report after its incremental route setup -6.9 ps, hold FF -38.8 ps (scan hops between flit output entries), SS -19.5 ps"
+top_icg_route,2026-12-25,orust_pcs,route,,,,,,55351,,,"detailed route of top_icg_grt1, 12 threads: 55351 violations after iteration 0 (41 min 41 s), 50074 at 30% of iteration 1; stopped to rerun with a violation report after each iteration"

@@ -98,3 +98,36 @@ TT core_clk skew, ps              not recorded  65.2          65.2
 ================================  ============  ============  ==============
 
 Split leaves: 24, all flit output entry leaves, 51.1 to 89.2 um wide.
+
+Global route, run top_icg_grt1 (one round), SS setup and FF hold on
+global-route parasitics:
+
+================================  ==============  ===============
+figure                            before repair   stage report
+================================  ==============  ===============
+overflow                          0               0
+core_clk setup, ps                -47.8           -6.9 (TNS -24.9)
+core_clk hold at FF, ps           -31.9           -38.8 (TNS -410.3)
+core_clk hold at SS, ps                           -19.5
+================================  ==============  ===============
+
+The round inserted 169 buffers for slew, resized 101 cells for setup and
+reached +20.0 ps setup and +4.7 ps hold at FF on its own estimates; its
+incremental route moved the worst hold to -38.8 ps on scan hops between
+flit output entry registers. The first global route took 6 min 24 s. What
+remains goes to the routed repair stage.
+
+Detailed route, run top_icg_route (12 threads): iteration 0 took
+41 min 41 s and left 55,351 violations, about four times the 14,227 of the
+earlier layout's route (run top_route). Iteration 1 stood at 50,074 at 30%
+after 20 minutes, slower than iteration 0. The run was stopped and started
+again with a violation report after every iteration, to find where the
+router struggles. The tool's table after iteration 0::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1842      0   1231      0    147      0     71      0
+   EOL                  0   1837      0   1435      0   1278      0    322      0     80      0     13
+   Metal Spacing        5   1267      0   2859      0   1237      0    598      0    173      0     19
+   Recheck              5   2851      0   2034      0    732      0    245      0     91      0     17
+   Short                0   4740    385   3569    114   2530    115    684     18    394     12     33
+   eolKeepOut           0   8460      0   4641      0   7180      0   1655      0    384      0     48

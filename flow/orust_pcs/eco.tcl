@@ -172,7 +172,13 @@ foreach name [dict keys $after] {
 set removed [expr {[dict size $before] + $added - [dict size $after]}]
 puts "eco: $added cells added, $removed removed, $destroyed nets to route again"
 
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+# The router's incremental mode can stop with GRT-0183 (heap underflow in
+# its 3D maze routing; run top_icg_grt). Then the repaired design is routed
+# globally afresh, which gives every net new guides.
+if {[catch {global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt} message]} {
+  puts "eco: the incremental global route stopped ($message), so the design is routed globally afresh"
+  global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_eco_congestion.rpt
+}
 
 # Only the nets to route again keep guides; each of them must have some.
 proc clear_kept_guides {touched} {
