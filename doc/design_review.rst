@@ -169,7 +169,7 @@ at the top's placement and an outline of 1.14 : 1.
 ============================
 
 Rows T1 to T9 are findings on the top as first routed and signed off
-(run make_signoff, SIGNOFF OPEN). Each has a failing case from the top's
+(run make_signoff, SIGNOFF OPEN); T10 is a finding on the fenced layout. Each has a failing case from the top's
 own reports. None needed an RTL change.
 
 ====  ======================================  ========  ======================================  ==========================
@@ -219,6 +219,12 @@ T8    The floorplan check failed on routed    minor     It reads the scan-stage 
 T9    Flat timing in shift mode missed by     minor     In shift mode the resets are tester     flat timing, shift: SS
       224.4 ps on the reset bypass.                     inputs 1 to 5 ns after the shift        setup +106.0 ps
                                                         clock edge.
+
+T10   The fenced top's detailed route left    serious   Open. After placement's electrical      runs top_icg_route,
+      55,351 violations after its first                 repair the table's members fill 68 to   top_fence_density
+      iteration, four times the earlier                 97% of the fence's edge bins and 21 to
+      layout's.                                         38% of its centre; legalization alone
+                                                        keeps them even.
 ====  ======================================  ========  ======================================  ==========================
 
 4 RTL Freeze

@@ -1088,8 +1088,8 @@ macros                                 4, two banks        each bank's pin chann
                                                            3 um halo
 correction table fence                 48.8 x 61.6 um      between the banks, from the top of
                                                            the band; its members at 58% at the
-                                                           floorplan and 66% after the scan
-                                                           swap
+                                                           floorplan, 66% at placement and 69%
+                                                           after the tree
 die                                    203.58 x 186.30 um  37,927.0 um2 against the 38,000 um2
                                                            goal
 top utilization                        52.7%               scan stage, against 52%

@@ -28,6 +28,13 @@ Runs
      [ERROR GRT-0183] Net clknet_0_u_flit_store.g_row\[8\].row_clk: heap underflow during 3D maze routing.
 
 - top_icg_grt1: ``make top-grt`` with one repair round.
+- top_icg_route: ``make top-route`` on top_icg_grt1, 12 threads, stopped
+  in iteration 1.
+- top_icg_route2: the same with ``-drc_report_iter_step 1``, stopped in
+  iteration 1 when the session ended.
+- density probes: the placement script cut short at the points named in
+  the density table below, on the grid-stage database, 3 threads, writing
+  no database.
 
 Causes
 ======
@@ -121,8 +128,11 @@ Detailed route, run top_icg_route (12 threads): iteration 0 took
 41 min 41 s and left 55,351 violations, about four times the 14,227 of the
 earlier layout's route (run top_route). Iteration 1 stood at 50,074 at 30%
 after 20 minutes, slower than iteration 0. The run was stopped and started
-again with a violation report after every iteration, to find where the
-router struggles. The tool's table after iteration 0::
+again with ``-drc_report_iter_step 1``, to find where the router struggles
+(run top_icg_route2). That run repeated iteration 0 exactly (55,351
+violations), but wrote no report after it, so the option was taken out
+again and the violations' places are not known. The tool's table after
+iteration 0::
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
    CutSpcTbl            0      0      0      0   1842      0   1231      0    147      0     71      0
@@ -131,3 +141,38 @@ router struggles. The tool's table after iteration 0::
    Recheck              5   2851      0   2034      0    732      0    245      0     91      0     17
    Short                0   4740    385   3569    114   2530    115    684     18    394     12     33
    eolKeepOut           0   8460      0   4641      0   7180      0   1655      0    384      0     48
+
+Cell density in the fence
+=========================
+
+The route's slow progress led to the cell density of the fenced table.
+Cell area in 10 x 10 um bins, read from the placement database (run
+top_fence's placement, unchanged since): the fence's members fill 68 to
+97% of the bins along its edges (x 80 to 90 and 110 to 120 um, y 100 to
+110 and 150 to 160 um) and 21 to 38% of the four bins at its centre (x 90
+to 110 um, y 120 to 140 um), although the fence as a whole is at 66%
+(1,984.7 of 3,005.1 um2 at placement, 69% after the tree). Probes on the
+grid-stage database with the placement script cut short, 3 threads, not
+installed, counting members in 5 x 5 um bins:
+
+===========  ==========================================  ===========================
+probe        placement steps                             members in a 5 x 5 um bin
+===========  ==========================================  ===========================
+gpl          global placement only                       about 80 to 120, even
+gpl, dpl     global placement, legalization              about 85 to 105, even
+repair       global placement, repair_design (588        106 to 155 at the edges,
+             buffers, 337 adopted into the fence),       8 to 34 in the centre
+             legalization
+incremental  as repair, with an incremental global       equal to repair in every
+             placement before legalization               bin
+===========  ==========================================  ===========================
+
+Legalization alone keeps the members even, and the ring appears once
+repair_design's buffers are in and adopted. The incremental probe's counts
+equal the repair probe's in every bin, so that incremental placement
+changed nothing that the legalizer then kept. Which step empties the
+centre, the repair, the adoption and eviction around the fence, or the
+legalizer acting on their result, is not yet found.
+The dense ring is the likeliest cause of the route's violation count; it
+stands from placement through the tree stage (all cells, 88 to 99% in the
+edge bins at x 80 to 90 and 110 to 120 um of the tree database).

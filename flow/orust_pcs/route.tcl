@@ -21,14 +21,9 @@ set_top_layers
 
 # The guides of the global route stage are kept in the database.
 # The layers are those that set_top_layers gives.
-# Each iteration's violations are written out (5_2_route_drc.rpt-N), so a
-# route that converges slowly shows where it struggles: the fenced top
-# counted 55,351 violations after iteration 0 (run top_icg_route), four
-# times the earlier layout's.
 detailed_route \
   -droute_end_iter      64 \
   -output_drc           $reports/5_2_route_drc.rpt \
-  -drc_report_iter_step 1 \
   -verbose              1
 
 # ----------------------------------------------------------------------------

@@ -46,21 +46,30 @@ commit 542effe, run `top_route`) gave setup -34.1 ps and hold -19.8 ps on
 the same paths: the top's routed layout does not repeat exactly from one
 run to the next (see Known weaknesses).
 
-Work on the top's closure is under way and not yet routed. The flit
-store's correction table is now fenced between the banks, the partition
-channels are 6.8 um and the scan chains keep each row's flops together
-(run `top_fence`, `runs/top_fence.rst`). On placement parasitics this took
-the worst TT clock pin slew from 209.3 to 67.5 ps (13 of 8,809 pins over
-60 ps, against 898), and the tree needs no leaf balancing buffers. The die
-is 37,927 um2 against the 38,000 um2 goal, at 52.7% utilization at the scan
-stage. The fenced top has been built through the global route stage only, where
-it has no overflow but misses setup by 36.2 ps at SS (the head ready
-register) and hold by 30.9 ps at FF (flit output registers) after repair
-(run `top_fence_grt`), so its detailed route was not started. The routed
-figures in the table below are therefore still those of run make_signoff,
-on the earlier layout. The routed repair stage is now in the chain that
-`make signoff` runs. It routes nothing when its repair changes nothing, and
-it has not yet run on a routed layout of the fenced top.
+Work on the top's closure is under way, and the fenced top is not yet
+routed. The flit store's correction table is fenced between the banks, the
+partition channels are 6.8 um and the scan chains keep each row's flops
+together (run `top_fence`, `runs/top_fence.rst`). The die is 37,927 um2
+against the 38,000 um2 goal, at 52.7% utilization at the scan stage. The
+datapath's root clock gate is now an ICGx4, which brought the latest
+core_clk sinks from 621.3 to 526.0 ps at SS (skew 79.6 ps), and flit output
+leaves wider than 60 um are split, which brought the worst TT clock pin
+slew to 53.5 ps with no pin over 60 ps on placement parasitics (run
+`top_icg_split`, `runs/top_icg.rst`). The global route stage has no
+overflow and now repairs in one incremental round (a second round stopped
+the router with GRT-0183); its report gives setup -6.9 ps at SS and hold
+-38.8 ps at FF on scan hops between flit output entries (run
+`top_icg_grt1`), which the routed repair stage is to close. The first
+detailed route of this layout left 55,351 violations after its first
+iteration, four times the earlier layout's, and was converging slowly
+(runs `top_icg_route` and `top_icg_route2`, both stopped in iteration 1).
+The likeliest cause found so far: after placement's electrical repair the
+table's members form a ring along the fence's edges, filling 68 to 97% of
+the 10 um bins there and 21 to 38% at its centre, although the fence as a
+whole is at 66% (`runs/top_icg.rst`). The routed figures in the table below are
+therefore still those of run make_signoff, on the earlier layout. The
+routed repair stage is in the chain that `make signoff` runs and has not
+yet run on a routed layout of the fenced top.
 
 The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test. Coverage of that
@@ -87,9 +96,9 @@ The specification's targets are listed against the measured figures.
 | skew within a domain                     | <= 80 ps               | rx_clk 37.4 ps, core_clk 10.1 ps           | lane final report, SS                |
 | top setup at SS, 5% OCV                  | >= 0                   | core_clk -37.8 ps, missed                  | top sign-off, routed (make_signoff)  |
 | top hold at FF                           | >= 0                   | core_clk -17.8 ps, missed                  | top sign-off, routed (make_signoff)  |
-| clock slew at TT                         | <= 60 ps               | lane met; top 316.7 ps on 799 pins, missed; 67.5 ps on 13 pins after the fence, placement parasitics | sign-off of each level (make_signoff); probe (top_fence) |
-| core_clk insertion from the top pin      | <= 595 ps              | 572.0 ps; 621.3 ps after the fenced tree, missed | check-clock-tree, SS (make_signoff); tree report (top_fence) |
-| core_clk skew across top and partitions  | <= 100 ps              | 144.2 ps SS, 111.2 ps FF, missed; 86.6 ps SS after the fenced tree | check-clock-tree (make_signoff); tree report (top_fence) |
+| clock slew at TT                         | <= 60 ps               | lane met; top 316.7 ps on 799 pins, missed; 53.5 ps worst, no pin over 60 ps after the fence and split leaves, placement parasitics | sign-off of each level (make_signoff); probe (top_icg_split) |
+| core_clk insertion from the top pin      | <= 595 ps              | 572.0 ps; 526.0 ps after the fenced tree with an ICGx4 datapath gate | check-clock-tree, SS (make_signoff); tree report (top_icg_split) |
+| core_clk skew across top and partitions  | <= 100 ps              | 144.2 ps SS, 111.2 ps FF, missed; 79.6 ps SS after the fenced tree | check-clock-tree (make_signoff); tree report (top_icg_split) |
 | Gray pointer bits                        | < 600 ps, 120 ps spread | <= 136.6 ps, arrival spread 44.6 ps       | check-gray, routed lane (handoff_views) |
 | idle power share                         | <= 15%                 | 7.9% (4.030 of 51.261 mW)                  | check-idle-power, routed netlists (handoff_views) |
 | partition utilization                    | 58%                    | 57.4% at the scan stage                    | lane floorplan check                 |
@@ -116,11 +125,21 @@ in `signoff/pending`.
   9 scan inputs over the slew limit, and clock slew of 316.7 ps at TT on
   the row trees. The fenced top is built through global route only, so
   none of these is yet shown closed on a routed layout.
-- After the fenced tree, core_clk reaches its latest sinks (flit output
-  registers east of bank 1) at 621.3 ps at SS, against the 595 ps
-  insertion limit, about 60 ps later than the earlier tree; the cause is
-  not found (run top_fence). Larger tree buffers gained 8 ps; larger sink
-  clusters made it worse.
+- The fenced top's first detailed route left 55,351 violations after
+  iteration 0, four times the earlier layout's, and its iteration 1 ran
+  slower than iteration 0 (runs top_icg_route and top_icg_route2). The
+  table's members crowd the fence's edges once placement's electrical
+  repair has run (legalization alone keeps them even); which step empties
+  the fence's centre is not yet found. The router's
+  `-drc_report_iter_step` wrote no report after iteration 0, so where the
+  violations stand is not known.
+- The global router's incremental mode stopped with GRT-0183 (heap
+  underflow in 3D maze routing) on its second round in one session, so the
+  global route stage repairs once, and the routed repair stage falls back
+  to a fresh global route if its incremental route stops that way.
+- A fresh global route of a repaired top took over 28 minutes without
+  converging and put 275 ps of wire on a flit output leaf net, against
+  under 6 minutes for the first route of the stage (runs/top_icg.rst).
 - The routed repair stage has not run on a routed layout since it joined
   the chain. Its handling of a DRT-1231 stop (route that pin's net again
   with fresh guides) and its rerouting of cells beside each changed cell
@@ -133,10 +152,11 @@ in `signoff/pending`.
 - The macro halo boxes of the floorplan are written with corners that the
   database sorts, so the 1 um pin-side halo of a mirrored (MY) macro lands
   on its outer side and its 3 um outer halo on its pin side.
-- The top's layout does not repeat exactly. From identical inputs, two
+- The top's layout did not repeat exactly: from identical inputs, two
   tree stage runs differed in one hold buffer's orientation, which
-  optimize_mirroring flips on 8 threads in one run and not in the other,
-  and the later routes then differ (runs/top_fence.rst).
+  optimize_mirroring chose on 8 threads (runs/top_fence.rst). The tree
+  stage now runs that command on one thread; no repeat run has yet shown
+  that the layout now repeats.
 - The top's detailed route takes 1.5 to 2.5 hours on 8 threads, most of it
   in the first two iterations.
 - In the routed repair stage, `global_route -end_incremental` writes its
