@@ -220,11 +220,13 @@ T9    Flat timing in shift mode missed by     minor     In shift mode the resets
       224.4 ps on the reset bypass.                     inputs 1 to 5 ns after the shift        setup +106.0 ps
                                                         clock edge.
 
-T10   The fenced top's detailed route left    serious   Open. After placement's electrical      runs top_icg_route,
-      55,351 violations after its first                 repair the table's members fill 68 to   top_fence_density
-      iteration, four times the earlier                 97% of the fence's edge bins and 21 to
-      layout's.                                         38% of its centre; legalization alone
-                                                        keeps them even.
+T10   The fenced top's detailed route left    serious   The legalizer reshuffled the fence      density probes (run
+      55,351 violations after its first                 into a ring when repair had left 57     top_fence_density); routed
+      iteration, four times the earlier                 members outside it. Members outside     run open
+      layout's. After placement's repair the            the fence now move to its nearest
+      table's members filled 68 to 97% of               point inside before legalization;
+      the fence's edge bins and 21 to 38%               members then stay even (82 to 111 a
+      of its centre.                                    5 um bin). Layout not yet rebuilt.
 ====  ======================================  ========  ======================================  ==========================
 
 4 RTL Freeze

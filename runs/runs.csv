@@ -46,5 +46,5 @@ top_icg_split,2026-12-25,orust_pcs,cts,7.1,,0.0,0.6,,,,,"as top_icg with 24 flit
 top_icg_grt,2026-12-25,orust_pcs,grt,,,,,0,,,,"two incremental repair rounds; round 2 repaired setup -6.0 to +21.0 ps and hold at FF -38.8 to -2.1 ps, then its incremental route stopped with GRT-0183 (heap underflow in 3D maze routing) on a flit store row clock net"
 top_icg_grt1,2026-12-25,orust_pcs,grt,-6.9,,-24.9,-38.8,0,,,,"one incremental repair round: setup -47.8 to +20.0 ps and hold at FF -31.9 to +4.7 ps on the round's estimates; stage report after its incremental route setup -6.9 ps, hold FF -38.8 ps (scan hops between flit output entries), SS -19.5 ps"
 top_icg_route,2026-12-25,orust_pcs,route,,,,,,55351,,,"detailed route of top_icg_grt1, 12 threads: 55351 violations after iteration 0 (41 min 41 s), 50074 at 30% of iteration 1; stopped to rerun with a violation report after each iteration"
-top_icg_route2,2026-12-25,orust_pcs,route,,,,,,55351,,,"as top_icg_route with -drc_report_iter_step 1: iteration 0 repeated exactly (55351 violations) but no per-iteration report was written; stopped in iteration 1 at the end of the session"
-top_fence_density,2026-12-25,orust_pcs,place,,,,,,,,,"placement script cut short, member counts in 5 x 5 um bins of the table fence: even after global placement and after legalization alone; after repair_design (588 buffers, 337 adopted) and legalization 106 to 155 at the edges and 8 to 34 in the centre"
+top_icg_route2,2026-12-25,orust_pcs,route,,,,,,55351,,,"as top_icg_route with -drc_report_iter_step 1: iteration 0 repeated exactly (55351 violations) and iteration 1 stood at 50074 at 30% as before; no per-iteration report was written; stopped once the density probes found the cause"
+top_fence_density,2026-12-25,orust_pcs,place,,,,,,,,,"placement script cut short, member counts in 5 x 5 um bins of the table fence: even after global placement and after legalization alone; after repair_design (588 buffers, 337 adopted) and legalization 106 to 155 at the edges and 8 to 34 in the centre; even before that legalization, with 57 members outside the fence; with those moved inside first, even after legalization (82 to 111 a bin)"

@@ -31,10 +31,10 @@ Runs
 - top_icg_route: ``make top-route`` on top_icg_grt1, 12 threads, stopped
   in iteration 1.
 - top_icg_route2: the same with ``-drc_report_iter_step 1``, stopped in
-  iteration 1 when the session ended.
-- density probes: the placement script cut short at the points named in
-  the density table below, on the grid-stage database, 3 threads, writing
-  no database.
+  iteration 1 at 30% with 50,074 violations, as top_icg_route, once the
+  density probes had found the cause.
+- density probes: the placement script cut short at the points named
+  below, on the grid-stage database, 3 threads, writing no database.
 
 Causes
 ======
@@ -170,9 +170,23 @@ incremental  as repair, with an incremental global       equal to repair in ever
 Legalization alone keeps the members even, and the ring appears once
 repair_design's buffers are in and adopted. The incremental probe's counts
 equal the repair probe's in every bin, so that incremental placement
-changed nothing that the legalizer then kept. Which step empties the
-centre, the repair, the adoption and eviction around the fence, or the
-legalizer acting on their result, is not yet found.
+changed nothing that the legalizer then kept. Two more probes found the
+step:
+
+- before legalization, after repair and adoption: members still even
+  (about 80 to 126 a bin), with 57 members outside the fence, buffers that
+  repair had placed by their loads and the adoption then made members;
+- with those members first moved to the nearest point inside the fence
+  (109 moved, counting those that only overlapped its edge), then
+  legalized: members even, 82 to 111 in every bin that lies wholly
+  inside the fence.
+
+So the legalizer, given members outside their exclusive fence, reshuffles
+the fence into the ring. adopt_table_cells now moves every member that
+lies outside the fence to the nearest point inside it. This changes the
+floorplan's script too (it sources the same file), so the whole top is to
+be built again from its floorplan; that build was not made in this
+session.
 The dense ring is the likeliest cause of the route's violation count; it
 stands from placement through the tree stage (all cells, 88 to 99% in the
 edge bins at x 80 to 90 and 110 to 120 um of the tree database).

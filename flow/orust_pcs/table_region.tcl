@@ -113,6 +113,24 @@ proc adopt_table_cells {} {
   }
   puts "adopted $adopted cells into $::table_group_name"
 
+  # Members that repair placed outside the fence go to its nearest point
+  # inside, so that legalization only has to find them a site nearby.
+  set fence [lindex [[$group getRegion] getBoundaries] 0]
+  set pulled 0
+  foreach inst [$group getInsts] {
+    if {[$inst isFixed]} continue
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set nx [expr {min(max($x, [$fence xMin]), [$fence xMax] - [$box getDX])}]
+    set ny [expr {min(max($y, [$fence yMin]), [$fence yMax] - [$box getDY])}]
+    if {$nx != $x || $ny != $y} {
+      $inst setLocation $nx $ny
+      incr pulled
+    }
+  }
+  puts "moved $pulled members into $::table_group_name"
+
   # Other cells that repair left inside the fence go to its nearest edge,
   # since legalization searches only a few rows around each cell.
   set fence [lindex [[[[ord::get_db_block] findGroup $::table_group_name] getRegion] getBoundaries] 0]

@@ -63,10 +63,13 @@ the router with GRT-0183); its report gives setup -6.9 ps at SS and hold
 detailed route of this layout left 55,351 violations after its first
 iteration, four times the earlier layout's, and was converging slowly
 (runs `top_icg_route` and `top_icg_route2`, both stopped in iteration 1).
-The likeliest cause found so far: after placement's electrical repair the
-table's members form a ring along the fence's edges, filling 68 to 97% of
-the 10 um bins there and 21 to 38% at its centre, although the fence as a
-whole is at 66% (`runs/top_icg.rst`). The routed figures in the table below are
+The likeliest cause: after placement's electrical repair the table's
+members form a ring along the fence's edges, filling 68 to 97% of the
+10 um bins there and 21 to 38% at its centre, although the fence as a
+whole is at 66%. Probes found that the legalizer builds the ring when
+repair has left members outside the fence; with those moved inside first
+the members stay even, and the flow now does so (`runs/top_icg.rst`). The
+top has not yet been built again with that fix. The routed figures in the table below are
 therefore still those of run make_signoff, on the earlier layout. The
 routed repair stage is in the chain that `make signoff` runs and has not
 yet run on a routed layout of the fenced top.
@@ -128,11 +131,11 @@ in `signoff/pending`.
 - The fenced top's first detailed route left 55,351 violations after
   iteration 0, four times the earlier layout's, and its iteration 1 ran
   slower than iteration 0 (runs top_icg_route and top_icg_route2). The
-  table's members crowd the fence's edges once placement's electrical
-  repair has run (legalization alone keeps them even); which step empties
-  the fence's centre is not yet found. The router's
-  `-drc_report_iter_step` wrote no report after iteration 0, so where the
-  violations stand is not known.
+  table's members crowded the fence's edges after placement's repair; the
+  fix (members moved inside the fence before legalization) is shown on a
+  placement probe only, and the top has not been rebuilt and routed with
+  it. The router's `-drc_report_iter_step` wrote no report after
+  iteration 0, so where the violations stood is not known.
 - The global router's incremental mode stopped with GRT-0183 (heap
   underflow in 3D maze routing) on its second round in one session, so the
   global route stage repairs once, and the routed repair stage falls back
