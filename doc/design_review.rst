@@ -226,7 +226,9 @@ T10   The fenced top's detailed route left    serious   The legalizer reshuffled
       layout's. After placement's repair the            the fence now move to its nearest
       table's members filled 68 to 97% of               point inside before legalization;
       the fence's edge bins and 21 to 38%               members then stay even (82 to 111 a
-      of its centre.                                    5 um bin). Layout not yet rebuilt.
+      of its centre.                                    5 um bin); rebuilt placement 62 to
+                                                        69% in every 10 um bin (top_pull),
+                                                        not yet routed.
 ====  ======================================  ========  ======================================  ==========================
 
 4 RTL Freeze

@@ -48,3 +48,4 @@ top_icg_grt1,2026-12-25,orust_pcs,grt,-6.9,,-24.9,-38.8,0,,,,"one incremental re
 top_icg_route,2026-12-25,orust_pcs,route,,,,,,55351,,,"detailed route of top_icg_grt1, 12 threads: 55351 violations after iteration 0 (41 min 41 s), 50074 at 30% of iteration 1; stopped to rerun with a violation report after each iteration"
 top_icg_route2,2026-12-25,orust_pcs,route,,,,,,55351,,,"as top_icg_route with -drc_report_iter_step 1: iteration 0 repeated exactly (55351 violations) and iteration 1 stood at 50074 at 30% as before; no per-iteration report was written; stopped once the density probes found the cause"
 top_fence_density,2026-12-25,orust_pcs,place,,,,,,,,,"placement script cut short, member counts in 5 x 5 um bins of the table fence: even after global placement and after legalization alone; after repair_design (588 buffers, 337 adopted) and legalization 106 to 155 at the edges and 8 to 34 in the centre; even before that legalization, with 57 members outside the fence; with those moved inside first, even after legalization (82 to 111 a bin)"
+top_pull,2026-12-25,orust_pcs,scan,-14.8,,-14.8,-8.3,,,,,"floorplan to scan with members moved inside the table fence before legalization (109 moved): members 62 to 69% of cell area in every 10 um bin inside the fence; setup +8.1 ps after placement, -14.8 ps at the scan stage (head slot to head entry), ideal clocks"

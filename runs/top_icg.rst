@@ -35,6 +35,7 @@ Runs
   density probes had found the cause.
 - density probes: the placement script cut short at the points named
   below, on the grid-stage database, 3 threads, writing no database.
+- top_pull: ``make top-grt`` from the floorplan with the fence fix.
 
 Causes
 ======
@@ -184,9 +185,16 @@ step:
 So the legalizer, given members outside their exclusive fence, reshuffles
 the fence into the ring. adopt_table_cells now moves every member that
 lies outside the fence to the nearest point inside it. This changes the
-floorplan's script too (it sources the same file), so the whole top is to
-be built again from its floorplan; that build was not made in this
-session.
+floorplan's script too (it sources the same file), so the whole top is
+built again from its floorplan.
+
+Run top_pull: ``make top-grt`` with that fix, 8 threads. Placement moved
+109 members into the fence. Members' cell area in 10 x 10 um bins wholly
+inside the fence: 62 to 69% in every bin at placement and at the scan
+stage (68 to 97% at the edges and 21 to 38% at the centre before). Setup
+at SS on placement parasitics: +8.1 ps after placement (+5.7 before),
+-14.8 ps at the scan stage on the head slot to head entry read (-1.4
+before), which the tree stage repairs.
 The dense ring is the likeliest cause of the route's violation count; it
 stands from placement through the tree stage (all cells, 88 to 99% in the
 edge bins at x 80 to 90 and 110 to 120 um of the tree database).

@@ -68,8 +68,10 @@ members form a ring along the fence's edges, filling 68 to 97% of the
 10 um bins there and 21 to 38% at its centre, although the fence as a
 whole is at 66%. Probes found that the legalizer builds the ring when
 repair has left members outside the fence; with those moved inside first
-the members stay even, and the flow now does so (`runs/top_icg.rst`). The
-top has not yet been built again with that fix. The routed figures in the table below are
+the members stay even, and the flow now does so: in the rebuilt placement
+every 10 um bin inside the fence holds 62 to 69% of member cells (run
+`top_pull`, `runs/top_icg.rst`). The rebuilt top has not yet been routed.
+The routed figures in the table below are
 therefore still those of run make_signoff, on the earlier layout. The
 routed repair stage is in the chain that `make signoff` runs and has not
 yet run on a routed layout of the fenced top.
@@ -131,10 +133,9 @@ in `signoff/pending`.
 - The fenced top's first detailed route left 55,351 violations after
   iteration 0, four times the earlier layout's, and its iteration 1 ran
   slower than iteration 0 (runs top_icg_route and top_icg_route2). The
-  table's members crowded the fence's edges after placement's repair; the
-  fix (members moved inside the fence before legalization) is shown on a
-  placement probe only, and the top has not been rebuilt and routed with
-  it. The router's `-drc_report_iter_step` wrote no report after
+  table's members crowded the fence's edges after placement's repair; with
+  the fix (members moved inside the fence before legalization) the
+  rebuilt placement is even (run top_pull), but it has not been routed. The router's `-drc_report_iter_step` wrote no report after
   iteration 0, so where the violations stood is not known.
 - The global router's incremental mode stopped with GRT-0183 (heap
   underflow in 3D maze routing) on its second round in one session, so the
