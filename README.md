@@ -71,8 +71,9 @@ repair has left members outside the fence; with those moved inside first
 the members stay even, and the flow now does so: in the rebuilt placement
 every 10 um bin inside the fence holds 62 to 69% of member cells (run
 `top_pull`, `runs/top_icg.rst`). The rebuilt top has not yet been routed.
-The routed figures in the table below are
-therefore still those of run make_signoff, on the earlier layout. The
+The runs named in this paragraph after top_fence ran in the working build
+on the flow of commits 762995a to 1ae74b6. The routed figures in the table
+below are therefore still those of run make_signoff, on the earlier layout. The
 routed repair stage is in the chain that `make signoff` runs and has not
 yet run on a routed layout of the fenced top.
 
