@@ -194,7 +194,11 @@ inside the fence: 62 to 69% in every bin at placement and at the scan
 stage (68 to 97% at the edges and 21 to 38% at the centre before). Setup
 at SS on placement parasitics: +8.1 ps after placement (+5.7 before),
 -14.8 ps at the scan stage on the head slot to head entry read (-1.4
-before), which the tree stage repairs.
+before). After the tree (8 threads, placement parasitics, SS): setup
+-1.4 ps (TNS -2.3 ps), hold at FF +7.8 ps, core_clk sinks 455.2 to
+539.2 ps (skew 84.0 ps), partition pins 495.0 to 506.4 ps, 26 leaves
+split, 21 leaf balancing buffers (20 leaf nets, then 1), 1,309 hold
+buffers.
 The dense ring is the likeliest cause of the route's violation count; it
 stands from placement through the tree stage (all cells, 88 to 99% in the
 edge bins at x 80 to 90 and 110 to 120 um of the tree database).

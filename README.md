@@ -70,7 +70,10 @@ whole is at 66%. Probes found that the legalizer builds the ring when
 repair has left members outside the fence; with those moved inside first
 the members stay even, and the flow now does so: in the rebuilt placement
 every 10 um bin inside the fence holds 62 to 69% of member cells (run
-`top_pull`, `runs/top_icg.rst`). The rebuilt top has not yet been routed.
+`top_pull`, `runs/top_icg.rst`). Its tree stage gives setup -1.4 ps at
+SS, hold +7.8 ps at FF and core_clk sinks within 455.2 to 539.2 ps (skew
+84.0 ps) on placement parasitics (run `top_pull_cts`). The rebuilt top has
+not yet been routed.
 The runs named in this paragraph after top_fence ran in the working build
 on the flow of commits 762995a to 1ae74b6. The routed figures in the table
 below are therefore still those of run make_signoff, on the earlier layout. The
