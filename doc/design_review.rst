@@ -228,7 +228,9 @@ T10   The fenced top's detailed route left    serious   The legalizer reshuffled
       the fence's edge bins and 21 to 38%               members then stay even (82 to 111 a
       of its centre.                                    5 um bin); rebuilt placement 62 to
                                                         69% in every 10 um bin (top_pull),
-                                                        not yet routed.
+                                                        global route 49 s, setup +4.9 ps,
+                                                        hold +4.7 ps (top_pull_grt); not
+                                                        yet routed in detail.
 ====  ======================================  ========  ======================================  ==========================
 
 4 RTL Freeze

@@ -50,3 +50,4 @@ top_icg_route2,2026-12-25,orust_pcs,route,,,,,,55351,,,"as top_icg_route with -d
 top_fence_density,2026-12-25,orust_pcs,place,,,,,,,,,"placement script cut short, member counts in 5 x 5 um bins of the table fence: even after global placement and after legalization alone; after repair_design (588 buffers, 337 adopted) and legalization 106 to 155 at the edges and 8 to 34 in the centre; even before that legalization, with 57 members outside the fence; with those moved inside first, even after legalization (82 to 111 a bin)"
 top_pull,2026-12-25,orust_pcs,scan,-14.8,,-14.8,-8.3,,,,,"floorplan to scan with members moved inside the table fence before legalization (109 moved): members 62 to 69% of cell area in every 10 um bin inside the fence; setup +8.1 ps after placement, -14.8 ps at the scan stage (head slot to head entry), ideal clocks"
 top_pull_cts,2026-12-25,orust_pcs,cts,-1.4,,-2.3,7.8,,,,,"tree stage after the fence fix: core_clk sinks 455.2 to 539.2 ps at SS, skew 84.0 ps; 26 leaves split, 21 balancing buffers, 1309 hold buffers; placement parasitics"
+top_pull_grt,2026-12-25,orust_pcs,grt,4.9,,0.0,4.7,0,,,,"global route of the rebuilt top, one round: first route 49 s, wire 469638 um (596709 before), 0 overflow; setup -14.1 to +4.9 ps at SS, hold at FF -12.6 to +4.7 ps, at SS +25.2 ps in the stage report; 55 slew and 1370 hold buffers; detailed route not started"

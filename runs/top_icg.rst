@@ -35,7 +35,8 @@ Runs
   density probes had found the cause.
 - density probes: the placement script cut short at the points named
   below, on the grid-stage database, 3 threads, writing no database.
-- top_pull: ``make top-grt`` from the floorplan with the fence fix.
+- top_pull, top_pull_cts, top_pull_grt: ``make top-grt`` from the
+  floorplan with the fence fix, its placement, tree and global route.
 
 Causes
 ======
@@ -199,6 +200,25 @@ before). After the tree (8 threads, placement parasitics, SS): setup
 539.2 ps (skew 84.0 ps), partition pins 495.0 to 506.4 ps, 26 leaves
 split, 21 leaf balancing buffers (20 leaf nets, then 1), 1,309 hold
 buffers.
+
+Global route of the rebuilt top (run top_pull_grt, one round, 8 threads):
+
+================================  ==============  ==============
+figure                            top_icg_grt1    top_pull_grt
+================================  ==============  ==============
+first global route                6 min 24 s      49 s
+global-route wire length, um      596,709         469,638
+overflow                          0               0
+setup before repair, SS, ps       -47.8           -14.1
+hold before repair, FF, ps        -31.9           -12.6
+stage report, setup SS, ps        -6.9            +4.9
+stage report, hold SS, ps         -19.5           +25.2
+stage report, hold FF, ps         -38.8           +4.7
+================================  ==============  ==============
+
+The round inserted 55 buffers for slew and 1,370 hold buffers and resized
+54 cells for setup. The detailed route of this database was not started
+in this session.
 The dense ring is the likeliest cause of the route's violation count; it
 stands from placement through the tree stage (all cells, 88 to 99% in the
 edge bins at x 80 to 90 and 110 to 120 um of the tree database).

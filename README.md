@@ -72,10 +72,14 @@ the members stay even, and the flow now does so: in the rebuilt placement
 every 10 um bin inside the fence holds 62 to 69% of member cells (run
 `top_pull`, `runs/top_icg.rst`). Its tree stage gives setup -1.4 ps at
 SS, hold +7.8 ps at FF and core_clk sinks within 455.2 to 539.2 ps (skew
-84.0 ps) on placement parasitics (run `top_pull_cts`). The rebuilt top has
-not yet been routed.
+84.0 ps) on placement parasitics (run `top_pull_cts`). Its global route
+takes 49 s (6 min 24 s before), with 21% less wire and no overflow, and
+its stage report meets setup (+4.9 ps at SS) and hold (+4.7 ps at FF,
++25.2 ps at SS) on global-route parasitics (run `top_pull_grt`). Its
+detailed route has not yet been run.
 The runs named in this paragraph after top_fence ran in the working build
-on the flow of commits 762995a to 1ae74b6. The routed figures in the table
+on the flow of commits 762995a to 1ae74b6 (top_pull and its stages on
+1ae74b6). The routed figures in the table
 below are therefore still those of run make_signoff, on the earlier layout. The
 routed repair stage is in the chain that `make signoff` runs and has not
 yet run on a routed layout of the fenced top.
