@@ -621,7 +621,8 @@ partition pins, the four macros and the top's registers, with these rules:
   without the cut their widest leaf spanned 89 um and slewed 67.5 ps at TT.
 - Every core_clk register reached more than 85 ps ahead of the latest sink
   gets a delay buffer on its leaf net, which leaves 15 ps of the skew limit
-  to routing. On the fenced layout this adds one buffer.
+  to routing. On the fenced layout this adds 1 buffer (run top_icg_split)
+  and, with the table spread evenly in its fence, 21 (run top_pull_cts).
 
 6 APB Registers
 ===============
