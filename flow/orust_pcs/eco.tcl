@@ -202,26 +202,45 @@ proc clear_kept_guides {touched} {
   puts "eco: guides cleared on $cleared nets that keep their wires"
 }
 
-# A pin that loses its access point stops the router (DRT-1231). Its net
-# loses its wires too, every net gets fresh guides, and the route starts
-# again, at most twice.
+# A pin that loses its access point stops the router (DRT-1231). The
+# error that reaches Tcl holds only the message id, so each attempt's
+# router output is kept in a file of its own and the pin's name is read
+# from there (run top_pull_eco stopped here on a flit store row's SE pin).
+# That pin's net loses its wires too, every net gets fresh guides, and the
+# route starts again, at most four times.
+proc eco_detailed_route {} {
+  detailed_route \
+    -droute_end_iter      64 \
+    -output_drc           $::reports/5_3_eco_drc.rpt \
+    -verbose              1
+}
+
 if {$destroyed > 0} {
   clear_kept_guides $touched
   for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-      detailed_route \
-        -droute_end_iter      64 \
-        -output_drc           $reports/5_3_eco_drc.rpt \
-        -verbose              1
-    } message]
+    set attempt_log $reports/5_3_eco_route_attempt$attempt.log
+    set failed [catch {tee -file $attempt_log eco_detailed_route} message]
     if {!$failed} break
-    if {$attempt > 2 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-      error $message
+    set stream [open $attempt_log]
+    set output [read $stream]
+    close $stream
+    if {$attempt > 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      error "$message (router output in $attempt_log)"
     }
     set slash [string last / $pin_name]
     set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin_name, whose instance is not in the design"
+    }
     set net   [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "eco: DRT-1231 on $pin_name, net [$net getName] is routed again"
+    set changed new
+    if {[dict exists $before [$inst getName]]} {
+      set changed [expr {[lrange [dict get $before [$inst getName]] 0 2] ne [lrange [dict get $after [$inst getName]] 0 2]}]
+    }
+    puts "eco: DRT-1231 on $pin_name (attempt $attempt), net [$net getName];\
+          net routed again by the repair: [dict exists $touched [$net getName]];\
+          cell changed by the repair: $changed;\
+          cell at [$inst getLocation] [$inst getOrient]"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
