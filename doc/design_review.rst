@@ -169,7 +169,7 @@ at the top's placement and an outline of 1.14 : 1.
 ============================
 
 Rows T1 to T9 are findings on the top as first routed and signed off
-(run make_signoff, SIGNOFF OPEN); T10 is a finding on the fenced layout. Each has a failing case from the top's
+(run make_signoff, SIGNOFF OPEN); T10 and T11 are findings on the fenced layout. Each has a failing case from the top's
 own reports. None needed an RTL change.
 
 ====  ======================================  ========  ======================================  ==========================
@@ -204,9 +204,11 @@ T5    The routed repair stage stopped on      serious   Nets of cells beside a c
       route.                                            stage routes nothing when the repair
                                                         changes nothing.
 
-T6    The tree and global-route databases     minor     Source: optimize_mirroring on 8         tree stage now runs it on
-      differ in bytes from run to run.                  threads oriented one hold buffer        one thread; a repeat run
-                                                        differently in two runs.                not yet made
+T6    The tree and global-route databases     minor     Source: optimize_mirroring on 8         run top_repeat: tree and
+      differ in bytes from run to run.                  threads oriented one hold buffer        global-route databases
+                                                        differently in two runs; the tree       equal byte for byte;
+                                                        stage now runs it on one thread.        placement and detailed
+                                                                                                route not repeated
 
 T7    The top missed 52% utilization and      minor     Channels of 6.8 um; 34, 21 and 13       run top_fence, 37,927 um2
       the 38,000 um2 die-area goal.                     vertical nets crossed them at 10 um.    and 52.7% at the scan stage
@@ -221,16 +223,25 @@ T9    Flat timing in shift mode missed by     minor     In shift mode the resets
                                                         clock edge.
 
 T10   The fenced top's detailed route left    serious   The legalizer reshuffled the fence      density probes (run
-      55,351 violations after its first                 into a ring when repair had left 57     top_fence_density); routed
-      iteration, four times the earlier                 members outside it. Members outside     run open
-      layout's. After placement's repair the            the fence now move to its nearest
-      table's members filled 68 to 97% of               point inside before legalization;
-      the fence's edge bins and 21 to 38%               members then stay even (82 to 111 a
+      55,351 violations after its first                 into a ring when repair had left 57     top_fence_density); run
+      iteration, four times the earlier                 members outside it. Members outside     top_pull_route: 15,312
+      layout's. After placement's repair the            the fence now move to its nearest       violations after
+      table's members filled 68 to 97% of               point inside before legalization;       iteration 0, 0 after
+      the fence's edge bins and 21 to 38%               members then stay even (82 to 111 a     iteration 7, 1 h 34 min
       of its centre.                                    5 um bin); rebuilt placement 62 to
-                                                        69% in every 10 um bin (top_pull),
-                                                        global route 49 s, setup +4.9 ps,
-                                                        hold +4.7 ps (top_pull_grt); not
-                                                        yet routed in detail.
+                                                        69% in every 10 um bin (top_pull).
+
+T11   The routed repair stage stopped with    serious   Open. The pins are scan flop (SDFHx1)   runs top_pull_eco and
+      DRT-1231 on the fenced top, on an SE              pins whose shapes include an M2 strip   top_pull_eco2
+      and then an SI pin of correction                  across the cell, and both nets meet
+      table flops whose nets kept their                 the pin on that strip with no via on
+      wires and whose cells the repair did              the pin (read from the routed
+      not touch.                                        database). Likeliest cause: a router
+                                                        window that holds the wire's end on
+                                                        the strip but no access point of the
+                                                        pin; not proven. The stage routes
+                                                        the named net again and retries.
+
 ====  ======================================  ========  ======================================  ==========================
 
 4 RTL Freeze

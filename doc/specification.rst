@@ -1127,6 +1127,12 @@ Each macro is counted at 6 mW, so a facing macro pair draws 12 mW, about
 17 mA at 0.70 V. The top's larger share goes to the macro pairs, where the
 current density is highest.
 
+On the routed top of the final floorplan (11.4) the sign-off command's
+static analysis gives a worst drop of 0.90% on VDD and 1.00% on VSS (run
+top_pull_route_signoff, before the routed repair), which leaves 1.25
+points of the top's 2.25% share; the partition's own worst drop is
+0.38% of its 0.75% (lane sign-off).
+
 12.2 Power grid
 ---------------
 

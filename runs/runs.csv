@@ -51,3 +51,8 @@ top_fence_density,2026-12-25,orust_pcs,place,,,,,,,,,"placement script cut short
 top_pull,2026-12-25,orust_pcs,scan,-14.8,,-14.8,-8.3,,,,,"floorplan to scan with members moved inside the table fence before legalization (109 moved): members 62 to 69% of cell area in every 10 um bin inside the fence; setup +8.1 ps after placement, -14.8 ps at the scan stage (head slot to head entry), ideal clocks"
 top_pull_cts,2026-12-25,orust_pcs,cts,-1.4,,-2.3,7.8,,,,,"tree stage after the fence fix: core_clk sinks 455.2 to 539.2 ps at SS, skew 84.0 ps; 26 leaves split, 21 balancing buffers, 1309 hold buffers; placement parasitics"
 top_pull_grt,2026-12-25,orust_pcs,grt,4.9,,0.0,4.7,0,,,,"global route of the rebuilt top, one round: first route 49 s, wire 469638 um (596709 before), 0 overflow; setup -14.1 to +4.9 ps at SS, hold at FF -12.6 to +4.7 ps, at SS +25.2 ps in the stage report; 55 slew and 1370 hold buffers; detailed route not started"
+top_repeat,2026-12-25,orust_pcs,grt,,,,,,,,,"tree and global route stages run again from a copy of top_pull's scan-stage database in a separate folder, 8 threads: 4_2_cts.odb and 5_1_grt.odb equal the working build's byte for byte"
+top_pull_route,2026-12-25,orust_pcs,route,5.8,121.5,0.0,-3.1,,0,,,"detailed route of top_pull_grt, 12 threads, 1 h 33 min 36 s: 15312, 1878, 1138, 28, 12, 11, 11, 0 violations; wire 400036 um; extracted parasitics before repair: hold -3.1 ps at FF on one endpoint, 3 pins over the 320 ps slew limit (worst 336.4 ps, an SI pin)"
+top_pull_eco,2026-12-25,orust_pcs,eco,,,,,,,,,"routed repair on top_pull_route: 4 slew buffers, 10 hold buffers, 161 nets to route again; the detailed route stopped at 70% of iteration 0 with DRT-1231 on u_flit_store.g_row[57].row_q[7] SE (a net that kept its wires, cell unchanged); the stage's retry did not start because the Tcl error holds only the message id"
+top_pull_eco2,2026-12-25,orust_pcs,eco,,,,,,,,,"routed repair as top_pull_eco with the DRT-1231 retry: attempt 1 stopped on the same SE pin (net net4445 kept its wires, cell unchanged); attempt 2 on u_flit_store.g_row[26].row_q[19] SI (net _04601_ kept its wires, cell unchanged) near the end of iteration 1; attempt 3: 3242, 2157, 2097 violations after iterations 0 to 2, stopped as not converging"
+top_pull_route_signoff,2026-12-25,orust_pcs,signoff,5.8,121.5,0.0,-2.3,,,,,"signoff run on the routed top_pull_route database without repair (final and GDS by hand in a separate folder): OPEN slack (hold -2.3 ps FF, 1 endpoint), clocks (70.4 ps TT slew on 2 of 8730 pins), electrical (3 pins over 320 ps, worst 336.4 ps); 20 checks pass incl. routing, lvs, ir (VDD 0.90%, VSS 1.00%); check-clock-tree SS skew 92.1 ps, insertion 507.1 ps"

@@ -63,3 +63,95 @@ thread the two stages repeat exactly from the same scan-stage database;
 the earlier difference (one hold buffer oriented R180 in one run and MX
 in another) is gone. Placement and the detailed route were not repeated
 in this run.
+
+Routed repair
+=============
+
+Run top_pull_eco (eco stage of commit 89deb65, 12 threads). The repair on
+extracted parasitics inserted 4 buffers for slew and 10 hold buffers;
+26 cells changed, 74 cells stood beside them, and 161 nets lost their
+wires. The detailed route stopped at 70% of iteration 0::
+
+   [ERROR DRT-1231] Pin u_flit_store.g_row\[57\].row_q\[7\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 234 DRT-1231
+
+The stage's retry did not start: the Tcl error holds only the message id,
+so the pin name was never found. The stage now runs each attempt under
+``tee`` into a file of its own and reads the pin from there.
+
+Run top_pull_eco2 (eco stage of commit e9418f5) repeated the repair
+exactly (same counts) and stopped again on the same pin; its own lines::
+
+   eco: DRT-1231 on u_flit_store.g_row\[57\].row_q\[7\]$_DFF_P_/SE (attempt 1), net net4445;
+        net routed again by the repair: 0; cell changed by the repair: 0; cell at 122472 119610 MX
+   eco: DRT-1231 on u_flit_store.g_row\[26\].row_q\[19\]$_DFF_P_/SI (attempt 2), net _04601_;
+        net routed again by the repair: 0; cell changed by the repair: 0; cell at 116262 134730 MX
+
+Attempt 2 stopped near the end of iteration 1 (2,601 violations after
+iteration 0). Attempt 3 left 3,242 violations after iteration 0, 2,157
+after iteration 1 and 2,097 after iteration 2; it was stopped there as
+not converging (the route stage went from 15,312 to 1,878 to 1,138).
+
+What was read, on the routed database: both pins belong to SDFHx1 scan
+flops in the correction table, mirrored (MX), whose SE and SI pins
+include an M2 strip across the cell (SE: 211 to 1229 in x of the
+master). Neither net has a V1 via on the pin; each meets the pin on that
+strip. A pin_access run on the unchanged routed database (3 threads,
+733 s) changed no iterm's preferred access point, so the repair's
+session does not move access points by itself. The router raises
+DRT-1231 in a window that holds a net's pin but none of that pin's access
+points. The likeliest cause is a kept wire that meets the strip in one
+window while the pin's access points lie in the next; this is not
+proven. The earlier layout's repair stopped the same way on an SI pin of
+a table row flop (run top_eco).
+
+Sign-off of the routed database
+===============================
+
+Run top_pull_route_signoff: a copy of the routed database of
+top_pull_route as the repair stage's output, the final stage run on it
+(3 threads) and the GDS streamed by hand with the Makefile's command, in
+a separate folder; then ``signoff run signoff/orust_pcs.toml -j 4``
+(sources of commit 89deb65). This measures the routed layout without the
+repair. It is not the flow's chain.
+
+Verdicts, tool's lines::
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 3 pins over; worst u_input_register3.word_data[10]$_DFF_P_/SI 0.3364 ns (at most 0.32)
+   OPEN  slack        43 of 45 items passed
+         fail hold/func/FF: -0.002345 ns (at least 0), trn_flush to u_deskew_control.trn_flush_q$_SDFF_PN0_/D; 1 of 18360 endpoints miss
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 70.375 ps (at most 60), u_flit_output.u_crc_check.out_data[54]$_DFF_P_/CLK; 2 of 8730 pins over
+   PASS  design, size, structure, placement, crossings, lvs, grid, equiv,
+         bench, coverage, power, routing, macros, parasitics, corners, ir,
+         constrained, exceptions, sdc, gatesim
+
+IR drop, static: VDD 0.90%, VSS 1.00% of 0.70 V.
+
+The two slow clock pins sit on leaf clknet_leaf_46_datapath_clk_regs,
+whose BUFx8 drives 20 flit output and flit store registers at x 44.8 to
+55.2 um, y 178.5 to 184.7 um, and the clock pin of flit store macro
+bank0_high (its model gives that pin 25 fF, against 0.49 fF for each
+register's clock pin, 9.8 fF for the 20). The leaf splitter leaves nets
+with a macro sink alone, so this leaf was not split. A leaf of its own
+for each macro clock pin is the next step for this class.
+
+Own checks on the same folder:
+
+- check-clock-tree, SS: core_clk sinks 415.0 to 507.1 ps, skew 92.1 ps,
+  insertion 507.1 ps from the top pin (make_signoff: 144.2 ps, 572.0 ps).
+- check-flat-timing, func, SS: setup +5.8 ps.
+
+=====================================  ==============  ======================
+figure                                 make_signoff    top_pull_route_signoff
+=====================================  ==============  ======================
+setup, SS                              -37.8 ps        met
+hold, FF                               -17.8 ps        -2.3 ps, 1 endpoint
+clock pins over 60 ps at TT            799, 316.7 ps   2, 70.4 ps
+port skew                              55.1 ps         met
+scan inputs over 320 ps at SS          9, 361.6 ps     3, 336.4 ps
+core_clk skew across hierarchy, SS     144.2 ps        92.1 ps
+core_clk insertion, SS                 572.0 ps        507.1 ps
+detailed route                         1 h 34 min      1 h 34 min
+=====================================  ==============  ======================

@@ -46,43 +46,48 @@ commit 542effe, run `top_route`) gave setup -34.1 ps and hold -19.8 ps on
 the same paths: the top's routed layout does not repeat exactly from one
 run to the next (see Known weaknesses).
 
-Work on the top's closure is under way, and the fenced top is not yet
-routed. The flit store's correction table is fenced between the banks, the
-partition channels are 6.8 um and the scan chains keep each row's flops
-together (run `top_fence`, `runs/top_fence.rst`). The die is 37,927 um2
-against the 38,000 um2 goal, at 52.7% utilization at the scan stage. The
-datapath's root clock gate is now an ICGx4, which brought the latest
-core_clk sinks from 621.3 to 526.0 ps at SS (skew 79.6 ps), and flit output
-leaves wider than 60 um are split, which brought the worst TT clock pin
-slew to 53.5 ps with no pin over 60 ps on placement parasitics (run
-`top_icg_split`, `runs/top_icg.rst`). The global route stage has no
-overflow and now repairs in one incremental round (a second round stopped
-the router with GRT-0183); its report gives setup -6.9 ps at SS and hold
--38.8 ps at FF on scan hops between flit output entries (run
-`top_icg_grt1`), which the routed repair stage is to close. The first
-detailed route of this layout left 55,351 violations after its first
-iteration, four times the earlier layout's, and was converging slowly
-(runs `top_icg_route` and `top_icg_route2`, both stopped in iteration 1).
-The likeliest cause: after placement's electrical repair the table's
-members form a ring along the fence's edges, filling 68 to 97% of the
-10 um bins there and 21 to 38% at its centre, although the fence as a
-whole is at 66%. Probes found that the legalizer builds the ring when
-repair has left members outside the fence; with those moved inside first
-the members stay even, and the flow now does so: in the rebuilt placement
-every 10 um bin inside the fence holds 62 to 69% of member cells (run
-`top_pull`, `runs/top_icg.rst`). Its tree stage gives setup -1.4 ps at
-SS, hold +7.8 ps at FF and core_clk sinks within 455.2 to 539.2 ps (skew
-84.0 ps) on placement parasitics (run `top_pull_cts`). Its global route
-takes 49 s (6 min 24 s before), with 21% less wire and no overflow, and
-its stage report meets setup (+4.9 ps at SS) and hold (+4.7 ps at FF,
-+25.2 ps at SS) on global-route parasitics (run `top_pull_grt`). Its
-detailed route has not yet been run.
-The runs named in this paragraph after top_fence ran in the working build
-on the flow of commits 762995a to 1ae74b6 (top_pull and its stages on
-1ae74b6). The routed figures in the table
-below are therefore still those of run make_signoff, on the earlier layout. The
-routed repair stage is in the chain that `make signoff` runs and has not
-yet run on a routed layout of the fenced top.
+The fenced top is now routed, but it is not signed off, and no
+`make signoff` has run on it. Its detailed route ends with 0 violations
+after 7 iterations in 1 h 34 min (run `top_pull_route`,
+`runs/top_pull_route.rst`). The flow of commit 1ae74b6 built it in the
+working build, with the correction table fenced between the banks, 6.8 um
+partition channels, an ICGx4 datapath gate and split wide leaves.
+The sign-off command was run on that routed database as it stands,
+without the routed repair, in a separate folder (run
+`top_pull_route_signoff`, `signoff run signoff/orust_pcs.toml -j 4`,
+sources of commit 89deb65). For that run final and GDS were run by hand
+on a copy of the routed database, so the run is a measurement and does
+not stand in for the flow's chain. Its verdicts:
+
+- slack, open: one hold endpoint at -2.3 ps at FF, from the trn_flush
+  input port to its register in the deskew control. Setup passes in both
+  modes; core_clk setup is +5.8 ps at SS in the flow's own report.
+- clocks, open: 2 of 8,730 clock pins slew 70.4 ps at TT, against 60 ps.
+  Both are flit output CRC registers on one leaf whose 20 registers lie
+  within 10.4 x 6.2 um, but which also drives a flit store macro's clock
+  pin: 25 fF in the macro's model, about 2.5 times the 9.8 fF of the 20
+  register clock pins. Port skew passes.
+- electrical, open: 3 pins over the 320 ps slew limit at SS. The worst is
+  336.4 ps, on a scan input of lane 3's input register.
+- DRC, LVS (traced to pins), routing, IR drop, power, equivalence,
+  gate-level simulation, crossings, SDC and corners pass.
+
+On the earlier layout (run make_signoff) the same classes missed by
+-37.8 ps setup, -17.8 ps hold, 316.7 ps clock slew on 799 pins, 55.1 ps
+port skew and 9 scan inputs up to 361.6 ps.
+
+The routed repair stage is meant to close the remaining misses. Its
+repair is small: 4 slew buffers, 10 hold buffers and 161 nets to route
+again. Its detailed route stopped twice with DRT-1231 (no access point),
+first on the SE pin and then on the SI pin of correction table flops
+(runs `top_pull_eco` and `top_pull_eco2`; review T11). Both nets had
+kept their wires, and the repair had not changed either cell. A third
+attempt fell only from 3,242 to 2,097 violations in three iterations and
+was stopped as not converging. The tree
+and global-route databases now repeat byte for byte from the same
+scan-stage database (run `top_repeat`). The routed figures in the table
+below are those of run `top_pull_route_signoff`, except where a row
+names another run.
 
 The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test. Coverage of that
@@ -107,11 +112,11 @@ The specification's targets are listed against the measured figures.
 | PIPE hold against the pin edge           | >= 0 at FF             | +8.1 ps                                    | lane-pipe-pin, routed                |
 | rx_clk insertion from the partition pin  | <= 350 ps              | 196 ps mean, 204 ps max                    | lane sign-off and final report, SS   |
 | skew within a domain                     | <= 80 ps               | rx_clk 37.4 ps, core_clk 10.1 ps           | lane final report, SS                |
-| top setup at SS, 5% OCV                  | >= 0                   | core_clk -37.8 ps, missed                  | top sign-off, routed (make_signoff)  |
-| top hold at FF                           | >= 0                   | core_clk -17.8 ps, missed                  | top sign-off, routed (make_signoff)  |
-| clock slew at TT                         | <= 60 ps               | lane met; top 316.7 ps on 799 pins, missed; 53.5 ps worst, no pin over 60 ps after the fence and split leaves, placement parasitics | sign-off of each level (make_signoff); probe (top_icg_split) |
-| core_clk insertion from the top pin      | <= 595 ps              | 572.0 ps; 526.0 ps after the fenced tree with an ICGx4 datapath gate | check-clock-tree, SS (make_signoff); tree report (top_icg_split) |
-| core_clk skew across top and partitions  | <= 100 ps              | 144.2 ps SS, 111.2 ps FF, missed; 79.6 ps SS after the fenced tree | check-clock-tree (make_signoff); tree report (top_icg_split) |
+| top setup at SS, 5% OCV                  | >= 0                   | met; core_clk +5.8 ps (flow report)        | top sign-off, routed, before repair (top_pull_route_signoff) |
+| top hold at FF                           | >= 0                   | -2.3 ps on 1 of 18,360 endpoints (trn_flush input), missed | top sign-off, routed, before repair (top_pull_route_signoff) |
+| clock slew at TT                         | <= 60 ps               | lane met; top 70.4 ps on 2 of 8,730 pins, missed (316.7 ps on 799 pins before the fence) | lane sign-off; top sign-off, routed (top_pull_route_signoff; make_signoff) |
+| core_clk insertion from the top pin      | <= 595 ps              | 507.1 ps (572.0 ps before the fence)       | check-clock-tree, SS, routed (top_pull_route_signoff; make_signoff) |
+| core_clk skew across top and partitions  | <= 100 ps              | 92.1 ps SS (144.2 ps before the fence); FF not measured on this layout | check-clock-tree, routed (top_pull_route_signoff; make_signoff) |
 | Gray pointer bits                        | < 600 ps, 120 ps spread | <= 136.6 ps, arrival spread 44.6 ps       | check-gray, routed lane (handoff_views) |
 | idle power share                         | <= 15%                 | 7.9% (4.030 of 51.261 mW)                  | check-idle-power, routed netlists (handoff_views) |
 | partition utilization                    | 58%                    | 57.4% at the scan stage                    | lane floorplan check                 |
@@ -120,7 +125,7 @@ The specification's targets are listed against the measured figures.
 | outline                                  | 2 : 1                  | 1.09 : 1, missed (upright macros)          | top floorplan (top_fence)            |
 | channels between partitions              | <= 12 um               | 6.8 um                                     | top floorplan (top_fence)            |
 | partition IR drop                        | <= 0.75%               | 0.38%                                      | lane sign-off, routed                |
-| top IR drop                              | <= 2.25%               | 1.16%                                      | top sign-off, routed (make_signoff)  |
+| top IR drop                              | <= 2.25%               | VDD 0.90%, VSS 1.00%                       | top sign-off, routed (top_pull_route_signoff) |
 | SLVT share                               | <= 35%                 | lane 4.2%, top 0.0%                        | check-slvt                           |
 | routing layers                           | M6 lane, M7 top        | lane M2 to M6, top M2 to M7                | sign-off routing, both levels        |
 
@@ -132,19 +137,18 @@ in `signoff/pending`.
 
 ## Known weaknesses
 
-- The top misses timing on its last routed and extracted database (run
-  make_signoff, before the fence): setup -37.8 ps at SS on the flit store's
-  head entry read, hold -17.8 ps at FF on scan hops into flit store rows,
-  9 scan inputs over the slew limit, and clock slew of 316.7 ps at TT on
-  the row trees. The fenced top is built through global route only, so
-  none of these is yet shown closed on a routed layout.
-- The fenced top's first detailed route left 55,351 violations after
-  iteration 0, four times the earlier layout's, and its iteration 1 ran
-  slower than iteration 0 (runs top_icg_route and top_icg_route2). The
-  table's members crowded the fence's edges after placement's repair; with
-  the fix (members moved inside the fence before legalization) the
-  rebuilt placement is even (run top_pull), but it has not been routed. The router's `-drc_report_iter_step` wrote no report after
-  iteration 0, so where the violations stood is not known.
+- The routed fenced top misses hold by 2.3 ps at FF on one input path,
+  clock slew at TT on 2 pins (70.4 ps) and the scan input slew limit on
+  3 pins (up to 336.4 ps), before its routed repair (run
+  top_pull_route_signoff). That run's final and GDS stages ran by hand on
+  a copy of the routed database, outside the make chain.
+- The routed repair stage does not finish on the fenced top: its detailed
+  route stops with DRT-1231 on scan flop pins of nets that kept their
+  wires, and after two such stops a third attempt converged too slowly
+  (review T11). The cause is not proven.
+- The leaf splitter skips leaf nets with a macro clock pin, so a flit
+  store macro's 25 fF clock pin shares a leaf with 20 registers, two of
+  which slew 70.4 ps at TT.
 - The global router's incremental mode stopped with GRT-0183 (heap
   underflow in 3D maze routing) on its second round in one session, so the
   global route stage repairs once, and the routed repair stage falls back
@@ -152,23 +156,19 @@ in `signoff/pending`.
 - A fresh global route of a repaired top took over 28 minutes without
   converging and put 275 ps of wire on a flit output leaf net, against
   under 6 minutes for the first route of the stage (runs/top_icg.rst).
-- The routed repair stage has not run on a routed layout since it joined
-  the chain. Its handling of a DRT-1231 stop (route that pin's net again
-  with fresh guides) and its rerouting of cells beside each changed cell
-  are untested. Each iteration of its detailed route visits the whole die
-  (29 min for iteration 0 in run top_eco, as long as a full route), so the
-  stage routes only when its repair changes something.
+- Each iteration of the routed repair stage's detailed route visits the
+  whole die (29 min for iteration 0 in run top_eco), so the stage routes
+  only when its repair changes something.
 - check_placement stops with a vector range error once an exclusive
   region has members. The stages check the fence themselves, take it down
   around the stock check and put it back (runs/top_fence.rst).
 - The macro halo boxes of the floorplan are written with corners that the
   database sorts, so the 1 um pin-side halo of a mirrored (MY) macro lands
   on its outer side and its 3 um outer halo on its pin side.
-- The top's layout did not repeat exactly: from identical inputs, two
-  tree stage runs differed in one hold buffer's orientation, which
-  optimize_mirroring chose on 8 threads (runs/top_fence.rst). The tree
-  stage now runs that command on one thread; no repeat run has yet shown
-  that the layout now repeats.
+- From the same scan-stage database the tree and global-route stages now
+  give byte-equal databases (run top_repeat). Placement and the detailed
+  route have not been repeated since the tree stage's mirroring moved to
+  one thread, and no make signoff has run on the fenced top.
 - The top's detailed route takes 1.5 to 2.5 hours on 8 threads, most of it
   in the first two iterations.
 - In the routed repair stage, `global_route -end_incremental` writes its
