@@ -12,9 +12,13 @@ checks the 64-bit CRC and delivers a valid/ready flit stream. A training
 block follows equalization and L0s exit. The partition is hardened once and
 placed four times under the top.
 
-<img src="doc/images/orust_lane_routed.png" width="150" alt="routed lane partition">
+<img src="doc/images/orust_pcs_routed.png" width="330" alt="routed top"> <img src="doc/images/orust_lane_routed.png" width="150" alt="routed lane partition">
 
-The routed lane partition (44.3 x 86.9 um, M2 to M6).
+Left, the routed top (203.6 x 186.3 um, M2 to M7) before its routed
+repair, run `top_pull_route`: four partitions along the south edge, the
+flit store's two macro banks above them and the correction table fenced
+between the banks; its GDS is `doc/images/orust_pcs_gds.png`. Right, the
+routed lane partition (44.3 x 86.9 um, M2 to M6).
 
 ## Status
 
@@ -38,8 +42,8 @@ routed databases and now reads the scan-stage ones, flat timing and the
 clock tree). The design as a whole is therefore not signed off: in that run core_clk misses setup by 37.8 ps at SS and hold by
 17.8 ps at FF, clock slew reaches 316.7 ps against 60 ps at TT on the flit
 store's row trees, and 9 scan inputs exceed the 320 ps slew limit. The
-routed top is in `doc/images/orust_pcs_routed.png` and its GDS in
-`doc/images/orust_pcs_gds.png` (working build, run `top_route`).
+routed top of that run is no longer pictured here; the pictures show the
+fenced top (above).
 
 The working build's own top sign-off (`build/signoff/orust_pcs`, layout of
 commit 542effe, run `top_route`) gave setup -34.1 ps and hold -19.8 ps on
