@@ -139,9 +139,12 @@ for each macro clock pin is the next step for this class.
 
 Own checks on the same folder:
 
-- check-clock-tree, SS: core_clk sinks 415.0 to 507.1 ps, skew 92.1 ps,
-  insertion 507.1 ps from the top pin (make_signoff: 144.2 ps, 572.0 ps).
-- check-flat-timing, func, SS: setup +5.8 ps.
+- check-clock-tree: core_clk sinks 415.0 to 507.1 ps at SS, skew
+  92.1 ps, insertion 507.1 ps from the top pin (make_signoff: 144.2 ps,
+  572.0 ps); at FF 244.0 to 306.2 ps, skew 62.1 ps. PASS at both.
+- check-flat-timing: func setup at SS +5.8 ps, shift setup at SS
+  +113.1 ps, func hold at FF -1.6 ps (FAIL, the same input path class as
+  sign-off's hold miss).
 
 =====================================  ==============  ======================
 figure                                 make_signoff    top_pull_route_signoff
@@ -152,6 +155,7 @@ clock pins over 60 ps at TT            799, 316.7 ps   2, 70.4 ps
 port skew                              55.1 ps         met
 scan inputs over 320 ps at SS          9, 361.6 ps     3, 336.4 ps
 core_clk skew across hierarchy, SS     144.2 ps        92.1 ps
+core_clk skew across hierarchy, FF     111.2 ps        62.1 ps
 core_clk insertion, SS                 572.0 ps        507.1 ps
 detailed route                         1 h 34 min      1 h 34 min
 =====================================  ==============  ======================

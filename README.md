@@ -120,7 +120,7 @@ The specification's targets are listed against the measured figures.
 | top hold at FF                           | >= 0                   | -2.3 ps on 1 of 18,360 endpoints (trn_flush input), missed | top sign-off, routed, before repair (top_pull_route_signoff) |
 | clock slew at TT                         | <= 60 ps               | lane met; top 70.4 ps on 2 of 8,730 pins, missed (316.7 ps on 799 pins before the fence) | lane sign-off; top sign-off, routed (top_pull_route_signoff; make_signoff) |
 | core_clk insertion from the top pin      | <= 595 ps              | 507.1 ps (572.0 ps before the fence)       | check-clock-tree, SS, routed (top_pull_route_signoff; make_signoff) |
-| core_clk skew across top and partitions  | <= 100 ps              | 92.1 ps SS (144.2 ps before the fence); FF not measured on this layout | check-clock-tree, routed (top_pull_route_signoff; make_signoff) |
+| core_clk skew across top and partitions  | <= 100 ps              | 92.1 ps SS, 62.1 ps FF (144.2 and 111.2 ps before the fence) | check-clock-tree, routed (top_pull_route_signoff; make_signoff) |
 | Gray pointer bits                        | < 600 ps, 120 ps spread | <= 136.6 ps, arrival spread 44.6 ps       | check-gray, routed lane (handoff_views) |
 | idle power share                         | <= 15%                 | 7.9% (4.030 of 51.261 mW)                  | check-idle-power, routed netlists (handoff_views) |
 | partition utilization                    | 58%                    | 57.4% at the scan stage                    | lane floorplan check                 |
