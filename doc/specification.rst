@@ -624,6 +624,15 @@ partition pins, the four macros and the top's registers, with these rules:
   to routing. On the fenced layout this adds 1 buffer (run top_icg_split)
   and, with the table spread evenly in its fence, 21 (run top_pull_cts).
 
+On the routed fenced top, before its routed repair (run
+top_pull_route_signoff), core_clk reaches its sinks across the hierarchy
+within 415.0 to 507.1 ps at SS (skew 92.1 ps, 7.9 ps inside the limit;
+insertion 88 ps inside) and 244.0 to 306.2 ps at FF (skew 62.1 ps).
+Two clock pins still slew 70.4 ps at TT: their leaf also drives a flit
+store macro's clock pin, whose 25 fF the rule for wide leaves above does
+not look at. A leaf of its own for each macro clock pin is the planned
+fix.
+
 6 APB Registers
 ===============
 

@@ -55,4 +55,4 @@ top_repeat,2026-12-25,orust_pcs,grt,,,,,,,,,"tree and global route stages run ag
 top_pull_route,2026-12-25,orust_pcs,route,5.8,121.5,0.0,-3.1,,0,,,"detailed route of top_pull_grt, 12 threads, 1 h 33 min 36 s: 15312, 1878, 1138, 28, 12, 11, 11, 0 violations; wire 400036 um; extracted parasitics before repair: hold -3.1 ps at FF on one endpoint, 3 pins over the 320 ps slew limit (worst 336.4 ps, an SI pin)"
 top_pull_eco,2026-12-25,orust_pcs,eco,,,,,,,,,"routed repair on top_pull_route: 4 slew buffers, 10 hold buffers, 161 nets to route again; the detailed route stopped at 70% of iteration 0 with DRT-1231 on u_flit_store.g_row[57].row_q[7] SE (a net that kept its wires, cell unchanged); the stage's retry did not start because the Tcl error holds only the message id"
 top_pull_eco2,2026-12-25,orust_pcs,eco,,,,,,,,,"routed repair as top_pull_eco with the DRT-1231 retry: attempt 1 stopped on the same SE pin (net net4445 kept its wires, cell unchanged); attempt 2 on u_flit_store.g_row[26].row_q[19] SI (net _04601_ kept its wires, cell unchanged) near the end of iteration 1; attempt 3: 3242, 2157, 2097 violations after iterations 0 to 2, stopped as not converging"
-top_pull_route_signoff,2026-12-25,orust_pcs,signoff,5.8,121.5,0.0,-2.3,,,,,"signoff run on the routed top_pull_route database without repair (final and GDS by hand in a separate folder): OPEN slack (hold -2.3 ps FF, 1 endpoint), clocks (70.4 ps TT slew on 2 of 8730 pins), electrical (3 pins over 320 ps, worst 336.4 ps); 20 checks pass incl. routing, lvs, ir (VDD 0.90%, VSS 1.00%); check-clock-tree SS skew 92.1 ps, insertion 507.1 ps"
+top_pull_route_signoff,2026-12-25,orust_pcs,signoff,5.8,121.5,0.0,-2.3,,,,,"signoff run on the routed top_pull_route database without repair (final and GDS by hand in a separate folder): SIGNOFF FAIL, 23 passed, failed rtl (99 registers, 1 output, 7 partition inputs differ; 30 RTL registers without partner; cause not found), levels (no partition run in that folder) and record (layout differs from the recorded one); OPEN slack (hold -2.3 ps FF, 1 endpoint), clocks (70.4 ps TT slew on 2 of 8730 pins), electrical (3 pins over 320 ps, worst 336.4 ps); routing, lvs, drc, ir (VDD 0.90%, VSS 1.00%), equiv pass; check-clock-tree SS skew 92.1 ps, insertion 507.1 ps"

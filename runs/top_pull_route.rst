@@ -159,3 +159,28 @@ core_clk skew across hierarchy, FF     111.2 ps        62.1 ps
 core_clk insertion, SS                 572.0 ps        507.1 ps
 detailed route                         1 h 34 min      1 h 34 min
 =====================================  ==============  ======================
+
+The command's verdict line::
+
+   SIGNOFF FAIL orust_pcs (not signed off): 23 passed; failed: rtl, levels, record; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+- rtl::
+
+     fail outputs: 1 of 327 outputs differ from the RTL: trn_eq_phase[0]
+     fail registers: 99 of 8723 registers' next states differ from the RTL: trn_eq_phase, u_apb_registers.flit_count[0], ...
+     fail macros: 7 of 888 macro inputs differ from the RTL: u_lane3/cfg_lane_num[0], ...
+     note: 30 registers of the RTL have no partner: u_flit_store.gap_table[53], ...
+     note: 18 registers of the final netlist have no partner: _63975_, _63980_, ...
+
+  The input hashes of this run and of the passing sign-off of run
+  top_route are equal for every RTL file, design.json and the
+  synthesized netlist; that run compared 8,740 registers and proved all
+  but 99 (left to random cycles, with 0 differences). equiv proves the
+  final netlist equal to the synthesized one here (8,731 of 8,731
+  registers), as before. The cause of the rtl failure is not found.
+- levels: ``orust_lane: no run of its own has judged this GDS``; the
+  separate folder has no sign-off run of the partition.
+- record: cell area 6,593.1 against 7,241.7 um2, die 37,927 against
+  39,738 um2, power 45.99 against 69.19 mW, setup +5.8 against -34.1 ps
+  and two more differ from the figures recorded for the earlier layout;
+  no run with ``--record`` was made.

@@ -61,7 +61,9 @@ without the routed repair, in a separate folder (run
 `top_pull_route_signoff`, `signoff run signoff/orust_pcs.toml -j 4`,
 sources of commit 89deb65). For that run final and GDS were run by hand
 on a copy of the routed database, so the run is a measurement and does
-not stand in for the flow's chain. Its verdicts:
+not stand in for the flow's chain. The command's verdict is SIGNOFF FAIL
+(23 checks passed; failed rtl, levels and record; open slack, clocks and
+electrical). Its checks:
 
 - slack, open: one hold endpoint at -2.3 ps at FF, from the trn_flush
   input port to its register in the deskew control. Setup passes in both
@@ -73,8 +75,24 @@ not stand in for the flow's chain. Its verdicts:
   register clock pins. Port skew passes.
 - electrical, open: 3 pins over the 320 ps slew limit at SS. The worst is
   336.4 ps, on a scan input of lane 3's input register.
-- DRC, LVS (traced to pins), routing, IR drop, power, equivalence,
-  gate-level simulation, crossings, SDC and corners pass.
+- DRC, LVS (traced to pins), routing, IR drop, power, equivalence with
+  the synthesized netlist, gate-level simulation, crossings, SDC, corners,
+  bench, coverage and mutants pass.
+- rtl, failed: it compares 8,723 registers, against 8,740 in the
+  earlier passing run (the sign-off of run top_route, with the same RTL
+  files and the same synthesized netlist by their hashes). 30 RTL
+  registers (flit store gap table bits among them) and 18 netlist
+  registers find no partner, and the check then reports 99 registers,
+  one output (trn_eq_phase[0]) and 7 partition inputs as different. The
+  final netlist proves equal to the synthesized one (8,731 of 8,731
+  registers). The cause is not found; a rerun of the check alone was
+  started to see whether it repeats.
+- levels, failed: the separate folder holds no sign-off run of the
+  partition, which the check needs.
+- record, failed: the figures differ from those recorded for the earlier
+  layout (die 37,927 against 39,738 um2, power 45.99 against 69.19 mW,
+  setup +5.8 against -34.1 ps, and others); no run with `--record` has
+  been made for the fenced top.
 
 On the earlier layout (run make_signoff) the same classes missed by
 -37.8 ps setup, -17.8 ps hold, 316.7 ps clock slew on 799 pins, 55.1 ps
@@ -150,6 +168,12 @@ in `signoff/pending`.
   route stops with DRT-1231 on scan flop pins of nets that kept their
   wires, and after two such stops a third attempt converged too slowly
   (review T11). The cause is not proven.
+- The sign-off command's rtl check failed on the routed fenced top (run
+  top_pull_route_signoff): 30 RTL registers found no partner and 99
+  registers, one output and 7 partition inputs were reported different,
+  although the RTL files and the synthesized netlist are those of the
+  earlier passing run and the final netlist proves equal to the
+  synthesized one. The cause is not found.
 - The leaf splitter skips leaf nets with a macro clock pin, so a flit
   store macro's 25 fF clock pin shares a leaf with 20 registers, two of
   which slew 70.4 ps at TT.
