@@ -177,14 +177,15 @@ The command's verdict line::
   synthesized netlist; that run compared 8,740 registers and proved all
   but 99 (left to random cycles, with 0 differences). equiv proves the
   final netlist equal to the synthesized one here (8,731 of 8,731
-  registers), as before. The cause of the rtl failure is not found. What
-  was read: 68 registers of the synthesized netlist carry no RTL name
-  (instances such as ``_63975_``), in this layout's netlist and in the
-  earlier one alike, and the 18 netlist registers without a partner are
-  among them. The check paired them all in the earlier run. Keeping
-  register names through synthesis, which the command's help advises for
-  clearer proofs, would take that pairing away from the netlist's
-  structure; it changes synthesis, so it was not tried here.
+  registers), as before. The cause of the rtl failure is not found.
+  Read from its list of points: 9 of the 18 unpaired netlist registers
+  are among the 68 that synthesis leaves without an RTL name (such as
+  ``_63975_``, present in the earlier netlist too); the other 9 carry
+  names of RTL registers that are unpaired as well
+  (``u_deskew_control.dwell_q[0]`` to ``[4]`` on both sides) or their
+  hierarchical form (``u_training_control.trn_eq_phase[0]`` against the
+  RTL's ``trn_eq_phase[0]``). So the check leaves unpaired some
+  registers whose names match, and why is not known.
 - levels: ``orust_lane: no run of its own has judged this GDS``; the
   separate folder has no sign-off run of the partition.
 - record: cell area 6,593.1 against 7,241.7 um2, die 37,927 against

@@ -173,9 +173,8 @@ in `signoff/pending`.
   registers, one output and 7 partition inputs were reported different,
   although the RTL files and the synthesized netlist are those of the
   earlier passing run and the final netlist proves equal to the
-  synthesized one. The 18 netlist registers without a partner are among
-  the 68 that synthesis leaves without an RTL name; the cause is not
-  proven.
+  synthesized one. Some unpaired registers carry the same name on both
+  sides (deskew control dwell_q bits). The cause is not found.
 - The leaf splitter skips leaf nets with a macro clock pin, so a flit
   store macro's 25 fF clock pin shares a leaf with 20 registers, two of
   which slew 70.4 ps at TT.
