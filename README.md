@@ -100,9 +100,10 @@ port skew and 9 scan inputs up to 361.6 ps.
 
 The routed repair stage is meant to close the remaining misses. Its
 repair is small: 4 slew buffers, 10 hold buffers and 161 nets to route
-again. Its detailed route stopped twice with DRT-1231 (no access point),
-first on the SE pin and then on the SI pin of correction table flops
-(runs `top_pull_eco` and `top_pull_eco2`; review T11). Both nets had
+again. Its detailed route stopped three times with DRT-1231 (no access
+point): on the SE pin of a correction table flop in run `top_pull_eco`,
+and in run `top_pull_eco2` on the same pin and then on the SI pin of
+another table flop (review T11). Both nets had
 kept their wires, and the repair had not changed either cell. A third
 attempt fell only from 3,242 to 2,097 violations in three iterations and
 was stopped as not converging. The tree
