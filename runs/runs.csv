@@ -56,3 +56,5 @@ top_pull_route,2026-12-25,orust_pcs,route,5.8,121.5,0.0,-3.1,,0,,,"detailed rout
 top_pull_eco,2026-12-25,orust_pcs,eco,,,,,,,,,"routed repair on top_pull_route: 4 slew buffers, 10 hold buffers, 161 nets to route again; the detailed route stopped at 70% of iteration 0 with DRT-1231 on u_flit_store.g_row[57].row_q[7] SE (a net that kept its wires, cell unchanged); the stage's retry did not start because the Tcl error holds only the message id"
 top_pull_eco2,2026-12-25,orust_pcs,eco,,,,,,,,,"routed repair as top_pull_eco with the DRT-1231 retry: attempt 1 stopped on the same SE pin (net net4445 kept its wires, cell unchanged); attempt 2 on u_flit_store.g_row[26].row_q[19] SI (net _04601_ kept its wires, cell unchanged) near the end of iteration 1; attempt 3: 3242, 2157, 2097 violations after iterations 0 to 2, stopped as not converging"
 top_pull_route_signoff,2026-12-25,orust_pcs,signoff,5.8,121.5,0.0,-2.3,,,,,"signoff run on the routed top_pull_route database without repair (final and GDS by hand in a separate folder): SIGNOFF FAIL, 23 passed, failed rtl (99 registers, 1 output, 7 partition inputs differ; 30 RTL registers without partner; cause not found), levels (no partition run in that folder) and record (layout differs from the recorded one); OPEN slack (hold -2.3 ps FF, 1 endpoint), clocks (70.4 ps TT slew on 2 of 8730 pins), electrical (3 pins over 320 ps, worst 336.4 ps); routing, lvs, drc, ir (VDD 0.90%, VSS 1.00%), equiv pass; check-clock-tree SS skew 92.1 ps, insertion 507.1 ps"
+top_pull_rtl_rerun,2026-12-25,orust_pcs,signoff,,,,,,,,,"signoff --only rtl on the folder of top_pull_route_signoff: FAIL again with the same lines (99 of 8723 registers, trn_eq_phase[0], 7 partition inputs; 30 RTL and 18 netlist registers without partner), 582 s"
+rtl_old_layout,2026-12-25,orust_pcs,signoff,,,,,,,,,"signoff --only rtl in the working tree on the earlier layout's final database (run top_route), sources of this session: PASS 7 of 7 items, 459 s, 99 points on random cycles as before"

@@ -185,7 +185,14 @@ The command's verdict line::
   (``u_deskew_control.dwell_q[0]`` to ``[4]`` on both sides) or their
   hierarchical form (``u_training_control.trn_eq_phase[0]`` against the
   RTL's ``trn_eq_phase[0]``). So the check leaves unpaired some
-  registers whose names match, and why is not known.
+  registers whose names match, and why is not known. Run
+  top_pull_rtl_rerun (``signoff run ... --only rtl -j 2`` on the same
+  folder) failed with the same lines in 582 s. Run rtl_old_layout
+  (``signoff run signoff/orust_pcs.toml --only rtl -j 2`` in the working
+  tree, whose final database is still the earlier layout of run
+  top_route) passed, 7 of 7 items, with 99 points left to random cycles
+  as before. The failure therefore comes with the netlist of the fenced
+  flow, not with the sources or the command.
 - levels: ``orust_lane: no run of its own has judged this GDS``; the
   separate folder has no sign-off run of the partition.
 - record: cell area 6,593.1 against 7,241.7 um2, die 37,927 against

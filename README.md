@@ -85,8 +85,11 @@ electrical). Its checks:
   registers find no partner, and the check then reports 99 registers,
   one output (trn_eq_phase[0]) and 7 partition inputs as different. The
   final netlist proves equal to the synthesized one (8,731 of 8,731
-  registers). The cause is not found; a rerun of the check alone was
-  started to see whether it repeats.
+  registers). A rerun of the check alone (`--only rtl`, run
+  `top_pull_rtl_rerun`) failed the same way in 582 s, while the same
+  check on the earlier layout's final netlist passed in the same session
+  with the same sources (run `rtl_old_layout`, 7 of 7 items). So the
+  failure comes with the fenced flow's netlist; its cause is not found.
 - levels, failed: the separate folder holds no sign-off run of the
   partition, which the check needs.
 - record, failed: the figures differ from those recorded for the earlier
