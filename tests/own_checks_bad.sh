@@ -170,6 +170,29 @@ else
 fi
 
 # ----------------------------------------------------------------------------
+# Routed wires on a database without routes
+# ----------------------------------------------------------------------------
+
+# The routed-wire check of the top's route and repair stages must stop on a
+# lane database that lacks the wires of one signal net: on a routed lane
+# the first wired net loses its wires; a placed lane has none to begin with.
+cat > "$scratch/route_wires.tcl" <<TCL
+source flow/orust_pcs/route_checks.tcl
+read_db $lane_database
+set block [ord::get_db_block]
+foreach net [\$block getNets] {
+  if {![\$net isSpecial] && [\$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [\$net getWire]
+    puts "wires removed from [\$net getName]"
+    break
+  }
+}
+require_signal_wires \$block
+TCL
+expect_failure route_wires_missing 'signal nets have no wires' \
+  $openroad "$scratch/route_wires.tcl"
+
+# ----------------------------------------------------------------------------
 # Unknown outputs
 # ----------------------------------------------------------------------------
 

@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 
 # The tree builder would put the macros on a tree of their own, clocked well
 # ahead of the bank registers. Each macro's clock pin is taken off and later
-# hung on the leaf that clocks its nearest register.
+# driven by a copy of the leaf buffer that clocks its nearest register.
 proc centre {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -88,9 +88,35 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
+# Hung on its register's leaf net, a macro's clock pin (25 fF in its model,
+# 2.5 times the leaf's 20 registers) slowed that leaf to 70.4 ps at TT on
+# the routed top (run top_pull_route_signoff), and the leaf splitter below
+# leaves alone a leaf with a sink that is not a register. Each macro's clock
+# pin therefore gets a copy of that leaf's buffer, on the same input net and
+# in the same place, driving the macro pin alone: no stage is added, so the
+# macro keeps the leaf's place in the tree's balance.
+set ram_count 0
 foreach entry $ram_clocks {
   lassign $entry pin register
-  $pin connect [$register getNet]
+  set leaf_net [$register getNet]
+  set leaf_driver ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+  }
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    error "[[$pin getInst] getName]: the leaf of its nearest register has no buffer driver"
+  }
+  set copy     [odb::dbInst_create $block [$leaf_driver getMaster] flit_store_clock_$ram_count]
+  set copy_net [odb::dbNet_create $block flit_store_clock_net_$ram_count]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  $pin connect $copy_net
+  lassign [$leaf_driver getLocation] lx ly
+  $copy setLocation $lx $ly
+  $copy setPlacementStatus PLACED
+  puts "flit store clock: [[$pin getInst] getName] on a copy of [$leaf_driver getName] ([[$leaf_driver getMaster] getName])"
+  incr ram_count
 }
 
 # Each rx_clkN drives its partition alone, through one buffer by its pin.

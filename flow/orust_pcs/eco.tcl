@@ -2,19 +2,20 @@
 # eco.tcl : orust_pcs timing repair on the routed database
 # ============================================================================
 
-# The detailed router routes a net again only where it has no wires and
-# holds a guide. A net that keeps its wires and its guides gets new track
-# wires on top of the old ones, so every net that is not routed again loses
-# its guides and keeps its wires.
-#
-# Each of the router's iterations visits every region of the die, so a
-# repair of a few hundred nets costs as long as a full route (29 min for
-# iteration 0 in run top_eco, against 32 min in the route stage). The stage
-# therefore routes only when the repair changed something.
+# The routed database is extracted and repaired. When the repair changed
+# nothing, the routed database goes on as it is. When it changed something,
+# every signal net is routed again along fresh guides: the router's
+# incremental mode, which keeps the wires of the nets that the repair did
+# not touch, stopped with DRT-1231 on pins of such kept nets in every form
+# of this stage tried (runs top_pull_eco, top_pull_eco2, top_eco_kept_guides;
+# run top_eco_kept_guides_cleared, with the kept nets' guides removed, wrote
+# back wires for only 175 of 42,494 nets). The global route stage repairs
+# with margins (grt.tcl) so that this stage has little or nothing to do.
 
 source flow/common/session.tcl
 source flow/common/report.tcl
 source flow/orust_pcs/top_session.tcl
+source flow/orust_pcs/route_checks.tcl
 set_thread_count 12
 
 set build   build/orust_pcs
@@ -86,83 +87,22 @@ set_global_routing_layer_adjustment M6    0.05
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_eco_global.rpt
 
+# repair_design leaves nets that case analysis holds alone, so the scan and
+# test controls are free for the whole repair (as in grt.tcl).
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold  -hold_margin  5 -setup_margin 0 -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 adopt_table_cells
 detailed_placement
 
-# Every net of a cell that is new, resized, moved or removed loses its
-# wires, so the detailed router routes it again in full.
 set after [cell_states]
-set touched {}
+set changed 0
 dict for {name state} $after {
   if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
-    foreach net [lindex $state 3] { dict set touched $net 1 }
-  }
-}
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    foreach net [lindex $state 3] { dict set touched $net 1 }
-  }
-}
-
-# A kept net whose pin stands next to a new or moved cell can lose its
-# access point (DRT-1231 in run top_eco), so the nets of each cell within
-# a micron of a changed one in the same row are routed again too.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {$dbu}]
-set changed_boxes {}
-dict for {name state} $after {
-  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
-    set box [[$block findInst $name] getBBox]
-    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set neighbours 0
-if {[llength $changed_boxes]} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach changed $changed_boxes {
-      lassign $changed x0 y0 x1 y1
-      if {[$box yMin] == $y0 && [$box xMin] <= $x1 + $reach && [$box xMax] >= $x0 - $reach} {
-        foreach net [lindex [dict get $after [$inst getName]] 3] { dict set touched $net 1 }
-        incr neighbours
-        break
-      }
-    }
-  }
-}
-puts "eco: [llength $changed_boxes] changed cells, $neighbours cells beside them"
-
-# Nets that the route stage's report names in a violation are routed again
-# too.
-set route_drc $reports/5_2_route_drc.rpt
-if {![file exists $route_drc]} {
-  error "the route stage's violation report $route_drc is missing"
-}
-set stream [open $route_drc]
-foreach line [split [read $stream] \n] {
-  if {[regexp {^\s*srcs:} $line]} {
-    foreach token [regexp -all -inline {net:\S+} $line] {
-      dict set touched [string range $token 4 end] 1
-    }
-  }
-}
-close $stream
-
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+    incr changed
   }
 }
 set added 0
@@ -170,7 +110,7 @@ foreach name [dict keys $after] {
   if {![dict exists $before $name]} { incr added }
 }
 set removed [expr {[dict size $before] + $added - [dict size $after]}]
-puts "eco: $added cells added, $removed removed, $destroyed nets to route again"
+puts "eco: $changed cells new or changed ($added added), $removed removed"
 
 # The router's incremental mode can stop with GRT-0183 (heap underflow in
 # its 3D maze routing; run top_icg_grt). Then the repaired design is routed
@@ -180,77 +120,44 @@ if {[catch {global_route -end_incremental -congestion_report_file $reports/5_3_e
   global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_eco_congestion.rpt
 }
 
-# Only the nets to route again keep guides; each of them must have some.
-proc clear_kept_guides {touched} {
-  set cleared 0
+set routed_again 0
+if {$changed > 0 || $removed > 0} {
   set unguided {}
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    if {[dict exists $touched [$net getName]]} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-          && ![llength [$net getGuides]]} {
-        lappend unguided [$net getName]
-      }
-    } else {
-      $net clearGuides
-      incr cleared
-    }
-  }
-  if {[llength $unguided]} {
-    error "[llength $unguided] nets to route again have no guide, first [lindex $unguided 0]"
-  }
-  puts "eco: guides cleared on $cleared nets that keep their wires"
-}
-
-# A pin that loses its access point stops the router (DRT-1231). The
-# error that reaches Tcl holds only the message id, so each attempt's
-# router output is kept in a file of its own and the pin's name is read
-# from there (run top_pull_eco stopped here on a flit store row's SE pin).
-# That pin's net loses its wires too, every net gets fresh guides, and the
-# route starts again, at most four times.
-proc eco_detailed_route {} {
-  detailed_route \
-    -droute_end_iter      64 \
-    -output_drc           $::reports/5_3_eco_drc.rpt \
-    -verbose              1
-}
-
-if {$destroyed > 0} {
-  clear_kept_guides $touched
-  for {set attempt 1} {1} {incr attempt} {
-    set attempt_log $reports/5_3_eco_route_attempt$attempt.log
-    set failed [catch {tee -file $attempt_log eco_detailed_route} message]
-    if {!$failed} break
-    set stream [open $attempt_log]
-    set output [read $stream]
-    close $stream
-    if {$attempt > 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-      error "$message (router output in $attempt_log)"
-    }
-    set slash [string last / $pin_name]
-    set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin_name, whose instance is not in the design"
-    }
-    set net   [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    set changed new
-    if {[dict exists $before [$inst getName]]} {
-      set changed [expr {[lrange [dict get $before [$inst getName]] 0 2] ne [lrange [dict get $after [$inst getName]] 0 2]}]
-    }
-    puts "eco: DRT-1231 on $pin_name (attempt $attempt), net [$net getName];\
-          net routed again by the repair: [dict exists $touched [$net getName]];\
-          cell changed by the repair: $changed;\
-          cell at [$inst getLocation] [$inst getOrient]"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    dict set touched [$net getName] 1
-    global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_eco_global_retry.rpt
-    clear_kept_guides $touched
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr routed_again
+      if {![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
+      }
+    }
   }
+  if {[llength $unguided]} {
+    error "[llength $unguided] nets to route have no guide, first [lindex $unguided 0]"
+  }
+  puts "eco: all $routed_again signal nets are routed again"
+  # The router's output goes to a file of its own, since the Tcl error of a
+  # stop holds only the message id.
+  set route_log $reports/5_3_eco_route.log
+  if {[catch {tee -file $route_log {detailed_route -droute_end_iter 64 \
+                                       -output_drc $reports/5_3_eco_drc.rpt -verbose 1}} message]} {
+    set pin ""
+    set stream [open $route_log]
+    regexp {Pin (\S+) does not have access point} [read $stream] -> pin
+    close $stream
+    error "eco: the detailed route stopped: $message $pin (router output in $route_log)"
+  }
+  set violations [detailed_route_num_drvs]
 } else {
-  puts "eco: the repair changed nothing, so nothing is routed again"
+  puts "eco: the repair changed nothing, so the routed database goes on unchanged"
+  set violations 0
 }
+
+# Every signal net with two or more pins must leave the stage with wires.
+require_signal_wires [ord::get_db_block]
 
 # The kit's technology LEF states no antenna rules and it has no diode cell,
 # so the check runs only to show that nothing is found.
@@ -273,8 +180,8 @@ require_supplies
 
 # Violations that remain are written down and left to sign-off's routing
 # check, so that the routed database reaches sign-off and its GDS.
-set violations [detailed_route_num_drvs]
 set stream [open $reports/5_3_eco_violations.rpt w]
+puts $stream "nets routed again: $routed_again"
 puts $stream "routing violations after the repair's detailed route: $violations"
 close $stream
 if {$violations > 0} {

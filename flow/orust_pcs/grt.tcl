@@ -46,11 +46,27 @@ global_route \
 # each round (run top_fence_grt and its rerun): it ran over 28 minutes
 # without converging, against under 5 minutes for the first route, and the
 # fresh routes put up to 275 ps of wire delay on flit output leaf nets, so
-# the stage keeps the incremental routes. Sign-off reads slews a few ps
-# above the estimate on long nets, so the design rules are repaired with a
-# margin. From global route to the routed and extracted layout, worst setup
-# fell by 18 ps and worst hold at FF by 3 ps (runs top_grt_fresh and
-# top_route), so repair closes with 20 ps of setup and 15 ps of hold margin.
+# the stage keeps the incremental routes. From global route to the routed
+# and extracted layout, worst setup fell by 18 ps and worst hold at FF by
+# 3 ps (runs top_grt_fresh and top_route), so repair closes with 20 ps of
+# setup margin. On the fenced top (run top_pull_route) the shift was larger
+# on single paths: the trn_flush input's hold path at FF went from +13.1 ps
+# here to -3.1 ps routed, its wires being faster than their estimate, and
+# the SI pin of u_input_register3 word_data[10] slewed 236.2 ps here and
+# 336.4 ps routed at SS against the 320 ps limit. The design rules are
+# therefore repaired with 35% of margin. Hold stays at 15 ps: a hold repair
+# at 25 ps or 20 ps found 9,272 or 6,748 endpoints under the margin and ran
+# 29 and 17 minutes without finishing its first pass (runs top_grt_margin25
+# and top_grt_margin20, both stopped), and a second pass at 20 ps in
+# function mode only, after the pass at 15 ps, found 5,355 endpoints
+# between 15 and 20 ps and was stopped after 9 minutes (run
+# top_grt_twopass), against about 5 minutes for the whole repair at 15 ps.
+# What detailed routing moves below zero is left to the routed repair.
+#
+# repair_design leaves nets that case analysis holds alone, so it runs with
+# scan_en and test_mode free, like the timing repair: on the tree stage's
+# placement of run top_macro_leaf, the scan enable tree of the flit store
+# rows reached 349.0 ps at SS on 51 SE pins when repaired in function mode.
 proc stamp {what} {
   puts "grt: [clock format [clock seconds] -format %H:%M:%S] $what"
   flush stdout
@@ -60,8 +76,8 @@ proc repair_round {round} {
   stamp "round $round: repair"
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
   unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 35 -cap_margin 20
   repair_timing -setup -setup_margin 20
   repair_timing -hold  -hold_margin  15 -setup_margin 0 -max_buffer_percent 40
   set_case_analysis 0 [get_ports {scan_en test_mode}]

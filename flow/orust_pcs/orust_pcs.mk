@@ -61,8 +61,8 @@ $(eval $(call top_stage,4_place,flow/orust_pcs/place.tcl,$(TOP)/3_pdn.odb $(LANE
 $(eval $(call top_stage,4_1_scan,flow/orust_pcs/scan.tcl,$(TOP)/4_place.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL) flow/common/scan_stitch.tcl flow/orust_pcs/scan_order.tcl))
 $(eval $(call top_stage,4_2_cts,flow/orust_pcs/cts.tcl,$(TOP)/4_1_scan.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
 $(eval $(call top_stage,5_1_grt,flow/orust_pcs/grt.tcl,$(TOP)/4_2_cts.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
-$(eval $(call top_stage,5_2_route,flow/orust_pcs/route.tcl,$(TOP)/5_1_grt.odb $(LANE_BOTH) $(TOP_TCL)))
-$(eval $(call top_stage,5_3_eco,flow/orust_pcs/eco.tcl,$(TOP)/5_2_route.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL) flow/orust_pcs/extract.tcl))
+$(eval $(call top_stage,5_2_route,flow/orust_pcs/route.tcl,$(TOP)/5_1_grt.odb $(LANE_BOTH) $(TOP_TCL) flow/orust_pcs/route_checks.tcl))
+$(eval $(call top_stage,5_3_eco,flow/orust_pcs/eco.tcl,$(TOP)/5_2_route.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL) flow/orust_pcs/extract.tcl flow/orust_pcs/route_checks.tcl))
 $(eval $(call top_stage,6_final,flow/orust_pcs/final.tcl,$(TOP)/5_3_eco.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
 
 # The grid stage places the bumps. Their feed points stand in the top's

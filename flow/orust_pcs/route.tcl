@@ -5,6 +5,7 @@
 source flow/common/session.tcl
 source flow/common/report.tcl
 source flow/orust_pcs/top_session.tcl
+source flow/orust_pcs/route_checks.tcl
 # The detailed route is the longest stage and runs alone, on 12 threads.
 set_thread_count 12
 
@@ -45,5 +46,7 @@ set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "$violations routing violations remain, see $reports/5_2_route_drc.rpt"
 }
+
+require_signal_wires [ord::get_db_block]
 
 write_stage $build/5_2_route.odb

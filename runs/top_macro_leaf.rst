@@ -1,0 +1,129 @@
+.. ============================================================================
+.. top_macro_leaf.rst : macro clock leaves, global-route margins and the
+.. routed repair on the fenced top
+.. ============================================================================
+
+=====================================================================
+Fenced Top: Macro Clock Leaves, Global-Route Margins, Routed Repair
+=====================================================================
+
+Runs
+====
+
+All runs start from the working build's scan-stage database of the fenced
+top (run top_pull_grt's placement, unchanged). Thread counts are those that
+the scripts pin (tree and global route 8, detailed route 12) unless a line
+says otherwise.
+
+- top_macro_leaf: ``make top-grt`` after the tree stage gave each flit
+  store macro clock pin a copy of its nearest register's leaf buffer.
+- top_grt_margin25, top_grt_margin20, top_grt_twopass: ``make top-grt``
+  with larger hold margins at global route; each was stopped.
+- top_grt_final: ``make top-grt`` with the design rules repaired with the
+  scan controls free and 35% of slew margin, hold at 15 ps.
+- top_eco_kept_guides_cleared, top_eco_kept_guides: the routed repair
+  stage, in two forms, on the routed database of run top_pull_route, in a
+  separate folder, 6 threads.
+
+Tree stage (top_macro_leaf)
+===========================
+
+The tree stage's log::
+
+   flit store clock: u_flit_store.u_bank0_high.u_macro on a copy of clkbuf_leaf_46_datapath_clk_regs (BUFx8_ASAP7_75t_L)
+   flit store clock: u_flit_store.u_bank0_low.u_macro on a copy of clkbuf_leaf_47_datapath_clk_regs (BUFx8_ASAP7_75t_L)
+   flit store clock: u_flit_store.u_bank1_high.u_macro on a copy of clkbuf_leaf_72_datapath_clk_regs (BUFx8_ASAP7_75t_L)
+   flit store clock: u_flit_store.u_bank1_low.u_macro on a copy of clkbuf_leaf_82_datapath_clk_regs (BUFx8_ASAP7_75t_L)
+
+Leaf 46 is the leaf that slewed 70.4 ps at TT in run
+top_pull_route_signoff. Clock arrivals at SS on placement parasitics
+(``4_2_cts_arrivals.rpt``), before and after:
+
+============  ==========================  ==========================
+sinks         top_pull_grt (ps)           top_macro_leaf (ps)
+============  ==========================  ==========================
+registers     455.2 to 539.2, skew 84.0   455.2 to 539.2, skew 84.0
+macros        482.3 to 508.0              481.8 to 499.9
+partitions    495.0 to 506.4              495.0 to 506.4
+============  ==========================  ==========================
+
+Global route (top_macro_leaf, then top_grt_final)
+=================================================
+
+top_macro_leaf's global-route stage ended with setup +11.6 ps at SS and
+hold +3.7 ps at FF, but its design-rule report listed 51 SE pins and one
+buffer input over 320 ps at SS, worst 349.0 ps, all on the scan enable
+tree of the flit store rows (net4421, 91 SE pins on a BUFx24). The stage
+ran repair_design with scan_en held at 0 by case analysis, and
+repair_design leaves such nets alone (the placement stage already frees
+them for its own repair). The stage now repairs the design rules with
+scan_en and test_mode free, and with 35% of slew margin, since the SI pin
+of u_input_register3 word_data[10] slewed 236.2 ps on global-route
+parasitics and 336.4 ps routed (run top_pull_route).
+
+Larger hold margins were tried for the trn_flush input's path (+13.1 ps
+at global route, -3.1 ps routed, run top_pull_route) and stopped:
+
+=================  ===================================  ====================
+run                hold repair                          result
+=================  ===================================  ====================
+top_grt_margin25   every mode, 25 ps                    9,272 endpoints
+                                                        under the margin;
+                                                        no pass finished in
+                                                        29 min; stopped
+top_grt_margin20   every mode, 20 ps                    6,748 endpoints;
+                                                        no pass in 17 min;
+                                                        stopped
+top_grt_twopass    every mode 15 ps (1,236 buffers),    5,355 endpoints
+                   then function mode 20 ps             between 15 and
+                                                        20 ps; stopped
+                                                        after 9 min
+=================  ===================================  ====================
+
+top_grt_final (15 ps, the stage as committed)::
+
+   [INFO RSZ-0039] Resized 19 instances.
+   [INFO RSZ-0038] Inserted 271 buffers in 164 nets.
+   [INFO RSZ-0032] Inserted 1236 hold buffers.
+   Total          2889692        684194           23.68%             0 /  0 /  0
+   core_clk     ss     max           9.4          0.0
+   core_clk     ff     min           4.0          0.0
+
+and no design-rule violation in ``5_1_grt_electrical.rpt``.
+
+Routed repair
+=============
+
+The stage as it stood (commit 39f4b11) kept the wires of the nets that the
+repair did not touch and removed their guides. Two forms were run on the
+routed database of run top_pull_route.
+
+top_eco_kept_guides_cleared: that stage with pin access run in its own
+session after the repair. The detailed route reported 0 violations after
+three iterations, but the database it wrote held wires on 175 nets, and
+42,319 nets with two or more pins had none (counted with odb on the
+written database); the timing of that database showed hold -59.9 ps at SS.
+So the nets without guides lost their wires in the detailed route. (The
+router takes a net's wires in the database as its initial routing and, in
+its first three iterations, routes only nets without it; this is read from
+the router's source, not tested apart.)
+
+top_eco_kept_guides: the kept nets keep their guides, and every net with
+a pin whose preferred access point moved after the repair is routed
+again. The repair changed 82 cells (20 added); 105 pins of unchanged cells
+had a new preferred access point; 447 nets were to be routed again. The
+detailed route's first iteration stood at 1,067 violations at 30% and
+1,839 at 70%, then stopped::
+
+   [ERROR DRT-1231] Pin u_flit_store.g_row\[57\].row_q\[7\]$_DFF_P_/SE does not have access point
+
+the same pin as in runs top_pull_eco and top_pull_eco2. Its SE pin is an
+M2 strip across the cell (0.211 to 1.229 um at 0.036 um in the cell's
+LEF). So the stop follows the router's reading of kept wires on such
+pins, and is not caused by the repair's placement.
+
+The stage now routes every signal net again when the repair changed
+anything (eco.tcl), and checks that every signal net with two or more
+pins has wires before it writes its database; the route stage makes the
+same check. The check stops on a lane database with one net's wires
+removed (``tests/own_checks_bad.sh``, case route_wires_missing).
