@@ -169,7 +169,7 @@ at the top's placement and an outline of 1.14 : 1.
 ============================
 
 Rows T1 to T9 are findings on the top as first routed and signed off
-(run make_signoff, SIGNOFF OPEN); T10 and T11 are findings on the fenced layout. Each has a failing case from the top's
+(run make_signoff, SIGNOFF OPEN); T10 to T13 are findings on the fenced layout. Each has a failing case from the top's
 own reports. None needed an RTL change.
 
 ====  ======================================  ========  ======================================  ==========================
@@ -198,11 +198,11 @@ T4    Hold repaired at global route fell      minor     Repair at global route c
       by 2.6 ps and setup by 18 ps at                   15 ps of hold and 20 ps of setup
       routing.                                          margin.
 
-T5    The routed repair stage stopped on      serious   Nets of cells beside a changed cell     eco.tcl, in the chain
-      DRT-1231 and each of its router                   are routed again, a DRT-1231 stop       (routed run open)
-      iterations took as long as a full                 routes that pin's net again, and the
-      route.                                            stage routes nothing when the repair
-                                                        changes nothing.
+T5    The routed repair stage stopped on      serious   The stage routes nothing when the       eco.tcl, in the chain
+      DRT-1231 and each of its router                   repair changes nothing. Routing only    (routed run open)
+      iterations took as long as a full                 the changed nets still stops on
+      route.                                            DRT-1231 (T11), so a repair that
+                                                        changes anything routes every net.
 
 T6    The tree and global-route databases     minor     Source: optimize_mirroring on 8         run top_repeat: tree and
       differ in bytes from run to run.                  threads oriented one hold buffer        global-route databases
@@ -231,16 +231,32 @@ T10   The fenced top's detailed route left    serious   The legalizer reshuffled
       of its centre.                                    5 um bin); rebuilt placement 62 to
                                                         69% in every 10 um bin (top_pull).
 
-T11   The routed repair stage stopped with    serious   Open. The pins are scan flop (SDFHx1)   runs top_pull_eco and
-      DRT-1231 on the fenced top, on an SE              pins whose shapes include an M2 strip   top_pull_eco2
-      and then an SI pin of correction                  across the cell, and both nets meet
-      table flops whose nets kept their                 the pin on that strip with no via on
-      wires and whose cells the repair did              the pin (read from the routed
-      not touch.                                        database). Likeliest cause: a router
-                                                        window that holds the wire's end on
-                                                        the strip but no access point of the
-                                                        pin; not proven. The stage routes
-                                                        the named net again and retries.
+T11   The routed repair stage stopped with    serious   Open. Kept nets need their guides:      runs
+      DRT-1231 on the fenced top, on an SE              without them the router wrote back      top_eco_kept_guides_cleared
+      and then an SI pin of correction table            wires for 175 of the nets only. With    and top_eco_kept_guides;
+      flops whose nets kept their wires and             guides kept, and with the nets of pins  bad-input case
+      whose cells the repair did not touch.             whose access point moved routed again,  route_wires_missing
+                                                        it stopped on the same SE pin (an M2
+                                                        strip across the flop). A repair that
+                                                        changes anything now routes every
+                                                        signal net again; the route and repair
+                                                        stages stop on any net left without
+                                                        wires.
+
+T12   At global route the scan enable tree    serious   The stage repairs the design rules      run top_grt_final: no
+      of the flit store rows slewed 349.0 ps            with scan_en and test_mode free, as     design-rule violation at
+      at SS on 51 SE pins: repair_design ran            placement did, and with 35% slew        global route
+      with scan_en held by case analysis and            margin, since one SI pin slewed 236 ps
+      left the net alone.                               at global route and 336 ps routed.
+
+T13   The sign-off rtl check fails on the     serious   Open. With every SI pin returned to     runs rtl_bisect and
+      fenced top from the scan stage on, and            its own flop the same scan-stage        rtl_scan_si_self
+      passes on its placement-stage netlist.            netlist passes, so the check follows
+                                                        the chains' wiring although it
+                                                        compares with scan_en at 0. Fix in
+                                                        hand: keep every flop's name through
+                                                        synthesis (68 are unnamed), with a
+                                                        full rebuild.
 
 ====  ======================================  ========  ======================================  ==========================
 

@@ -58,3 +58,12 @@ top_pull_eco2,2026-12-25,orust_pcs,eco,,,,,,,,,"routed repair as top_pull_eco wi
 top_pull_route_signoff,2026-12-25,orust_pcs,signoff,5.8,121.5,0.0,-2.3,,,,,"signoff run on the routed top_pull_route database without repair (final and GDS by hand in a separate folder): SIGNOFF FAIL, 23 passed, failed rtl (99 registers, 1 output, 7 partition inputs differ; 30 RTL registers without partner; cause not found), levels (no partition run in that folder) and record (layout differs from the recorded one); OPEN slack (hold -2.3 ps FF, 1 endpoint), clocks (70.4 ps TT slew on 2 of 8730 pins), electrical (3 pins over 320 ps, worst 336.4 ps); routing, lvs, drc, ir (VDD 0.90%, VSS 1.00%), equiv pass; check-clock-tree SS skew 92.1 ps, insertion 507.1 ps"
 top_pull_rtl_rerun,2026-12-25,orust_pcs,signoff,,,,,,,,,"signoff --only rtl on the folder of top_pull_route_signoff: FAIL again with the same lines (99 of 8723 registers, trn_eq_phase[0], 7 partition inputs; 30 RTL and 18 netlist registers without partner), 582 s"
 rtl_old_layout,2026-12-25,orust_pcs,signoff,,,,,,,,,"signoff --only rtl in the working tree on the earlier layout's final database (run top_route), sources of this session: PASS 7 of 7 items, 459 s, 99 points on random cycles as before"
+top_macro_leaf,2026-12-25,orust_pcs,grt,11.6,118.2,0.0,3.7,0,,,,"tree stage with each flit store macro clock pin on a copy of its nearest register's leaf buffer (leaves 46, 47, 72, 82); global route: 51 SE pins and 1 buffer input over 320 ps at SS (worst 349.0 ps) on the flit store rows' scan enable tree, which repair_design left under case analysis"
+top_grt_margin25,2026-12-25,orust_pcs,grt,,,,,,,,,"global-route hold repair at 25 ps in every mode: 9,272 endpoints under the margin, no pass finished in 29 min; stopped"
+top_grt_margin20,2026-12-25,orust_pcs,grt,,,,,,,,,"global-route hold repair at 20 ps in every mode: 6,748 endpoints under the margin, no pass finished in 17 min; stopped"
+top_grt_twopass,2026-12-25,orust_pcs,grt,,,,,,,,,"global-route hold repair at 15 ps in every mode (1,236 buffers), then 20 ps in function mode: 5,355 endpoints between 15 and 20 ps; stopped after 9 min"
+top_grt_final,2026-12-25,orust_pcs,grt,9.4,118.2,0.0,4.0,0,,,,"design rules repaired with scan_en and test_mode free and 35% slew margin (271 buffers in 164 nets), hold 15 ps (1,236 buffers); no design-rule violation; 0 overflow; wire 468,618 um"
+top_eco_kept_guides_cleared,2026-12-25,orust_pcs,eco,,,,,,,,,"routed repair of commit 39f4b11's form (kept nets lose their guides) with pin access after the repair, on top_pull_route's database, 6 threads: 0 violations reported, but only 175 nets had wires in the written database (42,319 nets with two or more pins had none)"
+top_eco_kept_guides,2026-12-25,orust_pcs,eco,,,,,,,,,"routed repair with kept nets keeping wires and guides, nets of pins whose preferred access point moved routed again (105 pins, 447 nets), 6 threads: iteration 0 at 1,839 violations at 70%, then DRT-1231 on u_flit_store.g_row[57].row_q[7] SE"
+rtl_bisect,2026-12-25,orust_pcs,signoff,,,,,,,,,"signoff --only rtl on the working build's stage databases as the final netlist: placement stage PASS 7 of 7; scan stage FAIL (30 RTL and 18 netlist registers unpaired); global-route stage FAIL (40 and 28)"
+rtl_scan_si_self,2026-12-25,orust_pcs,signoff,,,,,,,,,"signoff --only rtl on the scan-stage database with every SI pin reconnected to its own flop's QN (8,724 pins), nothing else changed: PASS 7 of 7, 441 s"

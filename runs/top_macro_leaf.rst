@@ -127,3 +127,40 @@ anything (eco.tcl), and checks that every signal net with two or more
 pins has wires before it writes its database; the route stage makes the
 same check. The check stops on a lane database with one net's wires
 removed (``tests/own_checks_bad.sh``, case route_wires_missing).
+
+The rtl check and the scan chains
+=================================
+
+The sign-off command's rtl check failed on the fenced top's netlist (runs
+top_pull_route_signoff and top_pull_rtl_rerun) and passed on the earlier
+layout's. To find the stage that brings the failure, the check ran alone
+(``signoff run signoff/orust_pcs.toml -j 1 --only rtl``, sources of commit
+84e009a) with each stage database of the working build standing as the
+final one, each in a folder of its own (run rtl_bisect):
+
+=====================  ===========================================
+database               rtl check
+=====================  ===========================================
+placement (4_place)    PASS, 7 of 7 items
+scan (4_1_scan)        FAIL: 30 RTL and 18 netlist registers
+                       without a partner
+global route (5_1_grt) FAIL: 40 and 28 registers without a partner
+=====================  ===========================================
+
+The scan stage stitches the chains. Every SE pin of the scan stage's
+netlist traces to the scan_en port through buffers only (8,803 pins,
+counted by a parser of the exported netlist), and the check compares
+with scan_en = 0 ("compared only with scan_en = 0" in its notes). In run
+rtl_scan_si_self every SI pin of the scan-stage database was connected
+back to its own flop's QN, as before stitching, and nothing else was
+changed: the check then passed, 7 of 7 items in 441 s. So the check's
+result follows the SI wiring, which its own hold takes out of the
+function. In the final netlist of run top_pull_route_signoff the RTL
+registers without a partner include flit store gap table bits, the lane
+numbers and the deskew control's width, dwell and configuration
+registers; the netlist registers without one are 9 flops that synthesis
+left unnamed and named flops of the deskew and training controls.
+Synthesis leaves 68 flops of the top unnamed, and the check's help
+advises keeping flop names through synthesis so that it can pair them.
+That is the fix in the project's hands; it changes the synthesized
+netlist, so it waits for a full rebuild of the top.
