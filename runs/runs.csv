@@ -67,3 +67,5 @@ top_eco_kept_guides_cleared,2026-12-25,orust_pcs,eco,,,,,,,,,"routed repair of c
 top_eco_kept_guides,2026-12-25,orust_pcs,eco,,,,,,,,,"routed repair with kept nets keeping wires and guides, nets of pins whose preferred access point moved routed again (105 pins, 447 nets), 6 threads: iteration 0 at 1,839 violations at 70%, then DRT-1231 on u_flit_store.g_row[57].row_q[7] SE"
 rtl_bisect,2026-12-25,orust_pcs,signoff,,,,,,,,,"signoff --only rtl on the working build's stage databases as the final netlist: placement stage PASS 7 of 7; scan stage FAIL (30 RTL and 18 netlist registers unpaired); global-route stage FAIL (40 and 28)"
 rtl_scan_si_self,2026-12-25,orust_pcs,signoff,,,,,,,,,"signoff --only rtl on the scan-stage database with every SI pin reconnected to its own flop's QN (8,724 pins), nothing else changed: PASS 7 of 7, 441 s"
+top_macro_leaf_route,2026-12-25,orust_pcs,route,15.8,121.5,0.0,-2.0,,0,,,"make top-route on top_grt_final, 12 threads: 15,041, 2,066, 1,148, 10, 0 violations after iterations 0 to 4, 1 h 24 min 31 s; 457,962 vias; every signal net wired (42,489); before the routed repair: hold -2.0 ps at FF on the trn_flush input path only, no design-rule violation"
+top_macro_leaf_route_signoff,2026-12-25,orust_pcs,signoff,13.9,121.5,0.0,-1.2,,0,37927,,"signoff run -j 4 on top_macro_leaf_route's database before repair (final and GDS by make -o on a copy, separate folder, partition run linked): SIGNOFF FAIL, 24 passed; clocks and electrical pass on their figures (TT clock slew 48.0 ps, no pin over 320 ps) but fail on stale pending rows; slack open (hold -1.2 ps FF, trn_flush); rtl failed (T13); record failed (no --record); IR VDD 0.94% VSS 1.03%; power 68.77 mW; check-clock-tree SS skew 87.7 ps insertion 505.3 ps, FF skew 59.8 ps; check-flat-timing all four pass"

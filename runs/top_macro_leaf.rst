@@ -138,14 +138,14 @@ layout's. To find the stage that brings the failure, the check ran alone
 84e009a) with each stage database of the working build standing as the
 final one, each in a folder of its own (run rtl_bisect):
 
-=====================  ===========================================
-database               rtl check
-=====================  ===========================================
-placement (4_place)    PASS, 7 of 7 items
-scan (4_1_scan)        FAIL: 30 RTL and 18 netlist registers
-                       without a partner
-global route (5_1_grt) FAIL: 40 and 28 registers without a partner
-=====================  ===========================================
+=======================  ===========================================
+database                 rtl check
+=======================  ===========================================
+placement (4_place)      PASS, 7 of 7 items
+scan (4_1_scan)          FAIL: 30 RTL and 18 netlist registers
+                         without a partner
+global route (5_1_grt)   FAIL: 40 and 28 registers without a partner
+=======================  ===========================================
 
 The scan stage stitches the chains. Every SE pin of the scan stage's
 netlist traces to the scan_en port through buffers only (8,803 pins,
@@ -164,3 +164,74 @@ Synthesis leaves 68 flops of the top unnamed, and the check's help
 advises keeping flop names through synthesis so that it can pair them.
 That is the fix in the project's hands; it changes the synthesized
 netlist, so it waits for a full rebuild of the top.
+
+Detailed route (top_macro_leaf_route)
+=====================================
+
+``make top-gds`` in the working build after run top_grt_final (flow of
+commit 84e009a), 12 threads. Tool lines::
+
+   iteration 0    15041 violations
+   iteration 1     2066
+   iteration 2     1148
+   iteration 3       10
+   iteration 4        0
+   Total number of vias = 457962.
+   cpu time = 14:31:11, elapsed time = 01:24:31
+   route check: all 42489 signal nets with two or more pins have wires
+
+Timing of the routed database before repair, parasitics extracted from it
+(the repair stage's first report, ``5_3_eco_before``)::
+
+   core_clk     ss     max          15.8          0.0
+   core_clk     ss     min          18.6          0.0
+   core_clk     ff     min          -2.0         -2.0
+
+   Startpoint: trn_flush (input port clocked by core_clk)
+   Endpoint: u_deskew_control.trn_flush_q$_SDFF_PN0_
+            -2.0   slack (VIOLATED)
+
+and an empty design-rule report. Against run top_pull_route:
+
+=========================  ===================  ======================
+figure                     top_pull_route       top_macro_leaf_route
+=========================  ===================  ======================
+iterations to 0            8                    5
+detailed route time        1 h 33 min 36 s      1 h 24 min 31 s
+setup, SS (flow report)    +5.8 ps              +15.8 ps
+hold, FF (flow report)     -3.1 ps, 1 endpoint  -2.0 ps, 1 endpoint
+pins over 320 ps, SS       3 (worst 336.4 ps)   0
+=========================  ===================  ======================
+
+Sign-off of the routed database (top_macro_leaf_route_signoff)
+==============================================================
+
+In a separate folder (``git archive`` of commit 84e009a, the lane's
+build and the lane's sign-off run linked in), the routed database was
+copied as the repair stage's output and ``make -o
+build/orust_pcs/5_3_eco.odb top-gds`` ran the final and GDS stages on it
+(4 min); then ``signoff run signoff/orust_pcs.toml -j 4`` (48 min).
+It measures the layout; it is not the make chain. Verdict lines::
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row orust_pcs:electrical: remove the row
+   OPEN  slack        43 of 45 items passed
+           fail hold/func/FF: -0.001188 ns (at least 0), trn_flush to u_deskew_control.trn_flush_q$_SDFF_PN0_/D; 1 of 18360 endpoints miss
+   FAIL  clocks       16 of 17 items passed
+           fail pending/*: nothing fails under the pending row orust_pcs:clocks: remove the row
+   FAIL  rtl          3 of 6 items passed
+   FAIL  record       11 of 16 items passed
+   SIGNOFF FAIL orust_pcs (not signed off): 24 passed; failed: rtl, clocks, electrical, record; open: slack
+
+Figures from its report: clock pin slew 47.95 ps at TT, port skew
+38.1 ps, setup +13.9 ps (func SS) and +186.0 ps (shift SS), hold
+-1.2 ps (FF), IR drop VDD 0.94% and VSS 1.03%, power 68.77 mW, wire
+399,138 um. The pending rows for clocks and electrical are removed;
+the record stays at the earlier layout's figures until a run with
+``--record`` on the chain's layout.
+
+Own checks on the same folder: ``make check-clock-tree``: PASS at SS
+(core_clk 417.5 to 505.3 ps, skew 87.7 ps, insertion 505.3 ps) and at
+FF (245.8 to 305.6 ps, skew 59.8 ps); ``make check-flat-timing``: PASS,
+func setup +10.7 ps and shift setup +139.4 ps at SS, func hold +0.2 ps
+and shift hold +8.7 ps at FF.

@@ -15,10 +15,12 @@ placed four times under the top.
 <img src="doc/images/orust_pcs_routed.png" width="330" alt="routed top"> <img src="doc/images/orust_lane_routed.png" width="150" alt="routed lane partition">
 
 Left, the routed top (203.6 x 186.3 um, M2 to M7) before its routed
-repair, run `top_pull_route`: four partitions along the south edge, the
-flit store's two macro banks above them and the correction table fenced
-between the banks; its GDS is `doc/images/orust_pcs_gds.png`. Right, the
-routed lane partition (44.3 x 86.9 um, M2 to M6).
+repair, run `top_macro_leaf_route` (picture and GDS picture
+`doc/images/orust_pcs_gds.png` made by the final and GDS stages of run
+`top_macro_leaf_route_signoff`): four partitions along the south edge,
+the flit store's two macro banks above them and the correction table
+fenced between the banks. Right, the routed lane partition (44.3 x
+86.9 um, M2 to M6).
 
 ## Status
 
@@ -26,94 +28,75 @@ The lane partition is signed off. Its whole sign-off run
 (`build/signoff/orust_lane`, `signoff run signoff/orust_lane.toml --record`
 on the sources of commit 2094f45, run `lane_signoff_shift_resets`, layout
 of run lane_idle_exit_reroute, RTL of commit 4f5e2c7) ends in SIGNOFF PASS
-with 27 checks passed, and its figures are in `runs/signoff.csv`. It was
-rerun after the shift-mode reset constraints changed.
+with 27 checks passed, and its figures are in `runs/signoff.csv`. The lane
+has not changed since.
 
-`make signoff` ran once from end to end, in a fresh clone of commit 9a4655d
-with an empty build folder (run `make_signoff`, `runs/make_signoff.rst`). It
-rebuilt both levels to GDS and signed off both: the lane ends in SIGNOFF
-PASS (26 checks; its netlist and DEF equal the working build's byte for
-byte), the top in SIGNOFF OPEN (26 checks passed; slack, clocks and
-electrical open on `signoff/pending`). DRC, LVS (traced to pins), routing,
-IR drop, power, equivalence, gate-level simulation and crossings pass at
-the top. The command itself ended in failure, since the top is open and four
-own checks failed (the floorplan check at both levels, which then read the
-routed databases and now reads the scan-stage ones, flat timing and the
-clock tree). The design as a whole is therefore not signed off: in that run core_clk misses setup by 37.8 ps at SS and hold by
-17.8 ps at FF, clock slew reaches 316.7 ps against 60 ps at TT on the flit
-store's row trees, and 9 scan inputs exceed the 320 ps slew limit. The
-routed top of that run is no longer pictured here; the pictures show the
-fenced top (above).
+The top is not signed off, and no `make signoff` has run on its current
+layout. `make signoff` ran once from end to end, in a fresh clone of commit
+9a4655d (run `make_signoff`, `runs/make_signoff.rst`): the lane ended in
+SIGNOFF PASS, the top of that time (before the correction table was
+fenced) in SIGNOFF OPEN, with setup -37.8 ps at SS, hold -17.8 ps at FF,
+clock slew 316.7 ps on 799 pins at TT and 9 scan inputs over 320 ps.
 
-The working build's own top sign-off (`build/signoff/orust_pcs`, layout of
-commit 542effe, run `top_route`) gave setup -34.1 ps and hold -19.8 ps on
-the same paths: the top's routed layout does not repeat exactly from one
-run to the next (see Known weaknesses).
+The current top was built in the working build from its scan-stage
+database onwards with the flow of commit 84e009a (runs `top_macro_leaf`
+to `top_macro_leaf_route`, `runs/top_macro_leaf.rst`): each flit store
+macro clock pin now has a copy of its leaf buffer to itself, and the
+global route stage repairs the design rules with the scan controls free
+and 35% slew margin. Global route: setup +9.4 ps at SS, hold +4.0 ps at
+FF, no design-rule violation, no overflow. The detailed route ends with
+0 violations after 5 iterations (15,041, 2,066, 1,148, 10, 0) in
+1 h 24 min on 12 threads, 399,138 um of wire. Before its routed repair
+the flow's report gives setup +15.8 ps at SS and one hold endpoint at
+-2.0 ps at FF (the trn_flush input), and no design-rule violation.
 
-The fenced top is now routed, but it is not signed off, and no
-`make signoff` has run on it. Its detailed route ends with 0 violations
-after 7 iterations in 1 h 34 min (run `top_pull_route`,
-`runs/top_pull_route.rst`). The flow of commit 1ae74b6 built it in the
-working build, with the correction table fenced between the banks, 6.8 um
-partition channels, an ICGx4 datapath gate and split wide leaves.
-The sign-off command was run on that routed database as it stands,
-without the routed repair, in a separate folder (run
-`top_pull_route_signoff`, `signoff run signoff/orust_pcs.toml -j 4`,
-sources of commit 89deb65). For that run final and GDS were run by hand
-on a copy of the routed database, so the run is a measurement and does
-not stand in for the flow's chain. The command's verdict is SIGNOFF FAIL
-(23 checks passed; failed rtl, levels and record; open slack, clocks and
-electrical). Its checks:
+The sign-off command ran on that routed database as it stands, before
+the routed repair, in a separate folder (run `top_macro_leaf_route_signoff`:
+`make -o build/orust_pcs/5_3_eco.odb top-gds` on a copy of the routed
+database as the repair stage's output, then `signoff run
+signoff/orust_pcs.toml -j 4`, sources of commit 84e009a, the partition's
+sign-off run linked in). It is a measurement of the layout, not the make
+chain. Verdict SIGNOFF FAIL, 24 checks passed:
 
-- slack, open: one hold endpoint at -2.3 ps at FF, from the trn_flush
-  input port to its register in the deskew control. Setup passes in both
-  modes; core_clk setup is +5.8 ps at SS in the flow's own report.
-- clocks, open: 2 of 8,730 clock pins slew 70.4 ps at TT, against 60 ps.
-  Both are flit output CRC registers on one leaf whose 20 registers lie
-  within 10.4 x 6.2 um, but which also drives a flit store macro's clock
-  pin: 25 fF in the macro's model, about 2.5 times the 9.8 fF of the 20
-  register clock pins. Port skew passes.
-- electrical, open: 3 pins over the 320 ps slew limit at SS. The worst is
-  336.4 ps, on a scan input of lane 3's input register.
-- DRC, LVS (traced to pins), routing, IR drop, power, equivalence with
-  the synthesized netlist, gate-level simulation, crossings, SDC, corners,
-  bench, coverage and mutants pass.
-- rtl, failed: it compares 8,723 registers, against 8,740 in the
-  earlier passing run (the sign-off of run top_route, with the same RTL
-  files and the same synthesized netlist by their hashes). 30 RTL
-  registers (flit store gap table bits among them) and 18 netlist
-  registers find no partner, and the check then reports 99 registers,
-  one output (trn_eq_phase[0]) and 7 partition inputs as different. The
-  final netlist proves equal to the synthesized one (8,731 of 8,731
-  registers). A rerun of the check alone (`--only rtl`, run
-  `top_pull_rtl_rerun`) failed the same way in 582 s, while the same
-  check on the earlier layout's final netlist passed in the same session
-  with the same sources (run `rtl_old_layout`, 7 of 7 items). So the
-  failure comes with the fenced flow's netlist; its cause is not found.
-- levels, failed: the separate folder holds no sign-off run of the
-  partition, which the check needs.
-- record, failed: the figures differ from those recorded for the earlier
-  layout (die 37,927 against 39,738 um2, power 45.99 against 69.19 mW,
-  setup +5.8 against -34.1 ps, and others); no run with `--record` has
-  been made for the fenced top.
+- clocks and electrical pass on their figures (worst clock pin slew
+  48.0 ps at TT against 60 ps, was 70.4 ps; port skew 38.1 ps; no pin
+  over the 320 ps slew limit, was 3). They are marked failed only because
+  `signoff/pending` still listed them for that run; the rows are now
+  removed.
+- slack, open: hold -1.2 ps at FF on 1 of 18,360 endpoints, the trn_flush
+  input to its deskew control register. Setup +13.9 ps at SS (func),
+  +186.0 ps (shift).
+- rtl, failed: 40 RTL and 28 netlist registers without a partner, 100
+  registers and 7 partition inputs reported different. The check passes
+  on the placement-stage netlist and fails from the scan stage on; the
+  same scan-stage netlist passes when every SI pin is connected back to
+  its own flop (runs `rtl_bisect`, `rtl_scan_si_self`; review T13).
+  Equivalence with the synthesized netlist passes.
+- record, failed: its figures are those of the earlier layout (die
+  39,738 um2, setup -34.1 ps); no `--record` run has been made for this
+  layout.
+- DRC, LVS (traced to pins), routing, IR drop (1.03%), power (68.77 mW,
+  the partitions counted with their own run), equivalence, gate-level
+  simulation, crossings, levels, goals, SDC, bench, coverage and mutants
+  pass.
 
-On the earlier layout (run make_signoff) the same classes missed by
--37.8 ps setup, -17.8 ps hold, 316.7 ps clock slew on 799 pins, 55.1 ps
-port skew and 9 scan inputs up to 361.6 ps.
+On the same layout, check-clock-tree passes: core_clk 417.5 to 505.3 ps
+at SS (skew 87.7 ps, insertion 505.3 ps) and 245.8 to 305.6 ps at FF
+(skew 59.8 ps). check-flat-timing passes in both modes: setup +10.7 ps
+(func) and +139.4 ps (shift) at SS, hold +0.2 ps (func) and +8.7 ps
+(shift) at FF; its flat view of the partitions puts the trn_flush path
+just above zero where sign-off's puts it 1.2 ps below.
 
-The routed repair stage is meant to close the remaining misses. Its
-repair is small: 4 slew buffers, 10 hold buffers and 161 nets to route
-again. Its detailed route stopped three times with DRT-1231 (no access
-point): on the SE pin of a correction table flop in run `top_pull_eco`,
-and in run `top_pull_eco2` on the same pin and then on the SI pin of
-another table flop (review T11). Both nets had
-kept their wires, and the repair had not changed either cell. A third
-attempt fell only from 3,242 to 2,097 violations in three iterations and
-was stopped as not converging. The tree
-and global-route databases now repeat byte for byte from the same
-scan-stage database (run `top_repeat`). The routed figures in the table
-below are those of run `top_pull_route_signoff`, except where a row
-names another run.
+The top's figures in the table below come from run
+`top_macro_leaf_route_signoff` (layout and sources of commit 84e009a)
+unless a row names another run.
+
+The routed repair stage on this layout adds one hold buffer, for the
+trn_flush path. The stage's incremental route stops with DRT-1231 on pins
+of nets that keep their wires (review T11), so the stage now routes every
+signal net again when its repair changes anything; that run (42,490 nets,
+`make top-gds` in the working build) had not ended when this was
+written, so no routed, repaired top has been signed off.
 
 The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test. Coverage of that
@@ -138,11 +121,11 @@ The specification's targets are listed against the measured figures.
 | PIPE hold against the pin edge           | >= 0 at FF             | +8.1 ps                                    | lane-pipe-pin, routed                |
 | rx_clk insertion from the partition pin  | <= 350 ps              | 196 ps mean, 204 ps max                    | lane sign-off and final report, SS   |
 | skew within a domain                     | <= 80 ps               | rx_clk 37.4 ps, core_clk 10.1 ps           | lane final report, SS                |
-| top setup at SS, 5% OCV                  | >= 0                   | met; core_clk +5.8 ps (flow report)        | top sign-off, routed, before repair (top_pull_route_signoff) |
-| top hold at FF                           | >= 0                   | -2.3 ps on 1 of 18,360 endpoints (trn_flush input), missed | top sign-off, routed, before repair (top_pull_route_signoff) |
-| clock slew at TT                         | <= 60 ps               | lane met; top 70.4 ps on 2 of 8,730 pins, missed (316.7 ps on 799 pins before the fence) | lane sign-off; top sign-off, routed (top_pull_route_signoff; make_signoff) |
-| core_clk insertion from the top pin      | <= 595 ps              | 507.1 ps (572.0 ps before the fence)       | check-clock-tree, SS, routed (top_pull_route_signoff; make_signoff) |
-| core_clk skew across top and partitions  | <= 100 ps              | 92.1 ps SS, 62.1 ps FF (144.2 and 111.2 ps before the fence) | check-clock-tree, routed (top_pull_route_signoff; make_signoff) |
+| top setup at SS, 5% OCV                  | >= 0                   | +13.9 ps func, +186.0 ps shift             | top sign-off, routed, before repair (top_macro_leaf_route_signoff) |
+| top hold at FF                           | >= 0                   | -1.2 ps on 1 of 18,360 endpoints (trn_flush input), missed | top sign-off, routed, before repair (top_macro_leaf_route_signoff) |
+| clock slew at TT                         | <= 60 ps               | lane met; top 48.0 ps (70.4 ps before the macro leaves, 316.7 ps before the fence) | lane sign-off; top sign-off, routed (top_macro_leaf_route_signoff; top_pull_route_signoff; make_signoff) |
+| core_clk insertion from the top pin      | <= 595 ps              | 505.3 ps (572.0 ps before the fence)       | check-clock-tree, SS, routed (top_macro_leaf_route_signoff; make_signoff) |
+| core_clk skew across top and partitions  | <= 100 ps              | 87.7 ps SS, 59.8 ps FF (144.2 and 111.2 ps before the fence) | check-clock-tree, routed (top_macro_leaf_route_signoff; make_signoff) |
 | Gray pointer bits                        | < 600 ps, 120 ps spread | <= 136.6 ps, arrival spread 44.6 ps       | check-gray, routed lane (handoff_views) |
 | idle power share                         | <= 15%                 | 7.9% (4.030 of 51.261 mW)                  | check-idle-power, routed netlists (handoff_views) |
 | partition utilization                    | 58%                    | 57.4% at the scan stage                    | lane floorplan check                 |
@@ -151,7 +134,7 @@ The specification's targets are listed against the measured figures.
 | outline                                  | 2 : 1                  | 1.09 : 1, missed (upright macros)          | top floorplan (top_fence)            |
 | channels between partitions              | <= 12 um               | 6.8 um                                     | top floorplan (top_fence)            |
 | partition IR drop                        | <= 0.75%               | 0.38%                                      | lane sign-off, routed                |
-| top IR drop                              | <= 2.25%               | VDD 0.90%, VSS 1.00%                       | top sign-off, routed (top_pull_route_signoff) |
+| top IR drop                              | <= 2.25%               | VDD 0.94%, VSS 1.03%                       | top sign-off, routed (top_macro_leaf_route_signoff) |
 | SLVT share                               | <= 35%                 | lane 4.2%, top 0.0%                        | check-slvt                           |
 | routing layers                           | M6 lane, M7 top        | lane M2 to M6, top M2 to M7                | sign-off routing, both levels        |
 
@@ -163,25 +146,31 @@ in `signoff/pending`.
 
 ## Known weaknesses
 
-- The routed fenced top misses hold by 2.3 ps at FF on one input path,
-  clock slew at TT on 2 pins (70.4 ps) and the scan input slew limit on
-  3 pins (up to 336.4 ps), before its routed repair (run
-  top_pull_route_signoff). That run's final and GDS stages ran by hand on
-  a copy of the routed database, outside the make chain.
-- The routed repair stage does not finish on the fenced top: its detailed
-  route stops with DRT-1231 on scan flop pins of nets that kept their
-  wires, and after two such stops a third attempt converged too slowly
-  (review T11). The cause is not proven.
-- The sign-off command's rtl check failed on the routed fenced top (run
-  top_pull_route_signoff): 30 RTL registers found no partner and 99
-  registers, one output and 7 partition inputs were reported different,
-  although the RTL files and the synthesized netlist are those of the
-  earlier passing run and the final netlist proves equal to the
-  synthesized one. Some unpaired registers carry the same name on both
-  sides (deskew control dwell_q bits). The cause is not found.
-- The leaf splitter skips leaf nets with a macro clock pin, so a flit
-  store macro's 25 fF clock pin shares a leaf with 20 registers, two of
-  which slew 70.4 ps at TT.
+- The routed top misses hold by 1.2 ps at FF on one input path (trn_flush
+  to its deskew control register) before its routed repair (run
+  top_macro_leaf_route_signoff). That run's final and GDS stages ran on a
+  copy of the routed database, outside the make chain.
+- The routed repair stage's incremental detailed route, which keeps the
+  wires of the nets that the repair did not touch, stops with DRT-1231 on
+  pins of such nets (the SE pin of a correction table flop, an M2 strip
+  across the cell), whether the kept nets keep their guides or not (runs
+  top_pull_eco, top_pull_eco2, top_eco_kept_guides; review T11). The
+  stage therefore routes every signal net again when its repair changes
+  anything: about 1.5 hours for one hold buffer.
+- The global route stage's hold repair did not finish a pass within 9 to
+  29 minutes at margins above 15 ps (runs top_grt_margin25,
+  top_grt_margin20, top_grt_twopass), so it stays at 15 ps, and an input
+  path whose wires route faster than their estimate can end a few ps
+  short of hold after the detailed route (trn_flush: +13.1 ps at global
+  route, -3.1 ps routed in run top_pull_route).
+- The sign-off command's rtl check fails on the top's netlist from the
+  scan stage on (40 RTL and 28 netlist registers without a partner in
+  run top_macro_leaf_route_signoff) and passes on its placement-stage
+  netlist; the scan-stage netlist passes when every SI pin is connected
+  back to its own flop (runs rtl_bisect, rtl_scan_si_self; review T13).
+  Synthesis leaves 68 flops unnamed, and naming every flop, as the
+  check's help advises, needs a full rebuild of the top. Equivalence
+  with the synthesized netlist passes.
 - The global router's incremental mode stopped with GRT-0183 (heap
   underflow in 3D maze routing) on its second round in one session, so the
   global route stage repairs once, and the routed repair stage falls back
@@ -189,9 +178,6 @@ in `signoff/pending`.
 - A fresh global route of a repaired top took over 28 minutes without
   converging and put 275 ps of wire on a flit output leaf net, against
   under 6 minutes for the first route of the stage (runs/top_icg.rst).
-- Each iteration of the routed repair stage's detailed route visits the
-  whole die (29 min for iteration 0 in run top_eco), so the stage routes
-  only when its repair changes something.
 - check_placement stops with a vector range error once an exclusive
   region has members. The stages check the fence themselves, take it down
   around the stock check and put it back (runs/top_fence.rst).
