@@ -260,25 +260,22 @@ T13   The sign-off rtl check fails on the     serious   Open. With every SI pin 
 
 ====  ======================================  ========  ======================================  ==========================
 
-Routed figures of the fenced top, before its routed repair (run
-top_pull_route_signoff, a sign-off run on a copy of the routed database
-outside the make chain), for the rows above that said "routed figure
-open":
+Routed figures of the fenced top with the macro clock leaves, before its
+routed repair (run top_macro_leaf_route_signoff, a sign-off run on a copy
+of the routed database outside the make chain), for the rows above that
+said "routed figure open":
 
-- T1: 2 of 8,730 clock pins over 60 ps at TT (70.4 ps), on a leaf that
-  also drives a flit store macro's clock pin; port skew met. Open.
-- T2: setup met in both modes; core_clk +5.8 ps at SS.
-- T3: core_clk sinks 415.0 to 507.1 ps at SS (skew 92.1 ps) and 244.0
-  to 306.2 ps at FF (skew 62.1 ps); check-clock-tree passes at both.
-- T4: hold -2.3 ps at FF on one input path (trn_flush), left to the
-  routed repair, which does not finish (T11).
+- T1: the worst clock pin slews 48.0 ps at TT (70.4 ps in run
+  top_pull_route_signoff, where a macro clock pin shared a leaf with 20
+  registers); port skew 38.1 ps. Met.
+- T2: setup met in both modes; +13.9 ps at SS (func).
+- T3: core_clk sinks 417.5 to 505.3 ps at SS (skew 87.7 ps) and 245.8
+  to 305.6 ps at FF (skew 59.8 ps); check-clock-tree passes at both.
+- T4: hold -1.2 ps at FF on one input path (trn_flush), left to the
+  routed repair, which adds one hold buffer and then routes the whole
+  top again (T11); that run had not ended when this was written.
 - T6: the tree and global-route databases repeat byte for byte (run
-  top_repeat).
-- New, not yet a row of its own: the sign-off command's rtl check fails
-  on this netlist (30 RTL and 18 netlist registers unpaired, 99
-  registers reported different) and passes on the earlier layout's
-  netlist with the same sources (run rtl_old_layout); equiv proves the
-  new netlist equal to the synthesized one. Cause not found.
+  top_repeat); placement and the detailed route were not repeated.
 
 4 RTL Freeze
 ============

@@ -624,14 +624,18 @@ partition pins, the four macros and the top's registers, with these rules:
   to routing. On the fenced layout this adds 1 buffer (run top_icg_split)
   and, with the table spread evenly in its fence, 21 (run top_pull_cts).
 
+Each flit store macro's clock pin is driven by a copy of the leaf buffer
+of its nearest register, on the same input net and in the same place, so
+the macro keeps that leaf's place in the balance and no leaf carries a
+macro pin's 25 fF beside its registers. When a macro pin hung on a
+register leaf, two of that leaf's clock pins slewed 70.4 ps at TT (run
+top_pull_route_signoff).
+
 On the routed fenced top, before its routed repair (run
-top_pull_route_signoff), core_clk reaches its sinks across the hierarchy
-within 415.0 to 507.1 ps at SS (skew 92.1 ps, 7.9 ps inside the limit;
-insertion 88 ps inside) and 244.0 to 306.2 ps at FF (skew 62.1 ps).
-Two clock pins still slew 70.4 ps at TT: their leaf also drives a flit
-store macro's clock pin, whose 25 fF the rule for wide leaves above does
-not look at. A leaf of its own for each macro clock pin is the planned
-fix.
+top_macro_leaf_route_signoff), core_clk reaches its sinks across the
+hierarchy within 417.5 to 505.3 ps at SS (skew 87.7 ps, 12.3 ps inside
+the limit; insertion 89.7 ps inside) and 245.8 to 305.6 ps at FF (skew
+59.8 ps). The worst clock pin slews 48.0 ps at TT.
 
 6 APB Registers
 ===============
@@ -1137,8 +1141,8 @@ Each macro is counted at 6 mW, so a facing macro pair draws 12 mW, about
 current density is highest.
 
 On the routed top of the final floorplan (11.4) the sign-off command's
-static analysis gives a worst drop of 0.90% on VDD and 1.00% on VSS (run
-top_pull_route_signoff, before the routed repair), which leaves 1.25
+static analysis gives a worst drop of 0.94% on VDD and 1.03% on VSS (run
+top_macro_leaf_route_signoff, before the routed repair), which leaves 1.22
 points of the top's 2.25% share; the partition's own worst drop is
 0.38% of its 0.75% (lane sign-off).
 
