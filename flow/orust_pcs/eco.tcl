@@ -140,10 +140,15 @@ if {$changed > 0 || $removed > 0} {
   }
   puts "eco: all $routed_again signal nets are routed again"
   # The router's output goes to a file of its own, since the Tcl error of a
-  # stop holds only the message id.
+  # stop holds only the message id. tee takes the words of one command and
+  # substitutes nothing in them, so the route is a procedure: given as one
+  # braced word, its report path stayed "$reports/..." and the route stopped
+  # at its end with ODB-0269 (run top_macro_leaf_eco).
+  proc eco_detailed_route {} {
+    detailed_route -droute_end_iter 64 -output_drc $::reports/5_3_eco_drc.rpt -verbose 1
+  }
   set route_log $reports/5_3_eco_route.log
-  if {[catch {tee -file $route_log {detailed_route -droute_end_iter 64 \
-                                       -output_drc $reports/5_3_eco_drc.rpt -verbose 1}} message]} {
+  if {[catch {tee -file $route_log eco_detailed_route} message]} {
     set pin ""
     set stream [open $route_log]
     regexp {Pin (\S+) does not have access point} [read $stream] -> pin
