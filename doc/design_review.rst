@@ -273,7 +273,10 @@ said "routed figure open":
   to 305.6 ps at FF (skew 59.8 ps); check-clock-tree passes at both.
 - T4: hold -1.2 ps at FF on one input path (trn_flush), left to the
   routed repair, which adds one hold buffer and then routes the whole
-  top again (T11); that run had not ended when this was written.
+  top again (T11). That route ended clean (0 violations after 5
+  iterations) but the stage stopped on a script fault before writing
+  its database (run top_macro_leaf_eco); the fixed stage's rerun had not
+  ended when this was written.
 - T6: the tree and global-route databases repeat byte for byte (run
   top_repeat); placement and the detailed route were not repeated.
 

@@ -235,3 +235,27 @@ Own checks on the same folder: ``make check-clock-tree``: PASS at SS
 FF (245.8 to 305.6 ps, skew 59.8 ps); ``make check-flat-timing``: PASS,
 func setup +10.7 ps and shift setup +139.4 ps at SS, func hold +0.2 ps
 and shift hold +8.7 ps at FF.
+
+Routed repair on this layout (top_macro_leaf_eco)
+=================================================
+
+``make top-gds`` went on from the route to the repair stage (flow of
+commit 84e009a). Its repair added one hold buffer, for the trn_flush
+path, so the stage routed all 42,490 signal nets again::
+
+   eco: 1 cells new or changed (1 added), 0 removed
+   eco: all 42490 signal nets are routed again
+   iteration 0    14754 violations   29 min 30 s
+   iteration 1     2165
+   iteration 2     1260              18 min 48 s
+   iteration 3       27              11 min 23 s
+   iteration 4        0               4 min 12 s
+   [ERROR ODB-0269] Unable to open $reports/5_3_eco_drc.rpt to write markers
+
+The route was clean, but the stage stopped before it wrote its database:
+the route ran under ``tee`` as one braced word, and ``tee`` substitutes
+nothing in the words it is given, so the report path stayed
+``$reports/...``. The stage now runs the route through a procedure
+(commit ecebee9; checked with a short script that ``tee`` runs a
+procedure that reads a global). The rerun, top_macro_leaf_eco2, was
+started at 17:44 and had not ended when these records were landed.

@@ -94,9 +94,14 @@ unless a row names another run.
 The routed repair stage on this layout adds one hold buffer, for the
 trn_flush path. The stage's incremental route stops with DRT-1231 on pins
 of nets that keep their wires (review T11), so the stage now routes every
-signal net again when its repair changes anything; that run (42,490 nets,
-`make top-gds` in the working build) had not ended when this was
-written, so no routed, repaired top has been signed off.
+signal net again when its repair changes anything. That run (run
+`top_macro_leaf_eco`, `make top-gds` in the working build) routed all
+42,490 signal nets to 0 violations in 5 iterations (14,754, 2,165,
+1,260, 27, 0; about 1 h 35 min) and then stopped before writing its
+database, on a fault of the stage's script: the router's violation
+report path reached it unsubstituted (ODB-0269). Commit ecebee9 fixes
+the script, and its rerun (`top_macro_leaf_eco2`) had not ended when
+this was written. So no routed, repaired top has been signed off.
 
 The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test. Coverage of that
