@@ -258,4 +258,4 @@ nothing in the words it is given, so the report path stayed
 ``$reports/...``. The stage now runs the route through a procedure
 (commit ecebee9; checked with a short script that ``tee`` runs a
 procedure that reads a global). The rerun, top_macro_leaf_eco2, was
-started at 17:44 and had not ended when these records were landed.
+started at 17:44 and had not ended when these records were committed.
