@@ -71,12 +71,6 @@ techmap
 yosys rename -wire {t:$_*DFF*}
 flatten
 synth -top $top -flatten -noabc -run fine:
-# The fine-grained flop mapping slices some registers again (64 bits of the
-# flit store's gap table and 4 of the FEC syndrome's stage word) into new,
-# unnamed cells. Each takes the name of the register bit that it drives, so
-# that every flop keeps its RTL name: the sign-off rtl check pairs registers
-# by name and failed on the stitched scan netlist with these unnamed.
-yosys rename -wire {t:$_*DFF*} {n:$*} %i
 opt -purge
 
 # ----------------------------------------------------------------------------

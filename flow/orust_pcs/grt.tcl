@@ -18,8 +18,6 @@ set_top_layers
 
 set ::clock_tree_built 1
 read_constraints $sdc
-# The reference of the core_clk ports, as the constraints chose it just now
-set core_outside [at_mean_arrival core_clk]
 remove_table_fence
 
 # ----------------------------------------------------------------------------
@@ -74,23 +72,6 @@ proc stamp {what} {
   flush stdout
 }
 
-# The core_clk control inputs get 25 ps more hold margin than the rest. An
-# input's delay refers to the register clock pin nearest the clock's mean
-# arrival, and that pin is chosen again on each stage's tree, so the input
-# paths move more than register-to-register paths between global and
-# detailed routing: trn_flush went from +13.1 to -3.1 ps at FF on the fenced
-# top (run top_pull_route) and to -2.0 ps on the macro-leaf top (run
-# top_macro_leaf_route). The minimum input delay is lowered by 25 ps for one
-# hold repair and then set back to the constraint's value, against the
-# reference pin that the constraints chose when they were read.
-set input_hold_ports {flit_ready trn_eq_enable trn_flush}
-proc repair_input_hold {} {
-  set ports [get_ports $::input_hold_ports]
-  set_input_delay {*}$::core_outside -min -25 $ports
-  repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 40
-  set_input_delay {*}$::core_outside -min 0 $ports
-}
-
 proc repair_round {round} {
   stamp "round $round: repair"
   estimate_parasitics -global_routing
@@ -99,7 +80,6 @@ proc repair_round {round} {
   repair_design -slew_margin 35 -cap_margin 20
   repair_timing -setup -setup_margin 20
   repair_timing -hold  -hold_margin  15 -setup_margin 0 -max_buffer_percent 40
-  repair_input_hold
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   adopt_table_cells
   detailed_placement
