@@ -173,6 +173,47 @@ def trace(modules, name, start, memo):
 
 
 # ----------------------------------------------------------------------------
+# Scan enables
+# ----------------------------------------------------------------------------
+
+# Every scan flop's SE must reach the scan_en port through buffers and
+# inverter pairs alone. Then scan_en at 0 puts every SE at 0, so that in
+# functional mode a flop takes D and its SI wiring has no effect on the
+# function. Returns (flops, deepest path, offenders).
+def enables(module):
+    drivers = {}
+    for cell, instance, pin, pins in (load for loads in module.loads.values() for load in loads):
+        if pin == "A" and "Y" in pins and (BUFFER.match(cell) or INVERTER.match(cell)):
+            drivers[pins["Y"]] = (instance, pins["A"], 1 if INVERTER.match(cell) else 0)
+    flops = 0
+    deepest = 0
+    offenders = []
+    for cell, instance, pins in module.data["insts"]:
+        if not SCAN_FLOP.match(cell):
+            continue
+        flops += 1
+        net = module.insts[instance].get("SE")
+        if net is None:
+            offenders.append(f"{instance} has no SE connection")
+            continue
+        parity = 0
+        depth = 0
+        while True:
+            if "scan_en" in module.port_nets.get(net, []):
+                if parity:
+                    offenders.append(f"{instance} SE is scan_en inverted")
+                deepest = max(deepest, depth)
+                break
+            if net not in drivers or depth > 64:
+                offenders.append(f"{instance} SE reaches net {net}, not driven by a buffer or inverter from scan_en")
+                break
+            _, net, step = drivers[net]
+            parity ^= step
+            depth += 1
+    return flops, deepest, offenders
+
+
+# ----------------------------------------------------------------------------
 # Harness
 # ----------------------------------------------------------------------------
 
@@ -266,6 +307,8 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--harness", required=True)
     parser.add_argument("--extra-cycles", type=int, default=200)
+    parser.add_argument("--enables", action="store_true",
+                        help="check every scan flop's SE against scan_en instead of tracing the chains")
     parser.add_argument("netlists", nargs="+")
     options = parser.parse_args()
 
@@ -282,6 +325,20 @@ def main():
     except Broken as error:
         print(f"FAIL  scan shift {options.top}: {error}")
         return 1
+
+    if options.enables:
+        flops, deepest, offenders = enables(memo[options.top])
+        if flops == 0:
+            print(f"FAIL  scan enable {options.top}: no scan flop found")
+            return 1
+        for text in offenders[:5]:
+            print(f"FAIL  scan enable {options.top}: {text}")
+        if offenders:
+            print(f"FAIL  scan enable {options.top}: {len(offenders)} of {flops} scan flops")
+            return 1
+        print(f"PASS  scan enable {options.top}: the SE pins of all {flops} scan flops reach scan_en "
+              f"through {deepest} buffers at most, with no inversion")
+        return 0
 
     chains = []
     unstitched = []

@@ -104,3 +104,14 @@ total=$(grep -c '^CHAIN ' "$scratch/run.log")
 bad=$(awk '/^CHAIN / && ($10 != 0 || $8 == 0)' "$scratch/run.log" | wc -l)
 (( bad == 0 && status == 0 )) || fail "$bad of $total chains did not shift as predicted"
 echo "PASS  scan shift $level: $total chains shift as predicted, SDFH inversion included"
+
+# ----------------------------------------------------------------------------
+# Scan enables
+# ----------------------------------------------------------------------------
+
+# With scan_en at 0 every SE pin must be at 0, so that the chains' wiring is
+# out of the function. The shift above cannot see an SE pin that a
+# functional signal also drives.
+python3 scripts/scan_chains.py --top "$level" --chains $chains --harness /dev/null --enables "${netlists[@]}" \
+  | tee "$scratch/enables.log"
+(( PIPESTATUS[0] == 0 )) || { grep -q '^FAIL' "$scratch/enables.log" || fail "enable trace stopped, see $scratch/enables.log"; exit 1; }

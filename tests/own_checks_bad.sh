@@ -145,7 +145,7 @@ fi
 printf 'read_db %s\nwrite_verilog %s\n' "$lane_database" "$scratch/lane.v" > "$scratch/lane_netlist.tcl"
 if $openroad "$scratch/lane_netlist.tcl" > "$scratch/lane_netlist.log" 2>&1; then
   # SI and D of one flop swapped, which cuts chain 0
-  python3 - "$scratch/lane.v" "$scratch/swapped_pin.v" "$scratch/stuck_enable.v" <<'PYTHON'
+  python3 - "$scratch/lane.v" "$scratch/swapped_pin.v" "$scratch/stuck_enable.v" "$scratch/reset_enable.v" <<'PYTHON'
 import re
 import sys
 
@@ -159,14 +159,20 @@ swapped = body.replace(f".D({data})", ".D(@SI@)").replace(f".SI({scan})", f".SI(
 open(sys.argv[2], "w").write(text[:flop.start(2)] + swapped + text[flop.end(2):])
 stuck = re.sub(r"\.SE\([^()]*\)", ".SE(1'b0)", body)
 open(sys.argv[3], "w").write(text[:flop.start(2)] + stuck + text[flop.end(2):])
+# SE from the rx reset, which is high in shift, so the chains still shift
+# but the flop would take SI in functional mode
+reset = re.sub(r"\.SE\([^()]*\)", ".SE(rst_rx_n)", body)
+open(sys.argv[4], "w").write(text[:flop.start(2)] + reset + text[flop.end(2):])
 PYTHON
   expect_failure scan_swapped_pin '^FAIL +scan shift orust_lane: .*(breaks|forks)' \
     env NETLISTS=$scratch/swapped_pin.v SCRATCH=$scratch/scan_swapped scripts/scan_shift_sim.sh orust_lane
   expect_failure scan_stuck_enable '^FAIL +scan shift orust_lane: .*did not shift' \
     env NETLISTS=$scratch/stuck_enable.v SCRATCH=$scratch/scan_stuck scripts/scan_shift_sim.sh orust_lane
+  expect_failure scan_reset_enable '^FAIL +scan enable orust_lane: .*not driven by a buffer or inverter from scan_en' \
+    env NETLISTS=$scratch/reset_enable.v SCRATCH=$scratch/scan_reset_enable scripts/scan_shift_sim.sh orust_lane
 else
   echo "FAIL  scan: the lane netlist was not written, see $scratch/lane_netlist.log"
-  failed=$((failed + 2))
+  failed=$((failed + 3))
 fi
 
 # ----------------------------------------------------------------------------
