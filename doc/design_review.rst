@@ -249,14 +249,26 @@ T12   At global route the scan enable tree    serious   The stage repairs the de
       with scan_en held by case analysis and            margin, since one SI pin slewed 236 ps
       left the net alone.                               at global route and 336 ps routed.
 
-T13   The sign-off rtl check fails on the     serious   Open. With every SI pin returned to     runs rtl_bisect and
-      fenced top from the scan stage on, and            its own flop the same scan-stage        rtl_scan_si_self
-      passes on its placement-stage netlist.            netlist passes, so the check follows
+T13   The sign-off rtl check fails on the     serious   Open, listed as a fault of the check    runs rtl_bisect,
+      fenced top from the scan stage on, and            (tool). With every SI pin returned to   rtl_scan_si_self,
+      passes on its placement-stage netlist.            its own flop the same scan-stage        rtl_names_scan,
+                                                        netlist passes, so the check follows    rtl_names_place
                                                         the chains' wiring although it
-                                                        compares with scan_en at 0. Fix in
-                                                        hand: keep every flop's name through
-                                                        synthesis (68 are unnamed), with a
-                                                        full rebuild.
+                                                        compares with scan_en at 0. With all
+                                                        68 unnamed flops named in synthesis
+                                                        it fails on the placement-stage
+                                                        netlist too, and leaves same-named
+                                                        registers unpaired; the naming was
+                                                        reverted. Stand-ins: equivalence with
+                                                        the synthesized netlist, and the scan
+                                                        check's trace of every SE to scan_en.
+
+T14   A placement that differed only by the   serious   Open. The flow was reverted to build    run top_rtl_names
+      flop names of synthesis gave a tree               the kept layout. The cause of the
+      with core_clk sinks 462.9 to 612.2 ps             tree's sensitivity was not found; a
+      at SS (skew 149.3 ps, insertion                   rebuild of the top from synthesis is
+      612.2 ps), against 455.2 to 539.2 ps              not known to meet the clock limits.
+      on the kept layout.
 
 ====  ======================================  ========  ======================================  ==========================
 

@@ -70,4 +70,8 @@ rtl_scan_si_self,2026-12-25,orust_pcs,signoff,,,,,,,,,"signoff --only rtl on the
 top_macro_leaf_route,2026-12-25,orust_pcs,route,15.8,121.5,0.0,-2.0,,0,,,"make top-route on top_grt_final, 12 threads: 15,041, 2,066, 1,148, 10, 0 violations after iterations 0 to 4, 1 h 24 min 31 s; 457,962 vias; every signal net wired (42,489); before the routed repair: hold -2.0 ps at FF on the trn_flush input path only, no design-rule violation"
 top_macro_leaf_route_signoff,2026-12-25,orust_pcs,signoff,13.9,121.5,0.0,-1.2,,0,37927,,"signoff run -j 4 on top_macro_leaf_route's database before repair (final and GDS by make -o on a copy, separate folder, partition run linked): SIGNOFF FAIL, 24 passed; clocks and electrical pass on their figures (TT clock slew 48.0 ps, no pin over 320 ps) but fail on stale pending rows; slack open (hold -1.2 ps FF, trn_flush); rtl failed (T13); record failed (no --record); IR VDD 0.94% VSS 1.03%; power 68.77 mW; check-clock-tree SS skew 87.7 ps insertion 505.3 ps, FF skew 59.8 ps; check-flat-timing all four pass"
 top_macro_leaf_eco,2026-12-25,orust_pcs,eco,15.8,121.5,0.0,-2.0,,0,,,"make top-gds after top_macro_leaf_route, flow of commit 84e009a: repair added 1 hold buffer (trn_flush path); all 42,490 signal nets routed again: 14,754, 2,165, 1,260, 27, 0 violations after iterations 0 to 4; then the stage stopped with ODB-0269 before writing its database: the violation report path was passed through tee as one braced word and stayed unsubstituted; fixed in ecebee9"
-top_macro_leaf_eco2,2026-12-25,orust_pcs,eco,,,,,,,,,"make top-gds with the fixed stage (commit ecebee9), started 17:44; not ended when these records were committed"
+top_macro_leaf_eco2,2026-12-25,orust_pcs,eco,,,,,,,,,"make top-gds with the fixed stage (commit ecebee9), started 17:44; ended by the stop of the session at 18:10 during the full route's iteration 0 (8,256 violations at 90%), no database written"
+top_rtl_names,2026-12-25,orust_pcs,cts,8.6,120.3,0.0,,,,,,"make top-gds with every flop named in synthesis and 25 ps more input hold margin at global route (commit d858d45): placement setup +7.6 ps; tree stage core_clk sinks 462.9 to 612.2 ps at SS, skew 149.3 ps, insertion 612.2 ps (macro-leaf layout: 455.2 to 539.2 ps); stopped at global route, changes reverted (5777d9f)"
+rtl_names_scan,2026-12-25,orust_pcs,signoff,,,,,,,,,"signoff --only rtl on top_rtl_names' scan-stage database: rtl open, 4 of 6 items; 21 RTL and 9 netlist registers without a partner, same-named ones among them (u_deskew_control.dwell_q); 96 registers and 7 partition inputs reported different; 443 s"
+rtl_names_place,2026-12-25,orust_pcs,signoff,,,,,,,,,"signoff --only rtl on top_rtl_names' placement-stage database: rtl open with the same 21 and 9 registers without a partner (the unnamed flow's placement-stage netlist passes, run rtl_bisect)"
+lane_signoff_names,2026-12-25,orust_lane,signoff,27.9,,,9.1,,0,3854,,"signoff run signoff/orust_lane.toml -j 4 --record at commit d858d45 (lane netlist byte-identical): SIGNOFF PASS, 27 passed; runs/signoff.csv unchanged"
