@@ -75,3 +75,4 @@ top_rtl_names,2026-12-25,orust_pcs,cts,8.6,120.3,0.0,,,,,,"make top-gds with eve
 rtl_names_scan,2026-12-25,orust_pcs,signoff,,,,,,,,,"signoff --only rtl on top_rtl_names' scan-stage database: rtl open, 4 of 6 items; 21 RTL and 9 netlist registers without a partner, same-named ones among them (u_deskew_control.dwell_q); 96 registers and 7 partition inputs reported different; 443 s"
 rtl_names_place,2026-12-25,orust_pcs,signoff,,,,,,,,,"signoff --only rtl on top_rtl_names' placement-stage database: rtl open with the same 21 and 9 registers without a partner (the unnamed flow's placement-stage netlist passes, run rtl_bisect)"
 lane_signoff_names,2026-12-25,orust_lane,signoff,27.9,,,9.1,,0,3854,,"signoff run signoff/orust_lane.toml -j 4 --record at commit d858d45 (lane netlist byte-identical): SIGNOFF PASS, 27 passed; runs/signoff.csv unchanged"
+top_repeat_place,2026-12-25,orust_pcs,scan,,,,,,,,,"floorplan, grid, placement and scan stage scripts of commit 04fd0f7 run again from the kept layout's synthesized netlist in a separate folder (8 threads as pinned): floorplan and grid databases byte-equal to the kept ones, placement database 3 bytes different of 23,110,605, scan-stage database byte-equal"
