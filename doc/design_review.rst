@@ -181,25 +181,25 @@ T1    Each of the 64 gated rows of the        serious   The table's registers, c
       slew of 316.7 ps against 60 ps, the               stretch of a scan chain. Flit output    pin slew 53.5 ps worst,
       latest leaves and hold misses on                  leaves wider than 60 um are split.      0 of 8,809 over 60 ps, on
       scan hops between rows.                                                                   placement parasitics
-                                                                                                (routed figure open)
+                                                                                                (routed: see below)
 
 T2    Setup on the head entry read missed     serious   Rechecked once the row leaves were no   run top_fence, +11.3 ps
       by 37.8 ps, launched from late row                longer the latest sinks. No pipeline    after the tree (routed
-      leaves.                                           stage was needed at the tree stage.     figure open)
+      leaves.                                           stage was needed at the tree stage.     figure below)
 
 T3    core_clk sinks spread from 427.8 to     serious   The fenced rows need no balancing       run top_icg_split: sinks
       572.0 ps across the hierarchy,                    buffers (436 before). The datapath's    446.4 to 526.0 ps, skew
       144.2 ps against 100 ps.                          root gate, an ICGx1 90 um from its      79.6 ps at SS, one
                                                         trees' roots, put the latest sinks at   balancing buffer
-                                                        621.3 ps; gates with over 256 sinks     (routed figure open)
+                                                        621.3 ps; gates with over 256 sinks     (routed figure below)
                                                         are now ICGx4.
 
-T4    Hold repaired at global route fell      minor     Repair at global route closes with      routed run (open)
+T4    Hold repaired at global route fell      minor     Repair at global route closes with      run top_macro_leaf_eco3
       by 2.6 ps and setup by 18 ps at                   15 ps of hold and 20 ps of setup
       routing.                                          margin.
 
-T5    The routed repair stage stopped on      serious   The stage routes nothing when the       eco.tcl, in the chain
-      DRT-1231 and each of its router                   repair changes nothing. Routing only    (routed run open)
+T5    The routed repair stage stopped on      serious   The stage routes nothing when the       eco.tcl, in the chain;
+      DRT-1231 and each of its router                   repair changes nothing. Routing only    run top_macro_leaf_eco3
       iterations took as long as a full                 the changed nets still stops on
       route.                                            DRT-1231 (T11), so a repair that
                                                         changes anything routes every net.
@@ -207,8 +207,8 @@ T5    The routed repair stage stopped on      serious   The stage routes nothing
 T6    The tree and global-route databases     minor     Source: optimize_mirroring on 8         run top_repeat: tree and
       differ in bytes from run to run.                  threads oriented one hold buffer        global-route databases
                                                         differently in two runs; the tree       equal byte for byte;
-                                                        stage now runs it on one thread.        placement and detailed
-                                                                                                route not repeated
+                                                        stage now runs it on one thread.        run top_repeat_place: up
+                                                                                                to scan stage repeats
 
 T7    The top missed 52% utilization and      minor     Channels of 6.8 um; 34, 21 and 13       run top_fence, 37,927 um2
       the 38,000 um2 die-area goal.                     vertical nets crossed them at 10 um.    and 52.7% at the scan stage
@@ -272,25 +272,31 @@ T14   A placement that differed only by the   serious   Open. The flow was rever
 
 ====  ======================================  ========  ======================================  ==========================
 
-Routed figures of the fenced top with the macro clock leaves, before its
-routed repair (run top_macro_leaf_route_signoff, a sign-off run on a copy
-of the routed database outside the make chain), for the rows above that
-said "routed figure open":
+Routed figures of the fenced top with the macro clock leaves after its
+routed repair (run top_macro_leaf_eco3, ``make top-gds`` in the working
+build; sign-off run top_repaired_signoff and own checks run
+top_repaired_checks on it), for the rows above that said "routed figure
+open":
 
-- T1: the worst clock pin slews 48.0 ps at TT (70.4 ps in run
+- T1: the worst clock pin slews 47.8 ps at TT (70.4 ps in run
   top_pull_route_signoff, where a macro clock pin shared a leaf with 20
-  registers); port skew 38.1 ps. Met.
-- T2: setup met in both modes; +13.9 ps at SS (func).
-- T3: core_clk sinks 417.5 to 505.3 ps at SS (skew 87.7 ps) and 245.8
-  to 305.6 ps at FF (skew 59.8 ps); check-clock-tree passes at both.
-- T4: hold -1.2 ps at FF on one input path (trn_flush), left to the
-  routed repair, which adds one hold buffer and then routes the whole
-  top again (T11). That route ended clean (0 violations after 5
-  iterations) but the stage stopped on a script fault before writing
-  its database (run top_macro_leaf_eco); the fixed stage's rerun had not
-  ended when this was written.
+  registers); port skew 38.3 ps. Met.
+- T2: setup met in both modes; +9.3 ps at SS (func), +186.0 ps (shift).
+- T3: core_clk sinks 417.4 to 505.3 ps at SS (skew 87.9 ps) and 245.6
+  to 305.6 ps at FF (skew 59.9 ps); check-clock-tree passes at both.
+- T4: before the repair, hold was -1.2 ps at FF on one input path
+  (trn_flush, run top_macro_leaf_route_signoff). The routed repair added
+  one hold buffer and routed the whole top again; hold is +6.3 ps at FF
+  after it. Met, with the repair's full route as the cost (T11).
+- T5: the stage ran in the make chain and ended with a clean route, 0
+  violations after 5 iterations.
 - T6: the tree and global-route databases repeat byte for byte (run
-  top_repeat); placement and the detailed route were not repeated.
+  top_repeat); floorplan, grid and scan-stage databases too, and the
+  placement database differs in 3 of its 23,110,605 bytes (run
+  top_repeat_place). The routed repair's full route gave the same
+  violation count at each of its 5 iterations in two runs on the same
+  input (top_macro_leaf_eco and top_macro_leaf_eco3); the routed
+  databases were not compared, since the first run wrote none.
 
 4 RTL Freeze
 ============

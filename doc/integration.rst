@@ -137,10 +137,12 @@ databases, build/orust_lane/6_final.odb and build/orust_pcs/6_final.odb,
 into build/orust_lane/views_handoff/ and build/orust_pcs/views_handoff/.
 It reads the databases as they stand and never starts a level's build, so
 ``make lane-backend`` and ``make top-gds`` must have run first. The views
-described here were written in run handoff_views, from the partition of run
-lane_idle_exit_reroute and from the top of run top_route, which is the
-layout before the correction table was fenced. The top's views are to be
-written again from the fenced top once it is routed.
+described here were written in run top_repaired_checks (``make views
+views-readback``, both levels passing the read-back), from the partition of
+run lane_idle_exit_reroute and from the fenced top after its routed repair,
+run top_macro_leaf_eco3. That top is not signed off: its sign-off run
+(top_repaired_signoff) ends SIGNOFF OPEN with the rtl check open as a
+fault of the sign-off command.
 
 The top's views are listed in the following table. The partition's carry
 the same names with orust_lane in place of orust_pcs.

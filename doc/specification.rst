@@ -631,11 +631,12 @@ macro pin's 25 fF beside its registers. When a macro pin hung on a
 register leaf, two of that leaf's clock pins slewed 70.4 ps at TT (run
 top_pull_route_signoff).
 
-On the routed fenced top, before its routed repair (run
-top_macro_leaf_route_signoff), core_clk reaches its sinks across the
-hierarchy within 417.5 to 505.3 ps at SS (skew 87.7 ps, 12.3 ps inside
-the limit; insertion 89.7 ps inside) and 245.8 to 305.6 ps at FF (skew
-59.8 ps). The worst clock pin slews 48.0 ps at TT.
+On the routed fenced top after its routed repair (run
+top_macro_leaf_eco3, checked in run top_repaired_checks), core_clk reaches
+its sinks across the hierarchy within 417.4 to 505.3 ps at SS (skew
+87.9 ps, 12.1 ps inside the limit; insertion 89.7 ps inside) and 245.6 to
+305.6 ps at FF (skew 59.9 ps). The worst clock pin slews 47.8 ps at TT and
+the port skew is 38.3 ps (run top_repaired_signoff).
 
 6 APB Registers
 ===============
@@ -1140,10 +1141,10 @@ Each macro is counted at 6 mW, so a facing macro pair draws 12 mW, about
 17 mA at 0.70 V. The top's larger share goes to the macro pairs, where the
 current density is highest.
 
-On the routed top of the final floorplan (11.4) the sign-off command's
-static analysis gives a worst drop of 0.94% on VDD and 1.03% on VSS (run
-top_macro_leaf_route_signoff, before the routed repair), which leaves 1.22
-points of the top's 2.25% share; the partition's own worst drop is
+On the routed and repaired top of the final floorplan (11.4) the sign-off
+command's static analysis gives a worst drop of 0.87% on VDD and 1.07% on
+VSS (run top_repaired_signoff), which leaves 1.18 points of the top's
+2.25% share; the partition's own worst drop is
 0.38% of its 0.75% (lane sign-off).
 
 12.2 Power grid

@@ -2,9 +2,9 @@
 .. rtl_names.rst : flop names through synthesis, and the rtl check
 .. ============================================================================
 
-=====================================================
+=======================================================
 Flop Names Through Synthesis and the Sign-off rtl Check
-=====================================================
+=======================================================
 
 Runs
 ====
@@ -35,14 +35,14 @@ lane's netlist came out byte-identical (the lane has no such flop).
 What the rtl check gave
 =======================
 
-=============================  ==============================  =====================================
-database                       flops unnamed in synthesis (68)  every flop named (commit d858d45)
-=============================  ==============================  =====================================
-placement (4_place)            PASS, 7 of 7 (run rtl_bisect)   fails: 21 RTL and 9 netlist registers
-                                                               without a partner (rtl_names_place)
-scan (4_1_scan)                FAIL, 30 and 18 without a       fails: 21 and 9 without a partner, 96
-                               partner (run rtl_bisect)        registers differ (rtl_names_scan)
-=============================  ==============================  =====================================
+===================  ================================  ======================================
+database             flops unnamed in synthesis (68)   every flop named (commit d858d45)
+===================  ================================  ======================================
+placement (4_place)  PASS, 7 of 7 (run rtl_bisect)     fails: 21 RTL and 9 netlist registers
+                                                       without a partner (rtl_names_place)
+scan (4_1_scan)      FAIL, 30 and 18 without a         fails: 21 and 9 without a partner, 96
+                     partner (run rtl_bisect)          registers differ (rtl_names_scan)
+===================  ================================  ======================================
 
 The check's own lines on the named scan-stage netlist::
 
@@ -87,8 +87,16 @@ all sinks           455.2 to 539.2 ps, skew 84.0 ps    462.9 to 612.2 ps, skew 1
 ==================  ================================  ==========================
 
 Skew (100 ps) and insertion (595 ps) were both missed, so the run was
-stopped at global route. The tree's sensitivity to a small change of
-placement is listed as a weakness; its cause was not found in this run.
+stopped at global route. The launch clock path of datapath_enable_q (the
+datapath gate's enable register, on the ungated tree) was read on both
+tree-stage databases with placement parasitics: in both, core_clk passes
+12 delay buffers (about 300 ps) that balance the ungated registers against
+the gated datapath tree, and the register's clock arrives at 501.5 ps on
+the kept layout and at 557.8 ps in this run, where one chain buffer drives
+a 24 fF wire (69.6 ps) and the leaf has an added balancing buffer
+(44.3 ps). Why the gated tree that the chain follows came out later was not
+found; the tree's sensitivity to a small change of placement is listed as
+a weakness (review T14).
 Commit 5777d9f reverts both changes, so that the flow again builds the
 layout kept (macro-leaf top, runs top_macro_leaf to
 top_macro_leaf_route), whose stage databases and input hashes were

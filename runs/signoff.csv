@@ -14,16 +14,16 @@ orust_lane,synth_cells,13277
 orust_lane,timed_endpoints,11128
 orust_lane,wire_length_um,69549.3
 orust_pcs,bench_cycles_per_flit,8
-orust_pcs,cell_area_um2,7241.67
-orust_pcs,core_area_um2,38879.3
-orust_pcs,die_area_um2,39737.8
-orust_pcs,excepted_endpoints,2046
+orust_pcs,cell_area_um2,6625.53
+orust_pcs,core_area_um2,37089.5
+orust_pcs,die_area_um2,37927
+orust_pcs,excepted_endpoints,324
 orust_pcs,exceptions,24
-orust_pcs,hold_slack_ns,-0.019848
+orust_pcs,hold_slack_ns,0.006268
 orust_pcs,max_delays_ns,0.6
 orust_pcs,period_ns,0.941
-orust_pcs,power_mw,69.1898
-orust_pcs,setup_slack_ns,-0.034119
+orust_pcs,power_mw,68.7704
+orust_pcs,setup_slack_ns,0.009301
 orust_pcs,synth_cells,38014
 orust_pcs,timed_endpoints,37490
-orust_pcs,wire_length_um,404120
+orust_pcs,wire_length_um,399157

@@ -259,3 +259,63 @@ nothing in the words it is given, so the report path stayed
 (commit ecebee9; checked with a short script that ``tee`` runs a
 procedure that reads a global). The rerun, top_macro_leaf_eco2, was
 started at 17:44 and had not ended when these records were committed.
+
+The rerun top_macro_leaf_eco2 was ended at 18:10 by the stop of the
+working session, during the route's first iteration, and wrote nothing.
+
+Routed repair, rerun (top_macro_leaf_eco3)
+==========================================
+
+After run top_rtl_names (runs/rtl_names.rst) the working build's stage
+databases and input hashes of this layout were restored, and ``make
+top-gds`` at commit 5777d9f found every stage input unchanged and ran the
+routed repair, final and GDS stages only::
+
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: 1 cells new or changed (1 added), 0 removed
+   eco: all 42490 signal nets are routed again
+   [INFO DRT-0199]   Number of violations = 14754.
+   [INFO DRT-0199]   Number of violations = 2165.
+   [INFO DRT-0199]   Number of violations = 1260.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 12:07:15, elapsed time = 01:14:07, memory = 18772.04 (MB), peak = 22883.12 (MB)
+
+The counts equal those of top_macro_leaf_eco at every iteration.
+
+=============================  ===================  ======================
+figure                         routed, before        after the repair
+                               (route_signoff)       (top_repaired_signoff)
+=============================  ===================  ======================
+setup, func, SS                +13.9 ps              +9.3 ps
+setup, shift, SS               +186.0 ps             +186.0 ps
+hold, FF                       -1.2 ps (trn_flush)   +6.3 ps
+clock pin slew, TT             47.95 ps              47.8 ps
+port skew                      38.1 ps               38.3 ps
+IR drop VDD / VSS              0.94% / 1.03%         0.87% / 1.07%
+power                          68.77 mW              68.77 mW
+wire                           399,138 um            399,157 um
+verdict                        SIGNOFF FAIL          SIGNOFF OPEN (rtl)
+=============================  ===================  ======================
+
+Sign-off (top_repaired_signoff)
+===============================
+
+``signoff run signoff/orust_pcs.toml -j 4 --record`` on the chain's
+database. Two starts were stopped: the first because the bump check of
+``make signoff`` showed that the sign-off file still held the bump sources
+of the floorplan before the fence (written again from the grid stage,
+commit 87b056c), the second after its slack check had passed and failed
+only on the pending row of the hold miss, which was then removed (commit
+c1975e6). The third run::
+
+   PASS  slack        45 of 45 items passed, 1092 s
+   PASS  clocks       16 of 16 items passed, 1726 s
+   PASS  ir           2 of 2 items passed, 1356 s
+   PASS  drc          3 of 3 items passed, 2407 s
+   OPEN  rtl          3 of 6 items passed, 2631 s
+   SIGNOFF OPEN orust_pcs (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+The rtl check's row in signoff/pending now starts with 'tool:' (see
+runs/rtl_names.rst).

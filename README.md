@@ -14,101 +14,84 @@ placed four times under the top.
 
 <img src="doc/images/orust_pcs_routed.png" width="330" alt="routed top"> <img src="doc/images/orust_lane_routed.png" width="150" alt="routed lane partition">
 
-Left, the routed top (203.6 x 186.3 um, M2 to M7) before its routed
-repair, run `top_macro_leaf_route` (picture and GDS picture
-`doc/images/orust_pcs_gds.png` made by the final and GDS stages of run
-`top_macro_leaf_route_signoff`): four partitions along the south edge,
-the flit store's two macro banks above them and the correction table
-fenced between the banks. Right, the routed lane partition (44.3 x
-86.9 um, M2 to M6).
+Left, the routed and repaired top (203.6 x 186.3 um, M2 to M7), run
+`top_macro_leaf_eco3` (its final stage's picture; the GDS picture is
+`doc/images/orust_pcs_gds.png`): four partitions along the south edge, the
+flit store's two macro banks above them and the correction table fenced
+between the banks. Right, the routed lane partition (44.3 x 86.9 um, M2 to
+M6).
 
 ## Status
 
-The lane partition is signed off. Its whole sign-off run
-(`build/signoff/orust_lane`, `signoff run signoff/orust_lane.toml --record`
-on the sources of commit 2094f45, run `lane_signoff_shift_resets`, layout
-of run lane_idle_exit_reroute, RTL of commit 4f5e2c7) ends in SIGNOFF PASS
-with 27 checks passed, and its figures are in `runs/signoff.csv`. The lane
-has not changed since.
+Figures in this section come from the working build at commits 5777d9f to
+918c08f, whose flow inputs are those of the layout's stages (make found
+every stage input unchanged and ran only the routed repair onwards). No
+`make signoff` from a clean clone has run on this layout, and release 1.0
+has not been made.
 
-The top is not signed off, and no `make signoff` has run on its current
-layout. `make signoff` ran once from end to end, in a fresh clone of commit
-9a4655d (run `make_signoff`, `runs/make_signoff.rst`): the lane ended in
-SIGNOFF PASS, the top of that time (before the correction table was
-fenced) in SIGNOFF OPEN, with setup -37.8 ps at SS, hold -17.8 ps at FF,
-clock slew 316.7 ps on 799 pins at TT and 9 scan inputs over 320 ps.
+**Lane partition: SIGNOFF PASS.** `signoff run signoff/orust_lane.toml -j 4
+--record` (run `lane_signoff_names`, working tree at commit d858d45, whose
+only flow change left the lane's netlist byte for byte the same): 27 checks
+passed, and its figures repeat those in `runs/signoff.csv` exactly. Layout
+of run lane_idle_exit_reroute, RTL of commit 4f5e2c7.
 
-The current top was built in the working build from its scan-stage
-database onwards with the flow of commit 84e009a (runs `top_macro_leaf`
-to `top_macro_leaf_route`, `runs/top_macro_leaf.rst`): each flit store
-macro clock pin now has a copy of its leaf buffer to itself, and the
-global route stage repairs the design rules with the scan controls free
-and 35% slew margin. Global route: setup +9.4 ps at SS, hold +4.0 ps at
-FF, no design-rule violation, no overflow. The detailed route ends with
-0 violations after 5 iterations (15,041, 2,066, 1,148, 10, 0) in
-1 h 24 min on 12 threads, 399,138 um of wire. Before its routed repair
-the flow's report gives setup +15.8 ps at SS and one hold endpoint at
--2.0 ps at FF (the trn_flush input), and no design-rule violation.
+**Top: SIGNOFF OPEN, not signed off.** `signoff run signoff/orust_pcs.toml
+-j 4 --record` on the repaired top (run `top_repaired_signoff`, sources of
+commit c1975e6): 28 checks passed, and only rtl is open, on a row of
+`signoff/pending` that lists it as a fault of the sign-off command (below).
+Setup +9.3 ps at SS (func) and +186.0 ps (shift), hold +6.3 ps at FF, clock
+pin slew 47.8 ps at TT, port skew 38.3 ps, IR drop 0.87% on VDD and 1.07%
+on VSS, power 68.77 mW (of which 56.0 mW in macros: the four partitions at
+the 5.69 mW of their own run each, and the flit store macros by their
+Liberty view), 399,157 um of
+wire, no DRC or router violation.
 
-The sign-off command ran on that routed database as it stands, before
-the routed repair, in a separate folder (run `top_macro_leaf_route_signoff`:
-`make -o build/orust_pcs/5_3_eco.odb top-gds` on a copy of the routed
-database as the repair stage's output, then `signoff run
-signoff/orust_pcs.toml -j 4`, sources of commit 84e009a, the partition's
-sign-off run linked in). It is a measurement of the layout, not the make
-chain. Verdict SIGNOFF FAIL, 24 checks passed:
+The layout: placement to detailed route by runs `top_macro_leaf` to
+`top_macro_leaf_route` (`runs/top_macro_leaf.rst`), then `make top-gds`
+(run `top_macro_leaf_eco3`): the routed repair added one hold buffer on the
+trn_flush input path (hold -1.2 ps at FF before it) and routed all 42,490
+signal nets again, 14,754, 2,165, 1,260, 27 and 0 violations after its five
+iterations, 1 h 14 min of routing on 12 threads. Its final report gives
+setup +12.0 ps at SS and hold +6.3 ps at FF.
 
-- clocks and electrical pass on their figures (worst clock pin slew
-  48.0 ps at TT against 60 ps, was 70.4 ps; port skew 38.1 ps; no pin
-  over the 320 ps slew limit, was 3). They are marked failed only because
-  `signoff/pending` still listed them for that run; the rows are now
-  removed.
-- slack, open: hold -1.2 ps at FF on 1 of 18,360 endpoints, the trn_flush
-  input to its deskew control register. Setup +13.9 ps at SS (func),
-  +186.0 ps (shift).
-- rtl, failed: 40 RTL and 28 netlist registers without a partner, 100
-  registers and 7 partition inputs reported different. The check passes
-  on the placement-stage netlist and fails from the scan stage on; the
-  same scan-stage netlist passes when every SI pin is connected back to
-  its own flop (runs `rtl_bisect`, `rtl_scan_si_self`; review T13).
-  Equivalence with the synthesized netlist passes.
-- record, failed: its figures are those of the earlier layout (die
-  39,738 um2, setup -34.1 ps); no `--record` run has been made for this
-  layout.
-- DRC, LVS (traced to pins), routing, IR drop (1.03%), power (68.77 mW,
-  the partitions counted with their own run), equivalence, gate-level
-  simulation, crossings, levels, goals, SDC, bench, coverage and mutants
-  pass.
+The rtl check stays open: its verdict changes with netlist details that do
+not change the function. It passes on the placement-stage netlist, fails
+from the scan stage on although it compares with scan_en at 0, and passes
+on the scan-stage netlist when every SI pin is returned to its own flop
+(runs `rtl_bisect`, `rtl_scan_si_self`). Naming every flop in synthesis, as
+its help advises, did not help: the check then failed on the placement-stage
+netlist too and left registers of the same name on both sides unpaired
+(runs `rtl_names_scan`, `rtl_names_place`, `runs/rtl_names.rst`), so that
+change was reverted. What stands in for it: sign-off's equivalence check,
+which proves the final netlist equal to the synthesized one with scan_en at
+0 (passed in `top_repaired_signoff`); the rtl check's pass on the
+placement-stage netlist; and `make check-scan`, which now also fails unless
+every scan flop's SE reaches scan_en through buffers alone (8,724 flops at
+the top, 2,733 in the partition).
 
-On the same layout, check-clock-tree passes: core_clk 417.5 to 505.3 ps
-at SS (skew 87.7 ps, insertion 505.3 ps) and 245.8 to 305.6 ps at FF
-(skew 59.8 ps). check-flat-timing passes in both modes: setup +10.7 ps
-(func) and +139.4 ps (shift) at SS, hold +0.2 ps (func) and +8.7 ps
-(shift) at FF; its flat view of the partitions puts the trn_flush path
-just above zero where sign-off's puts it 1.2 ps below.
+Own checks on the same build (run `top_repaired_checks`, the steps that
+`make signoff` runs after the top's sign-off, started by hand beside it):
 
-The top's figures in the table below come from run
-`top_macro_leaf_route_signoff` (layout and sources of commit 84e009a)
-unless a row names another run.
-
-The routed repair stage on this layout adds one hold buffer, for the
-trn_flush path. The stage's incremental route stops with DRT-1231 on pins
-of nets that keep their wires (review T11), so the stage now routes every
-signal net again when its repair changes anything. That run (run
-`top_macro_leaf_eco`, `make top-gds` in the working build) routed all
-42,490 signal nets to 0 violations in 5 iterations (14,754, 2,165,
-1,260, 27, 0; about 1 h 35 min) and then stopped before writing its
-database, on a fault of the stage's script: the router's violation
-report path reached it unsubstituted (ODB-0269). Commit ecebee9 fixes
-the script, and its rerun (`top_macro_leaf_eco2`) had not ended when
-this was written. So no routed, repaired top has been signed off.
+| check                              | result |
+|------------------------------------|--------|
+| floorplan, partition               | PASS |
+| floorplan, top                     | FAIL on the outline alone (1.09 : 1 against 2 : 1, a listed miss); 31 items pass |
+| floorplan, top, bad inputs         | PASS |
+| hand-off views and read-back       | PASS, both levels |
+| Gray buses                         | PASS, every bit at most 136.6 ps, each bus within 120 ps |
+| SLVT share                         | PASS, lane 4.2%, top 0.0% |
+| scan shift and scan enables        | PASS, 21 chains at the top, 3 in the partition |
+| four-state simulation              | PASS |
+| idle power                         | PASS, 7.8% (3.952 of 50.720 mW) after a fix of its cell models (commit 918c08f); its first run failed on a missing ICGx4 model |
+| flat timing                        | PASS, func setup +6.8 ps and shift setup +126.6 ps at SS, func hold +3.1 ps and shift hold +13.5 ps at FF |
+| clock tree across the hierarchy    | PASS, core_clk 417.4 to 505.3 ps at SS (skew 87.9 ps, insertion 505.3 ps), 245.6 to 305.6 ps at FF (skew 59.9 ps) |
+| bump sources in the sign-off file  | FAIL first: the committed sources were of the earlier floorplan; written again from the grid stage (commit 87b056c), then PASS |
 
 The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test. Coverage of that
-RTL is 99.8% of lines and 99.1% of branches at the top (run
-`build/signoff/top_function`, `--only lock,design,bench,mutants,coverage`,
-mutants 28 of 30 and 18 of 20), and 99.4% and 98.6% in the partition (its
-sign-off run). CI runs coverage and mutants on every landing.
+RTL is 99.8% of lines and 99.1% of branches at the top, mutants 28 of 30 and
+18 of 20 (run `top_repaired_signoff`), and 99.4% and 98.6% in the partition
+(its sign-off run). CI runs coverage and mutants on every landing.
 
 Each figure below names its run. The runs are listed in `runs/runs.csv`,
 with a record of each decisive run in `runs/`.
@@ -126,20 +109,20 @@ The specification's targets are listed against the measured figures.
 | PIPE hold against the pin edge           | >= 0 at FF             | +8.1 ps                                    | lane-pipe-pin, routed                |
 | rx_clk insertion from the partition pin  | <= 350 ps              | 196 ps mean, 204 ps max                    | lane sign-off and final report, SS   |
 | skew within a domain                     | <= 80 ps               | rx_clk 37.4 ps, core_clk 10.1 ps           | lane final report, SS                |
-| top setup at SS, 5% OCV                  | >= 0                   | +13.9 ps func, +186.0 ps shift             | top sign-off, routed, before repair (top_macro_leaf_route_signoff) |
-| top hold at FF                           | >= 0                   | -1.2 ps on 1 of 18,360 endpoints (trn_flush input), missed | top sign-off, routed, before repair (top_macro_leaf_route_signoff) |
-| clock slew at TT                         | <= 60 ps               | lane met; top 48.0 ps (70.4 ps before the macro leaves, 316.7 ps before the fence) | lane sign-off; top sign-off, routed (top_macro_leaf_route_signoff; top_pull_route_signoff; make_signoff) |
-| core_clk insertion from the top pin      | <= 595 ps              | 505.3 ps (572.0 ps before the fence)       | check-clock-tree, SS, routed (top_macro_leaf_route_signoff; make_signoff) |
-| core_clk skew across top and partitions  | <= 100 ps              | 87.7 ps SS, 59.8 ps FF (144.2 and 111.2 ps before the fence) | check-clock-tree, routed (top_macro_leaf_route_signoff; make_signoff) |
-| Gray pointer bits                        | < 600 ps, 120 ps spread | <= 136.6 ps, arrival spread 44.6 ps       | check-gray, routed lane (handoff_views) |
-| idle power share                         | <= 15%                 | 7.9% (4.030 of 51.261 mW)                  | check-idle-power, routed netlists (handoff_views) |
+| top setup at SS, 5% OCV                  | >= 0                   | +9.3 ps func, +186.0 ps shift              | top sign-off, routed and repaired (top_repaired_signoff) |
+| top hold at FF                           | >= 0                   | +6.3 ps (-1.2 ps before the routed repair) | top sign-off (top_repaired_signoff; top_macro_leaf_route_signoff) |
+| clock slew at TT                         | <= 60 ps               | lane met; top 47.8 ps (70.4 ps before the macro leaves, 316.7 ps before the fence) | lane sign-off; top sign-off (top_repaired_signoff; top_pull_route_signoff; make_signoff) |
+| core_clk insertion from the top pin      | <= 595 ps              | 505.3 ps (572.0 ps before the fence)       | check-clock-tree, SS, routed and repaired (top_repaired_checks; make_signoff) |
+| core_clk skew across top and partitions  | <= 100 ps              | 87.9 ps SS, 59.9 ps FF (144.2 and 111.2 ps before the fence) | check-clock-tree, routed and repaired (top_repaired_checks; make_signoff) |
+| Gray pointer bits                        | < 600 ps, 120 ps spread | <= 136.6 ps, arrival spread 44.6 ps       | check-gray, routed lane (top_repaired_checks) |
+| idle power share                         | <= 15%                 | 7.8% (3.952 of 50.720 mW)                  | check-idle-power, routed netlists (top_repaired_checks) |
 | partition utilization                    | 58%                    | 57.4% at the scan stage                    | lane floorplan check                 |
 | top utilization                          | 52%                    | 52.7% at the scan stage                    | top floorplan check (top_fence)      |
 | die area goals                           | lane 3,900, top 38,000 um2 | 3,854.4 and 37,927.0 um2              | lane sign-off; top floorplan (top_fence) |
 | outline                                  | 2 : 1                  | 1.09 : 1, missed (upright macros)          | top floorplan (top_fence)            |
 | channels between partitions              | <= 12 um               | 6.8 um                                     | top floorplan (top_fence)            |
 | partition IR drop                        | <= 0.75%               | 0.38%                                      | lane sign-off, routed                |
-| top IR drop                              | <= 2.25%               | VDD 0.94%, VSS 1.03%                       | top sign-off, routed (top_macro_leaf_route_signoff) |
+| top IR drop                              | <= 2.25%               | VDD 0.87%, VSS 1.07%                       | top sign-off (top_repaired_signoff)  |
 | SLVT share                               | <= 35%                 | lane 4.2%, top 0.0%                        | check-slvt                           |
 | routing layers                           | M6 lane, M7 top        | lane M2 to M6, top M2 to M7                | sign-off routing, both levels        |
 
@@ -151,31 +134,37 @@ in `signoff/pending`.
 
 ## Known weaknesses
 
-- The routed top misses hold by 1.2 ps at FF on one input path (trn_flush
-  to its deskew control register) before its routed repair (run
-  top_macro_leaf_route_signoff). That run's final and GDS stages ran on a
-  copy of the routed database, outside the make chain.
 - The routed repair stage's incremental detailed route, which keeps the
   wires of the nets that the repair did not touch, stops with DRT-1231 on
   pins of such nets (the SE pin of a correction table flop, an M2 strip
   across the cell), whether the kept nets keep their guides or not (runs
   top_pull_eco, top_pull_eco2, top_eco_kept_guides; review T11). The
   stage therefore routes every signal net again when its repair changes
-  anything: about 1.5 hours for one hold buffer.
+  anything: 1 h 14 min of routing for one hold buffer (run
+  top_macro_leaf_eco3).
 - The global route stage's hold repair did not finish a pass within 9 to
   29 minutes at margins above 15 ps (runs top_grt_margin25,
   top_grt_margin20, top_grt_twopass), so it stays at 15 ps, and an input
   path whose wires route faster than their estimate can end a few ps
   short of hold after the detailed route (trn_flush: +13.1 ps at global
-  route, -3.1 ps routed in run top_pull_route).
-- The sign-off command's rtl check fails on the top's netlist from the
-  scan stage on (40 RTL and 28 netlist registers without a partner in
-  run top_macro_leaf_route_signoff) and passes on its placement-stage
-  netlist; the scan-stage netlist passes when every SI pin is connected
-  back to its own flop (runs rtl_bisect, rtl_scan_si_self; review T13).
-  Synthesis leaves 68 flops unnamed, and naming every flop, as the
-  check's help advises, needs a full rebuild of the top. Equivalence
-  with the synthesized netlist passes.
+  route, -3.1 ps routed in run top_pull_route; -2.0 ps in run
+  top_macro_leaf_route, closed by the routed repair). A 25 ps extra hold
+  margin for the core_clk control inputs at global route was tried only
+  in run top_rtl_names, which was stopped before its global route ended.
+- The sign-off command's rtl check is open at the top as a fault of the
+  command (`tool:` row in `signoff/pending`): its verdict follows the scan
+  chains' SI wiring and the flops' names, neither of which changes the
+  function (runs rtl_bisect, rtl_scan_si_self, rtl_names_scan,
+  rtl_names_place). Equivalence with the synthesized netlist, the rtl
+  check's pass on the placement-stage netlist and the scan check's enable
+  trace stand in.
+- A top placement that differed only by flop names (run top_rtl_names)
+  gave a clock tree with core_clk sinks 462.9 to 612.2 ps at SS (skew
+  149.3 ps, insertion 612.2 ps, both over their limits) where the kept
+  layout has 455.2 to 539.2 ps at the tree stage. The ungated registers
+  are balanced against the gated datapath tree by a chain of 12 delay
+  buffers, and in that run the whole tree came out 50 to 70 ps later; the
+  cause was not found (review T14).
 - The global router's incremental mode stopped with GRT-0183 (heap
   underflow in 3D maze routing) on its second round in one session, so the
   global route stage repairs once, and the routed repair stage falls back
@@ -189,10 +178,13 @@ in `signoff/pending`.
 - The macro halo boxes of the floorplan are written with corners that the
   database sorts, so the 1 um pin-side halo of a mirrored (MY) macro lands
   on its outer side and its 3 um outer halo on its pin side.
-- From the same scan-stage database the tree and global-route stages now
-  give byte-equal databases (run top_repeat). Placement and the detailed
-  route have not been repeated since the tree stage's mirroring moved to
-  one thread, and no make signoff has run on the fenced top.
+- From the same synthesized netlist the floorplan, grid and scan-stage
+  databases repeat byte for byte and the placement database differs in 3
+  of 23,110,605 bytes (run top_repeat_place); from the same scan-stage
+  database the tree and global-route stages repeat byte for byte (run
+  top_repeat). The routed repair's full route gave the same violation
+  count at each of its 5 iterations in two runs on the same input; the
+  routed databases were not compared.
 - The top's detailed route takes 1.5 to 2.5 hours on 8 threads, most of it
   in the first two iterations.
 - In the routed repair stage, `global_route -end_incremental` writes its
