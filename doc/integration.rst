@@ -238,3 +238,57 @@ package and bump drop come on top of it.
 Each flit store macro is counted at 6 mW. With every lane in electrical
 idle and all clocks running, the block's standard-cell power is at most 15%
 of its full-load value.
+
+10 Reports
+==========
+
+Both reports are built by make into build/own_checks/ and read the routed
+databases and their extracted parasitics. The excerpts below are from run
+top_repaired_checks (the partition of run lane_idle_exit_reroute, the top
+of run top_macro_leaf_eco3).
+
+10.1 Gray Buses
+---------------
+
+``make check-gray`` writes build/own_checks/gray_bus.rpt: each bit of the
+partition's write and read pointer buses, from the launching register's
+clock pin to the first synchronizer stage, at SS and FF, against 600 ps,
+and each bus's arrival spread against 120 ps. Every lane placement uses the
+same hardened layout, so one table covers all four. Worst bits and spreads:
+
+=======  =====  ===================  ==================  ===========
+corner   bus    worst bit            worst delay (ps)    spread (ps)
+=======  =====  ===================  ==================  ===========
+SS       write  write_gray[2]        100.9               21.8
+SS       read   read_pointer[5]      136.6               44.6
+FF       write  write_gray[2]        50.1                11.3
+FF       read   read_pointer[5]      70.8                24.5
+=======  =====  ===================  ==================  ===========
+
+Bit 5 of the read pointer is the binary pointer's top bit, which equals the
+Gray code's top bit, so it is launched from read_pointer[5].
+
+10.2 Idle Power
+---------------
+
+``make check-idle-power`` writes build/own_checks/idle_power.rpt from two
+zero-delay gate-level simulations of both levels' routed netlists with
+their parasitics, at TT (0.70 V, 25 C). Both sides count the same 95,801
+standard cells of the top and its four partitions, and leave the four flit
+store macros out.
+
+========  ==========  ===========  ==========================================================
+run       start (ns)  length (ns)  standard-cell power
+========  ==========  ===========  ==========================================================
+idle      645.0       421.7        3.952 mW, every lane in electrical idle, all clocks running
+workload  506.6       1000.0       50.720 mW
+========  ==========  ===========  ==========================================================
+
+Idle draws 7.8% of the workload's standard-cell power, against at most
+15%. Sign-off's power figure, 68.77 mW, is a different sum: it averages its
+own workload run from reset on (3,266.7 ns), counts the top's cells
+(12.77 mW), each partition at its own run's 5.69 mW (22.77 mW), and the
+flit store macros at 9.23 mW from their Liberty view plus the 6 mW each
+that the sign-off file adds (24.00 mW). Its standard cells draw 35.54 mW
+over that longer window, which holds reset and start-up as well as load.
+

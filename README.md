@@ -41,9 +41,9 @@ commit c1975e6): 28 checks passed, and only rtl is open, on a row of
 `signoff/pending` that lists it as a fault of the sign-off command (below).
 Setup +9.3 ps at SS (func) and +186.0 ps (shift), hold +6.3 ps at FF, clock
 pin slew 47.8 ps at TT, port skew 38.3 ps, IR drop 0.87% on VDD and 1.07%
-on VSS, power 68.77 mW (of which 56.0 mW in macros: the four partitions at
-the 5.69 mW of their own run each, and the flit store macros by their
-Liberty view), 399,157 um of
+on VSS, power 68.77 mW (12.77 mW of the top's own cells; the four partitions
+at the 5.69 mW of their own run each; the flit store macros at 9.23 mW
+from Liberty and the 6 mW each that the sign-off file adds), 399,157 um of
 wire, no DRC or router violation.
 
 The layout: placement to detailed route by runs `top_macro_leaf` to
