@@ -79,3 +79,4 @@ top_repeat_place,2026-12-25,orust_pcs,scan,,,,,,,,,"floorplan, grid, placement a
 top_macro_leaf_eco3,2026-12-25,orust_pcs,eco,12.0,121.5,0.0,6.3,,0,,,"make top-gds at commit 5777d9f on the restored macro-leaf layout (only the routed repair onwards ran): 1 hold buffer on the trn_flush path; all 42,490 signal nets routed again, 14,754, 2,165, 1,260, 27, 0 violations (the same counts as run top_macro_leaf_eco), 1 h 14 min on 12 threads; 457,547 vias; final report setup +12.0 ps SS, hold +6.3 ps FF"
 top_repaired_signoff,2026-12-25,orust_pcs,signoff,9.3,,0.0,6.3,,0,37927,,"signoff run signoff/orust_pcs.toml -j 4 --record on top_macro_leaf_eco3 (sources of c1975e6): SIGNOFF OPEN, 28 passed, rtl open (tool row); clock slew 47.8 ps TT, port skew 38.3 ps, IR VDD 0.87% VSS 1.07%, power 68.77 mW, wire 399,157 um, mutants 28/30 and 18/20; a first start was stopped to write the bump sources again, and a second failed slack only on the stale pending row and was stopped"
 top_repaired_checks,2026-12-25,orust_pcs,checks,6.8,,,3.1,,,,,"the steps of make signoff after the top sign-off, on top_macro_leaf_eco3: floorplan lane PASS, top FAIL on the outline only, bad-input PASS; views and read-back PASS; gray, slvt, scan (with the new enable trace), four-state PASS; idle power FAIL (no ICGx4 model), PASS 7.8% after commit 918c08f; flat timing PASS (func setup +6.8, hold +3.1 ps); clock tree PASS (87.9 ps SS, 59.9 ps FF); bump sources FAIL, PASS after commit 87b056c"
+top_grt_input_margin,2026-12-25,orust_pcs,grt,8.4,,0.0,,0,,,,"global route stage with 25 ps more hold margin on the core_clk control inputs (the grt.tcl change of commit d858d45, not in main), on the kept tree-stage database in a separate folder, 8 threads: the extra pass found 5 endpoints and added 2 hold buffers in well under a minute (1,236 from the main pass, as before); trn_flush hold at FF on global-route parasitics +48.5 ps against +13.6 ps kept; setup +8.4 ps against +9.4 ps; not routed"
