@@ -182,36 +182,52 @@ early-top: $(TOP)/1_synth.v
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 
-# Every level is built to GDS and signed off, the partition first, since the
-# top's run reads the partition's. Each step runs even when one before it
-# failed, where its inputs exist, and the target fails at the end if any
-# step failed. The summary lists each step with its result.
+# Every level is built to GDS and signed off. The top's build reads only
+# the partition's views, so the partition's sign-off runs beside it; the
+# top's sign-off runs beside the own checks, which read the same routed
+# databases and write only their own folders. A step in the background
+# writes its output to a log of its own, printed when it ends. Each step
+# runs even when one before it failed, where its inputs exist, and the
+# target fails at the end if any step failed. The summary lists each step
+# with its result.
 SIGNOFF_SUMMARY := build/signoff/summary.txt
+SIGNOFF_LOGS    := build/signoff/logs
+
+# One step as one shell command, so that it can run in the background
+signoff_step_sh = echo "==== signoff: $(1)"; \
+	if $(2); then echo "PASS  $(1)" >> $(SIGNOFF_SUMMARY); \
+	else echo "FAIL  $(1)" >> $(SIGNOFF_SUMMARY); fi
 
 define signoff_step
-	@echo "==== signoff: $(1)"
-	@if $(2); then echo "PASS  $(1)" >> $(SIGNOFF_SUMMARY); \
-	 else echo "FAIL  $(1)" >> $(SIGNOFF_SUMMARY); fi
+	@$(call signoff_step_sh,$(1),$(2))
 
 endef
 
 .PHONY: signoff
 signoff:
-	@mkdir -p $(dir $(SIGNOFF_SUMMARY)); rm -f $(SIGNOFF_SUMMARY)
+	@mkdir -p $(dir $(SIGNOFF_SUMMARY)) $(SIGNOFF_LOGS); rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,lane build to GDS,$(MAKE) --no-print-directory lane-backend)
 	$(call signoff_step,lane PIPE pin hold,$(MAKE) --no-print-directory lane-pipe-pin)
-	$(call signoff_step,lane sign-off,$(SIGNOFF) run signoff/orust_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/orust_lane)
-	$(call signoff_step,top build to GDS,$(MAKE) --no-print-directory top-gds)
-	$(call signoff_step,top bump sources,python3 scripts/power_sources.py $(TOP)/bumps.toml signoff/orust_pcs.toml --check)
-	$(call signoff_step,top sign-off,$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --out build/signoff/orust_pcs)
+	@{ $(call signoff_step_sh,lane sign-off,$(SIGNOFF) run signoff/orust_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/orust_lane); } \
+	   > $(SIGNOFF_LOGS)/orust_lane.log 2>&1 & lane=$$!; \
+	 $(call signoff_step_sh,top build to GDS,$(MAKE) --no-print-directory top-gds); \
+	 $(call signoff_step_sh,top bump sources,python3 scripts/power_sources.py $(TOP)/bumps.toml signoff/orust_pcs.toml --check); \
+	 wait $$lane; cat $(SIGNOFF_LOGS)/orust_lane.log
+	@{ $(call signoff_step_sh,top sign-off,$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --out build/signoff/orust_pcs); } \
+	   > $(SIGNOFF_LOGS)/orust_pcs.log 2>&1 & top=$$!; \
+	 $(MAKE) --no-print-directory signoff-checks; wait $$top; cat $(SIGNOFF_LOGS)/orust_pcs.log
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+# The own checks of make signoff, in order, on the routed databases
+.PHONY: signoff-checks
+signoff-checks:
 	$(call signoff_step,lane floorplan check,$(MAKE) --no-print-directory check-floorplan-lane)
 	$(call signoff_step,top floorplan check,$(MAKE) --no-print-directory check-floorplan-top)
 	$(call signoff_step,top floorplan check on bad inputs,$(MAKE) --no-print-directory check-floorplan-bad-top)
 	$(call signoff_step,hand-off views,$(MAKE) --no-print-directory views views-readback)
 	$(foreach check,check-gray check-slvt check-scan check-four-state check-idle-power check-flat-timing check-clock-tree,\
 	  $(call signoff_step,$(check),$(MAKE) --no-print-directory $(check)))
-	@cat $(SIGNOFF_SUMMARY)
-	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
