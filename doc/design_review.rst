@@ -263,12 +263,21 @@ T13   The sign-off rtl check fails on the     serious   Open, listed as a fault 
                                                         the synthesized netlist, and the scan
                                                         check's trace of every SE to scan_en.
 
-T14   A placement that differed only by the   serious   Open. The flow was reverted to build    run top_rtl_names
-      flop names of synthesis gave a tree               the kept layout. The cause of the
-      with core_clk sinks 462.9 to 612.2 ps             tree's sensitivity was not found; a
-      at SS (skew 149.3 ps, insertion                   rebuild of the top from synthesis is
-      612.2 ps), against 455.2 to 539.2 ps              not known to meet the clock limits.
-      on the kept layout.
+T14   A placement that differed only by the   serious   Open. Cause found, no fix. The tree     run top_rtl_names; runs
+      flop names of synthesis gave a tree               builder moves the datapath gate to the  tree_clock_paths,
+      with core_clk sinks 462.9 to 612.2 ps             centre of its loads' bounding box,      tree_outliers_north,
+      at SS (skew 149.3 ps, insertion 612.2             which 20 registers south of the         tree_gate_hold,
+      ps), against 455.2 to 539.2 ps on the             partitions decide (68 um further north  tree_outliers_north_gate_hold
+      kept layout.                                      without them), and can hang a leaf      (runs/top_tree_sensitivity)
+                                                        cluster 74 to 88 um from its branch
+                                                        buffer, a stage of 94 to 107 ps that
+                                                        set the latest sink in every late
+                                                        tree. Holding the gate left the kept
+                                                        tree as it was and did not help with
+                                                        the loads moved. A bound on branch-to-
+                                                        leaf wire was not tried; a rebuild
+                                                        whose placement moves is not known to
+                                                        meet the clock limits.
 
 ====  ======================================  ========  ======================================  ==========================
 

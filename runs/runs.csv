@@ -80,3 +80,7 @@ top_macro_leaf_eco3,2026-12-25,orust_pcs,eco,12.0,121.5,0.0,6.3,,0,,,"make top-g
 top_repaired_signoff,2026-12-25,orust_pcs,signoff,9.3,,0.0,6.3,,0,37927,,"signoff run signoff/orust_pcs.toml -j 4 --record on top_macro_leaf_eco3 (sources of c1975e6): SIGNOFF OPEN, 28 passed, rtl open (tool row); clock slew 47.8 ps TT, port skew 38.3 ps, IR VDD 0.87% VSS 1.07%, power 68.77 mW, wire 399,157 um, mutants 28/30 and 18/20; a first start was stopped to write the bump sources again, and a second failed slack only on the stale pending row and was stopped"
 top_repaired_checks,2026-12-25,orust_pcs,checks,6.8,,,3.1,,,,,"the steps of make signoff after the top sign-off, on top_macro_leaf_eco3: floorplan lane PASS, top FAIL on the outline only, bad-input PASS; views and read-back PASS; gray, slvt, scan (with the new enable trace), four-state PASS; idle power FAIL (no ICGx4 model), PASS 7.8% after commit 918c08f; flat timing PASS (func setup +6.8, hold +3.1 ps); clock tree PASS (87.9 ps SS, 59.9 ps FF); bump sources FAIL, PASS after commit 87b056c"
 top_grt_input_margin,2026-12-25,orust_pcs,grt,8.4,,0.0,,0,,,,"global route stage with 25 ps more hold margin on the core_clk control inputs (the grt.tcl change of commit d858d45, not in main), on the kept tree-stage database in a separate folder, 8 threads: the extra pass found 5 endpoints and added 2 hold buffers in well under a minute (1,236 from the main pass, as before); trn_flush hold at FF on global-route parasitics +48.5 ps against +13.6 ps kept; setup +8.4 ps against +9.4 ps; not routed"
+tree_clock_paths,2026-12-25,orust_pcs,cts,,,,,,,,,"clock_paths.tcl (runs/top_tree_sensitivity) on the tree-stage databases of top_macro_leaf and top_rtl_names, 1 thread: datapath gate at (101.2, 93.2) and (101.2, 163.1) um; 21 and 675 balance buffers; latest sink of top_rtl_names a flit store macro on a leaf copy 74 um from its parent buffer (stage of 94.4 ps)"
+tree_outliers_north,2026-12-25,orust_pcs,cts,8.4,120.1,0.0,5.4,,,,,"kept scan-stage database with the datapath gate's 20 loads south of the partitions moved north, then the tree stage of commit bc60a9b, 8 threads: gate moved by the tree builder to (101.2, 160.9) um; core_clk sinks 469.0 to 554.3 ps at SS (kept 455.2 to 539.2), skew 85.3 ps, 34 balance buffers; latest sink on a leaf buffer 88 um from its branch buffer (106.8 ps stage)"
+tree_gate_hold,2026-12-25,orust_pcs,cts,10.9,120.1,0.0,8.2,,,,,"kept scan-stage database, tree stage holding the datapath gate at the centre of the partitions' core_clk pins (104.1, 91.0) um, 8 threads: core_clk sinks 457.9 to 542.3 ps at SS, skew 84.4 ps, 21 balance buffers (kept 455.2 to 539.2, 21)"
+tree_outliers_north_gate_hold,2026-12-25,orust_pcs,cts,7.6,120.1,0.0,5.7,,,,,"database of tree_outliers_north with the tree stage of tree_gate_hold, 8 threads: core_clk sinks 495.3 to 580.0 ps at SS, skew 84.6 ps, 73 balance buffers; the same latest sink and 88 um leaf connection as tree_outliers_north (106.7 ps stage): holding the gate does not help"

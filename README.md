@@ -161,10 +161,17 @@ in `signoff/pending`.
 - A top placement that differed only by flop names (run top_rtl_names)
   gave a clock tree with core_clk sinks 462.9 to 612.2 ps at SS (skew
   149.3 ps, insertion 612.2 ps, both over their limits) where the kept
-  layout has 455.2 to 539.2 ps at the tree stage. The ungated registers
-  are balanced against the gated datapath tree by a chain of 12 delay
-  buffers, and in that run the whole tree came out 50 to 70 ps later; the
-  cause was not found (review T14).
+  layout has 455.2 to 539.2 ps at the tree stage. Cause (review T14,
+  `runs/top_tree_sensitivity.rst`): the tree builder moves the datapath
+  clock gate to the centre of its loads' bounding box, which 20 registers
+  placed south of the partitions decide (the gate lands 68 um further
+  north without them, run tree_outliers_north), and it can hang a leaf
+  cluster 74 to 88 um from its branch buffer, one stage of 94 to 107 ps,
+  which set the latest sink in every late tree. Holding the gate in place
+  did not help (run tree_outliers_north_gate_hold); a bound on
+  branch-to-leaf wire was not tried. No fix is in the flow: the kept
+  layout meets the clock limits, and a rebuild whose placement moves is
+  not known to.
 - The global router's incremental mode stopped with GRT-0183 (heap
   underflow in 3D maze routing) on its second round in one session, so the
   global route stage repairs once, and the routed repair stage falls back
