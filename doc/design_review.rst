@@ -307,6 +307,17 @@ open":
   input (top_macro_leaf_eco and top_macro_leaf_eco3); the routed
   databases were not compared, since the first run wrote none.
 
+The make signoff of release 1.0 (run release_make_signoff, a fresh clone
+of commit bc60a9b) rebuilt the same flow from synthesis and gave, for the
+same rows: T1 clock pin slew 46.0 ps at TT, port skew 37.6 ps; T2 setup
++28.0 ps at SS (func), +183.9 ps (shift); T3 core_clk 418.2 to 505.3 ps
+at SS (skew 87.1 ps) and 246.2 to 305.5 ps at FF (skew 59.3 ps); T4 hold
+-1.9 ps on trn_flush before the routed repair and +6.2 ps after it; T5 the
+repair's full route ended with 0 violations after 7 iterations (1 h 16
+min); T6 the partition repeated byte for byte, the top's floorplan, grid
+and scan-stage databases too, while its tree stage mirrored three cells
+the other way and its routes then differed from the working build's.
+
 4 RTL Freeze
 ============
 

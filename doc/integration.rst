@@ -137,12 +137,13 @@ databases, build/orust_lane/6_final.odb and build/orust_pcs/6_final.odb,
 into build/orust_lane/views_handoff/ and build/orust_pcs/views_handoff/.
 It reads the databases as they stand and never starts a level's build, so
 ``make lane-backend`` and ``make top-gds`` must have run first. The views
-described here were written in run top_repaired_checks (``make views
-views-readback``, both levels passing the read-back), from the partition of
-run lane_idle_exit_reroute and from the fenced top after its routed repair,
-run top_macro_leaf_eco3. That top is not signed off: its sign-off run
-(top_repaired_signoff) ends SIGNOFF OPEN with the rtl check open as a
-fault of the sign-off command.
+described here were written by the make signoff of release 1.0 (run
+release_make_signoff, commit bc60a9b, ``make views views-readback`` as one
+of its steps, both levels passing the read-back), from the partition and
+the fenced top after its routed repair that the same run built. That top
+is not signed off: its sign-off ends SIGNOFF OPEN with the rtl check open
+as a fault of the sign-off command, and its release run (release_top)
+SIGNOFF FAIL on that check.
 
 The top's views are listed in the following table. The partition's carry
 the same names with orust_lane in place of orust_pcs.
@@ -244,8 +245,7 @@ of its full-load value.
 
 Both reports are built by make into build/own_checks/ and read the routed
 databases and their extracted parasitics. The excerpts below are from run
-top_repaired_checks (the partition of run lane_idle_exit_reroute, the top
-of run top_macro_leaf_eco3).
+release_make_signoff, the make signoff of release 1.0 (commit bc60a9b).
 
 10.1 Gray Buses
 ---------------
@@ -281,7 +281,7 @@ store macros out.
 run       start (ns)  length (ns)  standard-cell power
 ========  ==========  ===========  ==========================================================
 idle      645.0       421.7        3.952 mW, every lane in electrical idle, all clocks running
-workload  506.6       1000.0       50.720 mW
+workload  506.6       1000.0       50.716 mW
 ========  ==========  ===========  ==========================================================
 
 Idle draws 7.8% of the workload's standard-cell power, against at most

@@ -631,12 +631,12 @@ macro pin's 25 fF beside its registers. When a macro pin hung on a
 register leaf, two of that leaf's clock pins slewed 70.4 ps at TT (run
 top_pull_route_signoff).
 
-On the routed fenced top after its routed repair (run
-top_macro_leaf_eco3, checked in run top_repaired_checks), core_clk reaches
-its sinks across the hierarchy within 417.4 to 505.3 ps at SS (skew
-87.9 ps, 12.1 ps inside the limit; insertion 89.7 ps inside) and 245.6 to
-305.6 ps at FF (skew 59.9 ps). The worst clock pin slews 47.8 ps at TT and
-the port skew is 38.3 ps (run top_repaired_signoff).
+On the routed fenced top of release 1.0 after its routed repair (run
+release_make_signoff, the make signoff of the release), core_clk reaches
+its sinks across the hierarchy within 418.2 to 505.3 ps at SS (skew
+87.1 ps, 12.9 ps inside the limit; insertion 89.7 ps inside) and 246.2 to
+305.5 ps at FF (skew 59.3 ps). The worst clock pin slews 46.0 ps at TT and
+the port skew is 37.6 ps (the same run's sign-off).
 
 6 APB Registers
 ===============
@@ -1143,7 +1143,7 @@ current density is highest.
 
 On the routed and repaired top of the final floorplan (11.4) the sign-off
 command's static analysis gives a worst drop of 0.87% on VDD and 1.07% on
-VSS (run top_repaired_signoff), which leaves 1.18 points of the top's
+VSS (run release_make_signoff), which leaves 1.18 points of the top's
 2.25% share; the partition's own worst drop is
 0.38% of its 0.75% (lane sign-off).
 

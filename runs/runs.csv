@@ -84,3 +84,6 @@ tree_clock_paths,2026-12-25,orust_pcs,cts,,,,,,,,,"clock_paths.tcl (runs/top_tre
 tree_outliers_north,2026-12-25,orust_pcs,cts,8.4,120.1,0.0,5.4,,,,,"kept scan-stage database with the datapath gate's 20 loads south of the partitions moved north, then the tree stage of commit bc60a9b, 8 threads: gate moved by the tree builder to (101.2, 160.9) um; core_clk sinks 469.0 to 554.3 ps at SS (kept 455.2 to 539.2), skew 85.3 ps, 34 balance buffers; latest sink on a leaf buffer 88 um from its branch buffer (106.8 ps stage)"
 tree_gate_hold,2026-12-25,orust_pcs,cts,10.9,120.1,0.0,8.2,,,,,"kept scan-stage database, tree stage holding the datapath gate at the centre of the partitions' core_clk pins (104.1, 91.0) um, 8 threads: core_clk sinks 457.9 to 542.3 ps at SS, skew 84.4 ps, 21 balance buffers (kept 455.2 to 539.2, 21)"
 tree_outliers_north_gate_hold,2026-12-25,orust_pcs,cts,7.6,120.1,0.0,5.7,,,,,"database of tree_outliers_north with the tree stage of tree_gate_hold, 8 threads: core_clk sinks 495.3 to 580.0 ps at SS, skew 84.6 ps, 73 balance buffers; the same latest sink and 88 um leaf connection as tree_outliers_north (106.7 ps stage): holding the gate does not help"
+release_make_signoff,2026-12-25,both,signoff,28.0,121.5,0.0,6.2,0,0,37927,,"make signoff in a fresh clone of bc60a9b with an empty build folder, 23:13 to 04:11 (4 h 58 min): lane SIGNOFF PASS (28 passed), top SIGNOFF OPEN (29 passed, rtl open on its tool: row); top route 15,043/1,991/1,239/12/4/4/0 (1 h 32 min), routed repair 1 hold buffer and full route 15,063/1,972/1,315/30/2/2/0 (1 h 16 min); every own check passes but the top floorplan check's outline (listed); figures of the top"
+release_lane,2026-12-25,orust_lane,signoff,27.9,,0.0,9.1,,0,3854,,"signoff run signoff/orust_lane.toml -j 4 --release on release_make_signoff's partition: SIGNOFF PASS, 28 passed"
+release_top,2026-12-25,orust_pcs,signoff,28.0,,0.0,6.2,,0,37927,,"signoff run signoff/orust_pcs.toml -j 4 --release on release_make_signoff's top: SIGNOFF FAIL, 29 passed, failed: rtl (100 of 8,713 registers, 2 outputs, 7 partition inputs; 40 and 28 registers without a partner); not signed off"

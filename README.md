@@ -14,45 +14,48 @@ placed four times under the top.
 
 <img src="doc/images/orust_pcs_routed.png" width="330" alt="routed top"> <img src="doc/images/orust_lane_routed.png" width="150" alt="routed lane partition">
 
-Left, the routed and repaired top (203.6 x 186.3 um, M2 to M7), run
-`top_macro_leaf_eco3` (its final stage's picture; the GDS picture is
-`doc/images/orust_pcs_gds.png`): four partitions along the south edge, the
-flit store's two macro banks above them and the correction table fenced
+Left, the routed and repaired top of release 1.0 (203.6 x 186.3 um, M2 to
+M7), run `release_make_signoff` (its final stage's picture; the GDS picture
+is `doc/images/orust_pcs_gds.png`, the placement's `doc/images/orust_pcs_placed.png`): four partitions along the south edge,
+the flit store's two macro banks above them and the correction table fenced
 between the banks. Right, the routed lane partition (44.3 x 86.9 um, M2 to
-M6).
+M6), from the same run.
 
 ## Status
 
-Figures in this section come from the working build at commits 5777d9f to
-918c08f, whose flow inputs are those of the layout's stages (make found
-every stage input unchanged and ran only the routed repair onwards). No
-`make signoff` from a clean clone has run on this layout, and release 1.0
-has not been made.
+Release 1.0 is commit bc60a9b. Every figure in this section and in the
+target table comes from one `make signoff` in a fresh clone of that commit
+with an empty build folder (run `release_make_signoff`, 23:13 to 04:11,
+record `runs/release_1_0.rst`), and from the `--release` sign-off runs on
+what it built (runs `release_lane` and `release_top`), unless a row names
+another run.
 
-**Lane partition: SIGNOFF PASS.** `signoff run signoff/orust_lane.toml -j 4
---record` (run `lane_signoff_names`, working tree at commit d858d45, whose
-only flow change left the lane's netlist byte for byte the same): 27 checks
-passed, and its figures repeat those in `runs/signoff.csv` exactly. Layout
-of run lane_idle_exit_reroute, RTL of commit 4f5e2c7.
+**Lane partition: SIGNOFF PASS.** The make chain's sign-off and the
+release run (`signoff run signoff/orust_lane.toml -j 4 --release`, run
+`release_lane`) both end SIGNOFF PASS, 28 checks passed. Setup +27.9 ps at
+SS, hold +9.1 ps at FF, power 5.69 mW, IR drop 0.38%. Every stage of the
+partition repeated the working build's databases byte for byte.
 
-**Top: SIGNOFF OPEN, not signed off.** `signoff run signoff/orust_pcs.toml
--j 4 --record` on the repaired top (run `top_repaired_signoff`, sources of
-commit c1975e6): 28 checks passed, and only rtl is open, on a row of
-`signoff/pending` that lists it as a fault of the sign-off command (below).
-Setup +9.3 ps at SS (func) and +186.0 ps (shift), hold +6.3 ps at FF, clock
-pin slew 47.8 ps at TT, port skew 38.3 ps, IR drop 0.87% on VDD and 1.07%
-on VSS, power 68.77 mW (12.77 mW of the top's own cells; the four partitions
-at the 5.69 mW of their own run each; the flit store macros at 9.23 mW
-from Liberty and the 6 mW each that the sign-off file adds), 399,157 um of
-wire, no DRC or router violation.
+**Top: not signed off.** The make chain's sign-off ends SIGNOFF OPEN with
+29 checks passed and only rtl open, on the `tool:` row of `signoff/pending`
+(below); the release run (`signoff run signoff/orust_pcs.toml -j 4
+--release`, run `release_top`), where nothing may be open, ends SIGNOFF
+FAIL on the same rtl check, 29 passed. Setup +28.0 ps at SS (func) and
++183.9 ps (shift), hold +6.2 ps at FF, clock pin slew 46.0 ps at TT, port
+skew 37.6 ps, IR drop 0.87% on VDD and 1.07% on VSS, power 68.77 mW (of
+which the flit store macros 33.23 mW: 9.23 mW from Liberty and the 6 mW
+each that the sign-off file adds), 399,115 um of wire, 0 DRC and 0 router
+violations, mutants 28 of 30 and 18 of 20, coverage 99.8% of lines and
+99.1% of branches.
 
-The layout: placement to detailed route by runs `top_macro_leaf` to
-`top_macro_leaf_route` (`runs/top_macro_leaf.rst`), then `make top-gds`
-(run `top_macro_leaf_eco3`): the routed repair added one hold buffer on the
-trn_flush input path (hold -1.2 ps at FF before it) and routed all 42,490
-signal nets again, 14,754, 2,165, 1,260, 27 and 0 violations after its five
-iterations, 1 h 14 min of routing on 12 threads. Its final report gives
-setup +12.0 ps at SS and hold +6.3 ps at FF.
+The layout: the top's detailed route ended with 0 violations after 7
+iterations (1 h 32 min on 12 threads); the routed repair added one hold
+buffer on the trn_flush input path (-1.9 ps at FF before it) and routed
+all 42,490 signal nets again, 0 violations after 7 iterations (1 h 16
+min). From the same synthesized netlist the floorplan, grid and scan-stage
+databases repeat the working build's; three cells of the tree stage came
+out mirrored the other way, so the routes differ from the working build's
+(run top_macro_leaf_eco3, setup +9.3 ps in its sign-off).
 
 The rtl check stays open: its verdict changes with netlist details that do
 not change the function. It passes on the placement-stage netlist, fails
@@ -64,72 +67,102 @@ netlist too and left registers of the same name on both sides unpaired
 (runs `rtl_names_scan`, `rtl_names_place`, `runs/rtl_names.rst`), so that
 change was reverted. What stands in for it: sign-off's equivalence check,
 which proves the final netlist equal to the synthesized one with scan_en at
-0 (passed in `top_repaired_signoff`); the rtl check's pass on the
-placement-stage netlist; and `make check-scan`, which now also fails unless
-every scan flop's SE reaches scan_en through buffers alone (8,724 flops at
-the top, 2,733 in the partition).
+0 (passed in `release_make_signoff` and `release_top`); the rtl check's
+pass on the placement-stage netlist; and `make check-scan`, which also
+fails unless every scan flop's SE reaches scan_en through buffers alone
+(8,724 flops at the top, 2,733 in the partition).
 
-Own checks on the same build (run `top_repaired_checks`, the steps that
-`make signoff` runs after the top's sign-off, started by hand beside it):
+The steps of `make signoff` (run `release_make_signoff`):
 
-| check                              | result |
+| step                               | result |
 |------------------------------------|--------|
+| lane build to GDS, PIPE pin hold   | PASS |
+| lane sign-off                      | PASS, SIGNOFF PASS, 28 passed |
+| top build to GDS, bump sources     | PASS |
+| top sign-off                       | PASS as a step: SIGNOFF OPEN, 29 passed, rtl open (`tool:` row) |
 | floorplan, partition               | PASS |
-| floorplan, top                     | FAIL on the outline alone (1.09 : 1 against 2 : 1, a listed miss); 31 items pass |
+| floorplan, top                     | FAIL on the outline alone (1.09 : 1 against 2 : 1, a listed miss); every other item passes |
 | floorplan, top, bad inputs         | PASS |
 | hand-off views and read-back       | PASS, both levels |
-| Gray buses                         | PASS, every bit at most 136.6 ps, each bus within 120 ps |
+| Gray buses                         | PASS, every bit at most 136.6 ps, each bus within 44.6 ps |
 | SLVT share                         | PASS, lane 4.2%, top 0.0% |
 | scan shift and scan enables        | PASS, 21 chains at the top, 3 in the partition |
 | four-state simulation              | PASS |
-| idle power                         | PASS, 7.8% (3.952 of 50.720 mW) after a fix of its cell models (commit 918c08f); its first run failed on a missing ICGx4 model |
-| flat timing                        | PASS, func setup +6.8 ps and shift setup +126.6 ps at SS, func hold +3.1 ps and shift hold +13.5 ps at FF |
-| clock tree across the hierarchy    | PASS, core_clk 417.4 to 505.3 ps at SS (skew 87.9 ps, insertion 505.3 ps), 245.6 to 305.6 ps at FF (skew 59.9 ps) |
-| bump sources in the sign-off file  | FAIL first: the committed sources were of the earlier floorplan; written again from the grid stage (commit 87b056c), then PASS |
+| idle power                         | PASS, 7.8% (3.952 of 50.716 mW) |
+| flat timing                        | PASS, func setup +23.7 ps and shift setup +119.9 ps at SS, func hold +3.1 ps and shift hold +13.5 ps at FF |
+| clock tree across the hierarchy    | PASS, core_clk 418.2 to 505.3 ps at SS (skew 87.1 ps, insertion 505.3 ps), 246.2 to 305.5 ps at FF (skew 59.3 ps) |
 
 The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test. Coverage of that
 RTL is 99.8% of lines and 99.1% of branches at the top, mutants 28 of 30 and
-18 of 20 (run `top_repaired_signoff`), and 99.4% and 98.6% in the partition
-(its sign-off run). CI runs coverage and mutants on every landing.
+18 of 20, and 99.4% and 98.6% in the partition (runs release_top and
+release_lane). CI runs coverage and mutants on every landing.
 
 Each figure below names its run. The runs are listed in `runs/runs.csv`,
 with a record of each decisive run in `runs/`.
+
+## Release 1.0
+
+| item                    | value |
+|-------------------------|-------|
+| version                 | 1.0 |
+| commit                  | bc60a9b |
+| make signoff run        | `release_make_signoff`, fresh clone, empty build folder, 4 h 58 min (`runs/release_1_0.rst`) |
+| orust_lane              | SIGNOFF PASS, 28 passed, in the make chain and with `--release` (run `release_lane`) |
+| orust_pcs               | not signed off: SIGNOFF OPEN in the make chain (29 passed, rtl open on a `tool:` row); SIGNOFF FAIL with `--release` (run `release_top`), on the same rtl check |
+| own checks              | every one passes but the top's floorplan check, which fails on the outline alone |
+| views                   | built and read back by the make chain (`make views views-readback`, PASS), not committed |
+
+Listed misses and open items, with their best figures:
+
+- Outline 1.09 : 1 against 2 : 1 (`signoff/pending`,
+  check_floorplan_top_aspect): upright 84 um macros above 87 um
+  partitions set the die height near 186 um.
+- The sign-off command's rtl check at the top (`signoff/pending`,
+  orust_pcs:rtl, a `tool:` row): 100 of 8,713 registers, 2 outputs and 7
+  partition inputs reported as different in run release_top, with 40 RTL
+  and 28 netlist registers left without a partner; equivalence with the
+  synthesized netlist passes. Stand-ins above.
+- Review T11: the routed repair routes all 42,490 signal nets again for
+  one hold buffer (1 h 16 min in run release_make_signoff).
+- Review T14: the top's clock tree follows small changes of placement
+  (runs/top_tree_sensitivity.rst); this release's tree meets its limits
+  with 89.7 ps of insertion and 12.9 ps of skew to spare at SS.
 
 ## Targets
 
 The specification's targets are listed against the measured figures.
 
-| target                                   | limit                  | measured                                   | run                                  |
-|------------------------------------------|------------------------|--------------------------------------------|--------------------------------------|
-| throughput                               | 8 core cycles a flit   | 8.00                                       | bench, test=workload                 |
-| partition setup at SS, 5% OCV            | >= 0                   | +27.9 ps (shift +38.0 ps)                  | lane sign-off (lane_signoff_shift_resets) |
-| partition hold at FF                     | >= 0                   | +9.1 ps                                    | lane sign-off, routed                |
-| PIPE input, 450 ps at the top            | 480 ps at partition    | met                                        | lane sign-off, routed                |
-| PIPE hold against the pin edge           | >= 0 at FF             | +8.1 ps                                    | lane-pipe-pin, routed                |
-| rx_clk insertion from the partition pin  | <= 350 ps              | 196 ps mean, 204 ps max                    | lane sign-off and final report, SS   |
-| skew within a domain                     | <= 80 ps               | rx_clk 37.4 ps, core_clk 10.1 ps           | lane final report, SS                |
-| top setup at SS, 5% OCV                  | >= 0                   | +9.3 ps func, +186.0 ps shift              | top sign-off, routed and repaired (top_repaired_signoff) |
-| top hold at FF                           | >= 0                   | +6.3 ps (-1.2 ps before the routed repair) | top sign-off (top_repaired_signoff; top_macro_leaf_route_signoff) |
-| clock slew at TT                         | <= 60 ps               | lane met; top 47.8 ps (70.4 ps before the macro leaves, 316.7 ps before the fence) | lane sign-off; top sign-off (top_repaired_signoff; top_pull_route_signoff; make_signoff) |
-| core_clk insertion from the top pin      | <= 595 ps              | 505.3 ps (572.0 ps before the fence)       | check-clock-tree, SS, routed and repaired (top_repaired_checks; make_signoff) |
-| core_clk skew across top and partitions  | <= 100 ps              | 87.9 ps SS, 59.9 ps FF (144.2 and 111.2 ps before the fence) | check-clock-tree, routed and repaired (top_repaired_checks; make_signoff) |
-| Gray pointer bits                        | < 600 ps, 120 ps spread | <= 136.6 ps, arrival spread 44.6 ps       | check-gray, routed lane (top_repaired_checks) |
-| idle power share                         | <= 15%                 | 7.8% (3.952 of 50.720 mW)                  | check-idle-power, routed netlists (top_repaired_checks) |
-| partition utilization                    | 58%                    | 57.4% at the scan stage                    | lane floorplan check                 |
-| top utilization                          | 52%                    | 52.7% at the scan stage                    | top floorplan check (top_fence)      |
-| die area goals                           | lane 3,900, top 38,000 um2 | 3,854.4 and 37,927.0 um2              | lane sign-off; top floorplan (top_fence) |
-| outline                                  | 2 : 1                  | 1.09 : 1, missed (upright macros)          | top floorplan (top_fence)            |
-| channels between partitions              | <= 12 um               | 6.8 um                                     | top floorplan (top_fence)            |
-| partition IR drop                        | <= 0.75%               | 0.38%                                      | lane sign-off, routed                |
-| top IR drop                              | <= 2.25%               | VDD 0.87%, VSS 1.07%                       | top sign-off (top_repaired_signoff)  |
-| SLVT share                               | <= 35%                 | lane 4.2%, top 0.0%                        | check-slvt                           |
-| routing layers                           | M6 lane, M7 top        | lane M2 to M6, top M2 to M7                | sign-off routing, both levels        |
+| target                                  | limit                      | measured                                                        | run                                                        |
+|-----------------------------------------|----------------------------|-----------------------------------------------------------------|------------------------------------------------------------|
+| throughput                              | 8 core cycles a flit       | 8.00                                                            | sign-off bench, test=workload (release_top)                |
+| partition setup at SS, 5% OCV           | >= 0                       | +27.9 ps (shift +38.0 ps)                                       | lane sign-off (release_lane)                               |
+| partition hold at FF                    | >= 0                       | +9.1 ps                                                         | lane sign-off (release_lane)                               |
+| PIPE input, 450 ps at the top           | 480 ps at partition        | met                                                             | lane sign-off (release_lane)                               |
+| PIPE hold against the pin edge          | >= 0 at FF                 | +8.1 ps                                                         | lane-pipe-pin (release_make_signoff)                       |
+| rx_clk insertion from the partition pin | <= 350 ps                  | 198.9 ps                                                        | check-clock-tree, SS (release_make_signoff)                |
+| skew within a domain                    | <= 80 ps                   | rx_clk 45.2 ps, core_clk in a partition 7.7 ps                  | check-clock-tree, SS (release_make_signoff)                |
+| top setup at SS, 5% OCV                 | >= 0                       | +28.0 ps func, +183.9 ps shift                                  | top sign-off (release_make_signoff, release_top)           |
+| top hold at FF                          | >= 0                       | +6.2 ps (-1.9 ps before the routed repair)                      | top sign-off (release_make_signoff); routed repair's log   |
+| clock slew at TT                        | <= 60 ps                   | lane 24.4 ps, top 46.0 ps (316.7 ps before the fence)           | sign-off, both levels (release_make_signoff; make_signoff) |
+| core_clk insertion from the top pin     | <= 595 ps                  | 505.3 ps (572.0 ps before the fence)                            | check-clock-tree, SS (release_make_signoff; make_signoff)  |
+| core_clk skew across top and partitions | <= 100 ps                  | 87.1 ps SS, 59.3 ps FF (144.2 and 111.2 ps before the fence) | check-clock-tree (release_make_signoff; make_signoff)      |
+| Gray pointer bits                       | < 600 ps, 120 ps spread    | <= 136.6 ps, arrival spread 44.6 ps                             | check-gray, routed lane (release_make_signoff)             |
+| idle power share                        | <= 15%                     | 7.8% (3.952 of 50.716 mW)                                       | check-idle-power, routed netlists (release_make_signoff)   |
+| partition utilization                   | 58%                        | 57.4% at the scan stage                                         | lane floorplan check (release_make_signoff)                |
+| top utilization                         | 52%                        | 52.7% at the scan stage                                         | top floorplan check (release_make_signoff)                 |
+| die area goals                          | lane 3,900, top 38,000 um2 | 3,854.4 and 37,927.0 um2                                        | sign-off goals, both levels (release_make_signoff)         |
+| outline                                 | 2 : 1                      | 1.09 : 1, missed (upright macros)                               | top floorplan check (release_make_signoff)                 |
+| channels between partitions             | <= 12 um                   | 6.8 um                                                          | top floorplan check (release_make_signoff)                 |
+| partition IR drop                       | <= 0.75%                   | 0.38%                                                           | lane sign-off (release_lane)                               |
+| top IR drop                             | <= 2.25%                   | VDD 0.87%, VSS 1.07%                                            | top sign-off (release_make_signoff)                        |
+| SLVT share                              | <= 35%                     | lane 4.2%, top 0.0%                                             | check-slvt (release_make_signoff)                          |
+| routing layers                          | M6 lane, M7 top            | lane M2 to M6, top M2 to M7                                     | sign-off routing, both levels (release_make_signoff)       |
 
 The measured cell areas and outlines are these: the partition has
 2,154 um2 of cells on a 44.33 x 86.94 um die (13,618 placed cells), and the
-top has 6,212 um2 of its own cells at placement on a 203.58 x 186.30 um die
-(run top_fence). Every miss and every target not yet measured stands
+top has 6,323.5 um2 of its own cells at the scan stage on a 203.58 x
+186.30 um die (top floorplan check, run release_make_signoff). Every miss and every target not yet measured stands
 in `signoff/pending`.
 
 ## Known weaknesses
@@ -140,8 +173,8 @@ in `signoff/pending`.
   across the cell), whether the kept nets keep their guides or not (runs
   top_pull_eco, top_pull_eco2, top_eco_kept_guides; review T11). The
   stage therefore routes every signal net again when its repair changes
-  anything: 1 h 14 min of routing for one hold buffer (run
-  top_macro_leaf_eco3).
+  anything: 1 h 14 min and 1 h 16 min of routing for one hold buffer
+  (runs top_macro_leaf_eco3 and release_make_signoff).
 - The global route stage's hold repair did not finish a pass within 9 to
   29 minutes at margins above 15 ps (runs top_grt_margin25,
   top_grt_margin20, top_grt_twopass), so it stays at 15 ps, and an input
@@ -185,13 +218,20 @@ in `signoff/pending`.
 - The macro halo boxes of the floorplan are written with corners that the
   database sorts, so the 1 um pin-side halo of a mirrored (MY) macro lands
   on its outer side and its 3 um outer halo on its pin side.
-- From the same synthesized netlist the floorplan, grid and scan-stage
-  databases repeat byte for byte and the placement database differs in 3
-  of 23,110,605 bytes (run top_repeat_place); from the same scan-stage
-  database the tree and global-route stages repeat byte for byte (run
-  top_repeat). The routed repair's full route gave the same violation
-  count at each of its 5 iterations in two runs on the same input; the
-  routed databases were not compared.
+- A rebuild repeats the partition but not the top's routes. In the
+  release run the partition's databases from synthesis to the final
+  stage equal the working build's byte for byte (its GDS differs only in
+  the writer's time stamps). The top's floorplan, grid and scan-stage
+  databases repeat; the placement database differs in 6 bytes (3 in run
+  top_repeat_place) and the tree-stage database in 9: three cells
+  mirrored the other way, with the same clock arrivals. From there the
+  detailed routes differ (7 iterations against 5 in the working build)
+  and the final setup slack at SS came out +28.0 ps against +9.3 ps in
+  sign-off. In run top_repeat the tree and global-route stages did
+  repeat byte for byte from the same scan-stage database; during the
+  release run's tree stage other runs shared the machine, and whether
+  that matters was not tested. The source of the mirrored cells was not
+  found; the tree stage already runs optimize_mirroring on one thread.
 - The top's detailed route takes 1.5 to 2.5 hours on 8 threads, most of it
   in the first two iterations.
 - In the routed repair stage, `global_route -end_incremental` writes its
