@@ -181,9 +181,11 @@ in `signoff/pending`.
   path whose wires route faster than their estimate can end a few ps
   short of hold after the detailed route (trn_flush: +13.1 ps at global
   route, -3.1 ps routed in run top_pull_route; -2.0 ps in run
-  top_macro_leaf_route, closed by the routed repair). A 25 ps extra hold
-  margin for the core_clk control inputs at global route was tried only
-  in run top_rtl_names, which was stopped before its global route ended.
+  top_macro_leaf_route; -1.9 ps in run release_make_signoff; each closed
+  by the routed repair, at the cost of its full route). A 25 ps extra hold
+  margin for the core_clk control inputs at global route gave trn_flush
+  +48.5 ps there for 2 buffers (run top_grt_input_margin, on the kept
+  tree-stage database); it was not routed and is not in the flow.
 - The sign-off command's rtl check is open at the top as a fault of the
   command (`tool:` row in `signoff/pending`): its verdict follows the scan
   chains' SI wiring and the flops' names, neither of which changes the
