@@ -145,6 +145,12 @@ is not signed off: its sign-off ends SIGNOFF OPEN with the rtl check open
 as a fault of the sign-off command, and its release run (release_top)
 SIGNOFF FAIL on that check.
 
+The SDC files described here are newer than the release, which handed off
+a copy of the project's SDC. They were written in run handoff_sdc_views
+from the routed databases of the working build: the partition, which
+equals the release's byte for byte, and the top of run
+top_macro_leaf_eco3, whose routes differ from the release's.
+
 The top's views are listed in the following table. The partition's carry
 the same names with orust_lane in place of orust_pcs.
 
@@ -161,8 +167,12 @@ netlist    orust_pcs.v               write_verilog                              
 SPEF       orust_pcs_ss.spef,        extract_parasitics with the kit's rules       routed nets of the level, one extraction for
            orust_pcs_tt.spef,                                                      every corner
            orust_pcs_ff.spef
-SDC        orust_pcs.func.sdc,       copy of constraints/                          constraints by mode
-           orust_pcs.shift.sdc
+SDC        orust_pcs.func.ss.sdc,    handoff_sdc.tcl, one session a mode and       constraints of one mode at one corner, every
+           orust_pcs.func.tt.sdc,    corner                                        port delay a number
+           orust_pcs.func.ff.sdc,
+           orust_pcs.shift.ss.sdc,
+           orust_pcs.shift.tt.sdc,
+           orust_pcs.shift.ff.sdc
 =========  ========================  ============================================  ==============================================
 
 The make targets in the following table build and check the views. The
@@ -176,6 +186,10 @@ views-lane          the partition's views                              2 min
 views-top           the top's views, after the partition's             10 min
 views-readback      every view of both levels read back                1 min
 ==================  =================================================  ==========
+
+The six SDC sessions of each level are not counted in those times. In run
+handoff_sdc_views, on two cores of a shared machine, they took 3 min 22 s
+for the partition and 15 min 29 s for the top.
 
 8.2 How Each View Is Made
 -------------------------
@@ -205,19 +219,54 @@ chip. The chip's own clock driver is timed by the chip. The models hold the
 port arcs and each clock's insertion delay. The top's models time each
 partition by the partition's model of the same corner.
 
-The SDC files are the constraints that sign-off reads. They source the
-sign-off installation's sdc.tcl for at_mean_arrival, which sets each port
-budget against the mean clock arrival at the level's registers, so the
-chip's flow must provide that procedure or replace those lines with the
-arrival that it computes.
+Each SDC file comes from an OpenROAD session of its own for one mode and
+one corner, run by flow/common/handoff_sdc.tcl on the routed database with
+that corner's libraries and the level's SPEF, and at the top with the
+partition's model of the same corner. The session evaluates the project's
+SDC of the mode (constraints/orust_pcs.func.sdc in functional mode) one
+command at a time with the clock tree taken as built, as sign-off reads it.
+Those constraints take every synchronous port budget from the mean clock
+arrival at the level's registers through the sign-off installation's
+at_mean_arrival, which names the register nearest that mean as the delay's
+reference pin. The hand-off SDC writes each such delay as a number counted
+from the clock edge at the port: the budget plus the reference register's
+clock arrival on an input, and the budget less that arrival on an output.
+The late arrival is used for -max and the early one for -min, which is how
+OpenSTA times a reference pin.
+
+All other commands and the comments are kept as written. The line that
+sources the helper and the variables that only fed the port delays are
+left out, and the clocks are propagated without condition, because the
+numbers hold this layout's tree. The head of each file names the reference
+register of every clock with its early and late arrival. At the top,
+rx_clk0 to rx_clk3 reach no register of the level, so their budgets stand
+as written, and the partition's model carries the lanes' insertion.
+
+OpenSTA passes no rising clock edge through the kit's ICG while its SE pin
+is held at 1, as scan_en holds it in shift mode, while sign-off times
+through the gates. The session therefore holds the SE pin of every ICG at
+0 while it measures. The rising clock arc of the gate does not depend on
+SE, so the shift-mode files take the same reference registers and
+arrivals as the functional ones. A chip flow that times a shift-mode SDC in
+OpenSTA with the kit's Liberty will still see the registers behind the root
+gates as unclocked, as the SDC itself notes.
+
+Timing with each hand-off SDC was compared with timing with the project's
+SDC on the same routed database and SPEF, in both modes at SS, TT and FF
+(run handoff_sdc_numbers). The worst setup and hold slack of every port
+agree within 0.002 ps (the numbers are written to 0.001 ps), and the worst
+slacks of each level equal those of sign-off's timing of the same
+databases (runs lane_signoff_names and top_repaired_signoff).
 
 ``make views-readback`` reads each LEF into OpenROAD, each Liberty model,
-the netlist and the SS SPEF into OpenSTA, the netlist into Yosys and the
-GDS into KLayout. It fails on any error, on a missing view, on a model
-whose supply is not its corner's, on a loaded net without parasitics, on a
-GDS whose outline differs from the LEF's, and on pins that differ between
-the LEF, the Liberty models and the netlist. Its own test on damaged views
-runs in ``make own-checks-bad``.
+the netlist, the SS SPEF and every SDC file into OpenSTA, the netlist into
+Yosys and the GDS into KLayout. It fails on any error, on a warning while
+a view of the level is read, on a missing view, on a model whose supply is
+not its corner's, on a loaded net without parasitics, on an SDC file that
+sources another file or names /opt/signoff, on a GDS whose outline differs
+from the LEF's, and on pins that differ between the LEF, the Liberty
+models and the netlist. Its own
+test on damaged views runs in ``make own-checks-bad``.
 
 8.3 Estimates
 -------------
@@ -243,9 +292,11 @@ of its full-load value.
 10 Reports
 ==========
 
-Both reports are built by make into build/own_checks/ and read the routed
-databases and their extracted parasitics. The excerpts below are from run
-release_make_signoff, the make signoff of release 1.0 (commit bc60a9b).
+The reports are built by make into build/own_checks/ and read the routed
+databases and their extracted parasitics. The excerpts in 10.1 and 10.2 are
+from run release_make_signoff, the make signoff of release 1.0 (commit
+bc60a9b), and those in 10.3 from run flat_per_register_release on that
+run's routed netlists and parasitics.
 
 10.1 Gray Buses
 ---------------
@@ -292,3 +343,38 @@ flit store macros at 9.23 mW from their Liberty view plus the 6 mW each
 that the sign-off file adds (24.00 mW). Its standard cells draw 35.54 mW
 over that longer window, which holds reset and start-up as well as load.
 
+10.3 Flat Timing
+----------------
+
+``make check-flat-timing`` times the top and its four partitions in one
+session from the routed netlists of both levels, with the partition's
+extraction read under each instance. Setup is checked at SS and hold at FF,
+in both modes. The top's SDC of the mode is read first. The partition's SDC
+of the same mode is then evaluated once for each instance (u_lane0 to
+u_lane3), and only its timing exceptions are kept, with every register and
+pin looked up under that instance. A partition port is a hierarchical pin in
+the flat netlist and starts or ends no path, so an exception from or to a
+port is applied through that pin. Clocks, port budgets, derates and case
+values are the top's. The top's SDC bounds none of the crossings inside the
+partitions, so a chip flow that times the block flat must apply the
+partition's exceptions in the same way.
+
+The check fails when a pattern of the partition's SDC matches nothing under
+an instance, when that file holds a command that is neither an exception
+nor a clock, budget, derate, load or case setting, and when a register path
+between an rx_clkN and core_clk is still timed against its clock pair. Such a path is a crossing
+without an exception. In func mode its setup window is a few ps, but in
+shift mode both clocks run at 10 ns and it would pass.
+
+The results are listed in the following table.
+
+=====  ======  =====  ========  =================================================
+mode   corner  check  WNS (ps)  worst path
+=====  ======  =====  ========  =================================================
+func   SS      setup  +23.7     scan_in[13] to u_lane1/u_input.capture_data[31]
+shift  SS      setup  +119.9    u_deskew_control.cfg_width[1] to the lane 3 width
+                                synchronizer, against the 600 ps bound
+func   FF      hold   +3.1      scan_in[17] to u_lane2/u_read.write_seen[4]
+shift  FF      hold   +13.5     u_apb_registers.fec_corrected_count[31] to
+                                u_apb_registers.skp_dropped_count[31]
+=====  ======  =====  ========  =================================================

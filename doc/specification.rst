@@ -297,12 +297,17 @@ closes after pipe_rx_elec_idle has been synchronized and the lane has
 written its EIOS, or 16 rx_clk cycles after the synchronized idle with no
 EIOS. A locked lane writes both words of its EIOS at any bit offset, also
 when the EIOS ends on the last valid word before pipe_rx_elec_idle rises
-(3.2), so a normal idle entry never waits for the fallback. Words still in
-the lane's pipeline when the fallback closes the gate may be lost, which
-the missing EIOS makes an error case anyway. Valid PIPE words that arrive
-while pipe_rx_elec_idle is already high are processed until the gate
-closes. The core gate closes once the lane is idle and its buffer is empty.
-Block lock is cleared at idle entry.
+(3.2), so a normal idle entry never waits for the fallback. Valid PIPE
+words that arrive while pipe_rx_elec_idle is already high are processed
+until the gate closes. When the fallback closes it, the words in the three
+input stages are lost with those that arrive while it is closed, which the
+missing EIOS makes an error case anyway. A word is lost when input stage 1
+takes it 14 or more edges after the edge at which the idle synchronizer
+first samples the rise (one synchronizer edge and 16 cycles, less the three
+input stages). The core gate closes once the lane is idle and its buffer is
+empty. Block lock is cleared at idle entry, the fallback included, so a
+lane whose pipe_rx_elec_idle falls again while a flit arrives writes again
+from the next EIEOS, and the chunk in progress ends short (4.5).
 
 The three PIPE input stages, the idle synchronizer and the gate control
 stay on the free rx_clk. No word is lost at idle exit, even when the first
@@ -407,9 +412,9 @@ before its first deskew therefore ends ALIGN with an underflow flush.
 
 The flush causes, each raising its err_* flag for one cycle, are: an
 overflow, an underflow, or a loss of lock (or rx reset) on an active lane
-that has not read an EIOS; a hold longer than DESKEW_RANGE; and active
-lanes whose words differ in kind or in the first flag in one read cycle of
-RUN (SKP and SKP_END count as one kind there, since an add or drop leaves
+that has not read an EIOS; a hold longer than DESKEW_RANGE; a chunk out
+of frame (4.5); and active lanes whose words differ in kind or in the first
+flag in one read cycle of RUN (SKP and SKP_END count as one kind there, since an add or drop leaves
 lanes one SKP word apart until the marker). Events of one kind in the same
 cycle, on several lanes, give one pulse. An rx reset during FLUSH may or
 may not raise err_lock. A pulse on trn_flush and CTRL.enable low also enter FLUSH,
@@ -444,7 +449,8 @@ words are removed, and TS1 and TS2 words are passed to training_control.
 Flit words are de-striped (2.4) into 256-bit store words, one per read cycle
 at x4, one per two at x2 and one per four at x1. Store word w of a flit
 holds flit bytes 32w to 32w+31, byte j in bits [8j+7:8j]. A chunk whose
-first word is not where a chunk must start is a deskew error.
+first word is not where a chunk must start is a deskew error, and so is an
+ordered set read where a chunk word must stand.
 
 The store holds 64 flits. It is addressed by flit slot (6 bits) and word (3
 bits). Bank 0 holds even words and bank 1 odd words, and each bank is two
@@ -501,7 +507,8 @@ flag            event
 ==============  ===========================================================
 err_overflow    an active lane's buffer overflowed
 err_underflow   an active lane was read while empty
-err_deskew      a hold beyond DESKEW_RANGE, or misaligned active lanes
+err_deskew      a hold beyond DESKEW_RANGE, misaligned active lanes, or
+                a chunk out of frame
 err_lock        an active lane lost block lock or had its rx reset
 err_store_full  a flit was discarded at a full store
 err_crc         the cycle after the flit_last transfer of a flit with

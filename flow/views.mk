@@ -4,9 +4,11 @@
 
 .PHONY: views views-lane views-top views-readback
 
-VIEWS_OPENROAD := timeout 1800 openroad -no_init -no_splash -threads 4 -exit
-VIEW_CORNERS   := ss tt ff
-HANDOFF_TCL    := flow/common/handoff_layout.tcl flow/common/handoff_model.tcl
+VIEWS_OPENROAD  := timeout 1800 openroad -no_init -no_splash -threads 4 -exit
+VIEW_CORNERS    := ss tt ff
+VIEW_MODES      := func shift
+HANDOFF_TCL     := flow/common/handoff_layout.tcl flow/common/handoff_model.tcl
+HANDOFF_SDC_TCL := flow/common/handoff_sdc.tcl
 
 LANE_HANDOFF := $(LANE)/views_handoff
 TOP_HANDOFF  := $(TOP)/views_handoff
@@ -14,7 +16,7 @@ TOP_HANDOFF  := $(TOP)/views_handoff
 # Every view of a level, in the order the targets below build them
 handoff_files = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v \
                 $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).spef $(1)/$(2)_$(corner).lib) \
-                $(1)/$(2).func.sdc $(1)/$(2).shift.sdc
+                $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/$(2).$(mode).$(corner).sdc))
 
 views:      views-lane views-top
 views-lane: $(call handoff_files,$(LANE_HANDOFF),orust_lane)
@@ -53,6 +55,9 @@ $(eval $(call handoff_inputs,$(TOP_HANDOFF),orust_pcs,$(TOP)))
 # SS SPEF first. Each Liberty model comes from a session of its own with
 # one corner loaded, since with several loaded the fast model takes the
 # slow clock-to-output.
+#
+# Each SDC is the project's, evaluated on the routed level at one corner
+# and written with every port delay as a number (NAME.MODE.CORNER.sdc).
 define handoff_level
 $(1)/$(2).gds: $(1)/inputs.hash
 	cp $(3)/6_final.gds $$@
@@ -67,15 +72,17 @@ $(1)/$(2)_%.lib: $(1)/$(2)_%.spef $(4)
 	VIEW_LEVEL=$(2) VIEW_CORNER=$$* $(VIEWS_OPENROAD) flow/common/handoff_model.tcl > $(1)/logs/model_$$*.log 2>&1 \
 	  || { tail -20 $(1)/logs/model_$$*.log; exit 1; }
 
-$(1)/$(2).%.sdc: constraints/$(2).%.sdc
-	@mkdir -p $(1)
-	cp $$< $$@
+$(1)/$(2).%.sdc: $(1)/$(2)_ss.spef $(HANDOFF_SDC_TCL) $(5)
+	VIEW_LEVEL=$(2) VIEW_MODE=$$(basename $$*) VIEW_CORNER=$$(subst .,,$$(suffix $$*)) \
+	  $(VIEWS_OPENROAD) $(HANDOFF_SDC_TCL) > $(1)/logs/sdc_$$(subst .,_,$$*).log 2>&1 \
+	  || { tail -20 $(1)/logs/sdc_$$(subst .,_,$$*).log; exit 1; }
 endef
 
-# The top's models time each partition by the partition's model of the
-# same corner.
+# The top's models and SDC time each partition by the partition's model of
+# the same corner.
 $(eval $(call handoff_level,$(LANE_HANDOFF),orust_lane,$(LANE)))
-$(eval $(call handoff_level,$(TOP_HANDOFF),orust_pcs,$(TOP),$(LANE_HANDOFF)/orust_lane_%.lib))
+$(eval $(call handoff_level,$(TOP_HANDOFF),orust_pcs,$(TOP),$(LANE_HANDOFF)/orust_lane_%.lib,\
+  $(foreach corner,$(VIEW_CORNERS),$(LANE_HANDOFF)/orust_lane_$(corner).lib)))
 
 # ----------------------------------------------------------------------------
 # Read-back

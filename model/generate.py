@@ -59,7 +59,7 @@ class Scenario:
         """Following error-free flits carry near-miss zero runs until every offset has one."""
         self.near_misses = [set() for _ in range(4)]
 
-    def flit(self, error=None, optional=False, trigger=False):
+    def flit(self, error=None, optional=False, trigger=False, squelch=None):
         while True:
             bad_crc = error in ("crc", "crc_single")
             covered = None
@@ -69,7 +69,7 @@ class Scenario:
                 shape = lambda flit: self.link.plant_near_misses(flit, covered)
             transmitted = build_flit(self.index, self.rng, bad_crc=bad_crc, shape=shape)
             apply_error(transmitted, error, self.rng)
-            if self.link.flit(transmitted, self.index):
+            if self.link.flit(transmitted, self.index, squelch):
                 break
         if covered is not None:
             active = self.link.active()
@@ -507,6 +507,20 @@ def case_errors():
     case.flits(6, every=2, eieos_every=3)
     case.mark_trigger()
     case.flits(4, every=2, eieos_every=3)
+
+    # Electrical idle with no EIOS while a flit arrives. The fallback clears
+    # the lock inside the chunk, so the EIEOS after the flit stands where the
+    # chunk's next word must. The EIOS comes one ordered set later, well
+    # behind the flush.
+    case.flits(4, every=2, eieos_every=3)
+    case.flit(squelch=3)
+    link.eieos()
+    link.skp()
+    case.end_segment()
+    case.wake()
+    case.flits(6, every=2)
+    case.mark_trigger()
+    case.flits(4, every=2)
 
     # A flush in a long run of flits leaves the EIOS as the first word written
     case.ordered_set()

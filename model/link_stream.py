@@ -20,11 +20,19 @@ BIT_END       = 67
 # A one, 63 zeros and two ones, a zero run one bit short of an EIEOS
 NEAR_MISS     = (0b11 << 64) | 1
 
+# Electrical idle with no EIOS closes the gate once it has lasted IDLE_CLOSE
+# PIPE cycles, one synchronizer edge and the 16-cycle fallback. Words from
+# IDLE_LOST cycles after the rise are then lost, because the three input
+# stages still hold them when the gate closes.
+IDLE_CLOSE = 17
+IDLE_LOST  = 14
+
 STATUS_CRC       = 0
 STATUS_FEC       = 1
 STATUS_CORRECTED = 2
 STATUS_FAILED    = 4
 STATUS_OPTIONAL  = 6
+STATUS_DISCARDED = 7
 STATUS_TRIGGER   = 8
 STATUS_SEGMENT   = 12
 
@@ -41,6 +49,7 @@ class FlitRecord:
         self.decoded = decoded
         self.segment = segment
         self.optional = False
+        self.discarded = False
         self.trigger = False
 
     def status(self):
@@ -50,6 +59,7 @@ class FlitRecord:
                 | (decoded.corrected << STATUS_CORRECTED)
                 | (decoded.failed << STATUS_FAILED)
                 | (int(self.optional) << STATUS_OPTIONAL)
+                | (int(self.discarded) << STATUS_DISCARDED)
                 | (int(self.trigger) << STATUS_TRIGGER)
                 | (self.segment << STATUS_SEGMENT))
 
@@ -279,8 +289,14 @@ class LinkBuilder:
                 position = start + 67
             flit[logical::width] = (wire ^ mask).to_bytes(chunk_bytes, "little")
 
-    def flit(self, transmitted, index):
-        """Stripes and scrambles one flit; False when a chunk would read as an ordered set."""
+    def flit(self, transmitted, index, squelch=None):
+        """Stripes and scrambles one flit; False when a chunk would read as an ordered set.
+
+        With squelch, pipe_rx_elec_idle rises on the active lanes with no
+        EIOS, so that each lane loses its chunk from word squelch on. It
+        falls where the next block starts, and the receiver must discard
+        the flit.
+        """
         chunks = stripe(transmitted, self.width)
         saved = [s.state for s in self.scramblers]
         raw = []
@@ -294,10 +310,22 @@ class LinkBuilder:
             raw.append(words)
 
         for logical in range(self.width):
+            phys = physical_lane(logical, self.reverse)
+            start = len(self.cycles[phys]) + int(self.count[phys] > 0)
             for word in raw[logical]:
                 self.emit(logical, word)
+            if squelch is not None:
+                # idle rises IDLE_LOST cycles ahead of the cycle that completes chunk word squelch
+                rise = start + squelch - IDLE_LOST
+                fall = len(self.cycles[phys])
+                # one cycle more than the fallback needs, for a synchronizer that takes the rise late
+                if fall - rise <= IDLE_CLOSE:
+                    raise ValueError("idle too short to close the gate at word %d" % squelch)
+                for position in range(rise, fall):
+                    self.cycles[phys][position] |= 1 << BIT_IDLE
 
         record = FlitRecord(index, fec_decode(transmitted), self.segment)
+        record.discarded = squelch is not None
         self.flits.append(record)
         return True
 

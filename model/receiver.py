@@ -7,7 +7,7 @@ from orust_model import (
     KIND_SKP_END, WORD_SKP, WORD_SKP_END, Scrambler, classify, destripe,
     fec_decode, physical_lane, store_words,
 )
-from link_stream import BIT_VALID, BIT_IDLE, BIT_SYNC
+from link_stream import BIT_VALID, BIT_IDLE, BIT_SYNC, IDLE_CLOSE, IDLE_LOST
 
 
 KIND_STRAY = 7
@@ -21,18 +21,54 @@ class StreamError(Exception):
 # One lane
 # -----------------------------------------------------------------------------
 
+def idle_losses(cycles):
+    """PIPE cycles whose words a lane loses to electrical idle that the bench does not hold.
+
+    Such idle closes the gate once it lasts IDLE_CLOSE cycles, and the words
+    from IDLE_LOST cycles after its rise until it falls are lost.
+    """
+    lost = set()
+    rise = None
+    for position, cycle in enumerate(cycles + [0]):
+        idle = cycle >> BIT_IDLE & 1 and not cycle >> BIT_SYNC & 1
+        if idle and rise is None:
+            rise = position
+        elif not idle and rise is not None:
+            if position - rise >= IDLE_CLOSE:
+                lost.update(range(rise + IDLE_LOST, position))
+            rise = None
+    return lost
+
+
 def lane_segments(cycles):
-    """Bit streams of one lane between electrical idle periods."""
+    """Valid PIPE words of one lane between electrical idle periods, each marked kept or lost."""
+    lost = idle_losses(cycles)
     segments = []
-    bits = []
-    for cycle in cycles:
-        if cycle >> BIT_SYNC & 1 and cycle >> BIT_IDLE & 1:
-            segments.append(bits)
-            bits = []
+    pieces = []
+    for position, cycle in enumerate(cycles):
+        if cycle >> BIT_IDLE & 1 and cycle >> BIT_SYNC & 1:
+            segments.append(pieces)
+            pieces = []
         elif cycle >> BIT_VALID & 1:
             data = cycle & ((1 << 64) - 1)
-            bits.extend((data >> i) & 1 for i in range(64))
+            pieces.append((position not in lost, [(data >> i) & 1 for i in range(64)]))
     return segments
+
+
+def segment_runs(pieces, length):
+    """Bit streams of the first length bits of a segment, split where words were lost.
+
+    The gate closing clears the lock, so the lane aligns afresh after a loss.
+    """
+    runs = [[]]
+    for kept, bits in pieces:
+        taken = bits[:max(0, length)]
+        length -= len(bits)
+        if kept:
+            runs[-1].extend(taken)
+        elif runs[-1]:
+            runs.append([])
+    return [bits for bits in runs if bits]
 
 
 def align(bits):
@@ -97,9 +133,23 @@ def tag_words(words, logical_lane, chunk_words, passing=0):
                 tagged += [(KIND_STRAY, 0, word) for word in words[n:n + chunk_words]]
                 n += chunk_words
         else:
-            for k in range(chunk_words):
+            # a run can end inside a chunk
+            for k in range(min(chunk_words, len(words) - n)):
                 tagged.append((KIND_FLIT, int(k == 0), words[n + k] ^ scrambler.mask()))
             n += chunk_words
+    return tagged
+
+
+def tag_runs(runs, logical_lane, chunk_words, passing=0):
+    """Tags of every run of a segment, up to the last EIOS."""
+    tagged = []
+    for bits in runs:
+        run_tags = tag_words(align(bits), logical_lane, chunk_words, passing)
+        tagged += run_tags
+        eios_count = sum(1 for t in run_tags if t[0] == KIND_EIOS)
+        if eios_count > passing:
+            break
+        passing -= eios_count
     return tagged
 
 
@@ -112,7 +162,7 @@ def check_streams(link):
     per_lane = [lane_segments(link.cycles[phys]) for phys in range(4)]
     for phys in range(4):
         for segment, sent in enumerate(link.segment_bits):
-            per_lane[phys][segment] = per_lane[phys][segment][:sent[phys]]
+            per_lane[phys][segment] = segment_runs(per_lane[phys][segment], sent[phys])
     flits = iter(link.flits)
     training = iter(link.training_sets)
 
@@ -120,9 +170,8 @@ def check_streams(link):
         chunk_words = 32 // width
         lanes = []
         for logical in range(width):
-            bits = per_lane[physical_lane(logical, reverse)][segment]
-            tagged = tag_words(align(bits), logical, chunk_words,
-                               link.segment_passing[segment])
+            runs = per_lane[physical_lane(logical, reverse)][segment]
+            tagged = tag_runs(runs, logical, chunk_words, link.segment_passing[segment])
             lanes.append([t for t in tagged if t[0] not in (KIND_SKP, KIND_SKP_END, KIND_STRAY)])
 
         length = len(lanes[0])
@@ -135,9 +184,21 @@ def check_streams(link):
         while n < length:
             kind = lanes[0][n][0]
             if kind == KIND_FLIT:
+                expected = next(flits)
+
+                # a chunk cut short, with an ordered set where its next word must stand
+                framed = 1
+                while (framed < chunk_words and n + framed < length
+                       and lanes[0][n + framed][:2] == (KIND_FLIT, 0)):
+                    framed += 1
+                if (framed < chunk_words) != expected.discarded:
+                    raise StreamError("flit %d is framed wrongly" % expected.index)
+                if expected.discarded:
+                    n += framed
+                    continue
+
                 chunks = [[lanes[l][n + k][2] for k in range(chunk_words)] for l in range(width)]
                 decoded = fec_decode(destripe(chunks, width))
-                expected = next(flits)
                 if store_words(decoded.data) != store_words(expected.decoded.data):
                     raise StreamError("flit %d reads back wrong" % expected.index)
                 n += chunk_words

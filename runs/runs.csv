@@ -87,3 +87,14 @@ tree_outliers_north_gate_hold,2026-12-25,orust_pcs,cts,7.6,120.1,0.0,5.7,,,,,"da
 release_make_signoff,2026-12-25,both,signoff,28.0,121.5,0.0,6.2,0,0,37927,,"make signoff in a fresh clone of bc60a9b with an empty build folder, 23:13 to 04:11 (4 h 58 min): lane SIGNOFF PASS (28 passed), top SIGNOFF OPEN (29 passed, rtl open on its tool: row); top route 15,043/1,991/1,239/12/4/4/0 (1 h 32 min), routed repair 1 hold buffer and full route 15,063/1,972/1,315/30/2/2/0 (1 h 16 min); every own check passes but the top floorplan check's outline (listed); figures of the top"
 release_lane,2026-12-25,orust_lane,signoff,27.9,,0.0,9.1,,0,3854,,"signoff run signoff/orust_lane.toml -j 4 --release on release_make_signoff's partition: SIGNOFF PASS, 28 passed"
 release_top,2026-12-25,orust_pcs,signoff,28.0,,0.0,6.2,,0,37927,,"signoff run signoff/orust_pcs.toml -j 4 --release on release_make_signoff's top: SIGNOFF FAIL, 29 passed, failed: rtl (100 of 8,713 registers, 2 outputs, 7 partition inputs; 40 and 28 registers without a partner); not signed off"
+flat_clock_pair,2026-12-26,both,flat,6.8,,0.0,3.1,,,,,"flat timing with the clock-pair bounds of commit 5dd54fc on the routed netlists and SPEF of run top_macro_leaf_eco3, sta on 1 thread: func setup +6.8 ps and shift setup +126.6 ps at SS, func hold +3.1 ps and shift hold +13.5 ps at FF"
+flat_per_register,2026-12-26,both,flat,6.8,,0.0,3.1,,,,,"flat timing with the partition's own exceptions applied by register under each lane (22 per lane and mode), same files as flat_clock_pair: the same slacks in all four cases, and no crossing left timed against its clock pair"
+flat_per_register_release,2026-12-26,both,flat,23.7,,0.0,3.1,,,,,"as flat_per_register on the routed files of run release_make_signoff: func setup +23.7 ps, shift setup +119.9 ps, func hold +3.1 ps, shift hold +13.5 ps"
+flat_per_register_bad,2026-12-26,both,flat,-519.3,,,,,,,,"as flat_per_register with both flush-request exceptions removed from the partition's SDC: FAIL in both modes, 4 crossings without an exception (func setup also -519.3 ps); as intended"
+handoff_sdc_numbers,2026-12-26,both,views,,,,,,,,,"hand-off SDC written with numbers (handoff_sdc.tcl) against the project's SDC on the working build's routed databases, every level, mode and corner in OpenROAD: worst setup and hold equal, largest port difference 0.002 ps"
+handoff_sdc_views,2026-12-26,both,views,,,,,,,,,"make views views-readback with the numeric hand-off SDC, 2 threads: 12 SDC sessions, 3 min 22 s for the partition and 15 min 29 s for the top; read-back PASS at both levels"
+bench_misframe,2026-12-26,orust_pcs,bench,,,,,,,,,"signoff --only bench with the errors run's new stage (electrical idle without EIOS cuts a chunk short): PASS, 20 of 20 items; errors run 85 flits checked"
+mutants_misframe,2026-12-26,orust_pcs,mutants,,,,,,,,,"signoff --only mutants -j 2: 28 of 30 and 19 of 20 (18 of 20 in release_top); mutant 99 (the misframe check) caught by test=errors; survivors 15 and 22 (power only) and 107"
+ci_misframe,2026-12-26,orust_pcs,bench,,,,,,,,,"signoff --only lock,design,bench: design 14 of 14, bench 20 of 20, 8 core cycles a flit; lock not run in that folder"
+cov_misframe,2026-12-26,orust_pcs,coverage,,,,,,,,,"signoff --only coverage: lines 99.8% (1,075 of 1,077), branches 99.1% (445 of 449)"
+gate_errors_misframe,2026-12-26,orust_pcs,gatesim,,,,,,,,,"errors run alone on release_top's synthesized and final netlists outside sign-off: PASS from 3 random start states and from all ones"

@@ -21,8 +21,46 @@ report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded 
 puts [format "%-6s %-4s %-6s %10s %12s" mode corner check wns_ps tns_ps]
 puts [format "%-6s %-4s %-6s %10.1f %12.1f" $mode $corner $kind $worst $total]
 
+# ----------------------------------------------------------------------------
+# Crossings without an exception
+# ----------------------------------------------------------------------------
+
+# Every register path between an rx_clk and core_clk must be bounded by an
+# exception, so a path that is still checked against its clock pair lacks
+# one. In func mode its setup fails on a window of a few ps anyway, but in
+# shift mode both clocks share one period and it would pass unseen.
+set core_clock [get_clocks core_clk]
+set rx_clocks  [get_clocks rx_clk*]
+set crossings {}
+foreach {launch capture} [list $rx_clocks $core_clock $core_clock $rx_clocks] {
+  set path_ends [find_timing_paths -from [all_registers -clock $launch -cells] -to $capture \
+    -path_delay $side -path_group [lmap clock $capture {get_name $clock}] \
+    -group_path_count 1000 -endpoint_path_count 1]
+  foreach path_end $path_ends {
+    lappend crossings [format "%s (%s) to %s (%s)" \
+      [get_full_name [get_property $path_end startpoint]] [get_name [get_property $path_end startpoint_clock]] \
+      [get_full_name [get_property $path_end endpoint]] [get_name [get_property $path_end endpoint_clock]]]
+  }
+}
+foreach crossing $crossings {
+  puts "crossing without an exception: $crossing"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+set failed 0
+if {[llength $crossings]} {
+  puts [format "FAIL  flat timing: %s %s at %s, %d crossing(s) without an exception, first %s" \
+    $mode $kind $corner [llength $crossings] [lindex $crossings 0]]
+  set failed 1
+}
 if {$worst < 0} {
   puts [format "FAIL  flat timing: %s %s at %s, WNS %.1f ps, TNS %.1f ps" $mode $kind $corner $worst $total]
+  set failed 1
+}
+if {$failed} {
   exit 1
 }
 puts [format "PASS  flat timing: %s %s at %s, WNS %.1f ps" $mode $kind $corner $worst]

@@ -37,13 +37,30 @@ read_back() {
 
 rm -rf "$SCRATCH"
 mkdir -p "$SCRATCH"
-for file in $level.gds $level.lef $level.v $level.func.sdc $level.shift.sdc \
-            ${level}_{ss,tt,ff}.lib ${level}_{ss,tt,ff}.spef; do
+sdc_files=()
+for mode in func shift; do
+  for corner in ss tt ff; do
+    sdc_files+=("$VIEWS/$level.$mode.$corner.sdc")
+  done
+done
+export SDC_FILES="${sdc_files[*]}"
+
+for file in $level.gds $level.lef $level.v ${level}_{ss,tt,ff}.lib ${level}_{ss,tt,ff}.spef \
+            "${sdc_files[@]#$VIEWS/}"; do
   [[ -s $VIEWS/$file ]] || fail "$VIEWS/$file is missing or empty"
 done
 for corner in tt ff; do
   cmp -s "$VIEWS/${level}_ss.spef" "$VIEWS/${level}_$corner.spef" \
     || fail "${level}_$corner.spef differs from the SS extraction, which every corner shares"
+done
+
+# A chip flow has no sign-off installation, so every SDC in the folder must
+# stand alone.
+for file in "$VIEWS"/*.sdc; do
+  line=$(grep -n -m1 -E '^[[:space:]]*source([[:space:]]|$)' "$file") \
+    && fail "$file sources another file at line ${line%%:*}"
+  line=$(grep -n -m1 '/opt/signoff' "$file") \
+    && fail "$file names /opt/signoff at line ${line%%:*}"
 done
 
 # The top reads the partition's views and the flit store macro's.
@@ -117,4 +134,4 @@ cmp -s "$SCRATCH/signals_lef.txt" "$SCRATCH/ports_netlist.txt" \
 (( port_bits == $(wc -l < "$SCRATCH/ports_netlist.txt") )) \
   || fail "Yosys reads $port_bits port bits and OpenSTA $(wc -l < "$SCRATCH/ports_netlist.txt")"
 
-echo "PASS  views readback $level: LEF, Liberty at SS, TT and FF, netlist, SPEF and GDS read cleanly, with the same pins"
+echo "PASS  views readback $level: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS read cleanly, with the same pins"

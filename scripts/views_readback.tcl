@@ -1,5 +1,5 @@
 # ============================================================================
-# views_readback.tcl : one level's LEF, Liberty or netlist read back
+# views_readback.tcl : one level's LEF, Liberty, netlist or SDC read back
 # ============================================================================
 
 set level   $::env(LEVEL)
@@ -139,7 +139,7 @@ if {$kind eq "liberty"} {
 }
 
 # ----------------------------------------------------------------------------
-# Netlist and parasitics, in OpenSTA
+# Netlist, parasitics and SDC, in OpenSTA
 # ----------------------------------------------------------------------------
 
 if {$kind eq "netlist"} {
@@ -194,8 +194,14 @@ if {$kind eq "netlist"} {
   if {[llength $missing]} {
     readback_fail "[llength $missing] loaded drivers without parasitics in $views/${level}_ss.spef, first [lindex $missing 0]"
   }
-  puts [format "READBACK netlist %s: %d instances, %d ports, every loaded driver annotated, %d without load" \
-          $level [llength [get_cells -hierarchical *]] [llength $names] $unloaded]
+
+  # Every SDC on the same netlist, one after another
+  set sdc_files [split [string trim $::env(SDC_FILES)]]
+  foreach sdc $sdc_files {
+    read_clean $sdc read_sdc $sdc
+  }
+  puts [format "READBACK netlist %s: %d instances, %d ports, every loaded driver annotated, %d without load, %d SDC files" \
+          $level [llength [get_cells -hierarchical *]] [llength $names] $unloaded [llength $sdc_files]]
   exit 0
 }
 

@@ -409,11 +409,14 @@ module orust_pcs_tb;
       return;
     end
 
+    if (expected_status[index][7])
+      fail($sformatf("flit %0d was cut short but delivered", index));
+
     if (index <= last_index)
       fail($sformatf("flit %0d after flit %0d", index, last_index));
     else if (index != last_index + 1) begin
       for (int i = last_index + 1; i < index; i++)
-        if (!expected_status[i][6])
+        if (!expected_status[i][6] && !expected_status[i][7])
           fail($sformatf("flit %0d lost", i));
       skipped += index - last_index - 1;
       if (!flit_gap && !gap_any)
@@ -1401,8 +1404,17 @@ module orust_pcs_tb;
     reset_all();
     start_link(32'h1);
 
-    for (int stage = 0; stage < 4; stage++) begin
+    for (int stage = 0; stage < 5; stage++) begin
       pulses_before = error_pulses;
+      if (stage == 4) begin
+        // The flush empties the lanes before the EIOS behind the cut chunk
+        // is read, so the path is not in IDLE.
+        wait_sync(1);
+        #200;
+        if (trn_rx_idle)
+          fail("trn_rx_idle high after an EIOS that followed a chunk cut short");
+        release_lanes();
+      end
       wait_trigger(stage + 1);
       foreach (change[i])
         change[i] = error_pulses[i] - pulses_before[i];
@@ -1419,19 +1431,25 @@ module orust_pcs_tb;
                        change[ERR_LOCK], 1);
           expect_equal("err_underflow pulses after a moved lock", change[ERR_UNDERFLOW], 0);
         end
-        default: begin
+        3: begin
           if (change[ERR_DESKEW] == 0)
             fail("no err_deskew for a SKP ordered set without SKP_END");
           expect_equal("err_lock pulses after a broken SKP set", change[ERR_LOCK], 0);
           expect_equal("err_underflow pulses after a broken SKP set", change[ERR_UNDERFLOW], 0);
         end
+        default: begin
+          expect_equal("err_deskew pulses for a chunk cut short", change[ERR_DESKEW], 1);
+          expect_equal("err_lock pulses after a chunk cut short", change[ERR_LOCK], 0);
+          expect_equal("err_underflow pulses after a chunk cut short", change[ERR_UNDERFLOW], 0);
+          expect_equal("err_overflow pulses after a chunk cut short", change[ERR_OVERFLOW], 0);
+        end
       endcase
     end
 
     // The stale EIOS is read in ALIGN after the idle, and the path recovers
-    wait_trigger(5);
+    wait_trigger(6);
     flush_pulse();
-    wait_sync(1);
+    wait_sync(2);
     #200;
     release_lanes();
     fork

@@ -20,10 +20,28 @@ expect_failure() {
   local name=$1 pattern=$2
   shift 2
   "$@" > "$scratch/$name.log" 2>&1
-  local status=$?
+  judge_failure "$name" "$pattern" $?
+}
+
+# A case started in the background with start_case is judged once it ends.
+start_case() {
+  local name=$1
+  shift
+  { "$@" > "$scratch/$name.log" 2>&1; echo $? > "$scratch/$name.status"; } &
+}
+
+finish_case() {
+  local name=$1 pattern=$2
+  local status
+  status=$(cat "$scratch/$name.status" 2>/dev/null || echo missing)
+  judge_failure "$name" "$pattern" "$status"
+}
+
+judge_failure() {
+  local name=$1 pattern=$2 status=$3
   local line
   line=$(grep -E -m1 -- "$pattern" "$scratch/$name.log")
-  if (( status != 0 )) && [[ -n $line ]]; then
+  if [[ $status =~ ^[0-9]+$ ]] && (( status != 0 )) && [[ -n $line ]]; then
     echo "PASS  $name: $line"
     passed=$((passed + 1))
   else
@@ -296,6 +314,47 @@ expect_failure clock_tree_missing '^FAIL +clock tree: missing' \
   env TOP_NETLIST=$scratch/absent.v timeout 600 sta -no_init -no_splash -exit scripts/clock_tree_report.tcl
 
 # ----------------------------------------------------------------------------
+# Flat timing with a partition exception removed or unmatched
+# ----------------------------------------------------------------------------
+
+# The synthesized netlists stand in for the routed ones. Crossings need no
+# parasitics, so each level's SPEF holds only its clock pin's net.
+for level_net in orust_pcs:core_clk orust_lane:rx_clk; do
+  level=${level_net%:*}
+  net=${level_net#*:}
+  printf '%s\n' '*SPEF "ieee 1481-1999"' "*DESIGN \"$level\"" '*DATE ""' '*VENDOR ""' \
+    '*PROGRAM ""' '*VERSION ""' '*DESIGN_FLOW "NAME_SCOPE LOCAL"' '*DIVIDER /' '*DELIMITER :' \
+    '*BUS_DELIMITER []' '*T_UNIT 1 NS' '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' \
+    "*D_NET $net 0" '*CONN' "*P $net I" '*END' > "$scratch/flat_$level.spef"
+done
+flat_synthesized=(TOP_NETLIST=build/orust_pcs/1_synth.v LANE_NETLIST=build/orust_lane/1_synth.v
+                  TOP_SPEF=$scratch/flat_orust_pcs.spef LANE_SPEF=$scratch/flat_orust_lane.spef)
+flat_timing="timeout 900 sta -no_init -no_splash -exit scripts/flat_timing.tcl"
+
+# Flush request without either exception, flush acknowledge without its
+# hold exception in shift mode, where both clocks share one period, and a
+# renamed register that leaves the acknowledge exception matching nothing.
+# The three sessions run side by side.
+sed '/^# Flush request into rx_clk/,/^set_false_path -hold -from \$request /d' \
+  constraints/orust_lane.func.sdc > "$scratch/lane_no_request.sdc"
+sed '/^set_false_path -hold -from \$ack /d' constraints/orust_lane.shift.sdc > "$scratch/lane_no_ack_hold.sdc"
+sed 's/u_control\.flush_ack\*/u_control.flush_acknowledge*/' \
+  constraints/orust_lane.func.sdc > "$scratch/lane_unmatched.sdc"
+start_case flat_crossing_unbounded \
+  env "${flat_synthesized[@]}" LANE_SDC=$scratch/lane_no_request.sdc MODE=func CORNER=ss $flat_timing
+start_case flat_crossing_hold \
+  env "${flat_synthesized[@]}" LANE_SDC=$scratch/lane_no_ack_hold.sdc MODE=shift CORNER=ff $flat_timing
+start_case flat_exception_unmatched \
+  env "${flat_synthesized[@]}" LANE_SDC=$scratch/lane_unmatched.sdc MODE=func CORNER=ss $flat_timing
+wait
+finish_case flat_crossing_unbounded \
+  '^FAIL +flat timing: func setup .*without an exception, first u_lane[0-3]/u_control\.flush_request.*u_request_sync\.stage1'
+finish_case flat_crossing_hold \
+  '^FAIL +flat timing: shift hold .*without an exception, first u_lane[0-3]/u_control\.flush_ack.*u_ack_sync\.stage1'
+finish_case flat_exception_unmatched \
+  '^FAIL +flat timing: .*u_lane0: get_cells u_control\.flush_acknowledge\* matches nothing under u_lane0'
+
+# ----------------------------------------------------------------------------
 # Bump sources that differ from the configuration
 # ----------------------------------------------------------------------------
 
@@ -341,7 +400,9 @@ for corner in ss tt ff; do
   cp $readback_cases/$readback_level.spef "$readback_good/${readback_level}_$corner.spef"
 done
 for mode in func shift; do
-  echo "create_clock -name clock -period 1000 [get_ports clock]" > "$readback_good/$readback_level.$mode.sdc"
+  for corner in ss tt ff; do
+    echo "create_clock -name clock -period 1000 [get_ports clock]" > "$readback_good/$readback_level.$mode.$corner.sdc"
+  done
 done
 
 # Copies the intact views into a folder of the case's name, applies the
@@ -386,6 +447,34 @@ expect_failure readback_gds_outline 'layout is 2.160 x 1.080 um' \
   damaged_readback gds_outline "write_gds $level.gds 2.16 1.08"
 expect_failure readback_pins_differ 'LEF and Liberty pins differ' \
   damaged_readback pins_differ "sed -i 's/\\bdata_out\\b/data_output/' $level.lef"
+expect_failure readback_sdc_source "$level.shift.ff.sdc sources another file at line 1" \
+  damaged_readback sdc_source "sed -i '1i source /opt/signoff/sdc.tcl' $level.shift.ff.sdc"
+expect_failure readback_sdc_signoff "$level.func.tt.sdc names /opt/signoff at line 2" \
+  damaged_readback sdc_signoff "echo 'set helper /opt/signoff/sdc.tcl' >> $level.func.tt.sdc"
+expect_failure readback_sdc_port 'netlist reader stopped' \
+  damaged_readback sdc_port "echo 'set_input_delay -clock clock 100 [get_ports absent]' >> $level.func.ss.sdc"
+
+# ----------------------------------------------------------------------------
+# Reference model read-back of a flit that must be cut short
+# ----------------------------------------------------------------------------
+
+# The errors case with pipe_rx_elec_idle cleared outside the held idles, so
+# the flit that it marks as discarded arrives whole
+expect_failure model_uncut_flit 'flit [0-9]+ is framed wrongly' python3 - <<'EOF'
+import sys
+sys.path.insert(0, "model")
+import generate
+import receiver
+from link_stream import BIT_IDLE, BIT_SYNC
+
+link = generate.case_errors().link
+link.finish()
+for cycles in link.cycles:
+    for position, cycle in enumerate(cycles):
+        if not cycle >> BIT_SYNC & 1:
+            cycles[position] = cycle & ~(1 << BIT_IDLE)
+receiver.check_streams(link)
+EOF
 
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

@@ -96,7 +96,9 @@ The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test. Coverage of that
 RTL is 99.8% of lines and 99.1% of branches at the top, mutants 28 of 30 and
 18 of 20, and 99.4% and 98.6% in the partition (runs release_top and
-release_lane). CI runs coverage and mutants on every landing.
+release_lane). With the errors run's cut chunk the top's bench catches 28
+of 30 and 19 of 20 (run mutants_misframe). CI runs coverage and mutants on
+every landing.
 
 Each figure below names its run. The runs are listed in `runs/runs.csv`,
 with a record of each decisive run in `runs/`.
@@ -243,8 +245,6 @@ in `signoff/pending`.
 - The six directed reset runs stand as a second bench, because the design's
   bench holds the twelve runs that one bench may have. Coverage and
   mutants run them; sign-off's bench check does not.
-- The hand-off SDC sources the sign-off helper for port arrivals, so a
-  chip flow needs that helper or its own arrival figures.
 - Mutants that the bench does not catch, each analysed in the bench's
   record: in the partition a synchronizer stage on the inverted clock, the
   descrambler's reseed after EIEOS word 0, the core clock gate's closing
@@ -252,10 +252,15 @@ in `signoff/pending`.
   any write), the valid reset of the second and third PIPE input stages
   (cleared through the first stage within the minimum rx reset), a SKP drop
   counted during a flush, and the SKP look-ahead after a chunk's last word;
-  in the top a reset synchronizer stage, the
-  datapath gate (power only) and the assembler's misframe check.
-- The flat timing script bounds crossings between rx_clkN and core_clk by
-  clock pair, a simplification of the partition's per-register exceptions.
+  in the top a reset synchronizer stage and the datapath gate (power only).
+  The assembler's misframe check, a survivor of the release runs, is caught
+  since the errors run cuts a chunk short with electrical idle that has no
+  EIOS (run mutants_misframe, `runs/mutants_misframe.rst`).
+- The flat timing script applies the partition's own exceptions under each
+  lane by evaluating the partition's SDC, so it maps only exceptions by
+  register, pin and port. One that names a clock or a port collection stops
+  the check, and a crossing given a multicycle path instead of a bound is
+  reported as one without an exception (run flat_per_register).
 - The PIPE input paths of the partition meet hold against the pin with
   8.1 ps to spare at FF, and their delay cells are sized on placement
   estimates and trimmed after global routing, so a change to the partition
