@@ -98,3 +98,10 @@ mutants_misframe,2026-12-26,orust_pcs,mutants,,,,,,,,,"signoff --only mutants -j
 ci_misframe,2026-12-26,orust_pcs,bench,,,,,,,,,"signoff --only lock,design,bench: design 14 of 14, bench 20 of 20, 8 core cycles a flit; lock not run in that folder"
 cov_misframe,2026-12-26,orust_pcs,coverage,,,,,,,,,"signoff --only coverage: lines 99.8% (1,075 of 1,077), branches 99.1% (445 of 449)"
 gate_errors_misframe,2026-12-26,orust_pcs,gatesim,,,,,,,,,"errors run alone on release_top's synthesized and final netlists outside sign-off: PASS from 3 random start states and from all ones"
+tree_plan_median,2026-12-26,orust_pcs,cts,,,,,,,,,"tree stage on the new placement (south strip kept free) with the datapath gate held at its loads' median while the fence was up (pushed to 147.1 130.4 um) and branch repeaters placed before legalization: core_clk 479.3 to 580.1 ps at SS, skew 100.8 ps; branch points legalized to the fence's edge"
+tree_plan_band,2026-12-26,orust_pcs,cts,,,,,,,,,"tree stage on the release's own scan-stage database with the datapath gate held in the band under the fence: core_clk 481.8 to 576.9 ps at SS, skew 95.1 ps"
+tree_head_newplace,2026-12-26,orust_pcs,cts,5.5,,0.0,,,,,,"tree stage of commit 5dd54fc on the new placement: core_clk 450.3 to 558.4 ps at SS (skew 108.1 ps, over the limit), 280.0 to 352.7 ps at FF"
+tree_plan,2026-12-26,orust_pcs,cts,6.4,,0.0,2.9,,,,,"planned tree stage (fence down for the tree, datapath gate held at its loads' median, branch repeaters after legalization) on the new placement of the release netlist: core_clk 455.0 to 539.6 ps at SS (skew 84.7 ps), 267.5 to 325.3 ps at FF (skew 57.8 ps); 8 repeaters"
+tree_plan_names,2026-12-26,orust_pcs,cts,5.9,,0.0,7.9,,,,,"as tree_plan on a new placement of the netlist with every flop named (that of run top_rtl_names): core_clk 445.0 to 530.6 ps at SS (skew 85.6 ps), 263.2 to 315.5 ps at FF (skew 52.3 ps)"
+tree_plan_release_place,2026-12-26,orust_pcs,cts,8.8,,0.0,8.2,,,,,"as tree_plan on the release's own scan-stage database (20 registers in the south strip): core_clk 448.9 to 534.3 ps at SS (skew 85.4 ps), 265.6 to 322.4 ps at FF (skew 56.9 ps)"
+tree_plan_grt,2026-12-26,orust_pcs,grt,16.7,117.9,0.0,6.2,0,,,,"global route of tree_plan's database with the 25 ps input hold margin: 0 overflow, 196 design-rule buffers, 1,091 hold buffers and 3 more from the input pass; setup +16.7 ps at SS, hold +6.2 ps at FF on global-route parasitics"

@@ -18,6 +18,12 @@ set_top_layers
 
 set block [ord::get_db_block]
 
+# The datapath tree's branch points fall among the correction table's rows,
+# and with the fence up every one of them was legalized to the fence's edge,
+# up to 72 um from where the builder put it (run tree_plan_median). The
+# table keeps the placement that the fence gave it.
+remove_table_fence
+
 # ----------------------------------------------------------------------------
 # Flit store clock pins
 # ----------------------------------------------------------------------------
@@ -25,21 +31,16 @@ set block [ord::get_db_block]
 # The tree builder would put the macros on a tree of their own, clocked well
 # ahead of the bank registers. Each macro's clock pin is taken off and later
 # driven by a copy of the leaf buffer that clocks its nearest register.
-proc centre {object} {
-  set box [$object getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 set ram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
   set pin [$inst findITerm clk]
-  lassign [centre $pin] x y
+  lassign [pin_centre $pin] x y
   set nearest  ""
   set distance inf
   foreach sink [[$pin getNet] getITerms] {
     if {![regexp {^(SDFH|DFFH)} [[[$sink getInst] getMaster] getName]]} continue
-    lassign [centre $sink] sink_x sink_y
+    lassign [pin_centre $sink] sink_x sink_y
     set d [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
     if {$d < $distance} {
       set distance $d
@@ -76,6 +77,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The tree builder moves a gate to the centre of its loads' box, which a
+# few outlying registers decide (review T14). The gate with the most loads,
+# the datapath gate, is set instead at the median of its loads, among the
+# correction table's rows, and held there while the trees are built.
+set datapath_gate ""
+set most_loads 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  if {$loads > $most_loads} {
+    set most_loads    $loads
+    set datapath_gate $inst
+  }
+}
+set load_xs {}
+set load_ys {}
+foreach iterm [[[$datapath_gate findITerm GCLK] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lassign [pin_centre $iterm] x y
+  lappend load_xs $x
+  lappend load_ys $y
+}
+set middle [expr {[llength $load_xs] / 2}]
+set gate_x [lindex [lsort -integer $load_xs] $middle]
+set gate_y [lindex [lsort -integer $load_ys] $middle]
+$datapath_gate setLocation $gate_x $gate_y
+$datapath_gate setPlacementStatus PLACED
+detailed_placement
+$datapath_gate setPlacementStatus FIRM
+lassign [$datapath_gate getLocation] x y
+set dbu [$block getDbUnitsPerMicron]
+puts [format "datapath gate %s held at (%.1f, %.1f) um, %d loads" [$datapath_gate getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$most_loads - 1}]]
+
 # The partitions' core_clk pins are sinks with the insertion delay that
 # their Liberty view gives, so the tree reaches them early by that much. The
 # platform's dummy load cell has no layout, so none is used.
@@ -87,6 +122,14 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+$datapath_gate setPlacementStatus PLACED
+
+# Branches are measured where legalization put the tree's cells. A branch
+# point that the builder laid on a macro ends up beside it.
+detailed_placement
+set repeaters [bound_clock_branches 60 BUFx8_ASAP7_75t_$vt_primary]
+puts "clock branches: $repeaters repeaters"
 
 # Hung on its register's leaf net, a macro's clock pin (25 fF in its model,
 # 2.5 times the leaf's 20 registers) slowed that leaf to 70.4 ps at TT on
@@ -132,7 +175,6 @@ foreach lane {0 1 2 3} {
 # output leaf spanned 89 um and slewed 67.5 ps at TT).
 split_wide_clock_leaves 60
 
-adopt_table_cells
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -144,11 +186,11 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $sdc
 
-# Each row of the correction table is spread over the whole table, so its
-# leaf nets are long and the tree reaches their near registers up to 110 ps
-# ahead of the free registers by the pin. Delay buffers on those leaves bring
-# every core_clk register within 85 ps of the latest sink, leaving 15 ps of
-# the 100 ps limit to routing.
+# The correction table's rows sit behind two gates and are the latest sinks.
+# The tree reaches the flit output's entry registers, the assembler's banks
+# and the CRC check up to 118 ps ahead of them (run tree_plan). Delay
+# buffers on those leaves bring every core_clk register within 85 ps of the
+# latest sink, leaving 15 ps of the 100 ps limit to routing.
 set balance_cell BUFx4_ASAP7_75t_$vt_primary
 balance_clock_leaves core_clk 85 $balance_cell 4
 
@@ -168,7 +210,6 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 5
 repair_timing -hold  -hold_margin  10 -setup_margin 0 -max_buffer_percent 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-adopt_table_cells
 detailed_placement
 
 # Legalizing the repair buffers moves some leaf buffers, so the leaves are
@@ -178,7 +219,6 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-adopt_table_cells
 detailed_placement
 # Two tree runs from the same scan database differed only in one hold
 # buffer's orientation, which optimize_mirroring chose on 8 threads, so it

@@ -18,6 +18,7 @@ set_top_layers
 
 set ::clock_tree_built 1
 read_constraints $sdc
+set core_outside [at_mean_arrival core_clk]
 remove_table_fence
 
 # ----------------------------------------------------------------------------
@@ -72,6 +73,25 @@ proc stamp {what} {
   flush stdout
 }
 
+# The core_clk control inputs are repaired for hold with 25 ps more margin
+# than the rest. An input's delay refers to the register clock pin nearest
+# the clock's mean arrival, which each stage chooses again on its own
+# parasitics, so these paths move more than those between registers:
+# trn_flush lost 16.2 ps from here to the routed layout in run
+# top_pull_route (+13.1 to -3.1 ps at FF) and ended at -1.9 ps in run
+# release_make_signoff, and each time the routed repair had to route every
+# net again for one buffer. Their minimum input delay is
+# lowered by 25 ps for one hold pass and then set back, against the
+# reference that the constraints chose when they were read. On the release's
+# tree-stage database this pass added 2 buffers (run top_grt_input_margin).
+set input_hold_ports {flit_ready trn_eq_enable trn_flush}
+proc repair_input_hold {} {
+  set ports [get_ports $::input_hold_ports]
+  set_input_delay {*}$::core_outside -min -25 $ports
+  repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 40
+  set_input_delay {*}$::core_outside -min 0 $ports
+}
+
 proc repair_round {round} {
   stamp "round $round: repair"
   estimate_parasitics -global_routing
@@ -80,6 +100,7 @@ proc repair_round {round} {
   repair_design -slew_margin 35 -cap_margin 20
   repair_timing -setup -setup_margin 20
   repair_timing -hold  -hold_margin  15 -setup_margin 0 -max_buffer_percent 40
+  repair_input_hold
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   adopt_table_cells
   detailed_placement

@@ -64,7 +64,60 @@ foreach port {scan_en test_mode} {
 # Global placement
 # ----------------------------------------------------------------------------
 
+# The strip under the partitions belongs to the buffers of the ports wired
+# to their south pins. Left open, it drew 20 datapath registers of the
+# release run, which stretched the datapath clock gate's load box to the
+# die's south edge and moved the gate (review T14). The port buffers are
+# held under their pins and the rest of the strip is blocked while the
+# design is spread. The blockage goes again before legalization, so that
+# repair buffers on the port nets can stand next to them.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+set strip_top [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "orust_lane"} {
+    set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+  }
+}
+
+proc strip_cells {strip_top} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} continue
+    set box [$inst getBBox]
+    if {[$box yMin] + [$box yMax] < 2 * $strip_top} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set strip_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [[$bterm getBBox] yMax] > $strip_top} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
+    $inst setPlacementStatus FIRM
+    lappend strip_buffers $inst
+  }
+}
+set strip_blockage [odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $strip_top]
+puts "south strip: [llength $strip_buffers] port buffers held below y [expr {double($strip_top) / $dbu}] um"
+
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+foreach inst $strip_buffers {
+  $inst setPlacementStatus PLACED
+}
+odb::dbBlockage_destroy $strip_blockage
+puts "south strip after global placement: [llength [strip_cells $strip_top]] cells"
 
 # ----------------------------------------------------------------------------
 # Electrical repair
@@ -98,6 +151,18 @@ adopt_table_cells
 detailed_placement
 optimize_mirroring
 check_table_placement
+
+# Registers in the strip would widen the clock gates' load boxes again
+set strip_registers {}
+foreach inst [strip_cells $strip_top] {
+  if {[[$inst getMaster] isSequential]} {
+    lappend strip_registers [$inst getName]
+  }
+}
+puts "south strip after placement: [llength [strip_cells $strip_top]] cells"
+if {[llength $strip_registers]} {
+  error "registers in the south strip: [join $strip_registers {, }]"
+}
 connect_supplies
 require_supplies
 
@@ -108,10 +173,6 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 # Hard blocks
 # ----------------------------------------------------------------------------
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
 
 set seen {}
 foreach inst [$block getInsts] {

@@ -264,3 +264,81 @@ proc split_wide_clock_leaves {span} {
   }
   return $count
 }
+
+# Bounds the wire from each clock tree cell to the tree cells that it
+# drives. The builder's branch points are laid out over the sinks' box
+# without the macros, and a branch point that falls on a macro is moved
+# beside it, so a branch can hang leaf buffers up to 97 um away, one stage
+# of about 100 ps that set the latest sink whenever the tree came out late
+# (review T14). Loads farther than reach um from their driver are gathered
+# around the farthest one, within reach um of each other, and each group
+# gets a repeater halfway between the driver and the group's centre.
+proc bound_clock_branches {reach cell} {
+  set block [ord::get_db_block]
+  set um    [$block getDbUnitsPerMicron]
+  set limit [expr {$reach * $um}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [pin_centre $driver] driver_x driver_y
+
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [pin_centre $iterm] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $limit} {
+        lappend far [list $distance $x $y $iterm]
+      }
+    }
+    set far [lsort -integer -decreasing -index 0 $far]
+
+    while {[llength $far]} {
+      lassign [lindex $far 0] reach_out seed_x seed_y
+      set group {}
+      set rest  {}
+      foreach load $far {
+        lassign $load distance x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $limit} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_repeater_$count]
+      set repeater_net [odb::dbNet_create $block clock_repeater_net_$count]
+      $repeater_net setSigType CLOCK
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $repeater_net
+      foreach load $group {
+        set iterm [lindex $load 3]
+        $iterm disconnect
+        $iterm connect $repeater_net
+      }
+      $repeater setLocation [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]
+      $repeater setPlacementStatus PLACED
+      puts [format "clock branch %s: %d loads around (%.1f, %.1f) um, %.1f um from %s, repeater %s" \
+              [$net getName] [llength $group] [expr {$centre_x / double($um)}] [expr {$centre_y / double($um)}] \
+              [expr {$reach_out / double($um)}] [[$driver getInst] getName] [$repeater getName]]
+      incr count
+    }
+  }
+  return $count
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
