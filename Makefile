@@ -98,7 +98,7 @@ endef
 
 $(eval $(call lane_stage,2_floorplan,flow/orust_lane/floorplan.tcl,$(LANE)/1_synth.v))
 $(eval $(call lane_stage,3_pdn,flow/orust_lane/pdn.tcl,$(LANE)/2_floorplan.odb))
-$(eval $(call lane_stage,4_place,flow/orust_lane/place.tcl,$(LANE)/3_pdn.odb constraints/orust_lane.func.sdc flow/common/scan_swap.tcl))
+$(eval $(call lane_stage,4_place,flow/orust_lane/place.tcl,$(LANE)/3_pdn.odb constraints/orust_lane.func.sdc flow/common/scan_swap.tcl flow/common/spare_cells.tcl))
 
 # Views for the top, one session a corner
 $(LANE)/views/views.hash: $(LANE)/4_place.odb flow/orust_lane/views.tcl constraints/orust_lane.func.sdc $(COMMON_TCL) FORCE

@@ -378,3 +378,77 @@ func   FF      hold   +3.1      scan_in[17] to u_lane2/u_read.write_seen[4]
 shift  FF      hold   +13.5     u_apb_registers.fec_corrected_count[31] to
                                 u_apb_registers.skp_dropped_count[31]
 =====  ======  =====  ========  =================================================
+
+11 Spare Cells
+==============
+
+Both levels carry spare cells for changes in the metal layers alone
+(specification, 11.5). They stand in clusters on a grid about 14 um apart
+in the partition and 20 um apart at the top, and each cluster is one run of
+cells along a row: a TIELO and a TIEHI, inverters, NAND2, NOR2, an AO22 for
+a mux, and in some clusters a clock gate and flops.
+
+11.1 Finding Them
+-----------------
+
+Every spare is named spare_KIND_N. The kinds are listed in the following
+table.
+
+==========  ===============  ===============================================
+kind        cell             connections as built
+==========  ===============  ===============================================
+inv         INVx2            A on spare_low_C, Y open
+nand2       NAND2x1          A and B on spare_low_C, Y open
+nor2        NOR2x1           A and B on spare_low_C, Y open
+mux         AO22x1           all four inputs on spare_low_C, Y open
+icg         ICGx1            CLK, ENA and SE on spare_low_C, GCLK open
+flop        SDFHx1           CLK on the nearest scan flop's clock net, SE on
+                             its scan enable net, D on spare_low_C, SI and QN
+                             on a scan chain
+async_flop  DFFASRHQNx1      CLK as a flop, D on spare_low_C, SETN and RESETN
+                             on spare_high_C, QN open
+tielo       TIELOx1          L drives spare_low_C
+tiehi       TIEHIx1          H drives spare_high_C where an async_flop needs
+                             it, open otherwise
+==========  ===============  ===============================================
+
+C is the cluster's number, so the cells of one cluster share their tie
+nets. A gate or clock gate is free while its output is open, and a flop
+while its D is on a spare_low net. An ECO script finds the free spares of a
+kind by query and takes the one nearest the change, for example the NAND2
+nearest a point (x, y) in microns:
+
+.. code-block:: tcl
+
+   set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+   set found {}
+   foreach inst [get_cells spare_nand2_*] {
+     set cell [sta::sta_to_db_inst $inst]
+     if {[[$cell findITerm Y] getNet] ne "NULL"} continue
+     lassign [$cell getLocation] cell_x cell_y
+     set gap [expr {abs($cell_x / double($dbu) - $x) + abs($cell_y / double($dbu) - $y)}]
+     lappend found [list $gap [$cell getName]]
+   }
+   set nearest [lindex [lsort -real -index 0 $found] 0 1]
+
+11.2 Using Them
+---------------
+
+A change is a script on the routed database, as the project's ECO rule
+asks. It disconnects each input of the chosen spare from the tie net,
+connects it to the function's net, connects the output to its loads, and
+routes the changed nets again. No cell is added or moved, so the base
+layers stay as built, which the ECO's own sign-off holds with a [frozen]
+table that keeps base_layers.
+
+For a 2:1 mux, the AO22 takes the two data inputs on A1 and B1, the select
+on A2 and the select inverted by a spare inv of the same cluster on B2. A
+synchronous reset goes in front of a spare flop through a NAND2 or NOR2.
+A spare flop is already clocked by its neighbours' clock net and scan
+enable, and its SI and QN stay on the chain, so its QN may take functional
+loads but must keep driving the next SI. A flop needed in another domain
+has its CLK moved to a leaf net of that domain nearby, and the chain that
+it sits on then crosses domains, which the ECO must repair by taking it off
+the chain (SI to spare_low_C, and the previous stage's QN to the next SI).
+A spare clock gate is cut into the clock net it gates: CLK to that net,
+ENA to the enable, SE to the scan enable net, and GCLK to the gated loads.

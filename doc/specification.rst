@@ -1125,6 +1125,83 @@ one block, which is what bounds the row trees' leaves (5.4). The halo boxes
 of the two mirrored (MY) macros land mirrored, 1 um on their outer side,
 which the floorplan check lists.
 
+11.5 Spare cells
+----------------
+
+Spare cells let a functional change after tape-out be made in the metal
+layers alone. Both levels carry clusters of them on a grid over their logic
+regions, and every cluster holds the mix in the following table. A share
+below 1 is spread evenly, so 0.5 puts the cell in every other cluster.
+
+===========  ===============  =========  =========  ==============================================
+kind         cell             partition  top        serves as
+===========  ===============  =========  =========  ==============================================
+inv          INVx2, RVT       2          2          inverter, and the select inverter of a mux
+nand2        NAND2x1, RVT     2          2          gate, or synchronous reset in front of a flop
+nor2         NOR2x1, RVT      2          2          gate, or synchronous set in front of a flop
+mux          AO22x1, RVT      1          1          2:1 mux with an inv on its select (ASAP7 has
+                                                    no mux cell)
+icg          ICGx1, LVT       0.5        0.5        clock gate, as in the clock_gate wrapper
+flop         SDFHx1, LVT      2          1.5        register without reset or with a synchronous
+                                                    one, on a scan chain
+async_flop   DFFASRHQNx1,     0.25       0.125      register with an asynchronous set or reset,
+             LVT                                    as in the reset synchronizers
+tielo        TIELOx1, LVT     1          1          holds the cluster's unused inputs low
+tiehi        TIEHIx1, LVT     1          1          holds set and reset inactive
+===========  ===============  =========  =========  ==============================================
+
+The grid has one cluster for each pitch in x and y of each region, at the
+centre of its share of the region, and the cluster is laid along one row at
+the free sites nearest that point. Its place is then fixed (FIRM), so the
+later stages legalize the design's cells around it and never move it. The
+regions and the resulting populations are given in the following table.
+
+=========  ================================================  =====  ========  =====  ========
+level      regions                                           pitch  clusters  cells  area
+=========  ================================================  =====  ========  =====  ========
+partition  core, 42.2 x 84.8 um                              14 um  18        211    29.3 um2
+top        band above the partitions (1 x 10), the strips    20 um  34        378    47.9 um2
+           west and east of the macros (1 x 4 each), the
+           two pin channels (1 x 4 each) and the strip
+           between the banks (2 x 4, of which 6 in the
+           correction table's fence)
+=========  ================================================  =====  ========  =====  ========
+
+The strip under the partitions holds only the PIPE port buffers and has no
+spares. Clusters inside the correction table's fence join its group, so the
+fence stays exclusive. The spares count in the utilization and leave the
+die areas as they are: the partition is at 58.2% at the scan stage with its
+spares (57.4% without, run lane_spares), and the top at 53.1% at
+placement (52.7% without, run top_spares_place), both against 58% and 52%
+with a band of 1.5%.
+
+Each instance is named spare_KIND_N (spare_nand2_12, say), with N counted
+over the level for each kind, so that ``get_cells spare_*`` or a pattern by
+kind finds them. The tie nets of cluster N are spare_low_N and
+spare_high_N. Every input is tied to the cluster's TIELO, except the
+asynchronous set and reset (TIEHI), the SE pins of the scan flops and the
+clock pins of all spare flops. Outputs are left open, and a TIEHI without
+loads too.
+
+The spare flops take the clock net and the scan enable net of the design's
+nearest scan flop, so they are clocked leaves of that domain's tree. A
+flop whose clock pin is tied is an unclocked register: the placement
+stage's constraint check stops on it (40 unclocked register pins in a
+partition with tied clocks), and sign-off's constrained check requires a
+clean check_setup too. On the tree, a spare flop also goes into service
+without a change to the tree and with the skew of its neighbours. In the
+partition the spares raise the sign-off power from 5.69 to 5.74 mW, of
+which clock power from 1.697 to 1.710 mW (runs release_lane and
+lane_spares_signoff). The spare clock gates have their clock input tied
+low, because a new gate is cut into the clock net that it gates.
+
+The SDFH spares are stitched into their domain's chains by the scan stage,
+like every other scan flop. They are tested by the shift test, the rule
+that every scan flop sits on a chain with its SE on scan_en holds without
+exception, and a spare taken into service is already on its chain. The
+asynchronous spares have no scan twin and stay off the chains, like the
+reset synchronizers, and the floorplan check exempts them by name.
+
 12 Power and IR Drop
 ====================
 
@@ -1219,4 +1296,5 @@ stage inverts. A chain of L flip-flops returns scan_in after L shift cycles,
 inverted when L is odd. No chain ends on the first stage of a synchronizer,
 so that the stage's output stays a short net to the second stage. The reset
 synchronizer flip-flops have an asynchronous reset, for which ASAP7 has no
-scan flip-flop, and they are left out of the chains.
+scan flip-flop, and they are left out of the chains. The spare scan
+flip-flops are on the chains of their clock (11.5).

@@ -105,3 +105,6 @@ tree_plan,2026-12-26,orust_pcs,cts,6.4,,0.0,2.9,,,,,"planned tree stage (fence d
 tree_plan_names,2026-12-26,orust_pcs,cts,5.9,,0.0,7.9,,,,,"as tree_plan on a new placement of the netlist with every flop named (that of run top_rtl_names): core_clk 445.0 to 530.6 ps at SS (skew 85.6 ps), 263.2 to 315.5 ps at FF (skew 52.3 ps)"
 tree_plan_release_place,2026-12-26,orust_pcs,cts,8.8,,0.0,8.2,,,,,"as tree_plan on the release's own scan-stage database (20 registers in the south strip): core_clk 448.9 to 534.3 ps at SS (skew 85.4 ps), 265.6 to 322.4 ps at FF (skew 56.9 ps)"
 tree_plan_grt,2026-12-26,orust_pcs,grt,16.7,117.9,0.0,6.2,0,,,,"global route of tree_plan's database with the 25 ps input hold margin: 0 overflow, 196 design-rule buffers, 1,091 hold buffers and 3 more from the input pass; setup +16.7 ps at SS, hold +6.2 ps at FF on global-route parasitics"
+lane_spares,2026-12-26,orust_lane,final,24.9,,0.0,9.5,0,0,,13885,"partition rebuilt to GDS with spare cells (18 clusters at 14 um, 211 cells, 29.3 um2; 36 scan flops in chains 0 and 1): utilization 58.2% at the scan stage, floorplan check 13 of 13, scan, SLVT 4.1% and Gray checks pass (worst bit 133.3 ps, spread 41.0 ps), PIPE hold at the pin +8.1 ps"
+lane_spares_signoff,2026-12-26,orust_lane,signoff,24.9,,0.0,9.5,,0,3854,,"signoff run signoff/orust_lane.toml -j 3 --record on lane_spares: SIGNOFF PASS, 26 passed (lock not run in that folder); shift setup +37.5 ps, power 5.74 mW, IR 0.38%, TT clock slew 24.8 ps; no allow or inserted entry needed"
+top_spares_place,2026-12-26,orust_pcs,place,15.4,,0.0,,,,,,"top placement stage with spare cells (34 clusters at 20 um, 378 cells, 47.9 um2), before the south strip keep-out: utilization with taps 53.1% (52.7% without); floorplan check fails on the outline alone"

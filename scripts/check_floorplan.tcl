@@ -629,7 +629,7 @@ check_item "scan flops" {
     }
   }
   set scanned [expr {[llength $flops] - $exempt - [llength $plain]}]
-  set text "$scanned of [llength $flops] flops are scan flops, $exempt in reset synchronizers"
+  set text "$scanned of [llength $flops] flops are scan flops, $exempt exempt by name"
   if {[llength $plain]} {
     append text ", not scan: [first_few $plain]"
   }

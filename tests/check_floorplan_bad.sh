@@ -103,6 +103,19 @@ TCL
   expect_failure_on broken_chain '^FAIL +chain 1 +chain 1 (breaks|forks or breaks) after 29[0-9] flops' \
     CHECK_DATABASE=$scratch/broken_chain.odb
 
+  # A plain flop named among the spares, which only the asynchronous spare
+  # flops may be
+  cat > "$scratch/plain_spare.tcl" <<TCL
+read_db $lane_placed
+set block [ord::get_db_block]
+set clock [[[\$block findInst spare_flop_0] findITerm CLK] getNet]
+set flop  [odb::dbInst_create \$block [[ord::get_db] findMaster DFFASRHQNx1_ASAP7_75t_L] spare_flop_plain]
+[\$flop findITerm CLK] connect \$clock
+write_db $scratch/plain_spare.odb
+TCL
+  expect_failure_on plain_spare '^FAIL +scan flops .*not scan: spare_flop_plain' \
+    CHECK_DATABASE=$scratch/plain_spare.odb CHECK_CHAINS=0
+
   # Utilization the design cannot meet
   expect_failure utilization '^FAIL +utilization ' CHECK_UTILIZATION=75.0 CHECK_CHAINS=0
 

@@ -44,4 +44,4 @@ set routing_layer     M6
 set scan_controls     {scan_en test_mode}
 set scan_chains       3
 set chains            1
-set unscanned_flops   {^u_control\.u_(rx|core)_reset(_core|_rx)?\.stage[12]}
+set unscanned_flops   {^(u_control\.u_(rx|core)_reset(_core|_rx)?\.stage[12]|spare_async_flop_\d+$)}

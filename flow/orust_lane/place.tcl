@@ -4,6 +4,7 @@
 
 source flow/common/session.tcl
 source flow/common/scan_swap.tcl
+source flow/common/spare_cells.tcl
 source flow/common/report.tcl
 
 set build   build/orust_lane
@@ -51,6 +52,20 @@ foreach port {scan_en test_mode} {
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density 0.66 -pad_left 1 -pad_right 1
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The clusters go in once the logic is spread, so that their flops can take
+# the clock and scan enable of their neighbours. Legalization then moves the
+# design's cells off them, and the repair below extends the scan_en tree.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+insert_spare_cells orust_lane [list [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+  expr {$value / double($dbu)}
+}]]
 
 # ----------------------------------------------------------------------------
 # Electrical repair

@@ -56,4 +56,4 @@ set routing_layer     M7
 set scan_controls     {scan_en test_mode}
 set scan_chains       21
 set chains            1
-set unscanned_flops   {^u_apb_registers\.u_(apb|core)_reset(_apb)?_sync\.stage[12]}
+set unscanned_flops   {^(u_apb_registers\.u_(apb|core)_reset(_apb)?_sync\.stage[12]|spare_async_flop_\d+$)}

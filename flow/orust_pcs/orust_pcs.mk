@@ -57,7 +57,7 @@ endef
 
 $(eval $(call top_stage,2_floorplan,flow/orust_pcs/floorplan.tcl,$(TOP)/1_synth.v $(LANE_VIEWS) flow/orust_pcs/table_region.tcl))
 $(eval $(call top_stage,3_pdn,flow/orust_pcs/pdn.tcl,$(TOP)/2_floorplan.odb))
-$(eval $(call top_stage,4_place,flow/orust_pcs/place.tcl,$(TOP)/3_pdn.odb $(LANE_VIEWS) $(TOP_SDC) flow/common/scan_swap.tcl flow/orust_pcs/table_region.tcl))
+$(eval $(call top_stage,4_place,flow/orust_pcs/place.tcl,$(TOP)/3_pdn.odb $(LANE_VIEWS) $(TOP_SDC) flow/common/scan_swap.tcl flow/common/spare_cells.tcl flow/orust_pcs/table_region.tcl))
 $(eval $(call top_stage,4_1_scan,flow/orust_pcs/scan.tcl,$(TOP)/4_place.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL) flow/common/scan_stitch.tcl flow/orust_pcs/scan_order.tcl))
 $(eval $(call top_stage,4_2_cts,flow/orust_pcs/cts.tcl,$(TOP)/4_1_scan.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))
 $(eval $(call top_stage,5_1_grt,flow/orust_pcs/grt.tcl,$(TOP)/4_2_cts.odb $(LANE_BOTH) $(TOP_SDC) $(TOP_TCL)))

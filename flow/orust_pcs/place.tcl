@@ -4,6 +4,7 @@
 
 source flow/common/session.tcl
 source flow/common/scan_swap.tcl
+source flow/common/spare_cells.tcl
 source flow/common/report.tcl
 source flow/orust_pcs/table_region.tcl
 set_thread_count 8
@@ -118,6 +119,43 @@ foreach inst $strip_buffers {
 }
 odb::dbBlockage_destroy $strip_blockage
 puts "south strip after global placement: [llength [strip_cells $strip_top]] cells"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters cover the band above the partitions and the strips of rows west
+# of, between and east of the macro banks, the correction table's fence
+# included, where they join its group. The strip under the partitions holds
+# only the PIPE port buffers and gets none.
+set lane_top [$core yMin]
+set macros   {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set box [$inst getBBox]
+  if {[$master getName] eq "orust_lane"} {
+    set lane_top [expr {max($lane_top, [$box yMax])}]
+    continue
+  }
+  set halo  [$inst getHalo]
+  set reach [expr {max([$halo xMin], [$halo xMax])}]
+  set below [expr {max([$halo yMin], [$halo yMax])}]
+  lappend macros [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $below}] [expr {[$box xMax] + $reach}]]
+}
+set macros     [lsort -integer -index 0 $macros]
+set macro_base [tcl::mathfunc::min {*}[lmap macro $macros {lindex $macro 1}]]
+
+set spare_regions [list [list [$core xMin] $lane_top [$core xMax] $macro_base]]
+set west [$core xMin]
+foreach macro $macros {
+  lappend spare_regions [list $west $macro_base [lindex $macro 0] [$core yMax]]
+  set west [lindex $macro 2]
+}
+lappend spare_regions [list $west $macro_base [$core xMax] [$core yMax]]
+insert_spare_cells orust_pcs [lmap region $spare_regions {
+  lmap value $region {expr {$value / double($dbu)}}
+}]
 
 # ----------------------------------------------------------------------------
 # Electrical repair
