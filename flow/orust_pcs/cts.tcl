@@ -68,8 +68,14 @@ read_constraints $sdc
 # sinks is sized to x4 before the tree is built, so that the builder
 # balances against its real delay.
 set large_gate_cell ICGx4_ASAP7_75t_$vt_primary
+# Spare clock gates have no output net and are passed over.
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend gates $inst
+  }
+}
+foreach inst $gates {
   set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
   if {$sinks > 257} {
     $inst swapMaster [[ord::get_db] findMaster $large_gate_cell]
@@ -83,8 +89,7 @@ foreach inst [$block getInsts] {
 # correction table's rows, and held there while the trees are built.
 set datapath_gate ""
 set most_loads 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+foreach inst $gates {
   set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
   if {$loads > $most_loads} {
     set most_loads    $loads
