@@ -108,3 +108,11 @@ tree_plan_grt,2026-12-26,orust_pcs,grt,16.7,117.9,0.0,6.2,0,,,,"global route of 
 lane_spares,2026-12-26,orust_lane,final,24.9,,0.0,9.5,0,0,,13885,"partition rebuilt to GDS with spare cells (18 clusters at 14 um, 211 cells, 29.3 um2; 36 scan flops in chains 0 and 1): utilization 58.2% at the scan stage, floorplan check 13 of 13, scan, SLVT 4.1% and Gray checks pass (worst bit 133.3 ps, spread 41.0 ps), PIPE hold at the pin +8.1 ps"
 lane_spares_signoff,2026-12-26,orust_lane,signoff,24.9,,0.0,9.5,,0,3854,,"signoff run signoff/orust_lane.toml -j 3 --record on lane_spares: SIGNOFF PASS, 26 passed (lock not run in that folder); shift setup +37.5 ps, power 5.74 mW, IR 0.38%, TT clock slew 24.8 ps; no allow or inserted entry needed"
 top_spares_place,2026-12-26,orust_pcs,place,15.4,,0.0,,,,,,"top placement stage with spare cells (34 clusters at 20 um, 378 cells, 47.9 um2), before the south strip keep-out: utilization with taps 53.1% (52.7% without); floorplan check fails on the outline alone"
+repeat_place,2026-12-26,orust_pcs,place,8.1,118.4,0.0,36.7,,,,,"release 3_pdn.odb, instrumented place.tcl of commit 5dd54fc, 3 runs (c beside repeat_cts c): every step equal up to optimize_mirroring, which differs (6 and 3 bytes); outputs equal the working build's, the release's and top_repeat_place's 4_place.odb"
+repeat_cts,2026-12-26,orust_pcs,cts,11.0,120.1,0.0,8.2,,,,,"release 4_1_scan.odb, instrumented cts.tcl of commit 5dd54fc, 3 runs: every step equal up to optimize_mirroring (one thread), run b differs by 3 bytes, run c equals the release's 4_2_cts.odb"
+mirror_heap_case,2026-12-26,orust_pcs,place,,,,,,,,,"optimize_mirroring on one thread on one database, memory layout changed before read_db (runs/top_mirroring_repeat/mirror_case.tcl): 4 placements and 7 trees from one input, candidate order follows net addresses"
+repeat_place_fix,2026-12-26,orust_pcs,place,9.0,118.4,0.0,37.9,,,,,"place.tcl of commit 5dd54fc without optimize_mirroring, 4 runs (c, d loaded): 4_place.odb and reports equal"
+repeat_scan_fix,2026-12-26,orust_pcs,scan,,,,,,,,,"scan stage twice on repeat_place_fix a, folder names of two lengths: equal; 14 cells placed differently from the release's scan database"
+repeat_cts_fix,2026-12-26,orust_pcs,cts,9.9,120.1,0.0,10.0,,,27620,,"cts.tcl of commit 5dd54fc without optimize_mirroring, 3 runs (c loaded): 4_2_cts.odb and reports equal; core_clk sinks 457.6 to 542.4 ps, skew 84.7 ps"
+repeat_grt_fix,2026-12-26,orust_pcs,grt,10.5,118.2,0.0,7.0,0,,27763,,"grt.tcl of commit 5dd54fc on repeat_cts_fix a, 3 runs (c loaded): 5_1_grt.odb and reports equal; first route 473,854 um (release 468,630)"
+tree_plan_route,2026-12-26,orust_pcs,route,,,,,,,,,"detailed route of tree_plan_grt's database, stopped by hand in its first iteration to free memory and threads for run spares_make_signoff; no figure"

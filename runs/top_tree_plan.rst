@@ -36,6 +36,10 @@ alone.
   with the new placement stage.
 - tree_plan_release_place: the same, on the release's own scan-stage
   database, whose strip still holds 20 registers.
+- tree_plan_spares: the tree stage of run spares_make_signoff (make
+  signoff of commit 2f618f2 in a working folder), whose placement carries
+  the spare cells: 378 cells in 34 clusters, 55 of them scan flops, 30 on
+  datapath_clk.
 
 What the runs showed
 ====================
@@ -86,22 +90,25 @@ tree_head_newplace         new               450.3-558.4  108.1  280.0-352.7  72
 tree_plan                  new               455.0-539.6  84.7   267.5-325.3  57.8
 tree_plan_names            named flops       445.0-530.6  85.6   263.2-315.5  52.3
 tree_plan_release_place    release           448.9-534.3  85.4   265.6-322.4  56.9
+tree_plan_spares           with spares       454.4-538.3  83.9   267.2-324.8  57.6
 =========================  ================  ===========  =====  ===========  ====
 
 The limits are 595 ps of insertion and 100 ps of skew. The tree stage of
 commit 5dd54fc misses the skew limit on the new placement (a flit store
 macro at 558.4 ps against a partition at 450.3 ps), where the planned tree
-meets both on all three placements with 55 to 64 ps of insertion and 14 to
-15 ps of skew to spare at SS. The skew stays near 85 ps by construction:
+meets both on all four placements with 55 to 64 ps of insertion and 14 to
+16 ps of skew to spare at SS. The skew stays near 85 ps by construction:
 the leaf balancing delays every register that arrives more than 85 ps
 ahead of the latest sink, leaving 15 ps for routing. The core_clk setup
 slack at the tree stage is +5.9 to +8.8 ps at SS and the hold slack at FF
-+2.9 to +8.2 ps.
++2.9 to +8.2 ps. With the spares the datapath gate has 2,810 loads and
+stands at (110.7, 130.9) um; 7 repeaters were placed.
 
 Not covered here
 ================
 
-The placement with spare cells and the routed result are recorded with
-the build that carries them. The tree stage's figures use placement
-parasitics; the routed check of the clock tree runs in the sign-off
-chain.
+The routed result is recorded with the build that carries it (run
+spares_make_signoff). The tree stage's figures use placement parasitics;
+the routed check of the clock tree runs in the sign-off chain. A detailed
+route of tree_plan's database (run tree_plan_route) was stopped in its
+first iteration to free the machine for that build, and gave no figure.

@@ -96,7 +96,10 @@ repair_timing -setup -hold -hold_margin 15 -setup_margin 10 -max_buffer_percent 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
-optimize_mirroring
+
+# optimize_mirroring is left out, as at the top: the cells that it picks
+# follow the nets' memory addresses, and the next legalization returns
+# every cell to its row's orientation (run mirror_heap_case).
 check_placement -verbose
 connect_supplies
 require_supplies

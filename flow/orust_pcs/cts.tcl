@@ -225,12 +225,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
-# Two tree runs from the same scan database differed only in one hold
-# buffer's orientation, which optimize_mirroring chose on 8 threads, so it
-# runs on one.
-set_thread_count 1
-optimize_mirroring
-set_thread_count 8
+
+# optimize_mirroring is left out because the cells that it picks follow the
+# nets' memory addresses on any thread count, so two builds from one scan
+# database mirrored different cells (run repeat_cts). The global route
+# stage's legalization returns every cell to its row's orientation.
 check_table_placement
 connect_supplies
 require_supplies

@@ -187,7 +187,11 @@ estimate_parasitics -placement
 repair_timing -setup
 adopt_table_cells
 detailed_placement
-optimize_mirroring
+
+# optimize_mirroring is left out because the cells that it picks follow the
+# nets' memory addresses, so two builds from one grid database mirrored
+# different cells (run repeat_place). The scan stage's legalization returns
+# every cell to its row's orientation.
 check_table_placement
 
 # Registers in the strip would widen the clock gates' load boxes again

@@ -222,20 +222,21 @@ in `signoff/pending`.
 - The macro halo boxes of the floorplan are written with corners that the
   database sorts, so the 1 um pin-side halo of a mirrored (MY) macro lands
   on its outer side and its 3 um outer halo on its pin side.
-- A rebuild repeats the partition but not the top's routes. In the
-  release run the partition's databases from synthesis to the final
-  stage equal the working build's byte for byte (its GDS differs only in
-  the writer's time stamps). The top's floorplan, grid and scan-stage
-  databases repeat; the placement database differs in 6 bytes (3 in run
-  top_repeat_place) and the tree-stage database in 9: three cells
-  mirrored the other way, with the same clock arrivals. From there the
-  detailed routes differ (7 iterations against 5 in the working build)
-  and the final setup slack at SS came out +28.0 ps against +9.3 ps in
-  sign-off. In run top_repeat the tree and global-route stages did
-  repeat byte for byte from the same scan-stage database; during the
-  release run's tree stage other runs shared the machine, and whether
-  that matters was not tested. The source of the mirrored cells was not
-  found; the tree stage already runs optimize_mirroring on one thread.
+- The release's top does not repeat from its own commit. Its placement
+  and tree stages ran optimize_mirroring, which tries its cells in an
+  order that follows the nets' memory addresses, so the release run and
+  the working build mirrored different cells (6 and 9 bytes of their
+  databases) and their routes differed from there (final setup +28.0 ps
+  against +9.3 ps at SS). The top no longer runs it, because the next
+  stage's legalization returned every cell to its row's orientation
+  anyway (run record "Repeatability of the Top's Placement Stages").
+  Without it the placement, scan, tree and global route stages repeat
+  byte for byte, loaded or not (runs repeat_place_fix, repeat_scan_fix,
+  repeat_cts_fix and repeat_grt_fix). The layout differs from the
+  release's from the scan stage on and has not been routed or signed off
+  since, and the detailed route and the routed repair were not repeated.
+  The partition keeps the command and has repeated byte for byte in every
+  build.
 - The top's detailed route takes 1.5 to 2.5 hours on 8 threads, most of it
   in the first two iterations.
 - In the routed repair stage, `global_route -end_incremental` writes its
