@@ -116,3 +116,8 @@ repeat_scan_fix,2026-12-26,orust_pcs,scan,,,,,,,,,"scan stage twice on repeat_pl
 repeat_cts_fix,2026-12-26,orust_pcs,cts,9.9,120.1,0.0,10.0,,,27620,,"cts.tcl of commit 5dd54fc without optimize_mirroring, 3 runs (c loaded): 4_2_cts.odb and reports equal; core_clk sinks 457.6 to 542.4 ps, skew 84.7 ps"
 repeat_grt_fix,2026-12-26,orust_pcs,grt,10.5,118.2,0.0,7.0,0,,27763,,"grt.tcl of commit 5dd54fc on repeat_cts_fix a, 3 runs (c loaded): 5_1_grt.odb and reports equal; first route 473,854 um (release 468,630)"
 tree_plan_route,2026-12-26,orust_pcs,route,,,,,,,,,"detailed route of tree_plan_grt's database, stopped by hand in its first iteration to free memory and threads for run spares_make_signoff; no figure"
+eco_incremental_repro,2026-12-26,orust_pcs,eco,,,,,,,,,"routed repair's incremental route on a copy of the working build's routed top with its one hold buffer, 4 threads: 2 nets to route, DRT-1231 on u_flit_output.g_entry[4].entry_q[128] SE at 20 to 30% of the first iteration (22 min 26 s, 13.4 GB)"
+eco_incremental_split,2026-12-26,orust_pcs,eco,,,,,,,,,"as eco_incremental_repro with the 14 nets whose kept wires are cut inside their own pins routed too (16 nets): 0 violations at 10% of the first iteration; stopped at 12.3 GB for the memory limit of that trial"
+eco_incremental_stage,2026-12-26,orust_pcs,eco,,,,,,,,,"new eco.tcl on the whole top, 4 threads: 17 nets (1 hold buffer, 14 cut nets); 0 violations at 10%; stopped at 13.6 GB for the memory limit of that trial"
+eco_incremental_crop_repro,2026-12-26,orust_pcs,eco,,,,,,,,,"north-east corner of the routed top cut to 1,277 cells, 90 nets routed: the same DRT-1231 on the same SE pin (28 s)"
+eco_incremental_crop_split,2026-12-26,orust_pcs,eco,,,,,,,,,"as eco_incremental_crop_repro with the cut nets routed too (92 nets): 207, 12, 18, 0 violations over 4 iterations, every multi-pin net wired, 96 nets' wires changed (2 min 47 s)"

@@ -4,13 +4,9 @@
 
 # The routed database is extracted and repaired. When the repair changed
 # nothing, the routed database goes on as it is. When it changed something,
-# every signal net is routed again along fresh guides: the router's
-# incremental mode, which keeps the wires of the nets that the repair did
-# not touch, stopped with DRT-1231 on pins of such kept nets in every form
-# of this stage tried (runs top_pull_eco, top_pull_eco2, top_eco_kept_guides;
-# run top_eco_kept_guides_cleared, with the kept nets' guides removed, wrote
-# back wires for only 175 of 42,494 nets). The global route stage repairs
-# with margins (grt.tcl) so that this stage has little or nothing to do.
+# only the nets that it touched are routed again and every other net keeps
+# its wires. The global route stage repairs with margins (grt.tcl) so that
+# this stage has little or nothing to do.
 
 source flow/common/session.tcl
 source flow/common/report.tcl
@@ -31,6 +27,7 @@ set ::clock_tree_built 1
 read_constraints $sdc
 
 set block [ord::get_db_block]
+set stage_start [clock seconds]
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires
@@ -98,19 +95,36 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 adopt_table_cells
 detailed_placement
 
+# Every net of a cell that is new, changed, moved or removed, and the nets
+# of a pin that moved to another net (a swap or a new buffer)
 set after [cell_states]
 set changed 0
+set touched {}
 dict for {name state} $after {
   if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
     incr changed
+    foreach net [lindex $state 3] { dict set touched $net 1 }
+  } else {
+    foreach old [lindex [dict get $before $name] 3] new [lindex $state 3] {
+      if {$old ne $new} {
+        dict set touched $old 1
+        dict set touched $new 1
+      }
+    }
   }
 }
 set added 0
 foreach name [dict keys $after] {
   if {![dict exists $before $name]} { incr added }
 }
-set removed [expr {[dict size $before] + $added - [dict size $after]}]
-puts "eco: $changed cells new or changed ($added added), $removed removed"
+set removed 0
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    incr removed
+    foreach net [lindex $state 3] { dict set touched $net 1 }
+  }
+}
+puts "eco: $changed cells new or changed ($added added), $removed removed, [dict size $touched] nets touched"
 
 # The router's incremental mode can stop with GRT-0183 (heap underflow in
 # its 3D maze routing; run top_icg_grt). Then the repaired design is routed
@@ -120,45 +134,120 @@ if {[catch {global_route -end_incremental -congestion_report_file $reports/5_3_e
   global_route -congestion_iterations 50 -congestion_report_file $reports/5_3_eco_congestion.rpt
 }
 
-set routed_again 0
-if {$changed > 0 || $removed > 0} {
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# tee takes the words of one command and substitutes nothing in them, so
+# the route is a procedure: given as one braced word, its report path
+# stayed "$reports/..." and the route stopped at its end with ODB-0269
+# (run top_macro_leaf_eco).
+proc eco_detailed_route {} {
+  detailed_route -droute_end_iter 64 -output_drc $::reports/5_3_eco_drc.rpt -verbose 1
+}
+
+# Routes the nets given again along their guides, every other net keeping
+# its wires. The router's output goes to a file of its own, since the Tcl
+# error of a stop holds only the message id. Returns the stop, or nothing.
+proc route_again {nets log} {
   set unguided {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+  foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr routed_again
-      if {![llength [$net getGuides]]} {
-        lappend unguided [$net getName]
-      }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
     }
   }
   if {[llength $unguided]} {
     error "[llength $unguided] nets to route have no guide, first [lindex $unguided 0]"
   }
-  puts "eco: all $routed_again signal nets are routed again"
-  # The router's output goes to a file of its own, since the Tcl error of a
-  # stop holds only the message id. tee takes the words of one command and
-  # substitutes nothing in them, so the route is a procedure: given as one
-  # braced word, its report path stayed "$reports/..." and the route stopped
-  # at its end with ODB-0269 (run top_macro_leaf_eco).
-  proc eco_detailed_route {} {
-    detailed_route -droute_end_iter 64 -output_drc $::reports/5_3_eco_drc.rpt -verbose 1
-  }
-  set route_log $reports/5_3_eco_route.log
-  if {[catch {tee -file $route_log eco_detailed_route} message]} {
+  if {[catch {tee -file $log eco_detailed_route} message]} {
     set pin ""
-    set stream [open $route_log]
+    set stream [open $log]
     regexp {Pin (\S+) does not have access point} [read $stream] -> pin
     close $stream
-    error "eco: the detailed route stopped: $message $pin (router output in $route_log)"
+    return "$message $pin (router output in $log)"
   }
-  set violations [detailed_route_num_drvs]
+  return ""
+}
+
+proc wire_prints {block} {
+  set prints {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set prints [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
+  }
+  return $prints
+}
+
+# Only the touched nets are routed again, together with every kept net
+# whose wires break inside one of its own pins (nets_split_on_pins): the
+# router would take such a break for a pin connection and stop with
+# DRT-1231 (run eco_incremental_repro). Should that route stop, leave
+# violations or leave a net without wires, every signal net is routed
+# again along fresh guides.
+set route        none
+set routed_again 0
+set violations   0
+set route_time   0
+if {[dict size $touched]} {
+  set nets {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  set split [nets_split_on_pins $block]
+  foreach net $split {
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  puts "eco: [llength $nets] nets to route again, [llength $split] of them for wires split inside their own pins"
+
+  set kept  [wire_prints $block]
+  set start [clock seconds]
+  set stop  [route_again $nets $reports/5_3_eco_route.log]
+  set incremental_time [expr {[clock seconds] - $start}]
+  if {$stop eq ""} {
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+      set stop "$violations violations remain"
+    } elseif {[catch {require_signal_wires $block} message]} {
+      set stop $message
+    }
+  }
+
+  if {$stop eq ""} {
+    set route incremental
+    dict for {name print} [wire_prints $block] {
+      if {![dict exists $kept $name] || [dict get $kept $name] ne $print} {
+        incr routed_again
+      }
+    }
+  } else {
+    puts "eco: the incremental route failed after $incremental_time s ($stop), so every signal net is routed again"
+    set route full
+    set nets {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend nets $net
+      }
+    }
+    set routed_again [llength $nets]
+    set stop [route_again $nets $reports/5_3_eco_full_route.log]
+    if {$stop ne ""} {
+      error "eco: the detailed route stopped: $stop"
+    }
+    set violations [detailed_route_num_drvs]
+  }
+  set route_time [expr {[clock seconds] - $start}]
+  puts [format "eco: %s route, %d nets routed again, %d violations, %d min %02d s" \
+          $route $routed_again $violations [expr {$route_time / 60}] [expr {$route_time % 60}]]
 } else {
   puts "eco: the repair changed nothing, so the routed database goes on unchanged"
-  set violations 0
 }
 
 # Every signal net with two or more pins must leave the stage with wires.
@@ -186,7 +275,9 @@ require_supplies
 # Violations that remain are written down and left to sign-off's routing
 # check, so that the routed database reaches sign-off and its GDS.
 set stream [open $reports/5_3_eco_violations.rpt w]
+puts $stream "detailed route: $route"
 puts $stream "nets routed again: $routed_again"
+puts $stream "detailed route time: $route_time s"
 puts $stream "routing violations after the repair's detailed route: $violations"
 close $stream
 if {$violations > 0} {
@@ -197,3 +288,4 @@ write_stage $build/5_3_eco.odb
 
 read_routed_parasitics $build/5_3_eco.odb $build/scratch/5_3_eco_after.spef
 report_top_timing 5_3_eco
+puts [format "eco: stage done in %d min" [expr {([clock seconds] - $stage_start) / 60}]]
