@@ -121,3 +121,5 @@ eco_incremental_split,2026-12-26,orust_pcs,eco,,,,,,,,,"as eco_incremental_repro
 eco_incremental_stage,2026-12-26,orust_pcs,eco,,,,,,,,,"new eco.tcl on the whole top, 4 threads: 17 nets (1 hold buffer, 14 cut nets); 0 violations at 10%; stopped at 13.6 GB for the memory limit of that trial"
 eco_incremental_crop_repro,2026-12-26,orust_pcs,eco,,,,,,,,,"north-east corner of the routed top cut to 1,277 cells, 90 nets routed: the same DRT-1231 on the same SE pin (28 s)"
 eco_incremental_crop_split,2026-12-26,orust_pcs,eco,,,,,,,,,"as eco_incremental_crop_repro with the cut nets routed too (92 nets): 207, 12, 18, 0 violations over 4 iterations, every multi-pin net wired, 96 nets' wires changed (2 min 47 s)"
+lane_nomirror,2026-12-26,orust_lane,final,29.8,,0.0,9.0,0,0,,,"partition with spares rebuilt from placement without optimize_mirroring (commit 16518d7), make lane-backend lane-pipe-pin: utilization 58.2% at the scan stage, floorplan check 13 of 13, PIPE hold at the pin +5.9 ps at FF (+8.1 ps in lane_spares)"
+lane_nomirror_signoff,2026-12-26,orust_lane,signoff,29.8,,0.0,9.0,,0,3854,,"signoff run signoff/orust_lane.toml -j 3 --record on lane_nomirror: SIGNOFF PASS, 27 passed; power 5.74 mW, wire 69,809 um; figures recorded in runs/signoff.csv"

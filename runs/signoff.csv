@@ -1,18 +1,18 @@
 name,figure,value
 orust_lane,bench_cycles_per_flit,8
-orust_lane,cell_area_um2,2188.69
+orust_lane,cell_area_um2,2188.94
 orust_lane,core_area_um2,3575.51
 orust_lane,die_area_um2,3854.4
 orust_lane,excepted_endpoints,400
 orust_lane,exceptions,48
-orust_lane,hold_slack_ns,0.009536
+orust_lane,hold_slack_ns,0.00903
 orust_lane,max_delays_ns,0.6
 orust_lane,period_ns,0.941
-orust_lane,power_mw,5.73973
-orust_lane,setup_slack_ns,0.024872
+orust_lane,power_mw,5.73769
+orust_lane,setup_slack_ns,0.029755
 orust_lane,synth_cells,13277
 orust_lane,timed_endpoints,11200
-orust_lane,wire_length_um,69868.7
+orust_lane,wire_length_um,69809
 orust_pcs,bench_cycles_per_flit,8
 orust_pcs,cell_area_um2,6625.53
 orust_pcs,core_area_um2,37089.5
