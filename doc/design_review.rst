@@ -204,11 +204,13 @@ T5    The routed repair stage stopped on      serious   The stage routes nothing
       route.                                            DRT-1231 (T11), so a repair that
                                                         changes anything routes every net.
 
-T6    The tree and global-route databases     minor     Source: optimize_mirroring on 8         run top_repeat: tree and
-      differ in bytes from run to run.                  threads oriented one hold buffer        global-route databases
-                                                        differently in two runs; the tree       equal byte for byte;
-                                                        stage now runs it on one thread.        run top_repeat_place: up
-                                                                                                to scan stage repeats
+T6    The placement and tree databases        minor     optimize_mirroring tries its cells in   runs repeat_place,
+      differ in bytes from build to build,              an order that follows the nets' memory  repeat_cts and
+      and the routes after them.                        addresses, on any thread count. The     mirror_heap_case; runs
+                                                        top no longer runs it, because the      repeat_place_fix,
+                                                        next stage's legalization undid its     repeat_cts_fix and
+                                                        flips.                                  repeat_grt_fix repeat byte
+                                                                                                for byte
 
 T7    The top missed 52% utilization and      minor     Channels of 6.8 um; 34, 21 and 13       run top_fence, 37,927 um2
       the 38,000 um2 die-area goal.                     vertical nets crossed them at 10 um.    and 52.7% at the scan stage
@@ -231,17 +233,15 @@ T10   The fenced top's detailed route left    serious   The legalizer reshuffled
       of its centre.                                    5 um bin); rebuilt placement 62 to
                                                         69% in every 10 um bin (top_pull).
 
-T11   The routed repair stage stopped with    serious   Open. Kept nets need their guides:      runs
-      DRT-1231 on the fenced top, on an SE              without them the router wrote back      top_eco_kept_guides_cleared
-      and then an SI pin of correction table            wires for 175 of the nets only. With    and top_eco_kept_guides;
-      flops whose nets kept their wires and             guides kept, and with the nets of pins  bad-input case
-      whose cells the repair did not touch.             whose access point moved routed again,  route_wires_missing
-                                                        it stopped on the same SE pin (an M2
-                                                        strip across the flop). A repair that
-                                                        changes anything now routes every
-                                                        signal net again; the route and repair
-                                                        stages stop on any net left without
-                                                        wires.
+T11   The routed repair stage stopped with    serious   Kept nets need their guides: without    runs
+      DRT-1231 on the fenced top, on an SE              them the router wrote back wires for    top_eco_kept_guides_cleared
+      and then an SI pin of correction table            175 of the nets only. Cause of the      and top_eco_kept_guides;
+      flops whose nets kept their wires and             stop: the kept wire was cut at a        bad-input case
+      whose cells the repair did not touch.             router window edge inside its own pin   route_wires_missing; fixed
+                                                        strip (U3). The stage routes the        as U3 (section 5)
+                                                        touched nets and the nets so cut; the
+                                                        route and repair stages stop on any
+                                                        net left without wires.
 
 T12   At global route the scan enable tree    serious   The stage repairs the design rules      run top_grt_final: no
       of the flit store rows slewed 349.0 ps            with scan_en and test_mode free, as     design-rule violation at
@@ -263,21 +263,17 @@ T13   The sign-off rtl check fails on the     serious   Open, listed as a fault 
                                                         the synthesized netlist, and the scan
                                                         check's trace of every SE to scan_en.
 
-T14   A placement that differed only by the   serious   Open. Cause found, no fix. The tree     run top_rtl_names; runs
-      flop names of synthesis gave a tree               builder moves the datapath gate to the  tree_clock_paths,
-      with core_clk sinks 462.9 to 612.2 ps             centre of its loads' bounding box,      tree_outliers_north,
-      at SS (skew 149.3 ps, insertion 612.2             which 20 registers south of the         tree_gate_hold,
-      ps), against 455.2 to 539.2 ps on the             partitions decide (68 um further north  tree_outliers_north_gate_hold
-      kept layout.                                      without them), and can hang a leaf      (runs/top_tree_sensitivity)
-                                                        cluster 74 to 88 um from its branch
-                                                        buffer, a stage of 94 to 107 ps that
-                                                        set the latest sink in every late
-                                                        tree. Holding the gate left the kept
-                                                        tree as it was and did not help with
-                                                        the loads moved. A bound on branch-to-
-                                                        leaf wire was not tried; a rebuild
-                                                        whose placement moves is not known to
-                                                        meet the clock limits.
+T14   A placement that differed only by the   serious   Cause found, fixed as U1 (section 5).   run top_rtl_names; runs
+      flop names of synthesis gave a tree               The tree builder moves the datapath     tree_clock_paths,
+      with core_clk sinks 462.9 to 612.2 ps             gate to the centre of its loads'        tree_outliers_north,
+      at SS (skew 149.3 ps, insertion 612.2             bounding box, which 20 registers south  tree_gate_hold,
+      ps), against 455.2 to 539.2 ps on the             of the partitions decide (68 um         tree_outliers_north_gate_hold
+      kept layout.                                      further north without them), and can    (runs/top_tree_sensitivity);
+                                                        hang a leaf cluster 74 to 88 um from    run tree_plan_names
+                                                        its branch buffer, a stage of 94 to
+                                                        107 ps that set the latest sink in
+                                                        every late tree. Holding the gate
+                                                        alone did not help.
 
 ====  ======================================  ========  ======================================  ==========================
 
@@ -324,3 +320,69 @@ the other way and its routes then differed from the working build's.
 The RTL is frozen at commit 4f5e2c7, which holds the fixes of L9 and L10.
 After freeze an RTL change needs a reason from a report, a review finding
 or a failing test, and is added to the table above.
+
+5 Findings on Release 1.0
+=========================
+
+Release 1.0 (commit bc60a9b) held only as built, so its layout was reviewed
+for what an ECO or a rebuild would meet. Rows U1 to U9 are those findings,
+each with its failing case from the project's own runs. None needed an RTL
+change.
+
+====  ======================================  ========  ======================================  ==========================
+id    failing case                            severity  fix, or reason for none                 covered by
+====  ======================================  ========  ======================================  ==========================
+U1    The top's tree followed placement       serious   The placement stage keeps the south     runs tree_plan,
+      (T14): with the 20 strip registers                strip for the port buffers. The tree    tree_plan_names,
+      gone, the tree stage of release 1.0               stage takes the table fence down,       tree_plan_release_place,
+      gave core_clk 450.3 to 558.4 ps, skew             holds the datapath gate at its loads'   tree_plan_spares
+      108.1 ps (run tree_head_newplace).                median and puts repeaters on clock      (runs/top_tree_plan.rst)
+                                                        branches over 60 um after
+                                                        legalization.
+
+U2    The base layers had no spare cells.     serious   Spare clusters on a grid of 14 um in    runs lane_spares,
+                                                        the partition and 20 um at the top,     lane_spares_signoff,
+                                                        named spare_KIND_N, inputs tied, scan   top_spares_place,
+                                                        spares in the chains; counted in        spares_make_signoff
+                                                        utilization and die area.
+
+U3    The routed repair routed all 42,490     serious   The route stage's router cuts straight  runs eco_incremental_repro,
+      signal nets again for one hold buffer             wires where its windows meet; a cut     eco_incremental_crop_repro,
+      (1 h 16 min), T11.                                inside the net's own M2 pin strip (SE,  eco_incremental_crop_split;
+                                                        SI, D of scan flops) made the           whole top not yet exercised: nothing to repair in spares_make_signoff
+                                                        incremental route stop with DRT-1231.
+                                                        The stage now routes the touched nets
+                                                        and the nets so cut, and falls back to
+                                                        a full route only if that fails.
+
+U4    trn_flush ended -1.9 ps at FF before    minor     The global route stage repairs the      runs top_grt_input_margin,
+      the routed repair in every build.                 core_clk control inputs with 25 ps      tree_plan_grt,
+                                                        more hold margin, against a measured    spares_make_signoff
+                                                        loss of 15.5 to 16.2 ps.
+
+U5    A rebuild of the release commit         serious   optimize_mirroring tries its cells in   runs repeat_place, repeat_cts,
+      mirrored three tree cells the other               an order that follows the nets' memory  mirror_heap_case,
+      way and routed differently.                       addresses; both levels leave it out.    repeat_place_fix,
+                                                        The top's placement, scan, tree and     repeat_scan_fix,
+                                                        global route stages then repeat byte    repeat_cts_fix, repeat_grt_fix
+                                                        for byte. Detailed route and routed
+                                                        repair not yet repeated (open).
+
+U6    The hand-off SDC sourced the sign-off   minor     Each level, mode and corner gets an     runs handoff_sdc_numbers,
+      installation's helper by its path.                SDC with numeric port delays evaluated  handoff_sdc_views
+                                                        on the routed layout; read-back fails
+                                                        on a source line.
+
+U7    Flat timing bounded every rx_clkN to    minor     The partition's own exceptions are      runs flat_per_register,
+      core_clk crossing by clock pair, so a             applied by register under each lane; a  flat_per_register_bad
+      crossing without an exception passed.             crossing left without one fails.
+
+U8    Mutant 99, the misframe check of the    minor     The errors run cuts a chunk short with  run mutants_misframe
+      flit assembler, survived both release             electrical idle that has no EIOS and
+      runs.                                             checks err_deskew, the discarded flit
+                                                        and flit_gap.
+
+U9    Specification 11.3 and the tree         minor     11.3 gives the built layout's counts;   specification 11.3, cts.tcl
+      stage's comments described an earlier             the history stays in runs/.
+      layout.
+====  ======================================  ========  ======================================  ==========================

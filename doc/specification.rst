@@ -1053,31 +1053,27 @@ standard cells, so a turned macro cannot be manufactured. The partitions
 keep their shape and 58%, the top region is kept to the macro height, and
 both misses are listed with their measured figures.
 
-11.3 First synthesis and EB_DEPTH
----------------------------------
+11.3 Cell counts and EB_DEPTH
+-----------------------------
 
-The first synthesis replaced the estimates above. The partition came to
-11,552 cells at EB_DEPTH 24 and the top to about 29,000 cells of its own, so
-the total of four partitions and the top fell well short of the planned
-92,000 at any depth. EB_DEPTH was therefore set to 28, the largest accepted
-value, which gives the total nearest 92,000. No logic was added or removed to
-reach a size. The measured figures are listed in the following table.
+Synthesis replaced the estimates above. A partition at EB_DEPTH 24 came to
+about 11,600 cells and the top to far more than planned, so no accepted
+depth brings the total to the planned 92,000 (runs/synthesis_eb_depth.rst).
+EB_DEPTH is 28, the largest accepted value, which gives the total nearest
+it. No logic was added or removed to reach a size. The counts of the built
+layout (runs lane_spares and spares_make_signoff) are listed in the
+following table.
 
-=====================================  ================  ==============================
-item                                   measured          stage
-=====================================  ================  ==============================
-partition cells, EB_DEPTH 28           13,026            synthesis
-partition cells                        13,234            routed, with scan and tree
-partition cell area                    2,087 um2         routed
-partition outline                      41.58 x 81.00 um  die, core 39.42 x 78.84 um
-partition utilization                  57.6%             placement, 60.9% routed
-top cells of its own                   37,956            synthesis
-top cells of its own                   47,767            clock tree, with repair
-total, four partitions and the top     about 100,700     routed partition, top at tree
-die                                    202.5 x 180.4 um  top floorplan
-outline                                1.12 : 1          against 2 : 1
-top utilization                        44%               placement, against 52%
-=====================================  ================  ==============================
+=====================================  ==========  ========================================
+item                                   cells       stage
+=====================================  ==========  ========================================
+partition                              13,277      synthesis
+partition                              13,885      routed, with scan, tree, repair and 211
+                                                   spares
+top, its own cells                     38,014      synthesis
+top, its own cells                     42,298      routed, with tree, repair and 378 spares
+total, four partitions and the top     97,838      routed
+=====================================  ==========  ========================================
 
 The top is larger than planned mainly because of the 64-entry correction
 table (3,456 flip-flops), the two-stage 256-bit CRC and the read-out FIFO.
@@ -1089,13 +1085,15 @@ the 1.5 times that the size check allows.
 
 The layout that is built replaces the estimates of 11.1 and 11.2 with the
 measured blocks. Each figure below comes from the floorplan script and the
-floorplan check on the scan-stage databases (run top_fence).
+floorplan check on the scan-stage databases (run top_fence), except the
+utilizations, which name the run with the spare cells.
 
 =====================================  ==================  ====================================
 item                                   value               basis
 =====================================  ==================  ====================================
 partition outline                      44.33 x 86.94 um    3,854.4 um2 against the 3,900 um2
-                                                           goal, 57.4% at the scan stage
+                                                           goal, 58.2% at the scan stage
+                                                           with spares (run lane_nomirror)
 partitions                             4, south edge       pins of the core side to the north;
                                                            a copy is mirrored only when that
                                                            brings those pins 1 um nearer the
@@ -1114,7 +1112,8 @@ correction table fence                 48.8 x 61.6 um      between the banks, fr
                                                            after the tree
 die                                    203.58 x 186.30 um  37,927.0 um2 against the 38,000 um2
                                                            goal
-top utilization                        52.7%               scan stage, against 52%
+top utilization                        53.1%               scan stage with spares, against
+                                                           52% (run spares_make_signoff)
 outline                                1.09 : 1            against 2 : 1, listed miss (11.2)
 =====================================  ==================  ====================================
 

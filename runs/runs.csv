@@ -123,3 +123,5 @@ eco_incremental_crop_repro,2026-12-26,orust_pcs,eco,,,,,,,,,"north-east corner o
 eco_incremental_crop_split,2026-12-26,orust_pcs,eco,,,,,,,,,"as eco_incremental_crop_repro with the cut nets routed too (92 nets): 207, 12, 18, 0 violations over 4 iterations, every multi-pin net wired, 96 nets' wires changed (2 min 47 s)"
 lane_nomirror,2026-12-26,orust_lane,final,29.8,,0.0,9.0,0,0,,,"partition with spares rebuilt from placement without optimize_mirroring (commit 16518d7), make lane-backend lane-pipe-pin: utilization 58.2% at the scan stage, floorplan check 13 of 13, PIPE hold at the pin +5.9 ps at FF (+8.1 ps in lane_spares)"
 lane_nomirror_signoff,2026-12-26,orust_lane,signoff,29.8,,0.0,9.0,,0,3854,,"signoff run signoff/orust_lane.toml -j 3 --record on lane_nomirror: SIGNOFF PASS, 27 passed; power 5.74 mW, wire 69,809 um; figures recorded in runs/signoff.csv"
+tree_plan_spares,2026-12-26,orust_pcs,cts,7.3,,0.0,,,,,,"tree stage of run spares_make_signoff (placement with 378 spare cells, 30 spare flops on datapath_clk): datapath gate held at 110.7 130.9 um with 2,810 loads, 7 repeaters; core_clk 454.4 to 538.3 ps at SS (skew 83.9 ps), 267.2 to 324.8 ps at FF (skew 57.6 ps)"
+spares_make_signoff,2026-12-26,both,eco,13.7,120.2,0.0,7.2,0,0,,42298,"make signoff of commit 2f618f2 in a working folder with the partition of lane_spares (routed repair of commit 7400554), 12 threads on a shared machine: top placement 53.0% with taps, scan stage 53.1% (floorplan check passes but the outline); global route 0 overflow, setup -3.2 ps on flit_ready; detailed route 14,624/2,026/1,425/86/6/4/4/0 in 2 h 21 min; extracted before the repair setup +13.7 ps SS, hold +7.2 ps FF; routed repair changed nothing (0 nets, 3 min); final core_clk sinks 416.7 to 504.3 ps at SS (skew 87.6 ps); 42,298 top cells; sign-off and own checks still running when recorded"

@@ -196,3 +196,14 @@ in such a cell, so the same repair gives 16 nets; that last form of the
 rule was not run. The repaired database was not extracted, timed or
 signed off, and the full route that the stage falls back to was not run
 again.
+
+In run spares_make_signoff, the first build with this stage, the repair
+on the extracted routed top found nothing to change (hold +7.2 ps at FF
+with the global route stage's input margin), so the stage routed no net
+and took 3 minutes::
+
+   eco: 0 cells new or changed (0 added), 0 removed, 0 nets touched
+   eco: the repair changed nothing, so the routed database goes on unchanged
+   eco: stage done in 3 min
+
+The incremental route on the whole top therefore remains unexercised.

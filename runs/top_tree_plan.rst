@@ -2,9 +2,9 @@
 .. top_tree_plan.rst : core_clk tree planned from the floorplan
 .. ============================================================================
 
-=========================================
+============================================
 Top core_clk Tree Planned From the Floorplan
-=========================================
+============================================
 
 Review T14 found that the top's tree followed small changes of placement:
 the tree builder puts the datapath clock gate at the centre of its loads'

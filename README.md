@@ -23,7 +23,9 @@ M6), from the same run.
 
 ## Status
 
-Release 1.0 is commit bc60a9b. Every figure in this section and in the
+Release 1.0 is commit bc60a9b. Main carries the changes for release 1.1,
+which has not been made; they are listed under "Since release 1.0" with
+the runs that back them. Every figure in this section and in the
 target table comes from one `make signoff` in a fresh clone of that commit
 with an empty build folder (run `release_make_signoff`, 23:13 to 04:11,
 record `runs/release_1_0.rst`), and from the `--release` sign-off runs on
@@ -131,6 +133,44 @@ Listed misses and open items, with their best figures:
   (runs/top_tree_sensitivity.rst); this release's tree meets its limits
   with 89.7 ps of insertion and 12.9 ps of skew to spare at SS.
 
+## Since release 1.0
+
+Main has moved on from release 1.0 with the changes for release 1.1, one
+for each finding of the review of release 1.0 (rows U1 to U9 of
+`doc/design_review.rst`). No `make signoff` from a clean clone has run on
+them yet, so the status and the target table above still describe release
+1.0, and release 1.1 has not been made.
+
+| finding | change | runs | state |
+|---------|--------|------|-------|
+| U1, tree follows placement | south strip kept for port buffers, fence down for the tree, datapath gate held at its loads' median, repeaters on clock branches over 60 um | tree_plan, tree_plan_names, tree_plan_release_place, tree_plan_spares | fixed at the tree stage on four placements: latest sink 530.6 to 539.6 ps, skew 83.9 to 85.6 ps at SS |
+| U2, no spare cells | spare clusters at both levels, counted in utilization (partition 58.2%, top 53.1% at the scan stage) | lane_spares_signoff, lane_nomirror_signoff, spares_make_signoff | partition SIGNOFF PASS; top routed to 0 violations (run spares_make_signoff); its sign-off had not finished when this was written |
+| U3, routed repair routes every net | only the touched nets and the nets cut inside their own pins are routed again | eco_incremental_crop_split, spares_make_signoff | the stage ran in spares_make_signoff, where its repair changed nothing (0 nets routed, 3 min); the incremental route is shown on a corner of 1,277 cells only (eco_incremental_crop_split) |
+| U4, hold at global route | 25 ps more hold margin for the core_clk control inputs | tree_plan_grt, spares_make_signoff | the routed repair found nothing to repair in spares_make_signoff: hold +7.2 ps at FF and setup +13.7 ps at SS on the extracted layout (flow's own report) |
+| U5, rebuild does not repeat | optimize_mirroring left out at both levels | repeat_*_fix, lane_nomirror | placement to global route repeat byte for byte; route and repair not yet repeated |
+| U6, hand-off SDC | numeric SDC per level, mode and corner | handoff_sdc_numbers, handoff_sdc_views | fixed |
+| U7, flat timing by clock pair | partition exceptions by register | flat_per_register, flat_per_register_bad | fixed |
+| U8, misframe mutant | errors run cuts a chunk short | mutants_misframe | fixed, 28 of 30 and 19 of 20 |
+| U9, stale documents | specification 11.3 and tree comments | | fixed |
+
+The working build that carries these changes is run spares_make_signoff:
+`make signoff` of commit 2f618f2 in a working folder, with the partition
+of run lane_spares; its routed repair ran the stage of commit 7400554. Its placement and tree stages still ran optimize_mirroring, which
+later commits leave out, so it is not the layout that a rebuild of main
+gives. Its figures: the tree stage as in
+U1 (454.4 to 538.3 ps at SS, skew 83.9 ps); global route 0 overflow,
+setup -3.2 ps at SS on the flit_ready input (global-route parasitics); the
+detailed route 14,624, 2,026, 1,425, 86, 6, 4, 4 and 0 violations in 8
+iterations, 2 h 21 min on 12 threads on a shared machine; on the extracted
+layout before the routed repair, setup +13.7 ps at SS and hold +7.2 ps at
+FF for core_clk (flow's own report); the routed repair changed nothing and
+routed no net. The floorplan check of its scan stage passes every item
+but the outline (53.1% utilization).
+
+Open for release 1.1: one `make signoff` from a clean clone of its commit,
+with sign-off of the top, the own checks and a second build to compare;
+the rtl check's `tool:` row and the outline, as before.
+
 ## Targets
 
 The specification's targets are listed against the measured figures.
@@ -169,25 +209,22 @@ in `signoff/pending`.
 
 ## Known weaknesses
 
-- The routed repair stage's incremental detailed route, which keeps the
-  wires of the nets that the repair did not touch, stops with DRT-1231 on
-  pins of such nets (the SE pin of a correction table flop, an M2 strip
-  across the cell), whether the kept nets keep their guides or not (runs
-  top_pull_eco, top_pull_eco2, top_eco_kept_guides; review T11). The
-  stage therefore routes every signal net again when its repair changes
-  anything: 1 h 14 min and 1 h 16 min of routing for one hold buffer
-  (runs top_macro_leaf_eco3 and release_make_signoff).
-- The global route stage's hold repair did not finish a pass within 9 to
-  29 minutes at margins above 15 ps (runs top_grt_margin25,
-  top_grt_margin20, top_grt_twopass), so it stays at 15 ps, and an input
-  path whose wires route faster than their estimate can end a few ps
-  short of hold after the detailed route (trn_flush: +13.1 ps at global
-  route, -3.1 ps routed in run top_pull_route; -2.0 ps in run
-  top_macro_leaf_route; -1.9 ps in run release_make_signoff; each closed
-  by the routed repair, at the cost of its full route). A 25 ps extra hold
-  margin for the core_clk control inputs at global route gave trn_flush
-  +48.5 ps there for 2 buffers (run top_grt_input_margin, on the kept
-  tree-stage database); it was not routed and is not in the flow.
+- The routed repair stage routes only the nets that its repair touched,
+  with the kept nets whose wires the route stage's router cut inside their
+  own pin strips; such a cut made the incremental route stop with
+  DRT-1231 in every earlier form of the stage (review T11, U3,
+  `runs/top_eco_incremental.rst`). The fix was proven on a corner of the
+  routed top cut to 1,277 cells (run eco_incremental_crop_split); on the
+  whole top it has not been exercised yet, because in run spares_make_signoff the repair changed nothing and routed no net. If the incremental route fails, the stage routes
+  every signal net again, which took 1 h 14 min and 1 h 16 min for one
+  hold buffer (runs top_macro_leaf_eco3 and release_make_signoff).
+- The global route stage repairs hold with 15 ps of margin, and the
+  core_clk control inputs with 25 ps more, since their reference pin is
+  chosen again on each stage's parasitics and trn_flush lost 15.5 to
+  16.2 ps from global to detailed route (runs top_pull_route,
+  release_make_signoff). Margins above 15 ps for every endpoint did not
+  finish a pass within 9 to 29 minutes (runs top_grt_margin25,
+  top_grt_margin20, top_grt_twopass). In run spares_make_signoff the routed repair then found nothing to repair (hold +7.2 ps at FF on the extracted layout).
 - The sign-off command's rtl check is open at the top as a fault of the
   command (`tool:` row in `signoff/pending`): its verdict follows the scan
   chains' SI wiring and the flops' names, neither of which changes the
@@ -195,20 +232,15 @@ in `signoff/pending`.
   rtl_names_place). Equivalence with the synthesized netlist, the rtl
   check's pass on the placement-stage netlist and the scan check's enable
   trace stand in.
-- A top placement that differed only by flop names (run top_rtl_names)
-  gave a clock tree with core_clk sinks 462.9 to 612.2 ps at SS (skew
-  149.3 ps, insertion 612.2 ps, both over their limits) where the kept
-  layout has 455.2 to 539.2 ps at the tree stage. Cause (review T14,
-  `runs/top_tree_sensitivity.rst`): the tree builder moves the datapath
-  clock gate to the centre of its loads' bounding box, which 20 registers
-  placed south of the partitions decide (the gate lands 68 um further
-  north without them, run tree_outliers_north), and it can hang a leaf
-  cluster 74 to 88 um from its branch buffer, one stage of 94 to 107 ps,
-  which set the latest sink in every late tree. Holding the gate in place
-  did not help (run tree_outliers_north_gate_hold); a bound on
-  branch-to-leaf wire was not tried. No fix is in the flow: the kept
-  layout meets the clock limits, and a rebuild whose placement moves is
-  not known to.
+- The top's clock tree is planned from the floorplan (review T14, U1,
+  `runs/top_tree_plan.rst`): the south strip holds only port buffers, the
+  tree stage takes the correction table's fence down, holds the datapath
+  gate at its loads' median and puts repeaters on clock branches over
+  60 um. At the tree stage it met the clock limits on four placements,
+  with a latest sink of 530.6 to 539.6 ps and skew of 83.9 to 85.6 ps at
+  SS. The skew stays near 85 ps by construction, which leaves 15 ps of
+  the 100 ps limit to routing. With the fence down, the tree stage's
+  repair buffers may also stand among the table's rows.
 - The global router's incremental mode stopped with GRT-0183 (heap
   underflow in 3D maze routing) on its second round in one session, so the
   global route stage repairs once, and the routed repair stage falls back
@@ -227,16 +259,14 @@ in `signoff/pending`.
   order that follows the nets' memory addresses, so the release run and
   the working build mirrored different cells (6 and 9 bytes of their
   databases) and their routes differed from there (final setup +28.0 ps
-  against +9.3 ps at SS). The top no longer runs it, because the next
+  against +9.3 ps at SS). Both levels now leave it out, because the next
   stage's legalization returned every cell to its row's orientation
-  anyway (run record "Repeatability of the Top's Placement Stages").
-  Without it the placement, scan, tree and global route stages repeat
-  byte for byte, loaded or not (runs repeat_place_fix, repeat_scan_fix,
-  repeat_cts_fix and repeat_grt_fix). The layout differs from the
-  release's from the scan stage on and has not been routed or signed off
-  since, and the detailed route and the routed repair were not repeated.
-  The partition keeps the command and has repeated byte for byte in every
-  build.
+  anyway (review U5, `runs/top_mirroring_repeat.rst`). Without it the
+  top's placement, scan, tree and global route stages repeat byte for
+  byte, loaded or not (runs repeat_place_fix, repeat_scan_fix,
+  repeat_cts_fix and repeat_grt_fix, on the flow of commit 5dd54fc). The
+  detailed route and the routed repair have not been repeated, and no two
+  builds of one commit have yet been compared from synthesis to the end.
 - The top's detailed route takes 1.5 to 2.5 hours on 8 threads, most of it
   in the first two iterations.
 - In the routed repair stage, `global_route -end_incremental` writes its
