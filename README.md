@@ -164,7 +164,8 @@ detailed route 14,624, 2,026, 1,425, 86, 6, 4, 4 and 0 violations in 8
 iterations, 2 h 21 min on 12 threads on a shared machine; on the extracted
 layout before the routed repair, setup +13.7 ps at SS and hold +7.2 ps at
 FF for core_clk (flow's own report); the routed repair changed nothing and
-routed no net. The floorplan check of its scan stage passes every item
+routed no net; the final stage's report gives core_clk sinks at 416.7 to
+504.3 ps at SS (skew 87.6 ps). The floorplan check of its scan stage passes every item
 but the outline (53.1% utilization).
 
 Open for release 1.1: one `make signoff` from a clean clone of its commit,
