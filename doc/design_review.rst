@@ -326,7 +326,8 @@ or a failing test, and is added to the table above.
 
 Release 1.0 (commit bc60a9b) held only as built, so its layout was reviewed
 for what an ECO or a rebuild would meet. Rows U1 to U9 are those findings,
-each with its failing case from the project's own runs. None needed an RTL
+each with its failing case from the project's own runs; U10 and U11 came
+from the sign-off of the first build with their fixes. None needed an RTL
 change.
 
 ====  ======================================  ========  ======================================  ==========================
@@ -385,4 +386,18 @@ U8    Mutant 99, the misframe check of the    minor     The errors run cuts a ch
 U9    Specification 11.3 and the tree         minor     11.3 gives the built layout's counts;   specification 11.3, cts.tcl
       stage's comments described an earlier             the history stays in runs/.
       layout.
+
+U10   In the sign-off of run                  serious   Open. The repeaters' 60 um reach        run spares_make_signoff
+      spares_make_signoff the core_clk port             leaves that branch alone; a 40 um       (sign-off clocks check)
+      skew is 56.5 ps against 47.05 ps: 6 of            reach with 28 repeaters made the tree
+      333 port registers, the APB response              23 ps later (run tree_fix_trial) and
+      registers at the west edge, arrive 57             was not adopted.
+      ps after the mean, on a leaf 53 um
+      from its branch buffer.
+
+U11   In the same sign-off 10 of 8,785 clock  serious   Open. A balance buffer that takes more  run spares_make_signoff
+      pins slew over 60 ps at TT, worst 71.7            than 8 registers is to be sized as the  (sign-off clocks check)
+      ps on flit output entry registers: a              leaf buffer (BUFx8); tried together
+      BUFx4 balance buffer drives a whole               with U10's trial only (run
+      leaf of 20 registers over 36 um.                  tree_fix_trial), not adopted.
 ====  ======================================  ========  ======================================  ==========================

@@ -112,3 +112,20 @@ spares_make_signoff). The tree stage's figures use placement parasitics;
 the routed check of the clock tree runs in the sign-off chain. A detailed
 route of tree_plan's database (run tree_plan_route) was stopped in its
 first iteration to free the machine for that build, and gave no figure.
+
+After routing
+=============
+
+In run spares_make_signoff the routed top's final report gives core_clk
+sinks from 416.7 to 504.3 ps at SS (skew 87.6 ps). Its sign-off fails the
+clocks check on two figures: the core_clk port skew is 56.5 ps against
+47.05 ps, because the APB response registers at the west edge sit on a
+leaf 53 um from its branch buffer and arrive 57 ps after the mean (57 ps
+at the tree stage too), and 10 clock pins slew over 60 ps at TT (worst
+71.7 ps), where a BUFx4 balance buffer took a whole leaf of 20 flit output
+registers over 36 um. A tree stage with a 40 um repeater reach (28
+repeaters) and balance buffers of more than 8 registers sized BUFx8 put
+the latest sink at 564.6 ps in its balance rounds, 23 ps later than the
+committed stage (run tree_fix_trial), and was not adopted. Both stay open
+(review U10, U11).
+

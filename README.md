@@ -143,8 +143,8 @@ them yet, so the status and the target table above still describe release
 
 | finding | change | runs | state |
 |---------|--------|------|-------|
-| U1, tree follows placement | south strip kept for port buffers, fence down for the tree, datapath gate held at its loads' median, repeaters on clock branches over 60 um | tree_plan, tree_plan_names, tree_plan_release_place, tree_plan_spares | fixed at the tree stage on four placements: latest sink 530.6 to 539.6 ps, skew 83.9 to 85.6 ps at SS |
-| U2, no spare cells | spare clusters at both levels, counted in utilization (partition 58.2%, top 53.1% at the scan stage) | lane_spares_signoff, lane_nomirror_signoff, spares_make_signoff | partition SIGNOFF PASS; top routed to 0 violations (run spares_make_signoff); its sign-off had not finished when this was written |
+| U1, tree follows placement | south strip kept for port buffers, fence down for the tree, datapath gate held at its loads' median, repeaters on clock branches over 60 um | tree_plan, tree_plan_names, tree_plan_release_place, tree_plan_spares | met at the tree stage on four placements (latest sink 530.6 to 539.6 ps, skew 83.9 to 85.6 ps at SS) and after routing (416.7 to 504.3 ps, skew 87.6 ps); sign-off's clocks check still fails on port skew and clock slew (U10, U11, open) |
+| U2, no spare cells | spare clusters at both levels, counted in utilization (partition 58.2%, top 53.1% at the scan stage) | lane_spares_signoff, lane_nomirror_signoff, spares_make_signoff | partition SIGNOFF PASS; top routed to 0 violations and signed off except the clocks check (run spares_make_signoff, U10, U11) |
 | U3, routed repair routes every net | only the touched nets and the nets cut inside their own pins are routed again | eco_incremental_crop_split, spares_make_signoff | the stage ran in spares_make_signoff, where its repair changed nothing (0 nets routed, 3 min); the incremental route is shown on a corner of 1,277 cells only (eco_incremental_crop_split) |
 | U4, hold at global route | 25 ps more hold margin for the core_clk control inputs | tree_plan_grt, spares_make_signoff | the routed repair found nothing to repair in spares_make_signoff: hold +7.2 ps at FF and setup +13.7 ps at SS on the extracted layout (flow's own report) |
 | U5, rebuild does not repeat | optimize_mirroring left out at both levels | repeat_*_fix, lane_nomirror | placement to global route repeat byte for byte; route and repair not yet repeated |
@@ -168,9 +168,22 @@ routed no net; the final stage's report gives core_clk sinks at 416.7 to
 504.3 ps at SS (skew 87.6 ps). The floorplan check of its scan stage passes every item
 but the outline (53.1% utilization).
 
-Open for release 1.1: one `make signoff` from a clean clone of its commit,
-with sign-off of the top, the own checks and a second build to compare;
-the rtl check's `tool:` row and the outline, as before.
+The sign-off of that top (`signoff run signoff/orust_pcs.toml` in the make
+chain) fails the clocks check on two figures that release 1.0 met, each a
+new finding of the review (U10, U11): core_clk port skew 56.5 ps against
+47.05 ps, on 6 of 333 port registers (the APB response registers at the
+west edge, on a leaf 53 um from its branch buffer), and clock pin slew
+71.7 ps at TT against 60 ps, on 10 of 8,785 pins (a BUFx4 balance buffer
+that drives a whole leaf of 20 flit output registers). A tree stage with
+a 40 um repeater reach and balance buffers sized by their load made the
+tree 23 ps later (run tree_fix_trial) and was not adopted. The other 22 sign-off checks that had ended when this was
+written passed, slack (45 of 45 items), IR drop, LVS and routing among
+them.
+
+Open for release 1.1: the two clock findings above; then one `make
+signoff` from a clean clone of its commit, with sign-off of the top, the
+own checks and a second build to compare; the rtl check's `tool:` row and
+the outline, as before.
 
 ## Targets
 
@@ -241,7 +254,10 @@ in `signoff/pending`.
   with a latest sink of 530.6 to 539.6 ps and skew of 83.9 to 85.6 ps at
   SS. The skew stays near 85 ps by construction, which leaves 15 ps of
   the 100 ps limit to routing. With the fence down, the tree stage's
-  repair buffers may also stand among the table's rows.
+  repair buffers may also stand among the table's rows. On the routed
+  top of run spares_make_signoff the core_clk port skew (56.5 ps against
+  47.05 ps) and the clock pin slew at TT (71.7 ps against 60 ps) fail
+  sign-off's clocks check (review U10, U11, open).
 - The global router's incremental mode stopped with GRT-0183 (heap
   underflow in 3D maze routing) on its second round in one session, so the
   global route stage repairs once, and the routed repair stage falls back
