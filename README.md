@@ -180,7 +180,8 @@ tree 23 ps later (run tree_fix_trial) and was not adopted. The other 22 sign-off
 written passed, slack (45 of 45 items), IR drop, LVS and routing among
 them.
 
-Open for release 1.1: the two clock findings above; then one `make
+Both stand in `signoff/pending` as orust_pcs:clocks. Open for release
+1.1: the two clock findings above; then one `make
 signoff` from a clean clone of its commit, with sign-off of the top, the
 own checks and a second build to compare; the rtl check's `tool:` row and
 the outline, as before.
