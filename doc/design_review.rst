@@ -326,7 +326,7 @@ or a failing test, and is added to the table above.
 
 Release 1.0 (commit bc60a9b) held only as built, so its layout was reviewed
 for what an ECO or a rebuild would meet. Rows U1 to U9 are those findings,
-each with its failing case from the project's own runs; U10 and U11 came
+each with its failing case from the project's own runs; U10 to U12 came
 from the sign-off of the first build with their fixes. None needed an RTL
 change.
 
@@ -400,4 +400,10 @@ U11   In the same sign-off 10 of 8,785 clock  serious   Open. A balance buffer t
       ps on flit output entry registers: a              leaf buffer (BUFx8); tried together
       BUFx4 balance buffer drives a whole               with U10's trial only (run
       leaf of 20 registers over 36 um.                  tree_fix_trial), not adopted.
+
+U12   In the same sign-off the equivalence    serious   Open; cause not yet found. Listed in    run spares_make_signoff
+      check left 12 of 8,776 registers                  signoff/pending as orust_pcs:equiv.     (sign-off equiv check)
+      undecided, all of them top spare flops
+      (spare_flop_23 and 11 more); the
+      partition's 36 spare flops are proved.
 ====  ======================================  ========  ======================================  ==========================

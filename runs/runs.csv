@@ -126,3 +126,4 @@ lane_nomirror_signoff,2026-12-26,orust_lane,signoff,29.8,,0.0,9.0,,0,3854,,"sign
 tree_plan_spares,2026-12-26,orust_pcs,cts,7.3,,0.0,,,,,,"tree stage of run spares_make_signoff (placement with 378 spare cells, 30 spare flops on datapath_clk): datapath gate held at 110.7 130.9 um with 2,810 loads, 7 repeaters; core_clk 454.4 to 538.3 ps at SS (skew 83.9 ps), 267.2 to 324.8 ps at FF (skew 57.6 ps)"
 spares_make_signoff,2026-12-26,both,eco,13.7,120.2,0.0,7.2,0,0,,42298,"make signoff of commit 2f618f2 in a working folder with the partition of lane_spares (routed repair of commit 7400554), 12 threads on a shared machine: top placement 53.0% with taps, scan stage 53.1% (floorplan check passes but the outline); global route 0 overflow, setup -3.2 ps on flit_ready; detailed route 14,624/2,026/1,425/86/6/4/4/0 in 2 h 21 min; extracted before the repair setup +13.7 ps SS, hold +7.2 ps FF; routed repair changed nothing (0 nets, 3 min); final core_clk sinks 416.7 to 504.3 ps at SS (skew 87.6 ps); 42,298 top cells; sign-off and own checks still running when recorded"
 tree_fix_trial,2026-12-26,orust_pcs,cts,,,,,,,,,"tree stage on spares_make_signoff's scan database with a 40 um repeater reach (28 repeaters) and balance buffers of more than 8 registers as BUFx8: latest sink 564.6 ps at SS in the balance rounds against 541.3 ps with the committed stage; not adopted"
+spares_make_signoff_top,2026-12-26,orust_pcs,signoff,4.2,,0.0,6.7,,0,37927,,"top sign-off in the make chain of spares_make_signoff: SIGNOFF FAIL, 26 passed; failed clocks (core_clk port skew 56.5 ps against 47.05 ps, TT clock slew 71.7 ps on 10 pins), equiv (12 spare flops undecided), record (wire 390,310 um against the recorded 399,160 um); rtl open on its tool: row; power 69.10 mW; slack, IR, DRC, LVS, routing, gatesim pass; partition SIGNOFF PASS, 28 passed"

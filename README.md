@@ -144,7 +144,7 @@ them yet, so the status and the target table above still describe release
 | finding | change | runs | state |
 |---------|--------|------|-------|
 | U1, tree follows placement | south strip kept for port buffers, fence down for the tree, datapath gate held at its loads' median, repeaters on clock branches over 60 um | tree_plan, tree_plan_names, tree_plan_release_place, tree_plan_spares | met at the tree stage on four placements (latest sink 530.6 to 539.6 ps, skew 83.9 to 85.6 ps at SS) and after routing (416.7 to 504.3 ps, skew 87.6 ps); sign-off's clocks check still fails on port skew and clock slew (U10, U11, open) |
-| U2, no spare cells | spare clusters at both levels, counted in utilization (partition 58.2%, top 53.1% at the scan stage) | lane_spares_signoff, lane_nomirror_signoff, spares_make_signoff | partition SIGNOFF PASS; top routed to 0 violations and signed off except the clocks check (run spares_make_signoff, U10, U11) |
+| U2, no spare cells | spare clusters at both levels, counted in utilization (partition 58.2%, top 53.1% at the scan stage) | lane_spares_signoff, lane_nomirror_signoff, spares_make_signoff | partition SIGNOFF PASS; top routed to 0 violations; its sign-off fails on clocks and on 12 spare flops left undecided by equiv (run spares_make_signoff, U10 to U12) |
 | U3, routed repair routes every net | only the touched nets and the nets cut inside their own pins are routed again | eco_incremental_crop_split, spares_make_signoff | the stage ran in spares_make_signoff, where its repair changed nothing (0 nets routed, 3 min); the incremental route is shown on a corner of 1,277 cells only (eco_incremental_crop_split) |
 | U4, hold at global route | 25 ps more hold margin for the core_clk control inputs | tree_plan_grt, spares_make_signoff | the routed repair found nothing to repair in spares_make_signoff: hold +7.2 ps at FF and setup +13.7 ps at SS on the extracted layout (flow's own report) |
 | U5, rebuild does not repeat | optimize_mirroring left out at both levels | repeat_*_fix, lane_nomirror | placement to global route repeat byte for byte; route and repair not yet repeated |
@@ -176,12 +176,16 @@ west edge, on a leaf 53 um from its branch buffer), and clock pin slew
 71.7 ps at TT against 60 ps, on 10 of 8,785 pins (a BUFx4 balance buffer
 that drives a whole leaf of 20 flit output registers). A tree stage with
 a 40 um repeater reach and balance buffers sized by their load made the
-tree 23 ps later (run tree_fix_trial) and was not adopted. The other 22 sign-off checks that had ended when this was
-written passed, slack (45 of 45 items), IR drop, LVS and routing among
-them.
+tree 23 ps later (run tree_fix_trial) and was not adopted. The verdict is SIGNOFF FAIL, 26 passed: besides the
+clocks check, equiv left 12 top spare flops undecided (U12, cause not yet
+found; the partition's spares are proved), record found the wire length
+(390,310 um) outside the recorded release figure, and rtl is open on its
+`tool:` row. Setup +4.2 ps and hold +6.7 ps, power 69.10 mW, and slack,
+IR drop, DRC, LVS, routing, gate-level simulation and coverage pass.
 
-Both stand in `signoff/pending` as orust_pcs:clocks. Open for release
-1.1: the two clock findings above; then one `make
+They stand in `signoff/pending` as orust_pcs:clocks, orust_pcs:equiv and
+orust_pcs:record. Open for release 1.1: the clock and equivalence findings
+above; then one `make
 signoff` from a clean clone of its commit, with sign-off of the top, the
 own checks and a second build to compare; the rtl check's `tool:` row and
 the outline, as before.
