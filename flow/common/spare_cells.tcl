@@ -24,12 +24,22 @@ set spare_levels {
   orust_lane {
     pitch 14.0
     mix   {inv 2 nand2 2 nor2 2 mux 1 icg 0.5 flop 2 async_flop 0.25}
+    clock_sinks 0
   }
   orust_pcs {
     pitch 20.0
     mix   {inv 2 nand2 2 nor2 2 mux 1 icg 0.5 flop 1.5 async_flop 0.125}
+    clock_sinks 300
   }
 }
+
+# Spare flops take the clock of the nearest scan flop on a clock net with at
+# least clock_sinks scan flops. At the top that leaves the free-running
+# core_clk net and the datapath gate's net. Spare flops that took the clock
+# of a flit store row, an assembler quarter or a flit output entry gate were
+# clocked only when that row or entry is written, and the equivalence check
+# left 12 of them undecided; the same 12 moved onto a datapath leaf were
+# proved (runs spares_make_signoff and eq_spare_clock).
 
 # ----------------------------------------------------------------------------
 # Free sites
@@ -194,11 +204,22 @@ proc insert_spare_cells {level regions} {
     }
   }
 
-  # The design's scan flops, as they are placed
-  set flops {}
+  # The design's scan flops, as they are placed, on clock nets with enough
+  # of them
+  set clock_sinks [dict get $spare_levels $level clock_sinks]
+  set candidates {}
+  set sinks {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] eq "NULL" || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
-    if {[[$inst findITerm CLK] getNet] ne "NULL" && [[$inst findITerm SE] getNet] ne "NULL"} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && [[$inst findITerm SE] getNet] ne "NULL"} {
+      lappend candidates $inst
+      dict incr sinks [$clock getName]
+    }
+  }
+  set flops {}
+  foreach inst $candidates {
+    if {[dict get $sinks [[[$inst findITerm CLK] getNet] getName]] >= $clock_sinks} {
       lappend flops $inst
     }
   }

@@ -196,7 +196,11 @@ read_constraints $sdc
 # and the CRC check up to 118 ps ahead of them (run tree_plan). Delay
 # buffers on those leaves bring every core_clk register within 85 ps of the
 # latest sink, leaving 15 ps of the 100 ps limit to routing.
-set balance_cell BUFx4_ASAP7_75t_$vt_primary
+set taken [pull_in_free_running core_clk 30]
+puts "free-running core_clk: $taken delay buffers taken out"
+detailed_placement
+
+set balance_cell [list BUFx4_ASAP7_75t_$vt_primary BUFx8_ASAP7_75t_$vt_primary]
 balance_clock_leaves core_clk 85 $balance_cell 4
 
 # ----------------------------------------------------------------------------

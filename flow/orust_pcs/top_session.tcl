@@ -159,7 +159,12 @@ proc report_clock_arrivals {file corner} {
 # Registers that the tree reaches more than the window ahead of the latest
 # sink of the clock get a delay buffer of their own on their leaf net. Each
 # round adds at most one buffer level.
-proc balance_clock_leaves {clock window cell rounds} {
+# cells is {small large}: a balance buffer that takes more than eight
+# registers is the large one, as a leaf buffer is. A BUFx4 that took a
+# whole flit output entry leaf of 20 registers over 36 um slewed 71.7 ps at
+# TT in sign-off against the 60 ps limit (run spares_make_signoff).
+proc balance_clock_leaves {clock window cells rounds} {
+  lassign $cells small_cell large_cell
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set sinks {}
@@ -188,6 +193,7 @@ proc balance_clock_leaves {clock window cell rounds} {
 
     set count 0
     dict for {net pins} $early {
+      set cell [expr {[llength $pins] > 8 ? $large_cell : $small_cell}]
       insert_buffer -buffer_cell $cell -load_pins $pins \
         -buffer_name clock_balance_${round}_$count -net_name clock_balance_net_${round}_$count
       incr count
@@ -336,6 +342,95 @@ proc bound_clock_branches {reach cell} {
     }
   }
   return $count
+}
+
+# The tree builder balances the free-running registers of a clock (those
+# behind no clock gate) to the latest gated sink through a chain of delay
+# buffers, so they arrive near the end of the tree, up to 57 ps after the
+# mean of all its registers in sign-off. Among them are port registers (the
+# APB response and training control registers), which the sign-off holds
+# within 5% of the period of that mean (run spares_make_signoff, review
+# U10). Delay buffers are taken out of the chain, last first, while the
+# latest free-running register is later than margin ps after the mean at
+# SS. Returns the count taken out.
+proc pull_in_free_running {clock margin} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $clock] getNet]
+
+  # The chain of delay buffers that starts on the port's net
+  set chain {}
+  foreach iterm [$net getITerms] {
+    if {[string match delaybuf_* [[$iterm getInst] getName]]} {
+      set next $iterm
+      while {1} {
+        set inst [$next getInst]
+        if {[string match delaybuf_* [$inst getName]]} {
+          lappend chain $inst
+        } elseif {![string match clock_repeater_* [$inst getName]]} {
+          break
+        }
+        set out [[$inst findITerm Y] getNet]
+        set loads [lsearch -all -inline -not -exact [$out getITerms] [$inst findITerm Y]]
+        if {[llength $loads] != 1 || [[lindex $loads 0] getInst] eq "NULL"} break
+        set next [lindex $loads 0]
+        if {![string match BUF* [[[$next getInst] getMaster] getName]]} break
+      }
+    }
+  }
+  if {![llength $chain]} {
+    puts "free-running $clock: no delay buffer chain"
+    return 0
+  }
+
+  set taken 0
+  while {1} {
+    estimate_parasitics -placement
+    # Registers below the chain's end, through buffers only
+    set free {}
+    set nets [list [[[lindex $chain end] findITerm Y] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[regexp {^(SDFH|DFFH|DFFASRHQN)} $master]} {
+          dict set free [[$iterm getInst] getName] 1
+        }
+      }
+    }
+    set all {}
+    set latest_free -1e9
+    foreach sink [clock_sinks ss] {
+      lassign $sink kind iterm sink_clock arrival
+      if {$kind ne "register" || $sink_clock ne $clock} continue
+      lappend all $arrival
+      if {[dict exists $free [[$iterm getInst] getName]]} {
+        set latest_free [expr {max($latest_free, $arrival)}]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    puts [format "free-running %s: %d registers, latest %.1f ps, mean of all %d registers %.1f ps, %d delay buffers" \
+            $clock [dict size $free] $latest_free [llength $all] $mean [llength $chain]]
+    if {$latest_free <= $mean + $margin || ![llength $chain]} {
+      return $taken
+    }
+    set last [lindex $chain end]
+    set chain [lrange $chain 0 end-1]
+    set in_net  [[$last findITerm A] getNet]
+    set out_net [[$last findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] eq $last} continue
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    puts "free-running $clock: [$last getName] taken out"
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $out_net
+    incr taken
+  }
 }
 
 proc pin_centre {iterm} {
