@@ -191,17 +191,25 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $sdc
 
-# The correction table's rows sit behind two gates and are the latest sinks.
-# The tree reaches the flit output's entry registers, the assembler's banks
-# and the CRC check up to 118 ps ahead of them (run tree_plan). Delay
-# buffers on those leaves bring every core_clk register within 85 ps of the
-# latest sink, leaving 15 ps of the 100 ps limit to routing.
+# The free-running registers come first, since they were the latest sinks
+# (541.3 ps at SS in run spares_make_signoff) and the balance below counts
+# from the latest sink.
 set taken [pull_in_free_running core_clk 30]
 puts "free-running core_clk: $taken delay buffers taken out"
 detailed_placement
 
-set balance_cell [list BUFx4_ASAP7_75t_$vt_primary BUFx8_ASAP7_75t_$vt_primary]
-balance_clock_leaves core_clk 85 $balance_cell 4
+# The correction table's rows and the flit output's port registers sit
+# behind two gates and are then the latest sinks. The tree reaches the flit
+# output's entry registers, the assembler's banks and the CRC check up to
+# 118 ps ahead of them (run tree_plan). Delay buffers on those leaves bring
+# every core_clk register within 70 ps of the latest sink. That leaves 30
+# ps of the 100 ps skew limit to routing, and it keeps the mean of the
+# clock's registers, which the port registers are held to within 47 ps,
+# near where it was before the free-running registers were pulled in: with
+# 85 ps the mean came out 12 ps earlier and the flit output's port
+# registers 55 ps after it at the tree stage (run u10test).
+set balance_cell BUFx4_ASAP7_75t_$vt_primary
+balance_clock_leaves core_clk 70 $balance_cell 4
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -223,7 +231,7 @@ detailed_placement
 
 # Legalizing the repair buffers moves some leaf buffers, so the leaves are
 # balanced once more and the hold paths that this touches repaired.
-balance_clock_leaves core_clk 85 $balance_cell 2
+balance_clock_leaves core_clk 70 $balance_cell 2
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40

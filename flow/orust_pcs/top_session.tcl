@@ -159,12 +159,12 @@ proc report_clock_arrivals {file corner} {
 # Registers that the tree reaches more than the window ahead of the latest
 # sink of the clock get a delay buffer of their own on their leaf net. Each
 # round adds at most one buffer level.
-# cells is {small large}: a balance buffer that takes more than eight
-# registers is the large one, as a leaf buffer is. A BUFx4 that took a
-# whole flit output entry leaf of 20 registers over 36 um slewed 71.7 ps at
-# TT in sign-off against the 60 ps limit (run spares_make_signoff).
-proc balance_clock_leaves {clock window cells rounds} {
-  lassign $cells small_cell large_cell
+# A balance buffer takes at most eight registers: the early registers of a
+# leaf are cut by x into groups of that size, each with its own buffer. One
+# BUFx4 that took a whole flit output entry leaf of 20 registers over 36 um
+# slewed 71.7 ps at TT in sign-off against the 60 ps limit (run
+# spares_make_signoff).
+proc balance_clock_leaves {clock window cell rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set sinks {}
@@ -182,7 +182,7 @@ proc balance_clock_leaves {clock window cells rounds} {
     foreach sink $sinks {
       lassign $sink kind iterm name arrival
       if {$kind eq "register" && $arrival < $floor} {
-        dict lappend early [[$iterm getNet] getName] [get_pins [[$iterm getInst] getName]/CLK]
+        dict lappend early [[$iterm getNet] getName] [list [lindex [pin_centre $iterm] 0] [[$iterm getInst] getName]]
       }
     }
     puts [format "clock balance %s round %d: %.1f to %.1f ps, %d leaf nets with early registers" \
@@ -192,11 +192,18 @@ proc balance_clock_leaves {clock window cells rounds} {
     }
 
     set count 0
-    dict for {net pins} $early {
-      set cell [expr {[llength $pins] > 8 ? $large_cell : $small_cell}]
-      insert_buffer -buffer_cell $cell -load_pins $pins \
-        -buffer_name clock_balance_${round}_$count -net_name clock_balance_net_${round}_$count
-      incr count
+    dict for {net registers} $early {
+      set registers [lsort -integer -index 0 $registers]
+      set groups [expr {([llength $registers] + 7) / 8}]
+      set size   [expr {([llength $registers] + $groups - 1) / $groups}]
+      for {set first 0} {$first < [llength $registers]} {incr first $size} {
+        set pins [lmap entry [lrange $registers $first [expr {$first + $size - 1}]] {
+          get_pins [lindex $entry 1]/CLK
+        }]
+        insert_buffer -buffer_cell $cell -load_pins $pins \
+          -buffer_name clock_balance_${round}_$count -net_name clock_balance_net_${round}_$count
+        incr count
+      }
     }
     adopt_table_cells
     detailed_placement
