@@ -349,12 +349,17 @@ U2    The base layers had no spare cells.     serious   Spare clusters on a grid
 
 U3    The routed repair routed all 42,490     serious   The route stage's router cuts straight  runs eco_incremental_repro,
       signal nets again for one hold buffer             wires where its windows meet; a cut     eco_incremental_crop_repro,
-      (1 h 16 min), T11.                                inside the net's own M2 pin strip (SE,  eco_incremental_crop_split;
-                                                        SI, D of scan flops) made the           whole top not yet exercised: nothing to repair in spares_make_signoff
+      (1 h 16 min), T11.                                inside the net's own M2 pin strip (SE,  eco_incremental_crop_split,
+                                                        SI, D of scan flops) made the           eco_incremental_top
                                                         incremental route stop with DRT-1231.
                                                         The stage now routes the touched nets
                                                         and the nets so cut, and falls back to
-                                                        a full route only if that fails.
+                                                        a full route only if that fails. Open:
+                                                        on the whole top of run
+                                                        clock_fix_build such a route of 12
+                                                        nets counted 586 violations and did
+                                                        not converge (run
+                                                        eco_incremental_top).
 
 U4    trn_flush ended -1.9 ps at FF before    minor     The global route stage repairs the      runs top_grt_input_margin,
       the routed repair in every build.                 core_clk control inputs with 25 ps      tree_plan_grt,
@@ -387,23 +392,34 @@ U9    Specification 11.3 and the tree         minor     11.3 gives the built lay
       stage's comments described an earlier             the history stays in runs/.
       layout.
 
-U10   In the sign-off of run                  serious   Open. The repeaters' 60 um reach        run spares_make_signoff
-      spares_make_signoff the core_clk port             leaves that branch alone; a 40 um       (sign-off clocks check)
-      skew is 56.5 ps against 47.05 ps: 6 of            reach with 28 repeaters made the tree
-      333 port registers, the APB response              23 ps later (run tree_fix_trial) and
-      registers at the west edge, arrive 57             was not adopted.
-      ps after the mean, on a leaf 53 um
-      from its branch buffer.
+U10   In the sign-off of run                  serious   The free-running core_clk registers,    runs port_arrivals,
+      spares_make_signoff the core_clk port             APB response among them, were the       u10test, clock_fix_build
+      skew is 56.5 ps against 47.05 ps: 6 of            latest sinks, balanced by the builder   (runs/top_clock_findings.rst)
+      333 port registers, the APB response              through 11 delay buffers. The tree
+      registers at the west edge, arrive 57             stage takes buffers out of that chain
+      ps after the mean, on a leaf 53 um                while they stand over 30 ps after the
+      from its branch buffer.                           mean, then balances within 70 ps of
+                                                        the latest sink (was 85) to keep the
+                                                        mean up. Port skew 34.5 ps at SS on
+                                                        the routed top (run
+                                                        clock_fix_route_signoff).
 
-U11   In the same sign-off 10 of 8,785 clock  serious   Open. A balance buffer that takes more  run spares_make_signoff
-      pins slew over 60 ps at TT, worst 71.7            than 8 registers is to be sized as the  (sign-off clocks check)
-      ps on flit output entry registers: a              leaf buffer (BUFx8); tried together
-      BUFx4 balance buffer drives a whole               with U10's trial only (run
-      leaf of 20 registers over 36 um.                  tree_fix_trial), not adopted.
+U11   In the same sign-off 10 of 8,785 clock  serious   A balance buffer takes at most eight    runs u10test,
+      pins slew over 60 ps at TT, worst 71.7            registers: a leaf's early registers     clock_fix_build
+      ps on flit output entry registers: a              are cut by x into groups, each with     (runs/top_clock_findings.rst)
+      BUFx4 balance buffer drives a whole               its own BUFx4. Clock pin slew 40.7 ps
+      leaf of 20 registers over 36 um.                  at TT on the routed top (run
+                                                        clock_fix_route_signoff).
 
-U12   In the same sign-off the equivalence    serious   Open; cause not yet found. Listed in    run spares_make_signoff
-      check left 12 of 8,776 registers                  signoff/pending as orust_pcs:equiv.     (sign-off equiv check)
-      undecided, all of them top spare flops
-      (spare_flop_23 and 11 more); the
-      partition's 36 spare flops are proved.
+U12   In the same sign-off the equivalence    serious   The 12 had taken the clock of a flit    runs eq_spare_clock,
+      check left 12 of 8,776 registers                  store row, assembler quarter or flit    clock_fix_build
+      undecided, all of them top spare flops            output entry gate; moved onto a         (runs/top_clock_findings.rst)
+      (spare_flop_23 and 11 more); the                  datapath leaf they were proved (run
+      partition's 36 spare flops are proved.            eq_spare_clock). Top spare flops now
+                                                        take the clock of the nearest scan
+                                                        flop on a net of 300 or more scan
+                                                        flops (core_clk, datapath gate).
+                                                        equiv proves all 8,773 registers of
+                                                        the routed top (run
+                                                        clock_fix_route_signoff).
 ====  ======================================  ========  ======================================  ==========================

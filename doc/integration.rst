@@ -444,7 +444,8 @@ table that keeps base_layers.
 For a 2:1 mux, the AO22 takes the two data inputs on A1 and B1, the select
 on A2 and the select inverted by a spare inv of the same cluster on B2. A
 synchronous reset goes in front of a spare flop through a NAND2 or NOR2.
-A spare flop is already clocked by its neighbours' clock net and scan
+A spare flop is already clocked by its neighbours' clock net (at the top,
+the nearest free-running core_clk or datapath gate net) and scan
 enable, and its SI and QN stay on the chain, so its QN may take functional
 loads but must keep driving the next SI. A flop needed in another domain
 has its CLK moved to a leaf net of that domain nearby, and the chain that

@@ -626,10 +626,19 @@ partition pins, the four macros and the top's registers, with these rules:
   widest gap, with a copy of its buffer on the same input net, so the leaf
   gains no stage. The flit output's entry registers line the north edge, and
   without the cut their widest leaf spanned 89 um and slewed 67.5 ps at TT.
-- Every core_clk register reached more than 85 ps ahead of the latest sink
-  gets a delay buffer on its leaf net, which leaves 15 ps of the skew limit
-  to routing. On the fenced layout this adds 1 buffer (run top_icg_split)
-  and, with the table spread evenly in its fence, 21 (run top_pull_cts).
+- The builder balances the free-running core_clk registers (those behind
+  no clock gate) to the latest gated sink through a chain of delay
+  buffers from the port. The tree stage takes buffers out of that chain,
+  the last first, while the latest free-running register is more than
+  30 ps after the mean of all core_clk registers at SS, because the port
+  registers among them must stand within 47.05 ps of that mean (review
+  U10; 3 buffers in run clock_fix_build).
+- Every core_clk register then reached more than 70 ps ahead of the
+  latest sink gets a delay buffer on its leaf net, which leaves 30 ps of
+  the skew limit to routing and keeps the mean near the latest port
+  registers. A balance buffer takes at most eight registers; a leaf's
+  early registers are cut by x into groups of that size (review U11). In
+  run clock_fix_build this buffered 166 and then 35 leaf nets.
 
 Each flit store macro's clock pin is driven by a copy of the leaf buffer
 of its nearest register, on the same input net and in the same place, so
@@ -1183,7 +1192,13 @@ clock pins of all spare flops. Outputs are left open, and a TIEHI without
 loads too.
 
 The spare flops take the clock net and the scan enable net of the design's
-nearest scan flop, so they are clocked leaves of that domain's tree. A
+nearest scan flop, so they are clocked leaves of that domain's tree. At
+the top only clock nets with at least 300 scan flops count: the
+free-running core_clk net and the datapath gate's. Top spare flops on
+the narrow gates of a flit store row, an assembler quarter or a flit
+output entry were left undecided by sign-off's equivalence check (12 of
+them in run spares_make_signoff) and were proved once moved onto a
+datapath leaf (run eq_spare_clock). A
 flop whose clock pin is tied is an unclocked register: the placement
 stage's constraint check stops on it (40 unclocked register pins in a
 partition with tied clocks), and sign-off's constrained check requires a

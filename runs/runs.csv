@@ -127,3 +127,11 @@ tree_plan_spares,2026-12-26,orust_pcs,cts,7.3,,0.0,,,,,,"tree stage of run spare
 spares_make_signoff,2026-12-26,both,eco,13.7,120.2,0.0,7.2,0,0,,42298,"make signoff of commit 2f618f2 in a working folder with the partition of lane_spares (routed repair of commit 7400554), 12 threads on a shared machine: top placement 53.0% with taps, scan stage 53.1% (floorplan check passes but the outline); global route 0 overflow, setup -3.2 ps on flit_ready; detailed route 14,624/2,026/1,425/86/6/4/4/0 in 2 h 21 min; extracted before the repair setup +13.7 ps SS, hold +7.2 ps FF; routed repair changed nothing (0 nets, 3 min); final core_clk sinks 416.7 to 504.3 ps at SS (skew 87.6 ps); 42,298 top cells; sign-off and own checks still running when recorded"
 tree_fix_trial,2026-12-26,orust_pcs,cts,,,,,,,,,"tree stage on spares_make_signoff's scan database with a 40 um repeater reach (28 repeaters) and balance buffers of more than 8 registers as BUFx8: latest sink 564.6 ps at SS in the balance rounds against 541.3 ps with the committed stage; not adopted"
 spares_make_signoff_top,2026-12-26,orust_pcs,signoff,4.2,,0.0,6.7,,0,37927,,"top sign-off in the make chain of spares_make_signoff: SIGNOFF FAIL, 26 passed; failed clocks (core_clk port skew 56.5 ps against 47.05 ps, TT clock slew 71.7 ps on 10 pins), equiv (12 spare flops undecided), record (wire 390,310 um against the recorded 399,160 um); rtl open on its tool: row; power 69.10 mW; slack, IR, DRC, LVS, routing, gatesim pass; partition SIGNOFF PASS, 28 passed"
+eq_spare_clock,2026-12-26,orust_pcs,signoff,,,,,,,,,"runs/top_clock_findings/spare_clock.tcl on a copy of the routed top of spares_make_signoff: the 12 undecided spare flops moved onto clknet_leaf_44_datapath_clk_regs; signoff run --only equiv in a scratch checkout: 6 of 7 items passed in 40 s, all registers proved, the seventh being the pending row orust_pcs:equiv with nothing to cover"
+u10test,2026-12-26,orust_pcs,cts,5.1,,0.0,10.0,,,,,"tree stage of commit e42de64 (free-running registers pulled in, 85 ps balance) on the scan-stage database of spares_make_signoff: 2 delay buffers taken out (free-running latest 541.3 to 496.0 ps, mean 467.7 ps); core_clk 438.1 to 523.0 ps at SS, mean 468.1 ps (480.3 ps in spares_make_signoff), flit output port registers 55 ps after the mean; balance window changed to 70 ps"
+clock_fix_build,2026-12-26,orust_pcs,grt,11.0,115.3,0.0,11.3,0,,,,"make top-gds of commit 8cb062b in a working folder with the partition of lane_nomirror (its placement stage ran again and repeated lane_nomirror's database byte for byte); tree stage: 3 delay buffers taken out (free-running 550.9 to 482.6 ps, mean 470.5 ps), balance 166 and 35 leaf nets, core_clk 462.5 to 532.5 ps at SS (skew 70.0 ps), setup +6.2 ps SS, hold +10.0 ps FF; global route 0 overflow, setup +11.0 ps SS, hold +11.3 ps FF (global-route parasitics); 55 spare flops on datapath_clk (53) and core_clk (2)"
+clock_fix_build_route,2026-12-26,orust_pcs,route,24.9,118.9,0.0,-3.2,,0,,,"detailed route of clock_fix_build: 14,474/1,913/1,248/85/7/7/0 violations in 7 iterations, 1 h 59 min on 12 threads, 393,895 um; extracted before the routed repair setup +24.9 ps SS and hold -3.2 ps FF on the SI pin that scan_in[1] reaches first (flow's own report)"
+clock_fix_build_eco,2026-12-26,orust_pcs,eco,,,,,,,,,"routed repair of clock_fix_build: 1 hold buffer added, 1 cell resized, 5 nets touched; incremental route of 12 nets (7 cut inside their own pins) counted 586 violations after its first iteration (M1 spacing 183, M2 spacing 339, shorts 20) and about 560 through its second; stopped after 34 min as not converging, so the make chain did not finish"
+clock_fix_route_clocks,2026-12-26,orust_pcs,signoff,,,,,,,,,"signoff run --only clocks,equiv on clock_fix_build's detailed-route database put through the final stage in a scratch folder: clocks 16 of 16 (port skew 34.5 ps SS, clock pin slew 40.7 ps TT), equiv 6 of 6 (8,773 registers proved)"
+clock_fix_route_signoff,2026-12-26,orust_pcs,signoff,24.9,,0.0,-6.6,,0,37927,,"signoff run -j 8 on the same scratch layout (no routed repair): SIGNOFF FAIL, 27 passed; failed slack (hold -6.6 ps FF on scan_in[1] to the first SI of its chain, 1 endpoint, both modes), levels and record (no partition sign-off report in the scratch checkout: partition power from Liberty only, 46.16 mW); rtl passed; clocks, equiv, IR 0.99%/1.10%, DRC, LVS, gatesim, mutants 28/30 and 19/20, coverage pass; wire 393,900 um"
+clock_fix_route_levels,2026-12-26,orust_pcs,signoff,,,,,,,,,"signoff run --only levels,power on the scratch layout of clock_fix_route_signoff with the partition's sign-off report of lane_nomirror_signoff (same partition GDS byte for byte): levels 1 of 1, power 8 of 8, 69.11 mW"

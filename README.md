@@ -137,58 +137,64 @@ Listed misses and open items, with their best figures:
 
 Main has moved on from release 1.0 with the changes for release 1.1, one
 for each finding of the review of release 1.0 (rows U1 to U9 of
-`doc/design_review.rst`). No `make signoff` from a clean clone has run on
-them yet, so the status and the target table above still describe release
-1.0, and release 1.1 has not been made.
+`doc/design_review.rst`) and of the first build with them (U10 to U12).
+No `make signoff` from a clean clone has run on them yet, so the status
+and the target table above still describe release 1.0, and release 1.1
+has not been made.
 
 | finding | change | runs | state |
 |---------|--------|------|-------|
-| U1, tree follows placement | south strip kept for port buffers, fence down for the tree, datapath gate held at its loads' median, repeaters on clock branches over 60 um | tree_plan, tree_plan_names, tree_plan_release_place, tree_plan_spares | met at the tree stage on four placements (latest sink 530.6 to 539.6 ps, skew 83.9 to 85.6 ps at SS) and after routing (416.7 to 504.3 ps, skew 87.6 ps); sign-off's clocks check still fails on port skew and clock slew (U10, U11, open) |
-| U2, no spare cells | spare clusters at both levels, counted in utilization (partition 58.2%, top 53.1% at the scan stage) | lane_spares_signoff, lane_nomirror_signoff, spares_make_signoff | partition SIGNOFF PASS; top routed to 0 violations; its sign-off fails on clocks and on 12 spare flops left undecided by equiv (run spares_make_signoff, U10 to U12) |
-| U3, routed repair routes every net | only the touched nets and the nets cut inside their own pins are routed again | eco_incremental_crop_split, spares_make_signoff | the stage ran in spares_make_signoff, where its repair changed nothing (0 nets routed, 3 min); the incremental route is shown on a corner of 1,277 cells only (eco_incremental_crop_split) |
-| U4, hold at global route | 25 ps more hold margin for the core_clk control inputs | tree_plan_grt, spares_make_signoff | the routed repair found nothing to repair in spares_make_signoff: hold +7.2 ps at FF and setup +13.7 ps at SS on the extracted layout (flow's own report) |
-| U5, rebuild does not repeat | optimize_mirroring left out at both levels | repeat_*_fix, lane_nomirror | placement to global route repeat byte for byte; route and repair not yet repeated |
+| U1, tree follows placement | south strip kept for port buffers, fence down for the tree, datapath gate held at its loads' median, repeaters on clock branches over 60 um | tree_plan, tree_plan_names, tree_plan_release_place, tree_plan_spares, clock_fix_build | met at the tree stage on four placements with the earlier balance and on two with the current one (u10test, clock_fix_build); on the routed top of clock_fix_build core_clk skew 61.8 ps and port skew 34.5 ps at SS (sign-off's clocks check, run clock_fix_route_signoff) |
+| U2, no spare cells | spare clusters at both levels, counted in utilization (partition 58.2%, top 53.1% at the scan stage) | lane_spares_signoff, lane_nomirror_signoff, clock_fix_route_signoff | partition SIGNOFF PASS; top spares proved by equiv since U12's change |
+| U3, routed repair routes every net | only the touched nets and the nets cut inside their own pins are routed again | eco_incremental_crop_split, clock_fix_build, eco_incremental_top | open: on the whole top of clock_fix_build the incremental route of 12 nets counted 586 violations after its first iteration and about 560 in its second, and was stopped as not converging |
+| U4, hold at global route | 25 ps more hold margin for the core_clk control inputs | tree_plan_grt, spares_make_signoff, clock_fix_build | those inputs met; in clock_fix_build the one hold miss before the routed repair is on scan_in[1], which the margin does not cover (-3.2 ps in the flow's report, -6.6 ps at FF in sign-off) |
+| U5, rebuild does not repeat | optimize_mirroring left out at both levels | repeat_*_fix, lane_nomirror, clock_fix_build | placement to global route repeat byte for byte (the partition's placement again in clock_fix_build); route and repair not yet repeated |
 | U6, hand-off SDC | numeric SDC per level, mode and corner | handoff_sdc_numbers, handoff_sdc_views | fixed |
 | U7, flat timing by clock pair | partition exceptions by register | flat_per_register, flat_per_register_bad | fixed |
 | U8, misframe mutant | errors run cuts a chunk short | mutants_misframe | fixed, 28 of 30 and 19 of 20 |
 | U9, stale documents | specification 11.3 and tree comments | | fixed |
+| U10, port skew 56.5 ps | free-running core_clk registers pulled in by taking delay buffers out of the builder's chain; balance within 70 ps of the latest sink | port_arrivals, u10test, clock_fix_build, clock_fix_route_signoff | met on the routed top: 34.5 ps at SS against 47.05 ps |
+| U11, TT clock slew 71.7 ps | a balance buffer takes at most eight registers | u10test, clock_fix_build, clock_fix_route_signoff | met on the routed top: 40.7 ps against 60 ps |
+| U12, 12 spare flops undecided | top spare flops clocked from the free-running core_clk net or the datapath gate | eq_spare_clock, clock_fix_route_signoff | met: equiv proves all 8,773 registers |
 
-The working build that carries these changes is run spares_make_signoff:
-`make signoff` of commit 2f618f2 in a working folder, with the partition
-of run lane_spares; its routed repair ran the stage of commit 7400554. Its placement and tree stages still ran optimize_mirroring, which
-later commits leave out, so it is not the layout that a rebuild of main
-gives. Its figures: the tree stage as in
-U1 (454.4 to 538.3 ps at SS, skew 83.9 ps); global route 0 overflow,
-setup -3.2 ps at SS on the flit_ready input (global-route parasitics); the
-detailed route 14,624, 2,026, 1,425, 86, 6, 4, 4 and 0 violations in 8
-iterations, 2 h 21 min on 12 threads on a shared machine; on the extracted
-layout before the routed repair, setup +13.7 ps at SS and hold +7.2 ps at
-FF for core_clk (flow's own report); the routed repair changed nothing and
-routed no net; the final stage's report gives core_clk sinks at 416.7 to
-504.3 ps at SS (skew 87.6 ps). The floorplan check of its scan stage passes every item
-but the outline (53.1% utilization).
+The working build with these changes is run clock_fix_build: `make
+top-gds` of commit 8cb062b in a working folder, with the partition of run
+lane_nomirror (its placement stage ran again for the changed spare cell
+script and repeated that run's database byte for byte). Its figures, from
+the flow's own reports: tree stage core_clk 462.5 to 532.5 ps at SS (skew
+70.0 ps), three delay buffers taken out of the free-running chain; global
+route 0 overflow, setup +11.0 ps at SS and hold +11.3 ps at FF; detailed
+route 0 violations after 7 iterations (1 h 59 min on 12 threads, 393,895
+um); on the extracted layout before the routed repair, setup +24.9 ps at
+SS and hold -3.2 ps at FF on one endpoint, the SI pin that scan_in[1]
+reaches first. The routed repair added one hold buffer for it, and its
+incremental route did not converge (U3), so it was stopped and the make
+chain did not finish: this build has no routed repair, no final stage of
+its own and no sign-off in the make chain.
 
-The sign-off of that top (`signoff run signoff/orust_pcs.toml` in the make
-chain) fails the clocks check on two figures that release 1.0 met, each a
-new finding of the review (U10, U11): core_clk port skew 56.5 ps against
-47.05 ps, on 6 of 333 port registers (the APB response registers at the
-west edge, on a leaf 53 um from its branch buffer), and clock pin slew
-71.7 ps at TT against 60 ps, on 10 of 8,785 pins (a BUFx4 balance buffer
-that drives a whole leaf of 20 flit output registers). A tree stage with
-a 40 um repeater reach and balance buffers sized by their load made the
-tree 23 ps later (run tree_fix_trial) and was not adopted. The verdict is SIGNOFF FAIL, 26 passed: besides the
-clocks check, equiv left 12 top spare flops undecided (U12, cause not yet
-found; the partition's spares are proved), record found the wire length
-(390,310 um) outside the recorded release figure, and rtl is open on its
-`tool:` row. Setup +4.2 ps and hold +6.7 ps, power 69.10 mW, and slack,
-IR drop, DRC, LVS, routing, gate-level simulation and coverage pass.
+In its place, the final stage and the GDS stream ran in a scratch folder on
+the detailed-route database, and the sign-off command ran on that (run
+clock_fix_route_signoff, `runs/top_clock_findings.rst`). It ends SIGNOFF
+FAIL, 27 passed. It fails slack on that one hold endpoint (-6.6 ps at FF,
+in both modes), and levels and record because the scratch checkout held
+no sign-off report of the partition, so the partition's GDS counted as
+unjudged and its power only from Liberty (46.16 mW against the recorded
+68.77 mW). Every other check passes, among them clocks (port skew 34.5 ps
+at SS, clock pin slew 40.7 ps at TT, skew 61.8 ps), equiv (8,773
+registers), setup +24.9 ps at SS, IR drop 0.99% on VDD and 1.10% on VSS,
+DRC, LVS, gate-level simulation, mutants (28 of 30, 19 of 20) and
+coverage. The rtl check passed on this layout too, while its `tool:` row
+stays for the layouts where it fails (T13). Run again with the
+partition's own sign-off report (run lane_nomirror_signoff, whose GDS the
+build's partition repeats byte for byte), levels and power pass, with
+69.11 mW (run clock_fix_route_levels, `--only levels,power`); with that
+power and 393,900 um of wire the record check's figures lie within its 2%
+of release 1.0's.
 
-They stand in `signoff/pending` as orust_pcs:clocks, orust_pcs:equiv and
-orust_pcs:record. Open for release 1.1: the clock and equivalence findings
-above; then one `make
-signoff` from a clean clone of its commit, with sign-off of the top, the
-own checks and a second build to compare; the rtl check's `tool:` row and
-the outline, as before.
+Open for release 1.1: the routed repair's incremental route on the whole
+top (U3) and the scan input hold margin; then one `make signoff` from a
+clean clone, with sign-off of the top, the own checks and a second build
+to compare; the outline, as before.
 
 ## Targets
 
@@ -233,8 +239,13 @@ in `signoff/pending`.
   own pin strips; such a cut made the incremental route stop with
   DRT-1231 in every earlier form of the stage (review T11, U3,
   `runs/top_eco_incremental.rst`). The fix was proven on a corner of the
-  routed top cut to 1,277 cells (run eco_incremental_crop_split); on the
-  whole top it has not been exercised yet, because in run spares_make_signoff the repair changed nothing and routed no net. If the incremental route fails, the stage routes
+  routed top cut to 1,277 cells (run eco_incremental_crop_split). On the
+  whole top it failed: in run clock_fix_build it routed 12 nets again (one
+  hold buffer, one resized cell and 7 nets cut inside their pins), counted
+  586 violations after its first iteration (M1 and M2 metal spacing
+  mostly) and about 560 through its second, and was stopped as not
+  converging after 34 minutes (runs clock_fix_build, eco_incremental_top).
+  The stage allows the incremental route 64 iterations before it routes
   every signal net again, which took 1 h 14 min and 1 h 16 min for one
   hold buffer (runs top_macro_leaf_eco3 and release_make_signoff).
 - The global route stage repairs hold with 15 ps of margin, and the
@@ -243,7 +254,11 @@ in `signoff/pending`.
   16.2 ps from global to detailed route (runs top_pull_route,
   release_make_signoff). Margins above 15 ps for every endpoint did not
   finish a pass within 9 to 29 minutes (runs top_grt_margin25,
-  top_grt_margin20, top_grt_twopass). In run spares_make_signoff the routed repair then found nothing to repair (hold +7.2 ps at FF on the extracted layout).
+  top_grt_margin20, top_grt_twopass). In run spares_make_signoff the
+  routed repair then found nothing to repair (hold +7.2 ps at FF on the
+  extracted layout); in run clock_fix_build it found one endpoint, the SI
+  pin that scan_in[1] reaches first (-3.2 ps at FF, -6.6 ps in sign-off),
+  an input that the extra margin does not cover.
 - The sign-off command's rtl check is open at the top as a fault of the
   command (`tool:` row in `signoff/pending`): its verdict follows the scan
   chains' SI wiring and the flops' names, neither of which changes the
@@ -257,12 +272,17 @@ in `signoff/pending`.
   gate at its loads' median and puts repeaters on clock branches over
   60 um. At the tree stage it met the clock limits on four placements,
   with a latest sink of 530.6 to 539.6 ps and skew of 83.9 to 85.6 ps at
-  SS. The skew stays near 85 ps by construction, which leaves 15 ps of
-  the 100 ps limit to routing. With the fence down, the tree stage's
-  repair buffers may also stand among the table's rows. On the routed
-  top of run spares_make_signoff the core_clk port skew (56.5 ps against
-  47.05 ps) and the clock pin slew at TT (71.7 ps against 60 ps) fail
-  sign-off's clocks check (review U10, U11, open).
+  SS, with the earlier balance window of 85 ps. The free-running core_clk
+  registers are now pulled in toward the clock's mean and the balance
+  window is 70 ps (review U10, U11, `runs/top_clock_findings.rst`): in
+  run clock_fix_build the tree stage gave 462.5 to 532.5 ps (skew 70.0
+  ps) and the routed top met sign-off's clocks check (run
+  clock_fix_route_signoff). The port skew then rests on the flit
+  output's port registers at the end of the tree, which stood 50 ps
+  after the mean at the tree stage and within 34.5 ps of it routed; the
+  pull-in takes whole delay buffers of about 23 ps, so it can overshoot.
+  With the fence down, the tree stage's repair buffers may also stand
+  among the table's rows.
 - The global router's incremental mode stopped with GRT-0183 (heap
   underflow in 3D maze routing) on its second round in one session, so the
   global route stage repairs once, and the routed repair stage falls back
