@@ -140,6 +140,19 @@ and rechecks) and still about 560 through most of its second, so it was
 stopped as not converging after 34 minutes; the stage allows it 64
 iterations before it routes every net again.
 
+eco_incremental_top ran the same stage again in a scratch folder with its
+incremental route cut short so that the router wrote its violations: 586
+after the first iteration, 529 after the second (M1 183, M2 340, M3 5, M4
+1). 438 of the 529 lie between a clock net and the VDD or VSS rails on M1
+and M2, and every one of those 438 clock nets carries one of the tree
+builder's non-default rules (CTS_NDR_1 to _93, 186 nets, the roots and
+gate outputs of the flit store rows and assembler quarters); they lie in
+the correction table's region, x 80 to 120 um and y 100 to 160 um. The
+route stage left these nets with 0 violations, so the incremental route
+judges their kept wires by a rule that the full route did not, or moves
+them; which of the two, and whether any of these nets was among the 12
+routed again, was not found this session.
+
 Sign-off of the routed layout
 =============================
 

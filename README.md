@@ -245,6 +245,10 @@ in `signoff/pending`.
   586 violations after its first iteration (M1 and M2 metal spacing
   mostly) and about 560 through its second, and was stopped as not
   converging after 34 minutes (runs clock_fix_build, eco_incremental_top).
+  438 of the 529 violations after its second iteration lie between the
+  VDD and VSS rails and clock nets that carry the tree builder's
+  non-default rules, which the route stage had left clean; the cause is
+  not yet found.
   The stage allows the incremental route 64 iterations before it routes
   every signal net again, which took 1 h 14 min and 1 h 16 min for one
   hold buffer (runs top_macro_leaf_eco3 and release_make_signoff).
