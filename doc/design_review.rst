@@ -363,8 +363,13 @@ U3    The routed repair routed all 42,490     serious   The route stage's router
 
 U4    trn_flush ended -1.9 ps at FF before    minor     The global route stage repairs the      runs top_grt_input_margin,
       the routed repair in every build.                 core_clk control inputs with 25 ps      tree_plan_grt,
-                                                        more hold margin, against a measured    spares_make_signoff
-                                                        loss of 15.5 to 16.2 ps.
+                                                        more hold margin, against a measured    spares_make_signoff,
+                                                        loss of 15.5 to 16.2 ps. In run         grt_scan_margin
+                                                        clock_fix_build scan_in[1] missed by
+                                                        -6.6 ps at FF in sign-off; the scan
+                                                        inputs of the core_clk chains now take
+                                                        the same margin (one buffer at global
+                                                        route, not yet detailed-routed).
 
 U5    A rebuild of the release commit         serious   optimize_mirroring tries its cells in   runs repeat_place, repeat_cts,
       mirrored three tree cells the other               an order that follows the nets' memory  mirror_heap_case,

@@ -136,3 +136,5 @@ clock_fix_route_clocks,2026-12-26,orust_pcs,signoff,,,,,,,,,"signoff run --only 
 clock_fix_route_signoff,2026-12-26,orust_pcs,signoff,24.9,,0.0,-6.6,,0,37927,,"signoff run -j 8 on the same scratch layout (no routed repair): SIGNOFF FAIL, 27 passed; failed slack (hold -6.6 ps FF on scan_in[1] to the first SI of its chain, 1 endpoint, both modes), levels and record (no partition sign-off report in the scratch checkout: partition power from Liberty only, 46.16 mW); rtl passed; clocks, equiv, IR 0.99%/1.10%, DRC, LVS, gatesim, mutants 28/30 and 19/20, coverage pass; wire 393,900 um"
 clock_fix_route_levels,2026-12-26,orust_pcs,signoff,,,,,,,,,"signoff run --only levels,power on the scratch layout of clock_fix_route_signoff with the partition's sign-off report of lane_nomirror_signoff (same partition GDS byte for byte): levels 1 of 1, power 8 of 8, 69.11 mW"
 eco_incremental_top,2026-12-26,orust_pcs,eco,,,,,,,,,"routed repair stage of clock_fix_build in a scratch folder on 6 threads, incremental route cut to two iterations to write its violations: 586 then 529 (M1 183, M2 340, M3 5, M4 1); 438 of the 529 between VDD/VSS rails and clock nets with the tree builder's non-default rules (CTS_NDR_*), in the correction table's region; stopped when it fell back to the full route"
+grt_scan_margin_first,2026-12-26,orust_pcs,grt,,,,,,,,,"global route stage with scan_in[0..7] added to the input hold margin, names written with escaped brackets, on clock_fix_build's tree-stage database: the stage's port count guard stopped it (3 ports found for 11 names)"
+grt_scan_margin,2026-12-26,orust_pcs,grt,,,,,,,,,"global route stage of the committed form on clock_fix_build's tree-stage database: 1,294 hold buffers in the 15 ps pass as before; the 25 ps input pass found 8 endpoints, worst the SI that scan_in[1] reaches first at -9.4 ps against the shifted input delay, and inserted 1 hold buffer; stage reports setup +11.0 ps SS and hold +11.3 ps FF, as in clock_fix_build"

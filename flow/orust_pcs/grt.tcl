@@ -84,9 +84,19 @@ proc stamp {what} {
 # lowered by 25 ps for one hold pass and then set back, against the
 # reference that the constraints chose when they were read. On the release's
 # tree-stage database this pass added 2 buffers (run top_grt_input_margin).
+# The scan inputs of the core_clk chains (0 to 7) refer to the same mean
+# and take the same margin: scan_in[1] into the first SI of its chain ended
+# at -6.6 ps at FF on the routed top of run clock_fix_build, the one
+# endpoint left to the routed repair.
 set input_hold_ports {flit_ready trn_eq_enable trn_flush}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend input_hold_ports "scan_in\[$chain\]"
+}
 proc repair_input_hold {} {
   set ports [get_ports $::input_hold_ports]
+  if {[llength $ports] != [llength $::input_hold_ports]} {
+    error "repair_input_hold: [llength $ports] ports found for [llength $::input_hold_ports] names"
+  }
   set_input_delay {*}$::core_outside -min -25 $ports
   repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 40
   set_input_delay {*}$::core_outside -min 0 $ports
