@@ -143,7 +143,7 @@ if {[catch {global_route -end_incremental -congestion_report_file $reports/5_3_e
 # stayed "$reports/..." and the route stopped at its end with ODB-0269
 # (run top_macro_leaf_eco).
 proc eco_detailed_route {} {
-  detailed_route -droute_end_iter 64 -output_drc $::reports/5_3_eco_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $::eco_end_iter -output_drc $::reports/5_3_eco_drc.rpt -verbose 1
 }
 
 # Routes the nets given again along their guides, every other net keeping
@@ -207,10 +207,42 @@ if {[dict size $touched]} {
   }
   puts "eco: [llength $nets] nets to route again, [llength $split] of them for wires split inside their own pins"
 
+  # The clock nets keep the tree builder's non-default rule (double
+  # spacing). Read back from the database, their kept wires are checked
+  # against the rule's spacing all along, down to the M1 and M2 pieces at
+  # their pins, which sit at the default spacing from the rails: in run
+  # eco_incremental_top 521 of the 529 violations left after two
+  # iterations were metal spacing between such a clock net and a rail, a
+  # pin or another wire, where the route stage had ended clean. A net that is
+  # not routed again keeps its wires as they are, so it gives up its rule
+  # for this route, and takes it back after it; the nets routed again keep
+  # theirs. (A wire's length as the database gives it depends on the rule,
+  # so the wires are compared below with every rule back in place.) In run
+  # eco_ndr_kept, on the layout of eco_incremental_top, the route then
+  # ended clean after four iterations.
   set kept  [wire_prints $block]
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && $net ni $nets} {
+      dict set rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "eco: [dict size $rules] kept nets give up their non-default rule for the incremental route"
+
+  # The router's first two iterations sweep the whole die (about 14 min
+  # each on 7 threads in run eco_ndr_kept), later ones only the places
+  # with violations. A route of a few nets ends clean within a few
+  # iterations; one that has not by the eighth falls back to the full route
+  # below.
+  set eco_end_iter 8
   set start [clock seconds]
   set stop  [route_again $nets $reports/5_3_eco_route.log]
   set incremental_time [expr {[clock seconds] - $start}]
+  dict for {name rule} $rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
   if {$stop eq ""} {
     set violations [detailed_route_num_drvs]
     if {$violations > 0} {
@@ -230,6 +262,7 @@ if {[dict size $touched]} {
   } else {
     puts "eco: the incremental route failed after $incremental_time s ($stop), so every signal net is routed again"
     set route full
+    set eco_end_iter 64
     set nets {}
     foreach net [$block getNets] {
       if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
