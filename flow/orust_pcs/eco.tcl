@@ -172,11 +172,44 @@ proc route_again {nets log} {
   return ""
 }
 
+# Each signal net's wires as the sequence of their layers, points, vias and
+# rectangles. The rule marks in the wires are left out: the incremental
+# route below writes the kept clock nets' wires back without them, the
+# same shapes, since the rules' widths are the layers' own (run
+# eco_ndr_kept: 184 such nets read as changed by wire length).
+set wire_decoder [odb::dbWireDecoder]
+proc wire_print {wire} {
+  set decoder $::wire_decoder
+  $decoder begin $wire
+  set print {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      lappend print L [[$decoder getLayer] getName] [$decoder getWireType]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lappend print P {*}[$decoder getPoint]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend print E {*}[$decoder getPoint_ext]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend print V [[$decoder getTechVia] getName]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend print B [[$decoder getVia] getName]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      # A patch's offsets are not reachable from Tcl: it counts by its
+      # place in the sequence, after the point that it sits on.
+      lappend print R
+    } elseif {$op == $odb::dbWireDecoder_ITERM || $op == $odb::dbWireDecoder_BTERM} {
+      lappend print T $op
+    }
+  }
+  return $print
+}
+
 proc wire_prints {block} {
   set prints {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    dict set prints [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
+    dict set prints [$net getName] [wire_print [$net getWire]]
   }
   return $prints
 }
