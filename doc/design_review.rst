@@ -350,16 +350,21 @@ U2    The base layers had no spare cells.     serious   Spare clusters on a grid
 U3    The routed repair routed all 42,490     serious   The route stage's router cuts straight  runs eco_incremental_repro,
       signal nets again for one hold buffer             wires where its windows meet; a cut     eco_incremental_crop_repro,
       (1 h 16 min), T11.                                inside the net's own M2 pin strip (SE,  eco_incremental_crop_split,
-                                                        SI, D of scan flops) made the           eco_incremental_top
-                                                        incremental route stop with DRT-1231.
-                                                        The stage now routes the touched nets
-                                                        and the nets so cut, and falls back to
-                                                        a full route only if that fails. Open:
-                                                        on the whole top of run
-                                                        clock_fix_build such a route of 12
-                                                        nets counted 586 violations and did
-                                                        not converge (run
-                                                        eco_incremental_top).
+                                                        SI, D of scan flops) made the           eco_incremental_top,
+                                                        incremental route stop with DRT-1231.   eco_ndr_kept,
+                                                        The stage now routes the touched nets   eco_ndr_kept_restore
+                                                        and the nets so cut, and falls back to  (runs/top_eco_incremental.rst)
+                                                        a full route only if that fails. On
+                                                        the whole top 521 of the 529
+                                                        violations left were the kept clock
+                                                        nets' non-default spacing at their
+                                                        pins; the kept nets now give up the
+                                                        rule for the route and take it back
+                                                        after it. The route of 12 nets then
+                                                        ended clean after four iterations in
+                                                        34 min on 7 threads, and only those
+                                                        12 nets have other wires (run
+                                                        eco_ndr_kept).
 
 U4    trn_flush ended -1.9 ps at FF before    minor     The global route stage repairs the      runs top_grt_input_margin,
       the routed repair in every build.                 core_clk control inputs with 25 ps      tree_plan_grt,

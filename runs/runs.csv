@@ -140,3 +140,4 @@ grt_scan_margin_first,2026-12-26,orust_pcs,grt,,,,,,,,,"global route stage with 
 grt_scan_margin,2026-12-26,orust_pcs,grt,,,,,,,,,"global route stage of the committed form on clock_fix_build's tree-stage database: 1,294 hold buffers in the 15 ps pass as before; the 25 ps input pass found 8 endpoints, worst the SI that scan_in[1] reaches first at -9.4 ps against the shifted input delay, and inserted 1 hold buffer; stage reports setup +11.0 ps SS and hold +11.3 ps FF, as in clock_fix_build"
 eco_ndr_kept,2026-12-26,orust_pcs,eco,24.9,,0.0,8.2,,0,,,"routed repair stage on clock_fix_build's detailed-route database in a scratch folder on 7 threads, with the 186 nets that keep their wires giving up the tree builder's non-default rule for the incremental route (end iteration 4, rules not yet restored): 1 hold buffer, 1 resize, 12 nets to route; violations 65, 8, 1, 0 after iterations 0 to 3, 34 min 01 s for the route (iterations 0 and 1 about 14 min each, over the whole die); 38 min for the stage; flow report after it setup +24.9 ps SS, hold +8.2 ps FF; the stage counted 196 nets routed again, but 184 of them were clock nets whose wire length as the database reports it changed with the rule taken off (same wire count), so the committed form restores the rules before it compares"
 eco_ndr_kept_restore,2026-12-26,orust_pcs,eco,24.9,,0.0,8.2,,0,,,"as eco_ndr_kept with the rules restored after the route and end iteration 8: violations 65, 8, 1, 0 again, route 37 min 24 s on 7 threads beside other runs, stage 42 min; the stage again counted 196 nets routed again by wire length. DEF of the database before and after: the 184 clock nets' wires have the same points and vias and lost only their rule marks (written TAPER), the rules' widths being the layers' own; with TAPER ignored exactly 12 nets differ, the 12 that the stage routed. The committed form compares the decoded wires without rule marks, which on the same two databases finds those 12 (17 s a database)"
+eco_ndr_kept_signoff,2026-12-27,orust_pcs,signoff,24.9,,0.0,6.0,,0,,,"final stage (its layout picture failed for want of the offscreen display setting, after every file was written) and GDS stream by hand on eco_ndr_kept_restore's database in a scratch checkout of 921f5ec, then signoff run --only slack,routing,drc,lvs,clocks,equiv,electrical,parasitics -j 3: SIGNOFF PARTIAL, all 8 pass; setup +24.9 ps SS, hold +6.0 ps FF (func and shift), 0 router and 0 DRC violations, core_clk skew 61.8 ps, port skew 38.3 ps, clock slew 40.7 ps at TT, 393,899 um"

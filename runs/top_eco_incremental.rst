@@ -207,3 +207,98 @@ and took 3 minutes::
    eco: stage done in 3 min
 
 The incremental route on the whole top therefore remains unexercised.
+
+The Whole Top: Clock Nets' Non-Default Rules
+============================================
+
+Runs
+----
+
+- eco_incremental_top: the routed repair stage of that time on the
+  detailed-route database of run clock_fix_build, in a scratch folder on
+  6 threads, its incremental route cut to two iterations so that it wrote
+  its violations. Its repair added one hold buffer and resized one cell,
+  and it handed 12 nets to the router, 7 of them cut inside their own
+  pins.
+- eco_ndr_kept: the same database and repair, on 7 threads, with the nets
+  that keep their wires taking off the tree builder's non-default rule for
+  the incremental route (end iteration 4, rules not put back).
+- eco_ndr_kept_restore: the committed form at that point, on 7 threads
+  beside other runs: the rules put back after the route, end iteration 8.
+
+Cause
+-----
+
+The incremental route counted 586 violations after its first iteration
+and 529 after its second, where the route stage had ended with none on
+the same wires. Sorted by the nets in each marker of its DRC report (a
+script outside the repository, against the list of nets with a
+non-default rule in that database), 521 of the 529 are metal spacing on
+M1 and M2 with one of the 186 nets that carry a CTS_NDR rule on one side:
+438 against a rail, 39 against a signal net, the rest against another
+clock net or alone. The other 8 are Recheck markers on one of the 12
+nets being routed. The rules give every layer its own width and twice
+its spacing. The route stage's wires of those nets carry the rule, with
+the short pieces and vias at the pins marked as tapered, at the default
+spacing next to the rails; read back for a route that does not route
+them, they were held to the rule's spacing, which no iteration can
+mend since the router does not route them again.
+
+Fix and result
+--------------
+
+The stage takes the rule off every net that keeps its wires for the
+incremental route and puts it back afterwards; the nets routed again
+keep theirs. In eco_ndr_kept the route then counted 65, 8, 1 and 0
+violations after its first four iterations::
+
+   eco: 3 cells new or changed (1 added), 0 removed, 5 nets touched
+   eco: 12 nets to route again, 7 of them for wires split inside their own pins
+   eco: 186 kept nets give up their non-default rule for the incremental route
+   eco: incremental route, 196 nets routed again, 0 violations, 34 min 01 s
+   eco: stage done in 38 min
+
+The first two iterations visit the whole die (13 min 22 s and 14 min 14 s
+on 7 threads), the last two only the few windows with violations (7 s and
+2 s). The 65 markers after the first iteration are of the same kinds and
+counts as the non-clock markers of eco_incremental_top (shorts, end of
+line, rechecks on the routed nets). The flow's report after the stage
+gave setup +24.9 ps at SS and hold +8.2 ps at FF.
+
+The count of 196 nets routed again came from each net's wire length and
+segment count. DEF of the databases before and after the stage showed
+the 184 other nets to be clock nets whose wires kept every point and via
+and had lost only their rule marks (all written TAPER): the router wrote
+them back without the rule that they had during the route. With TAPER
+ignored, exactly the 12 nets given to the router differ. Since the rules'
+widths are the layers' own, the shapes are the same. The stage now counts
+nets routed again from the decoded wires without rule marks; on the same
+two databases that count gives the same 12 nets. eco_ndr_kept_restore ran
+before that count was changed and repeated eco_ndr_kept's route (65, 8,
+1, 0; 37 min 24 s with the machine shared).
+
+The database of eco_ndr_kept_restore then went through the final stage
+and the GDS stream by hand in a scratch checkout (the final stage's
+layout picture failed for want of the offscreen display setting that the
+make chain gives it, after every file had been written), and through
+``signoff run signoff/orust_pcs.toml -j 3 --only
+slack,routing,drc,lvs,clocks,equiv,electrical,parasitics`` (run
+eco_ndr_kept_signoff). All eight checks passed::
+
+   PASS  equiv        6 of 6 items passed, 235 s
+   PASS  lvs          7 of 7 items passed, 287 s
+   PASS  electrical   13 of 13 items passed, 842 s
+   PASS  parasitics   3 of 3 items passed, 844 s
+   PASS  slack        45 of 45 items passed, 846 s
+   PASS  routing      6 of 6 items passed, 1016 s
+   PASS  clocks       16 of 16 items passed, 1868 s
+   PASS  drc          3 of 3 items passed, 2772 s
+
+Setup +24.9 ps at SS and hold +6.0 ps at FF in both modes, 0 router and
+0 DRC violations, core_clk skew 61.8 ps, port skew 38.3 ps, clock pin slew
+40.7 ps at TT, 393,899 um of wire. Its drc check ran the deck on 80 of
+the die's 399 windows, as it draws them.
+
+Not checked here: the other sign-off checks on that database, and
+whether a later route, with the kept clock wires no longer marked with
+their rule, keeps the rule's spacing next to them.

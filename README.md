@@ -146,7 +146,7 @@ has not been made.
 |---------|--------|------|-------|
 | U1, tree follows placement | south strip kept for port buffers, fence down for the tree, datapath gate held at its loads' median, repeaters on clock branches over 60 um | tree_plan, tree_plan_names, tree_plan_release_place, tree_plan_spares, clock_fix_build | met at the tree stage on four placements with the earlier balance and on two with the current one (u10test, clock_fix_build); on the routed top of clock_fix_build core_clk skew 61.8 ps and port skew 34.5 ps at SS (sign-off's clocks check, run clock_fix_route_signoff) |
 | U2, no spare cells | spare clusters at both levels, counted in utilization (partition 58.2%, top 53.1% at the scan stage) | lane_spares_signoff, lane_nomirror_signoff, clock_fix_route_signoff | partition SIGNOFF PASS; top spares proved by equiv since U12's change |
-| U3, routed repair routes every net | only the touched nets and the nets cut inside their own pins are routed again | eco_incremental_crop_split, clock_fix_build, eco_incremental_top | open: on the whole top of clock_fix_build the incremental route of 12 nets counted 586 violations after its first iteration and about 560 in its second, and was stopped as not converging |
+| U3, routed repair routes every net | only the touched nets and the nets cut inside their own pins are routed again; the nets that keep their wires give up the tree builder's non-default rule for that route | eco_incremental_crop_split, eco_incremental_top, eco_ndr_kept, eco_ndr_kept_restore, eco_ndr_kept_signoff | met on the whole top of clock_fix_build: the route of 12 nets ended clean after four iterations (34 min on 7 threads), only those 12 nets have other wires, and setup +24.9 ps, hold +6.0 ps, routing, DRC, LVS, clocks and equiv pass in sign-off (runs/top_eco_incremental.rst) |
 | U4, hold at global route | 25 ps more hold margin for the core_clk control inputs, and since run clock_fix_build for the scan inputs of the core_clk chains | tree_plan_grt, spares_make_signoff, clock_fix_build, grt_scan_margin | those inputs met; in clock_fix_build the one hold miss before the routed repair was on scan_in[1] (-3.2 ps in the flow's report, -6.6 ps at FF in sign-off), which the margin then did not cover; with the scan inputs added the global route stage gave that endpoint one hold buffer (run grt_scan_margin), not yet carried through detailed routing |
 | U5, rebuild does not repeat | optimize_mirroring left out at both levels | repeat_*_fix, lane_nomirror, clock_fix_build | placement to global route repeat byte for byte (the partition's placement again in clock_fix_build); route and repair not yet repeated |
 | U6, hand-off SDC | numeric SDC per level, mode and corner | handoff_sdc_numbers, handoff_sdc_views | fixed |
