@@ -367,22 +367,27 @@ U3    The routed repair routed all 42,490     serious   The route stage's router
                                                         eco_ndr_kept).
 
 U4    trn_flush ended -1.9 ps at FF before    minor     The global route stage repairs the      runs top_grt_input_margin,
-      the routed repair in every build.                 core_clk control inputs with 25 ps      tree_plan_grt,
-                                                        more hold margin, against a measured    spares_make_signoff,
-                                                        loss of 15.5 to 16.2 ps. In run         grt_scan_margin
-                                                        clock_fix_build scan_in[1] missed by
-                                                        -6.6 ps at FF in sign-off; the scan
-                                                        inputs of the core_clk chains now take
-                                                        the same margin (one buffer at global
-                                                        route, not yet detailed-routed).
+      the routed repair in every build.                 core_clk control inputs and the scan    tree_plan_grt,
+                                                        inputs of the core_clk chains with 25   spares_make_signoff,
+                                                        ps more hold margin, against a          grt_scan_margin,
+                                                        measured loss of 15.5 to 16.2 ps. In    rel11_make_signoff
+                                                        the clean-clone build                   (runs/release_1_1.rst)
+                                                        rel11_make_signoff the extracted
+                                                        routed top had hold +8.0 ps at FF
+                                                        before the routed repair, which
+                                                        changed nothing.
 
-U5    A rebuild of the release commit         serious   optimize_mirroring tries its cells in   runs repeat_place, repeat_cts,
-      mirrored three tree cells the other               an order that follows the nets' memory  mirror_heap_case,
-      way and routed differently.                       addresses; both levels leave it out.    repeat_place_fix,
-                                                        The top's placement, scan, tree and     repeat_scan_fix,
-                                                        global route stages then repeat byte    repeat_cts_fix, repeat_grt_fix
-                                                        for byte. Detailed route and routed
-                                                        repair not yet repeated (open).
+U5    A rebuild of the release commit         serious   optimize_mirroring tries its cells in   runs repeat_place,
+      mirrored three tree cells the other               an order that follows the nets' memory  repeat_cts,
+      way and routed differently.                       addresses; both levels leave it out.    mirror_heap_case,
+                                                        In the clean-clone build                repeat_place_fix,
+                                                        rel11_make_signoff every partition      repeat_scan_fix,
+                                                        stage through the final database and    repeat_cts_fix,
+                                                        views, and the top from synthesis       repeat_grt_fix,
+                                                        through global route, repeated earlier  rel11_make_signoff
+                                                        builds byte for byte. Open: the top's   (runs/release_1_1.rst)
+                                                        detailed route has not been run twice
+                                                        from one database.
 
 U6    The hand-off SDC sourced the sign-off   minor     Each level, mode and corner gets an     runs handoff_sdc_numbers,
       installation's helper by its path.                SDC with numeric port delays evaluated  handoff_sdc_views

@@ -141,3 +141,7 @@ grt_scan_margin,2026-12-26,orust_pcs,grt,,,,,,,,,"global route stage of the comm
 eco_ndr_kept,2026-12-26,orust_pcs,eco,24.9,,0.0,8.2,,0,,,"routed repair stage on clock_fix_build's detailed-route database in a scratch folder on 7 threads, with the 186 nets that keep their wires giving up the tree builder's non-default rule for the incremental route (end iteration 4, rules not yet restored): 1 hold buffer, 1 resize, 12 nets to route; violations 65, 8, 1, 0 after iterations 0 to 3, 34 min 01 s for the route (iterations 0 and 1 about 14 min each, over the whole die); 38 min for the stage; flow report after it setup +24.9 ps SS, hold +8.2 ps FF; the stage counted 196 nets routed again, but 184 of them were clock nets whose wire length as the database reports it changed with the rule taken off (same wire count), so the committed form restores the rules before it compares"
 eco_ndr_kept_restore,2026-12-26,orust_pcs,eco,24.9,,0.0,8.2,,0,,,"as eco_ndr_kept with the rules restored after the route and end iteration 8: violations 65, 8, 1, 0 again, route 37 min 24 s on 7 threads beside other runs, stage 42 min; the stage again counted 196 nets routed again by wire length. DEF of the database before and after: the 184 clock nets' wires have the same points and vias and lost only their rule marks (written TAPER), the rules' widths being the layers' own; with TAPER ignored exactly 12 nets differ, the 12 that the stage routed. The committed form compares the decoded wires without rule marks, which on the same two databases finds those 12 (17 s a database)"
 eco_ndr_kept_signoff,2026-12-27,orust_pcs,signoff,24.9,,0.0,6.0,,0,,,"final stage (its layout picture failed for want of the offscreen display setting, after every file was written) and GDS stream by hand on eco_ndr_kept_restore's database in a scratch checkout of 921f5ec, then signoff run --only slack,routing,drc,lvs,clocks,equiv,electrical,parasitics -j 3: SIGNOFF PARTIAL, all 8 pass; setup +24.9 ps SS, hold +6.0 ps FF (func and shift), 0 router and 0 DRC violations, core_clk skew 61.8 ps, port skew 38.3 ps, clock slew 40.7 ps at TT, 393,899 um"
+route2_repeat,2026-12-26,orust_pcs,route,,,,,,,,,"second detailed route of the top from the global-route database of grt_scan_margin (equal byte for byte to rel11_make_signoff's), route.tcl of 73797cc on 12 threads, niced, beside other runs: iterations 0 and 1 counted 14,266 and 2,088 violations as rel11_make_signoff's route did; ended by the kernel's out-of-memory killer at 23:12 in its third iteration (20.4 GB), once rel11_make_signoff's own route ran beside it"
+rel11_make_signoff,2026-12-27,orust_pcs,signoff,18.7,,0.0,8.0,0,0,6729.2,38014,"make signoff in a fresh clone with an empty build folder, started 21:47 on 73797cc and brought to 921f5ec before the routed repair stage (later commits change only eco.tcl and records); partition stages and views equal byte for byte to lane_nomirror's, top synthesis to tree stage equal to clock_fix_build's and global route to grt_scan_margin's; detailed route 0 violations after 7 iterations, 3 h 11 min 56 s on 12 threads, 393,920 um; routed repair changed nothing (setup +18.1 ps SS, hold +8.0 ps FF before it, 4 min); lane sign-off SIGNOFF PASS 27 passed; top sign-off SIGNOFF PASS 30 passed (rtl passed, the command noting that nothing failed under its pending row); setup +18.7 ps func and +187.7 ps shift at SS, hold +8.0 ps FF, skew 60.8 ps, port skew 37.6 ps, clock slew 39.4 ps TT, IR 1.11%, power 69.11 mW, mutants 28/30 and 19/20; top floorplan check fails on the outline alone"
+rel11_lane_release_nolock,2026-12-26,orust_lane,signoff,29.8,,0.0,9.0,,0,2188.9,13277,"signoff run signoff/orust_lane.toml -j 4 --release on rel11_make_signoff's partition without the project's shared folder beside the clone: SIGNOFF PASS, 27 passed, lock not applicable (nothing to compare); run again as rel11_lane_release"
+rel11_lane_release,2026-12-26,orust_lane,signoff,29.8,,0.0,9.0,,0,2188.9,13277,"signoff run signoff/orust_lane.toml -j 4 --release on rel11_make_signoff's partition: SIGNOFF PASS, 28 passed (lock 2 of 2); power 5.74 mW, 69,809 um"

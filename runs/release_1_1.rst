@@ -1,0 +1,87 @@
+.. ============================================================================
+.. release_1_1.rst : release 1.1 candidate, make signoff from a clean clone
+.. ============================================================================
+
+=========================================================
+Release 1.1 Candidate: make signoff from a Clean Clone
+=========================================================
+
+Release 1.1 has not been made yet: its ``--release`` sign-off of the top
+has not run. This record holds the clean-clone build that it is to be
+made from and the partition's release run.
+
+Runs
+====
+
+- rel11_make_signoff: ``make signoff`` in a fresh clone of commit 73797cc
+  with an empty build folder, the pinned thread counts of every stage and
+  4 sign-off jobs, started at 21:47. At 22:33, while the top's placement
+  stage ran, the clone was brought to commit cb958ba and at 23:26, while
+  the top's detailed route ran, to 921f5ec; both commits change only the
+  routed repair's script (``eco.tcl``) and records, and the routed repair
+  stage started at 02:22 with the script of 921f5ec. Every stage's inputs
+  are therefore those of 921f5ec. The machine was shared with other runs
+  until 00:40 (runs eco_ndr_kept_restore and eco_ndr_kept_signoff, and a
+  second detailed route that the kernel's out-of-memory killer ended at
+  23:12, see below).
+- rel11_lane_release: ``signoff run signoff/orust_lane.toml -j 4
+  --release`` on the partition that rel11_make_signoff built. A first
+  start (rel11_lane_release_nolock) ran without the project's shared
+  folder beside the clone, so its lock check had nothing to compare (N/A),
+  and was run again.
+- rel11_top_record: ``signoff run signoff/orust_pcs.toml -j 4 --record``
+  on the top that rel11_make_signoff built, beside the make chain's own
+  sign-off, to write the top's row of runs/signoff.csv that a release run
+  compares with.
+
+The Partition
+=============
+
+Every stage of the partition came out byte for byte equal to the working
+build's (run lane_nomirror, whose databases run clock_fix_build used):
+1_synth.v, 2_floorplan.odb to 5_route.odb, 6_final.odb, 6_final.v,
+6_final.def and the Liberty and LEF views. 6_final.spef differs only in
+its date line. 6_final.gds differs in 624 bytes: a comparison record by
+record (a script outside the repository) finds the same 2,456,656
+records, of which only the library's and the 103 structures' time-stamp
+headers (BGNLIB, BGNSTR) differ.
+
+The make chain's partition sign-off ends SIGNOFF PASS, 27 checks passed
+(lock not applicable there); the release run rel11_lane_release ends
+SIGNOFF PASS, 28 passed. Setup +29.8 ps at SS, hold +9.0 ps at FF, power
+5.74 mW, 69,809 um of wire. The PIPE pin hold step: setup +300.2 ps and
+hold +34.5 ps at SS, setup +421.7 ps and hold +5.9 ps at FF.
+
+The Top
+=======
+
+Stages from synthesis to the tree stage (1_synth.v, 2_floorplan.odb,
+3_pdn.odb, 4_place.odb, 4_1_scan.odb, 4_2_cts.odb) are byte for byte
+those of run clock_fix_build. The global route stage, whose script gained
+the scan input margin since clock_fix_build, wrote the same database as
+run grt_scan_margin, which ran that script on clock_fix_build's tree
+stage.
+
+- Tree stage: three delay buffers taken out of the free-running
+  core_clk chain; after three balance rounds core_clk 462.5 to 532.5 ps at
+  SS, skew 70.0 ps (flow report); setup +6.2 ps at SS.
+- Global route: 0 overflow; 1,294 hold buffers in the 15 ps pass and 1
+  in the 25 ps pass of the control and scan inputs; setup +11.0 ps at SS,
+  hold +11.3 ps at FF.
+- Detailed route: 0 violations after 7 iterations (14,266, 2,088, 1,335,
+  49, 10, 10, 0), 3 h 11 min 56 s on 12 threads, 393,920 um. Iterations
+  4 to 6 ran on one thread for most of their time. Peak 21.0 GB.
+- Routed repair: on the extracted layout setup +18.1 ps at SS and hold
+  +8.0 ps at FF; the repair changed nothing, so no net was routed again
+  and the stage took 4 minutes::
+
+     eco: 0 cells new or changed (0 added), 0 removed, 0 nets touched
+     eco: the repair changed nothing, so the routed database goes on unchanged
+     eco: stage done in 4 min
+
+The routes themselves have not been repeated: a second detailed route
+from the same global-route database (run route2_repeat, niced, on 12
+threads) was started beside this build at 21:52 and ended by the
+kernel's out-of-memory killer at 23:12, in its third iteration, once this
+build's own route had started beside it. Its first two iterations had
+counted the same violations as this build's (14,266 and 2,088).

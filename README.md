@@ -138,17 +138,18 @@ Listed misses and open items, with their best figures:
 Main has moved on from release 1.0 with the changes for release 1.1, one
 for each finding of the review of release 1.0 (rows U1 to U9 of
 `doc/design_review.rst`) and of the first build with them (U10 to U12).
-No `make signoff` from a clean clone has run on them yet, so the status
-and the target table above still describe release 1.0, and release 1.1
-has not been made.
+A `make signoff` from a fresh clone has run on them (run
+rel11_make_signoff, commit 921f5ec, `runs/release_1_1.rst`, below), but
+release 1.1 has not been made, since the top's `--release` sign-off has not
+run; the status and the target table above still describe release 1.0.
 
 | finding | change | runs | state |
 |---------|--------|------|-------|
 | U1, tree follows placement | south strip kept for port buffers, fence down for the tree, datapath gate held at its loads' median, repeaters on clock branches over 60 um | tree_plan, tree_plan_names, tree_plan_release_place, tree_plan_spares, clock_fix_build | met at the tree stage on four placements with the earlier balance and on two with the current one (u10test, clock_fix_build); on the routed top of clock_fix_build core_clk skew 61.8 ps and port skew 34.5 ps at SS (sign-off's clocks check, run clock_fix_route_signoff) |
 | U2, no spare cells | spare clusters at both levels, counted in utilization (partition 58.2%, top 53.1% at the scan stage) | lane_spares_signoff, lane_nomirror_signoff, clock_fix_route_signoff | partition SIGNOFF PASS; top spares proved by equiv since U12's change |
 | U3, routed repair routes every net | only the touched nets and the nets cut inside their own pins are routed again; the nets that keep their wires give up the tree builder's non-default rule for that route | eco_incremental_crop_split, eco_incremental_top, eco_ndr_kept, eco_ndr_kept_restore, eco_ndr_kept_signoff | met on the whole top of clock_fix_build: the route of 12 nets ended clean after four iterations (34 min on 7 threads), only those 12 nets have other wires, and setup +24.9 ps, hold +6.0 ps, routing, DRC, LVS, clocks and equiv pass in sign-off (runs/top_eco_incremental.rst) |
-| U4, hold at global route | 25 ps more hold margin for the core_clk control inputs, and since run clock_fix_build for the scan inputs of the core_clk chains | tree_plan_grt, spares_make_signoff, clock_fix_build, grt_scan_margin | those inputs met; in clock_fix_build the one hold miss before the routed repair was on scan_in[1] (-3.2 ps in the flow's report, -6.6 ps at FF in sign-off), which the margin then did not cover; with the scan inputs added the global route stage gave that endpoint one hold buffer (run grt_scan_margin), not yet carried through detailed routing |
-| U5, rebuild does not repeat | optimize_mirroring left out at both levels | repeat_*_fix, lane_nomirror, clock_fix_build | placement to global route repeat byte for byte (the partition's placement again in clock_fix_build); route and repair not yet repeated |
+| U4, hold at global route | 25 ps more hold margin for the core_clk control inputs and the scan inputs of the core_clk chains | tree_plan_grt, spares_make_signoff, clock_fix_build, grt_scan_margin, rel11_make_signoff | met: in the clean-clone build rel11_make_signoff the extracted routed top had setup +18.1 ps at SS and hold +8.0 ps at FF before the routed repair, which changed nothing (4 min) |
+| U5, rebuild does not repeat | optimize_mirroring left out at both levels | repeat_*_fix, lane_nomirror, clock_fix_build, rel11_make_signoff | partly met: in the clean-clone build rel11_make_signoff every partition stage through the routed and final database and its views, and the top from synthesis through global route, repeat earlier builds byte for byte (runs/release_1_1.rst); the top's detailed route has not been run twice from one database (a second route was ended by the out-of-memory killer in its third iteration, after equal counts in its first two) |
 | U6, hand-off SDC | numeric SDC per level, mode and corner | handoff_sdc_numbers, handoff_sdc_views | fixed |
 | U7, flat timing by clock pair | partition exceptions by register | flat_per_register, flat_per_register_bad | fixed |
 | U8, misframe mutant | errors run cuts a chunk short | mutants_misframe | fixed, 28 of 30 and 19 of 20 |
@@ -157,45 +158,45 @@ has not been made.
 | U11, TT clock slew 71.7 ps | a balance buffer takes at most eight registers | u10test, clock_fix_build, clock_fix_route_signoff | met on the routed top: 40.7 ps against 60 ps |
 | U12, 12 spare flops undecided | top spare flops clocked from the free-running core_clk net or the datapath gate | eq_spare_clock, clock_fix_route_signoff | met: equiv proves all 8,773 registers |
 
-The working build with these changes is run clock_fix_build: `make
-top-gds` of commit 8cb062b in a working folder, with the partition of run
-lane_nomirror (its placement stage ran again for the changed spare cell
-script and repeated that run's database byte for byte). Its figures, from
-the flow's own reports: tree stage core_clk 462.5 to 532.5 ps at SS (skew
-70.0 ps), three delay buffers taken out of the free-running chain; global
-route 0 overflow, setup +11.0 ps at SS and hold +11.3 ps at FF; detailed
-route 0 violations after 7 iterations (1 h 59 min on 12 threads, 393,895
-um); on the extracted layout before the routed repair, setup +24.9 ps at
-SS and hold -3.2 ps at FF on one endpoint, the SI pin that scan_in[1]
-reaches first. The routed repair added one hold buffer for it, and its
-incremental route did not converge (U3), so it was stopped and the make
-chain did not finish: this build has no routed repair, no final stage of
-its own and no sign-off in the make chain.
+The build for release 1.1 is run rel11_make_signoff: `make signoff` in a
+fresh clone with an empty build folder, started on commit 73797cc and
+brought to 921f5ec before the routed repair stage began (both later
+commits change only that stage's script and records, so every stage's
+inputs are those of 921f5ec). Its figures, from the flow's reports and
+the sign-off logs:
 
-In its place, the final stage and the GDS stream ran in a scratch folder on
-the detailed-route database, and the sign-off command ran on that (run
-clock_fix_route_signoff, `runs/top_clock_findings.rst`). It ends SIGNOFF
-FAIL, 27 passed. It fails slack on that one hold endpoint (-6.6 ps at FF,
-in both modes), and levels and record because the scratch checkout held
-no sign-off report of the partition, so the partition's GDS counted as
-unjudged and its power only from Liberty (46.16 mW against the recorded
-68.77 mW). Every other check passes, among them clocks (port skew 34.5 ps
-at SS, clock pin slew 40.7 ps at TT, skew 61.8 ps), equiv (8,773
-registers), setup +24.9 ps at SS, IR drop 0.99% on VDD and 1.10% on VSS,
-DRC, LVS, gate-level simulation, mutants (28 of 30, 19 of 20) and
-coverage. The rtl check passed on this layout too, while its `tool:` row
-stays for the layouts where it fails (T13). Run again with the
-partition's own sign-off report (run lane_nomirror_signoff, whose GDS the
-build's partition repeats byte for byte), levels and power pass, with
-69.11 mW (run clock_fix_route_levels, `--only levels,power`); with that
-power and 393,900 um of wire the record check's figures lie within its 2%
-of release 1.0's.
+- Partition: every stage through the final database and the Liberty and
+  LEF views equal byte for byte to run lane_nomirror's (the GDS differs
+  only in its time stamps). SIGNOFF PASS in the make chain (27 passed,
+  lock not applicable there) and with `--release` (run
+  rel11_lane_release, 28 passed): setup +29.8 ps at SS, hold +9.0 ps at
+  FF, power 5.74 mW.
+- Top, synthesis to global route: equal byte for byte to runs
+  clock_fix_build (through the tree stage) and grt_scan_margin (global
+  route). Tree stage core_clk 462.5 to 532.5 ps at SS (skew 70.0 ps);
+  global route 0 overflow, setup +11.0 ps at SS, hold +11.3 ps at FF.
+- Detailed route: 0 violations after 7 iterations, 3 h 12 min on 12
+  threads (the machine shared with other runs for its first 95 minutes,
+  and its iterations 4 to 6 on one thread for most of their time),
+  393,920 um.
+- Routed repair: setup +18.1 ps at SS and hold +8.0 ps at FF on the
+  extracted layout; the repair changed nothing, so no net was routed
+  again (4 min).
+- Top sign-off in the make chain: SIGNOFF PASS, 30 checks passed, rtl
+  among them (the command reported that nothing failed under the rtl
+  check's `tool:` row, which is therefore removed). Setup +18.7 ps at SS
+  (func) and +187.7 ps (shift), hold +8.0 ps at FF, core_clk skew 60.8 ps,
+  port skew 37.6 ps, clock pin slew 39.4 ps at TT, IR drop 1.11%, power
+  69.11 mW, 0 DRC and 0 router violations, mutants 28 of 30 and 19 of 20.
+- Own checks: lane floorplan, top floorplan on bad inputs, hand-off
+  views, Gray buses and SLVT share pass; the top floorplan check fails
+  on the outline alone, as before. The scan, four-state, idle power, flat
+  timing and clock tree steps had not ended when this was written.
 
-Open for release 1.1: the routed repair's incremental route on the whole
-top (U3), and the scan input hold margin carried through a detailed route
-(U4); then one `make signoff` from a
-clean clone, with sign-off of the top, the own checks and a second build
-to compare; the outline, as before.
+Open for release 1.1: the top's row of `runs/signoff.csv` from a
+`--record` run on this layout (run rel11_top_record, running when this was written), then
+the top's `--release` run on it; a second detailed route of the top from
+one database to compare (U5); the outline, as before.
 
 ## Targets
 
@@ -264,16 +265,17 @@ in `signoff/pending`.
   extracted layout); in run clock_fix_build it found one endpoint, the SI
   pin that scan_in[1] reaches first (-3.2 ps at FF, -6.6 ps in sign-off),
   an input that the extra margin did not cover. The scan inputs of the
-  core_clk chains now take that margin too; on clock_fix_build's tree
-  stage the global route stage then gave that endpoint one hold buffer
-  (run grt_scan_margin), which no detailed route has yet carried.
-- The sign-off command's rtl check is open at the top as a fault of the
-  command (`tool:` row in `signoff/pending`): its verdict follows the scan
-  chains' SI wiring and the flops' names, neither of which changes the
-  function (runs rtl_bisect, rtl_scan_si_self, rtl_names_scan,
-  rtl_names_place). Equivalence with the synthesized netlist, the rtl
-  check's pass on the placement-stage netlist and the scan check's enable
-  trace stand in.
+  core_clk chains now take that margin too. In the clean-clone build
+  rel11_make_signoff the routed repair then found nothing to repair (hold
+  +8.0 ps at FF on the extracted layout).
+- The sign-off command's rtl check was open at the top as a fault of the
+  command (review T13): its verdict had followed the scan chains' SI
+  wiring and the flops' names, neither of which changes the function
+  (runs rtl_bisect, rtl_scan_si_self, rtl_names_scan, rtl_names_place).
+  It passed on the layouts of runs clock_fix_route_signoff and
+  rel11_make_signoff, where the command reported that nothing failed under
+  the row, so the `tool:` row is removed from `signoff/pending`. The
+  earlier failing netlists were not run again with the current command.
 - The top's clock tree is planned from the floorplan (review T14, U1,
   `runs/top_tree_plan.rst`): the south strip holds only port buffers, the
   tree stage takes the correction table's fence down, holds the datapath
