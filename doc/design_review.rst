@@ -249,7 +249,7 @@ T12   At global route the scan enable tree    serious   The stage repairs the de
       with scan_en held by case analysis and            margin, since one SI pin slewed 236 ps
       left the net alone.                               at global route and 336 ps routed.
 
-T13   The sign-off rtl check fails on the     serious   Open, listed as a fault of the check    runs rtl_bisect,
+T13   The sign-off rtl check fails on the     serious   Was listed as a fault of the check      runs rtl_bisect,
       fenced top from the scan stage on, and            (tool). With every SI pin returned to   rtl_scan_si_self,
       passes on its placement-stage netlist.            its own flop the same scan-stage        rtl_names_scan,
                                                         netlist passes, so the check follows    rtl_names_place
@@ -262,6 +262,12 @@ T13   The sign-off rtl check fails on the     serious   Open, listed as a fault 
                                                         reverted. Stand-ins: equivalence with
                                                         the synthesized netlist, and the scan
                                                         check's trace of every SE to scan_en.
+                                                        The check passed on the layouts of
+                                                        runs clock_fix_route_signoff and
+                                                        rel11_make_signoff, with the command
+                                                        reporting nothing failing under the
+                                                        row; the row is removed. The earlier
+                                                        failing netlists were not run again.
 
 T14   A placement that differed only by the   serious   Cause found, fixed as U1 (section 5).   run top_rtl_names; runs
       flop names of synthesis gave a tree               The tree builder moves the datapath     tree_clock_paths,

@@ -85,3 +85,36 @@ threads) was started beside this build at 21:52 and ended by the
 kernel's out-of-memory killer at 23:12, in its third iteration, once this
 build's own route had started beside it. Its first two iterations had
 counted the same violations as this build's (14,266 and 2,088).
+
+Sign-off of the Top
+===================
+
+The make chain's sign-off of the top (4 jobs) ended SIGNOFF PASS, 30
+checks passed, the rtl check among them::
+
+   PASS  rtl          7 of 7 items passed, 3138 s
+           note: nothing fails under the pending row orust_pcs:rtl in signoff 1.6d: remove the row if its fault is mended
+   SIGNOFF PASS orust_pcs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +18.7 ps at SS (func) and +187.7 ps (shift), hold +8.0 ps at FF in
+both modes, core_clk skew 60.8 ps and latency 416.6 ps at SS, port skew
+37.6 ps, clock pin slew 39.4 ps at TT, IR drop 1.11% (7.8 mV), power 69.11
+mW, cell area 6,729.2 um2, 393,920 um of wire, 0 DRC and 0 router
+violations, mutants 28 of 30 and 19 of 20. The rtl check's ``tool:`` row
+was then removed from ``signoff/pending``.
+
+rel11_top_record, the same command with ``--record`` beside it, ended
+SIGNOFF PASS, 29 passed, and wrote the top's row of runs/signoff.csv
+(record not applicable in a recording run). The release run of the top
+is to compare with that row.
+
+Own Checks
+==========
+
+The make chain's own checks, in its order: lane floorplan PASS; top
+floorplan FAIL on the outline alone (1.09 : 1 against 2 : 1, the listed
+miss); top floorplan on bad inputs PASS; hand-off views PASS; Gray buses
+PASS; SLVT share PASS; check-scan FAIL: the partition's three chains
+shifted as predicted and every SE reached scan_en, but the top's shift
+simulation passed its 900 s limit, with the machine running the two top
+sign-off runs and a CI run beside it; four-state simulation PASS.

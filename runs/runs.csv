@@ -145,3 +145,4 @@ route2_repeat,2026-12-26,orust_pcs,route,,,,,,,,,"second detailed route of the t
 rel11_make_signoff,2026-12-27,orust_pcs,signoff,18.7,,0.0,8.0,0,0,6729.2,38014,"make signoff in a fresh clone with an empty build folder, started 21:47 on 73797cc and brought to 921f5ec before the routed repair stage (later commits change only eco.tcl and records); partition stages and views equal byte for byte to lane_nomirror's, top synthesis to tree stage equal to clock_fix_build's and global route to grt_scan_margin's; detailed route 0 violations after 7 iterations, 3 h 11 min 56 s on 12 threads, 393,920 um; routed repair changed nothing (setup +18.1 ps SS, hold +8.0 ps FF before it, 4 min); lane sign-off SIGNOFF PASS 27 passed; top sign-off SIGNOFF PASS 30 passed (rtl passed, the command noting that nothing failed under its pending row); setup +18.7 ps func and +187.7 ps shift at SS, hold +8.0 ps FF, skew 60.8 ps, port skew 37.6 ps, clock slew 39.4 ps TT, IR 1.11%, power 69.11 mW, mutants 28/30 and 19/20; top floorplan check fails on the outline alone"
 rel11_lane_release_nolock,2026-12-26,orust_lane,signoff,29.8,,0.0,9.0,,0,2188.9,13277,"signoff run signoff/orust_lane.toml -j 4 --release on rel11_make_signoff's partition without the project's shared folder beside the clone: SIGNOFF PASS, 27 passed, lock not applicable (nothing to compare); run again as rel11_lane_release"
 rel11_lane_release,2026-12-26,orust_lane,signoff,29.8,,0.0,9.0,,0,2188.9,13277,"signoff run signoff/orust_lane.toml -j 4 --release on rel11_make_signoff's partition: SIGNOFF PASS, 28 passed (lock 2 of 2); power 5.74 mW, 69,809 um"
+rel11_top_record,2026-12-27,orust_pcs,signoff,18.7,,0.0,8.0,,0,6729.2,38014,"signoff run signoff/orust_pcs.toml -j 4 --record on rel11_make_signoff's top, beside the make chain's own sign-off: SIGNOFF PASS, 29 passed (record not applicable: its 14 figures written to runs/signoff.csv); rtl passed"

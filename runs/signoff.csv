@@ -14,16 +14,16 @@ orust_lane,synth_cells,13277
 orust_lane,timed_endpoints,11200
 orust_lane,wire_length_um,69809
 orust_pcs,bench_cycles_per_flit,8
-orust_pcs,cell_area_um2,6625.53
+orust_pcs,cell_area_um2,6729.18
 orust_pcs,core_area_um2,37089.5
 orust_pcs,die_area_um2,37927
 orust_pcs,excepted_endpoints,324
 orust_pcs,exceptions,24
-orust_pcs,hold_slack_ns,0.006268
+orust_pcs,hold_slack_ns,0.007956
 orust_pcs,max_delays_ns,0.6
 orust_pcs,period_ns,0.941
-orust_pcs,power_mw,68.7704
-orust_pcs,setup_slack_ns,0.009301
+orust_pcs,power_mw,69.1127
+orust_pcs,setup_slack_ns,0.018667
 orust_pcs,synth_cells,38014
-orust_pcs,timed_endpoints,37490
-orust_pcs,wire_length_um,399157
+orust_pcs,timed_endpoints,37592
+orust_pcs,wire_length_um,393920
