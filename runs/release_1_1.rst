@@ -1,14 +1,16 @@
 .. ============================================================================
-.. release_1_1.rst : release 1.1 candidate, make signoff from a clean clone
+.. release_1_1.rst : release 1.1, make signoff from a clean clone
 .. ============================================================================
 
-=========================================================
-Release 1.1 Candidate: make signoff from a Clean Clone
-=========================================================
+============================================
+Release 1.1: make signoff from a Clean Clone
+============================================
 
-Release 1.1 has not been made yet: its ``--release`` sign-off of the top
-has not run. This record holds the clean-clone build that it is to be
-made from and the partition's release run.
+Release 1.1 is commit 933d3ee. Both levels end SIGNOFF PASS with
+``--release`` on what one ``make signoff`` in a fresh clone built (runs
+rel11_lane_release and rel11_top_release). The clone was at 933d3ee for
+both release runs; the commits after 921f5ec change records,
+``signoff/pending`` and ``runs/signoff.csv`` only.
 
 Runs
 ====
@@ -33,6 +35,11 @@ Runs
   on the top that rel11_make_signoff built, beside the make chain's own
   sign-off, to write the top's row of runs/signoff.csv that a release run
   compares with.
+- rel11_top_release: ``signoff run signoff/orust_pcs.toml -j 4
+  --release`` on the same top, with the clone at 933d3ee (the recorded
+  row and the rtl row taken out of ``signoff/pending``), started at 03:33
+  beside the make chain's last own checks, a CI run and
+  rel11_check_scan_rerun.
 
 The Partition
 =============
@@ -105,8 +112,22 @@ was then removed from ``signoff/pending``.
 
 rel11_top_record, the same command with ``--record`` beside it, ended
 SIGNOFF PASS, 29 passed, and wrote the top's row of runs/signoff.csv
-(record not applicable in a recording run). The release run of the top
-is to compare with that row.
+(record not applicable in a recording run). The release run
+rel11_top_release then ended SIGNOFF PASS, 30 passed, lock and record
+among them, with the same figures::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3339 s
+   PASS  rtl          7 of 7 items passed, 3552 s
+   PASS  mutants      2 of 2 items passed, 3572 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS orust_pcs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Mutant survivors in both top runs: 15 (u_lane1 core reset synchroniser's
+first stage never reset), 22 (the quiet count's compare in the logic of
+datapath_enable_q) and 107 (the elastic buffer write address's reset
+term in u_lane2), as the mutants check lists them; none was given a new
+test in this release.
 
 Own Checks
 ==========
@@ -117,4 +138,22 @@ miss); top floorplan on bad inputs PASS; hand-off views PASS; Gray buses
 PASS; SLVT share PASS; check-scan FAIL: the partition's three chains
 shifted as predicted and every SE reached scan_en, but the top's shift
 simulation passed its 900 s limit, with the machine running the two top
-sign-off runs and a CI run beside it; four-state simulation PASS.
+sign-off runs and a CI run beside it; four-state simulation PASS; idle
+power PASS, 7.7% of the workload's; flat timing PASS, func setup +19.4 ps
+and shift setup +161.7 ps at SS, func hold +8.0 ps and shift hold +13.7
+ps at FF; clock tree PASS, core_clk 420.1 to 493.7 ps at SS (skew 73.6 ps,
+insertion 493.7 ps) and 247.9 to 297.1 ps at FF (skew 49.2 ps). The chain
+ended at 04:29, 6 h 42 min after its start, with make's error for its two
+FAIL steps.
+
+rel11_check_scan_rerun: ``make check-scan`` run again in the same clone
+at 03:33, beside the top's release run and a CI run, passed in
+17 min 55 s::
+
+   PASS  scan shift orust_lane: 3 chains shift as predicted, SDFH inversion included
+   PASS  scan enable orust_lane: the SE pins of all 2769 scan flops reach scan_en through 10 buffers at most, with no inversion
+   PASS  scan shift orust_pcs: 21 chains shift as predicted, SDFH inversion included
+   PASS  scan enable orust_pcs: the SE pins of all 8775 scan flops reach scan_en through 23 buffers at most, with no inversion
+
+The 900 s limit is the script's own and was not changed; a build run
+beside other heavy work can again pass it.

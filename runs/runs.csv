@@ -146,3 +146,5 @@ rel11_make_signoff,2026-12-27,orust_pcs,signoff,18.7,,0.0,8.0,0,0,6729.2,38014,"
 rel11_lane_release_nolock,2026-12-26,orust_lane,signoff,29.8,,0.0,9.0,,0,2188.9,13277,"signoff run signoff/orust_lane.toml -j 4 --release on rel11_make_signoff's partition without the project's shared folder beside the clone: SIGNOFF PASS, 27 passed, lock not applicable (nothing to compare); run again as rel11_lane_release"
 rel11_lane_release,2026-12-26,orust_lane,signoff,29.8,,0.0,9.0,,0,2188.9,13277,"signoff run signoff/orust_lane.toml -j 4 --release on rel11_make_signoff's partition: SIGNOFF PASS, 28 passed (lock 2 of 2); power 5.74 mW, 69,809 um"
 rel11_top_record,2026-12-27,orust_pcs,signoff,18.7,,0.0,8.0,,0,6729.2,38014,"signoff run signoff/orust_pcs.toml -j 4 --record on rel11_make_signoff's top, beside the make chain's own sign-off: SIGNOFF PASS, 29 passed (record not applicable: its 14 figures written to runs/signoff.csv); rtl passed"
+rel11_check_scan_rerun,2026-12-27,orust_pcs,check,,,,,,,,,"make check-scan run again in rel11_make_signoff's clone at 03:33, beside the top's release run and a CI run, after the chain's check-scan timed out (top shift simulation over its 900 s limit under load): PASS at both levels, 3 chains in the partition and 21 at the top shift as predicted, every SE reaches scan_en (2,769 and 8,775 scan flops), 17 min 55 s"
+rel11_top_release,2026-12-27,orust_pcs,signoff,18.7,,0.0,8.0,,0,6729.2,38014,"signoff run signoff/orust_pcs.toml -j 4 --release on rel11_make_signoff's top, clone at 933d3ee: SIGNOFF PASS, 30 passed (lock 2 of 2, record 16 of 16, rtl 7 of 7); setup +18.7 ps SS, hold +8.0 ps FF, power 69.11 mW, mutants 28/30 and 19/20 (survivors 15, 22, 107)"

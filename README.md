@@ -23,22 +23,34 @@ M6), from the same run.
 
 ## Status
 
-Release 1.0 is commit bc60a9b. Main carries the changes for release 1.1,
-which has not been made; they are listed under "Since release 1.0" with
-the runs that back them. Every figure in this section and in the
-target table comes from one `make signoff` in a fresh clone of that commit
-with an empty build folder (run `release_make_signoff`, 23:13 to 04:11,
-record `runs/release_1_0.rst`), and from the `--release` sign-off runs on
-what it built (runs `release_lane` and `release_top`), unless a row names
-another run.
+**Release 1.1 is commit 933d3ee: both levels SIGNOFF PASS with
+`--release`.** It was built by one `make signoff` in a fresh clone with an
+empty build folder (run rel11_make_signoff, 21:47 to 04:29; started on
+73797cc and brought to 921f5ec before its routed repair stage began, and
+to 933d3ee before the release runs; the commits after 73797cc change only
+the routed repair's script, which ran in its 921f5ec form, records,
+`signoff/pending` and `runs/signoff.csv`). On what it built, `signoff run
+signoff/orust_lane.toml -j 4 --release` ended SIGNOFF PASS, 28 passed (run
+rel11_lane_release), and `signoff run signoff/orust_pcs.toml -j 4
+--release` ended SIGNOFF PASS, 30 passed (run rel11_top_release). The
+build, its figures and what stays open are under "Release 1.1" and in
+`runs/release_1_1.rst`. The target table below and the rest of this
+section still give release 1.0's figures, from its own runs.
 
-**Lane partition: SIGNOFF PASS.** The make chain's sign-off and the
+Release 1.0 is commit bc60a9b. Every figure of release 1.0 in this section
+and in the target table comes from one `make signoff` in a fresh clone of
+that commit with an empty build folder (run `release_make_signoff`, 23:13
+to 04:11, record `runs/release_1_0.rst`), and from the `--release`
+sign-off runs on what it built (runs `release_lane` and `release_top`),
+unless a row names another run.
+
+**Release 1.0, lane partition: SIGNOFF PASS.** The make chain's sign-off and the
 release run (`signoff run signoff/orust_lane.toml -j 4 --release`, run
 `release_lane`) both end SIGNOFF PASS, 28 checks passed. Setup +27.9 ps at
 SS, hold +9.1 ps at FF, power 5.69 mW, IR drop 0.38%. Every stage of the
 partition repeated the working build's databases byte for byte.
 
-**Top: not signed off.** The make chain's sign-off ends SIGNOFF OPEN with
+**Release 1.0, top: not signed off.** The make chain's sign-off ends SIGNOFF OPEN with
 29 checks passed and only rtl open, on the `tool:` row of `signoff/pending`
 (below); the release run (`signoff run signoff/orust_pcs.toml -j 4
 --release`, run `release_top`), where nothing may be open, ends SIGNOFF
@@ -133,15 +145,22 @@ Listed misses and open items, with their best figures:
   (runs/top_tree_sensitivity.rst); this release's tree meets its limits
   with 89.7 ps of insertion and 12.9 ps of skew to spare at SS.
 
-## Since release 1.0
+## Release 1.1
 
-Main has moved on from release 1.0 with the changes for release 1.1, one
-for each finding of the review of release 1.0 (rows U1 to U9 of
-`doc/design_review.rst`) and of the first build with them (U10 to U12).
-A `make signoff` from a fresh clone has run on them (run
-rel11_make_signoff, commit 921f5ec, `runs/release_1_1.rst`, below), but
-release 1.1 has not been made, since the top's `--release` sign-off has not
-run; the status and the target table above still describe release 1.0.
+Release 1.1 (commit 933d3ee) carries one change for each finding of the
+review of release 1.0 (rows U1 to U9 of `doc/design_review.rst`) and of
+the first build with them (U10 to U12). The RTL is unchanged (frozen at
+4f5e2c7) and so are the locked limits.
+
+| item                    | value |
+|-------------------------|-------|
+| version                 | 1.1 |
+| commit                  | 933d3ee |
+| make signoff run        | rel11_make_signoff, fresh clone, empty build folder, 6 h 42 min (`runs/release_1_1.rst`) |
+| orust_lane              | SIGNOFF PASS, 27 passed in the make chain and 28 with `--release` (run rel11_lane_release) |
+| orust_pcs               | SIGNOFF PASS, 30 passed in the make chain and with `--release` (run rel11_top_release) |
+| own checks              | every one passes but the top's floorplan check (outline alone, a listed miss); check-scan timed out in the chain under load and passed when run again (run rel11_check_scan_rerun) |
+| views                   | built and read back by the make chain (PASS), not committed |
 
 | finding | change | runs | state |
 |---------|--------|------|-------|
@@ -189,14 +208,28 @@ the sign-off logs:
   port skew 37.6 ps, clock pin slew 39.4 ps at TT, IR drop 1.11%, power
   69.11 mW, 0 DRC and 0 router violations, mutants 28 of 30 and 19 of 20.
 - Own checks: lane floorplan, top floorplan on bad inputs, hand-off
-  views, Gray buses and SLVT share pass; the top floorplan check fails
-  on the outline alone, as before. The scan, four-state, idle power, flat
-  timing and clock tree steps had not ended when this was written.
+  views, Gray buses, SLVT share and four-state simulation pass; the top
+  floorplan check fails on the outline alone, as before. check-scan failed
+  in the chain: the top's shift simulation passed its 900 s limit with two
+  top sign-off runs and a CI run beside it; `make check-scan` run again in
+  the same clone passed at both levels (21 chains at the top, 3 in the
+  partition; run rel11_check_scan_rerun, 17 min 55 s). Idle power
+  7.7% of the workload's; flat timing func setup +19.4 ps and shift setup
+  +161.7 ps at SS, func hold +8.0 ps and shift hold +13.7 ps at FF; clock
+  tree across the hierarchy core_clk 420.1 to 493.7 ps at SS (skew 73.6
+  ps, insertion 493.7 ps) and 247.9 to 297.1 ps at FF (skew 49.2 ps),
+  rx_clk insertion 202.2 ps from the partition pin at SS. The chain ran
+  from 21:47 to 04:29 and ended with make's error for its two FAIL steps.
+- The top's row of `runs/signoff.csv` comes from `signoff run
+  signoff/orust_pcs.toml -j 4 --record` on this layout (run
+  rel11_top_record, SIGNOFF PASS, 29 passed).
 
-Open for release 1.1: the top's row of `runs/signoff.csv` from a
-`--record` run on this layout (run rel11_top_record, running when this was written), then
-the top's `--release` run on it; a second detailed route of the top from
-one database to compare (U5); the outline, as before.
+- Top release run (rel11_top_release): SIGNOFF PASS, 30 passed, lock
+  and record among them; same figures as the make chain's sign-off.
+
+Open after release 1.1: a second detailed route of the top from one
+database, to compare byte for byte with this build's (U5); the outline,
+as before (`signoff/pending`, check_floorplan_top_aspect).
 
 ## Targets
 
