@@ -84,8 +84,8 @@ At an ordered-set position a word is classified by its raw, undescrambled
 content, in this order: all 64 bits zero is EIEOS; symbols 0 to 3 all 1Eh is
 TS1; all 2Dh is TS2; all eight symbols 66h is EIOS; all eight symbols AAh is
 SKP. Any other word starts a flit chunk. Inside a SKP ordered set, each
-following word is either another SKP word or its SKP_END word, recognized
-by symbols 0 to 3 alone, which ends the set. A word that is neither ends the SKP ordered set as an error: it is
+following word is either another SKP word (all eight symbols AAh) or its
+SKP_END word, recognized by symbols 0 to 3 alone, which ends the set. A word that is neither ends the SKP ordered set as an error: it is
 tagged as the start of a flit chunk. Words after an ordered-set position and
 inside a two-word block or a flit chunk are never compared with identifiers.
 
