@@ -224,7 +224,10 @@ bits    field     meaning
 ======  ========  =========================================================
 2:0     kind      0 flit data, 1 TS1, 2 TS2, 3 EIEOS, 4 EIOS, 5 SKP,
                   6 SKP_END
-3       first     first word of a block (flit chunk or ordered set)
+3       first     first word of a block (flit chunk or ordered set). When
+                  the first SKP word of a set is dropped, the next word
+                  written carries the flag. The repeated copy of an added
+                  SKP word does not.
 4       marker    deskew marker: a SKP_END word, or EIEOS word 1
 7:5     spare     zero
 ======  ========  =========================================================
