@@ -302,15 +302,18 @@ EIOS. A locked lane writes both words of its EIOS at any bit offset, also
 when the EIOS ends on the last valid word before pipe_rx_elec_idle rises
 (3.2), so a normal idle entry never waits for the fallback. Valid PIPE
 words that arrive while pipe_rx_elec_idle is already high are processed
-until the gate closes. When the fallback closes it, the words in the three
-input stages are lost with those that arrive while it is closed, which the
-missing EIOS makes an error case anyway. A word is lost when input stage 1
-takes it 14 or more edges after the edge at which the idle synchronizer
-first samples the rise (one synchronizer edge and 16 cycles, less the three
-input stages). The core gate closes once the lane is idle and its buffer is
-empty. Block lock is cleared at idle entry, the fallback included, so a
-lane whose pipe_rx_elec_idle falls again while a flit arrives writes again
-from the next EIEOS, and the chunk in progress ends short (4.5).
+until the gate closes. When the fallback closes it, the words still in the
+input, aligner, detector and descrambler stages are lost with those that
+arrive while it is closed, which the missing EIOS makes an error case
+anyway. An aligned word is lost when input stage 1 takes the PIPE word that
+holds its last bit 12 or more edges after the edge at which the idle
+synchronizer first samples the rise, and 11 or more at offset 0 (the gate
+passes its last edge 18 edges after that edge, one synchronizer edge, 16
+cycles and the gate's state register, and a word reaches the buffer 7 edges
+after input stage 1 takes it, 7.5). The core gate closes once the lane is
+idle and its buffer is empty. Block lock is cleared at idle entry, the
+fallback included, so a lane whose pipe_rx_elec_idle falls again while a
+flit arrives writes again from the next EIEOS, and the chunk in progress ends short (4.5).
 
 The three PIPE input stages, the idle synchronizer and the gate control
 stay on the free rx_clk. No word is lost at idle exit, even when the first
