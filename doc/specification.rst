@@ -469,7 +469,14 @@ A flit holds its slot from its first word until its last word is
 transferred on the flit port. A flit whose first word arrives while all 64
 slots are held is discarded whole, err_store_full pulses, and the next flit
 stored carries flit_gap. The data link layer can therefore hold flit_ready
-low for at most 64 flits without loss.
+low for at most 64 flits without loss, so flit_ready must be high again at
+most 509 core cycles after the cycle in which flit_valid last rose. At the
+full line rate 64 flits take 544 core cycles (512 reads at 16 of 17
+cycles). The first of them raises flit_valid at most 27 cycles after its
+first word stands in the lane's read register (7.1 and 7.3, with one
+skipped read slot and one cycle of bank phase), and its last word is
+transferred at most 8 cycles after flit_ready rises, which leaves
+544 - 27 - 8 = 509 cycles.
 
 4.6 Correction and CRC
 ----------------------
