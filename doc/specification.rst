@@ -551,9 +551,16 @@ symbol     field
 
 While trn_eq_enable is high, each TS1 set loads each logical lane's preset
 into trn_eq_preset[4l+3:4l], and trn_eq_update pulses when any of them
-changes. The presets of logical lanes outside the link width hold. Two consecutive TS1 sets with the same equalization phase, other
-than the current one, move trn_eq_phase to it. With trn_eq_enable low, phase
-and presets hold. trn_ts1_rcvd and trn_ts2_rcvd pulse once per set.
+changes. The presets of logical lanes outside the link width hold. Two
+consecutive TS1 sets with the same equalization phase, other than the
+current one, move trn_eq_phase to it. The phase is taken from logical lane
+0, and a TS2 set or a cycle with trn_eq_enable low ends a run of
+consecutive TS1 sets. With trn_eq_enable low, phase and presets hold.
+trn_ts1_rcvd and trn_ts2_rcvd pulse once per set.
+
+In ALIGN, before the first deskew, the words read in one cycle can belong
+to different sets on different lanes. Such a set counts as above, and each
+lane's preset is then one that its own lane sent.
 
 trn_rx_idle is high while every active lane has read its EIOS and reports
 electrical idle. trn_rx_ready is high in RUN. trn_l0s_exit pulses when the
