@@ -690,17 +690,21 @@ address   name            type  fields
 ========  ==============  ====  ==============================================
 000h      ID              RO    4F50_4353h
 004h      CTRL            RW    [0] enable, [2:1] width (0 x4, 1 x2, 2 and 3
-                                x1), [3] reverse; reset 0
-008h      STATUS          RO    [3:0] locked, [7:4] electrical idle, [11:8]
-                                lane ready, [12] rx ready (RUN), [14:13]
-                                equalization phase, [15] rx idle, [22:16]
-                                flits held in the store
+                                x1), [3] reverse; reset 0. [31:4] read as
+                                zero and ignore writes
+008h      STATUS          RO    [3:0] locked, [7:4] electrical idle
+                                (pipe_rx_elec_idle synchronized to
+                                core_clk), [11:8] lane ready, [12] rx ready
+                                (RUN), [14:13] equalization phase, [15] rx
+                                idle, [22:16] flits held in the store
 00Ch      ERROR           W1C   [0] overflow, [1] underflow, [2] deskew,
                                 [3] lock, [4] store full, [5] crc, [6] fec
 010h      FLIT_COUNT      RO    flits delivered, wrapping
 014h      CRC_COUNT       RO    flits delivered with flit_crc_err, wrapping
-018h      FEC_CORRECTED   RO    codewords corrected, wrapping
-01Ch      FEC_FAILED      RO    codewords found uncorrectable, wrapping
+018h      FEC_CORRECTED   RO    codewords corrected in delivered flits,
+                                wrapping
+01Ch      FEC_FAILED      RO    codewords found uncorrectable in delivered
+                                flits, wrapping
 020h      SKP_ADDED       RO    8-bit count per physical lane, lane 0 in [7:0]
 024h      SKP_DROPPED     RO    8-bit count per physical lane, lane 0 in [7:0]
 028h      EQ_PRESET       RO    [15:0] trn_eq_preset
