@@ -810,7 +810,10 @@ A flit is 2,048 bits, or 8 store words. The read-out is 1/16 faster than
 the line, so a backlog in the store falls by one flit every 136 core cycles
 while the line runs at its full rate. The testbench workload fills part of
 the store with flit_ready low, then drains it and reports the drain rate as
-``FIGURE cycles_per_flit``, which must be at most 8.0.
+``FIGURE cycles_per_flit``, which must be at most 8.0. The rate is measured
+over 32 flits, from the first-word transfer of the drain's second flit to
+that of its 34th, because a drain whose first read starts out of its bank's
+phase takes one cycle more (7.3).
 
 7.5 Lane receive path
 ---------------------
