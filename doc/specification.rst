@@ -876,6 +876,18 @@ for SKP ordered sets that start at most 178 words apart on each lane
 (171 words), at x2 10 flits and at x1 5 flits. Longer intervals drift past
 the margins below.
 
+SKP ordered sets must also start at least 32 words apart. After a flush
+each lane starts writing at its next ordered set (3.4), and a lane can
+start one SKP ordered set later than the others. Every lane then reads its
+first marker in the same slot, so the deskew completes with the lanes one
+interval apart, and only an overflow in WAIT of a lane that started earlier
+shows the fault. That lane holds the interval, less MAX_SKEW and one
+dropped SKP word, more than the late lane, which reports ready at EB_START.
+It therefore overflows for intervals of at least
+EB_DEPTH + 1 - EB_START + MAX_SKEW + 1 = 32 words. With whole chunks
+between the sets the shortest such interval is 35 words at every width
+(4 flits at x4, 2 at x2 and 1 at x1).
+
 8.3 Which lane decides
 ----------------------
 
