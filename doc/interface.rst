@@ -103,7 +103,8 @@ sts_ready          out  1      north   core_clk    out of flush, writing, fill a
                                                    least EB_START
 sts_flushed        out  1      north   core_clk    flush request acknowledged
 sts_locked         out  1      north   core_clk    block lock
-sts_idle           out  1      north   core_clk    electrical idle
+sts_idle           out  1      north   core_clk    pipe_rx_elec_idle synchronized to
+                                                   core_clk
 sts_overflow       out  1      north   core_clk    sticky overflow
 sts_underflow      out  1      north   core_clk    read strobe while empty, pulse
 sts_lock_lost      out  1      north   core_clk    lock lost or rx reset, pulse
@@ -112,4 +113,7 @@ sts_skp_drop       out  1      north   core_clk    SKP word dropped, pulse
 =================  ===  =====  ======  ==========  ==================================
 
 cfg_lane_num and cfg_width change only while dsk_flush is high, and reach the
-rx side through synchronizers that the flush handshake waits for.
+rx side through synchronizers that the flush handshake waits for. While the
+handshake runs, from the cycle after dsk_flush rises until the
+acknowledgement has fallen after the request (3.5 of the specification),
+dsk_read is ignored: it loads no word and raises no sts_underflow.
