@@ -70,9 +70,15 @@ APB in three writes to CTRL (004h):
 2. Write the width and reverse fields, with enable still 0.
 3. Write enable = 1 with the same width and reverse.
 
-The block then waits for every active lane to be ready, deskews at the next
-SKP ordered set or EIEOS and starts to deliver flits. A pulse on trn_flush
-also flushes the path and keeps CTRL as it is.
+Writes 2 and 3 may be one write. The block then waits for every active lane
+to be ready, deskews at the next SKP ordered set or EIEOS and starts to
+deliver flits. A pulse on trn_flush also flushes the path and keeps CTRL as
+it is.
+
+A lane loads its LFSR with the seed of its logical lane only after an
+EIEOS (specification, 2.3). After a change of lane reversal the flits are
+therefore right only once the link partner has sent an EIEOS after the new
+setting was written.
 
 5 Flit Port and Errors
 ======================
