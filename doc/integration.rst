@@ -83,10 +83,11 @@ setting was written.
 5 Flit Port and Errors
 ======================
 
-The data link layer may hold flit_ready low for at most 64 flits, which is
-about 544 core cycles at the full line rate. A flit that arrives while the
-store is full is discarded whole. The read-out rate and the time to drain a
-backlog are given in the specification, 7.4.
+The data link layer must raise flit_ready again at most 509 core cycles
+after the cycle in which flit_valid last rose, so that the store never has
+to hold more than 64 flits (specification, 4.5). A flit that arrives while
+the store is full is discarded whole. The read-out rate and the time to
+drain a backlog are given in the specification, 7.4.
 
 Every flit that is stored is delivered, including those with errors, and
 carries the status in the following table.
@@ -101,8 +102,9 @@ flit_fec_err    flit_last   a codeword could not be corrected
 
 Each err_* output pulses for one core cycle per event and can feed a
 counter or an interrupt. ERROR (00Ch) keeps a sticky copy of each, cleared
-by writing 1. err_crc and err_fec repeat the flit status in the cycle of the
-flit_last transfer, and the other flags report flushes and discarded flits.
+by writing 1. err_crc and err_fec repeat the flit status in the cycle after
+the flit_last transfer, and the other flags report flushes and discarded
+flits.
 
 6 PIPE Input and Link
 =====================
