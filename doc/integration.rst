@@ -113,8 +113,8 @@ The PHY must change PIPE data 0 to 450 ps after rx_clk at the block's
 pins, so the chip's wiring from the PHY must keep the PIPE bits and their
 rx_clk matched up to those pins. The block handles up to 8 ns of skew
 between lanes, subject to the open case of the specification, 8.5. The link
-partner must send SKP ordered sets no more than 178 words apart on each
-lane (specification, 8.2).
+partner must start SKP ordered sets at least 32 and at most 178 words apart
+on each lane (specification, 8.2).
 
 7 Modes
 =======
