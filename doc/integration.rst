@@ -23,7 +23,10 @@ interface, section 1.
 The block needs the clocks in the following table, all asynchronous to one
 another. Every clock must keep running during electrical idle, because the
 PIPE input registers and the idle detection stay on the free rx_clk so that
-no word is lost at idle exit, and the block gates its own trees.
+no word is lost at idle exit, and the block gates its own trees. The rx_clk
+of a lane outside the link width must run as well, because the flit path
+leaves its flush only once every lane, active or not, has acknowledged the
+flush request.
 
 ==================  =========================  =============  ===============================
 clock               source                     functional     insertion in the block
@@ -67,17 +70,24 @@ APB in three writes to CTRL (004h):
 2. Write the width and reverse fields, with enable still 0.
 3. Write enable = 1 with the same width and reverse.
 
-The block then waits for every active lane to be ready, deskews at the next
-SKP ordered set or EIEOS and starts to deliver flits. A pulse on trn_flush
-also flushes the path and keeps CTRL as it is.
+Writes 2 and 3 may be one write. The block then waits for every active lane
+to be ready, deskews at the next SKP ordered set or EIEOS and starts to
+deliver flits. A pulse on trn_flush also flushes the path and keeps CTRL as
+it is.
+
+A lane loads its LFSR with the seed of its logical lane only after an
+EIEOS (specification, 2.3). After a change of lane reversal the flits are
+therefore right only once the link partner has sent an EIEOS after the new
+setting was written.
 
 5 Flit Port and Errors
 ======================
 
-The data link layer may hold flit_ready low for at most 64 flits, which is
-about 544 core cycles at the full line rate. A flit that arrives while the
-store is full is discarded whole. The read-out rate and the time to drain a
-backlog are given in the specification, 7.4.
+The data link layer must raise flit_ready again at most 509 core cycles
+after the cycle in which flit_valid last rose, so that the store never has
+to hold more than 64 flits (specification, 4.5). A flit that arrives while
+the store is full is discarded whole. The read-out rate and the time to
+drain a backlog are given in the specification, 7.4.
 
 Every flit that is stored is delivered, including those with errors, and
 carries the status in the following table.
@@ -92,8 +102,9 @@ flit_fec_err    flit_last   a codeword could not be corrected
 
 Each err_* output pulses for one core cycle per event and can feed a
 counter or an interrupt. ERROR (00Ch) keeps a sticky copy of each, cleared
-by writing 1. err_crc and err_fec repeat the flit status in the cycle of the
-flit_last transfer, and the other flags report flushes and discarded flits.
+by writing 1. err_crc and err_fec repeat the flit status in the cycle after
+the flit_last transfer, and the other flags report flushes and discarded
+flits.
 
 6 PIPE Input and Link
 =====================
@@ -102,8 +113,8 @@ The PHY must change PIPE data 0 to 450 ps after rx_clk at the block's
 pins, so the chip's wiring from the PHY must keep the PIPE bits and their
 rx_clk matched up to those pins. The block handles up to 8 ns of skew
 between lanes, subject to the open case of the specification, 8.5. The link
-partner must send SKP ordered sets no more than 178 words apart on each
-lane (specification, 8.2).
+partner must start SKP ordered sets at least 32 and at most 178 words apart
+on each lane (specification, 8.2).
 
 7 Modes
 =======

@@ -84,8 +84,8 @@ At an ordered-set position a word is classified by its raw, undescrambled
 content, in this order: all 64 bits zero is EIEOS; symbols 0 to 3 all 1Eh is
 TS1; all 2Dh is TS2; all eight symbols 66h is EIOS; all eight symbols AAh is
 SKP. Any other word starts a flit chunk. Inside a SKP ordered set, each
-following word is either another SKP word or its SKP_END word, recognized
-by symbols 0 to 3 alone, which ends the set. A word that is neither ends the SKP ordered set as an error: it is
+following word is either another SKP word (all eight symbols AAh) or its
+SKP_END word, recognized by symbols 0 to 3 alone, which ends the set. A word that is neither ends the SKP ordered set as an error: it is
 tagged as the start of a flit chunk. Words after an ordered-set position and
 inside a two-word block or a flit chunk are never compared with identifiers.
 
@@ -224,7 +224,10 @@ bits    field     meaning
 ======  ========  =========================================================
 2:0     kind      0 flit data, 1 TS1, 2 TS2, 3 EIEOS, 4 EIOS, 5 SKP,
                   6 SKP_END
-3       first     first word of a block (flit chunk or ordered set)
+3       first     first word of a block (flit chunk or ordered set). When
+                  the first SKP word of a set is dropped, the next word
+                  written carries the flag. The repeated copy of an added
+                  SKP word does not.
 4       marker    deskew marker: a SKP_END word, or EIEOS word 1
 7:5     spare     zero
 ======  ========  =========================================================
@@ -299,15 +302,18 @@ EIOS. A locked lane writes both words of its EIOS at any bit offset, also
 when the EIOS ends on the last valid word before pipe_rx_elec_idle rises
 (3.2), so a normal idle entry never waits for the fallback. Valid PIPE
 words that arrive while pipe_rx_elec_idle is already high are processed
-until the gate closes. When the fallback closes it, the words in the three
-input stages are lost with those that arrive while it is closed, which the
-missing EIOS makes an error case anyway. A word is lost when input stage 1
-takes it 14 or more edges after the edge at which the idle synchronizer
-first samples the rise (one synchronizer edge and 16 cycles, less the three
-input stages). The core gate closes once the lane is idle and its buffer is
-empty. Block lock is cleared at idle entry, the fallback included, so a
-lane whose pipe_rx_elec_idle falls again while a flit arrives writes again
-from the next EIEOS, and the chunk in progress ends short (4.5).
+until the gate closes. When the fallback closes it, the words still in the
+input, aligner, detector and descrambler stages are lost with those that
+arrive while it is closed, which the missing EIOS makes an error case
+anyway. An aligned word is lost when input stage 1 takes the PIPE word that
+holds its last bit 12 or more edges after the edge at which the idle
+synchronizer first samples the rise, and 11 or more at offset 0 (the gate
+passes its last edge 18 edges after that edge, one synchronizer edge, 16
+cycles and the gate's state register, and a word reaches the buffer 7 edges
+after input stage 1 takes it, 7.5). The core gate closes once the lane is
+idle and its buffer is empty. Block lock is cleared at idle entry, the
+fallback included, so a lane whose pipe_rx_elec_idle falls again while a
+flit arrives writes again from the next EIEOS, and the chunk in progress ends short (4.5).
 
 The three PIPE input stages, the idle synchronizer and the gate control
 stay on the free rx_clk. No word is lost at idle exit, even when the first
@@ -463,7 +469,14 @@ A flit holds its slot from its first word until its last word is
 transferred on the flit port. A flit whose first word arrives while all 64
 slots are held is discarded whole, err_store_full pulses, and the next flit
 stored carries flit_gap. The data link layer can therefore hold flit_ready
-low for at most 64 flits without loss.
+low for at most 64 flits without loss, so flit_ready must be high again at
+most 509 core cycles after the cycle in which flit_valid last rose. At the
+full line rate 64 flits take 544 core cycles (512 reads at 16 of 17
+cycles). The first of them raises flit_valid at most 27 cycles after its
+first word stands in the lane's read register (7.1 and 7.3, with one
+skipped read slot and one cycle of bank phase), and its last word is
+transferred at most 8 cycles after flit_ready rises, which leaves
+544 - 27 - 8 = 509 cycles.
 
 4.6 Correction and CRC
 ----------------------
@@ -538,9 +551,16 @@ symbol     field
 
 While trn_eq_enable is high, each TS1 set loads each logical lane's preset
 into trn_eq_preset[4l+3:4l], and trn_eq_update pulses when any of them
-changes. The presets of logical lanes outside the link width hold. Two consecutive TS1 sets with the same equalization phase, other
-than the current one, move trn_eq_phase to it. With trn_eq_enable low, phase
-and presets hold. trn_ts1_rcvd and trn_ts2_rcvd pulse once per set.
+changes. The presets of logical lanes outside the link width hold. Two
+consecutive TS1 sets with the same equalization phase, other than the
+current one, move trn_eq_phase to it. The phase is taken from logical lane
+0, and a TS2 set or a cycle with trn_eq_enable low ends a run of
+consecutive TS1 sets. With trn_eq_enable low, phase and presets hold.
+trn_ts1_rcvd and trn_ts2_rcvd pulse once per set.
+
+In ALIGN, before the first deskew, the words read in one cycle can belong
+to different sets on different lanes. Such a set counts as above, and each
+lane's preset is then one that its own lane sent.
 
 trn_rx_idle is high while every active lane has read its EIOS and reports
 electrical idle. trn_rx_ready is high in RUN. trn_l0s_exit pulses when the
@@ -670,17 +690,21 @@ address   name            type  fields
 ========  ==============  ====  ==============================================
 000h      ID              RO    4F50_4353h
 004h      CTRL            RW    [0] enable, [2:1] width (0 x4, 1 x2, 2 and 3
-                                x1), [3] reverse; reset 0
-008h      STATUS          RO    [3:0] locked, [7:4] electrical idle, [11:8]
-                                lane ready, [12] rx ready (RUN), [14:13]
-                                equalization phase, [15] rx idle, [22:16]
-                                flits held in the store
+                                x1), [3] reverse; reset 0. [31:4] read as
+                                zero and ignore writes
+008h      STATUS          RO    [3:0] locked, [7:4] electrical idle
+                                (pipe_rx_elec_idle synchronized to
+                                core_clk), [11:8] lane ready, [12] rx ready
+                                (RUN), [14:13] equalization phase, [15] rx
+                                idle, [22:16] flits held in the store
 00Ch      ERROR           W1C   [0] overflow, [1] underflow, [2] deskew,
                                 [3] lock, [4] store full, [5] crc, [6] fec
 010h      FLIT_COUNT      RO    flits delivered, wrapping
 014h      CRC_COUNT       RO    flits delivered with flit_crc_err, wrapping
-018h      FEC_CORRECTED   RO    codewords corrected, wrapping
-01Ch      FEC_FAILED      RO    codewords found uncorrectable, wrapping
+018h      FEC_CORRECTED   RO    codewords corrected in delivered flits,
+                                wrapping
+01Ch      FEC_FAILED      RO    codewords found uncorrectable in delivered
+                                flits, wrapping
 020h      SKP_ADDED       RO    8-bit count per physical lane, lane 0 in [7:0]
 024h      SKP_DROPPED     RO    8-bit count per physical lane, lane 0 in [7:0]
 028h      EQ_PRESET       RO    [15:0] trn_eq_preset
@@ -786,7 +810,10 @@ A flit is 2,048 bits, or 8 store words. The read-out is 1/16 faster than
 the line, so a backlog in the store falls by one flit every 136 core cycles
 while the line runs at its full rate. The testbench workload fills part of
 the store with flit_ready low, then drains it and reports the drain rate as
-``FIGURE cycles_per_flit``, which must be at most 8.0.
+``FIGURE cycles_per_flit``, which must be at most 8.0. The rate is measured
+over 32 flits, from the first-word transfer of the drain's second flit to
+that of its 34th, because a drain whose first read starts out of its bank's
+phase takes one cycle more (7.3).
 
 7.5 Lane receive path
 ---------------------
@@ -848,6 +875,18 @@ for SKP ordered sets that start at most 178 words apart on each lane
 (1 / 0.0056 = 178.6). At x4 this is 21 flits and one SKP ordered set
 (171 words), at x2 10 flits and at x1 5 flits. Longer intervals drift past
 the margins below.
+
+SKP ordered sets must also start at least 32 words apart. After a flush
+each lane starts writing at its next ordered set (3.4), and a lane can
+start one SKP ordered set later than the others. Every lane then reads its
+first marker in the same slot, so the deskew completes with the lanes one
+interval apart, and only an overflow in WAIT of a lane that started earlier
+shows the fault. That lane holds the interval, less MAX_SKEW and one
+dropped SKP word, more than the late lane, which reports ready at EB_START.
+It therefore overflows for intervals of at least
+EB_DEPTH + 1 - EB_START + MAX_SKEW + 1 = 32 words. With whole chunks
+between the sets the shortest such interval is 35 words at every width
+(4 flits at x4, 2 at x2 and 1 at x1).
 
 8.3 Which lane decides
 ----------------------
