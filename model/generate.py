@@ -35,6 +35,7 @@ class Scenario:
         self.set_count = 0
         self.plan = []
         self.near_misses = None
+        self.model_check = True
 
     def begin(self, width=4, reverse=False, skews=None, offsets=None, junk=4):
         link = self.link
@@ -115,7 +116,8 @@ class Scenario:
     def write(self):
         link = self.link
         link.finish()
-        check_streams(link)
+        if self.model_check:
+            check_streams(link)
         command = "// command: python3 model/generate.py (case %s)" % self.name
         files = {}
         for phys in range(4):
@@ -602,11 +604,119 @@ def case_reset_capture():
             case.end_segment()
     return case
 
+
+# -----------------------------------------------------------------------------
+# Framing cases
+# -----------------------------------------------------------------------------
+
+from orust_model import TS1_ID, Scrambler   # noqa: E402
+from link_stream import TrainingRecord      # noqa: E402
+
+
+def set_flits(case, count, every, table, optional=False):
+    """Flits with a SKP set or EIEOS every few, an EIEOS after every second SKP set.
+
+    table takes the index of the first flit after each ordered set.
+    """
+    for _ in range(count):
+        if case.since_set >= every:
+            case.ordered_set(eieos_every=3)
+            table.append(case.index)
+        case.flit(optional=optional)
+
+
+def misread_flit(case):
+    """A flit whose chunk on logical lane 0 starts with the TS1 identifier on the wire."""
+    link = case.link
+    width = link.width
+    scrambler = Scrambler(0)
+    scrambler.state = link.scramblers[0].state
+    identifier = TS1_ID ^ scrambler.mask(32)
+
+    def shape(flit):
+        for symbol in range(4):
+            flit[symbol * width] = identifier >> (8 * symbol) & 0xFF
+        # lane number field of the TS1 that the lane reads
+        flit[5 * width] = 0
+
+    transmitted = build_flit(case.index, case.rng, shape=shape)
+    link.flit(transmitted, case.index, misread=True)
+    link.flits[-1].discarded = True
+    case.index += 1
+    case.since_set += 1
+
+    # At x1 the lane's TS1 is a whole set
+    if width == 1:
+        link.training_sets.append(TrainingRecord(
+            1, link.eq_enable, False, link.training.phase, link.training.preset))
+
+
+def misread_case(name, seed, width):
+    """The misread chunk ends right ahead of an ordered set. The flush that
+    follows loses the flits up to the next ordered set, and every flit after
+    that must be delivered."""
+    case = Scenario(name, seed)
+    case.begin(width)
+    case.link.eq_enable = False
+    every = 4 * width
+    table = []
+    set_flits(case, 2 * every - 1, every, table)
+    misread_flit(case)
+    set_flits(case, every, every, table, optional=True)
+    set_flits(case, 3 * every, every, table)
+
+    # The reference receiver cannot pair one lane's TS1 with the others' chunks
+    case.model_check = width == 1
+    case.plan = [width]
+    return case
+
+
+def case_misread_x1():
+    return misread_case("misread_x1", 1818, 1)
+
+
+def case_misread_x2():
+    return misread_case("misread_x2", 1819, 2)
+
+
+def case_misread_x4():
+    return misread_case("misread_x4", 1820, 4)
+
+
+def framing_case(name, seed, width, count):
+    """Every flit optional, and a table of the first flit after each ordered
+    set, from which the bench finds the flits that must be delivered."""
+    case = Scenario(name, seed)
+    case.begin(width, skews=[0] * width)
+    table = [0]
+    set_flits(case, count, 4 * width, table, optional=True)
+    case.plan = [width, len(table)] + table
+    return case
+
+
+def case_width_start_x1():
+    return framing_case("width_start_x1", 1821, 1, 200)
+
+
+def case_width_start_x2():
+    return framing_case("width_start_x2", 1822, 2, 400)
+
+
+def case_core_reset_x1():
+    return framing_case("core_reset_x1", 1823, 1, 200)
+
+
+def case_core_reset_x2():
+    return framing_case("core_reset_x2", 1824, 2, 400)
+
+
 CASES = [
     case_workload, case_idle, case_deskew, case_skp, case_fec, case_width,
     case_store_full, case_apb, case_training, case_reset_lanes, case_reset_core,
     case_errors, case_reset_alone, case_reset_minimum, case_reset_flush,
     case_reset_access, case_reset_capture,
+    case_misread_x1, case_misread_x2, case_misread_x4, case_width_start_x1,
+    case_width_start_x2, case_core_reset_x1, case_core_reset_x2,
 ]
 
 

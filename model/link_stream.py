@@ -289,10 +289,11 @@ class LinkBuilder:
                 position = start + 67
             flit[logical::width] = (wire ^ mask).to_bytes(chunk_bytes, "little")
 
-    def flit(self, transmitted, index, squelch=None):
+    def flit(self, transmitted, index, squelch=None, misread=False):
         """Stripes and scrambles one flit; False when a chunk would read as an ordered set.
 
-        With squelch, pipe_rx_elec_idle rises on the active lanes with no
+        With misread, a chunk may start with a word that reads as an ordered
+        set, and the flit is sent all the same. With squelch, pipe_rx_elec_idle rises on the active lanes with no
         EIOS, so that each lane loses its chunk from word squelch on. It
         falls where the next block starts, and the receiver must discard
         the flit.
@@ -303,7 +304,7 @@ class LinkBuilder:
         for logical in range(self.width):
             scrambler = self.scramblers[logical]
             words = [word ^ scrambler.mask() for word in chunks[logical]]
-            if classify(words[0]) != KIND_FLIT:
+            if classify(words[0]) != KIND_FLIT and not misread:
                 for lane, state in enumerate(saved):
                     self.scramblers[lane].state = state
                 return False

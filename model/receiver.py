@@ -4,7 +4,7 @@
 
 from orust_model import (
     KIND_FLIT, KIND_TS1, KIND_TS2, KIND_EIEOS, KIND_EIOS, KIND_SKP,
-    KIND_SKP_END, WORD_SKP, WORD_SKP_END, Scrambler, classify, destripe,
+    KIND_SKP_END, WORD_EIEOS0, WORD_SKP, WORD_SKP_END, Scrambler, classify, destripe,
     fec_decode, physical_lane, store_words,
 )
 from link_stream import BIT_VALID, BIT_IDLE, BIT_SYNC, IDLE_CLOSE, IDLE_LOST
@@ -97,6 +97,15 @@ def align(bits):
     return words
 
 
+def chunk_end(words, start, chunk_words):
+    """End of the chunk from start, cut short by a SKP word or EIEOS word 0 inside it."""
+    end = min(start + chunk_words, len(words))
+    for n in range(start + 1, end):
+        if words[n] in (WORD_SKP, WORD_EIEOS0):
+            return n
+    return end
+
+
 def tag_words(words, logical_lane, chunk_words, passing=0):
     """Kind, first and descrambled data of each word, up to the last EIOS."""
     scrambler = Scrambler(logical_lane)
@@ -130,13 +139,15 @@ def tag_words(words, logical_lane, chunk_words, passing=0):
                 tagged.append((KIND_SKP_END, 0, words[n]))
                 n += 1
             else:
-                tagged += [(KIND_STRAY, 0, word) for word in words[n:n + chunk_words]]
-                n += chunk_words
+                end = chunk_end(words, n, chunk_words)
+                tagged += [(KIND_STRAY, 0, word) for word in words[n:end]]
+                n = end
         else:
             # a run can end inside a chunk
-            for k in range(min(chunk_words, len(words) - n)):
+            end = chunk_end(words, n, chunk_words)
+            for k in range(end - n):
                 tagged.append((KIND_FLIT, int(k == 0), words[n + k] ^ scrambler.mask()))
-            n += chunk_words
+            n = end
     return tagged
 
 

@@ -54,6 +54,22 @@ plusargs  = [
   "+test=reset_capture",
 ]
 
+# Block framing after a misread chunk, a width change and a core reset
+# (specification, 2.2 Blocks), a third bench of the same top.
+[[extra_bench]]
+top       = "orust_pcs_tb"
+files     = ["tb/fakeram_256x128.sv", "tb/orust_pcs_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=misread_x1",
+  "+test=misread_x2",
+  "+test=misread_x4",
+  "+test=width_start_x1",
+  "+test=width_start_x2",
+  "+test=core_reset_x1",
+  "+test=core_reset_x2",
+]
+
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ----------------------------------------------------------------------------

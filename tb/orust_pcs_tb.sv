@@ -1868,6 +1868,155 @@ module orust_pcs_tb;
   endtask
 
   // ==========================================================================
+  // Framing runs
+  // ==========================================================================
+
+  // Ordered sets that have passed the pins of lane 0, found at any bit offset
+  // by their last two words
+  localparam logic [127:0] SKP_TAIL   = {64'h0000_0000_E1E1_E1E1, 64'hAAAA_AAAA_AAAA_AAAA};
+  localparam logic [127:0] EIEOS_PAIR = {64'hFFFF_FFFF_FFFF_FFFF, 64'h0};
+
+  logic [191:0] pin_window = '0;
+  int           sets_passed = 0;
+  int           eieos_passed = 0;
+
+  always @(posedge rx_clk[0]) begin
+    if (pipe_valid[0]) begin
+      pin_window = {pipe_data[0], pin_window[191:64]};
+      for (int k = 0; k < 64; k++) begin
+        if (pin_window[k +: 128] == SKP_TAIL)
+          sets_passed++;
+        if (pin_window[k +: 128] == EIEOS_PAIR) begin
+          sets_passed++;
+          eieos_passed++;
+        end
+      end
+    end
+  end
+
+  function automatic logic [31:0] width_field(int width);
+    return width == 1 ? 32'h4 : width == 2 ? 32'h2 : 32'h0;
+  endfunction
+
+  function automatic logic [3:0] lane_mask(int width);
+    return width == 1 ? 4'h1 : width == 2 ? 4'h3 : 4'hF;
+  endfunction
+
+  // The three CTRL writes of a link set-up, hold_ns apart, with an EIEOS on
+  // the pins between the second and the third if asked
+  task automatic set_width(int width, int hold_ns, bit eieos_between);
+    int eieos_before;
+
+    apb_write(ADDR_CTRL, 32'h0);
+    #(hold_ns * 1.0);
+    apb_write(ADDR_CTRL, width_field(width));
+    eieos_before = eieos_passed;
+    if (eieos_between)
+      wait (eieos_passed > eieos_before);
+    apb_write(ADDR_CTRL, width_field(width) | 32'h1);
+  endtask
+
+  // Flits after the last one delivered may be lost from here on
+  task automatic allow_loss();
+    wait (word_index == 8);
+    for (int i = last_index + 1; i < flit_total; i++)
+      expected_status[i][6] = 1'b1;
+  endtask
+
+  // Every flit from the first one after the next ordered set on the pins
+  // must be delivered, and the first few within limit_ns
+  task automatic expect_from_next_set(int limit_ns);
+    int first;
+
+    if (sets_passed >= int'(plan[3])) begin
+      fail("no ordered set left in the stream");
+      finish_run();
+    end
+    first = int'(plan[4 + sets_passed]);
+    if (verbose)
+      $display("[%0t] %0d ordered sets passed, flits due from %0d", $time, sets_passed, first);
+    for (int i = first; i < flit_total; i++)
+      expected_status[i][6] = 1'b0;
+    wait_index(first + 8, limit_ns);
+  endtask
+
+  task automatic wait_index(int index, int limit_ns);
+    if (index >= flit_total)
+      index = flit_total - 1;
+    fork
+      wait_flit(index);
+      #(limit_ns * 1.0);
+    join_any
+    disable fork;
+    if (last_index < index) begin
+      fail($sformatf("flit %0d not delivered within %0d ns, last %0d", index, limit_ns, last_index));
+      finish_run();
+    end
+  endtask
+
+  // A chunk whose first word reads as a TS1 on logical lane 0, right ahead
+  // of an ordered set. The flits up to the next ordered set may be lost.
+  task automatic run_misread();
+    int width;
+
+    width = int'(plan[2]);
+    error_allowed[ERR_DESKEW] = 1'b1;
+    reset_all();
+    start_link(width_field(width) | 32'h1);
+    wait_index(flit_total - 1, 6000);
+    check_end(lane_mask(width));
+    expect_equal("err_deskew pulses", error_pulses[ERR_DESKEW], 1);
+    if (set_total > 0)
+      check_training();
+  endtask
+
+  // The partner sends flits of the case's width from power-up while CTRL
+  // holds x4, and the link is set up again three times with the lanes held
+  // at x4 for a while
+  task automatic run_width_start();
+    int width;
+
+    width = int'(plan[2]);
+    reset_all();
+    #100;
+    feed_start = 1'b1;
+    #400;
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) begin
+        allow_loss();
+        owe_gap(held_bound());
+      end
+      set_width(width, 100 + 47 * round, 1'b1);
+      expect_from_next_set(1000);
+    end
+    wait_index(flit_total - 1, 4000);
+    check_end(lane_mask(width));
+  endtask
+
+  // Core resets in RUN, each returning CTRL to x4 while flits and SKP sets
+  // go on, and the link set up again about 200 ns later
+  task automatic run_core_reset();
+    int width;
+
+    width = int'(plan[2]);
+    reset_all();
+    start_link(width_field(width) | 32'h1);
+    wait_index(7, 1000);
+    for (int round = 0; round < 4; round++) begin
+      #(37 * round);
+      allow_loss();
+      gap_free = 1'b1;
+      core_reset_pulse(16);
+      core_reset_clear();
+      #(200 + 29 * round);
+      set_width(width, 0, 1'b0);
+      expect_from_next_set(1000);
+    end
+    wait_index(flit_total - 1, 4000);
+    check_end(lane_mask(width));
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1896,6 +2045,9 @@ module orust_pcs_tb;
       "reset_flush":   run_reset_flush();
       "reset_access":  run_reset_access();
       "reset_capture": run_reset_capture();
+      "misread_x1", "misread_x2", "misread_x4":   run_misread();
+      "width_start_x1", "width_start_x2":         run_width_start();
+      "core_reset_x1", "core_reset_x2":           run_core_reset();
       default:         fail({"unknown run ", test_name});
     endcase
 
