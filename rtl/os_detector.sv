@@ -62,6 +62,9 @@ module os_detector (
   logic [4:0] words_left;
   logic [2:0] block_kind;
   logic       in_skp;
+  logic       framed;
+  logic [1:0] width_last;
+  logic       resync;
   logic       at_position;
 
   logic [4:0] next_words_left;
@@ -71,7 +74,12 @@ module os_detector (
   logic       first;
   logic       marker;
 
-  assign at_position = aligned_restart || (!in_skp && words_left == 5'd0);
+  // A SKP word and EIEOS word 0 are whole 64-bit identifiers, so they are
+  // taken at every word and restart the framing there. A chunk misread as
+  // an ordered set, or a chunk count of another width, is then mended at
+  // the next SKP ordered set or EIEOS.
+  assign resync      = aligned_restart || is_zero || (is_skp && !in_skp);
+  assign at_position = resync || (framed && !in_skp && words_left == 5'd0);
 
   always_comb begin
     next_words_left = words_left;
@@ -117,6 +125,10 @@ module os_detector (
         next_words_left = chunk_last;
         next_block_kind = KIND_FLIT;
       end
+    end else if (words_left == 5'd0) begin
+      // No block starts until the framing is restarted
+      kind            = KIND_FLIT;
+      next_block_kind = KIND_FLIT;
     end else begin
       next_words_left = words_left - 5'd1;
       marker          = (block_kind == KIND_EIEOS);
@@ -132,6 +144,18 @@ module os_detector (
       words_left <= next_words_left;
       block_kind <= next_block_kind;
       in_skp     <= next_in_skp;
+    end
+  end
+
+  // A new width leaves the chunk count of the old one, so the framing is
+  // dropped until the next SKP word or EIEOS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      framed     <= 1'b0;
+      width_last <= '0;
+    end else begin
+      framed     <= (aligned_valid && resync) || (framed && width == width_last);
+      width_last <= width;
     end
   end
 
