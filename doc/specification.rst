@@ -86,13 +86,24 @@ TS1; all 2Dh is TS2; all eight symbols 66h is EIOS; all eight symbols AAh is
 SKP. Any other word starts a flit chunk. Inside a SKP ordered set, each
 following word is either another SKP word or its SKP_END word, recognized
 by symbols 0 to 3 alone, which ends the set. A word that is neither ends the SKP ordered set as an error: it is
-tagged as the start of a flit chunk. Words after an ordered-set position and
-inside a two-word block or a flit chunk are never compared with identifiers.
+tagged as the start of a flit chunk.
 
-A flit chunk with a first word that happens to match an identifier is
-misread. With scrambled flit data and 32-bit identifiers this happens about
-once in 2^32 flit chunks, and the flit CRC then fails or the deskew check
-flushes the link (4.3).
+EIEOS word 0 and the SKP word are the two identifiers that fill a whole
+word, and they are also recognized away from an ordered-set position. Such
+a word inside a two-word block or a flit chunk, or EIEOS word 0 inside a SKP
+ordered set, cuts the block in progress short and starts its own ordered
+set, and the framing restarts there. No other word is compared with
+identifiers away from an ordered-set position. A false match in scrambled
+flit data has a probability of 2^-64 a word.
+
+The lane's framing is regained in this way at the next SKP ordered set or
+EIEOS after any misframe. A flit chunk with a first word that happens to
+match a 32-bit identifier is misread, which happens about once in 2^32
+chunks of scrambled data. The chunks up to the next SKP ordered set or
+EIEOS are then framed wrongly, and each fails the flit CRC or the deskew
+check, which flushes the link (4.3). A change of the lane's width (4.2)
+leaves no chunk count that holds, so no block starts after it until the
+next SKP ordered set or EIEOS.
 
 2.3 Scrambling
 --------------
