@@ -613,14 +613,17 @@ from orust_model import TS1_ID, Scrambler   # noqa: E402
 from link_stream import TrainingRecord      # noqa: E402
 
 
-def set_flits(case, count, every, table, optional=False):
-    """Flits with a SKP set or EIEOS every few, an EIEOS after every second SKP set.
+def set_flits(case, count, every, table, optional=False, eieos_every=3, ts_ahead=False):
+    """Flits with an ordered set every few, by default an EIEOS after every second SKP set.
 
-    table takes the index of the first flit after each ordered set.
+    table takes the index of the first flit after each SKP set or EIEOS,
+    and with ts_ahead a TS1 set stands right ahead of each.
     """
     for _ in range(count):
         if case.since_set >= every:
-            case.ordered_set(eieos_every=3)
+            if ts_ahead:
+                case.link.ts(1)
+            case.ordered_set(eieos_every)
             table.append(case.index)
         case.flit(optional=optional)
 
@@ -652,15 +655,15 @@ def misread_flit(case):
 
 
 def misread_case(name, seed, width):
-    """The misread chunk ends right ahead of an ordered set. The flush that
-    follows loses the flits up to the next ordered set, and every flit after
-    that must be delivered."""
+    """The misread chunk ends right ahead of a SKP set, and a second one
+    follows. The flush that follows the misread loses the flits up to the
+    second set, and every flit after that must be delivered."""
     case = Scenario(name, seed)
     case.begin(width)
     case.link.eq_enable = False
     every = 4 * width
     table = []
-    set_flits(case, 2 * every - 1, every, table)
+    set_flits(case, 4 * every - 1, every, table)
     misread_flit(case)
     set_flits(case, every, every, table, optional=True)
     set_flits(case, 3 * every, every, table)
@@ -683,31 +686,35 @@ def case_misread_x4():
     return misread_case("misread_x4", 1820, 4)
 
 
-def framing_case(name, seed, width, count):
-    """Every flit optional, and a table of the first flit after each ordered
-    set, from which the bench finds the flits that must be delivered."""
+def framing_case(name, seed, width, count, eieos_every):
+    """Every flit optional, and a table of the first flit after each SKP set
+    or EIEOS, from which the bench finds the flits that must be delivered.
+    A TS1 set ahead of each of them can start a lane that keeps a chunk
+    count of another width."""
     case = Scenario(name, seed)
     case.begin(width, skews=[0] * width)
+    case.link.eq_enable = False
     table = [0]
-    set_flits(case, count, 4 * width, table, optional=True)
+    set_flits(case, count, 4 * width, table, optional=True, eieos_every=eieos_every, ts_ahead=True)
     case.plan = [width, len(table)] + table
     return case
 
 
 def case_width_start_x1():
-    return framing_case("width_start_x1", 1821, 1, 200)
+    return framing_case("width_start_x1", 1821, 1, 200, 3)
 
 
 def case_width_start_x2():
-    return framing_case("width_start_x2", 1822, 2, 400)
+    return framing_case("width_start_x2", 1822, 2, 400, 3)
 
 
+# SKP sets only after the first EIEOS, as in L0
 def case_core_reset_x1():
-    return framing_case("core_reset_x1", 1823, 1, 200)
+    return framing_case("core_reset_x1", 1823, 1, 200, 0)
 
 
 def case_core_reset_x2():
-    return framing_case("core_reset_x2", 1824, 2, 400)
+    return framing_case("core_reset_x2", 1824, 2, 400, 0)
 
 
 CASES = [
