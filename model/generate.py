@@ -686,7 +686,7 @@ def case_misread_x4():
     return misread_case("misread_x4", 1820, 4)
 
 
-def framing_case(name, seed, width, count, eieos_every):
+def framing_case(name, seed, width, count, every, eieos_every):
     """Every flit optional, and a table of the first flit after each SKP set
     or EIEOS, from which the bench finds the flits that must be delivered.
     A TS1 set ahead of each of them can start a lane that keeps a chunk
@@ -695,26 +695,26 @@ def framing_case(name, seed, width, count, eieos_every):
     case.begin(width, skews=[0] * width)
     case.link.eq_enable = False
     table = [0]
-    set_flits(case, count, 4 * width, table, optional=True, eieos_every=eieos_every, ts_ahead=True)
+    set_flits(case, count, every, table, optional=True, eieos_every=eieos_every, ts_ahead=True)
     case.plan = [width, len(table)] + table
     return case
 
 
 def case_width_start_x1():
-    return framing_case("width_start_x1", 1821, 1, 200, 3)
+    return framing_case("width_start_x1", 1821, 1, 200, 4, 3)
 
 
 def case_width_start_x2():
-    return framing_case("width_start_x2", 1822, 2, 400, 3)
+    return framing_case("width_start_x2", 1822, 2, 400, 8, 3)
 
 
-# SKP sets only after the first EIEOS, as in L0
+# SKP sets only after the first EIEOS, as in L0, 165 words apart
 def case_core_reset_x1():
-    return framing_case("core_reset_x1", 1823, 1, 200, 0)
+    return framing_case("core_reset_x1", 1823, 1, 200, 5, 0)
 
 
 def case_core_reset_x2():
-    return framing_case("core_reset_x2", 1824, 2, 400, 0)
+    return framing_case("core_reset_x2", 1824, 2, 400, 10, 0)
 
 
 CASES = [

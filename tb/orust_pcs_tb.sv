@@ -1902,19 +1902,40 @@ module orust_pcs_tb;
     return width == 1 ? 4'h1 : width == 2 ? 4'h3 : 4'hF;
   endfunction
 
-  // The three CTRL writes of a link set-up, hold_ns apart, with an EIEOS on
-  // the pins between the second and the third if asked
-  task automatic set_width(int width, int hold_ns, bit eieos_between);
+  // The three CTRL writes of a link set-up. The second follows the first
+  // after hold_ns, or once an ordered set has passed the pins if hold_ns is
+  // negative, and an EIEOS passes the pins ahead of the third if asked.
+  // quiet tells that no ordered set passed from the second write to the
+  // end of the third.
+  task automatic set_width(int width, int hold_ns, bit eieos_between, output bit quiet);
+    int sets_before;
     int eieos_before;
 
     apb_write(ADDR_CTRL, 32'h0);
-    #(hold_ns * 1.0);
+    sets_before = sets_passed;
+    if (hold_ns < 0)
+      wait (sets_passed > sets_before);
+    else
+      #(hold_ns * 1.0);
+    sets_before = sets_passed;
     apb_write(ADDR_CTRL, width_field(width));
     eieos_before = eieos_passed;
     if (eieos_between)
       wait (eieos_passed > eieos_before);
     apb_write(ADDR_CTRL, width_field(width) | 32'h1);
+    quiet = (sets_passed == sets_before);
+    if (verbose)
+      $display("[%0t] CTRL written, %0d ordered sets during the last two writes", $time,
+               sets_passed - sets_before);
   endtask
+
+  // TS1 sets reported before the deskew completes
+  int ts1_before_run = 0;
+
+  always @(posedge core_clk) begin
+    if (checks_on && rst_core_n && trn_ts1_rcvd && !trn_rx_ready)
+      ts1_before_run++;
+  end
 
   // Flits after the last one delivered may be lost from here on
   task automatic allow_loss();
@@ -1982,11 +2003,13 @@ module orust_pcs_tb;
     feed_start = 1'b1;
     #400;
     for (int round = 0; round < 4; round++) begin
+      bit quiet;
+
       if (round > 0) begin
         allow_loss();
         owe_gap(held_bound());
       end
-      set_width(width, 100 + 47 * round, 1'b1);
+      set_width(width, 100 + 47 * round, 1'b1, quiet);
       expect_from_next_set(1000);
     end
     wait_index(flit_total - 1, 4000);
@@ -1994,24 +2017,40 @@ module orust_pcs_tb;
   endtask
 
   // Core resets in RUN, each returning CTRL to x4 while flits and SKP sets
-  // go on, and the link set up again about 200 ns later
+  // go on, and the link set up again about 200 ns later. Where no SKP set
+  // passes between the second and the end of the third CTRL write, the
+  // TS1 set ahead of the next SKP set comes after the width change and
+  // must not be read.
   task automatic run_core_reset();
     int width;
+    int ts1_early;
+    int checked;
 
     width = int'(plan[2]);
+    checked = 0;
     reset_all();
     start_link(width_field(width) | 32'h1);
     wait_index(7, 1000);
     for (int round = 0; round < 4; round++) begin
+      bit quiet;
+
       #(37 * round);
       allow_loss();
       gap_free = 1'b1;
       core_reset_pulse(16);
       core_reset_clear();
       #(200 + 29 * round);
-      set_width(width, 0, 1'b0);
+      set_width(width, -1, 1'b0, quiet);
+      ts1_early = ts1_before_run;
       expect_from_next_set(1000);
+      if (quiet) begin
+        expect_equal($sformatf("TS1 sets read ahead of the deskew in round %0d", round),
+                     ts1_before_run - ts1_early, 0);
+        checked++;
+      end
     end
+    if (checked == 0)
+      fail("no round without a SKP set during the CTRL writes");
     wait_index(flit_total - 1, 4000);
     check_end(lane_mask(width));
   endtask
