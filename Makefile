@@ -19,7 +19,7 @@ export VT_FLAVOURS ?= L R
 .PHONY: all lane lane-synth lane-floorplan lane-pdn lane-place lane-views \
         lane-images lane-pipe-pin clean-lane FORCE \
         check-floorplan-lane check-floorplan-top check-floorplan-bad check-floorplan-bad-top \
-        early-lane early-top ci
+        early-lane early-top ci lane-bench
 
 all: lane
 
@@ -160,6 +160,55 @@ check-floorplan-bad-top:
 	tests/check_floorplan_bad.sh top
 
 # ----------------------------------------------------------------------------
+# Lane partition testbench
+# ----------------------------------------------------------------------------
+
+# The partition's own bench, built once for each EB_DEPTH. A case is
+# DEPTH:PLUSARGS with the plusargs separated by commas. Every case runs
+# even when one before it failed, and each keeps its log.
+LANE_BENCH     := build/lane_bench
+LANE_BENCH_RTL := $(addprefix rtl/,sync_bit.sv reset_sync.sv clock_gate.sv gray_to_binary.sv \
+                  lane_input.sv block_aligner.sv os_detector.sv descrambler.sv eb_write.sv \
+                  eb_storage.sv eb_read.sv lane_control.sv orust_lane.sv)
+
+LANE_BENCH_CASES := \
+  28:test=idle_stray,seed=1 \
+  28:test=idle_stray,seed=2,offset=23 \
+  28:test=underflow_quiet,seed=3 \
+  28:test=underflow_quiet,seed=4,offset=41 \
+  28:test=underflow_idle,seed=5 \
+  28:test=underflow_idle,seed=6,offset=9 \
+  28:test=drift,seed=7,rx_ppm=-1000 \
+  28:test=drift,seed=8,rx_ppm=1000,offset=30 \
+  28:test=link_up,seed=9 \
+  28:test=link_up,seed=10,skew=8,offset=55 \
+  16:test=drift,seed=11,rx_ppm=-1000 \
+  16:test=drift,seed=12,rx_ppm=1000,offset=30 \
+  16:test=link_up,seed=13 \
+  16:test=link_up,seed=14,offset=55
+
+LANE_BENCH_DEPTHS := $(sort $(foreach case,$(LANE_BENCH_CASES),$(firstword $(subst :, ,$(case)))))
+
+lane-bench:
+	@rm -rf $(LANE_BENCH)/logs; mkdir -p $(LANE_BENCH)/logs; failed=0; \
+	for depth in $(LANE_BENCH_DEPTHS); do \
+	  rm -f $(LANE_BENCH)/depth_$$depth/orust_lane_tb; \
+	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 3 \
+	    -GEB_DEPTH=$$depth --top-module orust_lane_tb -Mdir $(LANE_BENCH)/depth_$$depth -o orust_lane_tb \
+	    tests/orust_lane_tb.sv $(LANE_BENCH_RTL) > $(LANE_BENCH)/logs/build_$$depth.log 2>&1 \
+	    || { echo "FAIL  build at EB_DEPTH $$depth"; failed=1; }; \
+	done; \
+	for case in $(LANE_BENCH_CASES); do \
+	  depth=$${case%%:*}; args=$${case#*:}; log=$(LANE_BENCH)/logs/$$depth-$${args//[,=]/-}.log; \
+	  timeout 60 $(LANE_BENCH)/depth_$$depth/orust_lane_tb +$${args//,/ +} > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $$log && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "PASS  EB_DEPTH $$depth $$args"; \
+	  else \
+	    echo "FAIL  EB_DEPTH $$depth $$args ($$log)"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
+# ----------------------------------------------------------------------------
 # Early sign-off
 # ----------------------------------------------------------------------------
 
@@ -244,6 +293,7 @@ endef
 
 ci:
 	$(call ci_step,function,$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) --out build/signoff/ci_function)
+	$(call ci_step,lane partition bench,$(MAKE) --no-print-directory lane-bench)
 	$(call ci_step,lane placement,$(MAKE) --no-print-directory lane-place)
 	$(call ci_step,lane scan chains,$(MAKE) --no-print-directory lane-scan)
 	$(call ci_step,lane floorplan check,$(MAKE) --no-print-directory check-floorplan-lane)

@@ -1,0 +1,616 @@
+// ============================================================================
+// orust_lane_tb.sv : self-checking testbench of the lane partition
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module orust_lane_tb #(
+  parameter int EB_DEPTH = 28
+);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int WATCHDOG_NS = 200000;
+
+  localparam logic [2:0] KIND_FLIT    = 3'd0;
+  localparam logic [2:0] KIND_EIEOS   = 3'd3;
+  localparam logic [2:0] KIND_EIOS    = 3'd4;
+  localparam logic [2:0] KIND_SKP     = 3'd5;
+  localparam logic [2:0] KIND_SKP_END = 3'd6;
+
+  localparam logic [7:0] TAG_FIRST  = 8'h08;
+  localparam logic [7:0] TAG_MARKER = 8'h10;
+
+  localparam logic [63:0] WORD_SKP     = 64'hAAAA_AAAA_AAAA_AAAA;
+  localparam logic [63:0] WORD_SKP_END = 64'h0000_0000_E1E1_E1E1;
+  localparam logic [63:0] WORD_EIOS    = 64'h6666_6666_6666_6666;
+
+  localparam logic [22:0] SEED [4] = '{23'h1DBFBC, 23'h0607BB, 23'h1EC760, 23'h18C0DB};
+
+  // x4 chunks, and a SKP ordered set after every 21 flits (171 words)
+  localparam int CHUNK_WORDS = 8;
+  localparam int SET_CHUNKS  = 21;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic rx_clk   = 1'b0;
+  logic core_clk = 1'b0;
+
+  int rx_period_ps   = 1000;
+  int core_period_ps = 941;
+
+  initial begin
+    int ppm;
+    if ($value$plusargs("rx_ppm=%d", ppm))
+      rx_period_ps = 1000 - ppm / 1000;
+    #0.137;
+    forever begin
+      rx_clk = 1'b1;
+      #((rx_period_ps / 2) / 1000.0);
+      rx_clk = 1'b0;
+      #((rx_period_ps - rx_period_ps / 2) / 1000.0);
+    end
+  end
+
+  initial begin
+    #0.311;
+    forever begin
+      core_clk = 1'b1;
+      #((core_period_ps / 2) / 1000.0);
+      core_clk = 1'b0;
+      #((core_period_ps - core_period_ps / 2) / 1000.0);
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic        rst_rx_n   = 1'b1;
+  logic        rst_core_n = 1'b1;
+
+  logic [63:0] pipe_rx_data      = '0;
+  logic        pipe_rx_valid     = 1'b0;
+  logic        pipe_rx_elec_idle = 1'b1;
+
+  logic [63:0] eb_data;
+  logic [7:0]  eb_tag;
+  logic        eb_valid;
+  logic        dsk_marker;
+  logic        dsk_read  = 1'b0;
+  logic        dsk_flush = 1'b1;
+  logic [1:0]  cfg_lane_num = '0;
+  logic [1:0]  cfg_width    = '0;
+  logic        sts_ready;
+  logic        sts_flushed;
+  logic        sts_locked;
+  logic        sts_idle;
+  logic        sts_overflow;
+  logic        sts_underflow;
+  logic        sts_lock_lost;
+  logic        sts_skp_add;
+  logic        sts_skp_drop;
+  logic [2:0]  scan_out;
+
+  orust_lane #(.EB_DEPTH(EB_DEPTH)) dut (
+    .rx_clk            (rx_clk),
+    .rst_rx_n          (rst_rx_n),
+    .pipe_rx_data      (pipe_rx_data),
+    .pipe_rx_valid     (pipe_rx_valid),
+    .pipe_rx_elec_idle (pipe_rx_elec_idle),
+    .scan_in           (3'b000),
+    .scan_out          (scan_out),
+    .core_clk          (core_clk),
+    .rst_core_n        (rst_core_n),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .eb_data           (eb_data),
+    .eb_tag            (eb_tag),
+    .eb_valid          (eb_valid),
+    .dsk_marker        (dsk_marker),
+    .dsk_read          (dsk_read),
+    .dsk_flush         (dsk_flush),
+    .cfg_lane_num      (cfg_lane_num),
+    .cfg_width         (cfg_width),
+    .sts_ready         (sts_ready),
+    .sts_flushed       (sts_flushed),
+    .sts_locked        (sts_locked),
+    .sts_idle          (sts_idle),
+    .sts_overflow      (sts_overflow),
+    .sts_underflow     (sts_underflow),
+    .sts_lock_lost     (sts_lock_lost),
+    .sts_skp_add       (sts_skp_add),
+    .sts_skp_drop      (sts_skp_drop)
+  );
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+
+  string test_name;
+  int    failures = 0;
+  bit    verbose = $test$plusargs("verbose");
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 20)
+      $display("[%0t] CHECK %s", $time, message);
+  endfunction
+
+  // ==========================================================================
+  // Lane stream
+  // ==========================================================================
+
+  // One aligned word on the wire: its PIPE flags, the raw word, and the tag
+  // and descrambled data that the buffer must hold for it
+  typedef struct packed {
+    logic        idle;
+    logic        valid;
+    logic        record;
+    logic [7:0]  tag;
+    logic [63:0] plain;
+    logic [63:0] raw;
+  } wire_word_t;
+
+  wire_word_t  wire_queue [$];
+  logic [71:0] expect_queue [$];
+  logic [22:0] lfsr;
+  int          bit_offset = 0;
+  int          sequence_number = 0;
+  int          chunks_since_set = 0;
+  bit          stream_on = 1'b0;
+  bit          recording = 1'b0;
+  bit          idle_level = 1'b1;
+
+  function automatic logic [63:0] scramble(logic [63:0] data);
+    logic [63:0] result;
+    logic        scramble_bit;
+    for (int i = 0; i < 64; i++) begin
+      scramble_bit = lfsr[22];
+      result[i] = data[i] ^ scramble_bit;
+      lfsr = {lfsr[21:0], 1'b0} ^ (scramble_bit ? 23'h210125 : 23'h0);
+    end
+    return result;
+  endfunction
+
+  function automatic void push_word(logic [7:0] tag, logic [63:0] plain, logic [63:0] raw,
+                                    logic valid = 1'b1);
+    wire_word_t word;
+    word.idle   = idle_level;
+    word.valid  = valid;
+    word.record = recording && valid;
+    word.tag    = tag;
+    word.plain  = plain;
+    word.raw    = raw;
+    wire_queue.push_back(word);
+  endfunction
+
+  function automatic void push_eieos();
+    push_word({5'b0, KIND_EIEOS} | TAG_FIRST, '0, '0);
+    push_word({5'b0, KIND_EIEOS} | TAG_MARKER, '1, '1);
+    lfsr = SEED[cfg_lane_num];
+    chunks_since_set = 0;
+  endfunction
+
+  function automatic void push_skp_set();
+    push_word({5'b0, KIND_SKP} | TAG_FIRST, WORD_SKP, WORD_SKP);
+    push_word({5'b0, KIND_SKP}, WORD_SKP, WORD_SKP);
+    push_word({5'b0, KIND_SKP_END} | TAG_MARKER, WORD_SKP_END, WORD_SKP_END);
+    chunks_since_set = 0;
+  endfunction
+
+  function automatic void push_eios();
+    push_word({5'b0, KIND_EIOS} | TAG_FIRST, WORD_EIOS, WORD_EIOS);
+    push_word({5'b0, KIND_EIOS}, WORD_EIOS, WORD_EIOS);
+  endfunction
+
+  // Flit words carry a running number, so that a lost or repeated word shows
+  function automatic void push_chunk();
+    logic [63:0] plain;
+    for (int i = 0; i < CHUNK_WORDS; i++) begin
+      plain = {32'(sequence_number), ~32'(sequence_number)};
+      push_word(i == 0 ? TAG_FIRST : 8'h00, plain, scramble(plain));
+      sequence_number++;
+    end
+    chunks_since_set++;
+  endfunction
+
+  function automatic void push_stream_block();
+    if (chunks_since_set == SET_CHUNKS)
+      push_skp_set();
+    else
+      push_chunk();
+  endfunction
+
+  function automatic void push_random(int count, logic valid = 1'b1);
+    for (int i = 0; i < count; i++)
+      push_word(8'h00, '0, {$urandom, $urandom}, valid);
+  endfunction
+
+  function automatic void set_idle(bit level);
+    idle_level = level;
+  endfunction
+
+  // Inputs change on the falling edge. A word that is not on a word
+  // boundary carries its low bits in the next PIPE word.
+  logic [63:0] carry_bits = '0;
+
+  always @(negedge rx_clk) begin
+    wire_word_t word;
+    if (stream_on && wire_queue.size() < 16)
+      push_stream_block();
+    if (wire_queue.size() != 0) begin
+      word = wire_queue.pop_front();
+      pipe_rx_elec_idle <= word.idle;
+      pipe_rx_valid     <= word.valid;
+      if (word.valid) begin
+        if (bit_offset == 0)
+          pipe_rx_data <= word.raw;
+        else begin
+          pipe_rx_data <= (word.raw << bit_offset) | carry_bits;
+          carry_bits   = word.raw >> (64 - bit_offset);
+        end
+        if (word.record)
+          expect_queue.push_back({word.tag, word.plain});
+      end
+    end else begin
+      pipe_rx_elec_idle <= idle_level;
+      pipe_rx_valid     <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+
+  longint core_cycle = 0;
+  bit     read_enable = 1'b0;
+  int     cadence = 0;
+  bit     strobe_once = 1'b0;
+  bit     strobe_last = 1'b0;
+  bit     stop_at_eios = 1'b0;
+  bit     flush_phase = 1'b0;
+
+  int     words_read = 0;
+  int     overflow_cycles = 0;
+  int     underflows = 0;
+  int     strobes_empty = 0;
+  int     skp_added = 0;
+  int     skp_dropped = 0;
+  bit     expect_underflow = 1'b0;
+  bit     previous_skp = 1'b0;
+  bit     check_first_read = 1'b0;
+  logic [7:0] first_read_tag;
+
+  // The buffer holds the recorded words in order. A SKP ordered set may lose
+  // one SKP word or have one read twice, and its first word read is marked
+  // first.
+  function automatic void check_word(logic [7:0] tag, logic [63:0] data);
+    logic [71:0] expected;
+    logic [2:0]  kind;
+
+    words_read++;
+    if (check_first_read) begin
+      check_first_read = 1'b0;
+      first_read_tag   = tag;
+      if (tag != ({5'b0, KIND_EIEOS} | TAG_FIRST))
+        fail($sformatf("first word read after the idle exit has tag %02h, expected EIEOS word 0 (0b)", tag));
+    end
+
+    kind = tag[2:0];
+    if (kind == KIND_SKP || kind == KIND_SKP_END) begin
+      if (tag[3] != !previous_skp)
+        fail($sformatf("SKP set word with tag %02h, first flag wrong", tag));
+      tag[3] = 1'b0;
+    end
+
+    if (kind == KIND_SKP && previous_skp && expect_queue.size() != 0 &&
+        expect_queue[0][66:64] == KIND_SKP_END)
+      return;
+
+    if (kind == KIND_SKP_END)
+      while (expect_queue.size() != 0 && expect_queue[0][66:64] == KIND_SKP)
+        void'(expect_queue.pop_front());
+
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("word %02h %016h read, none expected", tag, data));
+      return;
+    end
+
+    expected = expect_queue.pop_front();
+    if (expected[66:64] == KIND_SKP || expected[66:64] == KIND_SKP_END)
+      expected[67] = 1'b0;
+    if ({tag, data} != expected)
+      fail($sformatf("word %02h %016h read, expected %02h %016h", tag, data,
+                     expected[71:64], expected[63:0]));
+    previous_skp = (kind == KIND_SKP);
+  endfunction
+
+  // Outputs are sampled and dsk_read driven on the falling edge. Each strobe
+  // gives, at the next rising edge, either a word or an underflow pulse.
+  always @(negedge core_clk) begin
+    core_cycle++;
+
+    if (rst_core_n) begin
+      if (eb_valid && sts_underflow)
+        fail("eb_valid and sts_underflow together");
+      if ((eb_valid || sts_underflow) != strobe_last)
+        fail($sformatf("strobe %0b gave eb_valid %0b sts_underflow %0b", strobe_last, eb_valid,
+                       sts_underflow));
+      if (eb_valid)
+        check_word(eb_tag, eb_data);
+      if (sts_underflow) begin
+        underflows++;
+        if (!expect_underflow)
+          fail("underflow");
+      end
+      if (strobe_last && !eb_valid)
+        strobes_empty++;
+      // A flush clears the sticky flag
+      if (sts_overflow && !flush_phase) begin
+        overflow_cycles++;
+        fail("overflow");
+      end
+      skp_added   += int'(sts_skp_add);
+      skp_dropped += int'(sts_skp_drop);
+    end
+
+    // The top stops reading at the EIOS
+    if (stop_at_eios && eb_valid && eb_tag == {5'b0, KIND_EIOS}) begin
+      read_enable  = 1'b0;
+      stop_at_eios = 1'b0;
+    end
+
+    cadence     = (cadence == 16) ? 0 : cadence + 1;
+    strobe_last = (read_enable && cadence != 16) || strobe_once;
+    strobe_once = 1'b0;
+    dsk_read   <= strobe_last;
+  end
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Link control
+  // ==========================================================================
+
+  task automatic reset_lane();
+    rst_rx_n   = 1'b0;
+    rst_core_n = 1'b0;
+    #20;
+    rst_rx_n   = 1'b1;
+    rst_core_n = 1'b1;
+    core_cycles(8);
+  endtask
+
+  // As the top does after a flush: flush, release, then a stream from an
+  // EIEOS, and reading on the cadence start_delay cycles after sts_ready
+  task automatic link_up(int start_delay);
+    read_enable = 1'b0;
+    stream_on   = 1'b0;
+    recording   = 1'b0;
+    flush_phase = 1'b1;
+    core_cycles(2);
+    dsk_flush = 1'b1;
+    wait (sts_flushed);
+    stop_at_eios = 1'b0;
+    wait (wire_queue.size() == 0);
+    core_cycles(12 + $urandom_range(3));
+    dsk_flush = 1'b0;
+    expect_queue.delete();
+    previous_skp = 1'b0;
+    set_idle(1'b0);
+    push_random(CHUNK_WORDS * (3 + $urandom_range(2)));
+    wait (wire_queue.size() == 0);
+    recording   = 1'b1;
+    flush_phase = 1'b0;
+    push_eieos();
+    stream_on = 1'b1;
+    wait_ready(start_delay);
+  endtask
+
+  task automatic wait_ready(int start_delay);
+    @(negedge core_clk);
+    while (!sts_ready)
+      @(negedge core_clk);
+    if (verbose)
+      $display("[%0t] sts_ready, reading after %0d cycles", $time, start_delay);
+    core_cycles(start_delay);
+    cadence = $urandom_range(16);
+    read_enable = 1'b1;
+  endtask
+
+  // Normal idle entry: the stream ends in an EIOS, electrical idle rises
+  // after extra_words more valid words, and reading stops once the EIOS
+  // has been read
+  task automatic idle_entry(int extra_words);
+    stream_on = 1'b0;
+    push_eios();
+    recording = 1'b0;
+    if (bit_offset != 0)
+      push_random(1);
+    set_idle(1'b1);
+    push_random(extra_words);
+    stop_at_eios = 1'b1;
+    wait (!read_enable);
+  endtask
+
+  task automatic idle_exit(int start_delay);
+    push_random($urandom_range(1, 3), 1'b0);
+    set_idle(1'b0);
+    push_random($urandom_range(0, 4), 1'b0);
+    previous_skp = 1'b0;
+    recording = 1'b1;
+    push_eieos();
+    stream_on = 1'b1;
+    core_cycles(8);
+    wait_ready(start_delay);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Stray words after the EIOS are never written (specification, 3.4 and 3.6)
+  task automatic run_idle_stray();
+    link_up($urandom_range(4));
+    for (int entry = 0; entry < 12; entry++) begin
+      core_cycles(300 + $urandom_range(200));
+      idle_entry(entry % 4);
+      core_cycles(50 + $urandom_range(50));
+      check_first_read = 1'b1;
+      idle_exit($urandom_range(4));
+    end
+    core_cycles(300);
+  endtask
+
+  // One underflow pulse for each strobe into the empty buffer of an idle
+  // lane after its EIOS (specification, 3.4)
+  task automatic run_underflow_quiet();
+    link_up($urandom_range(4));
+    core_cycles(400);
+    idle_entry(0);
+    expect_underflow = 1'b1;
+    strobes_empty = 0;
+    underflows = 0;
+    core_cycles(100);
+    for (int strobe = 0; strobe < 10; strobe++) begin
+      strobe_once = 1'b1;
+      core_cycles(3 + $urandom_range(12));
+    end
+    core_cycles(10);
+    if (underflows != 10)
+      fail($sformatf("%0d underflow pulses for 10 strobes into the empty buffer", underflows));
+  endtask
+
+  // Idle entry without an EIOS while reads run on into the empty buffer
+  task automatic run_underflow_idle();
+    int strobes_total = 0;
+    int pulses_total = 0;
+
+    link_up($urandom_range(4));
+    for (int entry = 0; entry < 16; entry++) begin
+      core_cycles(200 + $urandom_range(300));
+      stream_on = 1'b0;
+      recording = 1'b0;
+      wait (wire_queue.size() < 4);
+      set_idle(1'b1);
+      expect_underflow = 1'b1;
+      strobes_empty = 0;
+      underflows = 0;
+      core_cycles(40 + $urandom_range(40));
+      read_enable = 1'b0;
+      core_cycles(4);
+      if (underflows != strobes_empty)
+        fail($sformatf("idle entry %0d: %0d underflow pulses for %0d strobes into the empty buffer",
+                       entry, underflows, strobes_empty));
+      strobes_total += strobes_empty;
+      pulses_total  += underflows;
+      expect_underflow = 1'b0;
+      core_cycles(20);
+      link_up($urandom_range(4));
+    end
+    $display("%0d underflow pulses for %0d strobes into the empty buffer", pulses_total, strobes_total);
+  endtask
+
+  // Drift against the read cadence is taken up by SKP add or drop alone
+  // (specification, 8.4): no underflow, no overflow, and in the second
+  // half the net count of added words follows the clock offset
+  task automatic run_drift();
+    int    added_half;
+    int    dropped_half;
+    real   start_ns;
+    real   window_ns;
+    real   expected;
+    int    net;
+
+    link_up(0);
+    core_cycles(20000);
+    added_half   = skp_added;
+    dropped_half = skp_dropped;
+    start_ns     = $realtime;
+    core_cycles(20000);
+    window_ns = $realtime - start_ns;
+    expected  = window_ns * (16.0 / (17.0 * core_period_ps / 1000.0) - 1000.0 / rx_period_ps);
+    net       = (skp_added - added_half) - (skp_dropped - dropped_half);
+    $display("second half: %0d added, %0d dropped, %0.1f words of drift", skp_added - added_half,
+             skp_dropped - dropped_half, expected);
+    if (net - expected > 4.0 || expected - net > 4.0)
+      fail($sformatf("net %0d SKP words added against %0.1f of drift", net, expected));
+    if (expected > 4.0 && skp_dropped != dropped_half)
+      fail("SKP words dropped while the lane runs slow");
+    if (expected < -4.0 && skp_added != added_half)
+      fail("SKP words added while the lane runs fast");
+  endtask
+
+  // Link-up with reading started 0 to 4 cycles after sts_ready
+  // (specification, 4.3), and skew words later for an early lane
+  task automatic run_link_up();
+    int skew = 0;
+    int overflowed [5] = '{0, 0, 0, 0, 0};
+    int overflows_before;
+
+    void'($value$plusargs("skew=%d", skew));
+    for (int delay = 0; delay <= 4; delay++) begin
+      for (int trial = 0; trial < 4; trial++) begin
+        overflows_before = overflow_cycles;
+        link_up(delay + (skew * 1000 + core_period_ps - 1) / core_period_ps);
+        core_cycles(600 + $urandom_range(100));
+        if (overflow_cycles != overflows_before)
+          overflowed[delay]++;
+      end
+    end
+    $display("link-ups with overflow for a start 0 to 4 cycles after sts_ready, skew %0d: %0d %0d %0d %0d %0d of 4",
+             skew, overflowed[0], overflowed[1], overflowed[2], overflowed[3], overflowed[4]);
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    int seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "link_up";
+    void'($value$plusargs("offset=%d", bit_offset));
+    $display("run %s, EB_DEPTH %0d, rx period %0d ps, bit offset %0d", test_name, EB_DEPTH,
+             rx_period_ps, bit_offset);
+
+    reset_lane();
+    case (test_name)
+      "idle_stray":      run_idle_stray();
+      "underflow_quiet": run_underflow_quiet();
+      "underflow_idle":  run_underflow_idle();
+      "drift":           run_drift();
+      "link_up":         run_link_up();
+      default:           fail({"unknown run ", test_name});
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("%0d words read, %0d underflow pulses, %0d SKP words added, %0d dropped", words_read,
+             underflows, skp_added, skp_dropped);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d checks failed", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS * 1.0);
+    fail($sformatf("watchdog at %0d ns", WATCHDOG_NS));
+    finish_run();
+  end
+
+endmodule
