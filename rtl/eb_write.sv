@@ -9,6 +9,7 @@ module eb_write #(
   input  logic       rst_n,
   input  logic       flush,
   input  logic       idle,
+  input  logic       idle_close,
   input  logic [7:0] detect_tag,
   input  logic       detect_valid,
   input  logic [5:0] read_gray,
@@ -90,8 +91,20 @@ module eb_write #(
   assign kind  = detect_tag[2:0];
   assign first = detect_tag[3];
 
+  // The first edge after the rx gate was closed for idle carries the word
+  // held over the idle period, which is discarded
+  logic idle_closed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      idle_closed <= 1'b0;
+    else
+      idle_closed <= idle_close || (idle_closed && idle);
+  end
+
   // After a flush or idle, writing starts with an ordered set
-  assign accept = detect_valid && !flush && !eios_stop && (writing || (first && kind != KIND_FLIT));
+  assign accept = detect_valid && !flush && !eios_stop && !idle_closed &&
+                  (writing || (first && kind != KIND_FLIT));
   assign drop   = accept && kind == KIND_SKP && high && !dropped_in_set;
   assign store  = accept && !drop && !full;
 
@@ -101,6 +114,8 @@ module eb_write #(
       dropped_in_set <= 1'b0;
       first_carry    <= 1'b0;
       overflow       <= 1'b0;
+    end else if (idle_closed) begin
+      writing        <= 1'b0;
     end else if (accept) begin
       writing        <= 1'b1;
       dropped_in_set <= drop || (dropped_in_set && kind == KIND_SKP);
@@ -116,13 +131,13 @@ module eb_write #(
       skp_drop_toggle <= skp_drop_toggle ^ drop;
   end
 
-  // Writing stops after an EIOS until the lane has been idle
+  // Writing stops after an EIOS until the rx gate has closed for idle
   always_ff @(posedge clk) begin
     if (!rst_n)
       eios_stop <= 1'b0;
     else if (store && kind == KIND_EIOS && !first)
       eios_stop <= 1'b1;
-    else if (idle)
+    else if (idle_closed)
       eios_stop <= 1'b0;
   end
 

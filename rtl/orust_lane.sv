@@ -179,6 +179,7 @@ module orust_lane #(
     .rst_n           (rx_rst_n),
     .flush           (rx_flush),
     .idle            (idle_rx),
+    .idle_close      (idle_close),
     .detect_tag      (detect_tag),
     .detect_valid    (detect_valid),
     .read_gray       (read_gray),
