@@ -18,8 +18,8 @@ module eb_read #(
   output logic                   dsk_marker,
   output logic [5:0]             read_gray,
   output logic                   sts_ready,
-  output logic                   sts_underflow,
   output logic                   sts_skp_add,
+  output logic                   ready,
   output logic                   quiet
 );
 
@@ -107,7 +107,6 @@ module eb_read #(
   // Look-ahead registers describe the entry at the pointer a cycle early,
   // so that the wide read mux stays out of the dsk_read paths. ready means
   // that they hold that entry.
-  logic ready;
   logic skp_here;
   logic added_in_set;
   logic repeat_pending;
@@ -137,7 +136,6 @@ module eb_read #(
       skp_here       <= 1'b0;
       dsk_marker     <= 1'b0;
       eb_valid       <= 1'b0;
-      sts_underflow  <= 1'b0;
       sts_skp_add    <= 1'b0;
       sts_ready      <= 1'b0;
       added_in_set   <= 1'b0;
@@ -147,7 +145,6 @@ module eb_read #(
       skp_here      <= advance ? skp_after : (entry_here[66:64] == KIND_SKP);
       dsk_marker    <= advance ? (has_two && marker_after) : (has_one && entry_here[68]);
       eb_valid      <= take;
-      sts_underflow <= dsk_read && !ready;
       sts_skp_add   <= take && add;
       sts_ready     <= (fill >= EB_START);
       if (take) begin
@@ -167,6 +164,6 @@ module eb_read #(
     end
   end
 
-  assign quiet = !ready && !eb_valid && !sts_underflow && !sts_skp_add;
+  assign quiet = !ready && !eb_valid && !sts_skp_add;
 
 endmodule

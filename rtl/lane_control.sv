@@ -26,7 +26,9 @@ module lane_control (
   output logic [1:0] width,
 
   // core side
+  input  logic       read_ready,
   input  logic       read_quiet,
+  input  logic       dsk_read,
   input  logic       dsk_flush,
   input  logic [1:0] cfg_lane_num,
   input  logic [1:0] cfg_width,
@@ -38,6 +40,7 @@ module lane_control (
   output logic       sts_locked,
   output logic       sts_idle,
   output logic       sts_overflow,
+  output logic       sts_underflow,
   output logic       sts_lock_lost,
   output logic       sts_skp_drop
 );
@@ -257,6 +260,15 @@ module lane_control (
     .test_enable (scan_en),
     .gated_clk   (core_gated_clk)
   );
+
+  // Underflow is taken on the free clock. A strobe while the gate is closed
+  // clocks nothing behind it, and the gate may close with a pulse pending.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      sts_underflow <= 1'b0;
+    else
+      sts_underflow <= dsk_read && !read_ready && !read_hold;
+  end
 
   // --------------------------------------------------------------------------
   // Status into the core domain

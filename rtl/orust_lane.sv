@@ -54,6 +54,7 @@ module orust_lane #(
   logic [1:0] width;
   logic       read_hold;
   logic       read_clear;
+  logic       read_ready;
   logic       read_quiet;
 
   logic       idle_rx;
@@ -83,7 +84,9 @@ module orust_lane #(
     .idle_close        (idle_close),
     .lane_num          (lane_num),
     .width             (width),
+    .read_ready        (read_ready),
     .read_quiet        (read_quiet),
+    .dsk_read          (dsk_read),
     .dsk_flush         (dsk_flush),
     .cfg_lane_num      (cfg_lane_num),
     .cfg_width         (cfg_width),
@@ -95,6 +98,7 @@ module orust_lane #(
     .sts_locked        (sts_locked),
     .sts_idle          (sts_idle),
     .sts_overflow      (sts_overflow),
+    .sts_underflow     (sts_underflow),
     .sts_lock_lost     (sts_lock_lost),
     .sts_skp_drop      (sts_skp_drop)
   );
@@ -215,8 +219,8 @@ module orust_lane #(
     .dsk_marker    (dsk_marker),
     .read_gray     (read_gray),
     .sts_ready     (sts_ready),
-    .sts_underflow (sts_underflow),
     .sts_skp_add   (sts_skp_add),
+    .ready         (read_ready),
     .quiet         (read_quiet)
   );
 
