@@ -165,7 +165,8 @@ check-floorplan-bad-top:
 
 # The partition's own bench, built once for each EB_DEPTH. A case is
 # DEPTH:PLUSARGS with the plusargs separated by commas. Every case runs
-# even when one before it failed, and each keeps its log.
+# even when one before it failed, and each keeps its log. The depths
+# outside 20 to 28 must stop at elaboration.
 LANE_BENCH     := build/lane_bench
 LANE_BENCH_RTL := $(addprefix rtl/,sync_bit.sv reset_sync.sv clock_gate.sv gray_to_binary.sv \
                   lane_input.sv block_aligner.sv os_detector.sv descrambler.sv eb_write.sv \
@@ -180,22 +181,43 @@ LANE_BENCH_CASES := \
   28:test=underflow_idle,seed=6,offset=9 \
   28:test=drift,seed=7,rx_ppm=-1000 \
   28:test=drift,seed=8,rx_ppm=1000,offset=30 \
-  28:test=link_up,seed=9 \
-  28:test=link_up,seed=10,skew=8,offset=55 \
-  16:test=drift,seed=11,rx_ppm=-1000 \
-  16:test=drift,seed=12,rx_ppm=1000,offset=30 \
-  16:test=link_up,seed=13 \
-  16:test=link_up,seed=14,offset=55
+  28:test=drift,seed=9,rx_ppm=-5600,offset=3 \
+  28:test=drift,seed=10,rx_ppm=5600,offset=62 \
+  28:test=link_up,seed=11 \
+  28:test=link_up,seed=12,skew=8,offset=55 \
+  28:test=link_up,seed=13,skew=8,rx_ppm=5600,offset=17 \
+  24:test=drift,seed=14,rx_ppm=-5600,offset=5 \
+  24:test=drift,seed=15,rx_ppm=5600,offset=44 \
+  24:test=link_up,seed=16,skew=4,rx_ppm=5600,offset=38 \
+  20:test=idle_stray,seed=17,offset=12 \
+  20:test=underflow_idle,seed=18,offset=60 \
+  20:test=drift,seed=19,rx_ppm=-1000 \
+  20:test=drift,seed=20,rx_ppm=1000,offset=30 \
+  20:test=drift,seed=21,rx_ppm=-5600,offset=7 \
+  20:test=drift,seed=22,rx_ppm=5600,offset=21 \
+  20:test=link_up,seed=23 \
+  20:test=link_up,seed=24,rx_ppm=5600,offset=55
 
-LANE_BENCH_DEPTHS := $(sort $(foreach case,$(LANE_BENCH_CASES),$(firstword $(subst :, ,$(case)))))
+LANE_BENCH_DEPTHS   := $(sort $(foreach case,$(LANE_BENCH_CASES),$(firstword $(subst :, ,$(case)))))
+LANE_BENCH_REJECTED := 16 19 29
+
+LANE_BENCH_VERILATOR := verilator -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style --timescale 1ns/1ps \
+                        --top-module orust_lane_tb tests/orust_lane_tb.sv $(LANE_BENCH_RTL)
 
 lane-bench:
 	@rm -rf $(LANE_BENCH)/logs; mkdir -p $(LANE_BENCH)/logs; failed=0; \
+	for depth in $(LANE_BENCH_REJECTED); do \
+	  log=$(LANE_BENCH)/logs/reject_$$depth.log; \
+	  if $(LANE_BENCH_VERILATOR) --lint-only -GEB_DEPTH=$$depth > $$log 2>&1 || ! grep -q 'EB_DEPTH must be' $$log; then \
+	    echo "FAIL  EB_DEPTH $$depth not rejected ($$log)"; failed=1; \
+	  else \
+	    echo "PASS  EB_DEPTH $$depth rejected"; \
+	  fi; \
+	done; \
 	for depth in $(LANE_BENCH_DEPTHS); do \
 	  rm -f $(LANE_BENCH)/depth_$$depth/orust_lane_tb; \
-	  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 3 \
-	    -GEB_DEPTH=$$depth --top-module orust_lane_tb -Mdir $(LANE_BENCH)/depth_$$depth -o orust_lane_tb \
-	    tests/orust_lane_tb.sv $(LANE_BENCH_RTL) > $(LANE_BENCH)/logs/build_$$depth.log 2>&1 \
+	  $(LANE_BENCH_VERILATOR) --binary --timing -j 3 -GEB_DEPTH=$$depth -Mdir $(LANE_BENCH)/depth_$$depth \
+	    -o orust_lane_tb > $(LANE_BENCH)/logs/build_$$depth.log 2>&1 \
 	    || { echo "FAIL  build at EB_DEPTH $$depth"; failed=1; }; \
 	done; \
 	for case in $(LANE_BENCH_CASES); do \

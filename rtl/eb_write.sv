@@ -32,7 +32,7 @@ module eb_write #(
   localparam logic [5:0] POINTER_LAST  = 6'(31 + EB_DEPTH);
   localparam logic [4:0] SLOT_LAST     = 5'(EB_DEPTH - 1);
   localparam logic [6:0] RANGE         = 7'(2 * EB_DEPTH);
-  localparam logic [5:0] EB_HIGH       = 6'(EB_DEPTH - 12);
+  localparam logic [5:0] EB_HIGH       = 6'd16;
 
   localparam logic [2:0] KIND_FLIT = 3'd0;
   localparam logic [2:0] KIND_EIOS = 3'd4;

@@ -40,6 +40,12 @@ module orust_lane #(
   output logic        sts_skp_drop
 );
 
+  // Each entry above 20 holds one word of lane skew. Below 20 the buffer
+  // overflows at link-up even without skew.
+  if (EB_DEPTH < 20 || EB_DEPTH > 28) begin : g_depth_check
+    $fatal(1, "orust_lane: EB_DEPTH must be 20 to 28");
+  end
+
   // --------------------------------------------------------------------------
   // Clocks, resets and control
   // --------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 // orust_lane_tb.sv : self-checking testbench of the lane partition
 // ============================================================================
 
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module orust_lane_tb #(
   parameter int EB_DEPTH = 28
@@ -40,19 +40,20 @@ module orust_lane_tb #(
   logic rx_clk   = 1'b0;
   logic core_clk = 1'b0;
 
-  int rx_period_ps   = 1000;
-  int core_period_ps = 941;
+  // rx_clk may be offset from its nominal 1 ns by +rx_ppm
+  int  rx_ppm = 0;
+  real rx_period_ns;
+  real core_period_ns = 0.941;
 
   initial begin
-    int ppm;
-    if ($value$plusargs("rx_ppm=%d", ppm))
-      rx_period_ps = 1000 - ppm / 1000;
+    void'($value$plusargs("rx_ppm=%d", rx_ppm));
+    rx_period_ns = 1.0 / (1.0 + rx_ppm * 1.0e-6);
     #0.137;
     forever begin
       rx_clk = 1'b1;
-      #((rx_period_ps / 2) / 1000.0);
+      #(rx_period_ns / 2.0);
       rx_clk = 1'b0;
-      #((rx_period_ps - rx_period_ps / 2) / 1000.0);
+      #(rx_period_ns / 2.0);
     end
   end
 
@@ -60,9 +61,9 @@ module orust_lane_tb #(
     #0.311;
     forever begin
       core_clk = 1'b1;
-      #((core_period_ps / 2) / 1000.0);
+      #(core_period_ns / 2.0);
       core_clk = 1'b0;
-      #((core_period_ps - core_period_ps / 2) / 1000.0);
+      #(core_period_ns / 2.0);
     end
   end
 
@@ -237,7 +238,7 @@ module orust_lane_tb #(
 
   // Inputs change on the falling edge. A word that is not on a word
   // boundary carries its low bits in the next PIPE word.
-  logic [63:0] carry_bits = '0;
+  logic [63:0] carry_bits = 64'h5A3C_96E1_0F78_C3A5;
 
   always @(negedge rx_clk) begin
     wire_word_t word;
@@ -536,7 +537,7 @@ module orust_lane_tb #(
     start_ns     = $realtime;
     core_cycles(20000);
     window_ns = $realtime - start_ns;
-    expected  = window_ns * (16.0 / (17.0 * core_period_ps / 1000.0) - 1000.0 / rx_period_ps);
+    expected  = window_ns * (16.0 / (17.0 * core_period_ns) - 1.0 / rx_period_ns);
     net       = (skp_added - added_half) - (skp_dropped - dropped_half);
     $display("second half: %0d added, %0d dropped, %0.1f words of drift", skp_added - added_half,
              skp_dropped - dropped_half, expected);
@@ -559,7 +560,7 @@ module orust_lane_tb #(
     for (int delay = 0; delay <= 4; delay++) begin
       for (int trial = 0; trial < 4; trial++) begin
         overflows_before = overflow_cycles;
-        link_up(delay + (skew * 1000 + core_period_ps - 1) / core_period_ps);
+        link_up(delay + int'(skew / core_period_ns));
         core_cycles(600 + $urandom_range(100));
         if (overflow_cycles != overflows_before)
           overflowed[delay]++;
@@ -580,8 +581,10 @@ module orust_lane_tb #(
     if (!$value$plusargs("test=%s", test_name))
       test_name = "link_up";
     void'($value$plusargs("offset=%d", bit_offset));
-    $display("run %s, EB_DEPTH %0d, rx period %0d ps, bit offset %0d", test_name, EB_DEPTH,
-             rx_period_ps, bit_offset);
+    $display("run %s, EB_DEPTH %0d, rx_clk %0d ppm, bit offset %0d", test_name, EB_DEPTH, rx_ppm,
+             bit_offset);
+    if (bit_offset < 0 || bit_offset > 63)
+      fail("bit offset outside 0 to 63");
 
     reset_lane();
     case (test_name)
