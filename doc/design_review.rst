@@ -116,8 +116,8 @@ L4    The flit stream could not show which    serious   flit_gap, flit_crc_err a
 
 L5    With EB_HIGH at EB_DEPTH - 4, an early  serious   A drop on an early lane alone is given  test=deskew, skews 0 to
       lane drops SKP words to no effect, the            back by the hold, so the latest lane    8, and test=skp with
-      latest lane reaches EB_HIGH first and             decides. EB_HIGH is EB_DEPTH - 12 and   clocks above and below
-      an early lane then needs 32 entries.              the hold limit 10 slots (8.3, 8.4).     nominal
+      latest lane reaches EB_HIGH first and             decides. EB_HIGH is 16 and the hold     clocks above and below
+      an early lane then needs 32 entries.              limit 10 slots (8.3, 8.4).              nominal
 
 L6    An rx reset on one lane flushed the     minor     The read hold follows the synchronized  test=reset_lanes, one
       link with err_deskew instead of                   rx reset, in step with sts_lock_lost,   err_lock per lane reset

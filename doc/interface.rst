@@ -105,7 +105,8 @@ sts_flushed        out  1      north   core_clk    flush request acknowledged
 sts_locked         out  1      north   core_clk    block lock
 sts_idle           out  1      north   core_clk    electrical idle
 sts_overflow       out  1      north   core_clk    sticky overflow
-sts_underflow      out  1      north   core_clk    read strobe while empty, pulse
+sts_underflow      out  1      north   core_clk    one pulse for each read strobe
+                                                   while empty
 sts_lock_lost      out  1      north   core_clk    lock lost or rx reset, pulse
 sts_skp_add        out  1      north   core_clk    SKP word added, pulse
 sts_skp_drop       out  1      north   core_clk    SKP word dropped, pulse

@@ -235,7 +235,7 @@ are sent unscrambled are stored as received.
 3.4 Elastic buffer
 ------------------
 
-The buffer has EB_DEPTH entries (16 to 28, set to 28 after the first
+The buffer has EB_DEPTH entries (20 to 28, set to 28 after the first
 synthesis, section 11). The write side runs
 on rx_clk and the read side on core_clk. Both pointers count modulo
 2 x EB_DEPTH in a reflected Gray code that uses the middle 2 x EB_DEPTH codes
@@ -247,16 +247,18 @@ synchronized one.
 The thresholds are listed in the following table. Their derivation is in
 section 8.
 
-==============  =======  ====================================================
-name            value    use
-==============  =======  ====================================================
-EB_START        6        read-side fill at which a lane reports ready
-EB_LOW          4        read-side fill below which a SKP word is added
-EB_HIGH         16       write-side fill at or above which a SKP word is
-                         dropped (EB_DEPTH - 12)
-MAX_SKEW        8        largest lane-to-lane skew handled, in words
-DESKEW_RANGE    10       longest hold, in read slots, before a deskew error
-==============  =======  ====================================================
+==============  =============  ==============================================
+name            value          use
+==============  =============  ==============================================
+EB_START        6              read-side fill at which a lane reports ready
+EB_LOW          4              read-side fill below which a SKP word is added
+EB_HIGH         16             write-side fill at or above which a SKP word
+                               is dropped
+MAX_SKEW        EB_DEPTH - 20  largest lane-to-lane skew handled, in words,
+                               8 at the built depth
+DESKEW_RANGE    10             longest hold, in read slots, before a deskew
+                               error
+==============  =============  ==============================================
 
 The write side writes one word in each valid rx_clk cycle while the lane is
 locked and writing. After a flush or an idle exit, writing starts at the
@@ -264,15 +266,17 @@ next word that starts an ordered set. A SKP word is dropped instead of
 written when the write-side fill is at or above EB_HIGH and no SKP word has
 been dropped in that ordered set. A full buffer is never overwritten: the
 word is lost and the sticky overflow flag is set until the next flush.
-After an EIOS has been written, the write side stops until the lane has
-been through electrical idle.
+After an EIOS has been written, the write side stops until its rx gate has
+closed for electrical idle (3.6). The first rx_clk edge after the gate
+opens again discards the word that the pipeline held while it was closed.
 
 The read side reads on the top's read strobe (dsk_read). A read of a SKP
 word, when the read-side fill is below EB_LOW and no SKP word has been added
 in that ordered set, puts the word in the read register without advancing
 the read pointer, so the word is read twice. A read strobe while the buffer
-is empty is an underflow. The read register holds its word for exactly one
-cycle (eb_valid).
+is empty is an underflow and gives one sts_underflow pulse in the next
+cycle, also while the core gate is closed (3.6). The read register holds
+its word for exactly one cycle (eb_valid).
 
 3.5 Flush handshake
 -------------------
@@ -305,9 +309,11 @@ missing EIOS makes an error case anyway. A word is lost when input stage 1
 takes it 14 or more edges after the edge at which the idle synchronizer
 first samples the rise (one synchronizer edge and 16 cycles, less the three
 input stages). The core gate closes once the lane is idle and its buffer is
-empty. Block lock is cleared at idle entry, the fallback included, so a
-lane whose pipe_rx_elec_idle falls again while a flit arrives writes again
-from the next EIEOS, and the chunk in progress ends short (4.5).
+empty. sts_underflow is registered on the free core_clk, because a strobe
+into the closed gate clocks nothing behind it. Block lock is cleared at
+idle entry, the fallback included, so a lane whose pipe_rx_elec_idle falls
+again while a flit arrives writes again from the next EIEOS, and the chunk
+in progress ends short (4.5).
 
 The three PIPE input stages, the idle synchronizer and the gate control
 stay on the free rx_clk. No word is lost at idle exit, even when the first
@@ -829,7 +835,8 @@ rx_clk cycle of one lane, 1 ns.
 ===========================  ==========  ============================================
 input                        value       basis
 ===========================  ==========  ============================================
-lane-to-lane skew handled    8 words     8 ns
+lane-to-lane skew handled    MAX_SKEW    EB_DEPTH - 20 words, 8 at the built depth
+                                         (8.5)
 pointer lag, each way        3 words     Gray register and two synchronizer stages
 reference offset             600 ppm     +-300 ppm at each end of the link
 spread spectrum              5,000 ppm   down-spread at either end
@@ -837,6 +844,7 @@ largest rate difference      5,600 ppm   offset and spread spectrum together
 drift between SKP sets       1 word      one add or drop per set (8.2)
 read cadence                 1 word      16 reads in 17 core cycles
 pointer sampling             1 word      lag of 2 or 3 cycles, by clock phase
+start of reading             4 words     4 core cycles after sts_ready (4.3)
 ===========================  ==========  ============================================
 
 8.2 SKP interval
@@ -868,43 +876,75 @@ SKP_DROPPED and is expected.
 The arithmetic is shown in the following table. F is the true fill of the
 latest lane.
 
-==============  ==========================================================  =====
+==============  ==========================================================  =============
 name            arithmetic                                                  value
-==============  ==========================================================  =====
+==============  ==========================================================  =============
 EB_LOW          1 readable word + 1 drift + 1 cadence + 1 sampling          4
 EB_START        EB_LOW + 1 drift + 1 cadence                                6
+view gap        2 x 3 lag + 1 sampling                                      7
+EB_HIGH, least  EB_LOW + view gap + 1 drift + 1 cadence                     13
+link-up fill    EB_START + 2 x 3 lag + 1 sampling + 1 sts_ready register +  19
+                4 start of reading + 1 drift
+MAX_SKEW        EB_DEPTH - link-up fill - 1 written                         EB_DEPTH - 20
 EB_HIGH         EB_DEPTH - 1 written - MAX_SKEW - 1 drift - 1 cadence - 1   16
                 sampling
-DESKEW_RANGE    MAX_SKEW + 1 drop + 1 add                                   10
-EB_DEPTH        EB_HIGH + MAX_SKEW + 1 drift + 1 cadence + 1 sampling + 1   28
-                written
-==============  ==========================================================  =====
+DESKEW_RANGE    MAX_SKEW + 1 drop + 1 add, for the built depth              10
+==============  ==========================================================  =============
 
 A latest lane whose read-side fill is exactly EB_LOW at a SKP ordered set is
 given no add. Until the next set it can lose one word to drift, one to the
 read cadence and one to pointer sampling, which leaves one readable word, so
 it never underflows before the add.
 
+Each side sees the other's pointer 3 words late, so at any moment the
+write-side fill can exceed the read-side fill by up to the view gap of 7
+words. The read side adds a word only below EB_LOW, when the write-side fill
+is at most EB_LOW - 1 + 7 = 10, so with EB_HIGH at 13 or more no SKP
+ordered set has a word both added and dropped. The margin of one drift and
+one cadence word keeps a lane between the thresholds from reaching the other
+threshold in the next set. A window narrower than this adds and drops in
+turn, and the drift is never taken up.
+
 The write side sees the read pointer late, so its fill is never below the
 true fill, and a drop on the latest lane happens no later than F = EB_HIGH.
 Until the next set F can then gain one word each of drift, cadence and
 sampling, and an early lane holds MAX_SKEW more, which gives
-16 + 8 + 3 = 27 entries, with the last entry taken by the word being
-written.
+EB_HIGH + MAX_SKEW + 3 = EB_DEPTH - 1 entries, with the last entry taken by
+the word being written.
 
-At link-up, reading starts at most 4 core cycles after the last lane reports
-a read-side fill of EB_START, so the latest lane starts at up to 6 + 3 lag +
-4 = 13 words and an early lane at up to 21. The first SKP drop on the latest
-lane brings the link below EB_HIGH within two SKP ordered sets.
+At link-up, sts_ready rises one cycle after the read-side fill reaches
+EB_START, and reading starts at most 4 core cycles later. Until the reads
+reach the write side 3 words later, and until the first SKP ordered set,
+the write-side fill of the latest lane rises to the link-up fill of 19
+words, and that of an early lane to 19 + MAX_SKEW. The word being written
+needs one more entry, which sets MAX_SKEW to EB_DEPTH - 20. From then on
+every SKP ordered set drops a word on the latest lane while its write-side
+fill is at or above EB_HIGH, so the fill never rises above its link-up
+value. The lane testbench measures the write-side fill 4 to 7 words above
+the read-side fill, a link-up fill of 19 with rx_clk 5,600 ppm fast, and a
+steady fill of at most 17 on the latest lane.
 
 8.5 Depth range
 ---------------
 
-EB_DEPTH can be set from 16 to 28. EB_LOW, EB_START and DESKEW_RANGE do not
-depend on the depth, EB_HIGH is EB_DEPTH - 12, and MAX_SKEW stays 8 words.
-At depth 16, EB_HIGH of 4 equals EB_LOW and the link has no operating window
-left, so 16 is usable only with a skew of at most 4 words. The chosen depth
-of 28 gives a window of 12 words for the latest lane.
+EB_DEPTH can be set from 20 to 28, and any other depth stops elaboration
+with an error. EB_LOW, EB_START and EB_HIGH are the same at every depth, so
+the latest lane has the same window of 12 words at each. The depth sets only
+the skew that is handled, one word for each entry above 20, as given in the
+following table.
+
+==========  ===========================
+EB_DEPTH    MAX_SKEW, words
+==========  ===========================
+20          0
+21 to 27    EB_DEPTH - 20
+28          8, the built depth
+==========  ===========================
+
+Below 20 entries the latest lane alone overflows at link-up. DESKEW_RANGE is
+set by the top for 8 words. A link whose skew exceeds the MAX_SKEW of its
+depth overflows an early lane at link-up, and the flush repeats with
+err_overflow (4.3).
 
 9 Partition Port Budgets
 ========================

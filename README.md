@@ -395,9 +395,9 @@ Python 3 and GNU make, and the ASAP7 platform under `$FLOW_HOME`.
     bash .ci/run
 
 It runs `make ci`: the function checks of `signoff` (lock, design, bench,
-mutants, coverage), the lane flow through placement, the floorplan check and
-its bad-input test, the early sign-off of both levels and the bad-input tests
-of the project's own checks.
+mutants, coverage), the lane partition's own testbench, the lane flow through
+placement, the floorplan check and its bad-input test, the early sign-off of
+both levels and the bad-input tests of the project's own checks.
 
 ## Build
 
@@ -410,6 +410,7 @@ of the project's own checks.
 | `make top-eco`      | repair on the routed top, in the chain of `top-gds`   |
 | `make views`        | hand-off views of both levels, and `views-readback`   |
 | `make own-checks`   | the project's own checks of the targets above         |
+| `make lane-bench`   | lane partition testbench at EB_DEPTH 20, 24 and 28    |
 | `make signoff`      | both levels to GDS, sign-off of each, the own checks  |
 
 ## Layout
