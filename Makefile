@@ -174,20 +174,20 @@ LANE_BENCH_RTL := $(addprefix rtl/,sync_bit.sv reset_sync.sv clock_gate.sv gray_
 
 LANE_BENCH_CASES := \
   28:test=idle_stray,seed=1 \
-  28:test=idle_stray,seed=2,offset=23 \
+  28:test=idle_stray,seed=2,offset=23,skew=8 \
   28:test=underflow_quiet,seed=3 \
   28:test=underflow_quiet,seed=4,offset=41 \
   28:test=underflow_idle,seed=5 \
-  28:test=underflow_idle,seed=6,offset=9 \
+  28:test=underflow_idle,seed=6,offset=9,skew=3 \
   28:test=drift,seed=7,rx_ppm=-1000 \
   28:test=drift,seed=8,rx_ppm=1000,offset=30 \
-  28:test=drift,seed=9,rx_ppm=-5600,offset=3 \
-  28:test=drift,seed=10,rx_ppm=5600,offset=62 \
+  28:test=drift,seed=9,rx_ppm=-5600,offset=3,skew=8 \
+  28:test=drift,seed=10,rx_ppm=5600,offset=62,skew=8 \
   28:test=link_up,seed=11 \
   28:test=link_up,seed=12,skew=8,offset=55 \
   28:test=link_up,seed=13,skew=8,rx_ppm=5600,offset=17 \
-  24:test=drift,seed=14,rx_ppm=-5600,offset=5 \
-  24:test=drift,seed=15,rx_ppm=5600,offset=44 \
+  24:test=drift,seed=14,rx_ppm=-5600,offset=5,skew=4 \
+  24:test=drift,seed=15,rx_ppm=5600,offset=44,skew=4 \
   24:test=link_up,seed=16,skew=4,rx_ppm=5600,offset=38 \
   20:test=idle_stray,seed=17,offset=12 \
   20:test=underflow_idle,seed=18,offset=60 \

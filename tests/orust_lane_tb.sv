@@ -12,7 +12,8 @@ module orust_lane_tb #(
   // Constants
   // ==========================================================================
 
-  localparam int WATCHDOG_NS = 200000;
+  localparam int WATCHDOG_NS  = 200000;
+  localparam int DESKEW_RANGE = 10;
 
   localparam logic [2:0] KIND_FLIT    = 3'd0;
   localparam logic [2:0] KIND_EIEOS   = 3'd3;
@@ -128,6 +129,52 @@ module orust_lane_tb #(
     .sts_skp_drop      (sts_skp_drop)
   );
 
+  // A second lane takes the same words +skew rx_clk cycles earlier and is
+  // read in the same cycles as dut, held at its markers as the top does
+  logic [63:0] early_pipe_data      = '0;
+  logic        early_pipe_valid     = 1'b0;
+  logic        early_pipe_elec_idle = 1'b1;
+
+  logic [63:0] early_eb_data;
+  logic [7:0]  early_eb_tag;
+  logic        early_eb_valid;
+  logic        early_dsk_marker;
+  logic        early_dsk_read = 1'b0;
+  logic        early_sts_flushed;
+  logic        early_sts_overflow;
+  logic        early_sts_underflow;
+
+  orust_lane #(.EB_DEPTH(EB_DEPTH)) u_early (
+    .rx_clk            (rx_clk),
+    .rst_rx_n          (rst_rx_n),
+    .pipe_rx_data      (early_pipe_data),
+    .pipe_rx_valid     (early_pipe_valid),
+    .pipe_rx_elec_idle (early_pipe_elec_idle),
+    .scan_in           (3'b000),
+    .scan_out          (),
+    .core_clk          (core_clk),
+    .rst_core_n        (rst_core_n),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .eb_data           (early_eb_data),
+    .eb_tag            (early_eb_tag),
+    .eb_valid          (early_eb_valid),
+    .dsk_marker        (early_dsk_marker),
+    .dsk_read          (early_dsk_read),
+    .dsk_flush         (dsk_flush),
+    .cfg_lane_num      (cfg_lane_num),
+    .cfg_width         (cfg_width),
+    .sts_ready         (),
+    .sts_flushed       (early_sts_flushed),
+    .sts_locked        (),
+    .sts_idle          (),
+    .sts_overflow      (early_sts_overflow),
+    .sts_underflow     (early_sts_underflow),
+    .sts_lock_lost     (),
+    .sts_skp_add       (),
+    .sts_skp_drop      ()
+  );
+
   // ==========================================================================
   // Failure reporting
   // ==========================================================================
@@ -238,30 +285,42 @@ module orust_lane_tb #(
 
   // Inputs change on the falling edge. A word that is not on a word
   // boundary carries its low bits in the next PIPE word.
+  int          skew = 0;
   logic [63:0] carry_bits = 64'h5A3C_96E1_0F78_C3A5;
+  logic [63:0] pipe_data = '0;
+  logic [65:0] skew_line [$];
 
   always @(negedge rx_clk) begin
     wire_word_t word;
+    logic       pipe_idle;
+    logic       pipe_valid;
+
     if (stream_on && wire_queue.size() < 16)
       push_stream_block();
+    pipe_idle  = idle_level;
+    pipe_valid = 1'b0;
     if (wire_queue.size() != 0) begin
       word = wire_queue.pop_front();
-      pipe_rx_elec_idle <= word.idle;
-      pipe_rx_valid     <= word.valid;
+      pipe_idle  = word.idle;
+      pipe_valid = word.valid;
       if (word.valid) begin
         if (bit_offset == 0)
-          pipe_rx_data <= word.raw;
+          pipe_data = word.raw;
         else begin
-          pipe_rx_data <= (word.raw << bit_offset) | carry_bits;
-          carry_bits   = word.raw >> (64 - bit_offset);
+          pipe_data  = (word.raw << bit_offset) | carry_bits;
+          carry_bits = word.raw >> (64 - bit_offset);
         end
         if (word.record)
           expect_queue.push_back({word.tag, word.plain});
       end
-    end else begin
-      pipe_rx_elec_idle <= idle_level;
-      pipe_rx_valid     <= 1'b0;
     end
+
+    early_pipe_elec_idle <= pipe_idle;
+    early_pipe_valid     <= pipe_valid;
+    early_pipe_data      <= pipe_data;
+    skew_line.push_back({pipe_idle, pipe_valid, pipe_data});
+    if (skew_line.size() > skew)
+      {pipe_rx_elec_idle, pipe_rx_valid, pipe_rx_data} <= skew_line.pop_front();
   end
 
   // ==========================================================================
@@ -273,6 +332,12 @@ module orust_lane_tb #(
   int     cadence = 0;
   bit     strobe_once = 1'b0;
   bit     strobe_last = 1'b0;
+  bit     early_strobe_last = 1'b0;
+  bit     marker_last = 1'b0;
+  bit     early_marker_last = 1'b0;
+  bit     marker_read = 1'b0;
+  bit     early_marker_read = 1'b0;
+  int     hold_slots = 0;
   bit     stop_at_eios = 1'b0;
   bit     flush_phase = 1'b0;
 
@@ -334,6 +399,8 @@ module orust_lane_tb #(
   // Outputs are sampled and dsk_read driven on the falling edge. Each strobe
   // gives, at the next rising edge, either a word or an underflow pulse.
   always @(negedge core_clk) begin
+    bit markers_read;
+
     core_cycle++;
 
     if (rst_core_n) begin
@@ -356,6 +423,18 @@ module orust_lane_tb #(
         overflow_cycles++;
         fail("overflow");
       end
+
+      if ((early_eb_valid || early_sts_underflow) != early_strobe_last)
+        fail($sformatf("early lane: strobe %0b gave eb_valid %0b sts_underflow %0b", early_strobe_last,
+                       early_eb_valid, early_sts_underflow));
+      if (early_sts_underflow && !expect_underflow)
+        fail("early lane: underflow");
+      if (early_sts_overflow && !flush_phase) begin
+        overflow_cycles++;
+        fail("early lane: overflow");
+      end
+      if (eb_valid && early_eb_valid)
+        compare_lanes();
       skp_added   += int'(sts_skp_add);
       skp_dropped += int'(sts_skp_drop);
     end
@@ -366,11 +445,42 @@ module orust_lane_tb #(
       stop_at_eios = 1'b0;
     end
 
-    cadence     = (cadence == 16) ? 0 : cadence + 1;
-    strobe_last = (read_enable && cadence != 16) || strobe_once;
-    strobe_once = 1'b0;
-    dsk_read   <= strobe_last;
+    // Deskew hold. A lane that has read its marker is held until the other
+    // has read its own, and both are read in the cycle after that.
+    marker_read       |= strobe_last && marker_last;
+    early_marker_read |= early_strobe_last && early_marker_last;
+    markers_read = marker_read && early_marker_read;
+    if (markers_read || !read_enable) begin
+      marker_read       = 1'b0;
+      early_marker_read = 1'b0;
+    end
+    hold_slots = (marker_read || early_marker_read) ? hold_slots + 1 : 0;
+    if (hold_slots > DESKEW_RANGE)
+      fail("deskew hold beyond DESKEW_RANGE");
+    marker_last       = dsk_marker;
+    early_marker_last = early_dsk_marker;
+
+    cadence = (cadence == 16) ? 0 : cadence + 1;
+    if (markers_read && cadence == 16)
+      cadence = 15;
+    strobe_last       = ((read_enable && cadence != 16) || strobe_once) && !marker_read;
+    early_strobe_last = ((read_enable && cadence != 16) || strobe_once) && !early_marker_read;
+    strobe_once       = 1'b0;
+    dsk_read         <= strobe_last;
+    early_dsk_read   <= early_strobe_last;
   end
+
+  // Lanes read in the same cycle hold the same block, with SKP and SKP_END
+  // as one kind, since an add or drop leaves them one SKP word apart
+  function automatic void compare_lanes();
+    logic [2:0] kind;
+    logic [2:0] early_kind;
+    kind       = (eb_tag[2:0] == KIND_SKP_END) ? KIND_SKP : eb_tag[2:0];
+    early_kind = (early_eb_tag[2:0] == KIND_SKP_END) ? KIND_SKP : early_eb_tag[2:0];
+    if (kind != early_kind || (kind == KIND_FLIT && eb_data != early_eb_data))
+      fail($sformatf("lanes read %02h %016h and %02h %016h in one cycle", eb_tag, eb_data, early_eb_tag,
+                     early_eb_data));
+  endfunction
 
   task automatic core_cycles(int count);
     repeat (count) @(negedge core_clk);
@@ -398,7 +508,7 @@ module orust_lane_tb #(
     flush_phase = 1'b1;
     core_cycles(2);
     dsk_flush = 1'b1;
-    wait (sts_flushed);
+    wait (sts_flushed && early_sts_flushed);
     stop_at_eios = 1'b0;
     wait (wire_queue.size() == 0);
     core_cycles(12 + $urandom_range(3));
@@ -495,7 +605,7 @@ module orust_lane_tb #(
     int pulses_total = 0;
 
     link_up($urandom_range(4));
-    for (int entry = 0; entry < 16; entry++) begin
+    for (int entry = 0; entry < 40; entry++) begin
       core_cycles(200 + $urandom_range(300));
       stream_on = 1'b0;
       recording = 1'b0;
@@ -549,18 +659,16 @@ module orust_lane_tb #(
       fail("SKP words added while the lane runs fast");
   endtask
 
-  // Link-up with reading started 0 to 4 cycles after sts_ready
-  // (specification, 4.3), and skew words later for an early lane
+  // Link-up with reading started 0 to 4 cycles after sts_ready of the
+  // later lane (specification, 4.3)
   task automatic run_link_up();
-    int skew = 0;
     int overflowed [5] = '{0, 0, 0, 0, 0};
     int overflows_before;
 
-    void'($value$plusargs("skew=%d", skew));
     for (int delay = 0; delay <= 4; delay++) begin
       for (int trial = 0; trial < 4; trial++) begin
         overflows_before = overflow_cycles;
-        link_up(delay + int'(skew / core_period_ns));
+        link_up(delay);
         core_cycles(600 + $urandom_range(100));
         if (overflow_cycles != overflows_before)
           overflowed[delay]++;
@@ -581,8 +689,9 @@ module orust_lane_tb #(
     if (!$value$plusargs("test=%s", test_name))
       test_name = "link_up";
     void'($value$plusargs("offset=%d", bit_offset));
-    $display("run %s, EB_DEPTH %0d, rx_clk %0d ppm, bit offset %0d", test_name, EB_DEPTH, rx_ppm,
-             bit_offset);
+    void'($value$plusargs("skew=%d", skew));
+    $display("run %s, EB_DEPTH %0d, rx_clk %0d ppm, bit offset %0d, skew %0d", test_name, EB_DEPTH,
+             rx_ppm, bit_offset, skew);
     if (bit_offset < 0 || bit_offset > 63)
       fail("bit offset outside 0 to 63");
 
