@@ -327,7 +327,6 @@ module orust_lane_tb #(
   // Read side
   // ==========================================================================
 
-  longint core_cycle = 0;
   bit     read_enable = 1'b0;
   int     cadence = 0;
   bit     strobe_once = 1'b0;
@@ -350,7 +349,6 @@ module orust_lane_tb #(
   bit     expect_underflow = 1'b0;
   bit     previous_skp = 1'b0;
   bit     check_first_read = 1'b0;
-  logic [7:0] first_read_tag;
 
   // The buffer holds the recorded words in order. A SKP ordered set may lose
   // one SKP word or have one read twice, and its first word read is marked
@@ -362,7 +360,6 @@ module orust_lane_tb #(
     words_read++;
     if (check_first_read) begin
       check_first_read = 1'b0;
-      first_read_tag   = tag;
       if (tag != ({5'b0, KIND_EIEOS} | TAG_FIRST))
         fail($sformatf("first word read after the idle exit has tag %02h, expected EIEOS word 0 (0b)", tag));
     end
@@ -400,8 +397,6 @@ module orust_lane_tb #(
   // gives, at the next rising edge, either a word or an underflow pulse.
   always @(negedge core_clk) begin
     bit markers_read;
-
-    core_cycle++;
 
     if (rst_core_n) begin
       if (eb_valid && sts_underflow)
