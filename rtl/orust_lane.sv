@@ -40,6 +40,12 @@ module orust_lane #(
   output logic        sts_skp_drop
 );
 
+  // Each entry above 20 holds one word of lane skew. Below 20 the buffer
+  // overflows at link-up even without skew.
+  if (EB_DEPTH < 20 || EB_DEPTH > 28) begin : g_depth_check
+    $fatal(1, "orust_lane: EB_DEPTH must be 20 to 28");
+  end
+
   // --------------------------------------------------------------------------
   // Clocks, resets and control
   // --------------------------------------------------------------------------
@@ -54,6 +60,7 @@ module orust_lane #(
   logic [1:0] width;
   logic       read_hold;
   logic       read_clear;
+  logic       read_ready;
   logic       read_quiet;
 
   logic       idle_rx;
@@ -83,7 +90,9 @@ module orust_lane #(
     .idle_close        (idle_close),
     .lane_num          (lane_num),
     .width             (width),
+    .read_ready        (read_ready),
     .read_quiet        (read_quiet),
+    .dsk_read          (dsk_read),
     .dsk_flush         (dsk_flush),
     .cfg_lane_num      (cfg_lane_num),
     .cfg_width         (cfg_width),
@@ -95,6 +104,7 @@ module orust_lane #(
     .sts_locked        (sts_locked),
     .sts_idle          (sts_idle),
     .sts_overflow      (sts_overflow),
+    .sts_underflow     (sts_underflow),
     .sts_lock_lost     (sts_lock_lost),
     .sts_skp_drop      (sts_skp_drop)
   );
@@ -179,6 +189,7 @@ module orust_lane #(
     .rst_n           (rx_rst_n),
     .flush           (rx_flush),
     .idle            (idle_rx),
+    .idle_close      (idle_close),
     .detect_tag      (detect_tag),
     .detect_valid    (detect_valid),
     .read_gray       (read_gray),
@@ -214,8 +225,8 @@ module orust_lane #(
     .dsk_marker    (dsk_marker),
     .read_gray     (read_gray),
     .sts_ready     (sts_ready),
-    .sts_underflow (sts_underflow),
     .sts_skp_add   (sts_skp_add),
+    .ready         (read_ready),
     .quiet         (read_quiet)
   );
 
