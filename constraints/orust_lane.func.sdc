@@ -114,9 +114,8 @@ set write_sync [get_pins {u_read.g_write_sync[*].u_sync.stage1*/D}]
 set_max_delay 600 -ignore_clock_latency -from $write_gray -to $write_sync
 set_false_path -hold -from $write_gray -to $write_sync
 
-# Read pointer, Gray coded, into the write side's synchronizers. Synthesis
-# merges Gray bit 5 with binary bit 5, so read_pointer[5] launches that bit.
-set read_gray [get_cells {u_read.read_gray[*]* u_read.read_pointer[5]*}]
+# Read pointer, Gray coded, into the write side's synchronizers
+set read_gray [get_cells {u_read.read_gray[*]*}]
 set read_sync [get_pins {u_write.g_read_sync[*].u_sync.stage1*/D}]
 set_max_delay 600 -ignore_clock_latency -from $read_gray -to $read_sync
 set_false_path -hold -from $read_gray -to $read_sync

@@ -327,8 +327,8 @@ FF       write  write_gray[2]        50.1                11.3
 FF       read   read_pointer[5]      70.8                24.5
 =======  =====  ===================  ==================  ===========
 
-Bit 5 of the read pointer is the binary pointer's top bit, which equals the
-Gray code's top bit, so it is launched from read_pointer[5].
+In that layout synthesis had merged Gray bit 5 with the equal top bit of
+the binary pointer, read_pointer[5], which launched it.
 
 10.2 Idle Power
 ---------------

@@ -12,11 +12,9 @@ file mkdir $scratch
 set raw $scratch/gray_$corner.txt
 file delete $raw
 
-# Synthesis merges Gray bit 5 of the read pointer with binary bit 5, so
-# read_pointer[5] can launch that bit.
 set buses {
-  write {u_write.write_gray[*]*}                       {u_read.g_write_sync[*].u_sync.stage1*/D}
-  read  {u_read.read_gray[*]* u_read.read_pointer[5]*} {u_write.g_read_sync[*].u_sync.stage1*/D}
+  write {u_write.write_gray[*]*} {u_read.g_write_sync[*].u_sync.stage1*/D}
+  read  {u_read.read_gray[*]*}   {u_write.g_read_sync[*].u_sync.stage1*/D}
 }
 
 proc fail {text} {

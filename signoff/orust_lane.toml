@@ -106,10 +106,9 @@ from   = ["u_write.write_gray"]
 to     = ["u_read.g_write_sync[*].u_sync.stage1"]
 reason = "write pointer, Gray coded, into the read side"
 
-# Synthesis merges read Gray bit 5 with binary bit 5.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_read.read_gray", "u_read.read_pointer[5]"]
+from   = ["u_read.read_gray"]
 to     = ["u_write.g_read_sync[*].u_sync.stage1"]
 reason = "read pointer, Gray coded, into the write side"
 
