@@ -18,8 +18,29 @@ if {![string is double -strict $worst] || ![string is double -strict $total]} {
 report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
   > build/own_checks/flat_${mode}_${corner}_$kind.rpt
 
-puts [format "%-6s %-4s %-6s %10s %12s" mode corner check wns_ps tns_ps]
-puts [format "%-6s %-4s %-6s %10.1f %12.1f" $mode $corner $kind $worst $total]
+# ----------------------------------------------------------------------------
+# Registers and endpoints
+# ----------------------------------------------------------------------------
+
+# A register clock pin without an arrival is unclocked, whether no clock
+# reaches it or a constant stops the clock on the way.
+set registers [all_registers -clock_pins]
+set unclocked {}
+foreach pin $registers {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set unconstrained {}
+foreach warning [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  lappend unconstrained {*}[lrange $warning 1 end]
+}
+
+puts [format "%-6s %-4s %-6s %10s %12s %10s %10s %14s" \
+  mode corner check wns_ps tns_ps registers unclocked unconstrained]
+puts [format "%-6s %-4s %-6s %10.1f %12.1f %10d %10d %14d" \
+  $mode $corner $kind $worst $total [llength $registers] [llength $unclocked] [llength $unconstrained]]
 
 # ----------------------------------------------------------------------------
 # Crossings without an exception
@@ -51,6 +72,20 @@ foreach crossing $crossings {
 # ----------------------------------------------------------------------------
 
 set failed 0
+if {![llength $registers]} {
+  puts [format "FAIL  flat timing: %s %s at %s, no register found" $mode $kind $corner]
+  set failed 1
+}
+if {[llength $unclocked]} {
+  puts [format "FAIL  flat timing: %s %s at %s, %d of %d registers unclocked, first %s" \
+    $mode $kind $corner [llength $unclocked] [llength $registers] [lindex $unclocked 0]]
+  set failed 1
+}
+if {[llength $unconstrained]} {
+  puts [format "FAIL  flat timing: %s %s at %s, %d unconstrained endpoints, first %s" \
+    $mode $kind $corner [llength $unconstrained] [lindex $unconstrained 0]]
+  set failed 1
+}
 if {[llength $crossings]} {
   puts [format "FAIL  flat timing: %s %s at %s, %d crossing(s) without an exception, first %s" \
     $mode $kind $corner [llength $crossings] [lindex $crossings 0]]
@@ -63,4 +98,5 @@ if {$worst < 0} {
 if {$failed} {
   exit 1
 }
-puts [format "PASS  flat timing: %s %s at %s, WNS %.1f ps" $mode $kind $corner $worst]
+puts [format "PASS  flat timing: %s %s at %s, WNS %.1f ps, %d registers timed" \
+  $mode $kind $corner $worst [llength $registers]]

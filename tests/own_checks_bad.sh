@@ -314,7 +314,8 @@ expect_failure clock_tree_missing '^FAIL +clock tree: missing' \
   env TOP_NETLIST=$scratch/absent.v timeout 600 sta -no_init -no_splash -exit scripts/clock_tree_report.tcl
 
 # ----------------------------------------------------------------------------
-# Flat timing with a partition exception removed or unmatched
+# Flat timing with a partition exception removed or unmatched, a register
+# unclocked or an endpoint unconstrained
 # ----------------------------------------------------------------------------
 
 # The synthesized netlists stand in for the routed ones. Crossings need no
@@ -334,18 +335,34 @@ flat_timing="timeout 900 sta -no_init -no_splash -exit scripts/flat_timing.tcl"
 # Flush request without either exception, flush acknowledge without its
 # hold exception in shift mode, where both clocks share one period, and a
 # renamed register that leaves the acknowledge exception matching nothing.
-# The three sessions run side by side.
+# Then one flop of the partition with its clock pin tied low, timed in shift
+# mode, and the top's error flags without their output delays, in func mode.
+# The five sessions run side by side.
 sed '/^# Flush request into rx_clk/,/^set_false_path -hold -from \$request /d' \
   constraints/orust_lane.func.sdc > "$scratch/lane_no_request.sdc"
 sed '/^set_false_path -hold -from \$ack /d' constraints/orust_lane.shift.sdc > "$scratch/lane_no_ack_hold.sdc"
 sed 's/u_control\.flush_ack\*/u_control.flush_acknowledge*/' \
   constraints/orust_lane.func.sdc > "$scratch/lane_unmatched.sdc"
+python3 - build/orust_lane/1_synth.v "$scratch/lane_unclocked.v" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+flop = re.search(r"DFFHQNx\d_ASAP7_75t_\w+ (\\\S+|\S+)\s*\((.*?)\);", text, re.S)
+body = re.sub(r"\.CLK\([^()]*\)", ".CLK(1'b0)", flop.group(2))
+open(sys.argv[2], "w").write(text[:flop.start(2)] + body + text[flop.end(2):])
+PYTHON
+sed '/get_ports err_\*\]$/d' constraints/orust_pcs.func.sdc > "$scratch/top_no_error_delays.sdc"
 start_case flat_crossing_unbounded \
   env "${flat_synthesized[@]}" LANE_SDC=$scratch/lane_no_request.sdc MODE=func CORNER=ss $flat_timing
 start_case flat_crossing_hold \
   env "${flat_synthesized[@]}" LANE_SDC=$scratch/lane_no_ack_hold.sdc MODE=shift CORNER=ff $flat_timing
 start_case flat_exception_unmatched \
   env "${flat_synthesized[@]}" LANE_SDC=$scratch/lane_unmatched.sdc MODE=func CORNER=ss $flat_timing
+start_case flat_unclocked_register \
+  env "${flat_synthesized[@]}" LANE_NETLIST=$scratch/lane_unclocked.v MODE=shift CORNER=ss $flat_timing
+start_case flat_unconstrained_endpoint \
+  env "${flat_synthesized[@]}" SDC=$scratch/top_no_error_delays.sdc MODE=func CORNER=ff $flat_timing
 wait
 finish_case flat_crossing_unbounded \
   '^FAIL +flat timing: func setup .*without an exception, first u_lane[0-3]/u_control\.flush_request.*u_request_sync\.stage1'
@@ -353,6 +370,10 @@ finish_case flat_crossing_hold \
   '^FAIL +flat timing: shift hold .*without an exception, first u_lane[0-3]/u_control\.flush_ack.*u_ack_sync\.stage1'
 finish_case flat_exception_unmatched \
   '^FAIL +flat timing: .*u_lane0: get_cells u_control\.flush_acknowledge\* matches nothing under u_lane0'
+finish_case flat_unclocked_register \
+  '^FAIL +flat timing: shift setup at ss, 4 of [0-9]+ registers unclocked, first u_lane[0-3]/'
+finish_case flat_unconstrained_endpoint \
+  '^FAIL +flat timing: func hold at ff, [0-9]+ unconstrained endpoints, first err_'
 
 # ----------------------------------------------------------------------------
 # Bump sources that differ from the configuration
