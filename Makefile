@@ -110,7 +110,7 @@ $(LANE)/views/orust_lane_%.lib: $(LANE)/views/views.hash
 
 $(LANE)/views/orust_lane.lef: $(LANE)/views/orust_lane_ss.lib
 
-# Pictures and the pin-referenced PIPE check, on demand
+# Pictures, on demand
 lane-images: $(LANE)/images/4_place.png
 
 $(LANE)/images/4_place.png: $(LANE)/4_place.odb flow/orust_lane/images.tcl flow/common/layout_image.py
@@ -118,11 +118,16 @@ $(LANE)/images/4_place.png: $(LANE)/4_place.odb flow/orust_lane/images.tcl flow/
 	klayout -zz -r flow/common/layout_image.py -rd boxes_file=$(LANE)/images/4_place.boxes \
 	  -rd png_file=$@ -rd width=560 -rd height=1090 >> $(LANE_LOGS)/images.log 2>&1
 
-lane-pipe-pin: $(LANE)/4_place.odb
-	for corner in ss ff; do \
-	  PIPE_PIN_CORNER=$$corner $(OPENROAD) flow/orust_lane/pipe_pin.tcl > $(LANE_LOGS)/pipe_pin_$$corner.log 2>&1 || exit 1; \
-	  head -4 $(LANE)/reports/pipe_pin_$$corner.rpt; \
-	done
+# The PIPE check times the routed extraction at each corner, then judges
+# both reports together.
+lane-pipe-pin:
+	@mkdir -p $(LANE_LOGS)
+	@failed=0; for corner in ss ff; do \
+	  PIPE_PIN_CORNER=$$corner $(OPENROAD) flow/orust_lane/pipe_pin.tcl > $(LANE_LOGS)/pipe_pin_$$corner.log 2>&1 \
+	    || { grep -m1 '^FAIL' $(LANE_LOGS)/pipe_pin_$$corner.log || tail -5 $(LANE_LOGS)/pipe_pin_$$corner.log; failed=1; }; \
+	done; \
+	tclsh flow/orust_lane/pipe_pin_table.tcl $(LANE)/reports/pipe_pin_ss.rpt $(LANE)/reports/pipe_pin_ff.rpt; \
+	status=$$?; exit $$(( failed || status ))
 
 clean-lane:
 	rm -rf $(LANE)

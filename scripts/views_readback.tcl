@@ -144,6 +144,7 @@ if {$kind eq "liberty"} {
 
 if {$kind eq "netlist"} {
   source flow/common/platform.tcl
+  source scripts/parasitic_annotation.tcl
   # The kit's own Liberty repeats a warning per cell, so only its errors
   # count.
   foreach lib [liberty_files ss $vt_all] {
@@ -165,32 +166,12 @@ if {$kind eq "netlist"} {
   }
   write_names $scratch/ports_netlist.txt $names
 
-  # Every driver with a load must carry parasitics. A driver without one,
-  # such as an unread input, has no wire to extract.
+  # Every driver with a load must carry parasitics.
   read_clean $views/${level}_ss.spef read_spef $views/${level}_ss.spef
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set report [sta::redirect_string_end]
-  if {[regexp -all {Found \d+ (partially )?unannotated drivers} $report] != 2} {
-    readback_fail "no count of unannotated drivers in the parasitics report"
+  if {[catch {unannotated_drivers} found]} {
+    readback_fail $found
   }
-  set missing {}
-  set unloaded 0
-  foreach line [split $report \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    if {[get_ports -quiet $name] ne ""} {
-      set net [get_nets -quiet $name]
-    } else {
-      set net [get_nets -quiet -of_objects [get_pins $name]]
-    }
-    if {$net eq ""
-        || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
-      incr unloaded
-    } else {
-      lappend missing $name
-    }
-  }
+  lassign $found missing unloaded
   if {[llength $missing]} {
     readback_fail "[llength $missing] loaded drivers without parasitics in $views/${level}_ss.spef, first [lindex $missing 0]"
   }

@@ -23,6 +23,19 @@ expect_failure() {
   judge_failure "$name" "$pattern" $?
 }
 
+# Runs a check on intact inputs, which must pass.
+expect_success() {
+  local name=$1
+  shift
+  if "$@" > "$scratch/$name.log" 2>&1; then
+    echo "PASS  $name: $(tail -1 "$scratch/$name.log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name: intact inputs fail, see $scratch/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
 # A case started in the background with start_case is judged once it ends.
 start_case() {
   local name=$1
@@ -56,6 +69,17 @@ if [[ -z $lane_database ]]; then
   echo "FAIL  no lane database under build/orust_lane"
   exit 1
 fi
+
+# Parasitics of each level that hold only its clock pin's net, for checks
+# that need a SPEF where no layout is routed
+for level_net in orust_pcs:core_clk orust_lane:rx_clk; do
+  level=${level_net%:*}
+  net=${level_net#*:}
+  printf '%s\n' '*SPEF "ieee 1481-1999"' "*DESIGN \"$level\"" '*DATE ""' '*VENDOR ""' \
+    '*PROGRAM ""' '*VERSION ""' '*DESIGN_FLOW "NAME_SCOPE LOCAL"' '*DIVIDER /' '*DELIMITER :' \
+    '*BUS_DELIMITER []' '*T_UNIT 1 NS' '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' \
+    "*D_NET $net 0" '*CONN' "*P $net I" '*END' > "$scratch/clock_only_$level.spef"
+done
 
 # ----------------------------------------------------------------------------
 # Gray bus with one long bit
@@ -112,13 +136,7 @@ for corner in ss ff; do
     echo "end"
   } > "$scratch/gray_table_$corner.txt"
 done
-if tclsh scripts/gray_bus_table.tcl $scratch/gray_table_ss.txt $scratch/gray_table_ff.txt > "$scratch/gray_table_intact.log" 2>&1; then
-  echo "PASS  gray_table_intact: $(tail -1 "$scratch/gray_table_intact.log")"
-  passed=$((passed + 1))
-else
-  echo "FAIL  gray_table_intact: intact bit reports fail, see $scratch/gray_table_intact.log"
-  failed=$((failed + 1))
-fi
+expect_success gray_table_intact tclsh scripts/gray_bus_table.tcl $scratch/gray_table_ss.txt $scratch/gray_table_ff.txt
 sed 's/^bit read 2 .*/bit read 2 u_launch[2] u_sync[2] n\/a 304.0/' $scratch/gray_table_ff.txt > $scratch/gray_unparsed_ff.txt
 expect_failure gray_unparsed_line '^FAIL +.*line [0-9]+ unparsed: bit read 2' \
   tclsh scripts/gray_bus_table.tcl $scratch/gray_table_ss.txt $scratch/gray_unparsed_ff.txt
@@ -127,6 +145,46 @@ expect_failure gray_missing_section "^FAIL +.*no 'bus read' section" \
   tclsh scripts/gray_bus_table.tcl $scratch/gray_no_read_ss.txt $scratch/gray_table_ff.txt
 expect_failure gray_missing_corner '^FAIL +report .*gray_absent_ff.txt is missing' \
   tclsh scripts/gray_bus_table.tcl $scratch/gray_table_ss.txt $scratch/gray_absent_ff.txt
+
+# ----------------------------------------------------------------------------
+# PIPE pin timing, damaged or without a routed extraction
+# ----------------------------------------------------------------------------
+
+# Reports of both corners with every slack positive, which pass intact and
+# fail once a slack, a line or a section is damaged.
+for corner_slacks in ss:300.0:30.0 ff:420.0:5.0; do
+  IFS=: read -r corner setup hold <<< "$corner_slacks"
+  printf '%s\n' "database build/orust_lane/6_final.odb" "parasitics build/orust_lane/6_final.spef" \
+    "unannotated 0" "corner $corner" "inputs 65 untimed 0" \
+    "setup 65 $setup u_input.capture_data[0]/D" "hold 65 $hold u_input.capture_data[1]/D" "end" \
+    > "$scratch/pipe_pin_$corner.rpt"
+done
+pipe_table="tclsh flow/orust_lane/pipe_pin_table.tcl"
+expect_success pipe_pin_intact $pipe_table $scratch/pipe_pin_ss.rpt $scratch/pipe_pin_ff.rpt
+sed 's/^hold 65 5.0 /hold 65 -2.5 /' $scratch/pipe_pin_ff.rpt > $scratch/pipe_pin_negative_ff.rpt
+expect_failure pipe_pin_negative_hold '^FAIL +lane PIPE pin: hold -2.5 ps at FF' \
+  $pipe_table $scratch/pipe_pin_ss.rpt $scratch/pipe_pin_negative_ff.rpt
+sed 's/^hold 65 5.0 /hold 65 n\/a /' $scratch/pipe_pin_ff.rpt > $scratch/pipe_pin_unparsed_ff.rpt
+expect_failure pipe_pin_unparsed_line '^FAIL +lane PIPE pin: .*line [0-9]+ unparsed: hold' \
+  $pipe_table $scratch/pipe_pin_ss.rpt $scratch/pipe_pin_unparsed_ff.rpt
+sed '/^setup /d' $scratch/pipe_pin_ss.rpt > $scratch/pipe_pin_no_setup_ss.rpt
+expect_failure pipe_pin_missing_section "^FAIL +lane PIPE pin: .*no 'setup' section" \
+  $pipe_table $scratch/pipe_pin_no_setup_ss.rpt $scratch/pipe_pin_ff.rpt
+expect_failure pipe_pin_missing_corner '^FAIL +lane PIPE pin: report .*pipe_pin_absent_ff.rpt is missing' \
+  $pipe_table $scratch/pipe_pin_ss.rpt $scratch/pipe_pin_absent_ff.rpt
+
+# The step itself without the final stage's extraction, and with parasitics
+# that leave every net but the clock's unannotated
+expect_failure pipe_pin_no_extraction '^FAIL +lane PIPE pin: missing spef' \
+  env PIPE_PIN_CORNER=ff DATABASE=$lane_database SPEF=$scratch/absent.spef REPORT=$scratch/pipe_pin_absent.rpt \
+  $openroad flow/orust_lane/pipe_pin.tcl
+for corner in ss ff; do
+  env PIPE_PIN_CORNER=$corner DATABASE=$lane_database SPEF=$scratch/clock_only_orust_lane.spef \
+    REPORT=$scratch/pipe_pin_clock_only_$corner.rpt $openroad flow/orust_lane/pipe_pin.tcl \
+    > "$scratch/pipe_pin_clock_only_$corner.log" 2>&1
+done
+expect_failure pipe_pin_unannotated '^FAIL +lane PIPE pin: .*pipe_pin_clock_only_ss.rpt: [0-9]+ loaded nets without parasitics' \
+  $pipe_table $scratch/pipe_pin_clock_only_ss.rpt $scratch/pipe_pin_clock_only_ff.rpt
 
 # ----------------------------------------------------------------------------
 # SLVT share over the limit
@@ -284,13 +342,7 @@ power_table() {
 }
 
 power_fixture "$scratch/power_intact"
-if power_table "$scratch/power_intact" > "$scratch/power_intact.log" 2>&1; then
-  echo "PASS  power_table_intact: $(tail -1 "$scratch/power_intact.log")"
-  passed=$((passed + 1))
-else
-  echo "FAIL  power_table_intact: intact inputs fail, see $scratch/power_intact.log"
-  failed=$((failed + 1))
-fi
+expect_success power_table_intact power_table "$scratch/power_intact"
 
 power_fixture "$scratch/power_unparsed"
 sed -i '/^Clock /a Glitch               1.000000e-04 0.000000e+00 0.000000e+00 1.000000e-04   0.5%' \
@@ -318,18 +370,10 @@ expect_failure clock_tree_missing '^FAIL +clock tree: missing' \
 # unclocked or an endpoint unconstrained
 # ----------------------------------------------------------------------------
 
-# The synthesized netlists stand in for the routed ones. Crossings need no
-# parasitics, so each level's SPEF holds only its clock pin's net.
-for level_net in orust_pcs:core_clk orust_lane:rx_clk; do
-  level=${level_net%:*}
-  net=${level_net#*:}
-  printf '%s\n' '*SPEF "ieee 1481-1999"' "*DESIGN \"$level\"" '*DATE ""' '*VENDOR ""' \
-    '*PROGRAM ""' '*VERSION ""' '*DESIGN_FLOW "NAME_SCOPE LOCAL"' '*DIVIDER /' '*DELIMITER :' \
-    '*BUS_DELIMITER []' '*T_UNIT 1 NS' '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' \
-    "*D_NET $net 0" '*CONN' "*P $net I" '*END' > "$scratch/flat_$level.spef"
-done
+# The synthesized netlists stand in for the routed ones, with the SPEF of
+# the clock pins' nets alone, since crossings need no parasitics.
 flat_synthesized=(TOP_NETLIST=build/orust_pcs/1_synth.v LANE_NETLIST=build/orust_lane/1_synth.v
-                  TOP_SPEF=$scratch/flat_orust_pcs.spef LANE_SPEF=$scratch/flat_orust_lane.spef)
+                  TOP_SPEF=$scratch/clock_only_orust_pcs.spef LANE_SPEF=$scratch/clock_only_orust_lane.spef)
 flat_timing="timeout 900 sta -no_init -no_splash -exit scripts/flat_timing.tcl"
 
 # Flush request without either exception, flush acknowledge without its
