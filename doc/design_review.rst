@@ -103,9 +103,9 @@ L1    TS1 and TS2 treated as wholly           serious   Only the identifier symb
       fields.                                           (2.2, 2.3).
 
 L2    PIPE input timing counted from the      serious   The input registers follow the pin-     pin-referenced timing
-      clock at the registers hides a hold               referenced rule of section 10, or       report (open until the
-      failure at the pin, where data can                capture on the falling edge.            clock tree exists)
-      change right after the rx_clk edge.
+      clock at the registers hides a hold               referenced rule of section 10, or       of the routed
+      failure at the pin, where data can                capture on the falling edge.            extraction at SS and
+      change right after the rx_clk edge.                                                       FF (lane-pipe-pin)
 
 L3    Normal electrical-idle entry would      serious   A lane that has read its EIOS no        test=idle
       trigger the error flush and lose the              longer counts as active for the flush
@@ -157,9 +157,10 @@ Every testbench run named above exists and passes on the RTL. The floorplan
 check passes on the placed partition. The partition was rebuilt after the
 fixes of L9 and L10, and its whole sign-off run on that layout covers R12
 for the partition (IR drop 0.38%) and R14 for its ports. The
-pin-referenced PIPE report of L2 passes on the rebuilt partition (hold
-+8.1 ps at FF). The top's IR drop (R12) and flat timing across the
-hierarchy (R15) are still open, because the top is not yet routed.
+pin-referenced PIPE report of L2 is to be measured on the routed
+extraction of the new layout. The top's IR drop (R12) and flat timing
+across the hierarchy (R15) are still open, because the top is not yet
+routed.
 
 R10 and R11 are not fixed. They remain as misses of the specification's
 targets and are reported with their measured figures: top utilization 48.2%

@@ -349,7 +349,11 @@ over that longer window, which holds reset and start-up as well as load.
 ``make check-flat-timing`` times the top and its four partitions in one
 session from the routed netlists of both levels, with the partition's
 extraction read under each instance. Setup is checked at SS and hold at FF,
-in both modes. The top's SDC of the mode is read first. The partition's SDC
+in both modes. The top's SDC of the mode is read first. In shift mode the
+SE pin of every clock gate is then held at 0, because OpenSTA passes no
+rising clock edge through the kit's ICG while scan_en holds SE at 1. The
+rising clock arc of the gate does not depend on SE, so the registers
+behind the gates are clocked as in sign-off. The partition's SDC
 of the same mode is then evaluated once for each instance (u_lane0 to
 u_lane3), and only its timing exceptions are kept, with every register and
 pin looked up under that instance. A partition port is a hierarchical pin in
@@ -359,12 +363,15 @@ values are the top's. The top's SDC bounds none of the crossings inside the
 partitions, so a chip flow that times the block flat must apply the
 partition's exceptions in the same way.
 
-The check fails when a pattern of the partition's SDC matches nothing under
-an instance, when that file holds a command that is neither an exception
-nor a clock, budget, derate, load or case setting, and when a register path
-between an rx_clkN and core_clk is still timed against its clock pair. Such a path is a crossing
-without an exception. In func mode its setup window is a few ps, but in
-shift mode both clocks run at 10 ns and it would pass.
+The check fails on a negative slack, when a pattern of the partition's SDC
+matches nothing under an instance, when that file holds a command that is
+neither an exception nor a clock, budget, derate, load or case setting, and
+when a register path between an rx_clkN and core_clk is still timed against
+its clock pair. Such a path is a crossing without an exception. In func
+mode its setup window is a few ps, but in shift mode both clocks run at
+10 ns and it would pass. Each session also counts the register clock pins
+and fails on any without a clock arrival, whether no clock reaches it or a
+constant stops the clock, and on any unconstrained endpoint.
 
 The results are listed in the following table.
 
@@ -372,11 +379,9 @@ The results are listed in the following table.
 mode   corner  check  WNS (ps)  worst path
 =====  ======  =====  ========  =================================================
 func   SS      setup  +23.7     scan_in[13] to u_lane1/u_input.capture_data[31]
-shift  SS      setup  +119.9    u_deskew_control.cfg_width[1] to the lane 3 width
-                                synchronizer, against the 600 ps bound
+shift  SS      setup  open      to be measured on the new layout
 func   FF      hold   +3.1      scan_in[17] to u_lane2/u_read.write_seen[4]
-shift  FF      hold   +13.5     u_apb_registers.fec_corrected_count[31] to
-                                u_apb_registers.skp_dropped_count[31]
+shift  FF      hold   open      to be measured on the new layout
 =====  ======  =====  ========  =================================================
 
 11 Spare Cells

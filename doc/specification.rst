@@ -996,8 +996,9 @@ own clock insertion plus its hold time and the 8 ps hold uncertainty. Where
 that cannot be met, the first stage captures on the falling edge of
 rx_clk, which places the sampling point inside the valid window for
 insertions below about 500 ps. The rule is checked by a pin-referenced
-timing report of its own, which needs the built clock tree. It is
-therefore checked after clock tree synthesis, and not yet at placement.
+timing report of its own on the routed partition, which times the final
+stage's extraction with the SS and FF libraries and fails on a negative
+setup or hold slack at either corner.
 
 11 Floorplan and Area
 =====================

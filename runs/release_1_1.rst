@@ -57,7 +57,10 @@ The make chain's partition sign-off ends SIGNOFF PASS, 27 checks passed
 (lock not applicable there); the release run rel11_lane_release ends
 SIGNOFF PASS, 28 passed. Setup +29.8 ps at SS, hold +9.0 ps at FF, power
 5.74 mW, 69,809 um of wire. The PIPE pin hold step: setup +300.2 ps and
-hold +34.5 ps at SS, setup +421.7 ps and hold +5.9 ps at FF.
+hold +34.5 ps at SS, setup +421.7 ps and hold +5.9 ps at FF. These are
+placement estimates on the routed database: the step looked for
+6_final_ss.spef and 6_final_ff.spef, which no stage writes, and then
+estimated the wires. It also compared no slack with zero.
 
 The Top
 =======
@@ -141,7 +144,9 @@ simulation passed its 900 s limit, with the machine running the two top
 sign-off runs and a CI run beside it; four-state simulation PASS; idle
 power PASS, 7.7% of the workload's; flat timing PASS, func setup +19.4 ps
 and shift setup +161.7 ps at SS, func hold +8.0 ps and shift hold +13.7
-ps at FF; clock tree PASS, core_clk 420.1 to 493.7 ps at SS (skew 73.6 ps,
+ps at FF, where the shift figures cover only the registers outside the
+clock gates (the case value of scan_en on each gate's SE stopped the clock
+in OpenSTA); clock tree PASS, core_clk 420.1 to 493.7 ps at SS (skew 73.6 ps,
 insertion 493.7 ps) and 247.9 to 297.1 ps at FF (skew 49.2 ps). The chain
 ended at 04:29, 6 h 42 min after its start, with make's error for its two
 FAIL steps.

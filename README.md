@@ -92,7 +92,7 @@ The steps of `make signoff` (run `release_make_signoff`):
 
 | step                               | result |
 |------------------------------------|--------|
-| lane build to GDS, PIPE pin hold   | PASS |
+| lane build to GDS, PIPE pin hold   | PASS (the PIPE pin step timed placement estimates) |
 | lane sign-off                      | PASS, SIGNOFF PASS, 28 passed |
 | top build to GDS, bump sources     | PASS |
 | top sign-off                       | PASS as a step: SIGNOFF OPEN, 29 passed, rtl open (`tool:` row) |
@@ -105,7 +105,7 @@ The steps of `make signoff` (run `release_make_signoff`):
 | scan shift and scan enables        | PASS, 21 chains at the top, 3 in the partition |
 | four-state simulation              | PASS |
 | idle power                         | PASS, 7.8% (3.952 of 50.716 mW) |
-| flat timing                        | PASS, func setup +23.7 ps and shift setup +119.9 ps at SS, func hold +3.1 ps and shift hold +13.5 ps at FF |
+| flat timing                        | PASS, func setup +23.7 ps and shift setup +119.9 ps at SS, func hold +3.1 ps and shift hold +13.5 ps at FF (shift: registers outside the clock gates only) |
 | clock tree across the hierarchy    | PASS, core_clk 418.2 to 505.3 ps at SS (skew 87.1 ps, insertion 505.3 ps), 246.2 to 305.5 ps at FF (skew 59.3 ps) |
 
 The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
@@ -217,7 +217,8 @@ the sign-off logs:
   the same clone passed at both levels (21 chains at the top, 3 in the
   partition; run rel11_check_scan_rerun, 17 min 55 s). Idle power
   7.7% of the workload's; flat timing func setup +19.4 ps and shift setup
-  +161.7 ps at SS, func hold +8.0 ps and shift hold +13.7 ps at FF; clock
+  +161.7 ps at SS, func hold +8.0 ps and shift hold +13.7 ps at FF, the
+  shift figures of the registers outside the clock gates only; clock
   tree across the hierarchy core_clk 420.1 to 493.7 ps at SS (skew 73.6
   ps, insertion 493.7 ps) and 247.9 to 297.1 ps at FF (skew 49.2 ps),
   rx_clk insertion 202.2 ps from the partition pin at SS. The chain ran
@@ -243,7 +244,7 @@ The specification's targets are listed against the measured figures.
 | partition setup at SS, 5% OCV           | >= 0                       | +27.9 ps (shift +38.0 ps)                                       | lane sign-off (release_lane)                               |
 | partition hold at FF                    | >= 0                       | +9.1 ps                                                         | lane sign-off (release_lane)                               |
 | PIPE input, 450 ps at the top           | 480 ps at partition        | met                                                             | lane sign-off (release_lane)                               |
-| PIPE hold against the pin edge          | >= 0 at FF                 | +8.1 ps                                                         | lane-pipe-pin (release_make_signoff)                       |
+| PIPE hold against the pin edge          | >= 0 at FF                 | to be measured on the new layout's routed extraction            | lane-pipe-pin                                              |
 | rx_clk insertion from the partition pin | <= 350 ps                  | 198.9 ps                                                        | check-clock-tree, SS (release_make_signoff)                |
 | skew within a domain                    | <= 80 ps                   | rx_clk 45.2 ps, core_clk in a partition 7.7 ps                  | check-clock-tree, SS (release_make_signoff)                |
 | top setup at SS, 5% OCV                 | >= 0                       | +28.0 ps func, +183.9 ps shift                                  | top sign-off (release_make_signoff, release_top)           |
@@ -379,10 +380,10 @@ in `signoff/pending`.
   register, pin and port. One that names a clock or a port collection stops
   the check, and a crossing given a multicycle path instead of a bound is
   reported as one without an exception (run flat_per_register).
-- The PIPE input paths of the partition meet hold against the pin with
-  8.1 ps to spare at FF, and their delay cells are sized on placement
+- The delay cells of the PIPE input paths are sized on placement
   estimates and trimmed after global routing, so a change to the partition
-  can move them either way.
+  can move their hold against the pin either way. `make lane-pipe-pin`
+  times them on the final extraction at SS and FF.
 
 ## Tools
 
