@@ -23,6 +23,19 @@ expect_failure() {
   judge_failure "$name" "$pattern" $?
 }
 
+# Runs a check on intact inputs, which must pass.
+expect_success() {
+  local name=$1
+  shift
+  if "$@" > "$scratch/$name.log" 2>&1; then
+    echo "PASS  $name: $(tail -1 "$scratch/$name.log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name: intact inputs fail, see $scratch/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
 # A case started in the background with start_case is judged once it ends.
 start_case() {
   local name=$1
@@ -56,6 +69,17 @@ if [[ -z $lane_database ]]; then
   echo "FAIL  no lane database under build/orust_lane"
   exit 1
 fi
+
+# Parasitics of each level that hold only its clock pin's net, for checks
+# that need a SPEF where no layout is routed
+for level_net in orust_pcs:core_clk orust_lane:rx_clk; do
+  level=${level_net%:*}
+  net=${level_net#*:}
+  printf '%s\n' '*SPEF "ieee 1481-1999"' "*DESIGN \"$level\"" '*DATE ""' '*VENDOR ""' \
+    '*PROGRAM ""' '*VERSION ""' '*DESIGN_FLOW "NAME_SCOPE LOCAL"' '*DIVIDER /' '*DELIMITER :' \
+    '*BUS_DELIMITER []' '*T_UNIT 1 NS' '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' \
+    "*D_NET $net 0" '*CONN' "*P $net I" '*END' > "$scratch/clock_only_$level.spef"
+done
 
 # ----------------------------------------------------------------------------
 # Gray bus with one long bit
@@ -112,13 +136,7 @@ for corner in ss ff; do
     echo "end"
   } > "$scratch/gray_table_$corner.txt"
 done
-if tclsh scripts/gray_bus_table.tcl $scratch/gray_table_ss.txt $scratch/gray_table_ff.txt > "$scratch/gray_table_intact.log" 2>&1; then
-  echo "PASS  gray_table_intact: $(tail -1 "$scratch/gray_table_intact.log")"
-  passed=$((passed + 1))
-else
-  echo "FAIL  gray_table_intact: intact bit reports fail, see $scratch/gray_table_intact.log"
-  failed=$((failed + 1))
-fi
+expect_success gray_table_intact tclsh scripts/gray_bus_table.tcl $scratch/gray_table_ss.txt $scratch/gray_table_ff.txt
 sed 's/^bit read 2 .*/bit read 2 u_launch[2] u_sync[2] n\/a 304.0/' $scratch/gray_table_ff.txt > $scratch/gray_unparsed_ff.txt
 expect_failure gray_unparsed_line '^FAIL +.*line [0-9]+ unparsed: bit read 2' \
   tclsh scripts/gray_bus_table.tcl $scratch/gray_table_ss.txt $scratch/gray_unparsed_ff.txt
@@ -127,6 +145,46 @@ expect_failure gray_missing_section "^FAIL +.*no 'bus read' section" \
   tclsh scripts/gray_bus_table.tcl $scratch/gray_no_read_ss.txt $scratch/gray_table_ff.txt
 expect_failure gray_missing_corner '^FAIL +report .*gray_absent_ff.txt is missing' \
   tclsh scripts/gray_bus_table.tcl $scratch/gray_table_ss.txt $scratch/gray_absent_ff.txt
+
+# ----------------------------------------------------------------------------
+# PIPE pin timing, damaged or without a routed extraction
+# ----------------------------------------------------------------------------
+
+# Reports of both corners with every slack positive, which pass intact and
+# fail once a slack, a line or a section is damaged.
+for corner_slacks in ss:300.0:30.0 ff:420.0:5.0; do
+  IFS=: read -r corner setup hold <<< "$corner_slacks"
+  printf '%s\n' "database build/orust_lane/6_final.odb" "parasitics build/orust_lane/6_final.spef" \
+    "unannotated 0" "corner $corner" "inputs 65 untimed 0" \
+    "setup 65 $setup u_input.capture_data[0]/D" "hold 65 $hold u_input.capture_data[1]/D" "end" \
+    > "$scratch/pipe_pin_$corner.rpt"
+done
+pipe_table="tclsh flow/orust_lane/pipe_pin_table.tcl"
+expect_success pipe_pin_intact $pipe_table $scratch/pipe_pin_ss.rpt $scratch/pipe_pin_ff.rpt
+sed 's/^hold 65 5.0 /hold 65 -2.5 /' $scratch/pipe_pin_ff.rpt > $scratch/pipe_pin_negative_ff.rpt
+expect_failure pipe_pin_negative_hold '^FAIL +lane PIPE pin: hold -2.5 ps at FF' \
+  $pipe_table $scratch/pipe_pin_ss.rpt $scratch/pipe_pin_negative_ff.rpt
+sed 's/^hold 65 5.0 /hold 65 n\/a /' $scratch/pipe_pin_ff.rpt > $scratch/pipe_pin_unparsed_ff.rpt
+expect_failure pipe_pin_unparsed_line '^FAIL +lane PIPE pin: .*line [0-9]+ unparsed: hold' \
+  $pipe_table $scratch/pipe_pin_ss.rpt $scratch/pipe_pin_unparsed_ff.rpt
+sed '/^setup /d' $scratch/pipe_pin_ss.rpt > $scratch/pipe_pin_no_setup_ss.rpt
+expect_failure pipe_pin_missing_section "^FAIL +lane PIPE pin: .*no 'setup' section" \
+  $pipe_table $scratch/pipe_pin_no_setup_ss.rpt $scratch/pipe_pin_ff.rpt
+expect_failure pipe_pin_missing_corner '^FAIL +lane PIPE pin: report .*pipe_pin_absent_ff.rpt is missing' \
+  $pipe_table $scratch/pipe_pin_ss.rpt $scratch/pipe_pin_absent_ff.rpt
+
+# The step itself without the final stage's extraction, and with parasitics
+# that leave every net but the clock's unannotated
+expect_failure pipe_pin_no_extraction '^FAIL +lane PIPE pin: missing spef' \
+  env PIPE_PIN_CORNER=ff DATABASE=$lane_database SPEF=$scratch/absent.spef REPORT=$scratch/pipe_pin_absent.rpt \
+  $openroad flow/orust_lane/pipe_pin.tcl
+for corner in ss ff; do
+  env PIPE_PIN_CORNER=$corner DATABASE=$lane_database SPEF=$scratch/clock_only_orust_lane.spef \
+    REPORT=$scratch/pipe_pin_clock_only_$corner.rpt $openroad flow/orust_lane/pipe_pin.tcl \
+    > "$scratch/pipe_pin_clock_only_$corner.log" 2>&1
+done
+expect_failure pipe_pin_unannotated '^FAIL +lane PIPE pin: .*pipe_pin_clock_only_ss.rpt: [0-9]+ loaded nets without parasitics' \
+  $pipe_table $scratch/pipe_pin_clock_only_ss.rpt $scratch/pipe_pin_clock_only_ff.rpt
 
 # ----------------------------------------------------------------------------
 # SLVT share over the limit
@@ -284,13 +342,7 @@ power_table() {
 }
 
 power_fixture "$scratch/power_intact"
-if power_table "$scratch/power_intact" > "$scratch/power_intact.log" 2>&1; then
-  echo "PASS  power_table_intact: $(tail -1 "$scratch/power_intact.log")"
-  passed=$((passed + 1))
-else
-  echo "FAIL  power_table_intact: intact inputs fail, see $scratch/power_intact.log"
-  failed=$((failed + 1))
-fi
+expect_success power_table_intact power_table "$scratch/power_intact"
 
 power_fixture "$scratch/power_unparsed"
 sed -i '/^Clock /a Glitch               1.000000e-04 0.000000e+00 0.000000e+00 1.000000e-04   0.5%' \
@@ -314,38 +366,47 @@ expect_failure clock_tree_missing '^FAIL +clock tree: missing' \
   env TOP_NETLIST=$scratch/absent.v timeout 600 sta -no_init -no_splash -exit scripts/clock_tree_report.tcl
 
 # ----------------------------------------------------------------------------
-# Flat timing with a partition exception removed or unmatched
+# Flat timing with a partition exception removed or unmatched, a register
+# unclocked or an endpoint unconstrained
 # ----------------------------------------------------------------------------
 
-# The synthesized netlists stand in for the routed ones. Crossings need no
-# parasitics, so each level's SPEF holds only its clock pin's net.
-for level_net in orust_pcs:core_clk orust_lane:rx_clk; do
-  level=${level_net%:*}
-  net=${level_net#*:}
-  printf '%s\n' '*SPEF "ieee 1481-1999"' "*DESIGN \"$level\"" '*DATE ""' '*VENDOR ""' \
-    '*PROGRAM ""' '*VERSION ""' '*DESIGN_FLOW "NAME_SCOPE LOCAL"' '*DIVIDER /' '*DELIMITER :' \
-    '*BUS_DELIMITER []' '*T_UNIT 1 NS' '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' \
-    "*D_NET $net 0" '*CONN' "*P $net I" '*END' > "$scratch/flat_$level.spef"
-done
+# The synthesized netlists stand in for the routed ones, with the SPEF of
+# the clock pins' nets alone, since crossings need no parasitics.
 flat_synthesized=(TOP_NETLIST=build/orust_pcs/1_synth.v LANE_NETLIST=build/orust_lane/1_synth.v
-                  TOP_SPEF=$scratch/flat_orust_pcs.spef LANE_SPEF=$scratch/flat_orust_lane.spef)
+                  TOP_SPEF=$scratch/clock_only_orust_pcs.spef LANE_SPEF=$scratch/clock_only_orust_lane.spef)
 flat_timing="timeout 900 sta -no_init -no_splash -exit scripts/flat_timing.tcl"
 
 # Flush request without either exception, flush acknowledge without its
 # hold exception in shift mode, where both clocks share one period, and a
 # renamed register that leaves the acknowledge exception matching nothing.
-# The three sessions run side by side.
+# Then one flop of the partition with its clock pin tied low, timed in shift
+# mode, and the top's error flags without their output delays, in func mode.
+# The five sessions run side by side.
 sed '/^# Flush request into rx_clk/,/^set_false_path -hold -from \$request /d' \
   constraints/orust_lane.func.sdc > "$scratch/lane_no_request.sdc"
 sed '/^set_false_path -hold -from \$ack /d' constraints/orust_lane.shift.sdc > "$scratch/lane_no_ack_hold.sdc"
 sed 's/u_control\.flush_ack\*/u_control.flush_acknowledge*/' \
   constraints/orust_lane.func.sdc > "$scratch/lane_unmatched.sdc"
+python3 - build/orust_lane/1_synth.v "$scratch/lane_unclocked.v" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+flop = re.search(r"DFFHQNx\d_ASAP7_75t_\w+ (\\\S+|\S+)\s*\((.*?)\);", text, re.S)
+body = re.sub(r"\.CLK\([^()]*\)", ".CLK(1'b0)", flop.group(2))
+open(sys.argv[2], "w").write(text[:flop.start(2)] + body + text[flop.end(2):])
+PYTHON
+sed '/get_ports err_\*\]$/d' constraints/orust_pcs.func.sdc > "$scratch/top_no_error_delays.sdc"
 start_case flat_crossing_unbounded \
   env "${flat_synthesized[@]}" LANE_SDC=$scratch/lane_no_request.sdc MODE=func CORNER=ss $flat_timing
 start_case flat_crossing_hold \
   env "${flat_synthesized[@]}" LANE_SDC=$scratch/lane_no_ack_hold.sdc MODE=shift CORNER=ff $flat_timing
 start_case flat_exception_unmatched \
   env "${flat_synthesized[@]}" LANE_SDC=$scratch/lane_unmatched.sdc MODE=func CORNER=ss $flat_timing
+start_case flat_unclocked_register \
+  env "${flat_synthesized[@]}" LANE_NETLIST=$scratch/lane_unclocked.v MODE=shift CORNER=ss $flat_timing
+start_case flat_unconstrained_endpoint \
+  env "${flat_synthesized[@]}" SDC=$scratch/top_no_error_delays.sdc MODE=func CORNER=ff $flat_timing
 wait
 finish_case flat_crossing_unbounded \
   '^FAIL +flat timing: func setup .*without an exception, first u_lane[0-3]/u_control\.flush_request.*u_request_sync\.stage1'
@@ -353,6 +414,10 @@ finish_case flat_crossing_hold \
   '^FAIL +flat timing: shift hold .*without an exception, first u_lane[0-3]/u_control\.flush_ack.*u_ack_sync\.stage1'
 finish_case flat_exception_unmatched \
   '^FAIL +flat timing: .*u_lane0: get_cells u_control\.flush_acknowledge\* matches nothing under u_lane0'
+finish_case flat_unclocked_register \
+  '^FAIL +flat timing: shift setup at ss, 4 of [0-9]+ registers unclocked, first u_lane[0-3]/'
+finish_case flat_unconstrained_endpoint \
+  '^FAIL +flat timing: func hold at ff, [0-9]+ unconstrained endpoints, first err_'
 
 # ----------------------------------------------------------------------------
 # Bump sources that differ from the configuration
