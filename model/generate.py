@@ -602,11 +602,120 @@ def case_reset_capture():
             case.end_segment()
     return case
 
+# -----------------------------------------------------------------------------
+# Cases of rx resets at idle entry and exit, inactive lanes and mixed markers
+# -----------------------------------------------------------------------------
+
+def case_reset_eios():
+    """x2 reversed, an rx reset of physical lane 2 shortly after each EIOS.
+
+    Logical lane 1 (physical lane 2) is at bit offset 0, so the bench sees
+    its EIOS on the pins. Idle rises from 6 edges before to 2 edges after
+    the EIOS's last word.
+    """
+    case = Scenario("reset_eios", 1818)
+    entries = 30
+    case.plan.append(entries)
+    case.begin(2, True, skews=[1, 0], offsets=[37, 0])
+    for entry in range(entries):
+        if entry > 0:
+            case.wake(offsets=[case.rng.randrange(64), 0])
+        case.flits(4, every=4)
+        case.flits(2, every=4, optional=True)
+        case.end_segment([2, 2], early=1 + entry % 9)
+    case.wake(offsets=[case.rng.randrange(64), 0])
+    case.flits(6, every=4)
+    return case
+
+
+def reset_wake(name, seed, width):
+    """An rx reset of one lane near the first valid word of each idle exit.
+
+    Every exit starts with its EIEOS, and an EIEOS follows every second SKP
+    ordered set, so a lane that misses the first one locks at the next.
+    """
+    case = Scenario(name, seed)
+    exits = {4: 28, 1: 24}[width]
+    every = {4: 4, 1: 1}[width]
+    lost = {4: 18, 1: 4}[width]
+    kept = {4: 6, 1: 2}[width]
+    case.plan += [exits, 1 | ({4: 0, 1: 2}[width] << 1)]
+    case.begin(width)
+    case.flits(kept, every=every, eieos_every=2)
+    for _ in range(exits):
+        case.end_segment()
+        case.wake(junk=[0] * width)
+        case.flits(lost, every=every, eieos_every=2, optional=True)
+        case.flits(kept, every=every, eieos_every=2)
+    return case
+
+
+def case_reset_wake():
+    return reset_wake("reset_wake", 1919, 4)
+
+
+def case_reset_wake_x1():
+    return reset_wake("reset_wake_x1", 2020, 1)
+
+
+def case_reset_inactive():
+    """x1 on physical lane 0, then x2 reversed on lanes 3 and 2."""
+    case = Scenario("reset_inactive", 2121)
+    case.plan += [0x5, 0xB]
+    case.begin(1)
+    case.flits(8, every=1)
+    case.end_segment()
+    case.link.configure(2, True)
+    case.wake()
+    case.flits(8, every=2)
+    return case
+
+
+def case_marker_reset():
+    """x4 with lane 3 four words late, a SKP ordered set right before each EIOS.
+
+    Lane 0 is at bit offset 0, so the bench counts its SKP_END words. Each
+    segment holds seven SKP ordered sets, four flits apart.
+    """
+    case = Scenario("marker_reset", 2222)
+    entries = 24
+    case.plan.append(entries)
+    case.begin(skews=[0, 0, 0, 4], offsets=[0, 21, 44, 9])
+    for entry in range(entries):
+        if entry > 0:
+            case.wake(junk=[8, 8, 8, 12], offsets=[0, 21, 44, 9])
+        for _ in range(7):
+            case.flits(4, every=4, optional=True)
+            case.ordered_set()
+        case.end_segment()
+    case.wake(junk=[8, 8, 8, 12], offsets=[0, 21, 44, 9])
+    case.flits(28, every=4, optional=True)
+    case.flits(12, every=4)
+    return case
+
+
+def case_marker_flush():
+    """x4 with lane 3 four words late, every SKP ordered set followed by an EIEOS.
+
+    Lane 0 is at bit offset 0, so the bench sees its SKP words.
+    """
+    case = Scenario("marker_flush", 2323)
+    case.begin(skews=[0, 0, 0, 4], offsets=[0, 5, 50, 33])
+    for number in range(800):
+        if case.since_set >= 4:
+            case.ordered_set()
+            case.link.eieos()
+        case.flit(optional=8 <= number < 788)
+    return case
+
+
 CASES = [
     case_workload, case_idle, case_deskew, case_skp, case_fec, case_width,
     case_store_full, case_apb, case_training, case_reset_lanes, case_reset_core,
     case_errors, case_reset_alone, case_reset_minimum, case_reset_flush,
     case_reset_access, case_reset_capture,
+    case_reset_eios, case_reset_wake, case_reset_wake_x1, case_reset_inactive,
+    case_marker_reset, case_marker_flush,
 ]
 
 

@@ -54,6 +54,21 @@ plusargs  = [
   "+test=reset_capture",
 ]
 
+# Rx resets across idle entry and exit, lanes held in reset outside the link,
+# and lanes that restart at different ordered sets (specification, 4.3 and 5.2)
+[[extra_bench]]
+top       = "orust_pcs_tb"
+files     = ["tb/fakeram_256x128.sv", "tb/orust_pcs_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=reset_eios",
+  "+test=reset_wake",
+  "+test=reset_wake_x1",
+  "+test=reset_inactive",
+  "+test=marker_reset",
+  "+test=marker_flush",
+]
+
 # ----------------------------------------------------------------------------
 # Port budgets beyond the locked ones
 # ----------------------------------------------------------------------------

@@ -1868,6 +1868,280 @@ module orust_pcs_tb;
   endtask
 
   // ==========================================================================
+  // Idle entry and exit resets, inactive lanes and mixed markers
+  // ==========================================================================
+
+  localparam logic [63:0] WIRE_EIOS    = {8{8'h66}};
+  localparam logic [63:0] WIRE_SKP     = {8{8'hAA}};
+  localparam logic [63:0] WIRE_SKP_END = 64'h0000_0000_E1E1_E1E1;
+  localparam int          ENTRY_CYCLES = 40;
+
+  // ordered-set words on the pins of lanes at bit offset 0
+  int  eios_words    [4] = '{0, 0, 0, 0};
+  int  skp_words     [4] = '{0, 0, 0, 0};
+  int  skp_end_words [4] = '{0, 0, 0, 0};
+  real idle_fall_ns  [4] = '{0.0, 0.0, 0.0, 0.0};
+
+  for (genvar n = 0; n < 4; n++) begin : g_wire_watch
+    always @(posedge rx_clk[n]) begin
+      if (feed_start && pipe_valid[n]) begin
+        if (pipe_data[n] == WIRE_EIOS)
+          eios_words[n]++;
+        if (pipe_data[n] == WIRE_SKP)
+          skp_words[n]++;
+        if (pipe_data[n] == WIRE_SKP_END)
+          skp_end_words[n]++;
+      end
+    end
+
+    always @(negedge pipe_idle[n])
+      idle_fall_ns[n] = $realtime;
+  end
+
+  // RUN is entered only with the lanes deskewed, so no deskew error may
+  // follow soon after trn_rx_ready rises or trn_l0s_exit pulses
+  bit     entry_checks = 1'b0;
+  bit     ready_last = 1'b0;
+  longint entry_cycle = -1000;
+
+  always @(posedge core_clk) begin
+    if (entry_checks && checks_on && rst_core_n) begin
+      if ((trn_rx_ready && !ready_last) || trn_l0s_exit)
+        entry_cycle = core_cycle;
+      if (err_deskew && core_cycle - entry_cycle <= ENTRY_CYCLES)
+        fail($sformatf("err_deskew %0d core cycles after RUN was entered", core_cycle - entry_cycle));
+    end
+    ready_last = trn_rx_ready;
+  end
+
+  // last flit of each segment that may not be lost
+  int kept_last [256];
+
+  task automatic find_kept();
+    foreach (kept_last[s])
+      kept_last[s] = -1;
+    for (int i = 0; i < flit_total; i++)
+      if (!expected_status[i][6])
+        kept_last[expected_status[i][19:12]] = i;
+  endtask
+
+  task automatic expect_flit(int index, int limit_ns, string what);
+    logic [31:0] status;
+
+    for (int waited = 0; waited < limit_ns && !(last_index >= index && word_index == 8); waited += 10)
+      #10;
+    if (last_index < index) begin
+      apb_read(ADDR_STATUS, status);
+      fail($sformatf("%s: flit %0d not delivered within %0d ns, last %0d, STATUS %h, trn_rx_ready %0b",
+                     what, index, limit_ns, last_index, status, trn_rx_ready));
+      finish_run();
+    end
+  endtask
+
+  task automatic lane_reset(int lane, int length_ns);
+    if (verbose)
+      $display("[%0t] rst_rx%0d_n for %0d ns", $time, lane, length_ns);
+    rst_rx_n[lane] = 1'b0;
+    #(length_ns * 1.0);
+    rst_rx_n[lane] = 1'b1;
+  endtask
+
+  // x2 on lanes 3 and 2. At each idle entry rst_rx2_n is pulsed at its
+  // minimum length from 4 to 30 ns after the edge that takes the last EIOS
+  // word on lane 2. Either the path flushes with err_lock or it reaches IDLE,
+  // and in both cases the link comes back at the exit.
+  task automatic run_reset_eios();
+    int entries;
+    int locks;
+    int delay_ps;
+
+    entries = int'(plan[2]);
+    find_kept();
+    error_allowed = FLUSH_ERRORS;
+    reset_all();
+    start_link(32'hB);
+
+    for (int entry = 0; entry < entries; entry++) begin
+      locks    = error_pulses[ERR_LOCK];
+      delay_ps = 4000 + 130 * entry;
+      wait (eios_words[2] >= 2 * (entry + 1));
+      #(delay_ps / 1000.0);
+      lane_reset(2, 16);
+
+      wait_sync(entry + 1);
+      #300;
+      if (error_pulses[ERR_LOCK] == locks && !trn_rx_idle)
+        fail($sformatf("idle entry %0d, rx reset %0.1f ns after the EIOS: neither err_lock nor trn_rx_idle",
+                       entry, delay_ps / 1000.0));
+      release_lanes();
+      expect_flit(kept_last[entry + 1], 1500, $sformatf("exit after idle entry %0d", entry));
+    end
+
+    check_end(4'hC);
+  endtask
+
+  // At each idle exit one active lane's rx reset of minimum length starts
+  // from 16 ns before to 25 ns after the lane's first valid word, which
+  // arrives with its EIEOS as pipe_rx_elec_idle falls.
+  task automatic run_reset_wake();
+    int   exits;
+    int   width;
+    int   lane;
+    int   locks;
+    int   shift_ps;
+    real  start_ns;
+    real  shift_ns;
+
+    exits = int'(plan[2]);
+    width = plan[3][2:1] == 2'd0 ? 4 : 1;
+    find_kept();
+    error_allowed = FLUSH_ERRORS;
+    entry_checks = 1'b1;
+    reset_all();
+    start_link(plan[3]);
+
+    for (int number = 0; number < exits; number++) begin
+      lane     = number % width;
+      shift_ps = -16000 + number * 41000 / (exits - 1);
+      wait_sync(number + 1);
+      wait_flit(kept_last[number]);
+      #200;
+      locks = error_pulses[ERR_LOCK];
+
+      @(negedge rx_clk[lane]);
+      #0.2;
+      if (shift_ps < 0) begin
+        start_ns = $realtime;
+        fork
+          lane_reset(lane, 16);
+          begin
+            if (-shift_ps > 1000)
+              #((-shift_ps - 1000) / 1000.0);
+            release_lanes();
+          end
+        join
+      end else begin
+        release_lanes();
+        wait (idle_fall_ns[lane] > $realtime - 2.0);
+        #(shift_ps / 1000.0);
+        start_ns = $realtime;
+        lane_reset(lane, 16);
+      end
+
+      expect_flit(kept_last[number + 1], 3000, $sformatf("idle exit %0d", number));
+      shift_ns = start_ns - idle_fall_ns[lane];
+      if (verbose)
+        $display("[%0t] exit %0d: rst_rx%0d_n from %0.2f ns", $time, number, lane, shift_ns);
+      if (shift_ns > -15.0 && error_pulses[ERR_LOCK] == locks)
+        fail($sformatf("idle exit %0d: rst_rx%0d_n from %0.2f ns after the first valid word, no err_lock",
+                       number, lane, shift_ns));
+    end
+
+    check_end(width == 4 ? 4'hF : 4'h1);
+  endtask
+
+  // rst_rx1_n is held from power-up while lane 1 is outside the link, at x1
+  // and then at x2 reversed
+  task automatic run_reset_inactive();
+    logic [31:0] status;
+
+    find_kept();
+    error_allowed = '0;
+    rst_rx_n   = '0;
+    rst_core_n = 1'b0;
+    rst_apb_n  = 1'b0;
+    fork
+      begin #16; rst_rx_n = 4'b1101; end
+      begin #16; rst_core_n = 1'b1;  end
+      begin #50; rst_apb_n = 1'b1;   end
+    join
+    checks_on = 1'b1;
+    start_link(plan[2]);
+
+    expect_flit(3, 2000, "x1 with rst_rx1_n held");
+    if (!trn_rx_ready)
+      fail("trn_rx_ready low while x1 flits run");
+    apb_read(ADDR_STATUS, status);
+    expect_equal("STATUS locked at x1", status[3:0], 4'h1);
+
+    wait_sync(1);
+    wait_flit(kept_last[0]);
+    #200;
+    apb_write(ADDR_CTRL, plan[3] & ~32'h1);
+    owe_gap(0);
+    #100;
+    apb_write(ADDR_CTRL, plan[3]);
+    #300;
+    release_lanes();
+
+    expect_flit(kept_last[0] + 3, 2000, "x2 reversed with rst_rx1_n held");
+    apb_read(ADDR_STATUS, status);
+    expect_equal("STATUS locked at x2 reversed", status[3:0], 4'hC);
+    check_end(4'hC);
+  endtask
+
+  // x4, lane 3 four words late and a SKP ordered set right before each
+  // EIOS. rst_rx1_n is pulsed from 50 to 20 ns ahead of the edge that takes
+  // EIOS word 0 on lane 0, 71 rx_clk cycles after the fifth SKP_END of the
+  // segment, so that the flush it causes releases around the last SKP set.
+  task automatic run_marker_reset();
+    int entries;
+    int lead_ps;
+
+    entries = int'(plan[2]);
+    error_allowed = FLUSH_ERRORS;
+    entry_checks = 1'b1;
+    reset_all();
+    start_link(32'h1);
+
+    for (int entry = 0; entry < entries; entry++) begin
+      lead_ps = 50000 - entry * 30000 / (entries - 1);
+      wait (skp_end_words[0] >= 7 * entry + 5);
+      #((71 * rx_period_ps[0] - lead_ps) / 1000.0);
+      fork
+        lane_reset(1, 16);
+        if (verbose) begin
+          wait (eios_words[0] >= 2 * entry + 1);
+          $display("[%0t] entry %0d: EIOS on lane 0, %0d ps lead", $time, entry, lead_ps);
+        end
+      join
+      wait_sync(entry + 1);
+      #200;
+      release_lanes();
+    end
+
+    check_end(4'hF);
+  endtask
+
+  // x4, lane 3 four words late and every SKP ordered set followed by an
+  // EIEOS. trn_flush pulses step through the interval between two SKP
+  // ordered sets, so that some flushes release the late lane ahead of its
+  // SKP ordered set and the others after theirs.
+  task automatic run_marker_flush();
+    localparam int STEPS = 36;
+
+    error_allowed = FLUSH_ERRORS;
+    entry_checks = 1'b1;
+    reset_all();
+    start_link(32'h1);
+    wait_flit(7);
+
+    for (int step = 0; step < STEPS; step++) begin
+      int gaps;
+      int sets;
+
+      gaps = gap_flits;
+      sets = skp_end_words[0];
+      wait (skp_end_words[0] > sets);
+      #(step * 37.0 / STEPS);
+      flush_pulse();
+      wait (gap_flits > gaps && word_index == 8);
+    end
+
+    check_end(4'hF);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1896,6 +2170,12 @@ module orust_pcs_tb;
       "reset_flush":   run_reset_flush();
       "reset_access":  run_reset_access();
       "reset_capture": run_reset_capture();
+      "reset_eios":     run_reset_eios();
+      "reset_wake":     run_reset_wake();
+      "reset_wake_x1":  run_reset_wake();
+      "reset_inactive": run_reset_inactive();
+      "marker_reset":   run_marker_reset();
+      "marker_flush":   run_marker_flush();
       default:         fail({"unknown run ", test_name});
     endcase
 
