@@ -1872,13 +1872,11 @@ module orust_pcs_tb;
   // ==========================================================================
 
   localparam logic [63:0] WIRE_EIOS    = {8{8'h66}};
-  localparam logic [63:0] WIRE_SKP     = {8{8'hAA}};
   localparam logic [63:0] WIRE_SKP_END = 64'h0000_0000_E1E1_E1E1;
   localparam int          ENTRY_CYCLES = 40;
 
   // ordered-set words on the pins of lanes at bit offset 0
   int  eios_words    [4] = '{0, 0, 0, 0};
-  int  skp_words     [4] = '{0, 0, 0, 0};
   int  skp_end_words [4] = '{0, 0, 0, 0};
   real idle_fall_ns  [4] = '{0.0, 0.0, 0.0, 0.0};
 
@@ -1887,8 +1885,6 @@ module orust_pcs_tb;
       if (feed_start && pipe_valid[n]) begin
         if (pipe_data[n] == WIRE_EIOS)
           eios_words[n]++;
-        if (pipe_data[n] == WIRE_SKP)
-          skp_words[n]++;
         if (pipe_data[n] == WIRE_SKP_END)
           skp_end_words[n]++;
       end
@@ -1947,9 +1943,10 @@ module orust_pcs_tb;
   endtask
 
   // x2 on lanes 3 and 2. At each idle entry rst_rx2_n is pulsed at its
-  // minimum length from 4 to 30 ns after the edge that takes the last EIOS
-  // word on lane 2. Either the path flushes with err_lock or it reaches IDLE,
-  // and in both cases the link comes back at the exit.
+  // minimum length 4.0 to 7.8 ns after the edge that takes the last EIOS
+  // word on lane 2, which places it between the reads of the two EIOS
+  // words in some entries. Either the path flushes with err_lock or it
+  // reaches IDLE, and in both cases the link comes back at the exit.
   task automatic run_reset_eios();
     int entries;
     int locks;
