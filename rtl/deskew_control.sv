@@ -63,10 +63,12 @@ module deskew_control #(
 );
 
   localparam logic [2:0] KIND_FLIT     = 3'd0;
+  localparam logic [2:0] KIND_EIEOS    = 3'd3;
   localparam logic [2:0] KIND_EIOS     = 3'd4;
   localparam logic [2:0] KIND_SKP      = 3'd5;
   localparam logic [2:0] KIND_SKP_END  = 3'd6;
   localparam int         CADENCE_SKIP  = 16;
+  localparam logic [2:0] REST_SETTLE   = 3'd4;
 
   typedef enum logic [2:0] {
     PATH_FLUSH = 3'd0,
@@ -180,9 +182,8 @@ module deskew_control #(
   logic [3:0] read_stage_q;
   logic       run_delay_q;
   logic       run_stage_q;
-  logic [3:0] eios_seen_q;
+  logic [1:0] release_q;
   logic [3:0] eios_done_q;
-  logic [3:0] eios_seen_d;
   logic [3:0] eios_done_d;
   logic [3:0] eios_word;
   logic [3:0] eios_last;
@@ -199,7 +200,7 @@ module deskew_control #(
     end else begin
       read_delay_q <= dsk_read;
       read_stage_q <= read_delay_q;
-      run_delay_q  <= (state_q == PATH_RUN);
+      run_delay_q  <= (state_q == PATH_RUN) || (|release_q);
       run_stage_q  <= run_delay_q;
     end
   end
@@ -216,7 +217,6 @@ module deskew_control #(
     assign eios_last[n] = eios_word[n] && !in_first[n];
   end
 
-  assign eios_seen_d = eios_seen_q | eios_word;
   assign eios_done_d = eios_done_q | eios_last;
 
   // ==========================================================================
@@ -262,6 +262,11 @@ module deskew_control #(
   // ==========================================================================
 
   logic [3:0] live;
+  logic [3:0] at_rest;
+  logic [3:0] rest_reset_q;
+  logic [3:0] rest_pending;
+  logic [3:0] lock_loss;
+  logic       markers_differ;
   logic       cause_overflow;
   logic       cause_underflow;
   logic       cause_lock;
@@ -270,12 +275,18 @@ module deskew_control #(
   logic       flush_cause;
   logic       watching;
 
+  // A lane at rest has read its whole EIOS and reports electrical idle, so
+  // an rx reset there loses nothing. It still counts as a loss of lock if
+  // the lane leaves idle before its own flush has completed and settled,
+  // because the lane may then miss the first ordered set of the exit.
   assign watching        = (state_q != PATH_FLUSH);
-  assign live            = active_q & ~eios_seen_q;
-  assign cause_overflow  = watching && |(overflow_q & ~overflow_seen_q & live);
+  assign live            = active_q & ~eios_done_q;
+  assign at_rest         = eios_done_q & idle_q;
+  assign lock_loss       = (lock_lost_q & ~at_rest) | (rest_pending & ~idle_q);
+  assign cause_overflow  = watching && |(overflow_q & ~overflow_seen_q & active_q);
   assign cause_underflow = watching && |(underflow_q & live);
-  assign cause_lock      = watching && |(lock_lost_q & live);
-  assign cause_deskew    = watching && (hold_error || mismatch_q || chunk_error);
+  assign cause_lock      = watching && |(lock_loss & active_q);
+  assign cause_deskew    = watching && (hold_error || mismatch_q || chunk_error || markers_differ);
   assign flush_cause     = cause_overflow || cause_underflow || cause_lock || cause_deskew ||
                            (watching && (trn_flush_q || !ctrl_enable));
   assign path_abort      = flush_cause || (state_q == PATH_FLUSH);
@@ -292,6 +303,32 @@ module deskew_control #(
       err_deskew    <= cause_deskew;
       err_lock      <= cause_lock;
     end
+  end
+
+  // Rx reset at rest, pending until the lane's flush and REST_SETTLE cycles
+  logic [3:0][2:0] rest_settle_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state_d == PATH_FLUSH) begin
+      rest_reset_q  <= '0;
+      rest_settle_q <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (lock_lost_q[n] && at_rest[n])
+          rest_reset_q[n] <= 1'b1;
+        else if (flushed_q[n])
+          rest_reset_q[n] <= 1'b0;
+
+        if (rest_reset_q[n])
+          rest_settle_q[n] <= REST_SETTLE;
+        else if (rest_settle_q[n] != 3'd0)
+          rest_settle_q[n] <= rest_settle_q[n] - 3'd1;
+      end
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_rest
+    assign rest_pending[n] = rest_reset_q[n] || (rest_settle_q[n] != 3'd0);
   end
 
   // ==========================================================================
@@ -380,26 +417,57 @@ module deskew_control #(
   end
 
   // ==========================================================================
+  // Marker kinds
+  // ==========================================================================
+
+  // A release is taken only if every lane read the same kind of marker. The
+  // last marker word reaches the input registers two cycles after the
+  // release, so RUN is entered then.
+  logic [3:0] marker_word;
+  logic [3:0] marker_eieos;
+  logic [3:0] marker_eieos_q;
+
+  for (genvar n = 0; n < 4; n++) begin : g_marker_kind
+    assign marker_word[n]  = in_read[n] &&
+                             ((in_kind[n] == KIND_SKP_END) || ((in_kind[n] == KIND_EIEOS) && !in_first[n]));
+    assign marker_eieos[n] = marker_word[n] ? (in_kind[n] == KIND_EIEOS) : marker_eieos_q[n];
+  end
+
+  assign markers_differ = release_q[1] && (|(marker_eieos & reader)) && (|(~marker_eieos & reader));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_eieos_q <= '0;
+      release_q      <= '0;
+    end else begin
+      marker_eieos_q <= marker_eieos;
+      release_q      <= {release_q[0], release_now} & {2{reading_next}};
+    end
+  end
+
+  // ==========================================================================
   // Flit path state
   // ==========================================================================
 
   logic [4:0] dwell_q;
   logic       dwell_done;
   logic [3:0] ready_armed_q;
+  logic       lanes_flushed;
   logic       lanes_ready;
   logic       lanes_stopped;
 
   assign dwell_done    = (dwell_q == 5'(FLUSH_DWELL));
+  assign lanes_flushed = &(flushed_q | ~active_q);
   assign lanes_ready   = &((ready_q & ready_armed_q) | ~active_q);
   assign lanes_stopped = &(eios_done_d | ~active_q);
 
   always_comb begin
     state_d = state_q;
     case (state_q)
-      PATH_FLUSH: if (dwell_done && (&flushed_q) && ctrl_enable) state_d = PATH_WAIT;
+      PATH_FLUSH: if (dwell_done && lanes_flushed && ctrl_enable) state_d = PATH_WAIT;
       PATH_WAIT:  if (lanes_ready) state_d = PATH_ALIGN;
       PATH_ALIGN: if (lanes_stopped) state_d = PATH_IDLE;
-                  else if (release_now) state_d = PATH_RUN;
+                  else if (release_q[1]) state_d = PATH_RUN;
       PATH_RUN:   if (lanes_stopped) state_d = PATH_IDLE;
       PATH_IDLE:  if (lanes_ready) state_d = PATH_ALIGN;
       default:    state_d = PATH_FLUSH;
@@ -444,16 +512,12 @@ module deskew_control #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      eios_seen_q <= '0;
+    if (!rst_n)
       eios_done_q <= '0;
-    end else if (state_d == PATH_FLUSH || state_d == PATH_WAIT || (state_q == PATH_IDLE && state_d == PATH_ALIGN)) begin
-      eios_seen_q <= '0;
+    else if (state_d == PATH_FLUSH || state_d == PATH_WAIT || (state_q == PATH_IDLE && state_d == PATH_ALIGN))
       eios_done_q <= '0;
-    end else begin
-      eios_seen_q <= eios_seen_d;
+    else
       eios_done_q <= eios_done_d;
-    end
   end
 
   // ==========================================================================
@@ -489,7 +553,7 @@ module deskew_control #(
       lanes_idle         <= 1'b0;
     end else begin
       path_flush_entered <= (state_d == PATH_FLUSH) && (path_flush_entered || (state_q != PATH_FLUSH));
-      deskew_done        <= release_now;
+      deskew_done        <= release_q[1] && (state_d == PATH_RUN);
       path_run           <= (state_d == PATH_RUN);
       path_idle          <= (state_d == PATH_IDLE);
       path_quiet         <= (state_d == PATH_WAIT) || (state_d == PATH_IDLE);
