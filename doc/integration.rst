@@ -53,6 +53,12 @@ rst_core_n    core_clk   16 ns
 rst_apb_n     apb_clk    50 ns
 ============  =========  ==========
 
+An rst_rxN_n of a lane in the link flushes the flit path with err_lock, and
+the next flit delivered carries flit_gap. The exception is a lane that has
+received its EIOS and stays in electrical idle through the reset and the
+lane's own flush after it (specification, 5.2). A lane outside the link
+width may be held in its rx reset for as long as it is unused.
+
 While rst_core_n or its release is pending, flit_valid is low and every
 APB access ends with pslverr. After rst_apb_n the APB port inserts wait
 states until its own release.

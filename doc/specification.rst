@@ -389,9 +389,9 @@ The flit path is in one of the states of the following table.
 =======  ===========================================================  ========================
 state    behaviour                                                    left when
 =======  ===========================================================  ========================
-FLUSH    dsk_flush to every lane, nothing read                        every lane reports
-                                                                      sts_flushed, CTRL.enable
-                                                                      is 1
+FLUSH    dsk_flush to every lane, nothing read                        every active lane
+                                                                      reports sts_flushed,
+                                                                      CTRL.enable is 1
 WAIT     nothing read                                                 every active lane reports
                                                                       sts_ready
 ALIGN    active lanes read on the cadence, every word discarded       the first deskew completes
@@ -401,18 +401,22 @@ IDLE     nothing read, lanes in electrical idle                       every acti
                                                                       in IDLE (to ALIGN)
 =======  ===========================================================  ========================
 
-Inactive lanes are held in flush in every state. Core reset enters FLUSH.
-Reading starts within 4 core cycles of the cycle in which the last active
-lane reports sts_ready. Lanes that start writing at different ordered sets
-after a flush either overflow in WAIT or fail the deskew in ALIGN, and the
-flush then repeats with its error flag. An EIOS read in ALIGN was written
-before the flush released and is discarded like the other ALIGN words, so
-only an EIOS read in RUN leads to IDLE. A link that enters electrical idle
-before its first deskew therefore ends ALIGN with an underflow flush.
+Inactive lanes are held in flush in every state. FLUSH does not wait for
+them, so a lane outside the link may stay in its rx reset. Core reset
+enters FLUSH. Reading starts within 4 core cycles of the cycle in which the
+last active lane reports sts_ready. Lanes that start writing at different
+ordered sets after a flush either overflow in WAIT or fail the deskew in
+ALIGN (4.4), and the flush then repeats with its error flag. An EIOS read
+in ALIGN was written before the flush released and is discarded like the
+other ALIGN words, so only an EIOS read in RUN leads to IDLE. A link that
+enters electrical idle before its first deskew therefore ends ALIGN with an
+underflow flush.
 
 The flush causes, each raising its err_* flag for one cycle, are: an
-overflow, an underflow, or a loss of lock (or rx reset) on an active lane
-that has not read an EIOS; a hold longer than DESKEW_RANGE; a chunk out
+overflow on an active lane; an underflow on an active lane that has not
+read both words of an EIOS in RUN; a loss of lock or an rx reset on an
+active lane, except an rx reset at rest as given below; a hold longer than
+DESKEW_RANGE, or markers of different kinds at a deskew (4.4); a chunk out
 of frame (4.5); and active lanes whose words differ in kind or in the first
 flag in one read cycle of RUN (SKP and SKP_END count as one kind there, since an add or drop leaves
 lanes one SKP word apart until the marker). Events of one kind in the same
@@ -422,6 +426,17 @@ without an error flag. A flush discards the flit in progress, including a flit w
 was read just before an underflow. Every entry
 into FLUSH other than by core reset marks the next flit stored with
 flit_gap, because flits on the line are lost while the path is flushed.
+
+One rule covers an rx reset of an active lane from the read of its EIOS to
+the idle exit. The reset enters FLUSH with err_lock, except when the lane
+has read both words of its EIOS in RUN and reports electrical idle
+(sts_idle) from the cycle in which the top sees the reset (sts_lock_lost)
+until 4 core cycles after the lane's own flush has completed
+(sts_flushed). Such a lane is at rest. Its reset loses no word, because the
+lane writes again from the EIEOS of the exit. A reset between the reads of
+EIOS words 0 and 1, before the lane reports electrical idle, or still
+pending when the lane leaves electrical idle therefore enters FLUSH with
+err_lock.
 
 4.4 Read cadence and deskew
 ---------------------------
@@ -436,8 +451,13 @@ cycle in which a lane has dsk_read and dsk_marker high, it reads its
 marker. A lane that has read its marker is held (dsk_read low) from the next
 cycle until every active lane has read its marker. In the cycle after the
 last active lane reads its marker, every active lane is read again, so all
-lanes read the word after their marker in the same cycle. This completes a
-deskew. A hold longer than DESKEW_RANGE read slots is a deskew error. The
+lanes read the word after their marker in the same cycle. The marker words
+reach the top two cycles after this release. If every active lane read the
+same kind of marker (SKP_END, or EIEOS word 1), the deskew completes in
+that cycle, and the first deskew in ALIGN then enters RUN. Markers of
+different kinds are a deskew error. The words read after the release are
+assembled as in RUN from the start, and a flush discards them. A hold
+longer than DESKEW_RANGE read slots is a deskew error. The
 range covers MAX_SKEW words of skew and one SKP word dropped and one added
 on another lane in the same ordered set.
 
@@ -507,8 +527,8 @@ flag            event
 ==============  ===========================================================
 err_overflow    an active lane's buffer overflowed
 err_underflow   an active lane was read while empty
-err_deskew      a hold beyond DESKEW_RANGE, misaligned active lanes, or
-                a chunk out of frame
+err_deskew      a hold beyond DESKEW_RANGE, markers of different kinds,
+                misaligned active lanes, or a chunk out of frame
 err_lock        an active lane lost block lock or had its rx reset
 err_store_full  a flit was discarded at a full store
 err_crc         the cycle after the flit_last transfer of a flit with
@@ -574,8 +594,11 @@ with an asynchronous reset. The resets are listed in the following table.
 ============  =========  ===================================================  ==========
 reset         clears     what the other domains see                           min length
 ============  =========  ===================================================  ==========
-rst_rxN_n     lane N     lane N flushes, the top enters FLUSH with err_lock   16 ns
-              rx side    if lane N is active and not idle
+rst_rxN_n     lane N     lane N flushes. If lane N is active, the top enters  16 ns
+              rx side    FLUSH with err_lock, except when lane N has read
+                         both words of its EIOS in RUN and reports
+                         electrical idle from the reset until 4 core cycles
+                         after its own flush completes (at rest, 4.3)
 rst_core_n    core side  every lane flushes, flit port, err_* and trn_*       16 ns
               of lanes   low, APB accesses end with pslverr
               and top
