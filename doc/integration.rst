@@ -24,9 +24,9 @@ The block needs the clocks in the following table, all asynchronous to one
 another. Every clock must keep running during electrical idle, because the
 PIPE input registers and the idle detection stay on the free rx_clk so that
 no word is lost at idle exit, and the block gates its own trees. The rx_clk
-of a lane outside the link width must run as well, because the flit path
-leaves its flush only once every lane, active or not, has acknowledged the
-flush request.
+of a lane outside the link width must run as well, since the block is
+verified only with every rx_clk running. Such a lane may be held in its rx
+reset (section 3).
 
 ==================  =========================  =============  ===============================
 clock               source                     functional     insertion in the block
