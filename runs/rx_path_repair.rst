@@ -1,0 +1,183 @@
+.. ============================================================================
+.. rx_path_repair.rst : receive-path repair after RTL freeze, tests and runs
+.. ============================================================================
+
+==================================
+Receive-Path Repair after Freeze
+==================================
+
+Testing at the ports of orust_pcs and orust_lane found seven receive-path
+faults in the RTL frozen at commit 4f5e2c7, and two own sign-off steps
+that passed whatever the layout. Each fault got a test first, run on the
+frozen RTL, where it fails, then the repair, after which it passes. The
+repaired RTL is on main from commit c47cee7; it has not been laid out to
+GDS or signed off at the top yet (see the end of this record).
+
+Faults, Causes and Repairs
+==========================
+
+The table gives each fault, the cause that was found and what changed.
+
+=====  ===========================================  ==============================================
+item   fault                                        cause and repair
+=====  ===========================================  ==============================================
+1      an rx reset near an idle entry or exit       deskew_control masked a lane's flush causes
+       hangs the flit path or brings it up          from EIOS word 0 but stopped it only after
+       misaligned                                   word 1. Masking and stopping now start
+                                                    together at word 1; a lock loss or rx reset
+                                                    flushes with err_lock unless the lane has
+                                                    read its whole EIOS and reports electrical
+                                                    idle, and a reset at rest is pending until
+                                                    its flush has completed and 4 cycles passed
+2      block framing, once wrong, is never          os_detector restarted the framing only on a
+       regained                                     new lock. A SKP word or EIEOS word 0 now
+                                                    restarts it wherever it is found, and a width
+                                                    change drops it until the next one
+3      an inactive lane held in rx reset keeps      FLUSH waited for sts_flushed of all four
+       the path in FLUSH                            lanes; it now waits for the active lanes only
+4      lanes that restart at different ordered      the release paired first markers of any kind;
+       sets pass the first deskew                   marker kinds (SKP_END or EIEOS word 1) are now
+                                                    compared, and RUN is entered two cycles after
+                                                    the release, when the comparison is known
+5      stray words after an EIOS are written        eb_write cleared its EIOS stop on the idle
+                                                    level. It now holds the stop until the rx gate
+                                                    has closed, discards the word held over the
+                                                    closed gate and restarts at an ordered set
+6      sts_underflow missing or doubled while the   the pulse was a register behind the core gate;
+       lane's core gate closes                      it is now a register on the free core_clk
+7      EB_DEPTH 16 has no working window            EB_HIGH was EB_DEPTH - 12. It is now 16 at
+                                                    every depth, with EB_DEPTH - 20 words of skew
+                                                    allowed; depths outside 20 to 28 stop
+                                                    elaboration (depth 28, as built, keeps its
+                                                    thresholds)
+8      the partition's PIPE pin-hold step cannot    it looked for SPEF files that no stage writes
+       fail                                         and compared nothing with zero. It now times
+                                                    6_final.spef at SS and FF and fails on a
+                                                    negative slack or an unreadable report
+9      flat timing in shift mode timed no register  scan_en's case value on each clock gate's SE
+       behind a clock gate                          stopped the clock in OpenSTA. SE is now held
+                                                    at 0 there, as in the hand-off SDC, and the
+                                                    check fails on any unclocked register or
+                                                    unconstrained endpoint
+=====  ===========================================  ==============================================
+
+Tests on the Frozen RTL and after the Repair
+============================================
+
+Every run below was run on the frozen RTL before the repair, with the
+output given, and passes on main. The top-level runs are in the third and
+fourth benches of signoff/orust_pcs.toml, the partition runs in ``make
+lane-bench`` (tests/orust_lane_tb.sv, EB_DEPTH 20, 24 and 28).
+
+=================  ======  ==================================================================
+run                item    output on the frozen RTL
+=================  ======  ==================================================================
+reset_eios         1 a     ``idle entry 3, rx reset 4.4 ns after the EIOS: neither err_lock
+                           nor trn_rx_idle``; ``flit 27 not delivered within 1500 ns ...
+                           trn_rx_ready 0``
+reset_wake         1 c     ``flit 10 follows lost flits without flit_gap``; flit 10 wrong,
+                           flit_crc_err (763 checks failed)
+reset_wake_x1      1 c     ``flit 3 follows lost flits without flit_gap``; no err_lock for a
+                           reset from -13.80 ns (35 checks failed)
+misread_x1         2 a     ``flit index -104779094 out of range`` (221 checks failed)
+misread_x2, x4     2 a     ``unexpected error flag 0`` three times (4 checks failed)
+width_start_x1     2 b     ``flit 36 not delivered within 1000 ns, last -1``
+width_start_x2     2 b     ``flit index -314622026 out of range`` (66 checks failed)
+core_reset_x1      2 d     ``flit index -1371167332 out of range`` (285 checks failed)
+core_reset_x2      2 d     ``TS1 sets read ahead of the deskew in round 0: expected 0, seen 1``
+                           (581 checks failed)
+reset_inactive     3       ``x1 with rst_rx1_n held: flit 3 not delivered within 2000 ns ...
+                           trn_rx_ready 0``
+marker_reset       4       ``err_deskew 3 core cycles after RUN was entered``, 24 of 24
+marker_flush       4       the same check, 3 of 36 flush positions
+idle_stray         5       ``first word read after the idle exit has tag 00, expected EIEOS
+                           word 0 (0b)``
+underflow_quiet    6 a     ``0 underflow pulses for 10 strobes into the empty buffer``
+underflow_idle     6 b     ``strobe 0 gave eb_valid 0 sts_underflow 1``; 1,355 pulses for
+                           1,354 strobes
+drift              7 a     depth 16: 43 underflows, 216 SKP words added and 219 dropped;
+                           depth 20 fails as well
+link_up            7 b     depth 16: overflow in 0, 0, 0, 3 and 4 of 4 link-ups for reads
+                           started 0 to 4 cycles after sts_ready
+=================  ======  ==================================================================
+
+Depths 16, 19 and 29 are checked to stop elaboration. A cut-down framing
+repair that restarts only at an EIEOS fails misread_x1/x2/x4 and
+core_reset_x1/x2, and one without the width-change drop fails
+core_reset_x2.
+
+The two own checks failed on bad inputs in ``make own-checks-bad``
+(tests/own_checks_bad.sh), among them::
+
+   PASS  pipe_pin_negative_hold: FAIL  lane PIPE pin: hold -2.5 ps at FF, at u_input.capture_data[1]/D
+   PASS  pipe_pin_missing_corner: FAIL  lane PIPE pin: report ...pipe_pin_absent_ff.rpt is missing
+   PASS  flat_unclocked_register: FAIL  flat timing: shift setup at ss, 4 of 19698 registers unclocked, ...
+   PASS  flat_unconstrained_endpoint: FAIL  flat timing: func hold at ff, 7 unconstrained endpoints, first err_crc
+
+Runs
+====
+
+- fault_tests_frozen: each run above on the frozen RTL, in worktrees of
+  commit 2dec908 (RTL of 4f5e2c7), with the outputs quoted.
+- repair_bench: ``signoff run signoff/orust_pcs.toml -j 6 --only
+  design,bench,coverage`` on the merged repair: design 14 of 14, bench 20
+  of 20, coverage 3 of 3 (every run of the four benches ends BENCH PASS),
+  lines 99.8%, branches 99.1%, 5.2 s of simulation for the design's own
+  twelve runs.
+- repair_lane_bench: ``make lane-bench`` on commit 9f40f08: every run PASS,
+  depths 16, 19 and 29 rejected.
+- base_lane: ``make lane-backend`` of commit 2dec908 (the frozen RTL) in a
+  fresh clone. The old PIPE pin step on it gave release 1.1's figures
+  again, placement estimates; the repaired step times the routed
+  extraction:
+
+  ======  =====  ===================  ====================
+  corner  check  old step (estimate)  repaired step (SPEF)
+  ======  =====  ===================  ====================
+  SS      setup  +300.2 ps            +278.0 ps
+  SS      hold   +34.5 ps             +53.4 ps
+  FF      setup  +421.7 ps            +401.9 ps
+  FF      hold   +5.9 ps              +24.7 ps
+  ======  =====  ===================  ====================
+
+- base_top_grt: ``make top-grt`` of commit 2dec908 in the same clone, with
+  the repaired flat check run on its global-route database, the wires
+  estimated in a scratch session, beside the routed partition. The check
+  timed 19,913 registers in both modes, none unclocked and no endpoint
+  unconstrained: func setup +17.0 ps and shift setup +172.7 ps at SS, hold
+  +7.1 ps at FF in both modes. The old check on the same files clocked
+  1,489 of the 19,913 registers in shift mode, left 35,234 endpoints
+  unconstrained and passed (+181.4 ps, +13.7 ps). These figures rest on
+  estimated top wires and are not sign-off figures.
+
+Weaknesses
+==========
+
+- After a misread chunk (item 2 a) the framing is regained at the next SKP
+  ordered set or EIEOS, but the top flushes on the cut chunk (x1) or on
+  lanes that disagree (x2, x4), as specification 4.3 says, and the flits up
+  to the following ordered set are lost, each loss marked with flit_gap.
+  The framing runs accept that loss. A misread in the middle of a group of
+  flits is not tested; until the next ordered set it delivers flits with
+  flit_crc_err.
+- Between a width change and the next SKP ordered set or EIEOS the lane
+  starts no block, so TS1, TS2 and EIOS sets there are not reported.
+- The settling margin of 4 core cycles after an rx reset at rest (item 1)
+  is derived from the flush handshake; the runs also pass with it at 0, so
+  no run shows that it is needed. All runs use nominal clocks.
+- trn_rx_ready and trn_l0s_exit rise two cycles later after a deskew than
+  before the repair (specification 4.4). An rx reset between the EIOS and
+  the idle report now flushes with err_lock, so the next flit carries
+  flit_gap although nothing was lost.
+- EB_DEPTH 16 to 19 are rejected, a narrower range than the 16 to 28 that
+  the requirements accept for size. Link-up margin at depth 28 with 8
+  words of skew is about one word (skew 9 passed one seed, 10
+  overflowed), from phase sweeps of about 12 seeds a case, not a proof.
+- The partition bench, not sign-off's mutant check, runs the partition
+  cases, so a mutant in the new underflow register (read_ready stuck at 1
+  in one lane) survives the top's benches; the partition bench catches it.
+- The shift sessions of the flat check suppress OpenSTA warning STA-1521
+  (a propagated value differs from the case value), which the SE hold
+  causes on purpose; any other conflict of that kind is hidden too.
+- Item 1 case a is run at x2, case c at x4 and x1; the issue's figures of
+  its failing run (1,223 flits, 57 lost) were not reproduced, the hang was.

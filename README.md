@@ -25,6 +25,33 @@ run. The pictures are copied from that run's build folder.
 
 ## Status
 
+**Main carries the receive-path repair, which is not yet laid out at the
+top.** Testing at the ports found seven faults in the RTL frozen at
+4f5e2c7 (an rx reset near idle entry or exit, block framing never
+regained, an inactive lane in rx reset, mixed deskew markers, stray words
+after an EIOS, sts_underflow at the core gate, and EB_DEPTH 16) and two
+own checks that could not fail (the partition's PIPE pin step and flat
+timing in shift mode). Each fault has a run that fails on the frozen RTL
+and passes on main, and both checks fail on bad inputs
+(`runs/rx_path_repair.rst`). The RTL changed in deskew_control,
+os_detector, eb_write, eb_read, lane_control and orust_lane; EB_DEPTH is
+now 20 to 28 (28 as built).
+
+What is closed and what is open on main:
+
+| item | state |
+|------|-------|
+| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench); coverage 99.8% of lines, 99.1% of branches |
+| partition layout of the repaired RTL | built to GDS and views in a fresh clone (run rel12_lane): setup +28.2 ps rx_clk and +146.6 ps core_clk at SS, hold +10.2 ps at FF (flow's final report) |
+| partition PIPE pin step, routed extraction | PASS: hold +58.5 ps at SS and +26.6 ps at FF, setup +271.6 ps at SS (run rel12_lane_pipe_pin) |
+| partition sign-off | see run rel12_lane_signoff below |
+| top layout of the repaired RTL | open: synthesis to global route run in the same clone (run rel12_top_grt); detailed route, routed repair, GDS not run |
+| top sign-off, own checks on the new layout, release | open |
+| outline 2 : 1 | missed, 1.09 : 1 (`signoff/pending`, check_floorplan_top_aspect) |
+
+Every figure below this table, in the release sections and in the target
+table is of a layout of the frozen RTL, from the run it names.
+
 **Release 1.1 is commit 933d3ee: both levels SIGNOFF PASS with
 `--release`.** It was built by one `make signoff` in a fresh clone with an
 empty build folder (run rel11_make_signoff, 21:47 to 04:29; started on
@@ -283,10 +310,13 @@ in `signoff/pending`.
   586 violations after its first iteration (M1 and M2 metal spacing
   mostly) and about 560 through its second, and was stopped as not
   converging after 34 minutes (runs clock_fix_build, eco_incremental_top).
-  438 of the 529 violations after its second iteration lie between the
-  VDD and VSS rails and clock nets that carry the tree builder's
-  non-default rules, which the route stage had left clean; the cause is
-  not yet found.
+  The cause was the tree builder's non-default rule (double spacing) on
+  the 186 clock nets that keep their wires: 521 of the 529 violations
+  were M1 and M2 spacing at their pins beside the rails. The stage now
+  takes the rule off those nets for the incremental route and puts it
+  back after it; on clock_fix_build's routed top 12 nets were then routed
+  again, clean after four iterations in 34 minutes on 7 threads (run
+  eco_ndr_kept).
   The stage allows the incremental route 64 iterations before it routes
   every signal net again, which took 1 h 14 min and 1 h 16 min for one
   hold buffer (runs top_macro_leaf_eco3 and release_make_signoff).
@@ -361,9 +391,22 @@ in `signoff/pending`.
   congestion report to a file named `-resistance_aware` in the working
   folder instead of the file that `-congestion_report_file` names. The
   file is not part of the repository.
-- The six directed reset runs stand as a second bench, because the design's
-  bench holds the twelve runs that one bench may have. Coverage and
-  mutants run them; sign-off's bench check does not.
+- The six directed reset runs, the seven framing runs and the six deskew
+  and rx reset runs stand as a second, third and fourth bench, because the
+  design's bench holds the twelve runs that one bench may have. Coverage
+  and mutants run them; sign-off's bench check and a release do not. The
+  partition's own cases (stray words after an EIOS, sts_underflow, the
+  elastic buffer's depths) run in `make lane-bench` alone, outside
+  sign-off, so sign-off's mutants never see them.
+- Weaknesses of the receive-path repair, listed in full in
+  `runs/rx_path_repair.rst`: after a misread chunk the flits up to the
+  ordered set after the next one are lost (each loss marked); the lane
+  reports no TS1, TS2 or EIOS set between a width change and the next SKP
+  ordered set or EIEOS; the 4-cycle settling margin after an rx reset at
+  rest is shown necessary by no run; EB_DEPTH 16 to 19 are rejected; the
+  link-up margin at depth 28 with 8 words of skew is about one word, from
+  phase sweeps rather than a proof; the flat check's shift sessions
+  suppress OpenSTA warning STA-1521.
 - Mutants that the bench does not catch, each analysed in the bench's
   record: in the partition a synchronizer stage on the inverted clock, the
   descrambler's reseed after EIEOS word 0, the core clock gate's closing
@@ -384,6 +427,19 @@ in `signoff/pending`.
   estimates and trimmed after global routing, so a change to the partition
   can move their hold against the pin either way. `make lane-pipe-pin`
   times them on the final extraction at SS and FF.
+
+## Scripts outside the build
+
+These scripts of earlier experiments are kept with their records and are
+read by no make target or CI step. Each runs on the tree of the commit
+named, with that commit's build folder.
+
+| scripts                        | commit  | record                            |
+|--------------------------------|---------|-----------------------------------|
+| `runs/top_eco_incremental/`    | 7400554 | `runs/top_eco_incremental.rst`    |
+| `runs/top_clock_findings/`     | 8cb062b | `runs/top_clock_findings.rst`     |
+| `runs/top_tree_plan/`          | da6bde9 | `runs/top_tree_plan.rst`          |
+| `runs/top_mirroring_repeat/`   | 16518d7 | `runs/top_mirroring_repeat.rst`   |
 
 ## Tools
 
