@@ -153,3 +153,71 @@ scheme = "other"
 from   = ["rst_rx_n", "rst_core_n"]
 modes  = ["shift"]
 reason = "test_mode passes each reset port straight to its domain, so that the tester controls it"
+
+# ----------------------------------------------------------------------------
+# Further benches
+# ----------------------------------------------------------------------------
+
+# The top's reset, framing and deskew runs, with the partition in place as
+# dut.u_lane0 as in its design's bench, so that its mutants meet them too.
+
+[[extra_bench]]
+top       = "orust_pcs_tb"
+files     = [
+  "rtl/apb_registers.sv", "rtl/crc_check.sv", "rtl/deskew_control.sv",
+  "rtl/fec_correct.sv", "rtl/fec_syndrome.sv", "rtl/flit_assembler.sv",
+  "rtl/flit_output.sv", "rtl/flit_store.sv", "rtl/gf_log_table.sv",
+  "rtl/input_register.sv", "rtl/lane_crossbar.sv", "rtl/sram_256x128.sv",
+  "rtl/training_control.sv", "rtl/orust_pcs.sv", "tb/fakeram_256x128.sv",
+  "tb/orust_pcs_tb.sv"
+]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=reset_alone",
+  "+test=reset_minimum +start=alone +verilator+rand+reset+2 +verilator+seed+21",
+  "+test=reset_minimum +start=together +verilator+rand+reset+2 +verilator+seed+22",
+  "+test=reset_flush",
+  "+test=reset_access",
+  "+test=reset_capture",
+]
+
+[[extra_bench]]
+top       = "orust_pcs_tb"
+files     = [
+  "rtl/apb_registers.sv", "rtl/crc_check.sv", "rtl/deskew_control.sv",
+  "rtl/fec_correct.sv", "rtl/fec_syndrome.sv", "rtl/flit_assembler.sv",
+  "rtl/flit_output.sv", "rtl/flit_store.sv", "rtl/gf_log_table.sv",
+  "rtl/input_register.sv", "rtl/lane_crossbar.sv", "rtl/sram_256x128.sv",
+  "rtl/training_control.sv", "rtl/orust_pcs.sv", "tb/fakeram_256x128.sv",
+  "tb/orust_pcs_tb.sv"
+]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=misread_x1",
+  "+test=misread_x2",
+  "+test=misread_x4",
+  "+test=width_start_x1",
+  "+test=width_start_x2",
+  "+test=core_reset_x1",
+  "+test=core_reset_x2",
+]
+
+[[extra_bench]]
+top       = "orust_pcs_tb"
+files     = [
+  "rtl/apb_registers.sv", "rtl/crc_check.sv", "rtl/deskew_control.sv",
+  "rtl/fec_correct.sv", "rtl/fec_syndrome.sv", "rtl/flit_assembler.sv",
+  "rtl/flit_output.sv", "rtl/flit_store.sv", "rtl/gf_log_table.sv",
+  "rtl/input_register.sv", "rtl/lane_crossbar.sv", "rtl/sram_256x128.sv",
+  "rtl/training_control.sv", "rtl/orust_pcs.sv", "tb/fakeram_256x128.sv",
+  "tb/orust_pcs_tb.sv"
+]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=reset_eios",
+  "+test=reset_wake",
+  "+test=reset_wake_x1",
+  "+test=reset_inactive",
+  "+test=marker_reset",
+  "+test=marker_flush",
+]

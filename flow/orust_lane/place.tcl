@@ -80,6 +80,52 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# Scan enable groups
+# The storage entries' scan enable nets of 60 to 84 loads read 330 ps of
+# slew at FF once routed (limit 320 ps) where the placement estimate gave
+# 130 ps, and the routed repair passes them over under case analysis. Each
+# such net is therefore split by location into groups of at most
+# SCAN_ENABLE_LOADS loads, each behind a buffer of its own.
+set scan_enable_loads 24
+set scan_enable_nets [get_nets -of_objects [get_pins -hierarchical */SE]]
+set split_groups 0
+foreach net $scan_enable_nets {
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "SE"} {
+      lappend loads $pin
+    }
+  }
+  set count [llength $loads]
+  if {$count <= $scan_enable_loads} {
+    continue
+  }
+  set placed {}
+  foreach pin $loads {
+    set location [[sta::sta_to_db_pin $pin] getAvgXY]
+    lappend placed [list [lindex $location 1] [lindex $location 2] $pin]
+  }
+  set placed [lsort -real -index 0 $placed]
+  set groups [expr {($count + $scan_enable_loads - 1) / $scan_enable_loads}]
+  set size   [expr {($count + $groups - 1) / $groups}]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set x 0.0
+    set y 0.0
+    foreach entry $group {
+      set x [expr {$x + [lindex $entry 0]}]
+      set y [expr {$y + [lindex $entry 1]}]
+    }
+    set scale [expr {double([llength $group]) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_primary \
+      -load_pins [lmap entry $group {lindex $entry 2}] \
+      -location [list [expr {$x / $scale}] [expr {$y / $scale}]] \
+      -buffer_name scan_enable_group_$split_groups -net_name scan_enable_group_$split_groups
+    incr split_groups
+  }
+}
+puts "scan enable groups inserted: $split_groups"
+
 # ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
