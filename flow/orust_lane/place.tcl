@@ -84,8 +84,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # The storage entries' scan enable nets of 60 to 84 loads read 330 ps of
 # slew at FF once routed (limit 320 ps) where the placement estimate gave
 # 130 ps, and the routed repair passes them over under case analysis. Each
-# such net is therefore split by location into groups of at most
-# SCAN_ENABLE_LOADS loads, each behind a buffer of its own.
+# such net is therefore split by location into groups of at most 24
+# loads, each behind a buffer of its own.
 set scan_enable_loads 24
 set scan_enable_nets [get_nets -of_objects [get_pins -hierarchical */SE]]
 set split_groups 0
@@ -120,7 +120,7 @@ foreach net $scan_enable_nets {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_primary \
       -load_pins [lmap entry $group {lindex $entry 2}] \
       -location [list [expr {$x / $scale}] [expr {$y / $scale}]] \
-      -buffer_name scan_enable_group_$split_groups -net_name scan_enable_group_$split_groups
+      -buffer_name scan_enable_buffer_$split_groups -net_name scan_enable_group_$split_groups
     incr split_groups
   }
 }
