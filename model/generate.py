@@ -822,6 +822,38 @@ def case_marker_flush():
     return case
 
 
+# -----------------------------------------------------------------------------
+# Underflow of one lane at a time
+# -----------------------------------------------------------------------------
+
+def case_underflow_lane():
+    """x4, the PIPE stream of each physical lane in turn pauses for 40 cycles.
+
+    The pause is longer than any fill, so only the paused lane runs empty.
+    The other lanes pause as long eight flits later, after the path has
+    flushed and before the next ordered set, which restores the skew.
+    """
+    case = Scenario("underflow_lane", 2424)
+    case.begin(skews=[0, 1, 2, 1])
+    link = case.link
+    case.flits(12, every=4, eieos_every=3)
+    for lane in range(4):
+        # the pause splits the last word of the flit ahead of it
+        case.flit(optional=True)
+        link.valid_gap(lane, 40)
+        for _ in range(8):
+            case.flit(optional=True)
+        for other in range(4):
+            if other != lane:
+                link.valid_gap(other, 40)
+
+        case.flits(8, every=4, eieos_every=3, optional=True)
+        case.flits(6, every=4, eieos_every=3)
+        case.mark_trigger()
+        case.flits(32, every=4, eieos_every=3)
+    return case
+
+
 CASES = [
     case_workload, case_idle, case_deskew, case_skp, case_fec, case_width,
     case_store_full, case_apb, case_training, case_reset_lanes, case_reset_core,
@@ -831,6 +863,7 @@ CASES = [
     case_width_start_x2, case_core_reset_x1, case_core_reset_x2,
     case_reset_eios, case_reset_wake, case_reset_wake_x1, case_reset_inactive,
     case_marker_reset, case_marker_flush,
+    case_underflow_lane,
 ]
 
 

@@ -2327,6 +2327,52 @@ module orust_pcs_tb;
   endtask
 
   // ==========================================================================
+  // Underflow of one lane
+  // ==========================================================================
+
+  // x4, the PIPE stream of physical lanes 0 to 3 in turn pauses until that
+  // lane alone runs empty. Each pause must raise err_underflow and the
+  // ERROR underflow bit, and the link must come back before the next.
+  // ERROR is cleared after each check, well ahead of the next pause.
+  task automatic run_underflow_lane();
+    int          pulses_before [7];
+    int          change [7];
+    logic [31:0] value;
+
+    error_allowed = FLUSH_ERRORS;
+    entry_checks = 1'b1;
+    reset_all();
+    start_link(32'h1);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      pulses_before = error_pulses;
+      wait_trigger(lane + 1);
+      foreach (change[i])
+        change[i] = error_pulses[i] - pulses_before[i];
+      if (verbose)
+        $display("[%0t] pause on lane %0d: error pulses %p", $time, lane, change);
+      if (change[ERR_UNDERFLOW] == 0)
+        fail($sformatf("no err_underflow after a PIPE pause on lane %0d", lane));
+      expect_equal($sformatf("err_lock pulses after a PIPE pause on lane %0d", lane),
+                   change[ERR_LOCK], 0);
+      expect_equal($sformatf("err_overflow pulses after a PIPE pause on lane %0d", lane),
+                   change[ERR_OVERFLOW], 0);
+
+      apb_read(ADDR_ERROR, value);
+      if (!value[ERR_UNDERFLOW])
+        fail($sformatf("ERROR underflow bit clear after a PIPE pause on lane %0d", lane));
+      expect_equal($sformatf("ERROR after a PIPE pause on lane %0d", lane), value, {25'd0, error_seen});
+      pulses_before = error_pulses;
+      apb_write(ADDR_ERROR, 32'h7F);
+      error_seen = '0;
+      if (error_pulses != pulses_before)
+        fail($sformatf("flush cause before ERROR was cleared, after the pause on lane %0d", lane));
+    end
+
+    check_end(4'hF);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2364,6 +2410,7 @@ module orust_pcs_tb;
       "reset_inactive": run_reset_inactive();
       "marker_reset":   run_marker_reset();
       "marker_flush":   run_marker_flush();
+      "underflow_lane": run_underflow_lane();
       default:         fail({"unknown run ", test_name});
     endcase
 
