@@ -148,3 +148,15 @@ rel11_lane_release,2026-12-26,orust_lane,signoff,29.8,,0.0,9.0,,0,2188.9,13277,"
 rel11_top_record,2026-12-27,orust_pcs,signoff,18.7,,0.0,8.0,,0,6729.2,38014,"signoff run signoff/orust_pcs.toml -j 4 --record on rel11_make_signoff's top, beside the make chain's own sign-off: SIGNOFF PASS, 29 passed (record not applicable: its 14 figures written to runs/signoff.csv); rtl passed"
 rel11_check_scan_rerun,2026-12-27,orust_pcs,check,,,,,,,,,"make check-scan run again in rel11_make_signoff's clone at 03:33, beside the top's release run and a CI run, after the chain's check-scan timed out (top shift simulation over its 900 s limit under load): PASS at both levels, 3 chains in the partition and 21 at the top shift as predicted, every SE reaches scan_en (2,769 and 8,775 scan flops), 17 min 55 s"
 rel11_top_release,2026-12-27,orust_pcs,signoff,18.7,,0.0,8.0,,0,6729.2,38014,"signoff run signoff/orust_pcs.toml -j 4 --release on rel11_make_signoff's top, clone at 933d3ee: SIGNOFF PASS, 30 passed (lock 2 of 2, record 16 of 16, rtl 7 of 7); setup +18.7 ps SS, hold +8.0 ps FF, power 69.11 mW, mutants 28/30 and 19/20 (survivors 15, 22, 107)"
+fault_tests_frozen,2026-12-27,both,bench,,,,,,,,,"the new fault runs (misread_x1/x2/x4, width_start_x1/x2, core_reset_x1/x2, reset_eios, reset_wake, reset_wake_x1, reset_inactive, marker_reset, marker_flush) and the partition bench's idle_stray, underflow_quiet, underflow_idle, drift and link_up on the frozen RTL of 4f5e2c7: each fails (runs/rx_path_repair.rst)"
+repair_bench,2026-12-27,orust_pcs,bench,,,,,,,,,"signoff run --only design,bench,coverage on the merged repair: design 14 of 14, bench 20 of 20, coverage 3 of 3 with every run of the four benches BENCH PASS, lines 99.8%, branches 99.1%, 5.2 s of simulation for the design's twelve runs"
+repair_lane_bench,2026-12-27,orust_lane,bench,,,,,,,,,"make lane-bench on commit 9f40f08: every partition run PASS at EB_DEPTH 20, 24 and 28, depths 16, 19 and 29 stop elaboration"
+base_lane,2026-12-27,orust_lane,final,,,,,,,,,"make lane-backend of commit 2dec908 (frozen RTL) in a fresh clone: old PIPE pin step setup +300.2/hold +34.5 ps at SS, +421.7/+5.9 ps at FF (placement estimates, release 1.1's figures again); repaired step on the routed extraction +278.0/+53.4 ps at SS, +401.9/+24.7 ps at FF"
+base_top_grt,2026-12-27,orust_pcs,grt,,,,,,,,,"make top-grt of commit 2dec908 in the same clone (3 cores, niced); repaired flat check on it with estimated top wires and the routed partition: 19,913 registers timed in both modes, 0 unclocked, 0 unconstrained; func setup +17.0 ps, shift setup +172.7 ps at SS, hold +7.1 ps at FF; the old check clocked 1,489 registers in shift and left 35,234 endpoints unconstrained"
+ci_repair,2026-12-27,both,ci,,,,,,,,,"bash .ci/run in a clean clone of 4c29af3, empty HOME: passed in 31 min; top mutants 27 of 30 (survivors 15, 22, 28) and 17 of 20 (107, 108, 110); make lane-bench, own checks on bad inputs 50 passed"
+rel12_lane,2026-12-27,orust_lane,final,146.6,28.2,0.0,10.2,,,2215,,"make lane-backend of commit 9f40f08 (repaired RTL) in a fresh clone, the lane SDC's read pointer crossing fixed by hand as committed in 13fe41f (placement had stopped on read_pointer[5], which the repaired RTL no longer merges): flow's final report, hold at FF; PIPE pin step +271.6/+58.5 ps at SS, +397.8/+26.6 ps at FF (run rel12_lane_pipe_pin)"
+rel12_lane_signoff,2026-12-27,orust_lane,signoff,26.6,,0.0,10.7,,0,2192.4,13372,"signoff run signoff/orust_lane.toml -j 4 on rel12_lane: SIGNOFF FAIL, 26 passed; electrical: 21 scan enable pins of the storage entries at 328.5 ps of slew at FF (limit 320 ps), nets of 60 to 84 loads; mutants 25 of 30 (bar 26) with the design's own bench, survivors 9, 18, 22, 29, 30; power 5.76 mW"
+rel12_top_grt,2026-12-27,orust_pcs,grt,16.6,119.5,0.0,12.6,0,,,,"make top-grt of commit 4c29af3 in the same clone on rel12_lane: tree core_clk 461.9 to 531.9 ps at SS (skew 70.0 ps); global route 0 overflow, setup +16.6 ps at SS, hold +12.6 ps at FF, 4 hold buffers; superseded by the partition's scan enable change"
+lane_mut_extra,2026-12-27,orust_lane,signoff,,,,,,,,,"signoff run signoff/orust_lane.toml --only design,mutants with the top's reset, framing and deskew benches added: PASS, but 25 of 30 (83.3%) by the design's own bench alone, which binds at a release; survivor 18 caught by core_reset_x2"
+rel12_lane2,2026-12-27,orust_lane,final,147.0,24.3,0.0,9.5,,,2106,,"lane from placement with scan enable nets split into groups of at most 24 loads (138 groups), commit 24e07d3: FF slew violations gone; PIPE pin step FAIL on STA-1652, buffer and net of each group had one name and the SPEF name map held it twice; stopped with the top's global route and sign-off started on it"
+rel12_lane3,2026-12-27,orust_lane,final,147.0,24.3,0.0,9.5,,,2106,,"lane from placement with the group buffers and nets named apart (commit 03be38d): flow's final report as rel12_lane2, no slew violation at FF; utilization 58.7% at the scan stage (floorplan check 13 passed); PIPE pin step PASS, setup +268.1 ps and hold +56.6 ps at SS, setup +396.0 ps and hold +24.9 ps at FF"

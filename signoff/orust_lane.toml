@@ -158,8 +158,9 @@ reason = "test_mode passes each reset port straight to its domain, so that the t
 # Further benches
 # ----------------------------------------------------------------------------
 
-# The top's reset, framing and deskew runs, with the partition in place as
-# dut.u_lane0 as in its design's bench, so that its mutants meet them too.
+# The top's reset, framing, deskew and underflow runs, with the partition in
+# place as dut.u_lane0 as in its design's bench, so that its mutants meet
+# them too.
 
 [[extra_bench]]
 top       = "orust_pcs_tb"
@@ -220,4 +221,5 @@ plusargs  = [
   "+test=reset_inactive",
   "+test=marker_reset",
   "+test=marker_flush",
+  "+test=underflow_lane",
 ]
