@@ -101,7 +101,21 @@ link_up            7 b     depth 16: overflow in 0, 0, 0, 3 and 4 of 4 link-ups 
                            started 0 to 4 cycles after sts_ready
 =================  ======  ==================================================================
 
-Depths 16, 19 and 29 are checked to stop elaboration. A cut-down framing
+Depths 16, 19 and 29 are checked to stop elaboration.
+
+Mutants. CI on the merged repair (run ci_repair) caught 27 of 30 and 17
+of 20 at the top. One survivor came from the repair: a lane whose
+sts_underflow never rises (lane_control, read_ready stuck at 1 in lane 3)
+went unseen, because the errors run pauses every lane at once. The run
+underflow_lane pauses one lane's PIPE stream at a time and checks
+err_underflow and the ERROR register's underflow bit after each pause.
+On a scratch copy of the RTL with that mutant in lane 3 alone it fails
+(``no err_underflow after a PIPE pause on lane 3``, BENCH FAIL), and the
+mutant check then marks mutant 28 caught by it: 28 of 30 and 17 of 20 (run
+underflow_mut). Survivors 108 (block_aligner, restart while the idle gate
+closes) and 110 (os_detector, the width-change drop of the framing, caught
+in the partition's own check by core_reset_x2) remain at the top's control
+draw. A cut-down framing
 repair that restarts only at an EIEOS fails misread_x1/x2/x4 and
 core_reset_x1/x2, and one without the width-change drop fails
 core_reset_x2.
@@ -124,6 +138,9 @@ Runs
   of 20, coverage 3 of 3 (every run of the four benches ends BENCH PASS),
   lines 99.8%, branches 99.1%, 5.2 s of simulation for the design's own
   twelve runs.
+- underflow_mut: ``signoff run signoff/orust_pcs.toml --only mutants``
+  with underflow_lane: 28 of 30 and 17 of 20, survivors 15, 22, 107, 108
+  and 110.
 - repair_lane_bench: ``make lane-bench`` on commit 9f40f08: every run PASS,
   depths 16, 19 and 29 rejected.
 - base_lane: ``make lane-backend`` of commit 2dec908 (the frozen RTL) in a
