@@ -125,7 +125,7 @@ class Scenario:
         files["%s_flits.hex" % self.name] = link.flit_lines()
         files["%s_status.hex" % self.name] = link.status_lines()
         files["%s_training.hex" % self.name] = link.training_lines()
-        plan = [len(link.flits), len(link.training_sets)] + self.plan
+        plan = [len(link.flits), len(link.reported_sets())] + self.plan
         files["%s_plan.hex" % self.name] = ["%08x" % value for value in plan]
         for name, lines in files.items():
             with open(os.path.join(OUTPUT, name), "w") as handle:
@@ -134,7 +134,7 @@ class Scenario:
                     handle.write(line + "\n")
         print("%-12s %4d flits %5d words per lane %3d training sets"
               % (self.name, len(link.flits), max(len(c) for c in link.cycles),
-                 len(link.training_sets)))
+                 len(link.reported_sets())))
 
 
 def apply_error(flit, error, rng):
@@ -429,15 +429,37 @@ def case_training():
     case.flits(8)
 
     # An EIOS that passes while the path is held in flush is never written,
-    # so the lanes write again after the flush with no electrical idle
+    # and the chunks behind it keep their framing and advance the LFSR.
+    # After the flush the lanes write again from the TS1 set two chunks on,
+    # with no electrical idle, SKP set or EIEOS in between.
     case.mark_trigger()
     case.flits(32, optional=True)
     case.ordered_set()
     link.pause()
     link.eios(passing=True)
-    link.eieos()
+    case.flits(1, every=8, optional=True)
+    link.pause()
+    case.flits(1, every=8, optional=True)
+    link.ts(1, 0, [2, 7, 4, 9])
     case.since_set = 0
-    case.flits(24, optional=True)
+    case.flits(4, optional=True)
+    case.flits(12)
+
+    # CTRL takes x2 and then x4 while the path is held in flush and TS1
+    # sets run. The width change leaves the lanes unframed up to the next
+    # SKP set, so no TS1 set ahead of it is read, even after the flush.
+    case.mark_trigger()
+    case.flits(32, optional=True)
+    case.ordered_set()
+    link.pause()
+    for _ in range(160):
+        link.ts(1, 0, [1, 1, 1, 1], reported=False)
+    link.pause()
+    for _ in range(4):
+        link.ts(1, 0, [1, 1, 1, 1], reported=False)
+    case.ordered_set()
+    link.ts(1, 1, [8, 3, 6, 0])
+    link.ts(1, 1, [8, 3, 6, 0])
     case.flits(12)
     return case
 

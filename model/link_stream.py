@@ -66,12 +66,13 @@ class FlitRecord:
 
 class TrainingRecord:
 
-    def __init__(self, kind, enable, update, phase, preset):
+    def __init__(self, kind, enable, update, phase, preset, reported=True):
         self.kind = kind
         self.enable = enable
         self.update = update
         self.phase = phase
         self.preset = preset
+        self.reported = reported
 
     def word(self):
         return (self.kind | (int(self.enable) << 2) | (int(self.update) << 3)
@@ -235,7 +236,8 @@ class LinkBuilder:
         if passing:
             self.passing += 1
 
-    def ts(self, kind, phase=0, presets=None, link=0x5A):
+    def ts(self, kind, phase=0, presets=None, link=0x5A, reported=True):
+        """reported=False for a set sent where the receiver must not read it."""
         identifier = TS1_ID if kind == 1 else TS2_ID
         phases = []
         lane_presets = []
@@ -252,10 +254,10 @@ class LinkBuilder:
             lane_presets.append(preset & 0xF)
 
         update = False
-        if kind == 1:
+        if kind == 1 and reported:
             update = self.training.ts1(phases, lane_presets, self.eq_enable)
         self.training_sets.append(TrainingRecord(
-            kind, self.eq_enable, update, self.training.phase, self.training.preset))
+            kind, self.eq_enable, update, self.training.phase, self.training.preset, reported))
 
     def plant_near_misses(self, flit, covered):
         """Payload bytes that put near-miss zero runs on each lane's wire.
@@ -348,5 +350,8 @@ class LinkBuilder:
     def status_lines(self):
         return ["%08x" % record.status() for record in self.flits]
 
+    def reported_sets(self):
+        return [record for record in self.training_sets if record.reported]
+
     def training_lines(self):
-        return ["%08x" % record.word() for record in self.training_sets]
+        return ["%08x" % record.word() for record in self.reported_sets()]

@@ -1242,15 +1242,34 @@ module orust_pcs_tb;
     wait_trigger(1);
     flush_pulse();
 
-    // path held in flush while an EIOS passes the lanes
+    // path held in flush while an EIOS passes the lanes, and enabled again
+    // while the lanes wait one chunk later
     wait_trigger(2);
     apb_write(ADDR_CTRL, 32'h0);
     owe_gap(held_bound());
     wait_sync(1);
     #100;
     release_lanes();
-    #100;
+    wait_sync(2);
     apb_write(ADDR_CTRL, 32'h1);
+    #300;
+    release_lanes();
+
+    // x2 and then x4 written while the path is held in flush and TS1 sets
+    // run, which must still run once the path is enabled
+    wait_trigger(3);
+    apb_write(ADDR_CTRL, 32'h0);
+    owe_gap(held_bound());
+    wait_sync(3);
+    release_lanes();
+    apb_write(ADDR_CTRL, 32'h2);
+    apb_write(ADDR_CTRL, 32'h1);
+    #100;
+    if (sync_reached[0] >= 4 || sync_reached[1] >= 4 || sync_reached[2] >= 4 || sync_reached[3] >= 4)
+      fail("TS1 sets ended before the width change had passed");
+    wait_sync(4);
+    #100;
+    release_lanes();
 
     check_end(4'hF);
     check_training();
