@@ -160,3 +160,7 @@ rel12_top_grt,2026-12-27,orust_pcs,grt,16.6,119.5,0.0,12.6,0,,,,"make top-grt of
 lane_mut_extra,2026-12-27,orust_lane,signoff,,,,,,,,,"signoff run signoff/orust_lane.toml --only design,mutants with the top's reset, framing and deskew benches added: PASS, but 25 of 30 (83.3%) by the design's own bench alone, which binds at a release; survivor 18 caught by core_reset_x2"
 rel12_lane2,2026-12-27,orust_lane,final,147.0,24.3,0.0,9.5,,,2106,,"lane from placement with scan enable nets split into groups of at most 24 loads (138 groups), commit 24e07d3: FF slew violations gone; PIPE pin step FAIL on STA-1652, buffer and net of each group had one name and the SPEF name map held it twice; stopped with the top's global route and sign-off started on it"
 rel12_lane3,2026-12-27,orust_lane,final,147.0,24.3,0.0,9.5,,,2106,,"lane from placement with the group buffers and nets named apart (commit 03be38d): flow's final report as rel12_lane2, no slew violation at FF; utilization 58.7% at the scan stage (floorplan check 13 passed); PIPE pin step PASS, setup +268.1 ps and hold +56.6 ps at SS, setup +396.0 ps and hold +24.9 ps at FF"
+underflow_mut,2026-12-27,orust_pcs,signoff,,,,,,,,,"signoff run signoff/orust_pcs.toml --only mutants with the run underflow_lane: 28 of 30 and 17 of 20, mutant 28 (a lane whose sts_underflow never rises) caught by underflow_lane; survivors 15, 22, 107, 108, 110"
+lanemut_mut,2026-12-27,orust_lane,signoff,,,,,,,,,"signoff run signoff/orust_lane.toml --only mutants with the training run extended (an EIOS passing in flush followed by chunks and a TS1 set, a width change while TS1 sets run): 27 of 30 (90.0%) and 17 of 20 (85.0%) by the design's own bench, mutants 18, 30 and 92 caught by test=training; survivors 9, 22, 29, 96, 102, 105"
+rel12_lane3_signoff,2026-12-27,orust_lane,signoff,22.7,,0.0,9.5,,0,2206.4,13372,"signoff run signoff/orust_lane.toml -j 4 on rel12_lane3 (clone at 03be38d): SIGNOFF PASS, 28 passed; power 5.77 mW, IR drop 0.39%, clock skew 38.8 ps, TT clock slew 31.1 ps, 71,165 um; mutants pass with the extra benches, 25 of 30 by the design's own bench before the training run's extension"
+rel12_top_grt3,2026-12-27,orust_pcs,grt,20.3,122.2,0.0,14.1,0,,,,"make top-grt in the same clone at 03be38d on rel12_lane3 (top synthesis of 4c29af3, equal in content): tree core_clk 453.2 to 523.1 ps at SS (skew 69.9 ps), setup +7.6 ps after the tree; global route 0 overflow, 460,551 um, 1,566 and 19 hold buffers, setup +20.3 ps at SS, hold +14.1 ps at FF"

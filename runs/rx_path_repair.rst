@@ -167,6 +167,59 @@ Runs
   unconstrained and passed (+181.4 ps, +13.7 ps). These figures rest on
   estimated top wires and are not sign-off figures.
 
+Layout of the Repaired RTL
+==========================
+
+A fresh clone (clone of 9f40f08, brought to 03be38d; every later commit
+changes only benches, records and documents) was built with ``make
+lane-backend`` and ``make top-grt``.
+
+- rel12_lane: the partition's placement first stopped on the lane SDC,
+  whose read pointer crossing named read_pointer[5]: the repaired RTL
+  keeps Gray bit 5 as a register of its own (read_gray[5]), so the pattern
+  matched nothing. The crossing is now named from read_gray alone, in
+  both lane SDCs, the partition's sign-off file and the Gray bus report
+  (commit 13fe41f).
+- rel12_lane_signoff: SIGNOFF FAIL, 26 passed. electrical failed on 21
+  scan enable pins of the storage entries, 328.5 ps of slew at FF against
+  320 ps::
+
+     fail slew/func/FF: 21 pins over; worst u_storage.g_entry[25].entry[55]$_DFFE_PP_/SE 0.3285 ns (at most 0.32)
+
+  The net (68 loads, BUFx24) read 126 ps at FF on placement estimates,
+  and the route stage's repair passes over scan enable nets, which case
+  analysis holds. The placement stage now splits every scan enable net of
+  more than 24 loads into groups by location, each behind a BUFx4 (138
+  groups). mutants failed too: 25 of 30 by the design's own bench.
+- rel12_lane2: with the groups, the PIPE pin step stopped on 1,001 SPEF
+  warnings (STA-1652): each group's buffer and net had one name, which the
+  SPEF name map then held twice. They are named apart (commit 03be38d).
+- rel12_lane3: flow's final report setup +24.3 ps (rx_clk) and +147.0 ps
+  (core_clk) at SS, hold +9.5 ps at FF, no slew violation at FF;
+  utilization 58.7% at the scan stage. PIPE pin step: setup +268.1 ps and
+  hold +56.6 ps at SS, setup +396.0 ps and hold +24.9 ps at FF.
+- rel12_lane3_signoff: SIGNOFF PASS, 28 passed::
+
+     PASS  electrical   13 of 13 items passed, 726 s
+     PASS  mutants      2 of 2 items passed, 1550 s
+     SIGNOFF PASS orust_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+  Setup +22.7 ps at SS, hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39%.
+  Its mutants passed with the extra benches, which the partition's
+  sign-off file now names; by the design's own bench alone, which binds at
+  a release, 25 of 30. The training run was then extended (an EIOS
+  passing in flush followed by chunks and a TS1 set, and a width change
+  while TS1 sets run), which catches mutants 18, 30 and 92: 27 of 30 and
+  17 of 20 by the design's own bench (run lanemut_mut).
+- rel12_top_grt3: on rel12_lane3, tree core_clk 453.2 to 523.1 ps at SS
+  (skew 69.9 ps); global route 0 overflow, setup +20.3 ps at SS and hold
+  +14.1 ps at FF. An earlier global route on rel12_lane (run
+  rel12_top_grt) gave +16.6 ps and +12.6 ps.
+
+Not run: the top's detailed route, routed repair, GDS and sign-off, the
+own checks on the new layout (flat timing, clock tree, Gray buses, idle
+power, scan, four-state, views), a release.
+
 Weaknesses
 ==========
 

@@ -41,12 +41,14 @@ What is closed and what is open on main:
 
 | item | state |
 |------|-------|
-| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench); coverage 99.8% of lines, 99.1% of branches |
-| partition layout of the repaired RTL | built to GDS and views in a fresh clone (run rel12_lane): setup +28.2 ps rx_clk and +146.6 ps core_clk at SS, hold +10.2 ps at FF (flow's final report) |
-| partition PIPE pin step, routed extraction | PASS: hold +58.5 ps at SS and +26.6 ps at FF, setup +271.6 ps at SS (run rel12_lane_pipe_pin) |
-| partition sign-off | see run rel12_lane_signoff below |
-| top layout of the repaired RTL | open: synthesis to global route run in the same clone (run rel12_top_grt); detailed route, routed repair, GDS not run |
+| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, ci_repair); coverage 99.8% of lines, 99.1% of branches |
+| mutants by the design's own bench | top 27 of 30 and 17 of 20 (run ci_repair; 28 of 30 with the extra benches, run underflow_mut); partition 27 of 30 and 17 of 20 with the extended training run (run lanemut_mut) |
+| partition layout of the repaired RTL | built to GDS and views in a fresh clone of 03be38d (run rel12_lane3): scan enable nets split into groups of at most 24 loads, utilization 58.7% at the scan stage |
+| partition sign-off | SIGNOFF PASS, 28 passed (run rel12_lane3_signoff): setup +22.7 ps at SS, hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39%, clock slew 31.1 ps at TT |
+| partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS (run rel12_lane3) |
+| top layout of the repaired RTL | synthesis to global route in the same clone (run rel12_top_grt3): tree core_clk 453.2 to 523.1 ps at SS (skew 69.9 ps), global route 0 overflow, setup +20.3 ps at SS, hold +14.1 ps at FF; open: detailed route, routed repair, GDS |
 | top sign-off, own checks on the new layout, release | open |
+| top-level PIPE hold slack from sign-off | open, with the top's sign-off |
 | outline 2 : 1 | missed, 1.09 : 1 (`signoff/pending`, check_floorplan_top_aspect) |
 
 Every figure below this table, in the release sections and in the target
@@ -271,7 +273,7 @@ The specification's targets are listed against the measured figures.
 | partition setup at SS, 5% OCV           | >= 0                       | +27.9 ps (shift +38.0 ps)                                       | lane sign-off (release_lane)                               |
 | partition hold at FF                    | >= 0                       | +9.1 ps                                                         | lane sign-off (release_lane)                               |
 | PIPE input, 450 ps at the top           | 480 ps at partition        | met                                                             | lane sign-off (release_lane)                               |
-| PIPE hold against the pin edge          | >= 0 at FF                 | to be measured on the new layout's routed extraction            | lane-pipe-pin                                              |
+| PIPE hold against the pin edge          | >= 0 at FF                 | +24.9 ps (partition, repaired RTL); top figure open              | lane-pipe-pin (rel12_lane3)                                |
 | rx_clk insertion from the partition pin | <= 350 ps                  | 198.9 ps                                                        | check-clock-tree, SS (release_make_signoff)                |
 | skew within a domain                    | <= 80 ps                   | rx_clk 45.2 ps, core_clk in a partition 7.7 ps                  | check-clock-tree, SS (release_make_signoff)                |
 | top setup at SS, 5% OCV                 | >= 0                       | +28.0 ps func, +183.9 ps shift                                  | top sign-off (release_make_signoff, release_top)           |
