@@ -994,9 +994,7 @@ words, and that of an early lane to 19 + MAX_SKEW. The word being written
 needs one more entry, which sets MAX_SKEW to EB_DEPTH - 20. From then on
 every SKP ordered set drops a word on the latest lane while its write-side
 fill is at or above EB_HIGH, so the fill never rises above its link-up
-value. The lane testbench measures the write-side fill 4 to 7 words above
-the read-side fill, a link-up fill of 19 with rx_clk 5,600 ppm fast, and a
-steady fill of at most 17 on the latest lane.
+value.
 
 8.5 Depth range
 ---------------
