@@ -42,7 +42,7 @@ What is closed and what is open on main:
 | item | state |
 |------|-------|
 | fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, ci_repair); coverage 99.8% of lines, 99.1% of branches |
-| mutants by the design's own bench | top 27 of 30 and 17 of 20 (run ci_repair; 28 of 30 with the extra benches, run underflow_mut); partition 27 of 30 and 17 of 20 with the extended training run (run lanemut_mut) |
+| mutants by the design's own bench | top 27 of 30 and 18 of 20 (run ci_repair2, 28 of 30 with the extra benches); partition 27 of 30 and 17 of 20 (run lane_mut_final) |
 | partition layout of the repaired RTL | built to GDS and views in a fresh clone of 03be38d (run rel12_lane3): scan enable nets split into groups of at most 24 loads, utilization 58.7% at the scan stage |
 | partition sign-off | SIGNOFF PASS, 28 passed (run rel12_lane3_signoff): setup +22.7 ps at SS, hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39%, clock slew 31.1 ps at TT |
 | partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS (run rel12_lane3) |
@@ -409,17 +409,19 @@ in `signoff/pending`.
   link-up margin at depth 28 with 8 words of skew is about one word, from
   phase sweeps rather than a proof; the flat check's shift sessions
   suppress OpenSTA warning STA-1521.
-- Mutants that the bench does not catch, each analysed in the bench's
-  record: in the partition a synchronizer stage on the inverted clock, the
-  descrambler's reseed after EIEOS word 0, the core clock gate's closing
-  terms (power only), the write address reset (cleared by the flush before
-  any write), the valid reset of the second and third PIPE input stages
-  (cleared through the first stage within the minimum rx reset), a SKP drop
-  counted during a flush, and the SKP look-ahead after a chunk's last word;
-  in the top a reset synchronizer stage and the datapath gate (power only).
-  The assembler's misframe check, a survivor of the release runs, is caught
-  since the errors run cuts a chunk short with electrical idle that has no
-  EIOS (run mutants_misframe, `runs/mutants_misframe.rst`).
+- Mutants that the benches do not catch on the repaired RTL. At the top
+  (run ci_repair2): 15, a reset synchronizer's first stage; 22, the
+  datapath gate's quiet count (power only); 107, the write address reset
+  of a lane (cleared by the flush before any write); 108, the aligner's
+  restart while the idle gate closes. In the partition (run
+  lane_mut_final): 9, the aligner's valid reset (cleared within the
+  minimum rx reset); 22, the descrambler's reseed on EIEOS word 0; 29, the
+  core gate's reset term (power only); 96, the write address reset; 102,
+  the write side's flush term in its accept; 105, the SKP look-ahead
+  compare. 15, 22, 29, 96 and 107 were analysed as unobservable or power
+  only for earlier releases; 102, 105 and 108 are new draws of the
+  repaired RTL, see the repair record. The bars are met by the design's own
+  bench: top 27 of 30 and 18 of 20, partition 27 of 30 and 17 of 20.
 - The flat timing script applies the partition's own exceptions under each
   lane by evaluating the partition's SDC, so it maps only exceptions by
   register, pin and port. One that names a clock or a port collection stops
