@@ -157,8 +157,9 @@ Every testbench run named above exists and passes on the RTL. The floorplan
 check passes on the placed partition. The partition was rebuilt after the
 fixes of L9 and L10, and its whole sign-off run on that layout covers R12
 for the partition (IR drop 0.38%) and R14 for its ports. The
-pin-referenced PIPE report of L2 is to be measured on the routed
-extraction of the new layout. The top's IR drop (R12) and flat timing
+pin-referenced PIPE report of L2, timed on the routed extraction, passes
+on the partition of the repaired RTL with hold +24.9 ps at FF (run
+rel12_lane3). The top's IR drop (R12) and flat timing
 across the hierarchy (R15) are still open, because the top is not yet
 routed.
 
