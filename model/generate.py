@@ -285,9 +285,10 @@ def case_skp():
     fast_sets = case.set_count
     case.end_segment()
 
-    case.wake(junk=[8, 8, 8, 12])
+    # lane 0 latest with the slow clocks, so that its adds are exercised
+    case.wake(junk=[12, 8, 8, 8])
     case.flits(400, every=4)
-    case.plan += [fast_words, fast_sets, case.words(3) - fast_words, case.set_count - fast_sets]
+    case.plan += [fast_words, fast_sets, case.words(0) - fast_words, case.set_count - fast_sets]
     return case
 
 
@@ -876,6 +877,35 @@ def case_underflow_lane():
     return case
 
 
+# -----------------------------------------------------------------------------
+# SKP drops across a flush
+# -----------------------------------------------------------------------------
+
+def case_flush_skp():
+    """x1 on lane 0, run with slow receive clocks.
+
+    Each of three flushes starts just ahead of a SKP set, after lane 0 has
+    drifted down to its adds. The lane then waits one chunk later, with no
+    ordered set in between, and restarts at the next SKP set.
+    """
+    case = Scenario("flush_skp", 2525)
+    case.begin(width=1, offsets=[0])
+    link = case.link
+    case.plan.append(4 * 32)
+    for _ in range(3):
+        case.flits(98 - case.since_set)
+        case.flits(2, optional=True)
+        case.plan.append(case.set_count)
+        case.ordered_set()
+        case.flits(1, optional=True)
+        link.balance()
+        link.pause()
+        case.ordered_set()
+        case.flits(1, optional=True)
+    case.flits(8)
+    return case
+
+
 CASES = [
     case_workload, case_idle, case_deskew, case_skp, case_fec, case_width,
     case_store_full, case_apb, case_training, case_reset_lanes, case_reset_core,
@@ -886,6 +916,7 @@ CASES = [
     case_reset_eios, case_reset_wake, case_reset_wake_x1, case_reset_inactive,
     case_marker_reset, case_marker_flush,
     case_underflow_lane,
+    case_flush_skp,
 ]
 
 

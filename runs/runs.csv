@@ -164,3 +164,5 @@ underflow_mut,2026-12-27,orust_pcs,signoff,,,,,,,,,"signoff run signoff/orust_pc
 lanemut_mut,2026-12-27,orust_lane,signoff,,,,,,,,,"signoff run signoff/orust_lane.toml --only mutants with the training run extended (an EIOS passing in flush followed by chunks and a TS1 set, a width change while TS1 sets run): 27 of 30 (90.0%) and 17 of 20 (85.0%) by the design's own bench, mutants 18, 30 and 92 caught by test=training; survivors 9, 22, 29, 96, 102, 105"
 rel12_lane3_signoff,2026-12-27,orust_lane,signoff,22.7,,0.0,9.5,,0,2206.4,13372,"signoff run signoff/orust_lane.toml -j 4 on rel12_lane3 (clone at 03be38d): SIGNOFF PASS, 28 passed; power 5.77 mW, IR drop 0.39%, clock skew 38.8 ps, TT clock slew 31.1 ps, 71,165 um; mutants pass with the extra benches, 25 of 30 by the design's own bench before the training run's extension"
 rel12_top_grt3,2026-12-27,orust_pcs,grt,20.3,122.2,0.0,14.1,0,,,,"make top-grt in the same clone at 03be38d on rel12_lane3 (top synthesis of 4c29af3, equal in content): tree core_clk 453.2 to 523.1 ps at SS (skew 69.9 ps), setup +7.6 ps after the tree; global route 0 overflow, 460,551 um, 1,566 and 19 hold buffers, setup +20.3 ps at SS, hold +14.1 ps at FF"
+survivors_cov,2026-12-27,orust_pcs,bench,,,,,,,,,"signoff --only design,bench,coverage -j 3 with the skp run's lane 0 latest in its slow phase and the new flush_skp run: 14 of 14, 20 of 20, 3 of 3, every run of the four benches BENCH PASS, lines 99.8%, branches 99.1% (runs/mutants_survivors.rst)"
+survivors_lane_mut,2026-12-27,orust_lane,mutants,,,,,,,,,"signoff --only mutants -j 3: 27 of 30 and 18 of 20, 102 caught by flush_skp; survivors 9, 22, 29, 96 and 105 (one entry's SKP compare, not caught)"

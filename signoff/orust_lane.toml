@@ -222,4 +222,5 @@ plusargs  = [
   "+test=marker_reset",
   "+test=marker_flush",
   "+test=underflow_lane",
+  "+test=flush_skp",
 ]

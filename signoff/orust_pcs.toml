@@ -71,8 +71,9 @@ plusargs  = [
 ]
 
 # Rx resets across idle entry and exit, lanes held in reset outside the link,
-# lanes that restart at different ordered sets and an underflow on one lane at
-# a time (specification, 3.4, 4.3 and 5.2), a fourth bench of the same top.
+# lanes that restart at different ordered sets, an underflow on one lane at a
+# time and SKP drops across a flush (specification, 3.4, 4.3 and 5.2), a
+# fourth bench of the same top.
 [[extra_bench]]
 top       = "orust_pcs_tb"
 files     = ["tb/fakeram_256x128.sv", "tb/orust_pcs_tb.sv"]
@@ -85,6 +86,7 @@ plusargs  = [
   "+test=marker_reset",
   "+test=marker_flush",
   "+test=underflow_lane",
+  "+test=flush_skp",
 ]
 
 # ----------------------------------------------------------------------------

@@ -978,12 +978,14 @@ module orust_pcs_tb;
       fail($sformatf("lane %0d %s %0d, outside %0d to %0d", lane, what, seen, low, high));
   endfunction
 
-  // Lane 3 is the latest lane by four words. Its fill starts between EB_START
+  // The latest lane is four words late, lane 3 with the fast clocks and lane 0
+  // with the slow ones. Its fill starts between EB_START
   // and EB_START + 7, so its adds or drops follow the drift within that margin
   // and the sampling, while the early lanes drop in every set it does.
   task automatic run_skp();
     localparam real READ_PERIOD_PS = 941.0 * 17.0 / 16.0;
-    localparam int  LATEST         = 3;
+    localparam int  LATEST_FAST    = 3;
+    localparam int  LATEST_SLOW    = 0;
 
     logic [31:0] added;
     logic [31:0] dropped;
@@ -1004,11 +1006,11 @@ module orust_pcs_tb;
     apb_read(ADDR_SKP_DROPPED, dropped);
     drift = real'(plan[2]) * (1.0 - 994.0 / READ_PERIOD_PS);
     $display("fast clocks, drift %0.1f words: SKP_ADDED %h SKP_DROPPED %h", drift, added, dropped);
-    latest = int'(dropped[8 * LATEST +: 8]);
-    check_skp_count("drops", LATEST, latest, int'(drift) - 14, int'(drift) + 3);
+    latest = int'(dropped[8 * LATEST_FAST +: 8]);
+    check_skp_count("drops", LATEST_FAST, latest, int'(drift) - 14, int'(drift) + 3);
     for (int lane = 0; lane < 4; lane++) begin
       expect_equal($sformatf("lane %0d SKP words added with a fast clock", lane), added[8 * lane +: 8], 0);
-      if (lane != LATEST)
+      if (lane != LATEST_FAST)
         check_skp_count("drops", lane, int'(dropped[8 * lane +: 8]), latest, int'(plan[3]));
     end
 
@@ -1022,12 +1024,12 @@ module orust_pcs_tb;
     $display("slow clocks, drift %0.1f words: SKP_ADDED %h SKP_DROPPED %h", drift, added_after, dropped_after);
     for (int lane = 0; lane < 4; lane++) begin
       count = int'(added_after[8 * lane +: 8] - added[8 * lane +: 8]);
-      if (lane == LATEST)
+      if (lane == LATEST_SLOW)
         check_skp_count("adds", lane, count, int'(drift) - 13, int'(drift) + 3);
       else
         expect_equal($sformatf("lane %0d SKP words added while early", lane), count, 0);
       count = int'(dropped_after[8 * lane +: 8] - dropped[8 * lane +: 8]);
-      check_skp_count("drops with a slow clock", lane, count, 0, lane == LATEST ? 2 : int'(plan[5]));
+      check_skp_count("drops with a slow clock", lane, count, 0, lane == LATEST_SLOW ? 2 : int'(plan[5]));
     end
   endtask
 
@@ -2392,6 +2394,59 @@ module orust_pcs_tb;
   endtask
 
   // ==========================================================================
+  // SKP drops across a flush
+  // ==========================================================================
+
+  // x1 on lane 0 with slow receive clocks, so that lane 0 adds SKP words.
+  // After an add its write-side fill is far below EB_HIGH, and a flush writes
+  // nothing, so SKP_DROPPED of lane 0 must hold across a trn_flush pulse 2 to
+  // 6 ns ahead of a SKP set on its pins. Each flush waits with the lane
+  // paused before the next set.
+  task automatic run_flush_skp();
+    localparam int  FLUSHES   = 3;
+    localparam real PERIOD_NS = 1.005;
+
+    logic [31:0] added;
+    logic [31:0] added_before;
+    logic [31:0] dropped;
+    logic [31:0] dropped_after;
+    int          last_end;
+    real         delay_ns;
+
+    rx_period_ps = '{1005, 1005, 1005, 1005};
+    reset_all();
+    start_link(32'h5);
+    added = '0;
+
+    for (int flush = 0; flush < FLUSHES; flush++) begin
+      last_end = int'(plan[3 + flush]);
+      wait (skp_end_words[0] >= last_end - 2);
+      apb_read(ADDR_SKP_ADDED, added_before);
+      apb_read(ADDR_SKP_DROPPED, dropped);
+      if (verbose)
+        $display("[%0t] ahead of flush %0d: SKP_ADDED %h SKP_DROPPED %h", $time, flush, added_before, dropped);
+      if (added_before[7:0] == added[7:0])
+        fail($sformatf("lane 0 added no SKP word ahead of flush %0d", flush));
+      if (skp_end_words[0] >= last_end)
+        fail($sformatf("SKP counts read too late ahead of flush %0d", flush));
+
+      // the set's first SKP word is on the pins plan[2] + 1 cycles after the SKP_END
+      delay_ns = real'(plan[2] + 1) * PERIOD_NS - 6.0 + 2.0 * flush;
+      wait (skp_end_words[0] >= last_end);
+      #(delay_ns);
+      flush_pulse();
+      wait_sync(flush + 1);
+      apb_read(ADDR_SKP_DROPPED, dropped_after);
+      expect_equal($sformatf("lane 0 SKP words dropped across flush %0d", flush),
+                   dropped_after[7:0], dropped[7:0]);
+      apb_read(ADDR_SKP_ADDED, added);
+      release_lanes();
+    end
+
+    check_end(4'h1);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2430,6 +2485,7 @@ module orust_pcs_tb;
       "marker_reset":   run_marker_reset();
       "marker_flush":   run_marker_flush();
       "underflow_lane": run_underflow_lane();
+      "flush_skp":      run_flush_skp();
       default:         fail({"unknown run ", test_name});
     endcase
 
