@@ -111,6 +111,13 @@ flush_skp stands in an extra bench::
    102,control,caught,orust_pcs_tb.test=flush_skp,"rtl/eb_write.sv:106: ..."
    105,control,survived,,"rtl/eb_read.sv:98: ... in the logic of u_read.skp_after"
 
+The top's check (survivors_top_mut) caught 110 by the training run and
+left 108. It caught 28 of 30 mutants and 18 of 20 control mutants (one
+more proved equivalent), all by the design's own bench, with the older
+survivors 15, 22 and 107::
+
+   110,control,caught,test=training,"rtl/os_detector.sv:157: ..."
+
 On the RTL itself survivors_cov passed design 14 of 14, bench 20 of 20 and
 coverage 3 of 3 (lines 99.8%, branches 99.1%), with every run of the four
 benches at BENCH PASS.

@@ -166,3 +166,4 @@ rel12_lane3_signoff,2026-12-27,orust_lane,signoff,22.7,,0.0,9.5,,0,2206.4,13372,
 rel12_top_grt3,2026-12-27,orust_pcs,grt,20.3,122.2,0.0,14.1,0,,,,"make top-grt in the same clone at 03be38d on rel12_lane3 (top synthesis of 4c29af3, equal in content): tree core_clk 453.2 to 523.1 ps at SS (skew 69.9 ps), setup +7.6 ps after the tree; global route 0 overflow, 460,551 um, 1,566 and 19 hold buffers, setup +20.3 ps at SS, hold +14.1 ps at FF"
 survivors_cov,2026-12-27,orust_pcs,bench,,,,,,,,,"signoff --only design,bench,coverage -j 3 with the skp run's lane 0 latest in its slow phase and the new flush_skp run: 14 of 14, 20 of 20, 3 of 3, every run of the four benches BENCH PASS, lines 99.8%, branches 99.1% (runs/mutants_survivors.rst)"
 survivors_lane_mut,2026-12-27,orust_lane,mutants,,,,,,,,,"signoff --only mutants -j 3: 27 of 30 and 18 of 20, 102 caught by flush_skp; survivors 9, 22, 29, 96 and 105 (one entry's SKP compare, not caught)"
+survivors_top_mut,2026-12-27,orust_pcs,mutants,,,,,,,,,"signoff --only mutants -j 3: 28 of 30 and 18 of 20 (one more proved equivalent), all by the design's own bench; 110 caught by test=training; survivors 15, 22, 107 and 108 (unobservable)"
