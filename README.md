@@ -42,7 +42,7 @@ What is closed and what is open on main:
 | item | state |
 |------|-------|
 | fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, ci_repair); coverage 99.8% of lines, 99.1% of branches |
-| mutants by the design's own bench | top 27 of 30 and 18 of 20 (run ci_repair2, 28 of 30 with the extra benches); partition 27 of 30 and 17 of 20 (run lane_mut_final) |
+| mutants by the design's own bench | top 28 of 30 and 18 of 20 (run survivors_top_mut); partition 27 of 30 and 17 of 20 (run lane_mut_final; 18 of 20 with the extra benches, run survivors_lane_mut) |
 | partition layout of the repaired RTL | built to GDS and views in a fresh clone of 03be38d (run rel12_lane3): scan enable nets split into groups of at most 24 loads, utilization 58.7% at the scan stage |
 | partition sign-off | SIGNOFF PASS, 28 passed (run rel12_lane3_signoff): setup +22.7 ps at SS, hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39%, clock slew 31.1 ps at TT |
 | partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS (run rel12_lane3) |
@@ -419,9 +419,15 @@ in `signoff/pending`.
   core gate's reset term (power only); 96, the write address reset; 102,
   the write side's flush term in its accept; 105, the SKP look-ahead
   compare. 15, 22, 29, 96 and 107 were analysed as unobservable or power
-  only for earlier releases; 102, 105 and 108 are new draws of the
-  repaired RTL, see the repair record. The bars are met by the design's own
-  bench: top 27 of 30 and 18 of 20, partition 27 of 30 and 17 of 20.
+  only for earlier releases. Of the new draws of the repaired RTL
+  (`runs/mutants_survivors.rst`), 102 is caught by the run flush_skp of an
+  extra bench, so it survives only at a release; 108 cannot show at the
+  ports, because the edge that would restart the framing also clears the
+  lock; 105 moves a SKP add by one ordered set in one entry, which the
+  specification's sampling allowance (8.1) also allows, and is not tested.
+  The bars are met by the design's own bench: top 28 of 30 and 18 of 20
+  (run survivors_top_mut), partition 27 of 30 and 17 of 20 (run
+  lane_mut_final).
 - The flat timing script applies the partition's own exceptions under each
   lane by evaluating the partition's SDC, so it maps only exceptions by
   register, pin and port. One that names a clock or a port collection stops
