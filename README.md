@@ -14,14 +14,14 @@ placed four times under the top.
 
 <img src="doc/images/orust_pcs_routed.png" width="330" alt="routed top"> <img src="doc/images/orust_lane_routed.png" width="150" alt="routed lane partition">
 
-Left, the routed and repaired top of release 1.1 (203.6 x 186.3 um, M2 to
-M7), run rel11_make_signoff (the picture that its final stage writes; the
-GDS picture that the make chain writes is `doc/images/orust_pcs_gds.png`,
-the placement stage's `doc/images/orust_pcs_placed.png`): four partitions
-along the south edge, the flit store's two macro banks above them and the
-correction table between the banks. Right, the routed lane partition
-(44.3 x 86.9 um, M2 to M6), the picture of its final stage in the same
-run. The pictures are copied from that run's build folder.
+Left, the routed and repaired top of the repaired RTL (204.7 x 186.3 um,
+M2 to M7), run rel12_top_gds (the picture that its final stage writes;
+the GDS picture is `doc/images/orust_pcs_gds.png`, the placement stage's
+`doc/images/orust_pcs_placed.png`): four partitions along the south edge,
+the flit store's two macro banks above them and the correction table
+between the banks. Right, the routed lane partition of run rel12_lane3
+(M2 to M6), the picture of its final stage. The pictures are copied from
+that build folder.
 
 ## Status
 
