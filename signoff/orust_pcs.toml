@@ -189,7 +189,7 @@ reason = "access response, held from the acknowledge until the request falls and
 
 [[crossing]]
 scheme = "other"
-from   = ["u_deskew_control.cfg_lane_num[7]", "u_deskew_control.reverse_q", "u_deskew_control.cfg_width"]
+from   = ["u_deskew_control.cfg_lane_num", "u_deskew_control.reverse_q", "u_deskew_control.cfg_width"]
 to     = ["u_lane*.cfg_lane_num", "u_lane*.cfg_width"]
 reason = "lane configuration into the partition's rx_clk synchronizers; it changes only while the flush that captures it is requested"
 
