@@ -10,8 +10,8 @@ Testing at the ports of orust_pcs and orust_lane found seven receive-path
 faults in the RTL frozen at commit 4f5e2c7, and two own sign-off steps
 that passed whatever the layout. Each fault got a test first, run on the
 frozen RTL, where it fails, then the repair, after which it passes. The
-repaired RTL is on main from commit c47cee7; it has not been laid out to
-GDS or signed off at the top yet (see the end of this record).
+repaired RTL is on main from commit c47cee7; its layout is described at
+the end of this record.
 
 Faults, Causes and Repairs
 ==========================
@@ -216,9 +216,38 @@ lane-backend`` and ``make top-grt``.
   +14.1 ps at FF. An earlier global route on rel12_lane (run
   rel12_top_grt) gave +16.6 ps and +12.6 ps.
 
-Not run: the top's detailed route, routed repair, GDS and sign-off, the
-own checks on the new layout (flat timing, clock tree, Gray buses, idle
-power, scan, four-state, views), a release.
+- rel12_top_route: 0 violations after 7 iterations (14,176, 1,861,
+  1,238, 79, 2, 2, 0), 47 min 51 s on 12 threads, 385,610 um.
+- rel12_top_gds: the routed repair found nothing to repair; flow's final
+  report setup +5.8 ps at SS, hold +9.6 ps at FF.
+- rel12_make_signoff: ``make signoff`` in the same clone at f9b3f95, every
+  stage up to date. The partition ends SIGNOFF PASS, 28 passed. The top
+  ends SIGNOFF FAIL, 27 passed::
+
+     FAIL  crossings    7 of 9 items passed, 180 s
+     FAIL  goals        1 of 2 items passed, 0 s
+             fail die_area_um2: 38128 (at most 38000)
+     FAIL  record       15 of 16 items passed, 0 s
+             fail wire_length_um: 3.8561e+05, recorded as 3.9392e+05 (within 7.88e+03)
+     SIGNOFF FAIL orust_pcs (not signed off): 27 passed; failed: crossings, goals, record
+
+  Setup +0.8 ps at SS, hold +9.6 ps at FF, power 69.23 mW. crossings
+  failed because the sign-off file named the lane configuration register
+  cfg_lane_num[7], which synthesis of the repaired RTL merges into bit 5;
+  named by the whole register, crossings passes (run
+  rel12_top_crossings). The die grew by the partition's 0.17 um of width,
+  which its floorplan sizes at 58% from the cells. The record compares
+  with release 1.1's row, a layout of the frozen RTL. The own checks pass
+  but the outline (1.10 : 1) and flat timing: func setup -0.9 ps at SS on
+  flit_ready into u_flit_output.port_q[226], the path that sign-off,
+  timing the partition by its Liberty, gives +0.8 ps; shift setup +148.2
+  ps, hold +9.5 ps in both modes, 19,967 registers timed. Clock tree
+  core_clk 409.7 to 503.9 ps at SS (skew 94.2 ps), 242.7 to 308.8 ps at
+  FF; idle power 7.8%; Gray buses, SLVT, scan, four-state and views pass.
+
+Not run: a release (a clean clone of one commit and ``--release`` at both
+levels), and a sign-off of the top with the mended crossing entry in one
+run.
 
 Weaknesses
 ==========

@@ -25,8 +25,9 @@ that build folder.
 
 ## Status
 
-**Main carries the receive-path repair, which is not yet laid out at the
-top.** Testing at the ports found seven faults in the RTL frozen at
+**Main carries the receive-path repair, laid out and signed off at the
+partition; the top is laid out and misses sign-off on two items.** Testing
+at the ports found seven faults in the RTL frozen at
 4f5e2c7 (an rx reset near idle entry or exit, block framing never
 regained, an inactive lane in rx reset, mixed deskew markers, stray words
 after an EIOS, sts_underflow at the core gate, and EB_DEPTH 16) and two
@@ -37,19 +38,28 @@ and passes on main, and both checks fail on bad inputs
 os_detector, eb_write, eb_read, lane_control and orust_lane; EB_DEPTH is
 now 20 to 28 (28 as built).
 
+The layout is run rel12_make_signoff: `make signoff` in one working clone
+that was first built at 9f40f08 and brought forward to f9b3f95 (every
+stage's inputs are those of 03be38d and later; the commits after f9b3f95
+change benches, records, documents and the top's sign-off file). It is not
+a release: no clean clone of one commit built it, and no `--release` run
+was made.
+
 What is closed and what is open on main:
 
 | item | state |
 |------|-------|
-| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, ci_repair); coverage 99.8% of lines, 99.1% of branches |
+| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, survivors_cov, ci_repair2); coverage 99.8% of lines, 99.1% of branches |
 | mutants by the design's own bench | top 28 of 30 and 18 of 20 (run survivors_top_mut); partition 27 of 30 and 17 of 20 (run lane_mut_final; 18 of 20 with the extra benches, run survivors_lane_mut) |
-| partition layout of the repaired RTL | built to GDS and views in a fresh clone of 03be38d (run rel12_lane3): scan enable nets split into groups of at most 24 loads, utilization 58.7% at the scan stage |
-| partition sign-off | SIGNOFF PASS, 28 passed (run rel12_lane3_signoff): setup +22.7 ps at SS, hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39%, clock slew 31.1 ps at TT |
-| partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS (run rel12_lane3) |
-| top layout of the repaired RTL | synthesis to global route in the same clone (run rel12_top_grt3): tree core_clk 453.2 to 523.1 ps at SS (skew 69.9 ps), global route 0 overflow, setup +20.3 ps at SS, hold +14.1 ps at FF; open: detailed route, routed repair, GDS |
-| top sign-off, own checks on the new layout, release | open |
-| top-level PIPE hold slack from sign-off | open, with the top's sign-off |
-| outline 2 : 1 | missed, 1.09 : 1 (`signoff/pending`, check_floorplan_top_aspect) |
+| partition sign-off | SIGNOFF PASS, 28 passed, in the make chain (rel12_make_signoff) and before it (rel12_lane3_signoff): setup +22.7 ps at SS, hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39% |
+| partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS |
+| top detailed route and routed repair | 0 violations after 7 iterations (14,176, 1,861, 1,238, 79, 2, 2, 0), 47 min 51 s on 12 threads, 385,610 um; the routed repair found nothing to repair (run rel12_top_gds) |
+| top sign-off | SIGNOFF FAIL, 27 passed; failed crossings, goals and record (rel12_make_signoff). Setup +0.8 ps at SS, hold +9.6 ps at FF, power 69.23 mW, DRC, LVS, rtl, equiv, clocks, IR pass |
+| top crossings | the sign-off file named the lane configuration by cfg_lane_num[7], which synthesis of the repaired RTL merges into bit 5; named by the whole register it passes (run rel12_top_crossings) |
+| top die area goal | missed: 38,128 um2 against 38,000 (`signoff/pending`, orust_pcs:goals): the partition came out 0.17 um wider |
+| top record | the recorded row is release 1.1's, a layout of the frozen RTL (`signoff/pending`, orust_pcs:record) |
+| own checks | all pass but the outline (1.10 : 1) and flat timing, whose func setup is -0.9 ps at SS on flit_ready into the flit output's port registers (`signoff/pending`, check_flat_timing_setup); shift setup +148.2 ps, hold +9.5 ps in both modes, 19,967 registers timed; clock tree core_clk 409.7 to 503.9 ps at SS (skew 94.2 ps), 242.7 to 308.8 ps at FF; idle power 7.8% |
+| release | not made |
 
 Every figure below this table, in the release sections and in the target
 table is of a layout of the frozen RTL, from the run it names.
