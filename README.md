@@ -52,7 +52,7 @@ What is closed and what is open on main:
 | fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, survivors_cov, ci_repair2); coverage 99.8% of lines, 99.1% of branches |
 | mutants by the design's own bench | top 28 of 30 and 18 of 20 (run survivors_top_mut); partition 27 of 30 and 17 of 20 (run lane_mut_final; 18 of 20 with the extra benches, run survivors_lane_mut) |
 | partition sign-off | SIGNOFF PASS, 28 passed, in the make chain (rel12_make_signoff) and before it (rel12_lane3_signoff): setup +22.7 ps at SS, hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39% |
-| partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS |
+| partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS; at the top's PIPE ports sign-off's worst hold is +38.7 ps at FF (pipe0_rx_valid, through the partition's Liberty, rel12_make_signoff) |
 | top detailed route and routed repair | 0 violations after 7 iterations (14,176, 1,861, 1,238, 79, 2, 2, 0), 47 min 51 s on 12 threads, 385,610 um; the routed repair found nothing to repair (run rel12_top_gds) |
 | top sign-off | SIGNOFF FAIL, 27 passed; failed crossings, goals and record (rel12_make_signoff). Setup +0.8 ps at SS, hold +9.6 ps at FF, power 69.23 mW, DRC, LVS, rtl, equiv, clocks, IR pass |
 | top crossings | the sign-off file named the lane configuration by cfg_lane_num[7], which synthesis of the repaired RTL merges into bit 5; named by the whole register it passes (run rel12_top_crossings) |
@@ -283,7 +283,7 @@ The specification's targets are listed against the measured figures.
 | partition setup at SS, 5% OCV           | >= 0                       | +27.9 ps (shift +38.0 ps)                                       | lane sign-off (release_lane)                               |
 | partition hold at FF                    | >= 0                       | +9.1 ps                                                         | lane sign-off (release_lane)                               |
 | PIPE input, 450 ps at the top           | 480 ps at partition        | met                                                             | lane sign-off (release_lane)                               |
-| PIPE hold against the pin edge          | >= 0 at FF                 | +24.9 ps (partition, repaired RTL); top figure open              | lane-pipe-pin (rel12_lane3)                                |
+| PIPE hold against the pin edge          | >= 0 at FF                 | +24.9 ps at the partition pins; +38.7 ps at the top's PIPE ports | lane-pipe-pin; top sign-off's FF hold report (rel12_make_signoff) |
 | rx_clk insertion from the partition pin | <= 350 ps                  | 198.9 ps                                                        | check-clock-tree, SS (release_make_signoff)                |
 | skew within a domain                    | <= 80 ps                   | rx_clk 45.2 ps, core_clk in a partition 7.7 ps                  | check-clock-tree, SS (release_make_signoff)                |
 | top setup at SS, 5% OCV                 | >= 0                       | +28.0 ps func, +183.9 ps shift                                  | top sign-off (release_make_signoff, release_top)           |
