@@ -403,8 +403,9 @@ in `signoff/pending`.
   congestion report to a file named `-resistance_aware` in the working
   folder instead of the file that `-congestion_report_file` names. The
   file is not part of the repository.
-- The six directed reset runs, the seven framing runs and the six deskew
-  and rx reset runs stand as a second, third and fourth bench, because the
+- The six directed reset runs, the seven framing runs, and the six deskew
+  and rx reset runs with the underflow and flush_skp runs stand as a
+  second, third and fourth bench, because the
   design's bench holds the twelve runs that one bench may have. Coverage
   and mutants run them; sign-off's bench check and a release do not. The
   partition's own cases (stray words after an EIOS, sts_underflow, the
