@@ -278,5 +278,6 @@ Weaknesses
 - The shift sessions of the flat check suppress OpenSTA warning STA-1521
   (a propagated value differs from the case value), which the SE hold
   causes on purpose; any other conflict of that kind is hidden too.
-- Item 1 case a is run at x2, case c at x4 and x1; the issue's figures of
-  its failing run (1,223 flits, 57 lost) were not reproduced, the hang was.
+- Fault 1 is run at x2 for the hang and at x4 and x1 for the misaligned
+  link-up; the figures first reported for the hang (1,223 flits, 57 lost)
+  were not reproduced, the hang was.
