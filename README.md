@@ -50,7 +50,7 @@ What is closed and what is open on main:
 | item | state |
 |------|-------|
 | fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, survivors_cov, ci_repair2); coverage 99.8% of lines, 99.1% of branches |
-| mutants by the design's own bench | top 28 of 30 and 18 of 20 (run survivors_top_mut); partition 27 of 30 and 17 of 20 (run lane_mut_final; 18 of 20 with the extra benches, run survivors_lane_mut) |
+| mutants by the design's own bench | top 27 of 30 and 18 of 20 (run ci_repair3; 28 of 30 with the extra benches, run survivors_top_mut); partition 27 of 30 and 17 of 20 (run lane_mut_final; 18 of 20 with the extra benches, run survivors_lane_mut) |
 | partition sign-off | SIGNOFF PASS, 28 passed, in the make chain (rel12_make_signoff) and before it (rel12_lane3_signoff): setup +22.7 ps at SS, hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39% |
 | partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS; at the top's PIPE ports sign-off's worst hold is +38.7 ps at FF (pipe0_rx_valid, through the partition's Liberty, rel12_make_signoff) |
 | top detailed route and routed repair | 0 violations after 7 iterations (14,176, 1,861, 1,238, 79, 2, 2, 0), 47 min 51 s on 12 threads, 385,610 um; the routed repair found nothing to repair (run rel12_top_gds) |
@@ -436,9 +436,8 @@ in `signoff/pending`.
   ports, because the edge that would restart the framing also clears the
   lock; 105 moves a SKP add by one ordered set in one entry, which the
   specification's sampling allowance (8.1) also allows, and is not tested.
-  The bars are met by the design's own bench: top 28 of 30 and 18 of 20
-  (run survivors_top_mut), partition 27 of 30 and 17 of 20 (run
-  lane_mut_final).
+  The bars are met by the design's own bench: top 27 of 30 and 18 of 20
+  (run ci_repair3), partition 27 of 30 and 17 of 20 (run lane_mut_final).
 - The flat timing script applies the partition's own exceptions under each
   lane by evaluating the partition's SDC, so it maps only exceptions by
   register, pin and port. One that names a clock or a port collection stops
