@@ -72,11 +72,13 @@ set core_margin 1.08
 
 # The channels hold no rows and carry only the vertical nets into the south
 # strip: 34, 21 and 13 of them, west to east, on the routed 10 um layout,
-# against about 180 M3 tracks in 6.8 um. They are as narrow as the
-# 38,000 um2 die-area goal needs.
+# against about 180 M3 tracks in 6.6 um. They are as narrow as the
+# 38,000 um2 die-area goal needs: with the partition of the repaired RTL
+# (44.496 um wide) channels of 6.8 um gave a die of 204.66 um, 38,128 um2
+# (run rel12_make_signoff), and 6.6 um gives 203.58 um, 37,927 um2.
 set edge        3.0
 set strip       3.0
-set channel     6.8
+set channel     6.6
 set band        6.0
 set ram_halo    3.0
 set pin_channel 14.0

@@ -49,9 +49,13 @@ global_route \
 # fresh routes put up to 275 ps of wire delay on flit output leaf nets, so
 # the stage keeps the incremental routes. From global route to the routed
 # and extracted layout, worst setup fell by 18 ps and worst hold at FF by
-# 3 ps (runs top_grt_fresh and top_route), so repair closes with 20 ps of
-# setup margin. On the fenced top (run top_pull_route) the shift was larger
-# on single paths: the trn_flush input's hold path at FF went from +13.1 ps
+# 3 ps (runs top_grt_fresh and top_route), so repair closed with 20 ps of
+# setup margin; on the repaired RTL's layout the worst setup then fell from
+# +20.3 ps here to +0.8 ps at sign-off and -0.9 ps in the flat check
+# (flit_ready into the flit output's port registers, run
+# rel12_make_signoff), so repair now closes with 35 ps of setup margin.
+# On the fenced top (run top_pull_route) the shift was larger on single
+# paths: the trn_flush input's hold path at FF went from +13.1 ps
 # here to -3.1 ps routed, its wires being faster than their estimate, and
 # the SI pin of u_input_register3 word_data[10] slewed 236.2 ps here and
 # 336.4 ps routed at SS against the 320 ps limit. The design rules are
@@ -108,7 +112,7 @@ proc repair_round {round} {
   global_route -start_incremental
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 35 -cap_margin 20
-  repair_timing -setup -setup_margin 20
+  repair_timing -setup -setup_margin 35
   repair_timing -hold  -hold_margin  15 -setup_margin 0 -max_buffer_percent 40
   repair_input_hold
   set_case_analysis 0 [get_ports {scan_en test_mode}]
