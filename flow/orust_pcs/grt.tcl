@@ -54,6 +54,13 @@ global_route \
 # +20.3 ps here to +0.8 ps at sign-off and -0.9 ps in the flat check
 # (flit_ready into the flit output's port registers, run
 # rel12_make_signoff), so repair now closes with 35 ps of setup margin.
+# The hold passes keep 25 ps of that setup margin: with none, the input
+# hold pass put a buffer on the flit_ready port net (29.5 ps) and the worst
+# setup at this stage fell from +34.1 ps after the setup repair to +5.2 ps,
+# on flit_ready into the flit output's clock gates (run rel13_grt, stopped
+# in its detailed route).
+set hold_setup_margin 25
+#
 # On the fenced top (run top_pull_route) the shift was larger on single
 # paths: the trn_flush input's hold path at FF went from +13.1 ps
 # here to -3.1 ps routed, its wires being faster than their estimate, and
@@ -102,7 +109,7 @@ proc repair_input_hold {} {
     error "repair_input_hold: [llength $ports] ports found for [llength $::input_hold_ports] names"
   }
   set_input_delay {*}$::core_outside -min -25 $ports
-  repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 40
+  repair_timing -hold -hold_margin 15 -setup_margin $::hold_setup_margin -max_buffer_percent 40
   set_input_delay {*}$::core_outside -min 0 $ports
 }
 
@@ -113,7 +120,7 @@ proc repair_round {round} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 35 -cap_margin 20
   repair_timing -setup -setup_margin 35
-  repair_timing -hold  -hold_margin  15 -setup_margin 0 -max_buffer_percent 40
+  repair_timing -hold  -hold_margin  15 -setup_margin $::hold_setup_margin -max_buffer_percent 40
   repair_input_hold
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   adopt_table_cells
