@@ -159,13 +159,16 @@ fixes of L9 and L10, and its whole sign-off run on that layout covers R12
 for the partition (IR drop 0.38%) and R14 for its ports. The
 pin-referenced PIPE report of L2, timed on the routed extraction, passes
 on the partition of the repaired RTL with hold +24.9 ps at FF (run
-rel12_lane3). The top's IR drop (R12) and flat timing
-across the hierarchy (R15) are still open, because the top is not yet
-routed.
+rel12_lane3). On the routed top of the repaired RTL (run
+rel13_make_signoff) the top's IR drop (R12) is 1.00% on VDD and 1.28% on
+VSS against 2.25%, and flat timing across the hierarchy (R15) passes with
+setup +21.0 ps at SS and hold +3.3 ps at FF.
 
-R10 and R11 are not fixed. They remain as misses of the specification's
-targets and are reported with their measured figures: top utilization 48.2%
-at the top's placement and an outline of 1.14 : 1.
+R11 is not fixed: the outline is 1.09 : 1 against 2 : 1, a listed miss
+of the specification's target (run rel13_make_signoff). R10's top
+utilization, with the partitions and macros placed as in specification
+11.4, is 53.1% at the scan stage, within the floorplan check's band of
+52 +- 1.5%.
 
 3 Findings on the Routed Top
 ============================

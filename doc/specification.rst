@@ -708,12 +708,12 @@ macro pin's 25 fF beside its registers. When a macro pin hung on a
 register leaf, two of that leaf's clock pins slewed 70.4 ps at TT (run
 top_pull_route_signoff).
 
-On the routed fenced top of release 1.0 after its routed repair (run
-release_make_signoff, the make signoff of the release), core_clk reaches
-its sinks across the hierarchy within 418.2 to 505.3 ps at SS (skew
-87.1 ps, 12.9 ps inside the limit; insertion 89.7 ps inside) and 246.2 to
-305.5 ps at FF (skew 59.3 ps). The worst clock pin slews 46.0 ps at TT and
-the port skew is 37.6 ps (the same run's sign-off).
+On the routed top of the repaired RTL after its routed repair (run
+rel13_make_signoff), core_clk reaches its sinks across the hierarchy within
+438.5 to 492.5 ps at SS (skew 53.9 ps, 46.1 ps inside the limit; insertion
+102.5 ps inside) and 259.9 to 300.2 ps at FF (skew 40.3 ps). The worst
+clock pin slews 36.9 ps at TT and the port skew is 29.6 ps (the same run's
+sign-off).
 
 6 APB Registers
 ===============
@@ -1182,19 +1182,19 @@ Synthesis replaced the estimates above. A partition at EB_DEPTH 24 came to
 about 11,600 cells and the top to far more than planned, so no accepted
 depth brings the total to the planned 92,000 (runs/synthesis_eb_depth.rst).
 EB_DEPTH is 28, the largest accepted value, which gives the total nearest
-it. No logic was added or removed to reach a size. The counts of the built
-layout (runs lane_spares and spares_make_signoff) are listed in the
-following table.
+it. No logic was added or removed to reach a size. The counts of the
+layout of the repaired RTL (sign-off's figures in run rel13_make_signoff)
+are listed in the following table.
 
 =====================================  ==========  ========================================
 item                                   cells       stage
 =====================================  ==========  ========================================
-partition                              13,277      synthesis
-partition                              13,885      routed, with scan, tree, repair and 211
+partition                              13,372      synthesis
+partition                              13,997      routed, with scan, tree, repair and 211
                                                    spares
-top, its own cells                     38,014      synthesis
-top, its own cells                     42,298      routed, with tree, repair and 378 spares
-total, four partitions and the top     97,838      routed
+top, its own cells                     38,118      synthesis
+top, its own cells                     44,165      routed, with tree, repair and 378 spares
+total, four partitions and the top     100,153     routed
 =====================================  ==========  ========================================
 
 The top is larger than planned mainly because of the 64-entry correction
@@ -1207,20 +1207,21 @@ the 1.5 times that the size check allows.
 
 The layout that is built replaces the estimates of 11.1 and 11.2 with the
 measured blocks. Each figure below comes from the floorplan script and the
-floorplan check on the scan-stage databases (run top_fence), except the
-utilizations, which name the run with the spare cells.
+floorplan check on the scan-stage databases of the repaired RTL's layout
+(run rel13_make_signoff), except the correction table's member
+utilizations, which come from run top_fence.
 
 =====================================  ==================  ====================================
 item                                   value               basis
 =====================================  ==================  ====================================
-partition outline                      44.33 x 86.94 um    3,854.4 um2 against the 3,900 um2
-                                                           goal, 58.2% at the scan stage
-                                                           with spares (run lane_nomirror)
+partition outline                      44.50 x 86.94 um    3,868.5 um2 against the 3,900 um2
+                                                           goal, 58.7% at the scan stage
+                                                           with spares
 partitions                             4, south edge       pins of the core side to the north;
                                                            a copy is mirrored only when that
                                                            brings those pins 1 um nearer the
                                                            die centre
-channels between partitions            6.8 um              no rows; 34, 21 and 13 vertical
+channels between partitions            6.58 to 6.62 um     no rows; 34, 21 and 13 vertical
                                                            nets crossed them on the 10 um
                                                            layout, against about 180 M3 tracks
 south strip and edges                  3.0 um
@@ -1228,14 +1229,14 @@ band above the partitions              6.0 um              input registers and d
 macros                                 4, two banks        each bank's pin channel (14 um)
                                                            stands over a partition channel,
                                                            3 um halo
-correction table fence                 48.8 x 61.6 um      between the banks, from the top of
+correction table fence                 48.7 x 61.6 um      between the banks, from the top of
                                                            the band; its members at 58% at the
                                                            floorplan, 66% at placement and 69%
                                                            after the tree
 die                                    203.58 x 186.30 um  37,927.0 um2 against the 38,000 um2
                                                            goal
 top utilization                        53.1%               scan stage with spares, against
-                                                           52% (run spares_make_signoff)
+                                                           52%
 outline                                1.09 : 1            against 2 : 1, listed miss (11.2)
 =====================================  ==================  ====================================
 
@@ -1291,10 +1292,11 @@ top        band above the partitions (1 x 10), the strips    20 um  34        37
 The strip under the partitions holds only the PIPE port buffers and has no
 spares. Clusters inside the correction table's fence join its group, so the
 fence stays exclusive. The spares count in the utilization and leave the
-die areas as they are: the partition is at 58.2% at the scan stage with its
-spares (57.4% without, run lane_spares), and the top at 53.1% at
-placement (52.7% without, run top_spares_place), both against 58% and 52%
-with a band of 1.5%.
+die areas as they are: on the repaired RTL's layout the partition is at
+58.7% at the scan stage with its spares and the top at 53.1% (run
+rel13_make_signoff), both against 58% and 52% with a band of 1.5%; on the
+frozen RTL they were 57.4% and 52.7% without spares (runs lane_spares and
+top_spares_place).
 
 Each instance is named spare_KIND_N (spare_nand2_12, say), with N counted
 over the level for each kind, so that ``get_cells spare_*`` or a pattern by
@@ -1353,10 +1355,10 @@ Each macro is counted at 6 mW, so a facing macro pair draws 12 mW, about
 current density is highest.
 
 On the routed and repaired top of the final floorplan (11.4) the sign-off
-command's static analysis gives a worst drop of 0.87% on VDD and 1.07% on
-VSS (run release_make_signoff), which leaves 1.18 points of the top's
-2.25% share; the partition's own worst drop is
-0.38% of its 0.75% (lane sign-off).
+command's static analysis gives a worst drop of 1.00% on VDD and 1.28% on
+VSS (run rel13_make_signoff), which leaves 0.97 points of the top's 2.25%
+share; the partition's own worst drop is 0.39% of its 0.75% (its sign-off
+in the same run).
 
 12.2 Power grid
 ---------------

@@ -10,8 +10,9 @@ Testing at the ports of orust_pcs and orust_lane found seven receive-path
 faults in the RTL frozen at commit 4f5e2c7, and two own sign-off steps
 that passed whatever the layout. Each fault got a test first, run on the
 frozen RTL, where it fails, then the repair, after which it passes. The
-repaired RTL is on main from commit c47cee7; its layout is described at
-the end of this record.
+repaired RTL is on main from commit c47cee7; its layouts are described at
+the end of this record, the second (run rel13_make_signoff) being the
+layout of record.
 
 Faults, Causes and Repairs
 ==========================
@@ -245,9 +246,80 @@ lane-backend`` and ``make top-grt``.
   core_clk 409.7 to 503.9 ps at SS (skew 94.2 ps), 242.7 to 308.8 ps at
   FF; idle power 7.8%; Gray buses, SLVT, scan, four-state and views pass.
 
+Second Layout: Die Area and Setup Margin
+----------------------------------------
+
+The first layout missed the die-area goal and the flat check's setup. The
+top was built again from its floorplan in the same clone; the partition's
+stages stood, their inputs unchanged.
+
+- Channels: 6.8 um channels with the 44.496 um partition gave a 204.66 um
+  wide die. The floorplan now takes 6.6 um (6.576 to 6.624 um as
+  placed), and the die is 203.58 x 186.30 um, 37,927.0 um2 (commit
+  a2e573e).
+- rel13_grt: ``make signoff`` at a2e573e, whose global route repaired
+  setup with 35 ps of margin instead of 20. The setup repair reached
+  +34.1 ps; the input hold pass (-setup_margin 0) then put a buffer on the
+  flit_ready port net::
+
+     1    0.7   11.3   29.5  904.7 v hold8184/Y (BUFx2_ASAP7_75t_R)
+     ...
+                               5.2   slack (MET)
+
+  and the stage ended at +5.2 ps at SS, flit_ready into the flit output's
+  clock gates. Stopped in its detailed route. The hold passes now keep
+  25 ps of setup (commit 9f630a3).
+- rel13_make_signoff: ``make signoff`` at 9f630a3 in the same clone,
+  18:55 to 21:03. Global route: 1,711 and 13 hold buffers, 0 overflow,
+  setup +29.5 ps at SS, hold +14.5 ps at FF. Detailed route: 0
+  violations after 7 iterations (14,744, 2,128, 1,402, 56, 8, 8, 0), 44
+  min 21 s on 12 threads, peak 21.1 GB. Routed repair: extracted setup
+  +32.5 ps at SS and hold +8.7 ps at FF; one slew violation mended (21
+  cells changed, one added), 68 nets routed again::
+
+     eco: 21 cells new or changed (1 added), 0 removed, 52 nets touched
+     eco: 59 nets to route again, 7 of them for wires split inside their own pins
+     eco: incremental route, 68 nets routed again, 0 violations, 8 min 17 s
+
+  The partition's sign-off in the chain: SIGNOFF PASS, 28 passed, as in
+  rel12_make_signoff. The top's::
+
+     FAIL  rtl          3 of 6 items passed, 2117 s
+             fail outputs: 1 of 327 outputs differ from the RTL: trn_eq_phase[0]
+     FAIL  goals        2 of 3 items passed, 0 s
+             fail pending/*: nothing fails under the pending row orust_pcs:goals: remove the row
+     OPEN  record       15 of 16 items passed, 0 s
+             fail cell_area_um2: 6898.1, recorded as 6729.2 (within 135) [open: ...]
+     SIGNOFF FAIL orust_pcs (not signed off): 27 passed; failed: rtl, goals; open: record
+
+  Setup +18.9 ps at SS (func) and +186.5 ps (shift), hold +8.7 ps at FF,
+  power 70.23 mW, IR drop 1.00% on VDD and 1.28% on VSS, core_clk skew
+  49.7 ps, port skew 29.6 ps, clock pin slew 36.9 ps at TT, 393,296 um,
+  0 DRC. The die-area goal passes (37,927 um2). The rtl check's
+  synthesized netlist is the one that it passed in rel12_make_signoff
+  (the same SHA-256, 31afc594...), and equiv proves this final netlist
+  equal to it, so the failure is listed as a ``tool:`` row. The own
+  checks pass but the outline (1.09 : 1): flat func setup +21.0 ps and
+  shift +148.2 ps at SS, hold +3.3 ps at FF in both modes; clock tree
+  core_clk 438.5 to 492.5 ps at SS (skew 53.9 ps) and 259.9 to 300.2 ps
+  at FF (skew 40.3 ps); idle power 8.0%; Gray buses at most 136.4 ps
+  with a spread of at most 47.3 ps; SLVT 4.1% and 0.0%.
+- rel13_top_record and rel13_lane_record: ``signoff run ... -j 4
+  --record`` at each level wrote this layout's figures to
+  runs/signoff.csv. The top's ended SIGNOFF FAIL, 28 passed, its record
+  check failing only on the pending row that nothing failed under any
+  more; the partition's SIGNOFF PASS, 27 passed.
+- rel13_lane_release: ``signoff run signoff/orust_lane.toml -j 4
+  --release``: SIGNOFF PASS, 28 passed.
+- rel13_top_signoff: ``signoff run signoff/orust_pcs.toml -j 4`` with the
+  goals and record rows removed::
+
+     PASS  goals        2 of 2 items passed, 0 s
+     PASS  record       16 of 16 items passed, 0 s
+     SIGNOFF OPEN orust_pcs (not signed off): 29 passed; open: rtl; not applicable: frozen, antenna, rebuilt, faults
+
 Not run: a release (a clean clone of one commit and ``--release`` at both
-levels), and a sign-off of the top with the mended crossing entry in one
-run.
+levels); the top cannot pass ``--release`` while its rtl check is open.
 
 Weaknesses
 ==========

@@ -14,55 +14,69 @@ placed four times under the top.
 
 <img src="doc/images/orust_pcs_routed.png" width="330" alt="routed top"> <img src="doc/images/orust_lane_routed.png" width="150" alt="routed lane partition">
 
-Left, the routed and repaired top of the repaired RTL (204.7 x 186.3 um,
-M2 to M7), run rel12_top_gds (the picture that its final stage writes;
-the GDS picture is `doc/images/orust_pcs_gds.png`, the placement stage's
-`doc/images/orust_pcs_placed.png`): four partitions along the south edge,
-the flit store's two macro banks above them and the correction table
-between the banks. Right, the routed lane partition of run rel12_lane3
-(M2 to M6), the picture of its final stage. The pictures are copied from
-that build folder.
+Left, the routed and repaired top of the repaired RTL (203.6 x 186.3 um,
+M2 to M7), run rel13_make_signoff (the picture that its final stage
+writes; the GDS picture is `doc/images/orust_pcs_gds.png`, the placement
+stage's `doc/images/orust_pcs_placed.png`): four partitions along the
+south edge, the flit store's two macro banks above them and the
+correction table between the banks. Right, the routed lane partition
+(M2 to M6), the picture of its final stage in run rel12_lane3; run
+rel13_make_signoff rebuilt no partition stage, since every stage's inputs
+were unchanged. The pictures are copied from those build folders.
 
 ## Status
 
-**Main carries the receive-path repair, laid out and signed off at the
-partition; the top is laid out and misses sign-off on two items.** Testing
-at the ports found seven faults in the RTL frozen at
-4f5e2c7 (an rx reset near idle entry or exit, block framing never
-regained, an inactive lane in rx reset, mixed deskew markers, stray words
-after an EIOS, sts_underflow at the core gate, and EB_DEPTH 16) and two
-own checks that could not fail (the partition's PIPE pin step and flat
-timing in shift mode). Each fault has a run that fails on the frozen RTL
-and passes on main, and both checks fail on bad inputs
-(`runs/rx_path_repair.rst`). The RTL changed in deskew_control,
+**Main carries the receive-path repair, laid out once: the partition is
+signed off (SIGNOFF PASS); the top ends SIGNOFF OPEN, every sign-off check
+passing but the command's rtl check, which stays open on a `tool:` row.** Testing at the ports found
+seven faults in the RTL frozen at 4f5e2c7 (an rx reset near idle entry or
+exit, block framing never regained, an inactive lane in rx reset, mixed
+deskew markers, stray words after an EIOS, sts_underflow at the core gate,
+and EB_DEPTH 16) and two own checks that could not fail (the partition's
+PIPE pin step and flat timing in shift mode). Each fault has a run that
+fails on the frozen RTL and passes on main, and both checks fail on bad
+inputs (`runs/rx_path_repair.rst`). The RTL changed in deskew_control,
 os_detector, eb_write, eb_read, lane_control and orust_lane; EB_DEPTH is
 now 20 to 28 (28 as built).
 
-The layout is run rel12_make_signoff: `make signoff` in one working clone
-that was first built at 9f40f08 and brought forward to f9b3f95 (every
-stage's inputs are those of 03be38d and later; the commits after f9b3f95
-change benches, records, documents and the top's sign-off file). It is not
-a release: no clean clone of one commit built it, and no `--release` run
-was made.
+The layout is run rel13_make_signoff: `make signoff` of commit 9f630a3 in
+one working clone (18:55 to 21:03). Make rebuilds a stage when the content
+of its inputs changes, so the partition's stages, whose inputs were those
+of commit 03be38d, stood as built there (runs rel12_lane3 and
+rel12_make_signoff), and the top was rebuilt from its floorplan on. The
+commits after 9f630a3 change records, documents, the pictures,
+`signoff/pending` and `runs/signoff.csv`. It is not a release: no clean
+clone built it, and the top cannot pass `--release` while the rtl check is
+open.
 
 What is closed and what is open on main:
 
 | item | state |
 |------|-------|
-| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, survivors_cov, ci_repair2); coverage 99.8% of lines, 99.1% of branches |
-| mutants by the design's own bench | top 27 of 30 and 18 of 20 (run ci_repair3; 28 of 30 with the extra benches, run survivors_top_mut); partition 27 of 30 and 17 of 20 (run lane_mut_final; 18 of 20 with the extra benches, run survivors_lane_mut) |
-| partition sign-off | SIGNOFF PASS, 28 passed, in the make chain (rel12_make_signoff) and before it (rel12_lane3_signoff): setup +22.7 ps at SS, hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39% |
-| partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS; at the top's PIPE ports sign-off's worst hold is +38.7 ps at FF (pipe0_rx_valid, through the partition's Liberty, rel12_make_signoff) |
-| top detailed route and routed repair | 0 violations after 7 iterations (14,176, 1,861, 1,238, 79, 2, 2, 0), 47 min 51 s on 12 threads, 385,610 um; the routed repair found nothing to repair (run rel12_top_gds) |
-| top sign-off | SIGNOFF FAIL, 27 passed; failed crossings, goals and record (rel12_make_signoff). Setup +0.8 ps at SS, hold +9.6 ps at FF, power 69.23 mW, DRC, LVS, rtl, equiv, clocks, IR pass |
-| top crossings | the sign-off file named the lane configuration by cfg_lane_num[7], which synthesis of the repaired RTL merges into bit 5; named by the whole register it passes (run rel12_top_crossings) |
-| top die area goal | missed: 38,128 um2 against 38,000 (`signoff/pending`, orust_pcs:goals): the partition came out 0.17 um wider |
-| top record | the recorded row is release 1.1's, a layout of the frozen RTL (`signoff/pending`, orust_pcs:record) |
-| own checks | all pass but the outline (1.10 : 1) and flat timing, whose func setup is -0.9 ps at SS on flit_ready into the flit output's port registers (`signoff/pending`, check_flat_timing_setup); shift setup +148.2 ps, hold +9.5 ps in both modes, 19,967 registers timed; clock tree core_clk 409.7 to 503.9 ps at SS (skew 94.2 ps), 242.7 to 308.8 ps at FF; idle power 7.8% |
+| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, survivors_cov, ci_repair2, ci_rel13); coverage 99.8% of lines, 99.1% of branches (rel13_make_signoff) |
+| mutants by the design's own bench | top 27 of 30 and 18 of 20 (rel13_make_signoff; 28 of 30 with the extra benches), survivors 15, 22, 107 and 108; partition 27 of 30 and 17 of 20 (run lane_mut_final; 18 of 20 with the extra benches, run survivors_lane_mut) |
+| partition sign-off | SIGNOFF PASS, 28 passed, in the make chain (rel13_make_signoff): setup +22.7 ps at SS (shift +33.6 ps), hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39%, clock pin slew 31.1 ps at TT; with `--release` (the release bars) SIGNOFF PASS, 28 passed (run rel13_lane_release) |
+| partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS (rel13_make_signoff); at the top's PIPE ports sign-off's worst hold is +38.7 ps at FF (pipe0_rx_valid, through the partition's Liberty) |
+| top floorplan | die 203.58 x 186.30 um, 37,927.0 um2 against the 38,000 um2 goal, with channels of 6.58 to 6.62 um between the partitions; 53.1% utilization at the scan stage |
+| top global route | 0 overflow, setup +29.5 ps at SS, hold +14.5 ps at FF |
+| top detailed route and routed repair | 0 violations after 7 iterations (14,744, 2,128, 1,402, 56, 8, 8, 0), 44 min 21 s on 12 threads; extracted before the repair setup +32.5 ps at SS, hold +8.7 ps at FF; the repair mended one slew violation (21 cells changed, one of them added) and routed 68 nets again, 0 violations in 8 min 17 s; 393,296 um |
+| top sign-off | in the make chain SIGNOFF FAIL, 27 passed; failed rtl and goals (a stale `signoff/pending` row, since removed), record open (cell area 2.5% over release 1.1's recorded row). Setup +18.9 ps at SS (func) and +186.5 ps (shift), hold +8.7 ps at FF, core_clk skew 49.7 ps, port skew 29.6 ps, clock pin slew 36.9 ps at TT, IR drop 1.00% on VDD and 1.28% on VSS, power 70.23 mW, 0 DRC and 0 router violations; DRC, LVS, equiv, clocks, crossings, gatesim pass. After `--record` renewed `runs/signoff.csv` (run rel13_top_record) and the stale rows left `signoff/pending`, the same layout's sign-off ends SIGNOFF OPEN, 29 passed, with rtl alone open on its `tool:` row (run rel13_top_signoff) |
+| top rtl check | open, `tool:` row in `signoff/pending`: on a final netlist that equiv proves equal to the synthesized netlist it reports trn_eq_phase[0], 115 registers and 7 partition inputs as different, while the same synthesized netlist (one file, by hash) passed it after the layout of run rel12_make_signoff |
+| own checks | all pass but the top's outline (1.09 : 1, a listed miss): flat timing func setup +21.0 ps and shift setup +148.2 ps at SS, hold +3.3 ps at FF in both modes, 19,967 registers timed, none unclocked or unconstrained; clock tree core_clk 438.5 to 492.5 ps at SS (skew 53.9 ps), 259.9 to 300.2 ps at FF (skew 40.3 ps); idle power 8.0%; Gray buses, SLVT share, scan, four-state, hand-off views and the floorplan checks on bad inputs pass (rel13_make_signoff) |
 | release | not made |
 
-Every figure below this table, in the release sections and in the target
-table is of a layout of the frozen RTL, from the run it names.
+The target table below gives this layout's figures. The release sections
+give the releases' own, which are layouts of the frozen RTL.
+
+The RTL was frozen at commit 4f5e2c7. After freeze an RTL change needs a
+reason from a report, a review finding or a failing test; each part of the
+receive-path repair has its failing test. CI runs coverage and mutants on
+every landing.
+
+Each figure below names its run. The runs are listed in `runs/runs.csv`,
+with a record of each decisive run in `runs/`.
+
+## Releases
 
 **Release 1.1 is commit 933d3ee: both levels SIGNOFF PASS with
 `--release`.** It was built by one `make signoff` in a fresh clone with an
@@ -75,11 +89,12 @@ signoff/orust_lane.toml -j 4 --release` ended SIGNOFF PASS, 28 passed (run
 rel11_lane_release), and `signoff run signoff/orust_pcs.toml -j 4
 --release` ended SIGNOFF PASS, 30 passed (run rel11_top_release). The
 build, its figures and what stays open are under "Release 1.1" and in
-`runs/release_1_1.rst`. The target table below and the rest of this
-section still give release 1.0's figures, from its own runs.
+`runs/release_1_1.rst`.
+
+## Release 1.0
 
 Release 1.0 is commit bc60a9b. Every figure of release 1.0 in this section
-and in the target table comes from one `make signoff` in a fresh clone of
+comes from one `make signoff` in a fresh clone of
 that commit with an empty build folder (run `release_make_signoff`, 23:13
 to 04:11, record `runs/release_1_0.rst`), and from the `--release`
 sign-off runs on what it built (runs `release_lane` and `release_top`),
@@ -127,7 +142,7 @@ pass on the placement-stage netlist; and `make check-scan`, which also
 fails unless every scan flop's SE reaches scan_en through buffers alone
 (8,724 flops at the top, 2,733 in the partition).
 
-The steps of `make signoff` (run `release_make_signoff`):
+The steps of release 1.0's `make signoff` (run `release_make_signoff`):
 
 | step                               | result |
 |------------------------------------|--------|
@@ -146,19 +161,6 @@ The steps of `make signoff` (run `release_make_signoff`):
 | idle power                         | PASS, 7.8% (3.952 of 50.716 mW) |
 | flat timing                        | PASS, func setup +23.7 ps and shift setup +119.9 ps at SS, func hold +3.1 ps and shift hold +13.5 ps at FF (shift: registers outside the clock gates only) |
 | clock tree across the hierarchy    | PASS, core_clk 418.2 to 505.3 ps at SS (skew 87.1 ps, insertion 505.3 ps), 246.2 to 305.5 ps at FF (skew 59.3 ps) |
-
-The RTL is frozen at commit 4f5e2c7. After freeze an RTL change needs a
-reason from a report, a review finding or a failing test. Coverage of that
-RTL is 99.8% of lines and 99.1% of branches at the top, mutants 28 of 30 and
-18 of 20, and 99.4% and 98.6% in the partition (runs release_top and
-release_lane). With the errors run's cut chunk the top's bench catches 28
-of 30 and 19 of 20 (run mutants_misframe). CI runs coverage and mutants on
-every landing.
-
-Each figure below names its run. The runs are listed in `runs/runs.csv`,
-with a record of each decisive run in `runs/`.
-
-## Release 1.0
 
 | item                    | value |
 |-------------------------|-------|
@@ -275,39 +277,40 @@ as before (`signoff/pending`, check_floorplan_top_aspect).
 
 ## Targets
 
-The specification's targets are listed against the measured figures.
+The specification's targets are listed against the measured figures of
+the repaired RTL's layout (run rel13_make_signoff unless a row names
+another run).
 
-| target                                  | limit                      | measured                                                        | run                                                        |
-|-----------------------------------------|----------------------------|-----------------------------------------------------------------|------------------------------------------------------------|
-| throughput                              | 8 core cycles a flit       | 8.00                                                            | sign-off bench, test=workload (release_top)                |
-| partition setup at SS, 5% OCV           | >= 0                       | +27.9 ps (shift +38.0 ps)                                       | lane sign-off (release_lane)                               |
-| partition hold at FF                    | >= 0                       | +9.1 ps                                                         | lane sign-off (release_lane)                               |
-| PIPE input, 450 ps at the top           | 480 ps at partition        | met                                                             | lane sign-off (release_lane)                               |
-| PIPE hold against the pin edge          | >= 0 at FF                 | +24.9 ps at the partition pins; +38.7 ps at the top's PIPE ports | lane-pipe-pin; top sign-off's FF hold report (rel12_make_signoff) |
-| rx_clk insertion from the partition pin | <= 350 ps                  | 198.9 ps                                                        | check-clock-tree, SS (release_make_signoff)                |
-| skew within a domain                    | <= 80 ps                   | rx_clk 45.2 ps, core_clk in a partition 7.7 ps                  | check-clock-tree, SS (release_make_signoff)                |
-| top setup at SS, 5% OCV                 | >= 0                       | +28.0 ps func, +183.9 ps shift                                  | top sign-off (release_make_signoff, release_top)           |
-| top hold at FF                          | >= 0                       | +6.2 ps (-1.9 ps before the routed repair)                      | top sign-off (release_make_signoff); routed repair's log   |
-| clock slew at TT                        | <= 60 ps                   | lane 24.4 ps, top 46.0 ps (316.7 ps before the fence)           | sign-off, both levels (release_make_signoff; make_signoff) |
-| core_clk insertion from the top pin     | <= 595 ps                  | 505.3 ps (572.0 ps before the fence)                            | check-clock-tree, SS (release_make_signoff; make_signoff)  |
-| core_clk skew across top and partitions | <= 100 ps                  | 87.1 ps SS, 59.3 ps FF (144.2 and 111.2 ps before the fence) | check-clock-tree (release_make_signoff; make_signoff)      |
-| Gray pointer bits                       | < 600 ps, 120 ps spread    | <= 136.6 ps, arrival spread 44.6 ps                             | check-gray, routed lane (release_make_signoff)             |
-| idle power share                        | <= 15%                     | 7.8% (3.952 of 50.716 mW)                                       | check-idle-power, routed netlists (release_make_signoff)   |
-| partition utilization                   | 58%                        | 57.4% at the scan stage                                         | lane floorplan check (release_make_signoff)                |
-| top utilization                         | 52%                        | 52.7% at the scan stage                                         | top floorplan check (release_make_signoff)                 |
-| die area goals                          | lane 3,900, top 38,000 um2 | 3,854.4 and 37,927.0 um2                                        | sign-off goals, both levels (release_make_signoff)         |
-| outline                                 | 2 : 1                      | 1.09 : 1, missed (upright macros)                               | top floorplan check (release_make_signoff)                 |
-| channels between partitions             | <= 12 um                   | 6.8 um                                                          | top floorplan check (release_make_signoff)                 |
-| partition IR drop                       | <= 0.75%                   | 0.38%                                                           | lane sign-off (release_lane)                               |
-| top IR drop                             | <= 2.25%                   | VDD 0.87%, VSS 1.07%                                            | top sign-off (release_make_signoff)                        |
-| SLVT share                              | <= 35%                     | lane 4.2%, top 0.0%                                             | check-slvt (release_make_signoff)                          |
-| routing layers                          | M6 lane, M7 top            | lane M2 to M6, top M2 to M7                                     | sign-off routing, both levels (release_make_signoff)       |
+| target                                  | limit                      | measured                                                       | check                                                     |
+|-----------------------------------------|----------------------------|----------------------------------------------------------------|-----------------------------------------------------------|
+| throughput                              | 8 core cycles a flit       | 8.00                                                           | top sign-off bench, test=workload                         |
+| partition setup at SS, 5% OCV           | >= 0                       | +22.7 ps (shift +33.6 ps)                                      | lane sign-off                                             |
+| partition hold at FF                    | >= 0                       | +9.5 ps                                                        | lane sign-off                                             |
+| PIPE input, 450 ps at the top           | 480 ps at partition        | met                                                            | lane sign-off                                             |
+| PIPE hold against the pin edge          | >= 0 at FF                 | +24.9 ps at the partition pins; +38.7 ps at the top's PIPE ports | lane-pipe-pin; top sign-off's FF hold report            |
+| rx_clk insertion from the partition pin | <= 350 ps                  | 202.6 ps                                                       | check-clock-tree, SS                                      |
+| skew within a domain                    | <= 80 ps                   | rx_clk 46.7 ps, core_clk in a partition 20.4 ps                | check-clock-tree, SS                                      |
+| top setup at SS, 5% OCV                 | >= 0                       | +18.9 ps func, +186.5 ps shift (flat: +21.0 and +148.2 ps)     | top sign-off; check-flat-timing                           |
+| top hold at FF                          | >= 0                       | +8.7 ps (flat: +3.3 ps)                                        | top sign-off; check-flat-timing                           |
+| clock slew at TT                        | <= 60 ps                   | lane 31.1 ps, top 36.9 ps                                      | sign-off, both levels                                     |
+| core_clk insertion from the top pin     | <= 595 ps                  | 492.5 ps                                                       | check-clock-tree, SS                                      |
+| core_clk skew across top and partitions | <= 100 ps                  | 53.9 ps SS, 40.3 ps FF                                         | check-clock-tree                                          |
+| Gray pointer bits                       | < 600 ps, 120 ps spread    | <= 136.4 ps, spread <= 47.3 ps                                 | check-gray, routed lane                                   |
+| idle power share                        | <= 15%                     | 8.0% (4.203 of 52.704 mW)                                      | check-idle-power, routed netlists                         |
+| partition utilization                   | 58%                        | 58.7% at the scan stage                                        | lane floorplan check                                      |
+| top utilization                         | 52%                        | 53.1% at the scan stage                                        | top floorplan check                                       |
+| die area goals                          | lane 3,900, top 38,000 um2 | 3,868.5 and 37,927.0 um2                                       | sign-off goals, both levels                               |
+| outline                                 | 2 : 1                      | 1.09 : 1, missed (upright macros)                              | top floorplan check                                       |
+| channels between partitions             | <= 12 um                   | 6.58 to 6.62 um                                                | top floorplan check                                       |
+| partition IR drop                       | <= 0.75%                   | 0.39%                                                          | lane sign-off                                             |
+| top IR drop                             | <= 2.25%                   | VDD 1.00%, VSS 1.28%                                           | top sign-off                                              |
+| SLVT share                              | <= 35%                     | lane 4.1%, top 0.0%                                            | check-slvt                                                |
+| routing layers                          | M6 lane, M7 top            | lane M2 to M6, top M2 to M7                                    | sign-off routing, both levels                             |
 
-The measured cell areas and outlines are these: the partition has
-2,154 um2 of cells on a 44.33 x 86.94 um die (13,618 placed cells), and the
-top has 6,323.5 um2 of its own cells at the scan stage on a 203.58 x
-186.30 um die (top floorplan check, run release_make_signoff). Every miss and every target not yet measured stands
-in `signoff/pending`.
+The partition has 2,206.4 um2 of cells on a 44.50 x 86.94 um die, and the
+top 6,898.1 um2 of its own cells on a 203.58 x 186.30 um die, routed
+(sign-off's placement figures). Every miss and every target not yet met
+stands in `signoff/pending`.
 
 ## Known weaknesses
 
@@ -328,7 +331,9 @@ in `signoff/pending`.
   takes the rule off those nets for the incremental route and puts it
   back after it; on clock_fix_build's routed top 12 nets were then routed
   again, clean after four iterations in 34 minutes on 7 threads (run
-  eco_ndr_kept).
+  eco_ndr_kept). On the layout of run rel13_make_signoff the stage
+  changed 21 cells for one slew violation and routed 68 nets again, 0
+  violations in 8 min 17 s.
   The stage allows the incremental route 64 iterations before it routes
   every signal net again, which took 1 h 14 min and 1 h 16 min for one
   hold buffer (runs top_macro_leaf_eco3 and release_make_signoff).
@@ -346,14 +351,30 @@ in `signoff/pending`.
   core_clk chains now take that margin too. In the clean-clone build
   rel11_make_signoff the routed repair then found nothing to repair (hold
   +8.0 ps at FF on the extracted layout).
-- The sign-off command's rtl check was open at the top as a fault of the
-  command (review T13): its verdict had followed the scan chains' SI
-  wiring and the flops' names, neither of which changes the function
-  (runs rtl_bisect, rtl_scan_si_self, rtl_names_scan, rtl_names_place).
-  It passed on the layouts of runs clock_fix_route_signoff and
-  rel11_make_signoff, where the command reported that nothing failed under
-  the row, so the `tool:` row is removed from `signoff/pending`. The
-  earlier failing netlists were not run again with the current command.
+- The global route stage repairs setup with 35 ps of margin, and its hold
+  passes may not take an endpoint's setup below 25 ps. With 20 ps and no
+  such floor, setup fell from +20.3 ps there to +0.8 ps at sign-off
+  (run rel12_make_signoff), and an input hold buffer on flit_ready took
+  29.5 ps of setup at once (run rel13_grt). With both, setup was +29.5 ps
+  at global route, +32.5 ps on the extracted routed top and +18.9 ps at
+  sign-off (run rel13_make_signoff). The 13.6 ps between the flow's and
+  sign-off's worst setup, flit_ready into u_flit_output.port_q[226] in
+  both, is the input budget's reference: the flow's constraints put the
+  budget on a clock arrival of 448.3 ps at SS, sign-off on one of 461.9
+  ps (its reference register, u_flit_store.g_row[41].row_q[3]).
+- The sign-off command's rtl check is open at the top as a fault of the
+  command (review T13, `signoff/pending`, orust_pcs:rtl): its verdict has
+  followed the scan chains' SI wiring and the flops' names (runs
+  rtl_bisect, rtl_scan_si_self, rtl_names_scan, rtl_names_place), and now
+  the layout. On one synthesized netlist (one file, by its hash) it passed
+  after the layout of run rel12_make_signoff and failed after that of run
+  rel13_make_signoff (trn_eq_phase[0], 115 of 8,783 registers and 7
+  partition inputs reported as different, 32 RTL and 20 netlist
+  registers unpaired), while equiv proves each final netlist equal to
+  that synthesized netlist. What stands in for it: equiv, with scan_en at
+  0; the rtl check's pass on the same synthesized netlist in run
+  rel12_make_signoff; and `make check-scan`, which fails unless every
+  scan flop's SE reaches scan_en through buffers alone.
 - The top's clock tree is planned from the floorplan (review T14, U1,
   `runs/top_tree_plan.rst`): the south strip holds only port buffers, the
   tree stage takes the correction table's fence down, holds the datapath
@@ -397,8 +418,9 @@ in `signoff/pending`.
   repeat_cts_fix and repeat_grt_fix, on the flow of commit 5dd54fc). The
   detailed route and the routed repair have not been repeated, and no two
   builds of one commit have yet been compared from synthesis to the end.
-- The top's detailed route takes 1.5 to 2.5 hours on 8 threads, most of it
-  in the first two iterations.
+- The top's detailed route took 44 min to 3 h 12 min on 12 threads, most
+  of it in the first two iterations (runs rel13_make_signoff and
+  rel11_make_signoff; the longer one on a shared machine).
 - In the routed repair stage, `global_route -end_incremental` writes its
   congestion report to a file named `-resistance_aware` in the working
   folder instead of the file that `-congestion_report_file` names. The
