@@ -318,6 +318,13 @@ stages stood, their inputs unchanged.
      PASS  record       16 of 16 items passed, 0 s
      SIGNOFF OPEN orust_pcs (not signed off): 29 passed; open: rtl; not applicable: frozen, antenna, rebuilt, faults
 
+- rel13_rtl_seed7, a diagnostic of the rtl check and no sign-off:
+  ``--only rtl --seed 7`` on the same top passes the outputs and reports
+  112 of 8,775 registers (u_training_control.candidate_phase among them)
+  and the same 7 partition inputs, with 41 RTL and 29 netlist registers
+  unpaired. The set it reports moves with the draw.
+- ci_rel13b: ``bash .ci/run`` in a clean clone of c854039 passed.
+
 Not run: a release (a clean clone of one commit and ``--release`` at both
 levels); the top cannot pass ``--release`` while its rtl check is open.
 

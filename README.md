@@ -53,7 +53,7 @@ What is closed and what is open on main:
 
 | item | state |
 |------|-------|
-| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, survivors_cov, ci_repair2, ci_rel13); coverage 99.8% of lines, 99.1% of branches (rel13_make_signoff) |
+| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, survivors_cov, ci_repair2, ci_rel13, ci_rel13b); coverage 99.8% of lines, 99.1% of branches (rel13_make_signoff) |
 | mutants by the design's own bench | top 27 of 30 and 18 of 20 (rel13_make_signoff; 28 of 30 with the extra benches), survivors 15, 22, 107 and 108; partition 27 of 30 and 17 of 20 (run lane_mut_final; 18 of 20 with the extra benches, run survivors_lane_mut) |
 | partition sign-off | SIGNOFF PASS, 28 passed, in the make chain (rel13_make_signoff): setup +22.7 ps at SS (shift +33.6 ps), hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39%, clock pin slew 31.1 ps at TT; with `--release` (the release bars) SIGNOFF PASS, 28 passed (run rel13_lane_release) |
 | partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS (rel13_make_signoff); at the top's PIPE ports sign-off's worst hold is +38.7 ps at FF (pipe0_rx_valid, through the partition's Liberty) |
@@ -371,8 +371,11 @@ stands in `signoff/pending`.
   rel13_make_signoff (trn_eq_phase[0], 115 of 8,783 registers and 7
   partition inputs reported as different, 32 RTL and 20 netlist
   registers unpaired), while equiv proves each final netlist equal to
-  that synthesized netlist. What stands in for it: equiv, with scan_en at
-  0; the rtl check's pass on the same synthesized netlist in run
+  that synthesized netlist. With another draw (`--only rtl --seed 7`, run
+  rel13_rtl_seed7, a diagnostic) the outputs pass and 112 registers, a
+  partly different set, are reported, with 41 and 29 unpaired: the
+  reported differences move with the draw. What stands in for it: equiv,
+  with scan_en at 0; the rtl check's pass on the same synthesized netlist in run
   rel12_make_signoff; and `make check-scan`, which fails unless every
   scan flop's SE reaches scan_en through buffers alone.
 - The top's clock tree is planned from the floorplan (review T14, U1,
