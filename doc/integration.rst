@@ -117,8 +117,8 @@ flits.
 
 The PHY must change PIPE data 0 to 450 ps after rx_clk at the block's
 pins, so the chip's wiring from the PHY must keep the PIPE bits and their
-rx_clk matched up to those pins. The block handles up to 8 ns of skew
-between lanes, subject to the open case of the specification, 8.5. The link
+rx_clk matched up to those pins. The block handles MAX_SKEW words of skew
+between lanes, 8 ns at the built depth (specification, 8.5). The link
 partner must start SKP ordered sets at least 32 and at most 178 words apart
 on each lane (specification, 8.2).
 
@@ -153,20 +153,15 @@ after that edge.
 databases, build/orust_lane/6_final.odb and build/orust_pcs/6_final.odb,
 into build/orust_lane/views_handoff/ and build/orust_pcs/views_handoff/.
 It reads the databases as they stand and never starts a level's build, so
-``make lane-backend`` and ``make top-gds`` must have run first. The views
-described here were written by the make signoff of release 1.0 (run
-release_make_signoff, commit bc60a9b, ``make views views-readback`` as one
-of its steps, both levels passing the read-back), from the partition and
-the fenced top after its routed repair that the same run built. That top
-is not signed off: its sign-off ends SIGNOFF OPEN with the rtl check open
-as a fault of the sign-off command, and its release run (release_top)
-SIGNOFF FAIL on that check.
-
-The SDC files described here are newer than the release, which handed off
-a copy of the project's SDC. They were written in run handoff_sdc_views
-from the routed databases of the working build: the partition, which
-equals the release's byte for byte, and the top of run
-top_macro_leaf_eco3, whose routes differ from the release's.
+``make lane-backend`` and ``make top-gds`` must have run first. The views of
+the layout of record come from ``make views views-readback`` as steps of two
+make signoff runs in one working build, and both levels passed the
+read-back in each. Run rel12_make_signoff wrote the partition's views, and
+run rel13_make_signoff, the make signoff of commit 9f630a3, wrote the top's.
+In that later run the partition's routed database had the same content, so
+make kept its views. The top is not signed off. Its sign-off (run
+rel13_top_signoff) ends SIGNOFF OPEN, with the rtl check open as a fault of
+the sign-off command.
 
 The top's views are listed in the following table. The partition's carry
 the same names with orust_lane in place of orust_pcs.
@@ -192,21 +187,20 @@ SDC        orust_pcs.func.ss.sdc,    handoff_sdc.tcl, one session a mode and    
            orust_pcs.shift.ff.sdc
 =========  ========================  ============================================  ==============================================
 
-The make targets in the following table build and check the views. The
-times were measured with four threads.
+The make targets in the following table build and check the views.
 
-==================  =================================================  ==========
-target              work                                               time
-==================  =================================================  ==========
-views               views-lane, then views-top                         12 min
-views-lane          the partition's views                              2 min
-views-top           the top's views, after the partition's             10 min
-views-readback      every view of both levels read back                1 min
-==================  =================================================  ==========
+==================  =================================================
+target              work
+==================  =================================================
+views               views-lane, then views-top
+views-lane          the partition's views
+views-top           the top's views, after the partition's
+views-readback      every view of both levels read back
+==================  =================================================
 
-The six SDC sessions of each level are not counted in those times. In run
-handoff_sdc_views, on two cores of a shared machine, they took 3 min 22 s
-for the partition and 15 min 29 s for the top.
+With four threads, by the times of the files written, the partition's views
+took about 2 minutes in run rel12_make_signoff and the top's about 10 minutes
+in run rel13_make_signoff. Both figures include the six SDC sessions.
 
 8.2 How Each View Is Made
 -------------------------
@@ -310,10 +304,9 @@ of its full-load value.
 ==========
 
 The reports are built by make into build/own_checks/ and read the routed
-databases and their extracted parasitics. The excerpts in 10.1 and 10.2 are
-from run release_make_signoff, the make signoff of release 1.0 (commit
-bc60a9b), and those in 10.3 from run flat_per_register_release on that
-run's routed netlists and parasitics.
+databases and their extracted parasitics. The excerpts below are from run
+rel13_make_signoff, the make signoff of commit 9f630a3 that built the
+layout of record.
 
 10.1 Gray Buses
 ---------------
@@ -327,38 +320,36 @@ same hardened layout, so one table covers all four. Worst bits and spreads:
 =======  =====  ===================  ==================  ===========
 corner   bus    worst bit            worst delay (ps)    spread (ps)
 =======  =====  ===================  ==================  ===========
-SS       write  write_gray[2]        100.9               21.8
-SS       read   read_pointer[5]      136.6               44.6
-FF       write  write_gray[2]        50.1                11.3
-FF       read   read_pointer[5]      70.8                24.5
+SS       write  write_gray[5]        131.9               46.0
+SS       read   read_gray[5]         136.4               47.3
+FF       write  write_gray[5]        67.2                23.7
+FF       read   read_gray[5]         71.3                25.5
 =======  =====  ===================  ==================  ===========
-
-In that layout synthesis had merged Gray bit 5 with the equal top bit of
-the binary pointer, read_pointer[5], which launched it.
 
 10.2 Idle Power
 ---------------
 
 ``make check-idle-power`` writes build/own_checks/idle_power.rpt from two
 zero-delay gate-level simulations of both levels' routed netlists with
-their parasitics, at TT (0.70 V, 25 C). Both sides count the same 95,801
+their parasitics, at TT (0.70 V, 25 C). Both sides count the same 100,153
 standard cells of the top and its four partitions, and leave the four flit
 store macros out.
 
 ========  ==========  ===========  ==========================================================
 run       start (ns)  length (ns)  standard-cell power
 ========  ==========  ===========  ==========================================================
-idle      645.0       421.7        3.952 mW, every lane in electrical idle, all clocks running
-workload  506.6       1000.0       50.716 mW
+idle      645.0       421.7        4.203 mW, every lane in electrical idle, all clocks running
+workload  508.5       1000.0       52.704 mW
 ========  ==========  ===========  ==========================================================
 
-Idle draws 7.8% of the workload's standard-cell power, against at most
-15%. Sign-off's power figure, 68.77 mW, is a different sum: it averages its
-own workload run from reset on (3,266.7 ns), counts the top's cells
-(12.77 mW), each partition at its own run's 5.69 mW (22.77 mW), and the
-flit store macros at 9.23 mW from their Liberty view plus the 6 mW each
-that the sign-off file adds (24.00 mW). Its standard cells draw 35.54 mW
-over that longer window, which holds reset and start-up as well as load.
+Idle draws 8.0% of the workload's standard-cell power, against at most
+15%. Sign-off's power figure of the same layout, 70.23 mW in run
+rel13_top_signoff, is a different sum. It averages its own workload run from
+reset on (3,266.7 ns) and counts the top's cells (13.92 mW), each partition
+at its own run's 5.77 mW (23.07 mW), and the flit store macros at 9.23 mW
+from their Liberty view plus the 6 mW each that the sign-off file adds
+(24.00 mW). Its standard cells draw 37.00 mW over that longer window, which
+holds reset and start-up as well as load.
 
 10.3 Flat Timing
 ----------------
@@ -392,14 +383,19 @@ constant stops the clock, and on any unconstrained endpoint.
 
 The results are listed in the following table.
 
-=====  ======  =====  ========  =================================================
+=====  ======  =====  ========  ==========================================================
 mode   corner  check  WNS (ps)  worst path
-=====  ======  =====  ========  =================================================
-func   SS      setup  +23.7     scan_in[13] to u_lane1/u_input.capture_data[31]
-shift  SS      setup  open      to be measured on the new layout
-func   FF      hold   +3.1      scan_in[17] to u_lane2/u_read.write_seen[4]
-shift  FF      hold   open      to be measured on the new layout
-=====  ======  =====  ========  =================================================
+=====  ======  =====  ========  ==========================================================
+func   SS      setup  +21.0     flit_ready to u_flit_output.port_q[226]
+shift  SS      setup  +148.2    u_lane0/u_storage.g_entry[3].entry[65] to
+                                u_lane0/u_read.skp_here, the 600 ps bound of the
+                                crossing, the same in every lane
+func   FF      hold   +3.3      scan_in[11] to u_lane0/u_read.write_seen[5]
+shift  FF      hold   +3.3      scan_in[11] to u_lane0/u_read.write_seen[5]
+=====  ======  =====  ========  ==========================================================
+
+Each of the four sessions timed 19,967 registers, with none unclocked and
+no unconstrained endpoint.
 
 11 Spare Cells
 ==============

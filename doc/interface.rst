@@ -115,6 +115,20 @@ sts_skp_drop       out  1      north   core_clk    SKP word dropped, pulse
 
 cfg_lane_num and cfg_width change only while dsk_flush is high, and reach the
 rx side through synchronizers that the flush handshake waits for. While the
-handshake runs, from the cycle after dsk_flush rises until the
-acknowledgement has fallen after the request (3.5 of the specification),
-dsk_read is ignored: it loads no word and raises no sts_underflow.
+handshake runs, dsk_read is ignored: it loads no word and raises no
+sts_underflow. The window opens at the core_clk edge after the one that
+first samples dsk_flush high. It closes a few edges after sts_flushed falls,
+since the lane still waits for the acknowledgement to fall after the request
+(3.5 of the specification). Call C0 the core_clk edge at which sts_flushed
+falls, which is also the edge at which the request falls. A strobe sampled
+at C1 to C5 is always ignored, and one sampled at C9 or later is always
+taken. At C6 to C8 a strobe may or may not be taken, so the core side must
+either hold dsk_read low there or accept either outcome. The bounds follow
+from the handshake with core_clk at 0.941 ns and rx_clk at 1.0 ns. The
+request reaches the rx side through a two-stage synchronizer on rx_clk, the
+acknowledgement falls at the next rx_clk edge and returns through a
+two-stage synchronizer on core_clk, the read hold ends at the next core_clk
+edge, and the strobe is sampled at the edge after that. When each
+synchronizer resolves at its first edge, the first strobe taken is at C6
+or C7, depending on the phase of rx_clk. When one or both of them resolve
+an edge late, it comes up to two edges later.
