@@ -73,6 +73,45 @@ flatten
 synth -top $top -flatten -noabc -run fine:
 opt -purge
 
+# Fine synthesis rebuilds a few flops (opt_dff giving a one-bit slice of a
+# register its own enable), and the new cells carry generated names, which
+# the netlist would write as numbers. Their register names are worked out
+# here, on a copy of the design, by the same rename as above, and given
+# after mapping. Renamed here, the cells would be stored in another order,
+# and ABC would map the logic differently.
+set listed [tee -q -s result.string select -list {t:$_*DFF*} {n:$*} %i]
+set unnamed_flops [lsearch -all -inline -not -exact [split $listed "\n"] {}]
+set flop_renames {}
+design -save unnamed_flops
+design -push
+design -load unnamed_flops
+set index 0
+foreach entry $unnamed_flops {
+  setattr -set orust_flop $index $entry
+  incr index
+}
+yosys rename -wire {t:$_*DFF*} {n:$*} %i
+set index 0
+foreach entry $unnamed_flops {
+  set listed [tee -q -s result.string select -list a:orust_flop=$index]
+  set named [lsearch -all -inline -not -exact [split $listed "\n"] {}]
+  set old [string range $entry [expr {[string first / $entry] + 1}] end]
+  set new [string range [lindex $named 0] [expr {[string first / [lindex $named 0]] + 1}] end]
+  if {[llength $named] != 1} {
+    error "flop $entry: found [llength $named] times after renaming"
+  }
+  if {[string index $new 0] ne "\$"} {
+    lappend flop_renames $old $new
+  } elseif {[llength [tee -q -s result.string select -list $entry {%co:+[Q]} {w:*$fsm$*} %i]] == 0} {
+    # A flop of a state register that the FSM pass re-encoded has no
+    # register of the RTL to be named after; any other must have one.
+    error "flop $entry: no register name"
+  }
+  incr index
+}
+design -pop
+design -delete unnamed_flops
+
 # ----------------------------------------------------------------------------
 # Flops
 # ----------------------------------------------------------------------------
@@ -132,5 +171,13 @@ close $report
 foreach module $blackboxes {
   setparam -unset EB_DEPTH t:$module
 }
+
+# The flops rebuilt by fine synthesis take their register names
+yosys cd $top
+foreach {old new} $flop_renames {
+  yosys rename $old $new
+}
+yosys cd ..
+log "flops given their register names: [expr {[llength $flop_renames] / 2}] of [llength $unnamed_flops] rebuilt"
 
 write_verilog -noattr -noexpr -nohex -nodec $netlist
