@@ -14,16 +14,16 @@ orust_lane,synth_cells,13372
 orust_lane,timed_endpoints,11236
 orust_lane,wire_length_um,71165.1
 orust_pcs,bench_cycles_per_flit,8
-orust_pcs,cell_area_um2,6898.09
+orust_pcs,cell_area_um2,6674.05
 orust_pcs,core_area_um2,37089.5
 orust_pcs,die_area_um2,37927
 orust_pcs,excepted_endpoints,324
 orust_pcs,exceptions,24
-orust_pcs,hold_slack_ns,0.008681
+orust_pcs,hold_slack_ns,0.007686
 orust_pcs,max_delays_ns,0.6
 orust_pcs,period_ns,0.941
-orust_pcs,power_mw,70.2257
-orust_pcs,setup_slack_ns,0.018907
+orust_pcs,power_mw,69.0628
+orust_pcs,setup_slack_ns,0.024395
 orust_pcs,synth_cells,38118
 orust_pcs,timed_endpoints,37664
-orust_pcs,wire_length_um,393297
+orust_pcs,wire_length_um,387935
