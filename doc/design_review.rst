@@ -158,16 +158,16 @@ check passes on the placed partition. The partition was rebuilt after the
 fixes of L9 and L10, and its whole sign-off run on that layout covers R12
 for the partition (IR drop 0.38%) and R14 for its ports. The
 pin-referenced PIPE report of L2, timed on the routed extraction, passes
-on the partition of the repaired RTL with hold +24.9 ps at FF (run
-rel12_lane3). On the routed top of the repaired RTL (run
-rel13_make_signoff) the top's IR drop (R12) is 1.00% on VDD and 1.28% on
+on the partition of the repaired RTL with hold +24.9 ps at FF (runs
+rel12_lane3 and rel14_make_signoff). On the routed top of release 1.2 (run
+rel14_make_signoff) the top's IR drop (R12) is 1.09% on VDD and 1.36% on
 VSS against 2.25%, and flat timing across the hierarchy (R15) passes with
-setup +21.0 ps at SS and hold +3.3 ps at FF.
+setup +24.4 ps at SS and hold +5.2 ps at FF.
 
 R11 is not fixed: the outline is 1.09 : 1 against 2 : 1, a listed miss
-of the specification's target (run rel13_make_signoff). R10's top
+of the specification's target (run rel14_make_signoff). R10's top
 utilization, with the partitions and macros placed as in specification
-11.4, is 53.1% at the scan stage, within the floorplan check's band of
+11.4, is 53.2% at the scan stage, within the floorplan check's band of
 52 +- 1.5%.
 
 3 Findings on the Routed Top
@@ -273,6 +273,17 @@ T13   The sign-off rtl check fails on the     serious   Was listed as a fault of
                                                         reporting nothing failing under the
                                                         row; the row is removed. The earlier
                                                         failing netlists were not run again.
+                                                        It failed again on the repaired
+                                                        RTL's layout (run rel13_make_signoff)
+                                                        and on that synthesized netlist read
+                                                        unplaced. Synthesis now names the 68
+                                                        flops after ABC, on a copy, so the
+                                                        mapping is unchanged (commit ee2feef);
+                                                        the check passes on that netlist
+                                                        unplaced and on release 1.2's top
+                                                        (runs rtl_names_after,
+                                                        rel14_make_signoff), and the row is
+                                                        removed again.
 
 T14   A placement that differed only by the   serious   Cause found, fixed as U1 (section 5).   run top_rtl_names; runs
       flop names of synthesis gave a tree               The tree builder moves the datapath     tree_clock_paths,

@@ -154,14 +154,11 @@ databases, build/orust_lane/6_final.odb and build/orust_pcs/6_final.odb,
 into build/orust_lane/views_handoff/ and build/orust_pcs/views_handoff/.
 It reads the databases as they stand and never starts a level's build, so
 ``make lane-backend`` and ``make top-gds`` must have run first. The views of
-the layout of record come from ``make views views-readback`` as steps of two
-make signoff runs in one working build, and both levels passed the
-read-back in each. Run rel12_make_signoff wrote the partition's views, and
-run rel13_make_signoff, the make signoff of commit 9f630a3, wrote the top's.
-In that later run the partition's routed database had the same content, so
-make kept its views. The top is not signed off. Its sign-off (run
-rel13_top_signoff) ends SIGNOFF OPEN, with the rtl check open as a fault of
-the sign-off command.
+release 1.2 were written by ``make views views-readback`` as a step of its
+make signoff, in a fresh clone of commit ee2feef with an empty build folder
+(run rel14_make_signoff), and both levels passed the read-back. Both
+levels end SIGNOFF PASS with ``--release`` on the same databases (runs
+rel14_lane_release and rel14_top_release).
 
 The top's views are listed in the following table. The partition's carry
 the same names with orust_lane in place of orust_pcs.
@@ -198,9 +195,10 @@ views-top           the top's views, after the partition's
 views-readback      every view of both levels read back
 ==================  =================================================
 
-With four threads, by the times of the files written, the partition's views
-took about 2 minutes in run rel12_make_signoff and the top's about 10 minutes
-in run rel13_make_signoff. Both figures include the six SDC sessions.
+With four threads, by the times of the files written in run
+rel14_make_signoff, the partition's views took about 2 minutes and the
+top's about 9.5 minutes, beside the top's sign-off. Both figures include
+the six SDC sessions.
 
 8.2 How Each View Is Made
 -------------------------
@@ -305,8 +303,8 @@ of its full-load value.
 
 The reports are built by make into build/own_checks/ and read the routed
 databases and their extracted parasitics. The excerpts below are from run
-rel13_make_signoff, the make signoff of commit 9f630a3 that built the
-layout of record.
+rel14_make_signoff, the make signoff of commit ee2feef that built release
+1.2.
 
 10.1 Gray Buses
 ---------------
@@ -331,25 +329,25 @@ FF       read   read_gray[5]         71.3                25.5
 
 ``make check-idle-power`` writes build/own_checks/idle_power.rpt from two
 zero-delay gate-level simulations of both levels' routed netlists with
-their parasitics, at TT (0.70 V, 25 C). Both sides count the same 100,153
+their parasitics, at TT (0.70 V, 25 C). Both sides count the same 97,747
 standard cells of the top and its four partitions, and leave the four flit
 store macros out.
 
 ========  ==========  ===========  ==========================================================
 run       start (ns)  length (ns)  standard-cell power
 ========  ==========  ===========  ==========================================================
-idle      645.0       421.7        4.203 mW, every lane in electrical idle, all clocks running
-workload  508.5       1000.0       52.704 mW
+idle      645.0       421.7        4.013 mW, every lane in electrical idle, all clocks running
+workload  508.5       1000.0       51.163 mW
 ========  ==========  ===========  ==========================================================
 
-Idle draws 8.0% of the workload's standard-cell power, against at most
-15%. Sign-off's power figure of the same layout, 70.23 mW in run
-rel13_top_signoff, is a different sum. It averages its own workload run from
-reset on (3,266.7 ns) and counts the top's cells (13.92 mW), each partition
-at its own run's 5.77 mW (23.07 mW), and the flit store macros at 9.23 mW
-from their Liberty view plus the 6 mW each that the sign-off file adds
-(24.00 mW). Its standard cells draw 37.00 mW over that longer window, which
-holds reset and start-up as well as load.
+Idle draws 7.8% of the workload's standard-cell power, against at most
+15%. Sign-off's power figure of the same layout, 69.06 mW in run
+rel14_make_signoff, is a different sum. It averages its own workload run
+from reset on (3,266.7 ns) and counts the top's cells (12.75 mW), each
+partition at its own run's 5.77 mW (23.07 mW), and the flit store macros at
+9.24 mW from their Liberty view plus the 6 mW each that the sign-off file
+adds (24.00 mW). Its standard cells draw 35.83 mW over that longer window,
+which holds reset and start-up as well as load.
 
 10.3 Flat Timing
 ----------------
@@ -386,12 +384,14 @@ The results are listed in the following table.
 =====  ======  =====  ========  ==========================================================
 mode   corner  check  WNS (ps)  worst path
 =====  ======  =====  ========  ==========================================================
-func   SS      setup  +21.0     flit_ready to u_flit_output.port_q[226]
+func   SS      setup  +24.4     u_flit_store.head_slot_q[1] to
+                                u_flit_store.head_entry_q[47]
 shift  SS      setup  +148.2    u_lane0/u_storage.g_entry[3].entry[65] to
                                 u_lane0/u_read.skp_here, the 600 ps bound of the
                                 crossing, the same in every lane
-func   FF      hold   +3.3      scan_in[11] to u_lane0/u_read.write_seen[5]
-shift  FF      hold   +3.3      scan_in[11] to u_lane0/u_read.write_seen[5]
+func   FF      hold   +5.2      scan_in[11] to u_lane0/u_read.write_seen[5]
+shift  FF      hold   +7.7      u_flit_output.u_crc_check.stage_data[159] to
+                                u_flit_output.u_crc_check.stage_data[152], SI
 =====  ======  =====  ========  ==========================================================
 
 Each of the four sessions timed 19,967 registers, with none unclocked and

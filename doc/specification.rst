@@ -708,11 +708,11 @@ macro pin's 25 fF beside its registers. When a macro pin hung on a
 register leaf, two of that leaf's clock pins slewed 70.4 ps at TT (run
 top_pull_route_signoff).
 
-On the routed top of the repaired RTL after its routed repair (run
-rel13_make_signoff), core_clk reaches its sinks across the hierarchy within
-438.5 to 492.5 ps at SS (skew 53.9 ps, 46.1 ps inside the limit; insertion
-102.5 ps inside) and 259.9 to 300.2 ps at FF (skew 40.3 ps). The worst
-clock pin slews 36.9 ps at TT and the port skew is 29.6 ps (the same run's
+On the routed top of release 1.2 after its routed repair (run
+rel14_make_signoff), core_clk reaches its sinks across the hierarchy within
+393.5 to 486.6 ps at SS (skew 93.0 ps, 7.0 ps inside the limit; insertion
+108.4 ps inside) and 231.5 to 298.0 ps at FF (skew 66.5 ps). The worst
+clock pin slews 42.2 ps at TT and the port skew is 28.1 ps (the same run's
 sign-off).
 
 6 APB Registers
@@ -1183,7 +1183,7 @@ about 11,600 cells and the top to far more than planned, so no accepted
 depth brings the total to the planned 92,000 (runs/synthesis_eb_depth.rst).
 EB_DEPTH is 28, the largest accepted value, which gives the total nearest
 it. No logic was added or removed to reach a size. The counts of the
-layout of the repaired RTL (sign-off's figures in run rel13_make_signoff)
+layout of release 1.2 (sign-off's figures in run rel14_make_signoff)
 are listed in the following table.
 
 =====================================  ==========  ========================================
@@ -1193,8 +1193,8 @@ partition                              13,372      synthesis
 partition                              13,997      routed, with scan, tree, repair and 211
                                                    spares
 top, its own cells                     38,118      synthesis
-top, its own cells                     44,165      routed, with tree, repair and 378 spares
-total, four partitions and the top     100,153     routed
+top, its own cells                     41,759      routed, with tree, repair and 378 spares
+total, four partitions and the top     97,747      routed
 =====================================  ==========  ========================================
 
 The top is larger than planned mainly because of the 64-entry correction
@@ -1207,8 +1207,8 @@ the 1.5 times that the size check allows.
 
 The layout that is built replaces the estimates of 11.1 and 11.2 with the
 measured blocks. Each figure below comes from the floorplan script and the
-floorplan check on the scan-stage databases of the repaired RTL's layout
-(run rel13_make_signoff), except the correction table's member
+floorplan check on the scan-stage databases of release 1.2's layout
+(run rel14_make_signoff), except the correction table's member
 utilizations, which come from run top_fence.
 
 =====================================  ==================  ====================================
@@ -1229,13 +1229,13 @@ band above the partitions              6.0 um              input registers and d
 macros                                 4, two banks        each bank's pin channel (14 um)
                                                            stands over a partition channel,
                                                            3 um halo
-correction table fence                 48.7 x 61.6 um      between the banks, from the top of
+correction table fence                 48.7 x 62.6 um      between the banks, from the top of
                                                            the band; its members at 58% at the
                                                            floorplan, 66% at placement and 69%
                                                            after the tree
 die                                    203.58 x 186.30 um  37,927.0 um2 against the 38,000 um2
                                                            goal
-top utilization                        53.1%               scan stage with spares, against
+top utilization                        53.2%               scan stage with spares, against
                                                            52%
 outline                                1.09 : 1            against 2 : 1, listed miss (11.2)
 =====================================  ==================  ====================================
@@ -1293,8 +1293,8 @@ The strip under the partitions holds only the PIPE port buffers and has no
 spares. Clusters inside the correction table's fence join its group, so the
 fence stays exclusive. The spares count in the utilization and leave the
 die areas as they are: on the repaired RTL's layout the partition is at
-58.7% at the scan stage with its spares and the top at 53.1% (run
-rel13_make_signoff), both against 58% and 52% with a band of 1.5%; on the
+58.7% at the scan stage with its spares and the top at 53.2% (run
+rel14_make_signoff), both against 58% and 52% with a band of 1.5%; on the
 frozen RTL they were 57.4% and 52.7% without spares (runs lane_spares and
 top_spares_place).
 
@@ -1355,8 +1355,8 @@ Each macro is counted at 6 mW, so a facing macro pair draws 12 mW, about
 current density is highest.
 
 On the routed and repaired top of the final floorplan (11.4) the sign-off
-command's static analysis gives a worst drop of 1.00% on VDD and 1.28% on
-VSS (run rel13_make_signoff), which leaves 0.97 points of the top's 2.25%
+command's static analysis gives a worst drop of 1.09% on VDD and 1.36% on
+VSS (run rel14_make_signoff), which leaves 0.89 points of the top's 2.25%
 share; the partition's own worst drop is 0.39% of its 0.75% (its sign-off
 in the same run).
 

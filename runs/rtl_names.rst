@@ -109,3 +109,58 @@ Partition (lane_signoff_names)
 SIGNOFF PASS, 27 checks passed, and ``--record`` left runs/signoff.csv
 unchanged: the partition's figures repeat exactly (setup +27.9 ps, hold
 +9.1 ps, power 5.69 mW, die 3,854.4 um2).
+
+Names Given After Mapping
+=========================
+
+On the repaired RTL's layout of run rel13_make_signoff the rtl check
+failed again (trn_eq_phase[0], 115 registers and 7 partition inputs; run
+rel14_rtl_retry repeated it exactly). The same 68 flops still had
+generated names. Runs of ``signoff run signoff/orust_pcs.toml --only
+rtl`` in scratch clones, each with a synthesized netlist read unplaced
+into OpenROAD as the top's database:
+
+==================  ==============================================  ====================
+run                 netlist                                         rtl check
+==================  ==============================================  ====================
+rtl_names_before    the synthesized netlist of record, 68 flops     OPEN, 3 of 6 items:
+                    with generated names                            trn_eq_phase[0] and
+                                                                    [1], 115 registers,
+                                                                    7 partition inputs
+rtl_names_prefix    the 68 flops renamed right after fine           PASS, 7 of 7
+                    synthesis and opt -purge
+rtl_names_after     names worked out on a copy of the design and    PASS, 7 of 7
+                    given after ABC (commit ee2feef)
+==================  ==============================================  ====================
+
+Renamed right after fine synthesis, the cells are stored in another
+order, and ABC maps the logic differently: 38,243 cells against 38,118,
+and 116 LVT XNOR2 cells where there were 1,373. Commit d858d45 renamed
+them at nearly the same point (just before opt -purge); whether its
+netlist was mapped differently too was not measured. Commit ee2feef
+therefore leaves the design untouched up to the netlist: it saves a copy,
+renames the flops in that copy by the same ``rename -wire``, reads each
+flop's new name back through an attribute, and gives the names to the
+original cells just before ``write_verilog``. The top's netlist then
+holds the same cells on the same nets as the netlist of record (a
+comparison of cell type and pin connections, instance by instance); only
+the 68 flop names, and the generated names of 267 ties and port buffers
+written after them, differ. The partition's netlist comes out byte for
+byte the same: its three rebuilt flops are the block_kind state that the
+FSM pass re-encodes, which has no register of the RTL to be named after
+and keeps its generated names. Any other flop that gets no register name
+stops synthesis; before the FSM case was allowed, that stop came on the
+partition's three flops.
+
+The flop names also let the correction table's seed pattern, which names
+gap_table, take the 64 gap table flops into the table's fence: 3,704
+registers and gates and 8,383 cone cells, 1,776.7 um2 (3,640, 8,151 and
+1,736.9 um2 before).
+
+On the layout built from commit ee2feef (run rel14_make_signoff) the rtl
+check passed, 7 of 7, with 95 of 27,530 compare points resting on 20,000
+random cycles, and the command reported that nothing failed under the
+pending row, which was then removed. The earlier readings above stand as
+they were measured: the check's verdict had followed SI wiring and flop
+names before, and whether a later layout could fail it again with every
+flop named is not known.

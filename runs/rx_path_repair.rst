@@ -325,8 +325,10 @@ stages stood, their inputs unchanged.
   unpaired. The set it reports moves with the draw.
 - ci_rel13b: ``bash .ci/run`` in a clean clone of c854039 passed.
 
-Not run: a release (a clean clone of one commit and ``--release`` at both
-levels); the top cannot pass ``--release`` while its rtl check is open.
+That layout was not released: the top could not pass ``--release`` while
+its rtl check was open. Release 1.2 is the repaired RTL built again from a
+clean clone, with the flop names that let the rtl check pass
+(``runs/release_1_2.rst``).
 
 Weaknesses
 ==========

@@ -15,58 +15,61 @@ placed four times under the top.
 <img src="doc/images/orust_pcs_routed.png" width="330" alt="routed top"> <img src="doc/images/orust_lane_routed.png" width="150" alt="routed lane partition">
 
 Left, the routed and repaired top of the repaired RTL (203.6 x 186.3 um,
-M2 to M7), run rel13_make_signoff (the picture that its final stage
+M2 to M7), run rel14_make_signoff (the picture that its final stage
 writes; the GDS picture is `doc/images/orust_pcs_gds.png`, the placement
 stage's `doc/images/orust_pcs_placed.png`): four partitions along the
 south edge, the flit store's two macro banks above them and the
 correction table between the banks. Right, the routed lane partition
-(M2 to M6), the picture of its final stage in run rel12_lane3; run
-rel13_make_signoff rebuilt no partition stage, since every stage's inputs
-were unchanged. The pictures are copied from those build folders.
+(M2 to M6), the picture of its final stage in the same run, equal byte
+for byte to run rel12_lane3's. The pictures are copied from that build
+folder.
 
 ## Status
 
-**Main carries the receive-path repair, laid out once: the partition is
-signed off (SIGNOFF PASS); the top ends SIGNOFF OPEN, every sign-off check
-passing but the command's rtl check, which stays open on a `tool:` row.** Testing at the ports found
-seven faults in the RTL frozen at 4f5e2c7 (an rx reset near idle entry or
-exit, block framing never regained, an inactive lane in rx reset, mixed
-deskew markers, stray words after an EIOS, sts_underflow at the core gate,
-and EB_DEPTH 16) and two own checks that could not fail (the partition's
-PIPE pin step and flat timing in shift mode). Each fault has a run that
-fails on the frozen RTL and passes on main, and both checks fail on bad
-inputs (`runs/rx_path_repair.rst`). The RTL changed in deskew_control,
-os_detector, eb_write, eb_read, lane_control and orust_lane; EB_DEPTH is
-now 20 to 28 (28 as built).
+**Release 1.2 (commit a864380) is the receive-path repair, built once from a
+clean clone: both levels end SIGNOFF PASS with `--release`.** Testing at
+the ports found seven faults in the RTL frozen at 4f5e2c7 (an rx reset
+near idle entry or exit, block framing never regained, an inactive lane in
+rx reset, mixed deskew markers, stray words after an EIOS, sts_underflow
+at the core gate, and EB_DEPTH 16) and two own checks that could not fail
+(the partition's PIPE pin step and flat timing in shift mode). Each fault
+has a run that fails on the frozen RTL and passes on main, and both checks
+fail on bad inputs (`runs/rx_path_repair.rst`). The RTL changed in
+deskew_control, os_detector, eb_write, eb_read, lane_control and
+orust_lane; EB_DEPTH is now 20 to 28 (28 as built).
 
-The layout is run rel13_make_signoff: `make signoff` of commit 9f630a3 in
-one working clone (18:55 to 21:03). Make rebuilds a stage when the content
-of its inputs changes, so the partition's stages, whose inputs were those
-of commit 03be38d, stood as built there (runs rel12_lane3 and
-rel12_make_signoff), and the top was rebuilt from its floorplan on. The
-commits after 9f630a3 change records, documents, the pictures,
-`signoff/pending` and `runs/signoff.csv`. It is not a release: no clean
-clone built it, and the top cannot pass `--release` while the rtl check is
-open.
+The top's rtl check, open on a `tool:` row until this release, failed
+because synthesis left 68 flops (the flit store's gap table and four bits
+of the FEC syndrome's stage word) with generated names, which the check
+could not pair with the RTL's registers. Synthesis now gives them their
+register names after mapping, so the netlist keeps the same cells on the
+same nets (commit ee2feef, `runs/rtl_names.rst`), and the check passes on
+the layout built with it. The row is removed.
+
+The layout is run rel14_make_signoff: `make signoff` in a fresh clone of
+commit ee2feef with an empty build folder (00:02 to 01:56). The partition
+came out byte for byte equal to the earlier build's (runs rel12_lane3,
+rel13_make_signoff), and the top was laid out anew. The commits after
+ee2feef change records, documents, the pictures, `signoff/pending` and
+`runs/signoff.csv`; the release runs read the clone at a864380.
 
 What is closed and what is open on main:
 
 | item | state |
 |------|-------|
-| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, survivors_cov, ci_repair2, ci_rel13, ci_rel13b); coverage 99.8% of lines, 99.1% of branches (rel13_make_signoff) |
-| mutants by the design's own bench | top 27 of 30 and 18 of 20 (rel13_make_signoff; 28 of 30 with the extra benches), survivors 15, 22, 107 and 108; partition 27 of 30 and 17 of 20 (run lane_mut_final; 18 of 20 with the extra benches, run survivors_lane_mut) |
-| partition sign-off | SIGNOFF PASS, 28 passed, in the make chain (rel13_make_signoff): setup +22.7 ps at SS (shift +33.6 ps), hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39%, clock pin slew 31.1 ps at TT; with `--release` (the release bars) SIGNOFF PASS, 28 passed (run rel13_lane_release) |
-| partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS (rel13_make_signoff); at the top's PIPE ports sign-off's worst hold is +38.7 ps at FF (pipe0_rx_valid, through the partition's Liberty) |
-| top floorplan | die 203.58 x 186.30 um, 37,927.0 um2 against the 38,000 um2 goal, with channels of 6.58 to 6.62 um between the partitions; 53.1% utilization at the scan stage |
-| top global route | 0 overflow, setup +29.5 ps at SS, hold +14.5 ps at FF |
-| top detailed route and routed repair | 0 violations after 7 iterations (14,744, 2,128, 1,402, 56, 8, 8, 0), 44 min 21 s on 12 threads; extracted before the repair setup +32.5 ps at SS, hold +8.7 ps at FF; the repair mended one slew violation (21 cells changed, one of them added) and routed 68 nets again, 0 violations in 8 min 17 s; 393,296 um |
-| top sign-off | in the make chain SIGNOFF FAIL, 27 passed; failed rtl and goals (a stale `signoff/pending` row, since removed), record open (cell area 2.5% over release 1.1's recorded row). Setup +18.9 ps at SS (func) and +186.5 ps (shift), hold +8.7 ps at FF, core_clk skew 49.7 ps, port skew 29.6 ps, clock pin slew 36.9 ps at TT, IR drop 1.00% on VDD and 1.28% on VSS, power 70.23 mW, 0 DRC and 0 router violations; DRC, LVS, equiv, clocks, crossings, gatesim pass. After `--record` renewed `runs/signoff.csv` (run rel13_top_record) and the stale rows left `signoff/pending`, the same layout's sign-off ends SIGNOFF OPEN, 29 passed, with rtl alone open on its `tool:` row (run rel13_top_signoff) |
-| top rtl check | open, `tool:` row in `signoff/pending`: on a final netlist that equiv proves equal to the synthesized netlist it reports trn_eq_phase[0], 115 registers and 7 partition inputs as different, while the same synthesized netlist (one file, by hash) passed it after the layout of run rel12_make_signoff |
-| own checks | all pass but the top's outline (1.09 : 1, a listed miss): flat timing func setup +21.0 ps and shift setup +148.2 ps at SS, hold +3.3 ps at FF in both modes, 19,967 registers timed, none unclocked or unconstrained; clock tree core_clk 438.5 to 492.5 ps at SS (skew 53.9 ps), 259.9 to 300.2 ps at FF (skew 40.3 ps); idle power 8.0%; Gray buses, SLVT share, scan, four-state, hand-off views and the floorplan checks on bad inputs pass (rel13_make_signoff) |
-| release | not made |
+| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, survivors_cov, ci_repair2, ci_rel13, ci_rel13b, ci_rel14); coverage 99.8% of lines, 99.1% of branches (rel14_make_signoff) |
+| mutants by the design's own bench | top 27 of 30 and 18 of 20 (rel14_make_signoff; 28 of 30 with the extra benches), survivors 15, 22, 107 and 108; partition 27 of 30 and 17 of 20 (rel14_make_signoff and rel14_lane_release; 18 of 20 with the extra benches, run survivors_lane_mut), survivors 9, 22, 29, 96, 102 and 105 |
+| partition sign-off | SIGNOFF PASS, 28 passed, in the make chain (rel14_make_signoff) and with `--release` (run rel14_lane_release): setup +22.7 ps at SS (shift +33.6 ps), hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39%, clock pin slew 31.1 ps at TT |
+| partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS (rel14_make_signoff); at the top's PIPE ports sign-off's worst hold is +38.5 ps at FF (pipe1_rx_valid, through the partition's Liberty) |
+| top floorplan | die 203.58 x 186.30 um, 37,927.0 um2 against the 38,000 um2 goal, with channels of 6.58 to 6.62 um between the partitions; 53.2% utilization at the scan stage |
+| top global route | 0 overflow, setup +30.1 ps at SS, hold +10.3 ps at FF |
+| top detailed route and routed repair | 0 violations after 8 iterations (13,867, 2,222, 1,406, 52, 2, 1, 1, 0), 36 min 50 s on 12 threads; extracted before the repair setup +24.4 ps at SS, hold +3.9 ps at FF; the repair added one hold buffer and routed 12 nets again (10 of them cut inside their own pins), 0 violations in 7 min 42 s; 387,935 um |
+| top sign-off | SIGNOFF PASS, 30 passed, with `--release` (run rel14_top_release). In the make chain SIGNOFF FAIL, 29 passed, on the record alone (cell area 3.2% under the row of the earlier layout), with rtl passing under its then-pending row; `--record` renewed `runs/signoff.csv` (run rel14_top_record). Setup +24.4 ps at SS (func) and +181.3 ps (shift), hold +7.7 ps at FF, core_clk skew 61.9 ps, port skew 28.1 ps, clock pin slew 42.2 ps at TT, IR drop 1.09% on VDD and 1.36% on VSS, power 69.06 mW, 0 DRC and 0 router violations; rtl 7 of 7 |
+| own checks | all pass but the top's outline (1.09 : 1, a listed miss): flat timing func setup +24.4 ps and shift setup +148.2 ps at SS, func hold +5.2 ps and shift hold +7.7 ps at FF, 19,967 registers timed, none unclocked or unconstrained; clock tree core_clk 393.5 to 486.6 ps at SS (skew 93.0 ps), 231.5 to 298.0 ps at FF (skew 66.5 ps); idle power 7.8%; Gray buses, SLVT share, scan, four-state, hand-off views and the floorplan checks on bad inputs pass (rel14_make_signoff) |
+| release | 1.2, commit a864380 (below) |
 
-The target table below gives this layout's figures. The release sections
-give the releases' own, which are layouts of the frozen RTL.
+The target table below gives this layout's figures. The sections of
+releases 1.0 and 1.1 give their own, which are layouts of the frozen RTL.
 
 The RTL was frozen at commit 4f5e2c7. After freeze an RTL change needs a
 reason from a report, a review finding or a failing test; each part of the
@@ -77,6 +80,28 @@ Each figure below names its run. The runs are listed in `runs/runs.csv`,
 with a record of each decisive run in `runs/`.
 
 ## Releases
+
+**Release 1.2 is commit a864380: both levels SIGNOFF PASS with
+`--release`, on the repaired RTL.** It was built by one `make signoff` in
+a fresh clone of commit ee2feef with an empty build folder (run
+rel14_make_signoff, 00:02 to 01:56); the clone was brought to a864380
+before the release runs, and the commits between change only
+`signoff/pending`, `runs/signoff.csv` and records. On what it built,
+`signoff run signoff/orust_lane.toml -j 4 --release` ended SIGNOFF PASS,
+28 passed (run rel14_lane_release), and `signoff run
+signoff/orust_pcs.toml -j 4 --release` ended SIGNOFF PASS, 30 passed (run
+rel14_top_release). Its figures are those of the status table above and the
+target table below; the build is recorded in `runs/release_1_2.rst`.
+
+| item                    | value |
+|-------------------------|-------|
+| version                 | 1.2 |
+| commit                  | a864380 (layout from ee2feef) |
+| make signoff run        | rel14_make_signoff, fresh clone, empty build folder, 1 h 54 min (`runs/release_1_2.rst`) |
+| orust_lane              | SIGNOFF PASS, 28 passed, in the make chain and with `--release` (run rel14_lane_release) |
+| orust_pcs               | SIGNOFF PASS, 30 passed, with `--release` (run rel14_top_release); in the make chain SIGNOFF FAIL on the record alone, before `--record` renewed it (run rel14_top_record) |
+| own checks              | every one passes but the top's floorplan check, which fails on the outline alone (a listed miss) |
+| views                   | built and read back by the make chain (`make views views-readback`, PASS), not committed |
 
 **Release 1.1 is commit 933d3ee: both levels SIGNOFF PASS with
 `--release`.** It was built by one `make signoff` in a fresh clone with an
@@ -278,8 +303,8 @@ as before (`signoff/pending`, check_floorplan_top_aspect).
 ## Targets
 
 The specification's targets are listed against the measured figures of
-the repaired RTL's layout (run rel13_make_signoff unless a row names
-another run).
+the repaired RTL's layout of release 1.2 (run rel14_make_signoff unless a
+row names another run).
 
 | target                                  | limit                      | measured                                                       | check                                                     |
 |-----------------------------------------|----------------------------|----------------------------------------------------------------|-----------------------------------------------------------|
@@ -287,28 +312,28 @@ another run).
 | partition setup at SS, 5% OCV           | >= 0                       | +22.7 ps (shift +33.6 ps)                                      | lane sign-off                                             |
 | partition hold at FF                    | >= 0                       | +9.5 ps                                                        | lane sign-off                                             |
 | PIPE input, 450 ps at the top           | 480 ps at partition        | met                                                            | lane sign-off                                             |
-| PIPE hold against the pin edge          | >= 0 at FF                 | +24.9 ps at the partition pins; +38.7 ps at the top's PIPE ports | lane-pipe-pin; top sign-off's FF hold report            |
+| PIPE hold against the pin edge          | >= 0 at FF                 | +24.9 ps at the partition pins; +38.5 ps at the top's PIPE ports | lane-pipe-pin; top sign-off's FF hold report            |
 | rx_clk insertion from the partition pin | <= 350 ps                  | 202.6 ps                                                       | check-clock-tree, SS                                      |
 | skew within a domain                    | <= 80 ps                   | rx_clk 46.7 ps, core_clk in a partition 20.4 ps                | check-clock-tree, SS                                      |
-| top setup at SS, 5% OCV                 | >= 0                       | +18.9 ps func, +186.5 ps shift (flat: +21.0 and +148.2 ps)     | top sign-off; check-flat-timing                           |
-| top hold at FF                          | >= 0                       | +8.7 ps (flat: +3.3 ps)                                        | top sign-off; check-flat-timing                           |
-| clock slew at TT                        | <= 60 ps                   | lane 31.1 ps, top 36.9 ps                                      | sign-off, both levels                                     |
-| core_clk insertion from the top pin     | <= 595 ps                  | 492.5 ps                                                       | check-clock-tree, SS                                      |
-| core_clk skew across top and partitions | <= 100 ps                  | 53.9 ps SS, 40.3 ps FF                                         | check-clock-tree                                          |
+| top setup at SS, 5% OCV                 | >= 0                       | +24.4 ps func, +181.3 ps shift (flat: +24.4 and +148.2 ps)     | top sign-off; check-flat-timing                           |
+| top hold at FF                          | >= 0                       | +7.7 ps (flat: +5.2 ps func, +7.7 ps shift)                    | top sign-off; check-flat-timing                           |
+| clock slew at TT                        | <= 60 ps                   | lane 31.1 ps, top 42.2 ps                                      | sign-off, both levels                                     |
+| core_clk insertion from the top pin     | <= 595 ps                  | 486.6 ps                                                       | check-clock-tree, SS                                      |
+| core_clk skew across top and partitions | <= 100 ps                  | 93.0 ps SS, 66.5 ps FF                                         | check-clock-tree                                          |
 | Gray pointer bits                       | < 600 ps, 120 ps spread    | <= 136.4 ps, spread <= 47.3 ps                                 | check-gray, routed lane                                   |
-| idle power share                        | <= 15%                     | 8.0% (4.203 of 52.704 mW)                                      | check-idle-power, routed netlists                         |
+| idle power share                        | <= 15%                     | 7.8% (4.013 of 51.163 mW)                                      | check-idle-power, routed netlists                         |
 | partition utilization                   | 58%                        | 58.7% at the scan stage                                        | lane floorplan check                                      |
-| top utilization                         | 52%                        | 53.1% at the scan stage                                        | top floorplan check                                       |
+| top utilization                         | 52%                        | 53.2% at the scan stage                                        | top floorplan check                                       |
 | die area goals                          | lane 3,900, top 38,000 um2 | 3,868.5 and 37,927.0 um2                                       | sign-off goals, both levels                               |
 | outline                                 | 2 : 1                      | 1.09 : 1, missed (upright macros)                              | top floorplan check                                       |
 | channels between partitions             | <= 12 um                   | 6.58 to 6.62 um                                                | top floorplan check                                       |
 | partition IR drop                       | <= 0.75%                   | 0.39%                                                          | lane sign-off                                             |
-| top IR drop                             | <= 2.25%                   | VDD 1.00%, VSS 1.28%                                           | top sign-off                                              |
+| top IR drop                             | <= 2.25%                   | VDD 1.09%, VSS 1.36%                                           | top sign-off                                              |
 | SLVT share                              | <= 35%                     | lane 4.1%, top 0.0%                                            | check-slvt                                                |
 | routing layers                          | M6 lane, M7 top            | lane M2 to M6, top M2 to M7                                    | sign-off routing, both levels                             |
 
 The partition has 2,206.4 um2 of cells on a 44.50 x 86.94 um die, and the
-top 6,898.1 um2 of its own cells on a 203.58 x 186.30 um die, routed
+top 6,674.1 um2 of its own cells on a 203.58 x 186.30 um die, routed
 (sign-off's placement figures). Every miss and every target not yet met
 stands in `signoff/pending`.
 
@@ -331,9 +356,9 @@ stands in `signoff/pending`.
   takes the rule off those nets for the incremental route and puts it
   back after it; on clock_fix_build's routed top 12 nets were then routed
   again, clean after four iterations in 34 minutes on 7 threads (run
-  eco_ndr_kept). On the layout of run rel13_make_signoff the stage
-  changed 21 cells for one slew violation and routed 68 nets again, 0
-  violations in 8 min 17 s.
+  eco_ndr_kept). On the layout of release 1.2 (run rel14_make_signoff)
+  the stage added one hold buffer and routed 12 nets again, 0 violations
+  in 7 min 42 s.
   The stage allows the incremental route 64 iterations before it routes
   every signal net again, which took 1 h 14 min and 1 h 16 min for one
   hold buffer (runs top_macro_leaf_eco3 and release_make_signoff).
@@ -355,29 +380,26 @@ stands in `signoff/pending`.
   passes may not take an endpoint's setup below 25 ps. With 20 ps and no
   such floor, setup fell from +20.3 ps there to +0.8 ps at sign-off
   (run rel12_make_signoff), and an input hold buffer on flit_ready took
-  29.5 ps of setup at once (run rel13_grt). With both, setup was +29.5 ps
-  at global route, +32.5 ps on the extracted routed top and +18.9 ps at
-  sign-off (run rel13_make_signoff). The 13.6 ps between the flow's and
-  sign-off's worst setup, flit_ready into u_flit_output.port_q[226] in
-  both, is the input budget's reference: the flow's constraints put the
-  budget on a clock arrival of 448.3 ps at SS, sign-off on one of 461.9
-  ps (its reference register, u_flit_store.g_row[41].row_q[3]).
-- The sign-off command's rtl check is open at the top as a fault of the
-  command (review T13, `signoff/pending`, orust_pcs:rtl): its verdict has
-  followed the scan chains' SI wiring and the flops' names (runs
-  rtl_bisect, rtl_scan_si_self, rtl_names_scan, rtl_names_place), and now
-  the layout. On one synthesized netlist (one file, by its hash) it passed
-  after the layout of run rel12_make_signoff and failed after that of run
-  rel13_make_signoff (trn_eq_phase[0], 115 of 8,783 registers and 7
-  partition inputs reported as different, 32 RTL and 20 netlist
-  registers unpaired), while equiv proves each final netlist equal to
-  that synthesized netlist. With another draw (`--only rtl --seed 7`, run
-  rel13_rtl_seed7, a diagnostic) the outputs pass and 112 registers, a
-  partly different set, are reported, with 41 and 29 unpaired: the
-  reported differences move with the draw. What stands in for it: equiv,
-  with scan_en at 0; the rtl check's pass on the same synthesized netlist in run
-  rel12_make_signoff; and `make check-scan`, which fails unless every
-  scan flop's SE reaches scan_en through buffers alone.
+  29.5 ps of setup at once (run rel13_grt). In release 1.2 setup was
+  +30.1 ps at global route, +24.4 ps on the extracted routed top and
+  +24.4 ps at sign-off, on an internal path of the flit store
+  (u_flit_store.head_slot_q[1] to head_entry_q[47]; run
+  rel14_make_signoff). The flow and sign-off take the input budgets from
+  different reference registers: on the earlier layout of run
+  rel13_make_signoff that put sign-off's worst setup, flit_ready into
+  u_flit_output.port_q[226], 13.6 ps below the flow's (clock arrivals of
+  461.9 ps against 448.3 ps at SS).
+- The sign-off command's rtl check (review T13) passes on release 1.2's
+  top, after synthesis gave 68 flops their register names (commit
+  ee2feef). Its verdict has followed netlist details that leave the
+  function unchanged: earlier the scan chains' SI wiring and flop names
+  renamed ahead of ABC (runs rtl_bisect, rtl_scan_si_self,
+  rtl_names_scan, rtl_names_place), then the layout (it passed after run
+  rel12_make_signoff and failed after rel13_make_signoff on one
+  synthesized netlist, and moved with the draw in run rel13_rtl_seed7).
+  With every flop named it passed on the unplaced synthesized netlist
+  (rtl_names_after) and on the routed top; whether another layout could
+  fail it again is not known (`runs/rtl_names.rst`).
 - The top's clock tree is planned from the floorplan (review T14, U1,
   `runs/top_tree_plan.rst`): the south strip holds only port buffers, the
   tree stage takes the correction table's fence down, holds the datapath
@@ -394,7 +416,14 @@ stands in `signoff/pending`.
   after the mean at the tree stage and within 34.5 ps of it routed; the
   pull-in takes whole delay buffers of about 23 ps, so it can overshoot.
   With the fence down, the tree stage's repair buffers may also stand
-  among the table's rows.
+  among the table's rows. In release 1.2 the top's registers came out
+  about 40 ps earlier than in the layout before it (tree stage 432.3 to
+  502.0 ps against 473.0 to 546.1 ps at SS), while the partitions' core_clk
+  stayed where it was, so core_clk skew across the top and the partitions
+  is 93.0 ps at SS against the 100 ps limit (393.5 ps at the FEC
+  correction's output registers, 486.6 ps inside u_lane2; run
+  rel14_make_signoff), where it was 53.9 ps. Sign-off's own skew figure of
+  the top alone is 61.9 ps.
 - The global router's incremental mode stopped with GRT-0183 (heap
   underflow in 3D maze routing) on its second round in one session, so the
   global route stage repairs once, and the routed repair stage falls back
@@ -408,7 +437,7 @@ stands in `signoff/pending`.
 - The macro halo boxes of the floorplan are written with corners that the
   database sorts, so the 1 um pin-side halo of a mirrored (MY) macro lands
   on its outer side and its 3 um outer halo on its pin side.
-- The release's top does not repeat from its own commit. Its placement
+- Release 1.0's top did not repeat from its own commit. Its placement
   and tree stages ran optimize_mirroring, which tries its cells in an
   order that follows the nets' memory addresses, so the release run and
   the working build mirrored different cells (6 and 9 bytes of their
@@ -418,11 +447,15 @@ stands in `signoff/pending`.
   anyway (review U5, `runs/top_mirroring_repeat.rst`). Without it the
   top's placement, scan, tree and global route stages repeat byte for
   byte, loaded or not (runs repeat_place_fix, repeat_scan_fix,
-  repeat_cts_fix and repeat_grt_fix, on the flow of commit 5dd54fc). The
-  detailed route and the routed repair have not been repeated, and no two
+  repeat_cts_fix and repeat_grt_fix, on the flow of commit 5dd54fc). For
+  release 1.2 two builds of commit ee2feef gave the same top databases
+  byte for byte from synthesis through global route (runs
+  rel14_make_signoff and rel14_early_grt), and the partition repeated an
+  earlier build through its final database and views. The top's
+  detailed route and routed repair have not been repeated, and no two
   builds of one commit have yet been compared from synthesis to the end.
-- The top's detailed route took 44 min to 3 h 12 min on 12 threads, most
-  of it in the first two iterations (runs rel13_make_signoff and
+- The top's detailed route took 37 min to 3 h 12 min on 12 threads, most
+  of it in the first two iterations (runs rel14_make_signoff and
   rel11_make_signoff; the longer one on a shared machine).
 - In the routed repair stage, `global_route -end_incremental` writes its
   congestion report to a file named `-resistance_aware` in the working
@@ -462,7 +495,8 @@ stands in `signoff/pending`.
   lock; 105 moves a SKP add by one ordered set in one entry, which the
   specification's sampling allowance (8.1) also allows, and is not tested.
   The bars are met by the design's own bench: top 27 of 30 and 18 of 20
-  (run ci_repair3), partition 27 of 30 and 17 of 20 (run lane_mut_final).
+  (runs ci_repair3 and rel14_make_signoff), partition 27 of 30 and 17 of
+  20 (runs lane_mut_final and rel14_lane_release).
 - The flat timing script applies the partition's own exceptions under each
   lane by evaluating the partition's SDC, so it maps only exceptions by
   register, pin and port. One that names a clock or a port collection stops
