@@ -38,10 +38,11 @@ fail on bad inputs (`runs/rx_path_repair.rst`). The RTL changed in
 deskew_control, os_detector, eb_write, eb_read, lane_control and
 orust_lane; EB_DEPTH is now 20 to 28 (28 as built).
 
-The top's rtl check, open on a `tool:` row until this release, failed
-because synthesis left 68 flops (the flit store's gap table and four bits
-of the FEC syndrome's stage word) with generated names, which the check
-could not pair with the RTL's registers. Synthesis now gives them their
+The top's rtl check was open on a `tool:` row until this release.
+Synthesis had left 68 flops (the flit store's gap table and four bits of
+the FEC syndrome's stage word) with generated names. On the synthesized
+netlist alone the check failed with them so and passed with them named
+(runs rtl_names_before, rtl_names_after). Synthesis now gives them their
 register names after mapping, so the netlist keeps the same cells on the
 same nets (commit ee2feef, `runs/rtl_names.rst`), and the check passes on
 the layout built with it. The row is removed.
