@@ -58,7 +58,7 @@ What is closed and what is open on main:
 
 | item | state |
 |------|-------|
-| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, survivors_cov, ci_repair2, ci_rel13, ci_rel13b, ci_rel14); coverage 99.8% of lines, 99.1% of branches (rel14_make_signoff) |
+| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, survivors_cov, ci_repair2, ci_rel13, ci_rel13b, ci_rel14, ci_rel14b); coverage 99.8% of lines, 99.1% of branches (rel14_make_signoff) |
 | mutants by the design's own bench | top 27 of 30 and 18 of 20 (rel14_make_signoff; 28 of 30 with the extra benches), survivors 15, 22, 107 and 108; partition 27 of 30 and 17 of 20 (rel14_make_signoff and rel14_lane_release; 18 of 20 with the extra benches, run survivors_lane_mut), survivors 9, 22, 29, 96, 102 and 105 |
 | partition sign-off | SIGNOFF PASS, 28 passed, in the make chain (rel14_make_signoff) and with `--release` (run rel14_lane_release): setup +22.7 ps at SS (shift +33.6 ps), hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39%, clock pin slew 31.1 ps at TT |
 | partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS (rel14_make_signoff); at the top's PIPE ports sign-off's worst hold is +38.5 ps at FF (pipe1_rx_valid, through the partition's Liberty) |
