@@ -19,7 +19,7 @@ export VT_FLAVOURS ?= L R
 .PHONY: all lane lane-synth lane-floorplan lane-pdn lane-place lane-views \
         lane-images lane-pipe-pin clean-lane FORCE \
         check-floorplan-lane check-floorplan-top check-floorplan-bad check-floorplan-bad-top \
-        early-lane early-top ci lane-bench
+        early-lane early-top ci lane-bench lane-bench-faults print-lane-bench-rtl
 
 all: lane
 
@@ -201,7 +201,11 @@ LANE_BENCH_CASES := \
   20:test=drift,seed=21,rx_ppm=-5600,offset=7 \
   20:test=drift,seed=22,rx_ppm=5600,offset=21 \
   20:test=link_up,seed=23 \
-  20:test=link_up,seed=24,rx_ppm=5600,offset=55
+  20:test=link_up,seed=24,rx_ppm=5600,offset=55 \
+  20:test=skp_low,seed=25 \
+  20:test=skp_low,seed=26,rx_ppm=-5600 \
+  24:test=skp_low,seed=27,rx_ppm=5600 \
+  28:test=skp_low,seed=28,skew=8
 
 LANE_BENCH_DEPTHS   := $(sort $(foreach case,$(LANE_BENCH_CASES),$(firstword $(subst :, ,$(case)))))
 LANE_BENCH_REJECTED := 16 19 29
@@ -234,6 +238,14 @@ lane-bench:
 	    echo "FAIL  EB_DEPTH $$depth $$args ($$log)"; failed=1; \
 	  fi; \
 	done; exit $$failed
+
+print-lane-bench-rtl:
+	@echo $(LANE_BENCH_RTL)
+
+# One-line RTL faults that the partition bench must catch, each on its own
+# copy of the RTL (tests/lane_bench_faults.sh lists them)
+lane-bench-faults:
+	@bash tests/lane_bench_faults.sh build/lane_bench_faults
 
 # ----------------------------------------------------------------------------
 # Early sign-off
@@ -321,6 +333,7 @@ endef
 ci:
 	$(call ci_step,function,$(SIGNOFF) run signoff/orust_pcs.toml -j $(SIGNOFF_JOBS) --only $(CI_FUNCTION) --out build/signoff/ci_function)
 	$(call ci_step,lane partition bench,$(MAKE) --no-print-directory lane-bench)
+	$(call ci_step,lane partition bench on RTL faults,$(MAKE) --no-print-directory lane-bench-faults)
 	$(call ci_step,lane placement,$(MAKE) --no-print-directory lane-place)
 	$(call ci_step,lane scan chains,$(MAKE) --no-print-directory lane-scan)
 	$(call ci_step,lane floorplan check,$(MAKE) --no-print-directory check-floorplan-lane)

@@ -14,6 +14,7 @@ module orust_lane_tb #(
 
   localparam int WATCHDOG_NS  = 200000;
   localparam int DESKEW_RANGE = 10;
+  localparam int EB_LOW       = 4;
 
   localparam logic [2:0] KIND_FLIT    = 3'd0;
   localparam logic [2:0] KIND_EIEOS   = 3'd3;
@@ -257,13 +258,17 @@ module orust_lane_tb #(
   endfunction
 
   // Flit words carry a running number, so that a lost or repeated word shows
-  function automatic void push_chunk();
+  function automatic void push_flits(int count);
     logic [63:0] plain;
-    for (int i = 0; i < CHUNK_WORDS; i++) begin
+    for (int i = 0; i < count; i++) begin
       plain = {32'(sequence_number), ~32'(sequence_number)};
       push_word(i == 0 ? TAG_FIRST : 8'h00, plain, scramble(plain));
       sequence_number++;
     end
+  endfunction
+
+  function automatic void push_chunk();
+    push_flits(CHUNK_WORDS);
     chunks_since_set++;
   endfunction
 
@@ -346,6 +351,7 @@ module orust_lane_tb #(
   int     strobes_empty = 0;
   int     skp_added = 0;
   int     skp_dropped = 0;
+  int     add_word = 0;
   bit     expect_underflow = 1'b0;
   bit     previous_skp = 1'b0;
   bit     check_first_read = 1'b0;
@@ -430,6 +436,8 @@ module orust_lane_tb #(
       end
       if (eb_valid && early_eb_valid)
         compare_lanes();
+      if (sts_skp_add)
+        add_word = words_read;
       skp_added   += int'(sts_skp_add);
       skp_dropped += int'(sts_skp_drop);
     end
@@ -673,6 +681,90 @@ module orust_lane_tb #(
              skew, overflowed[0], overflowed[1], overflowed[2], overflowed[3], overflowed[4]);
   endtask
 
+  // SKP add at the EB_LOW threshold (specification, 3.4 and 8.4). With the
+  // write side paused, the read-side fill is the number of words in the
+  // buffer. The buffer is emptied, then a SKP ordered set (two SKP words and
+  // SKP_END) and extra flit words are written, and the words are read one
+  // strobe at a time. A SKP word is added when it is read at a fill below
+  // EB_LOW and no word of its set has been added, so with 0 extra words the
+  // first SKP word is added, with 1 the second, and from 2 on none, since
+  // the second SKP word is then read at a fill of EB_LOW or more. Runs at bit
+  // offset 0 only: at other offsets the last word stays in the aligner until
+  // the next valid word (specification, 3.2), so a pause leaves it unwritten.
+  task automatic pause_and_empty();
+    stream_on = 1'b0;
+    wait (wire_queue.size() == 0);
+    expect_underflow = 1'b1;
+    core_cycles(60);
+    read_enable = 1'b0;
+    core_cycles(10);
+    underflows = 0;
+    while (underflows == 0) begin
+      strobe_once = 1'b1;
+      core_cycles(4);
+    end
+    expect_underflow = 1'b0;
+    if (expect_queue.size() != 0)
+      fail($sformatf("%0d words left unread once the paused buffer underflows", expect_queue.size()));
+  endtask
+
+  task automatic run_skp_low();
+    int first_word;
+    int first_added;
+    int expected_add;
+    int expected_words;
+    int added;
+
+    if (bit_offset != 0)
+      fail("skp_low needs bit offset 0");
+    for (int trial = 0; trial < 12; trial++) begin
+      int extra = trial % 6;
+      link_up($urandom_range(4));
+      core_cycles(200 + $urandom_range(300));
+      pause_and_empty();
+
+      // Word j of the set is read at a fill of 3 + extra - j
+      expected_add = 0;
+      for (int j = 0; j < 2; j++)
+        if (expected_add == 0 && 3 + extra - j < EB_LOW)
+          expected_add = j + 1;
+      expected_words = 3 + extra + (expected_add != 0 ? 1 : 0);
+
+      push_skp_set();
+      push_flits(extra);
+      wait (wire_queue.size() == 0);
+      core_cycles(40);
+      first_word  = words_read;
+      first_added = skp_added;
+      add_word    = -1;
+      underflows  = 0;
+      for (int strobe = 0; strobe < expected_words; strobe++) begin
+        strobe_once = 1'b1;
+        core_cycles(1 + $urandom_range(5));
+      end
+      core_cycles(2);
+      expect_underflow = 1'b1;
+      strobe_once = 1'b1;
+      core_cycles(4);
+      expect_underflow = 1'b0;
+
+      added = skp_added - first_added;
+      if (verbose)
+        $display("[%0t] %0d extra words: %0d words read, %0d added (last with word %0d); expected %0d words, add with word %0d (0: none)",
+                 $time, extra, words_read - first_word, added, added != 0 ? add_word - first_word : 0,
+                 expected_words, expected_add);
+      if (underflows != 1 || words_read - first_word != expected_words)
+        fail($sformatf("%0d extra words: %0d words read before the buffer ran empty, expected %0d",
+                       extra, words_read - first_word, expected_words));
+      if (added != (expected_add != 0 ? 1 : 0))
+        fail($sformatf("%0d extra words: %0d SKP words added, expected %0d", extra, added,
+                       expected_add != 0 ? 1 : 0));
+      else if (expected_add != 0 && add_word - first_word != expected_add)
+        fail($sformatf("%0d extra words: add with word %0d of the set, expected word %0d", extra,
+                       add_word - first_word, expected_add));
+    end
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -697,6 +789,7 @@ module orust_lane_tb #(
       "underflow_idle":  run_underflow_idle();
       "drift":           run_drift();
       "link_up":         run_link_up();
+      "skp_low":         run_skp_low();
       default:           fail({"unknown run ", test_name});
     endcase
     finish_run();

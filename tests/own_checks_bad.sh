@@ -520,6 +520,24 @@ expect_failure readback_sdc_port 'netlist reader stopped' \
   damaged_readback sdc_port "echo 'set_input_delay -clock clock 100 [get_ports absent]' >> $level.func.ss.sdc"
 
 # ----------------------------------------------------------------------------
+# Partition bench faults that the check must not pass
+# ----------------------------------------------------------------------------
+
+# (EB_LOW > fill) is the same comparison, so no case of the bench fails; a
+# line that does not hold the old text; a line with a field missing
+printf '%s\n' 'same_add|rtl/eb_read.sv|117|(fill < EB_LOW)|(EB_LOW > fill)|20:test=skp_low,seed=25' \
+  > "$scratch/faults_same.txt"
+printf '%s\n' 'moved_add|rtl/eb_read.sv|116|(fill < EB_LOW)|(fill <= EB_LOW)|20:test=skp_low,seed=25' \
+  > "$scratch/faults_moved.txt"
+printf '%s\n' 'short_add|rtl/eb_read.sv|117|(fill < EB_LOW)|(fill <= EB_LOW)' > "$scratch/faults_short.txt"
+expect_failure lane_fault_uncaught '^FAIL +same_add not caught by EB_DEPTH 20' \
+  bash tests/lane_bench_faults.sh "$scratch/faults_same" "$scratch/faults_same.txt"
+expect_failure lane_fault_moved '^FAIL +moved_add: rtl/eb_read.sv line 116 does not hold' \
+  bash tests/lane_bench_faults.sh "$scratch/faults_moved" "$scratch/faults_moved.txt"
+expect_failure lane_fault_unparsed '^FAIL +unparsed fault line' \
+  bash tests/lane_bench_faults.sh "$scratch/faults_short" "$scratch/faults_short.txt"
+
+# ----------------------------------------------------------------------------
 # Reference model read-back of a flit that must be cut short
 # ----------------------------------------------------------------------------
 
