@@ -40,8 +40,11 @@ falls below EB_LOW between the two SKP words of a set whose second word is
 in entry 17. It then comes one set later. At the ports this shows only as
 SKP_ADDED counting that add one set late, which the one word of pointer
 sampling (specification, 8.1) also allows, or as an underflow if the next
-interval drifts by its worst case. The bench sees neither the entry nor
-the fill, so no run can aim at that set, and the mutant survives.
+interval drifts by its worst case. The design's bench sees neither the
+entry nor the fill, so none of its runs can aim at that set, and the
+mutant survives. The partition bench's run skp_low (``runs/skp_low.rst``)
+sets the fill at a SKP set, but aims at no entry, runs outside sign-off's
+mutant check and was not run against this mutant.
 
 The skp run never required an add of lane 0 at all, because lane 3 was its
 latest lane in both phases. The slow phase now has lane 0 latest. This

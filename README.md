@@ -54,11 +54,21 @@ rel13_make_signoff), and the top was laid out anew. The commits after
 ee2feef change records, documents, the pictures, `signoff/pending` and
 `runs/signoff.csv`; the release runs read the clone at a864380.
 
+After the release, a one-line fault in the SKP add of the read side (an
+add at a read-side fill of EB_LOW as well as below it) was found to pass
+every test in CI. The partition bench now has the run skp_low, which
+fixes the fill at each word of a SKP ordered set and fails on that fault
+in all four of its cases, and `make lane-bench-faults`, which CI runs,
+writes the fault into a copy of the RTL and requires every case to fail
+(commit 3d91ef4; runs skp_low_bench, skp_low_faults and ci_skp_low,
+`runs/skp_low.rst`). The RTL, the flow and the layout are those of the
+release, so the release's figures stand.
+
 What is closed and what is open on main:
 
 | item | state |
 |------|-------|
-| fault tests, top benches and `make lane-bench` | pass (runs repair_bench, repair_lane_bench, survivors_cov, ci_repair2, ci_rel13, ci_rel13b, ci_rel14, ci_rel14b); coverage 99.8% of lines, 99.1% of branches (rel14_make_signoff) |
+| fault tests, top benches, `make lane-bench` and `make lane-bench-faults` | pass (runs repair_bench, repair_lane_bench, survivors_cov, ci_repair2, ci_rel13, ci_rel13b, ci_rel14, ci_rel14b; skp_low_bench, skp_low_faults and ci_skp_low on commit 3d91ef4 and later); coverage 99.8% of lines, 99.1% of branches (rel14_make_signoff) |
 | mutants by the design's own bench | top 27 of 30 and 18 of 20 (rel14_make_signoff; 28 of 30 with the extra benches), survivors 15, 22, 107 and 108; partition 27 of 30 and 17 of 20 (rel14_make_signoff and rel14_lane_release; 18 of 20 with the extra benches, run survivors_lane_mut), survivors 9, 22, 29, 96, 102 and 105 |
 | partition sign-off | SIGNOFF PASS, 28 passed, in the make chain (rel14_make_signoff) and with `--release` (run rel14_lane_release): setup +22.7 ps at SS (shift +33.6 ps), hold +9.5 ps at FF, power 5.77 mW, IR drop 0.39%, clock pin slew 31.1 ps at TT |
 | partition PIPE pin step, routed extraction | PASS: hold +56.6 ps at SS and +24.9 ps at FF, setup +268.1 ps at SS (rel14_make_signoff); at the top's PIPE ports sign-off's worst hold is +38.5 ps at FF (pipe1_rx_valid, through the partition's Liberty) |
@@ -468,8 +478,12 @@ stands in `signoff/pending`.
   design's bench holds the twelve runs that one bench may have. Coverage
   and mutants run them; sign-off's bench check and a release do not. The
   partition's own cases (stray words after an EIOS, sts_underflow, the
-  elastic buffer's depths) run in `make lane-bench` alone, outside
-  sign-off, so sign-off's mutants never see them.
+  elastic buffer's depths, the SKP add threshold) run in `make lane-bench`
+  alone, outside sign-off, so sign-off's mutants never see them; `make
+  lane-bench-faults` runs them on the one listed RTL fault only. The run
+  skp_low sets the read-side fill with the write side paused and at bit
+  offset 0; while the link streams, no run checks the fill at which a SKP
+  word is added (`runs/skp_low.rst`).
 - Weaknesses of the receive-path repair, listed in full in
   `runs/rx_path_repair.rst`: after a misread chunk the flits up to the
   ordered set after the next one are lost (each loss marked); the lane
@@ -532,7 +546,8 @@ Python 3 and GNU make, and the ASAP7 platform under `$FLOW_HOME`.
     bash .ci/run
 
 It runs `make ci`: the function checks of `signoff` (lock, design, bench,
-mutants, coverage), the lane partition's own testbench, the lane flow through
+mutants, coverage), the lane partition's own testbench and its run on the
+listed one-line RTL faults, the lane flow through
 placement, the floorplan check and its bad-input test, the early sign-off of
 both levels and the bad-input tests of the project's own checks.
 
@@ -548,6 +563,7 @@ both levels and the bad-input tests of the project's own checks.
 | `make views`        | hand-off views of both levels, and `views-readback`   |
 | `make own-checks`   | the project's own checks of the targets above         |
 | `make lane-bench`   | lane partition testbench at EB_DEPTH 20, 24 and 28    |
+| `make lane-bench-faults` | the lane testbench on each fault of `tests/lane_bench_faults.txt` |
 | `make signoff`      | both levels to GDS, sign-off of each, the own checks  |
 
 ## Layout
