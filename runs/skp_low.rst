@@ -16,9 +16,9 @@ Runs
 - skp_low_trace: the bench of skp_low_bench at EB_DEPTH 20, and the bench
   that skp_low_faults built on the faulted RTL, each run by hand with
   ``+test=skp_low +seed=25 +verbose``.
-- ci_skp_low: ``bash .ci/run`` in a clean clone, empty HOME (the run
-  table gives the commit); its bad-input step runs the three cases of the
-  fault check below.
+- ci_skp_low: ``bash .ci/run`` in a clean clone of commit 6d64478, empty
+  HOME: passed; its bad-input step ran the three cases of the fault check
+  below (53 passed, 0 failed).
 
 The fault
 =========
